@@ -162,8 +162,10 @@ floorplan rectangles.
 
 ## Not checked
 
-The routed crossing delays were not checked on this image
-(`syn/check_crossings.py` has run on the solver and control units out of
-context only). The link clock constraints name nets `clk_link_l` and
-`clk_link_r` that do not exist in the joined netlist; nextpnr warned, ignored
-them and derived 122.94 MHz from the forwarded clock's port constraint.
+The routed crossing check ran on seed 4 of the second result only, and it
+failed as recorded above. Seeds 1 to 3 were not checked. The link clock
+constraints name nets `clk_link_l` and `clk_link_r` that do not exist in the
+joined netlist; nextpnr warned, ignored them and derived 122.94 MHz from the
+forwarded clock's port constraint, so the link clocks were timed at 122.94
+MHz rather than 122.88 MHz. No timing simulation of the routed netlist was
+run.
