@@ -5,8 +5,8 @@ BUILD    ?= build
 export PYTHONPATH := $(CURDIR)/model
 export TMPDIR := /tmp
 
-LINT_FILES = $(shell $(PYTHON) syn/filelist.py a)
-TOP_A      = ulc_top_a
+LINT_FILES = $(shell $(PYTHON) syn/filelist.py all)
+TOP        = ulc_top
 CELLS      = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: test lint model-test unit-test top-test faults roms-check pins synth-a pack-a pnr-a full clean
@@ -14,15 +14,20 @@ CELLS      = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 test: pins lint model-test unit-test top-test faults pack-a
 	@echo "make test: all stages passed"
 
-# lint every RTL file with all three front ends
+# lint every RTL file with all three front ends, once per variant
 lint:
-	@echo "lint: Verilator on $(words $(LINT_FILES)) files"
-	verilator --lint-only -Wall --top-module $(TOP_A) $(LINT_FILES)
-	@echo "lint: Icarus"
 	@mkdir -p $(BUILD)/lint
-	iverilog -g2012 -s $(TOP_A) -o $(BUILD)/lint/all.vvp $(filter %.sv,$(LINT_FILES))
-	@echo "lint: Yosys read_slang"
-	yosys -q -p "read_slang -D SYNTHESIS $(CELLS) $(filter-out rtl/sim/%,$(filter %.sv,$(LINT_FILES))) --top $(TOP_A)"
+	@for variant_b in 0 1; do \
+	  echo "lint: VARIANT_B=$$variant_b, Verilator on $(words $(LINT_FILES)) files" && \
+	  verilator --lint-only -Wall --top-module $(TOP) -GVARIANT_B=$$variant_b $(LINT_FILES) && \
+	  echo "lint: VARIANT_B=$$variant_b, Icarus" && \
+	  iverilog -g2012 -s $(TOP) -P$(TOP).VARIANT_B=$$variant_b -o $(BUILD)/lint/all.vvp \
+	    $(filter %.sv,$(LINT_FILES)) && \
+	  echo "lint: VARIANT_B=$$variant_b, Yosys read_slang" && \
+	  yosys -q -p "read_slang -D SYNTHESIS $(CELLS) $(filter-out rtl/sim/%,$(filter %.sv,$(LINT_FILES))) \
+	    --top $(TOP) -G VARIANT_B=$$variant_b" || exit 1; \
+	done
+	@echo "lint: both variants passed"
 
 model-test: roms-check
 	$(PYTHON) -m pytest -q tests/model
@@ -65,10 +70,11 @@ roms-check:
 	diff -r $(BUILD)/roms rtl/rom
 	@echo "roms-check: committed tables match their generator"
 
-# check every port's site, bank, I/O standard and clock, and the flow settings
+# check every port's site, bank, I/O standard and clock, the flow settings and the floorplan lock
 pins:
 	$(PYTHON) syn/check_pins.py
 	$(PYTHON) syn/check_flow.py
+	$(PYTHON) syn/check_floorplan.py
 
 clean:
 	rm -rf $(BUILD)/*

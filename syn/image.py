@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Image synthesis and place and route
 import argparse
+import concurrent.futures
+import fcntl
 import hashlib
 import json
 import os
@@ -66,6 +68,13 @@ def synth_unit(name, outdir, versions):
               f"write_json {json_path}")
     key = content_hash(files + roms, versions + script)
 
+    # images built side by side share a unit netlist, so one of them makes it
+    with open(json_path + ".lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return synth_unit_locked(name, outdir, unit, script, key, json_path, key_path)
+
+
+def synth_unit_locked(name, outdir, unit, script, key, json_path, key_path):
     # reuse a unit netlist whose inputs have not changed
     if os.path.exists(json_path) and os.path.exists(key_path) and open(key_path).read() == key:
         print(f"image: unit {name} unchanged")
@@ -87,22 +96,34 @@ def synth_unit(name, outdir, versions):
 
 def synth_image(variant, outdir):
     image = IMAGES[variant]
-    units_dir = os.path.join(outdir, "..", "units")
+    # name the shared unit folder the same way from every image, because the
+    # unit key holds the path and both images must find the same netlists
+    units_dir = os.path.normpath(os.path.join(outdir, "..", "units"))
     os.makedirs(units_dir, exist_ok=True)
     os.makedirs(outdir, exist_ok=True)
     versions = tool_versions()
 
-    # synthesize every unit on its own
-    unit_json = [synth_unit(name, units_dir, versions) for name in image["units"]]
+    # synthesize every unit on its own, several at once
+    jobs = int(os.environ.get("IMAGE_JOBS", "4"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        unit_json = list(pool.map(lambda name: synth_unit(name, units_dir, versions), image["units"]))
+
+    # record which unit netlists went into this image, for the shell comparison
+    with open(os.path.join(outdir, "units.txt"), "w") as handle:
+        for name, path in zip(image["units"], unit_json):
+            with open(path, "rb") as netlist:
+                handle.write(f"{name} {hashlib.sha256(netlist.read()).hexdigest()}\n")
 
     # synthesize the glue against black boxes that carry the units' ports
     tops = " ".join(UNITS[name]["top"] for name in image["units"])
     reads = "; ".join(f"read_json {path}" for path in unit_json)
     glue_files = COMMON + image["glue"]
     glue_json = os.path.join(outdir, "glue.json")
+    parameters = " ".join(f"-G {name}={value}" for name, value in image.get("parameters", {}).items())
     script = (f"{reads}; blackbox {tops}; "
-              f"read_slang -D SYNTHESIS {cell_library()} {' '.join(glue_files)} --top {image['top']}; "
+              f"read_slang -D SYNTHESIS {cell_library()} {' '.join(glue_files)} --top {image['top']} {parameters}; "
               f"hierarchy -top {image['top']}; "
+              f"cd {image['top']}; rename variant.u_variant u_variant; cd; "
               f"synth_ecp5 -nowidelut -noflatten -top {image['top']}; "
               f"write_json {glue_json}")
     run(["yosys", "-q", "-p", script], os.path.join(outdir, "glue.log"))
@@ -154,6 +175,11 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
     image_json = os.path.join(outdir, "image.json")
     run_dir = os.path.join(outdir, "pack" if pack_only else f"seed{seed}{label}")
     os.makedirs(run_dir, exist_ok=True)
+
+    # fail on a constraint that names nothing, which nextpnr would only warn about
+    run([sys.executable, "syn/check_constraints.py", image_json, "--lpf", "constraints/ulc.lpf"],
+        os.path.join(run_dir, "constraints.log"))
+
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
                "--json", image_json, "--lpf", "constraints/ulc.lpf",
                "--seed", str(seed), "--placer", "static",
@@ -175,6 +201,13 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
         run(["ecppack", "--compress", os.path.join(run_dir, "image.config"),
              os.path.join(run_dir, "image.bit")], os.path.join(run_dir, "ecppack.log"))
         print(f"image: bitstream {run_dir}/image.bit")
+
+        # check every clock crossing against its bound on the routed delays
+        crossings_log = os.path.join(run_dir, "crossings.log")
+        run([sys.executable, "syn/check_crossings.py", os.path.join(run_dir, "report.json"), image_json,
+             "--lpf", "constraints/ulc.lpf", "--table", os.path.join(run_dir, "crossings.md")], crossings_log)
+        with open(crossings_log) as handle:
+            print(f"image: {handle.read().splitlines()[-1]}")
     return run_dir
 
 
@@ -189,6 +222,10 @@ def main():
     parser.add_argument("--label", default="", help="suffix of the run folder")
     parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     args = parser.parse_args()
+
+    # refuse to build on rectangles that differ from the locked floorplan
+    if subprocess.run([sys.executable, os.path.join(ROOT, "syn", "check_floorplan.py")]).returncode:
+        sys.exit("image: the floorplan check failed")
 
     outdir = os.path.join(args.build, args.variant)
     if args.stage == "synth":

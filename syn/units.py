@@ -31,11 +31,15 @@ UNITS = {
                   "files": sources("rtl/variant_a/solver", "rtl/variant_a/estimator",
                                    "rtl/variant_a/buffer", "rtl/variant_a/top"),
                   "roms": ROMS[2:]},
+    "variant_b": {"top": "variant_b", "files": sources("rtl/shell/combiner", "rtl/variant_b")},
 }
 
 SHELL = ["link", "timer", "frontend", "fft", "combiner", "fronthaul", "control"]
 
+# Both images share the glue top, which picks its variant by parameter
 IMAGES = {
-    "a": {"top": "ulc_top_a", "units": SHELL + ["variant_a"],
+    "a": {"top": "ulc_top", "parameters": {"VARIANT_B": 0}, "units": SHELL + ["variant_a"],
+          "glue": sources("rtl/top")},
+    "b": {"top": "ulc_top", "parameters": {"VARIANT_B": 1}, "units": SHELL + ["variant_b"],
           "glue": sources("rtl/top")},
 }

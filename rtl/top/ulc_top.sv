@@ -1,7 +1,9 @@
-// Variant A image top
-module ulc_top_a
+// Image top
+module ulc_top
   import ulc_pkg::*;
-(
+#(
+  parameter bit VARIANT_B = 1'b0
+) (
   input  logic       ref_clk,
   input  logic       osc_clk,
   input  logic       rst_n,
@@ -87,6 +89,15 @@ module ulc_top_a
     else              slot_sync_stages <= {slot_sync_stages[1:0], slot_sync};
   end
 
+  // Pass slot sync to the timer only once the settings have crossed after a
+  // reset, so that the timer never starts from the reset value of TIMER_LOAD.
+  // The gate changes only while slot sync is low, so it cannot make an edge.
+  logic settings_up, sync_enable;
+
+  always_ff @(posedge clk_datapath or posedge rst_datapath)
+    if (rst_datapath)              sync_enable <= 1'b0;
+    else if (!slot_sync_stages[2]) sync_enable <= settings_up;
+
   // Radio timer
   logic       timer_running, timer_slot_start, timer_slot_last, timer_realign;
   logic [9:0] timer_frame;
@@ -104,9 +115,17 @@ module ulc_top_a
   assign lost_l = link_state[0] != 3'd4;
   assign lost_r = link_state[1] != 3'd4;
 
+  // Register the lost flags that control synchronizes, so that no decode
+  // glitch reaches its synchronizer
+  logic [1:0] lost_status;
+
+  always_ff @(posedge clk_datapath or posedge rst_datapath)
+    if (rst_datapath) lost_status <= 2'b11;
+    else              lost_status <= {lost_r, lost_l};
+
   radio_timer u_timer (
     .clk(clk_datapath), .rst(rst_datapath),
-    .slot_sync(slot_sync_stages[2]), .ext_cp_mode,
+    .slot_sync(slot_sync_stages[2] && sync_enable), .ext_cp_mode,
     .start_frame(timer_load_frame), .start_slot(timer_load_slot),
     .skip_cov(lost_l || lost_r), .lost_l, .lost_r,
     .running(timer_running), .slot_start(timer_slot_start), .slot_last(timer_slot_last),
@@ -205,7 +224,7 @@ module ulc_top_a
     boundary_ext_cp <= timer_ext_cp;
   end
 
-  // Variant A
+  // Variant A or B, both with the same port list
   out_beat_t  variant_out0, variant_out1;
   logic       variant_out0_ready, variant_out1_ready;
   logic [7:0] variant_mode;
@@ -214,19 +233,35 @@ module ulc_top_a
   logic [31:0] status_data;
   logic       deadline_drop, covariance_skip;
 
-  variant_a u_variant (
-    .dp_clk(clk_datapath), .dp_rst(rst_datapath),
-    .solver_clk(clk_solver), .solver_rst(rst_solver),
-    .ctrl_clk(clk_control), .ctrl_rst(rst_control),
-    .timer_slot_start(boundary_slot_start), .timer_frame(boundary_frame),
-    .timer_slot(boundary_slot), .timer_ext_cp(boundary_ext_cp),
-    .fft_l(boundary_fft_l), .fft_r(boundary_fft_r), .port(boundary_port),
-    .table_wr(boundary_table_wr),
-    .status_read, .status_address, .status_valid, .status_data,
-    .out0(variant_out0), .out0_ready(variant_out0_ready),
-    .out1(variant_out1), .out1_ready(variant_out1_ready),
-    .mode(variant_mode), .deadline_drop, .covariance_skip
-  );
+  if (VARIANT_B) begin : variant
+    variant_b u_variant (
+      .dp_clk(clk_datapath), .dp_rst(rst_datapath),
+      .solver_clk(clk_solver), .solver_rst(rst_solver),
+      .ctrl_clk(clk_control), .ctrl_rst(rst_control),
+      .timer_slot_start(boundary_slot_start), .timer_frame(boundary_frame),
+      .timer_slot(boundary_slot), .timer_ext_cp(boundary_ext_cp),
+      .fft_l(boundary_fft_l), .fft_r(boundary_fft_r), .port(boundary_port),
+      .table_wr(boundary_table_wr),
+      .status_read, .status_address, .status_valid, .status_data,
+      .out0(variant_out0), .out0_ready(variant_out0_ready),
+      .out1(variant_out1), .out1_ready(variant_out1_ready),
+      .mode(variant_mode), .deadline_drop, .covariance_skip
+    );
+  end else begin : variant
+    variant_a u_variant (
+      .dp_clk(clk_datapath), .dp_rst(rst_datapath),
+      .solver_clk(clk_solver), .solver_rst(rst_solver),
+      .ctrl_clk(clk_control), .ctrl_rst(rst_control),
+      .timer_slot_start(boundary_slot_start), .timer_frame(boundary_frame),
+      .timer_slot(boundary_slot), .timer_ext_cp(boundary_ext_cp),
+      .fft_l(boundary_fft_l), .fft_r(boundary_fft_r), .port(boundary_port),
+      .table_wr(boundary_table_wr),
+      .status_read, .status_address, .status_valid, .status_data,
+      .out0(variant_out0), .out0_ready(variant_out0_ready),
+      .out1(variant_out1), .out1_ready(variant_out1_ready),
+      .mode(variant_mode), .deadline_drop, .covariance_skip
+    );
+  end
 
   // Register the output channels on the shell side
   localparam int BEAT_BITS = $bits(out_beat_t) - 1;
@@ -384,7 +419,7 @@ module ulc_top_a
     .spi_start, .spi_busy, .spi_done, .spi_received,
     .status_read, .status_address, .status_valid, .status_data,
     .soft_reset,
-    .in_reset({rst_rx1, rst_rx0, rst_tx, rst_solver, rst_datapath, lost_r, lost_l}),
+    .in_reset({rst_rx1, rst_rx0, rst_tx, rst_solver, rst_datapath, lost_status}),
     .ref_lock, .osc_lock,
     .rx_clock_present({rx1_presence[3], rx0_presence[3]}),
     .slot_sync(slot_sync),
@@ -397,7 +432,7 @@ module ulc_top_a
     .link_status(control_link_status), .side_lost(control_side_lost), .side_joined(control_side_joined),
     .realignment(control_realign), .tables_missing(control_tables_missing),
     .frame_fifo_drop(control_frame_dropped),
-    .path_gain, .link_offset, .ext_cp_mode, .timer_load_frame, .timer_load_slot, .active_port,
+    .path_gain, .link_offset, .ext_cp_mode, .timer_load_frame, .timer_load_slot, .active_port, .settings_up,
     .tx_clk(clk_tx), .tx_rst(rst_tx), .frame_sent, .frame_aborted, .tx_own_mac, .tx_du_mac, .tx_ethertype,
     .rx_clk, .rx_rst, .rx_frame_bad, .rx_frame_wrong_type, .rx_frame_seen, .rx_frame_overflow, .rx_link_up,
     .rx_link_speed, .rx_link_full_duplex, .rx_ethertype
