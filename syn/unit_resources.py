@@ -15,9 +15,10 @@ ESTIMATES = {
     "fronthaul": ("8 compression, framing, MAC (2)", 5600, 12, 0),
     "control": ("9 control", 3500, 6, 0),
     "variant_a": ("5 to 7 variant A", 14000, 42, 44),
+    "variant_b": ("B second beam and reorder", None, 22, 8),
     "timer": ("radio timer", 0, 0, 0),
 }
-# Instances of each unit netlist in the variant-A image
+# Instances of each unit netlist in an image
 INSTANCES = {"frontend": 2, "fft": 2, "fronthaul": 2}
 
 
@@ -40,5 +41,6 @@ for unit, (label, luts, rams, mults) in ESTIMATES.items():
     found = counts(stat)
     copies = INSTANCES.get(unit, 1)
     lut = copies * (found["LUT4"] + 2 * found["CCU2C"] + 4 * found["TRELLIS_DPR16X4"])
-    print(f"| {label} | {lut:,} | {luts:,} | {copies * found['TRELLIS_FF']:,} | "
+    estimate = "not estimated" if luts is None else f"{luts:,}"
+    print(f"| {label} | {lut:,} | {estimate} | {copies * found['TRELLIS_FF']:,} | "
           f"{copies * found['DP16KD']} | {rams} | {copies * found['MULT18X18D']} | {mults} |")

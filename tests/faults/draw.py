@@ -13,6 +13,9 @@ from fault_table import ROOT, TABLE, format_row, read_table, write_table  # noqa
 
 SEED = 20261221
 RTL_FOLDERS = ("rtl/shell/", "rtl/variant_a/", "rtl/common/")
+
+# Drawn only when asked for, so that a default draw picks the same lines as before
+OPTIONAL_FOLDERS = ("rtl/variant_b/",)
 LPF = "constraints/ulc.lpf"
 FLOW_FOLDER = "syn/"
 IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
@@ -439,13 +442,13 @@ def flow_check(path):
     return ["flow"]
 
 
-def candidates(commit, pool, taken):
+def candidates(commit, pool, taken, folders=RTL_FOLDERS):
     files = committed_files(commit)
     lines = []
     if pool == "rtl":
         checks = unit_checks(commit, files)
         for path in files:
-            if not path.startswith(RTL_FOLDERS) or not path.endswith(".sv") or path not in checks:
+            if not path.startswith(folders) or not path.endswith(".sv") or path not in checks:
                 continue
             text = committed(commit, path)
             raw = text.split("\n")
@@ -495,9 +498,9 @@ def neighbour(raw, index, step):
 
 
 # Draw one row from a pool
-def draw_row(number, commit, pool, taken):
+def draw_row(number, commit, pool, taken, folders=RTL_FOLDERS):
     generator = random.Random(SEED * 1000 + number)
-    lines = candidates(commit, pool, taken)
+    lines = candidates(commit, pool, taken, folders)
     if not lines:
         raise SystemExit(f"draw: no candidate lines in the {pool} pool")
     path, index, raw, sites, check = generator.choice(lines)
@@ -520,6 +523,8 @@ def main():
     parser = argparse.ArgumentParser(description="append drawn faults to the table")
     parser.add_argument("--rtl", type=int, default=0, help="rows to draw in RTL")
     parser.add_argument("--flow", type=int, default=0, help="rows to draw in constraints or flow settings")
+    parser.add_argument("--folder", action="append", choices=RTL_FOLDERS + OPTIONAL_FOLDERS,
+                        help="draw the RTL rows from this folder only, repeatable")
     parser.add_argument("--commit", default="HEAD")
     parser.add_argument("--dry-run", action="store_true")
     parser.add_argument("--table", type=Path, default=TABLE)
@@ -530,13 +535,16 @@ def main():
     rows = table["fault"]
     taken = {(row["file"], row["text"]) for row in rows}
     first = len(rows)
+    folders = tuple(args.folder) if args.folder else RTL_FOLDERS
     print(f"draw: {len(rows)} rows in the table, drawing from {commit[:12]}", flush=True)
+    if args.rtl:
+        print(f"draw: RTL rows from {', '.join(folders)}", flush=True)
 
     # Draw the RTL rows, then the constraint and flow rows
     for pool, count in (("rtl", args.rtl), ("flow", args.flow)):
         for _ in range(count):
             number = max((row["id"] for row in rows), default=0) + 1
-            row = draw_row(number, commit, pool, taken)
+            row = draw_row(number, commit, pool, taken, folders)
             rows.append(row)
             taken.add((row["file"], row["text"]))
             print(f"draw: row {number}: {row['file']}:{row['line']} {row['operator']}, "
