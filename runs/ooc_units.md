@@ -54,3 +54,23 @@ clock by 20 % or more.
 The estimator's seed 1 did not leave the static placer's spreading phase
 within 20 minutes and was stopped; seed 2 met its target. The same
 behaviour was seen on seeds 1 and 3 while the unit was written.
+
+## Variant B
+
+Variant B was timed alone with `syn/ooc.sh` at 164 MHz on both its clocks,
+top `variant_b`, with the shell combiner's files that it instantiates for
+beam 1.
+
+| Unit top | Seed | Target (MHz) | Datapath (MHz) | Control (MHz) | Result | LUTs | FFs | EBR | Multipliers |
+|---|---|---|---|---|---|---|---|---|---|
+| variant_b | 1 | 164 | 174.76 | 212.45 | met | 3,418 | 4,531 | 24 | 8 |
+| variant_b | 2 | 164 | 175.90 | 179.73 | met | 3,418 | 4,531 | 24 | 8 |
+
+LUTs here are the placed TRELLIS_COMB cells. The first version did not get
+through the static placer: EBR overlap stayed between 33 and 40 % and the
+runs were stopped. Registering each EBR output on its own fixed that. The
+next runs reached 165.6 and 169.5 MHz, limited by a bypass multiplexer that
+Yosys had put behind every EBR output for read-during-write. The banks are
+never read and written at the same word in one cycle, which a simulation
+assertion in the reorder checks, so they are marked `no_rw_check`, and the
+multiplexer went away.
