@@ -23,7 +23,9 @@ FREQUENCY NET "clk_tx" 125 MHZ;
 LOCATE COMP "link_l_clk" SITE "H2";
 IOBUF PORT "link_l_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "link_l_clk" 245.76 MHZ;
-FREQUENCY NET "clk_link_l" 122.88 MHZ;
+# The divided link clocks have no net in the top level, so they are named by
+# their path in the joined netlist
+FREQUENCY NET "u_link.side[0].link.link_clk" 122.88 MHZ;
 
 LOCATE COMP "link_l_frame" SITE "J4";
 LOCATE COMP "link_l_data[0]" SITE "J3";
@@ -48,7 +50,7 @@ IOBUF PORT "link_l_data[7]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "link_r_clk" SITE "J20";
 IOBUF PORT "link_r_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "link_r_clk" 245.76 MHZ;
-FREQUENCY NET "clk_link_r" 122.88 MHZ;
+FREQUENCY NET "u_link.side[1].link.link_clk" 122.88 MHZ;
 
 LOCATE COMP "link_r_frame" SITE "J19";
 LOCATE COMP "link_r_data[0]" SITE "G19";

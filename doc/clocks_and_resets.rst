@@ -47,7 +47,7 @@ Clocks
      - oscillator PLL, CLKOP
      - both transmit MACs and RGMII outputs
    * - link L, link R
-     - ``clk_link_l``, ``clk_link_r``
+     - ``u_link.side[0].link.link_clk``, ``u_link.side[1].link.link_clk``
      - 122.88 MHz
      - 8.14 ns
      - forwarded clock through ECLKSYNCB and CLKDIVF
@@ -65,9 +65,12 @@ Clocks
      - PHY receive clock on PCLKT0_0 and PCLKT1_0
      - receive MACs
 
-The net names are those of the RTL top level, and the constraint file gives
-each of them a FREQUENCY. The forwarded clocks and the receive clocks are
-constrained at their ports.
+The constraint file gives each named net a FREQUENCY. The internal clocks are
+nets of the RTL top level. The link clocks come out of the CLKDIVF cells
+inside the link unit, so they are named by their path in the joined netlist.
+The forwarded clocks and the receive clocks are constrained at their ports.
+The flow checks every name of the constraint file against the joined netlist
+before placement (see Checking the names below).
 
 PLLs
 ----
@@ -267,7 +270,9 @@ leave reset, which takes a two-way handshake through the crossing's own
 synchronizers. A producer whose crossing is not ready drops what it offers,
 and a consumer sees no data, so no stale word or half-finished event passes.
 Events carry their slot number, never a bare toggle, so a reset on one side
-cannot put the other side one slot out of step.
+cannot put the other side one slot out of step. A two-flop synchronizer of a
+single level is reset with its destination only, because a level carries no
+event that a reset could cut in half.
 
 Clock crossings
 ---------------
@@ -291,6 +296,16 @@ Every other crossing net must stay below one destination period. Each net
 runs from a flop of the source straight to the first synchronizer flop, with
 no logic between.
 
+The FIFOs, handshakes and reset synchronizers are instances of the shared
+modules ``async_fifo``, ``handshake_sync`` and ``reset_sync``. A setting
+crossing (``setting_sync`` and control's ``control_setting_sync``) is a
+handshake that sends its word again whenever it changes. The two-flop
+synchronizers and the write count of the link FIFO are built in their units,
+and the routed check knows each of them by its register. The last column
+gives the instances of each row as paths in the joined netlist, where ``*``
+stands for any part of the path. The routed check reads this column, so you
+must add a row or a path here for every new crossing.
+
 .. list-table::
    :header-rows: 1
 
@@ -300,169 +315,249 @@ no logic between.
      - Mechanism
      - On a reset of either side
      - Bound
+     - Instances
    * - link L, link R
      - datapath
      - link FIFO, 512 words of ``link_word_t``
      - gray-pointer FIFO, EBR
      - both ends cleared, side reads zeros
      - 8.14 ns
-   * - link L, link R pad clock
+     - ``*.core.fifo``
+   * - link L, link R
+     - datapath
+     - write count for the fill level of the link FIFO
+     - gray-coded count, two-flop synchronizer
+     - count cleared on both sides with the FIFO
+     - 8.14 ns
+     - ``*.reader.write_sync``
+   * - link L, link R
      - datapath
      - clock presence for the link monitor
      - top bit of the presence counter, two-flop synchronizer
      - the counter has no reset
      - 8.14 ns
-   * - datapath
+     - ``*.monitor.presence_sync``
+   * - datapath, control
      - link L, link R
-     - ECLKSYNCB STOP, CLKDIVF RST, link domain reset
+     - link domain reset and the writer's FIFO clear
      - asynchronous assertion, synchronous release
      - asserted
      - none
-   * - datapath
-     - link L, link R
-     - start of alignment and its end
-     - handshake
-     - request dropped
-     - 8.14 ns
+     - ``*.core.link_reset``, ``*.core.write_reset``
    * - link L, link R
      - datapath
-     - lanes aligned, with the lane flags
+     - FIFO clear of the link reader
+     - asynchronous assertion, synchronous release
+     - asserted
+     - none
+     - ``*.core.read_reset``
+   * - datapath
+     - edge L, edge R
+     - ECLKSYNCB STOP and CLKDIVF RST
+     - asynchronous inputs of the clock cells, RST changed only while STOP
+       holds the edge clock (Restart sequence)
+     - not applicable
+     - none
+     - none
+   * - datapath
+     - link L, link R
+     - start of alignment and its end, as two levels
+     - two-flop synchronizer on each level
+     - the link domain is held in reset
+     - 8.14 ns
+     - ``*.deskew.align_sync``, ``*.deskew.run_sync``
+   * - link L, link R
+     - datapath
+     - aligned flag with the lane flags
      - handshake, quasi-static word
      - flags read as not aligned
      - 8.14 ns
+     - ``*.monitor.alignment_crossing.crossing``
    * - datapath
      - control
-     - training on and off requests to the SPI master
-     - handshake
-     - request dropped, transaction not sent
+     - training request with its on or off choice, to the SPI master
+     - handshake, quasi-static word
+     - request reads low, sent again after the reset
      - 16.28 ns
+     - ``*.spi.request_crossing.crossing``
+   * - control
+     - datapath
+     - done level of the SPI master, to the monitor
+     - handshake, quasi-static word
+     - done reads low, sent again after the reset
+     - 8.14 ns
+     - ``*.spi.done_crossing.crossing``
+   * - control
+     - datapath
+     - SOFT_RESET link bits, for the monitor
+     - two-flop synchronizer
+     - not applicable
+     - 8.14 ns
+     - ``*.monitor.soft_sync``
    * - datapath
      - solver
      - estimator records
      - gray-pointer FIFO
      - both ends cleared, records lost
      - 8.14 ns
+     - ``*.record_fifo``
    * - solver
      - datapath
      - weights and bias shifts of each RB
      - dual-clock EBR, read only after the done event
      - RAM kept, done event lost
      - none
+     - none
    * - solver
      - datapath
      - done event with its slot number
      - gray-pointer FIFO, four entries
      - both ends cleared, event dropped, the equalizer deadline applies
-     - gray bits below 8.14 ns
+     - 8.14 ns
+     - ``*.done_fifo``
    * - datapath
      - tx
      - frame store and frame tokens, per port
      - dual-clock EBR for the store, gray-pointer FIFO for the tokens
      - both ends cleared, frame on the wire cut with TX_ER
      - 8.00 ns
+     - ``*.token_fifo``
    * - tx
      - datapath
      - frame store slots released, per port
      - gray-pointer FIFO
      - both ends cleared
      - 8.00 ns
+     - ``*.release_fifo``
    * - rx0, rx1
      - control
      - received DU fragments
      - gray-pointer FIFO
      - both ends cleared, assembly abandoned
      - 8.00 ns
+     - ``*.message_fifo``
    * - rx0, rx1
      - control
-     - in-band link status and good-frame events for the silence timer
-     - handshake
+     - in-band link status for the silence timer
+     - handshake, quasi-static word
      - status reads link down
      - 16.28 ns
-   * - rx0, rx1 pad clock
+     - ``*.status_crossing.crossing``
+   * - rx0, rx1
      - control
      - RXC presence
      - top bit of the presence counter, two-flop synchronizer
      - the counter has no reset
      - 16.28 ns
+     - ``*.presence_sync``
    * - control
      - datapath
      - allocation maps, weights, signatures and DMRS references
      - dual-clock EBR, each bank read only after its tag
      - write dropped while the datapath is in reset
      - none
+     - none
    * - control
      - datapath
-     - slot tags of the table banks
-     - handshake, quasi-static tag
-     - tag reads as missing
+     - slot tags of the table banks, one bank at a time
+     - handshake, quasi-static word
+     - tags read as missing
      - 8.14 ns
+     - ``*.tag_crossing``
    * - control
      - datapath
      - path gains, link offsets, CP mode, timer load values, failover port
      - handshake, quasi-static word
      - previous value kept by control, sent again after the reset
      - 8.14 ns
+     - ``*.datapath_settings.crossing``
    * - control
      - solver
      - smoothing shift
      - handshake, quasi-static word
      - sent again after the reset
      - 10.85 ns
+     - ``*.shift_crossing.crossing``
    * - control
      - tx
      - MAC addresses and EtherType
      - handshake, quasi-static word
      - sent again after the reset
      - 8.00 ns
+     - ``*.tx_settings.crossing``
    * - control
      - rx0, rx1
      - EtherType
      - handshake, quasi-static word
      - sent again after the reset
      - 8.00 ns
+     - ``*.ethertype_crossing.crossing``
    * - datapath
      - control
-     - slot start with frame, slot and bank numbers
+     - slot start with frame, slot and bank numbers, and link status
      - handshake, quasi-static word
      - timer reads as stopped
      - 16.28 ns
+     - ``*.dp_status_crossing.crossing``
+   * - control
+     - datapath, tx, rx0, rx1
+     - counter and status read requests
+     - handshake per read, quasi-static address
+     - read returns 0
+     - 8.00 ns
+     - ``*_counters.request_crossing``, ``*.status.request_crossing``
    * - datapath, tx, rx0, rx1
      - control
-     - counter copies, link and timer status
+     - counter copies and status words
      - handshake per read, quasi-static copy
      - read returns 0
      - 16.28 ns
+     - ``*_counters.reply_crossing``, ``*.status.reply_crossing``
    * - datapath, tx, rx0, rx1
      - control
-     - interrupt events
-     - handshake
+     - interrupt events and good-frame events
+     - handshake, quasi-static flags
      - pending event dropped
      - 16.28 ns
+     - ``*_counters.flags_crossing``
    * - control
      - every other domain
-     - soft reset bits
+     - soft reset bits and control reset
      - asynchronous assertion, synchronous release
      - not applicable
      - none
+     - ``*.datapath_sync``, ``*.solver_sync``, ``*.tx_sync``, ``*.rx0_sync``,
+       ``*.rx1_sync``
+   * - every domain
+     - control
+     - reset state of each domain and lost flags of both links, for
+       RESET_STATUS
+     - two-flop synchronizer on each bit, each bit a flop of its domain
+     - not applicable
+     - 16.28 ns
+     - ``*.in_reset_sync``
    * - both PLLs
      - every domain they clock
      - lock
-     - asynchronous assertion, synchronous release, and a two-flop
-       synchronizer into control for RESET_STATUS
+     - asynchronous assertion, synchronous release, and a two-flop synchronizer
+       into control for RESET_STATUS
      - not applicable
-     - 16.28 ns
+     - none, nextpnr does not time the LOCK output
+     - ``*.lock_sync``
    * - ``slot_sync`` pin
-     - datapath
+     - datapath, control
      - slot sync
      - two-flop synchronizer
      - not applicable
      - 8.14 ns
+     - ``*slot_sync_stages``
    * - ``qspi_sck``, ``qspi_cs_n``, ``qspi_io`` pins
      - control
      - QSPI slave, sampled with equal synchronizers on all six inputs
      - two-flop synchronizers
      - not applicable
      - 16.28 ns
+     - ``*.sck_sync``, ``*.cs_sync``, ``*.io_sync``
 
 Three interfaces need no crossing. The transceiver SPI and MDIO masters make
 SCLK and MDC from the control clock and sample MISO and MDIO in the control
@@ -477,6 +572,24 @@ takes IO in the control cycle in which it sees SCK rise. With every pad to
 first flop delay below 16.28 ns, the difference between the SCK and IO delays
 stays inside that window.
 
+Quasi-static words
+~~~~~~~~~~~~~~~~~~
+
+Every word of more than one bit that is sampled in another domain crosses
+in a ``handshake_sync``. Its source loads the held word only while both the
+request and the synchronized acknowledge are low, and the destination copies
+it after it has seen the request, so the word is still from the request
+until the acknowledge has fallen again. A simulation check in
+``handshake_sync`` reports an error if the held word changes in that time,
+in every unit testbench and in the top-level testbench. The link FIFO's write
+count is gray coded, and a simulation check in ``link_core`` reports any
+step that changes more than one bit.
+
+The table banks and the solver's weights RAM are words in dual-clock RAM.
+They rely on the order of tag writes and done events described in
+Specification, and no simulation check watches a bank being written while
+it is read.
+
 Checking the bounds
 -------------------
 
@@ -487,20 +600,20 @@ JSON that nextpnr read with ``--json``. The report gives the routed delay from
 every net's driver to each of its sinks, and the netlist gives the cells, the
 clock of every flop and the register names. The script fails when more than
 1 % of the report's flops are missing from the netlist, because the two files
-then come from different runs. For the control unit out of context, you run:
+then come from different runs. The image flow runs it after every place and
+route. For seed 1 of variant A you can run it yourself with:
 
 .. code-block:: sh
 
-   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-     --json control.json --freq 82 --seed 1 --placer static \
-     --report report.json --detailed-timing-report
-   python3 syn/check_crossings.py report.json control.json \
-     --clock clk=61.44 --clock dp_clk=122.88 --clock tx_clk=125 \
-     --clock 'rx_clk[0]=125' --clock 'rx_clk[1]=125'
+   python3 syn/check_crossings.py build/syn/a/seed1/report.json \
+     build/syn/a/image.json --lpf constraints/ulc.lpf
 
-The script knows the clock nets of this plan by name. You give the frequency
-of any other clock net, such as a port clock of an out-of-context run, with
-``--clock``. A crossing net whose clock has no period fails.
+The clock periods come from the FREQUENCY lines of the constraint file,
+whose names the script resolves in the netlist as nextpnr does, by any name
+of the net. You give the frequency of any other clock net, such as a port
+clock of an out-of-context run, with ``--clock NET=MHZ``. A crossing net
+whose clock has no period fails, and so does a FREQUENCY whose name is not
+in the netlist.
 
 The script finds every instance of ``async_fifo``, ``handshake_sync`` and
 ``reset_sync`` by the names of its synchronizer registers. For each crossing
@@ -511,19 +624,29 @@ one destination period for a handshake level or a quasi-static word. A
 reset assertion that reaches an instance from another domain is listed with
 its longest delay and is not bounded.
 
-A two-flop synchronizer outside these modules is checked only when you name
-its first stage with ``--synchronizer``, as a dotted register path with
-``[0]`` for the first half of a two-stage array. Its input must come from a
-pin or from a flop of another clock, within one destination period. In an
-out-of-context run the net from an input port has no entry in the report, so
-a pin synchronizer (such as the slot sync and QSPI inputs of control) fails
-there and can be checked only on the full image.
+The synchronizers and the gray count built outside these modules are
+declared in the script by the end of their register path and the size of
+their first stage. The first stage must be fed straight from a flop of
+another clock, a pin or a PLL output, within one destination period, and the
+gray count within the shorter period. nextpnr reports no delay from a PLL's
+LOCK output, so the lock synchronizer is checked only for being fed straight
+by the PLL and is listed as not timed. With ``--lpf`` every declared crossing
+must be found. Out of context a synchronizer fed by an input port has no
+routed arrival, so it is listed as not checked and is left to the full
+image. ``--synchronizer`` adds a first stage by its dotted register path,
+with ``[0]`` for the first half of a two-stage array.
 
-Finally the script traces the data, clock enable and reset inputs of every
+The script then traces the data, clock enable and reset inputs of every
 other flop back through logic. A flop that is reached from a flop of another
-clock fails as a crossing outside the crossing modules. Note that the script
-does not read the crossing list above, so a crossing that the list lacks
-passes if it is built from a crossing module.
+clock fails as a crossing outside the crossing modules.
+
+Finally every crossing found must match one row of the crossing list above
+by its Instances column, where the longest matching path decides. The row's
+Mechanism must name the crossing's mechanism, and the row's Bound must equal
+the smallest bound that the script applies to the row's gray pointers,
+quasi-static words or synchronizers. A crossing that matches no row fails.
+A row that matches nothing in the netlist is reported, which is expected for
+the variant A rows in variant B.
 
 ``--expect`` names an instance that must be found, and ``--table`` names the
 Markdown table for the run record, which is otherwise ``crossings.md`` beside
@@ -532,26 +655,42 @@ slack and exits with 1 on any failure, on a report without
 ``detailed_net_timings`` or with an entry it cannot parse, and on a netlist
 with no crossing instance.
 
-The script has been run on the solver and control units out of context, with
-the results below. The control run covers its 19 handshake instances but not
-its synchronizers on input ports. The script has not yet been run on the full
-image, so no bound of the full image has been checked.
+The check passes on variant A placed and routed on seeds 1 and 2, with 53
+crossing instances and 18 declared crossings. The least slack of each kind
+is given below. The two PLL lock bits are not timed, and the reset
+assertions are listed without a bound. The check has not been run on a
+routed variant B image.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Run
-     - Crossing nets
-     - Least slack
-     - Result
-   * - solver
-     - 123 MHz, seed 1
-     - 30
-     - 7.023 ns (gray pointer of the record FIFO)
-     - pass
-   * - control
-     - 82 MHz, seed 1
-     - 720
-     - 6.054 ns (EtherType word to the rx1 domain)
-     - pass
+   * - Kind
+     - Nets
+     - Least slack, seed 1
+     - Least slack, seed 2
+   * - gray pointer
+     - 138
+     - 6.413 ns
+     - 6.566 ns
+   * - handshake level
+     - 144
+     - 5.932 ns
+     - 6.233 ns
+   * - quasi-static word
+     - 761
+     - 5.658 ns
+     - 5.493 ns
+   * - two-flop synchronizer
+     - 27
+     - 3.583 ns (``slot_sync`` pad to its first flop)
+     - 3.545 ns (the same)
+
+Checking the names
+------------------
+
+nextpnr only warns about a FREQUENCY, LOCATE or IOBUF line whose name is not
+in the design, and then ignores it. ``syn/check_constraints.py`` therefore
+reads the constraint file and the joined netlist before placement, and fails
+on any line that it cannot parse, on a LOCATE or IOBUF whose port is not a
+port of the top level, and on a FREQUENCY whose port or net is not in the
+netlist. The image flow runs it before every nextpnr run of both variants.

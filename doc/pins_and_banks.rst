@@ -249,9 +249,12 @@ The constraint file is arranged by clock and interface. Each input clock has
 its LOCATE, IOBUF and FREQUENCY statements together, followed by the ports
 that it clocks. The derived clocks are constrained by net name, so the RTL top
 level must declare the clock nets ``clk_datapath``, ``clk_solver``,
-``clk_control``, ``clk_tx``, ``clk_link_l`` and ``clk_link_r``. nextpnr only
-warns and drops the constraint when a named net is missing, so the flow must
-treat the warning "does not exist in design" as an error. LVDS inputs
+``clk_control`` and ``clk_tx``. The link clocks are named by their path in
+the joined netlist, ``u_link.side[0].link.link_clk`` and
+``u_link.side[1].link.link_clk``. nextpnr only warns and drops a constraint
+whose name is missing, so the image flow runs ``syn/check_constraints.py``
+before nextpnr and fails on any such name (Clock and reset plan, Checking the
+names). LVDS inputs
 use IO_TYPE=LVDS (nextpnr-ecp5's name for the 2.5 V standard) with
 DIFFRESISTOR=100, and every other port uses LVCMOS25. Outputs set only
 SLEWRATE, because nextpnr-ecp5 sets DRIVE only on 3.3 V pins.

@@ -5,20 +5,12 @@ import json
 import os
 import re
 import sys
+from pathlib import Path
 
-# Clocks of the clock and reset plan, in MHz
-PLAN_CLOCKS = {
-    "clk_datapath": 122.88,
-    "clk_solver": 92.16,
-    "clk_control": 61.44,
-    "clk_tx": 125.0,
-    "clk_link_l": 122.88,
-    "clk_link_r": 122.88,
-    "link_l_clk": 245.76,
-    "link_r_clk": 245.76,
-    "rgmii0_rxc": 125.0,
-    "rgmii1_rxc": 125.0,
-}
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_pins import parse_lpf  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 GRAY = "gray pointer"
 LEVEL = "handshake level"
@@ -61,11 +53,51 @@ ANCHORS = {
     "reset_sync": ({"stages"}, {"rst_out"}),
 }
 
+# Crossings built outside the shared modules, each found by the path ending
+# and the size of its first synchronizer stage. A synchronizer takes a level
+# from a flop of another clock, a pin or a PLL output. A gray count names its
+# source register relative to the path in front of the destination. nextpnr
+# reports no delay from a PLL's LOCK output, so that synchronizer is checked
+# for its structure only and listed as not timed.
+DECLARED = [
+    {"name": "link write count", "kind": GRAY, "register": ("reader", "write_sync"),
+     "stages": 2, "width": 10, "source": ("write_gray",)},
+    {"name": "link clock presence", "kind": SYNCHRONIZER, "register": ("monitor", "presence_sync"),
+     "stages": 3, "width": 1},
+    {"name": "link soft reset", "kind": SYNCHRONIZER, "register": ("monitor", "soft_sync"),
+     "stages": 2, "width": 1},
+    {"name": "alignment request", "kind": SYNCHRONIZER, "register": ("deskew", "align_sync"),
+     "stages": 2, "width": 1},
+    {"name": "run request", "kind": SYNCHRONIZER, "register": ("deskew", "run_sync"),
+     "stages": 2, "width": 1},
+    {"name": "domain reset status", "kind": SYNCHRONIZER, "register": ("in_reset_sync",),
+     "stages": 2, "width": 7},
+    {"name": "PLL lock", "kind": SYNCHRONIZER, "register": ("lock_sync",), "stages": 2, "width": 2,
+     "timed": False},
+    {"name": "RXC presence", "kind": SYNCHRONIZER, "register": ("presence_sync",),
+     "stages": 3, "width": 2},
+    {"name": "slot sync to the datapath", "kind": SYNCHRONIZER, "register": ("slot_sync_stages",),
+     "stages": 3, "width": 1},
+    {"name": "slot sync to control", "kind": SYNCHRONIZER, "register": ("slot_sync_stages",),
+     "stages": 2, "width": 1},
+    {"name": "QSPI clock", "kind": SYNCHRONIZER, "register": ("sck_sync",), "stages": 2, "width": 1},
+    {"name": "QSPI select", "kind": SYNCHRONIZER, "register": ("cs_sync",), "stages": 2, "width": 1},
+    {"name": "QSPI data", "kind": SYNCHRONIZER, "register": ("io_sync",), "stages": 2, "width": 4},
+]
+
+# Word that the crossing list's Mechanism column must hold for each module
+MECHANISMS = {"async_fifo": "gray", "handshake_sync": "handshake", "reset_sync": "asynchronous assertion",
+              GRAY: "gray", SYNCHRONIZER: "synchronizer"}
+
+# Kinds whose bound the crossing list's Bound column gives
+LISTED_BOUNDS = {"async_fifo": GRAY, "handshake_sync": WORD, GRAY: GRAY, SYNCHRONIZER: SYNCHRONIZER}
+
 DATA_PORTS = {"M", "DI"}
 FLOP_PORTS = {"M", "DI", "CE", "LSR"}
 
-# Input buffers that a pin synchronizer may follow
-PADS = ("TRELLIS_IO", "IB", "BB")
+# Cells that drive a synchronizer without a clock of their own
+PADS = ("TRELLIS_IO", "IB", "BB", "$_TBUF_")
+PLLS = ("EHXPLLL",)
 
 # Cells that pass a value on within one cycle
 LOGIC = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
@@ -86,19 +118,6 @@ def load_json(path, what):
             return json.load(handle)
     except (OSError, ValueError) as error:
         fail_now(f"cannot read the {what} {path}: {error}")
-
-
-def parse_clocks(pairs):
-    clocks = dict(PLAN_CLOCKS)
-    for pair in pairs:
-        name, _, value = pair.partition("=")
-        try:
-            clocks[name] = float(value)
-        except ValueError:
-            fail_now(f"--clock wants NET=MHZ, not {pair}")
-        if clocks[name] <= 0:
-            fail_now(f"--clock {pair} is not a frequency")
-    return {name: 1000.0 / mhz for name, mhz in clocks.items()}
 
 
 def read_netlist(netlist):
@@ -135,11 +154,58 @@ def read_netlist(netlist):
     return top, flop_of_bit, registers, instances
 
 
+def net_bits(top, name):
+    """Bits of a net name or of one bit of a bus, as nextpnr resolves a constraint"""
+    netnames = top.get("netnames", {})
+    if name in netnames:
+        bits = netnames[name]["bits"]
+        return bits if len(bits) == 1 else None
+    match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    if match and match.group(1) in netnames:
+        net = netnames[match.group(1)]
+        index = int(match.group(2)) - net.get("offset", 0)
+        if 0 <= index < len(net["bits"]):
+            return [net["bits"][index]]
+    return None
+
+
+def clock_periods(top, lpf, pairs, failures):
+    """Period in ns of every constrained clock bit, with the name that constrains it"""
+    constraints = []
+    if lpf:
+        errors = []
+        try:
+            _, _, frequencies = parse_lpf(lpf, errors)
+        except OSError as error:
+            fail_now(f"cannot read the constraints {lpf}: {error}")
+        failures += [f"{lpf}: {error}" for error in errors]
+        constraints += [(name, float(value), f"{lpf.name} FREQUENCY {kind}") for kind, name, value in frequencies]
+    for pair in pairs:
+        name, _, value = pair.partition("=")
+        try:
+            megahertz = float(value)
+        except ValueError:
+            fail_now(f"--clock wants NET=MHZ, not {pair}")
+        if megahertz <= 0:
+            fail_now(f"--clock {pair} is not a frequency")
+        constraints.append((name, megahertz, "--clock"))
+
+    periods = {}
+    for name, megahertz, origin in constraints:
+        bits = net_bits(top, name)
+        if bits is None or isinstance(bits[0], str):
+            failures.append(f"{origin} names {name}, which is not a net of the netlist")
+            continue
+        periods[bits[0]] = (name, 1000.0 / megahertz)
+    return periods
+
+
 class Cones:
     """Launch clocks of a flop input, found by walking back through logic"""
 
-    def __init__(self, top):
+    def __init__(self, top, periods):
         self.cells = top["cells"]
+        self.periods = periods
         self.driver = {}
         for name, cell in self.cells.items():
             for port, bits in cell.get("connections", {}).items():
@@ -156,12 +222,14 @@ class Cones:
         bits = self.cells[cell].get("connections", {}).get("CLK", [])
         return bits[0] if bits else None
 
-    def clock_name(self, bit, known):
+    def clock_name(self, bit):
+        if bit in self.periods:
+            return self.periods[bit][0]
         names = self.names.get(bit, [])
-        for name in names:
-            if name in known:
-                return name
         return min(names, key=lambda name: (name.count("."), len(name))) if names else f"net {bit}"
+
+    def period(self, bit):
+        return self.periods[bit][1] if bit in self.periods else None
 
     def sources(self, cell, port):
         # A flop fed through M in the routed design is fed through DI in the netlist
@@ -224,15 +292,14 @@ def read_report(report):
     return arrivals
 
 
-def register_bits(registers, instance, register):
-    name, stage = register
-    bits = registers.get(instance + (name,))
+def register_bits(registers, path, stage=None, stages=2):
+    bits = registers.get(path)
     if bits is None:
         return None
     if stage is None:
         return bits
-    width = len(bits) // 2
-    if width == 0 or len(bits) != 2 * width:
+    width = len(bits) // stages
+    if width == 0 or len(bits) != stages * width:
         return None
     return bits[stage * width:(stage + 1) * width]
 
@@ -241,10 +308,10 @@ def instance_label(instance):
     return ".".join(instance) or "(top)"
 
 
-def new_group(instance, crossing, kind):
-    return {"instance": instance_label(instance), "crossing": crossing, "kind": kind,
+def new_group(instance, crossing, kind, mechanism):
+    return {"instance": instance_label(instance), "crossing": crossing, "kind": kind, "mechanism": mechanism,
             "nets": 0, "constant": 0, "same_clock": 0, "misses": 0, "worst": None,
-            "bound": None, "launch": set(), "capture": set()}
+            "bound": None, "launch": set(), "capture": set(), "row": None}
 
 
 def label(instance, name, stage=None, index=None):
@@ -256,30 +323,91 @@ def label(instance, name, stage=None, index=None):
     return text
 
 
+def table_rows(lines, start):
+    rows, row = [], None
+    for line in lines[start + 1:]:
+        if line and not line.startswith(" "):
+            break
+        if line.startswith("   * - "):
+            row = [line[7:].strip()]
+            rows.append(row)
+        elif line.startswith("     - ") and row is not None:
+            row.append(line[7:].strip())
+        elif line.startswith("       ") and row is not None:
+            row[-1] += " " + line.strip()
+    return rows
+
+
+def read_crossing_list(path):
+    """Rows of the crossing list with their instance patterns"""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail_now(f"cannot read the crossing list {path}: {error}")
+    heading = next((index for index in range(len(lines) - 1)
+                    if lines[index] == "Clock crossings" and set(lines[index + 1]) == {"-"}), None)
+    if heading is None:
+        fail_now(f"{path} has no section Clock crossings")
+    start = next((index for index in range(heading, len(lines))
+                  if lines[index].startswith(".. list-table::")), None)
+    rows = table_rows(lines, start) if start is not None else []
+    header = rows[0] if rows else []
+    wanted = ("From", "To", "Mechanism", "Bound", "Instances")
+    if any(column not in header for column in wanted):
+        fail_now(f"{path}: the crossing list lacks one of the columns {', '.join(wanted)}")
+    columns = {column: header.index(column) for column in wanted}
+
+    entries = []
+    for number, cells in enumerate(rows[1:], start=1):
+        if len(cells) != len(header):
+            fail_now(f"{path}: crossing row {number} has {len(cells)} cells, not {len(header)}")
+        patterns = re.findall(r"``([^`]+)``", cells[columns["Instances"]])
+        bound = re.search(r"(\d+\.\d+) ns", cells[columns["Bound"]])
+        entries.append({
+            "number": number,
+            "text": f"{cells[columns['From']]} to {cells[columns['To']]}",
+            "mechanism": cells[columns["Mechanism"]].lower(),
+            "bound": float(bound.group(1)) if bound else None,
+            "patterns": [(len(pattern), re.compile(".*".join(re.escape(part) for part in pattern.split("*")) + "$"))
+                         for pattern in patterns],
+            "used": 0})
+    return entries
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check every clock crossing net of a routed "
                                                  "nextpnr-ecp5 design against its bound.")
     parser.add_argument("report", help="nextpnr JSON report written with --detailed-timing-report")
     parser.add_argument("netlist", help="netlist JSON that nextpnr read with --json")
+    parser.add_argument("--lpf", help="constraint file whose FREQUENCY lines give the clock periods; "
+                                      "with it every declared crossing must be found")
     parser.add_argument("--clock", action="append", default=[], metavar="NET=MHZ",
-                        help="frequency of a clock net that the plan does not name")
+                        help="frequency of a clock net that no constraint file gives")
+    parser.add_argument("--plan", default=os.path.join(ROOT, "doc", "clocks_and_resets.rst"),
+                        help="document with the crossing list")
     parser.add_argument("--synchronizer", action="append", default=[], metavar="REGISTER",
-                        help="first stage of a synchronizer outside the crossing modules, as a "
-                             "dotted path, with [0] for the first half of a two-stage array")
+                        help="first stage of a further synchronizer, as a dotted path, with [0] "
+                             "for the first half of a two-stage array")
     parser.add_argument("--expect", action="append", default=[], metavar="INSTANCE",
                         help="crossing instance that must be found, as a dotted path")
     parser.add_argument("--table", help="Markdown table for the run record, by default "
                                         "crossings.md beside the report")
     arguments = parser.parse_args()
 
-    periods = parse_clocks(arguments.clock)
-
-    # Read the routed timing and the netlist
+    # Read the routed timing, the netlist, the clocks and the crossing list
     print(f"crossings: reading {arguments.report}", flush=True)
     arrivals = read_report(load_json(arguments.report, "report"))
     print(f"crossings: reading {arguments.netlist}", flush=True)
     top, flop_of_bit, registers, instances = read_netlist(load_json(arguments.netlist, "netlist"))
-    cones = Cones(top)
+    failures = []
+    lpf = Path(arguments.lpf) if arguments.lpf else None
+    periods = clock_periods(top, lpf, arguments.clock, failures)
+    print(f"crossings: {count(len(periods), 'clock')} with a period "
+          f"({', '.join(name for name, _ in sorted(periods.values()))})")
+    cones = Cones(top, periods)
+    print(f"crossings: reading the crossing list in {arguments.plan}", flush=True)
+    crossing_list = read_crossing_list(arguments.plan)
 
     # Check that both files come from one run, by the flops, which nextpnr keeps by name
     # except where it packs one into an I/O cell
@@ -297,7 +425,6 @@ def main():
     found = ", ".join(f"{instance_label(path)} {module}" for path, module in sorted(instances.items()))
     print(f"crossings: {count(len(instances), 'crossing instance')} ({found})", flush=True)
 
-    failures = []
     for expected in arguments.expect:
         if tuple(expected.split(".")) not in instances:
             failures.append(f"expected crossing instance {expected} is not in the netlist")
@@ -305,13 +432,19 @@ def main():
     groups = []
     claimed = set()
 
+    def bound_of(kind, launch_net, capture_net):
+        launch, capture = cones.period(launch_net), cones.period(capture_net)
+        if kind == GRAY:
+            return min(launch, capture) if launch and capture else None
+        return capture
+
     # Check the nets of every crossing
     for instance, module in sorted(instances.items()):
         for crossing, kind, source, destination in CROSSINGS[module]:
-            group = new_group(instance, crossing, kind)
+            group = new_group(instance, crossing, kind, module)
             groups.append(group)
-            source_bits = register_bits(registers, instance, source)
-            destination_bits = register_bits(registers, instance, destination)
+            source_bits = register_bits(registers, instance + (source[0],), source[1])
+            destination_bits = register_bits(registers, instance + (destination[0],), destination[1])
             if source_bits is None or destination_bits is None:
                 missing = source if source_bits is None else destination
                 failures.append(f"{label(instance, *missing)} is not in the netlist")
@@ -362,8 +495,8 @@ def main():
                 delay = max(entry["delay"] for entry in direct)
                 launch_net = cones.clock(source_cell)
                 capture_net = cones.clock(destination_cell)
-                launch = cones.clock_name(launch_net, periods)
-                capture = cones.clock_name(capture_net, periods)
+                launch = cones.clock_name(launch_net)
+                capture = cones.clock_name(capture_net)
                 group["nets"] += 1
                 group["launch"].add(launch)
                 group["capture"].add(capture)
@@ -373,15 +506,13 @@ def main():
                     continue
 
                 # Compare with the bound of its kind
-                missing = [clock for clock in (launch, capture) if clock not in periods]
-                if missing:
-                    failures.append(f"{name}: no period for clock {missing[0]}, give --clock")
+                unknown = [clock for clock, net in ((launch, launch_net), (capture, capture_net))
+                           if cones.period(net) is None]
+                if unknown:
+                    failures.append(f"{name}: no period for clock {unknown[0]}, give --lpf or --clock")
                     group["misses"] += 1
                     continue
-                if kind == GRAY:
-                    bound = min(periods[launch], periods[capture])
-                else:
-                    bound = periods[capture]
+                bound = bound_of(kind, launch_net, capture_net)
                 group["bound"] = bound if group["bound"] is None else min(group["bound"], bound)
                 if delay > bound:
                     failures.append(f"{name}: {delay:.3f} ns over its bound of {bound:.3f} ns "
@@ -394,7 +525,7 @@ def main():
             if bits is None:
                 failures.append(f"{label(instance, register)} is not in the netlist")
                 continue
-            group = new_group(instance, f"{register} reset", RESET)
+            group = new_group(instance, f"{register} reset", RESET, module)
             for bit in bits:
                 cell = flop_of_bit.get(bit)
                 if cell is None or not any(entry["port"] == "LSR" for entry in arrivals.get(cell, [])):
@@ -405,33 +536,81 @@ def main():
                 if not foreign:
                     continue
                 group["nets"] += len(foreign)
-                group["launch"] |= {cones.clock_name(clock, periods) for clock in foreign}
-                group["capture"].add(cones.clock_name(home, periods))
+                group["launch"] |= {cones.clock_name(clock) for clock in foreign}
+                group["capture"].add(cones.clock_name(home))
                 delay = max(entry["delay"] for entry in arrivals[cell] if entry["port"] == "LSR")
                 group["worst"] = max(group["worst"] or 0.0, delay)
             if group["nets"]:
                 groups.append(group)
 
-    # Check the synchronizers outside the crossing modules
+    # Find the declared synchronizers and gray counts
+    synchronizers = []
+    taken = set()
+    for declared in DECLARED:
+        size = declared["stages"] * declared["width"]
+        matches = [path for path, bits in sorted(registers.items())
+                   if path[-len(declared["register"]):] == declared["register"] and len(bits) == size
+                   and path not in taken]
+        if not matches and lpf:
+            failures.append(f"declared crossing {declared['name']} ({'.'.join(declared['register'])}, "
+                            f"{declared['stages']} stages of {declared['width']} bits) is not in the netlist")
+        for path in matches:
+            taken.add(path)
+            synchronizers.append((path, 0, declared))
     for text in arguments.synchronizer:
         match = re.fullmatch(r"(.+?)(?:\[([01])\])?", text)
         path = tuple(match.group(1).split("."))
-        stage = int(match.group(2)) if match.group(2) else None
-        group = new_group(path[:-1], f"{path[-1]} synchronizer", SYNCHRONIZER)
+        synchronizers.append((path, int(match.group(2)) if match.group(2) else None,
+                              {"name": "named synchronizer", "kind": SYNCHRONIZER, "stages": 2}))
+
+    # Check each declared crossing's first stage. Out of context, a stage fed
+    # by an input port has no routed arrival and is left to the full image.
+    unchecked = []
+    for path, stage, declared in synchronizers:
+        kind = declared["kind"]
+        group = new_group(path, declared["name"], kind, kind)
         groups.append(group)
-        bits = register_bits(registers, path[:-1], (path[-1], stage))
+        bits = register_bits(registers, path, stage, declared["stages"])
         if bits is None:
-            failures.append(f"synchronizer {text} is not in the netlist")
+            failures.append(f"{declared['name']} {'.'.join(path)} is not in the netlist")
             group["misses"] += 1
             continue
+        sources = None
+        if "source" in declared:
+            prefix = path[:-len(declared["register"])]
+            sources = registers.get(prefix + declared["source"])
+            if sources is None or len(sources) != len(bits):
+                failures.append(f"{declared['name']} source {'.'.join(prefix + declared['source'])} "
+                                f"is not in the netlist or differs in width")
+                group["misses"] += 1
+                continue
 
         for index, bit in enumerate(bits):
-            name = f"{text}[{index}]"
+            name = f"{'.'.join(path)}[{index}]"
             if isinstance(bit, str):
                 group["constant"] += 1
                 continue
             cell = flop_of_bit.get(bit)
             entries = [entry for entry in arrivals.get(cell, []) if entry["port"] in DATA_PORTS]
+            if cell is not None and not declared.get("timed", True):
+                inputs = top["cells"][cell]["connections"].get("DI", [])
+                feeder = cones.driver.get(inputs[0]) if inputs else None
+                if feeder is None and not lpf:
+                    unchecked.append(name)
+                    continue
+                if feeder is None or top["cells"][feeder].get("type") not in PLLS:
+                    failures.append(f"{name} is fed by {feeder or 'no cell'}, not straight by a PLL")
+                    group["misses"] += 1
+                    continue
+                group["nets"] += 1
+                group["untimed"] = True
+                group["launch"].add(f"{top['cells'][feeder]['type']} {feeder}")
+                group["capture"].add(cones.clock_name(cones.clock(cell)))
+                continue
+            if cell is not None and not entries and not lpf and \
+                    cones.driver.get(top["cells"][cell]["connections"]["DI"][0]) is None:
+                unchecked.append(name)
+                continue
             if cell is None or not entries:
                 failures.append(f"{name} has no {'flop' if cell is None else 'routed arrival'}")
                 group["misses"] += 1
@@ -439,38 +618,50 @@ def main():
             for entry in entries:
                 claimed.add((cell, entry["port"]))
 
-            # Accept a flop or a pin in front of the first stage, and nothing else
+            # Accept a flop, a pin or a PLL in front of the first stage, and nothing else
             inputs = top["cells"][cell]["connections"].get("DI", [])
             feeder = cones.driver.get(inputs[0]) if inputs else None
-            kind = top["cells"][feeder].get("type") if feeder else None
-            if kind not in (None, "TRELLIS_FF") + PADS:
-                failures.append(f"{name} is fed by {kind} {feeder}, not by a flop or a pin")
+            feeder_kind = top["cells"][feeder].get("type") if feeder else None
+            if feeder_kind not in (None, "TRELLIS_FF") + PADS + PLLS:
+                failures.append(f"{name} is fed by {feeder_kind} {feeder}, not by a flop, a pin or a PLL")
+                group["misses"] += 1
+                continue
+            if sources is not None and (feeder_kind != "TRELLIS_FF"
+                                        or top["cells"][feeder]["connections"]["Q"][0] != sources[index]):
+                failures.append(f"{name} is fed by {feeder}, not by its gray count "
+                                f"{'.'.join(path[:-len(declared['register'])] + declared['source'])}")
                 group["misses"] += 1
                 continue
             capture_net = cones.clock(cell)
-            capture = cones.clock_name(capture_net, periods)
-            launch = cones.clock_name(cones.clock(feeder), periods) if kind == "TRELLIS_FF" else "pin"
+            capture = cones.clock_name(capture_net)
+            launch_net = cones.clock(feeder) if feeder_kind == "TRELLIS_FF" else None
+            launch = cones.clock_name(launch_net) if launch_net is not None else "pin"
             delay = max(entry["delay"] for entry in entries)
             group["nets"] += 1
             group["launch"].add(launch)
             group["capture"].add(capture)
             group["worst"] = delay if group["worst"] is None else max(group["worst"], delay)
-            if kind == "TRELLIS_FF" and cones.clock(feeder) == capture_net:
+            if launch_net is not None and launch_net == capture_net:
                 failures.append(f"{name} is fed from its own clock {capture}")
                 group["misses"] += 1
                 continue
-            if capture not in periods:
-                failures.append(f"{name}: no period for clock {capture}, give --clock")
+            if cones.period(capture_net) is None or (kind == GRAY and cones.period(launch_net) is None):
+                unknown = capture if cones.period(capture_net) is None else launch
+                failures.append(f"{name}: no period for clock {unknown}, give --lpf or --clock")
                 group["misses"] += 1
                 continue
-            bound = periods[capture]
+            bound = bound_of(kind, launch_net, capture_net) if launch_net is not None else cones.period(capture_net)
             group["bound"] = bound if group["bound"] is None else min(group["bound"], bound)
             if delay > bound:
                 failures.append(f"{name}: {delay:.3f} ns over its bound of {bound:.3f} ns "
                                 f"({launch} to {capture})")
                 group["misses"] += 1
 
-    # Find crossings that no crossing module explains
+    if unchecked:
+        print(f"crossings: note {count(len(unchecked), 'synchronizer bit')} fed by an input port of this "
+              f"netlist not checked, because the report has no arrival from a port ({unchecked[0]})")
+
+    # Find crossings that nothing above explains
     print("crossings: looking for other crossings", flush=True)
     unlisted = []
     for cell, entries in sorted(arrivals.items()):
@@ -482,12 +673,49 @@ def main():
                 continue
             foreign = cones.sources(cell, port) - {home}
             if foreign:
-                launch = ", ".join(sorted(cones.clock_name(clock, periods) for clock in foreign))
+                launch = ", ".join(sorted(cones.clock_name(clock) for clock in foreign))
                 drivers = ", ".join(sorted({entry["driver"] for entry in entries if entry["port"] == port}))
-                unlisted.append(f"{drivers} ({launch}) -> {cell}.{port} "
-                                f"({cones.clock_name(home, periods)})")
+                unlisted.append(f"{drivers} ({launch}) -> {cell}.{port} ({cones.clock_name(home)})")
     for text in unlisted:
         failures.append(f"crossing outside the crossing modules: {text}")
+
+    # Match every crossing to one row of the crossing list, with its mechanism and bound
+    for group in groups:
+        if group["nets"] == 0 and group["kind"] == RESET:
+            continue
+        # Take the row with the longest matching pattern
+        path = "." + group["instance"]
+        scores = {row["number"]: max((length for length, pattern in row["patterns"] if pattern.match(path)),
+                                     default=0)
+                  for row in crossing_list}
+        best = max(scores.values())
+        rows = [row for row in crossing_list if best and scores[row["number"]] == best]
+        if len(rows) != 1:
+            failures.append(f"{group['instance']} {group['crossing']} matches "
+                            f"{'no row' if not rows else 'rows ' + ', '.join(str(row['number']) for row in rows)} "
+                            f"of the crossing list")
+            continue
+        row = rows[0]
+        row["used"] += 1
+        group["row"] = row["number"]
+        word = MECHANISMS[group["mechanism"]]
+        if word not in row["mechanism"]:
+            failures.append(f"{group['instance']} {group['crossing']} is built as a {word} crossing, "
+                            f"but row {row['number']} of the crossing list ({row['text']}) names none")
+        row.setdefault("bounds", set())
+        if group["bound"] is not None and LISTED_BOUNDS.get(group["mechanism"]) == group["kind"]:
+            row["bounds"].add(round(group["bound"], 2))
+    for row in crossing_list:
+        bounds = row.get("bounds", set())
+        if row["bound"] is not None and bounds and min(bounds) != round(row["bound"], 2):
+            failures.append(f"crossing row {row['number']} ({row['text']}) gives {row['bound']:.2f} ns, "
+                            f"the check bounds its nets by {min(bounds):.2f} ns")
+        if row["bound"] is None and bounds:
+            failures.append(f"crossing row {row['number']} ({row['text']}) gives no bound, "
+                            f"the check bounds its nets by {min(bounds):.2f} ns")
+    unused = [str(row["number"]) for row in crossing_list if row["patterns"] and not row["used"]]
+    print(f"crossings: {count(len(crossing_list) - len(unused), 'row')} of the crossing list matched"
+          + (f", rows {', '.join(unused)} found nothing in this netlist" if unused else ""))
 
     # Print one line per kind
     for kind in KINDS:
@@ -509,9 +737,11 @@ def main():
             print(f"crossings: {kind:21s} {count(nets, 'net'):>9s}, {misses} missed, none bounded, {verdict}")
             continue
         worst = min(bounded, key=lambda group: group["bound"] - group["worst"])
+        untimed = sum(group["nets"] for group in members if group.get("untimed"))
         print(f"crossings: {kind:21s} {count(nets, 'net'):>9s}, least slack "
               f"{worst['bound'] - worst['worst']:.3f} ns ({worst['instance']} {worst['crossing']}, "
-              f"{worst['worst']:.3f} of {worst['bound']:.2f} ns), {misses} missed, {verdict}")
+              f"{worst['worst']:.3f} of {worst['bound']:.2f} ns), "
+              + (f"{untimed} not timed, " if untimed else "") + f"{misses} missed, {verdict}")
 
     for group in groups:
         if group["same_clock"]:
@@ -525,13 +755,15 @@ def main():
     table = arguments.table or os.path.join(os.path.dirname(os.path.abspath(arguments.report)),
                                             "crossings.md")
     with open(table, "w") as handle:
-        handle.write("| Instance | Crossing | Kind | From | To | Nets | Worst (ns) | Bound (ns) | Result |\n")
-        handle.write("|---|---|---|---|---|---|---|---|---|\n")
+        handle.write("| Instance | Crossing | Kind | Row | From | To | Nets | Worst (ns) | Bound (ns) | Result |\n")
+        handle.write("|---|---|---|---|---|---|---|---|---|---|\n")
         for group in groups:
             worst = f"{group['worst']:.3f}" if group["worst"] is not None else "none"
             bound = f"{group['bound']:.2f}" if group["bound"] is not None else "none"
             if group["kind"] == RESET:
                 result = "not bounded"
+            elif group.get("untimed") and not group["misses"]:
+                result = "not timed by nextpnr"
             elif group["misses"]:
                 result = f"{group['misses']} missed"
             elif group["nets"] == 0:
@@ -539,6 +771,7 @@ def main():
             else:
                 result = "met"
             handle.write(f"| {group['instance']} | {group['crossing']} | {group['kind']} | "
+                         f"{group['row'] or 'none'} | "
                          f"{', '.join(sorted(group['launch'])) or 'none'} | "
                          f"{', '.join(sorted(group['capture'])) or 'none'} | {group['nets']} | "
                          f"{worst} | {bound} | {result} |\n")
@@ -550,7 +783,8 @@ def main():
         print(f"crossings: FAIL {text}")
     verdict = "FAIL" if failures else "PASS"
     print(f"crossings: {verdict}, {count(checked, 'crossing net')} in "
-          f"{count(len(instances), 'instance')}, {count(len(failures), 'failure')}")
+          f"{count(len(instances), 'instance')} and {count(len(synchronizers), 'declared crossing')}, "
+          f"{count(len(failures), 'failure')}")
     return 1 if failures else 0
 
 

@@ -90,22 +90,23 @@ def compare_device(options, required, where, errors):
             errors.append(f"{where}: {key} {options[key]}, documents {required[key]}")
 
 
-# Constant strings of every list literal in a Python file
-def string_lists(path, errors):
+# Constant strings of every list literal in a Python file, in file order
+def string_lists(path, errors, lines=None):
     try:
         tree = ast.parse(path.read_text(), filename=str(path))
     except SyntaxError as error:
         errors.append(f"{path}: cannot parse: {error}")
         return []
-    lists = []
-    for node in ast.walk(tree):
-        if isinstance(node, ast.List):
-            lists.append([item.value if isinstance(item, ast.Constant) else None for item in node.elts])
-    return lists
+    nodes = sorted((node for node in ast.walk(tree) if isinstance(node, ast.List)),
+                   key=lambda node: (node.lineno, node.col_offset))
+    if lines is not None:
+        lines.extend(node.lineno for node in nodes)
+    return [[item.value if isinstance(item, ast.Constant) else None for item in node.elts] for node in nodes]
 
 
 def check_image(path, required, errors):
-    lists = string_lists(path, errors)
+    lines = []
+    lists = string_lists(path, errors, lines)
 
     # Check the device of the place and route command
     commands = [words for words in lists if words and words[0] == "nextpnr-ecp5"
@@ -126,6 +127,19 @@ def check_image(path, required, errors):
     for pair in (("--lpf", "constraints/ulc.lpf"), ("--pre-place", "syn/floorplan.py")):
         if pair not in pairs:
             errors.append(f"{path}: no {pair[0]} {pair[1]}")
+
+    # Check that the constraint names are checked before nextpnr and the crossings after it
+    placed = [line for line, words in zip(lines, lists) if words and words[0] == "nextpnr-ecp5"
+              and "--package" in words]
+    for script, before in (("syn/check_constraints.py", True), ("syn/check_crossings.py", False)):
+        found = [line for line, words in zip(lines, lists) if len(words) > 1 and words[1] == script
+                 and ("--lpf", "constraints/ulc.lpf") in zip(words, words[1:])]
+        if not found:
+            errors.append(f"{path}: does not run {script} with --lpf constraints/ulc.lpf")
+        elif placed and (found[0] < placed[0]) != before:
+            errors.append(f"{path}: runs {script} {'after' if before else 'before'} nextpnr")
+        else:
+            print(f"check_flow: {path.name} runs {script} {'before' if before else 'after'} nextpnr")
 
 
 def check_shell_script(path, required, errors):

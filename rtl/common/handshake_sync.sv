@@ -108,4 +108,22 @@ module handshake_sync #(
       end
     end
 
+`ifndef SYNTHESIS
+  // Check that the word holds from the request until the acknowledge has fallen
+  logic             was_busy;
+  logic [WIDTH-1:0] was_held;
+
+  always_ff @(posedge src_clk or posedge src_clear)
+    if (src_clear) begin
+      was_busy <= 1'b0;
+      was_held <= RESET;
+    end else begin
+      if (was_busy && held != was_held)
+        $error("handshake_sync: word changed from %h to %h between request and acknowledge",
+               was_held, held);
+      was_busy <= request || ack_sync[1];
+      was_held <= held;
+    end
+`endif
+
 endmodule

@@ -65,40 +65,25 @@ module polarization_combiner
     if (weight_write)
       weight_ram[{write_bank, write_addr[6:3], write_addr[1:0]}] <= write_data[31:0];
 
-  // Queue each bank's tag until the datapath has taken it
+  // Queue each bank's tag until the crossing takes it
   logic [2:0]       next_pending;
   logic [2:0][15:0] next_tag;
-  logic [1:0]       acknowledge_sync;
-  logic             acknowledge;
-  logic             request;
-  logic [1:0]       hold_bank;
-  logic [15:0]      hold_tag;
+  logic [1:0]       send_bank;
   logic             tag_write;
+  logic             tag_ready;
+  logic             tag_send;
 
   assign tag_write = write_enable && write_table == TBL_TAG && write_bank != 2'd3
                      && write_addr == 12'd0;
+  assign send_bank = next_pending[0] ? 2'd0 : next_pending[1] ? 2'd1 : 2'd2;
+  assign tag_send = tag_ready && next_pending != '0;
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
     if (ctrl_rst) begin
-      next_pending     <= '0;
-      next_tag         <= '0;
-      acknowledge_sync <= '0;
-      request          <= 1'b0;
-      hold_bank        <= '0;
-      hold_tag         <= '0;
+      next_pending <= '0;
+      next_tag     <= '0;
     end else begin
-      acknowledge_sync <= {acknowledge_sync[0], acknowledge};
-
-      // Hand over one tag at a time with a four-phase handshake
-      if (request && acknowledge_sync[1]) begin
-        request <= 1'b0;
-      end else if (!request && !acknowledge_sync[1] && next_pending != '0) begin
-        request      <= 1'b1;
-        hold_bank    <= next_pending[0] ? 2'd0 : next_pending[1] ? 2'd1 : 2'd2;
-        hold_tag     <= next_pending[0] ? next_tag[0] : next_pending[1] ? next_tag[1] : next_tag[2];
-        next_pending <= next_pending & (next_pending - 3'd1);
-      end
-
+      if (tag_send) next_pending[send_bank] <= 1'b0;
       if (tag_write) begin
         next_pending[write_bank] <= 1'b1;
         next_tag[write_bank]     <= write_data[15:0];
@@ -106,39 +91,34 @@ module polarization_combiner
     end
   end
 
-  // Bring the control reset across
-  logic [1:0]  control_down;
+  // Hand over one bank and tag at a time
+  logic        tags_up;
+  logic        tag_arrived;
+  logic [17:0] arrived;
 
-  always_ff @(posedge clk or posedge ctrl_rst)
-    if (ctrl_rst) control_down <= 2'b11;
-    else          control_down <= {control_down[0], 1'b0};
+  /* verilator lint_off PINCONNECTEMPTY */
+  handshake_sync #(.WIDTH(18)) tag_crossing (
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_send(tag_send),
+    .src_data({send_bank, next_tag[send_bank]}), .src_ready(tag_ready), .src_up(), .src_held(),
+    .dst_clk(clk), .dst_rst(rst), .dst_valid(tag_arrived), .dst_data(arrived), .dst_up(tags_up));
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // Copy a requested tag into the datapath bank tags
-  logic [1:0]       request_sync;
+  // Keep the datapath bank tags, all missing while the crossing is down
   logic [2:0]       tag_valid;
   logic [2:0][9:0]  tag_frame;
   logic [2:0][4:0]  tag_slot;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      request_sync <= '0;
-      acknowledge  <= 1'b0;
-      tag_valid    <= '0;
-      tag_frame    <= '0;
-      tag_slot     <= '0;
-    end else begin
-      request_sync <= {request_sync[0], request};
-      if (control_down[1]) begin
-        acknowledge <= 1'b0;
-        tag_valid   <= '0;
-      end else if (request_sync[1] && !acknowledge) begin
-        acknowledge          <= 1'b1;
-        tag_valid[hold_bank] <= hold_tag[15];
-        tag_frame[hold_bank] <= hold_tag[14:5];
-        tag_slot[hold_bank]  <= hold_tag[4:0];
-      end else if (!request_sync[1]) begin
-        acknowledge <= 1'b0;
-      end
+      tag_valid <= '0;
+      tag_frame <= '0;
+      tag_slot  <= '0;
+    end else if (!tags_up) begin
+      tag_valid <= '0;
+    end else if (tag_arrived) begin
+      tag_valid[arrived[17:16]] <= arrived[15];
+      tag_frame[arrived[17:16]] <= arrived[14:5];
+      tag_slot[arrived[17:16]]  <= arrived[4:0];
     end
   end
 
@@ -428,10 +408,8 @@ module polarization_combiner
     factor_tag   <= weight_tag;
   end
 
-  // Register the operands again beside the multipliers
+  // Keep the rest in step with the multiplier input registers
   logic               multiply_first, multiply_last;
-  logic signed [17:0] rr_x, ii_x, ri_x, ir_x;
-  logic signed [15:0] rr_w, ii_w, ri_w, ir_w;
   logic [10:0]        multiply_sc;
   logic [6:0]         multiply_rb;
   logic [3:0]         multiply_alloc;
@@ -448,15 +426,7 @@ module polarization_combiner
     multiply_tag    <= factor_tag;
   end
 
-  // Give every multiplier its own operand registers. A register shared by two
-  // multipliers cannot be placed beside both, and the multiplier has no input
-  // register of its own here, so keep stops Yosys from merging the copies.
-  (* keep *) always_ff @(posedge clk) {rr_x, rr_w} <= {factor_x_re, factor_w_re};
-  (* keep *) always_ff @(posedge clk) {ii_x, ii_w} <= {factor_x_im, factor_w_im};
-  (* keep *) always_ff @(posedge clk) {ri_x, ri_w} <= {factor_x_re, factor_w_im};
-  (* keep *) always_ff @(posedge clk) {ir_x, ir_w} <= {factor_x_im, factor_w_re};
-
-  // Multiply by the weight
+  // Multiply by the weight, with the operand and product registers in the DSPs
   logic               product_first, product_last;
   logic signed [33:0] product_rr, product_ii, product_ri, product_ir;
   logic [10:0]        product_sc;
@@ -465,11 +435,12 @@ module polarization_combiner
   logic               product_keep;
   sym_tag_t           product_tag;
 
+  registered_multiplier #(.B_WIDTH(16)) multiply_rr (.clk, .a(factor_x_re), .b(factor_w_re), .product(product_rr));
+  registered_multiplier #(.B_WIDTH(16)) multiply_ii (.clk, .a(factor_x_im), .b(factor_w_im), .product(product_ii));
+  registered_multiplier #(.B_WIDTH(16)) multiply_ri (.clk, .a(factor_x_re), .b(factor_w_im), .product(product_ri));
+  registered_multiplier #(.B_WIDTH(16)) multiply_ir (.clk, .a(factor_x_im), .b(factor_w_re), .product(product_ir));
+
   always_ff @(posedge clk) begin
-    product_rr    <= rr_x * rr_w;
-    product_ii    <= ii_x * ii_w;
-    product_ri    <= ri_x * ri_w;
-    product_ir    <= ir_x * ir_w;
     product_first <= multiply_first;
     product_last  <= multiply_last;
     product_sc    <= multiply_sc;

@@ -51,19 +51,13 @@ module link_core
   always_ff @(posedge link_clk) presence <= presence + 2'd1;
 
   // Reset the link domain while the monitor holds it
-  logic       link_hold;
-  logic       hold_any;
-  logic [1:0] link_rst_sync;
-  logic       link_rst;
+  logic link_hold;
+  logic hold_any;
+  logic link_rst;
 
   assign hold_any = link_hold || soft_rst || rst;
 
-  always_ff @(posedge link_clk or posedge hold_any) begin
-    if (hold_any) link_rst_sync <= 2'b11;
-    else          link_rst_sync <= {link_rst_sync[0], 1'b0};
-  end
-
-  assign link_rst = link_rst_sync[1];
+  reset_sync link_reset (.clk(link_clk), .rst_in(hold_any), .rst_out(link_rst));
 
   // Align and write on the link clock
   logic       align_request;
@@ -99,14 +93,15 @@ module link_core
     .rd_data(read_word), .rd_up());
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Count writes in gray code for the fill level. The clear is released
-  // without a synchronizer, which is safe because no write can come before
-  // the FIFO has reopened.
+  // Count writes in gray code for the fill level, cleared with the FIFO
+  logic       write_clear;
   logic [9:0] write_count;
   logic [9:0] write_gray;
 
-  always_ff @(posedge link_clk or posedge fifo_clear) begin
-    if (fifo_clear) begin
+  reset_sync write_reset (.clk(link_clk), .rst_in(fifo_clear), .rst_out(write_clear));
+
+  always_ff @(posedge link_clk or posedge write_clear) begin
+    if (write_clear) begin
       write_count <= '0;
       write_gray  <= '0;
     end else if (write_valid && write_ready) begin
@@ -115,21 +110,38 @@ module link_core
     end
   end
 
+`ifndef SYNTHESIS
+  // Check that the count moves one gray step at a time
+  logic [9:0] last_gray;
+
+  always_ff @(posedge link_clk or posedge write_clear)
+    if (write_clear) begin
+      last_gray <= '0;
+    end else begin
+      if ($countones(write_gray ^ last_gray) > 1)
+        $error("link_core: write count went from gray %h to %h", last_gray, write_gray);
+      last_gray <= write_gray;
+    end
+`endif
+
   // Read and monitor on the datapath clock
+  logic read_clear;
   logic enable;
   logic attempt;
   logic join_seen;
   logic join_missed;
   logic fault;
 
+  reset_sync read_reset (.clk, .rst_in(fifo_clear), .rst_out(read_clear));
+
   link_reader reader (
     .clk, .rst, .slot_start, .offset,
     .enable, .attempt, .join_seen, .join_missed, .fault, .marker_late, .flush,
-    .fifo_clear, .read_valid, .read_word, .read_ready, .write_gray,
+    .fifo_clear(read_clear), .read_valid, .read_word, .read_ready, .write_gray,
     .out_i, .out_q, .out_path);
 
   link_monitor monitor (
-    .clk, .rst, .soft_rst, .presence(presence[1]), .aligned, .lanes, .spi_done,
+    .clk, .rst, .soft_rst, .presence(presence[1]), .link_clk, .link_rst, .aligned, .lanes, .spi_done,
     .stop, .divider_rst, .link_hold,
     .align_request, .run_request, .spi_request, .spi_on,
     .enable, .attempt, .join_seen, .join_missed, .fault,

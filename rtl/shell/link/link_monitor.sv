@@ -3,11 +3,17 @@ module link_monitor (
   input  logic       clk,
   input  logic       rst,
 
-  // Asynchronous inputs, synchronized here
+  // Asynchronous levels, synchronized here
   input  logic       soft_rst,
   input  logic       presence,
+
+  // Alignment result on the link clock
+  input  logic       link_clk,
+  input  logic       link_rst,
   input  logic       aligned,
   input  logic [8:0] lanes,
+
+  // SPI master's done level, already on this clock
   input  logic       spi_done,
 
   // Edge clock restart and link domain reset
@@ -48,25 +54,28 @@ module link_monitor (
   localparam logic [6:0] SETTLE      = 7'd10;
   localparam logic [6:0] ALIGN_LIMIT = 7'd100;
 
-  // Synchronize the inputs
+  // Synchronize the levels
   logic [1:0] soft_sync;
   logic [2:0] presence_sync;
-  logic [1:0] aligned_sync;
-  logic [1:0] done_sync;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       soft_sync     <= '1;
       presence_sync <= '0;
-      aligned_sync  <= '0;
-      done_sync     <= '0;
     end else begin
       soft_sync     <= {soft_sync[0], soft_rst};
       presence_sync <= {presence_sync[1:0], presence};
-      aligned_sync  <= {aligned_sync[0], aligned};
-      done_sync     <= {done_sync[0], spi_done};
     end
   end
+
+  // Take the lane flags with the aligned bit as one word
+  logic [9:0] alignment;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  setting_sync #(.WIDTH(10)) alignment_crossing (
+    .src_clk(link_clk), .src_rst(link_rst), .src_data({aligned, lanes}),
+    .dst_clk(clk), .dst_rst(rst), .dst_data(alignment), .dst_update(), .dst_up());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Watch the presence bit
   logic       change;
@@ -104,7 +113,7 @@ module link_monitor (
   assign clock_present = !missing;
 
   // Show the lane flags while the link domain holds them
-  always_ff @(posedge clk) lanes_aligned <= aligned_sync[1] ? lanes : '0;
+  always_ff @(posedge clk) lanes_aligned <= alignment[9] ? alignment[8:0] : '0;
 
   // Run the sequence
   typedef enum logic [2:0] {
@@ -198,10 +207,9 @@ module link_monitor (
 
           TRAINING, WAITING: begin
             case (step)
-              // Send the training on or off word. Hold spi_on for 8 cycles
-              // first, because the SPI master takes it with the request.
+              // Send the training on or off word
               SPI_WAIT: begin
-                if (!done_sync[1] && timer >= 7'd8) begin
+                if (!spi_done) begin
                   spi_request <= 1'b1;
                   step        <= SPI_SEND;
                 end
@@ -210,7 +218,7 @@ module link_monitor (
               // Restart the windows so that the pause is exactly 10 of them
               SPI_SEND: begin
                 micro <= '0;
-                if (done_sync[1]) begin
+                if (spi_done) begin
                   restart     <= 1'b1;
                   spi_request <= 1'b0;
                   step        <= PAUSE;
@@ -233,8 +241,8 @@ module link_monitor (
 
               // Take the lane flags and start again from the clock step on a failure
               ALIGN: begin
-                if (aligned_sync[1]) begin
-                  if (&lanes) begin
+                if (alignment[9]) begin
+                  if (&alignment[8:0]) begin
                     state  <= WAITING;
                     step   <= SPI_WAIT;
                     spi_on <= 1'b0;

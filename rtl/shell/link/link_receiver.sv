@@ -80,7 +80,7 @@ module link_receiver
       .train_on(train_on[s]), .train_off(train_off[s]),
       .start(spi_start[s]), .data(spi_data[s]), .busy(spi_busy[s]), .done(spi_done[s]),
       .received(spi_received[s]),
-      .request, .request_on, .request_done,
+      .monitor_clk(clk), .monitor_rst(rst), .request, .request_on, .request_done,
       .sclk(trx_sclk[s]), .mosi(trx_mosi[s]), .cs_n(trx_cs_n[s]), .miso(trx_miso[s]));
   end
 

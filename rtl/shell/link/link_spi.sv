@@ -16,7 +16,9 @@ module link_spi (
   output logic        done,
   output logic [31:0] received,
 
-  // Requests from the link monitor, asynchronous levels
+  // Requests from the link monitor, levels on the monitor's clock
+  input  logic        monitor_clk,
+  input  logic        monitor_rst,
   input  logic        request,
   input  logic        request_on,
   output logic        request_done,
@@ -28,19 +30,28 @@ module link_spi (
   input  logic        miso
 );
 
-  // Synchronize the monitor's request
-  logic [1:0] request_sync;
-  logic [1:0] on_sync;
+  // Take the monitor's request and its training choice as one word
+  logic [1:0] request_word;
+  logic       requested;
+  logic       train;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      request_sync <= '0;
-      on_sync      <= '0;
-    end else begin
-      request_sync <= {request_sync[0], request};
-      on_sync      <= {on_sync[0], request_on};
-    end
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  setting_sync #(.WIDTH(2)) request_crossing (
+    .src_clk(monitor_clk), .src_rst(monitor_rst), .src_data({request, request_on}),
+    .dst_clk(clk), .dst_rst(rst), .dst_data(request_word), .dst_update(), .dst_up());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign requested = request_word[1];
+  assign train = request_word[0];
+
+  // Return the done level to the monitor
+  logic hardware_done;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  setting_sync #(.WIDTH(1)) done_crossing (
+    .src_clk(clk), .src_rst(rst), .src_data(hardware_done),
+    .dst_clk(monitor_clk), .dst_rst(monitor_rst), .dst_data(request_done), .dst_update(), .dst_up());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Queue one transaction of each kind
   logic        user_waiting;
@@ -49,7 +60,7 @@ module link_spi (
   logic        running_hardware;
   logic        hardware_waiting;
 
-  assign hardware_waiting = request_sync[1] && !request_done && !running_hardware;
+  assign hardware_waiting = requested && !hardware_done && !running_hardware;
   assign busy = user_waiting || running_user;
 
   // Count bits and half periods
@@ -71,7 +82,7 @@ module link_spi (
       running          <= 1'b0;
       running_user     <= 1'b0;
       running_hardware <= 1'b0;
-      request_done     <= 1'b0;
+      hardware_done    <= 1'b0;
       done             <= 1'b0;
       received         <= '0;
       bit_count        <= '0;
@@ -86,7 +97,7 @@ module link_spi (
     end else begin
       done <= 1'b0;
       if (start && !busy) user_waiting <= 1'b1;
-      if (!request_sync[1]) request_done <= 1'b0;
+      if (!requested) hardware_done <= 1'b0;
 
       if (!running) begin
         // Take the word right aligned, the monitor's first
@@ -95,7 +106,7 @@ module link_spi (
           running_hardware <= hardware_waiting;
           running_user     <= !hardware_waiting;
           if (!hardware_waiting) user_waiting <= 1'b0;
-          shift     <= !hardware_waiting ? data : on_sync[1] ? train_on : train_off;
+          shift     <= !hardware_waiting ? data : train ? train_on : train_off;
           bit_count <= 6'd32 - bits;
           half      <= '0;
           shifting  <= 1'b1;
@@ -122,7 +133,7 @@ module link_spi (
             running          <= 1'b0;
             running_hardware <= 1'b0;
             running_user     <= 1'b0;
-            if (running_hardware) request_done <= request_sync[1];
+            if (running_hardware) hardware_done <= requested;
             if (running_user) begin
               done     <= 1'b1;
               received <= shift;

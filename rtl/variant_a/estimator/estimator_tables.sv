@@ -98,43 +98,52 @@ module estimator_tables
     signature_data <= signature_word;
   end
 
-  // Hold the last tag written, addr 0 for bank3 and addr 1 for bank2
-  logic        hold_toggle;
-  logic        hold_bank2;
-  logic [1:0]  hold_bank;
-  logic        hold_valid;
-  logic [9:0]  hold_frame;
-  logic [4:0]  hold_slot;
+  // Queue the last tag written to each bank until the crossing takes it.
+  // Entries 0 to 2 hold the bank3 tags (addr 0) and 3 to 4 the bank2 tags (addr 1).
+  logic             tag_write;
+  logic [2:0]       write_entry;
+  logic [4:0]       pending;
+  logic [4:0][15:0] queued;
+  logic [2:0]       send_entry;
+  logic             tag_ready;
+  logic             tag_send;
+
+  assign tag_write = write_enable && write_table == TBL_TAG && write_addr[11:1] == 11'd0
+                     && (write_addr[0] ? write_bank[1] == 1'b0 : write_bank != 2'd3);
+  assign write_entry = write_addr[0] ? 3'd3 + 3'(write_bank[0]) : 3'(write_bank);
+  assign tag_send = tag_ready && pending != '0;
+
+  always_comb begin
+    send_entry = 3'd0;
+    for (int entry = 4; entry >= 0; entry--)
+      if (pending[entry]) send_entry = 3'(entry);
+  end
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) begin
-      hold_toggle <= 1'b0;
-      hold_bank2  <= 1'b0;
-      hold_bank   <= '0;
-      hold_valid  <= 1'b0;
-      hold_frame  <= '0;
-      hold_slot   <= '0;
-    end else if (write_enable && write_table == TBL_TAG && write_addr[11:1] == 11'd0
-                 && (write_addr[0] ? write_bank[1] == 1'b0 : write_bank != 2'd3)) begin
-      hold_toggle <= ~hold_toggle;
-      hold_bank2  <= write_addr[0];
-      hold_bank   <= write_bank;
-      hold_valid  <= write_data[15];
-      hold_frame  <= write_data[14:5];
-      hold_slot   <= write_data[4:0];
+      pending <= '0;
+      queued  <= '0;
+    end else begin
+      if (tag_send) pending[send_entry] <= 1'b0;
+      if (tag_write) begin
+        pending[write_entry] <= 1'b1;
+        queued[write_entry]  <= write_data[15:0];
+      end
     end
 
-  // Bring the control reset across
-  logic [1:0] control_down;
+  // Hand over one entry and tag at a time
+  logic        tags_up;
+  logic        tag_arrived;
+  logic [18:0] arrived;
 
-  always_ff @(posedge clk or posedge ctrl_rst)
-    if (ctrl_rst) control_down <= 2'b11;
-    else          control_down <= {control_down[0], 1'b0};
+  /* verilator lint_off PINCONNECTEMPTY */
+  handshake_sync #(.WIDTH(19)) tag_crossing (
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_send(tag_send),
+    .src_data({send_entry, queued[send_entry]}), .src_ready(tag_ready), .src_up(), .src_held(),
+    .dst_clk(clk), .dst_rst(rst), .dst_valid(tag_arrived), .dst_data(arrived), .dst_up(tags_up));
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // Copy a new tag once its toggle has crossed. The held word is stable by
-  // then, because control spaces tag writes at least eight cycles apart.
-  logic [2:0]      toggle_sync;
-  logic [1:0]      settle;
+  // Keep the datapath bank tags, all missing while the crossing is down
   logic [2:0]      tag3_valid;
   logic [2:0][9:0] tag3_frame;
   logic [2:0][4:0] tag3_slot;
@@ -144,32 +153,24 @@ module estimator_tables
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      toggle_sync <= '0;
-      settle      <= '0;
-      tag3_valid  <= '0;
-      tag3_frame  <= '0;
-      tag3_slot   <= '0;
-      tag2_valid  <= '0;
-      tag2_frame  <= '0;
-      tag2_slot   <= '0;
-    end else begin
-      toggle_sync <= {toggle_sync[1:0], hold_toggle};
-      if (control_down[1]) begin
-        settle     <= '0;
-        tag3_valid <= '0;
-        tag2_valid <= '0;
-      end else if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end else if (toggle_sync[2] != toggle_sync[1]) begin
-        if (hold_bank2) begin
-          tag2_valid[hold_bank[0]] <= hold_valid;
-          tag2_frame[hold_bank[0]] <= hold_frame;
-          tag2_slot[hold_bank[0]]  <= hold_slot;
-        end else begin
-          tag3_valid[hold_bank] <= hold_valid;
-          tag3_frame[hold_bank] <= hold_frame;
-          tag3_slot[hold_bank]  <= hold_slot;
-        end
+      tag3_valid <= '0;
+      tag3_frame <= '0;
+      tag3_slot  <= '0;
+      tag2_valid <= '0;
+      tag2_frame <= '0;
+      tag2_slot  <= '0;
+    end else if (!tags_up) begin
+      tag3_valid <= '0;
+      tag2_valid <= '0;
+    end else if (tag_arrived) begin
+      if (arrived[18:16] >= 3'd3) begin
+        tag2_valid[arrived[18:16] == 3'd4] <= arrived[15];
+        tag2_frame[arrived[18:16] == 3'd4] <= arrived[14:5];
+        tag2_slot[arrived[18:16] == 3'd4]  <= arrived[4:0];
+      end else begin
+        tag3_valid[arrived[17:16]] <= arrived[15];
+        tag3_frame[arrived[17:16]] <= arrived[14:5];
+        tag3_slot[arrived[17:16]]  <= arrived[4:0];
       end
     end
 

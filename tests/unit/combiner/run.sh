@@ -19,6 +19,9 @@ fi
 echo "combiner: compiling with Verilator"
 sources=(
   "$rtl/common/ulc_pkg.sv"
+  "$rtl/common/handshake_sync.sv"
+  "$rtl/sim/ecp5_mult.sv"
+  "$rtl/common/registered_multiplier.sv"
   "$rtl/shell/combiner/polarization_combiner.sv"
   "$rtl/shell/combiner/combiner.sv"
   "$root/tests/unit/combiner/combiner_tb.sv"

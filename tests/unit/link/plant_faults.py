@@ -46,7 +46,7 @@ RTL_FAULTS = [
         (SPI, "if (start && !busy) user_waiting <= 1'b1;",
          "if (start && !busy && !running) user_waiting <= 1'b1;")]),
     ('every SPI transaction is a whole word', [
-        (SPI, "on_sync[1] ? train_on : train_off", "on_sync[1] ? train_on : ~train_off")]),
+        (SPI, "train ? train_on : train_off", "train ? train_on : ~train_off")]),
     ('datapath reset in mid-traffic', [
         (READER, "assign pass = live && !fault;", "assign pass = (live || rst) && !fault;")]),
     ('side L with a 15-tap eye on lane 3 never joins', [

@@ -27,6 +27,9 @@ fi
 sources=(
   "$rtl/common/ulc_pkg.sv"
   "$rtl/common/async_fifo.sv"
+  "$rtl/common/handshake_sync.sv"
+  "$rtl/common/setting_sync.sv"
+  "$rtl/common/reset_sync.sv"
   "$rtl/sim/ecp5_link.sv"
   "$rtl/shell/link/link_capture.sv"
   "$rtl/shell/link/link_lane.sv"
