@@ -64,7 +64,9 @@ module EHXPLLL #(
       edges = 0;
       LOCK <= 1'b0;
     end else begin
-      if (last_edge > 0.0) period = $realtime - last_edge;
+      // Keep the last period across a gap in the input, so that the outputs
+      // restart at their own frequency while the lock count starts again
+      if (last_edge > 0.0 && (edges > 0 || period == 0.0)) period = $realtime - last_edge;
       last_edge = $realtime;
       if (edges < LOCK_CYCLES) edges = edges + 1;
       LOCK <= (edges >= LOCK_CYCLES);
@@ -76,6 +78,16 @@ module EHXPLLL #(
       end
     end
   end
+
+  // lose lock when the input misses two edges in a row
+  always @(posedge LOCK)
+    while (LOCK) begin
+      #(2.0 * period);
+      if ($realtime - last_edge > 1.5 * period) begin
+        edges = 0;
+        LOCK <= 1'b0;
+      end
+    end
 
   // one input period of each output
   task automatic burst_op();

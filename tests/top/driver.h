@@ -44,14 +44,23 @@ public:
 
     void fire(Tick now) override {
         if (now != next_) return;
-        pin_ = (edges_ % 2 == 0) ? 1 : 0;
+        bool stopped = now >= stop_from_ && now < stop_to_;
+        pin_ = (edges_ % 2 == 0 && !stopped) ? 1 : 0;
         edges_++;
         next_ = origin_ + static_cast<Tick>(std::llround(edges_ * half_));
+    }
+
+    // Hold the pin low for a while, keeping the phase of later edges
+    void stop(Tick from, Tick to) {
+        stop_from_ = from;
+        stop_to_ = to;
     }
 
 private:
     uint8_t& pin_;
     Tick origin_;
+    Tick stop_from_ = NEVER;
+    Tick stop_to_ = NEVER;
     double half_;
     uint64_t edges_ = 0;
     Tick next_;

@@ -8,11 +8,11 @@ from pathlib import Path
 
 import numpy as np
 
-from ulc import chain, traffic
+from ulc import chain, reference, traffic
 from ulc.ethernet import ethernet_frame, mac_bytes, wire_time_bytes
 from ulc.framing import parse_payload
 from ulc.link import slot_words
-from ulc.timer import SLOT_SAMPLES, SlotTime, next_slot, symbol_end_sample
+from ulc.timer import SLOT_SAMPLES, SlotTime, dmrs_symbol, next_slot, symbol_count, symbol_end_sample
 
 PS_PER_US = 1_000_000
 SLOT_PS = 500 * PS_PER_US
@@ -27,32 +27,44 @@ READ_ORIGIN_PS = 265 * CYCLE_PS
 # A register write ends at the last rising SCK edge, 2.7 us after CS_N falls
 WRITE_PS = 2.7 * PS_PER_US
 
-# A side is declared lost about 10 datapath cycles after its clock stops
-DECLARE_PS = 10 * CYCLE_PS
+# A side is declared lost about 10 datapath cycles after its clock stops. The
+# model drops whole samples, so a case whose declaration lands one cycle late
+# sets declare_cycles to start its outage a cycle earlier.
+DECLARE_CYCLES = 10
 
 # Harness settings per case; the scenario files hold the traffic
 CASES = {
     'short_a': {'scenario': 'top_short_a'},
     'three_slots_a': {'scenario': 'top_three_slots_a'},
     'frame_wrap_a': {'scenario': 'frame_wrap_changing_allocations'},
-    'link_clock_loss': {'scenario': 'top_recovery_a',
-                        'outage': {'side': 0, 'slot': 1, 'sample': 2280, 'us': 5.0}},
+    'link_clock_loss': {'scenario': 'top_recovery_a', 'headers': True,
+                        'outage': {'side': 0, 'slot': 1, 'sample': 7680, 'us': 5.0, 'declare_cycles': 11}},
     'link_short_loss': {'scenario': 'top_recovery_a',
                         'outage': {'side': 1, 'slot': 1, 'sample': 6664, 'us': 0.5}},
     'reset_link_l': {'scenario': 'top_recovery_a',
                      'reset': {'domain': 'link_l', 'slot': 1, 'sample': 2280}},
-    'reset_datapath': {'scenario': 'top_recovery_a', 'overrides': {'messages': {'arrival_us': 10.0}},
-                       'reset': {'domain': 'datapath', 'slot': 1, 'us': 160.0}},
+    'reset_link_r': {'scenario': 'top_recovery_a',
+                     'reset': {'domain': 'link_r', 'slot': 1, 'sample': 8856}},
+    'reset_datapath': {'scenario': 'top_recovery_a', 'overrides': {'messages': {'arrival_us': 10.0}, 'slots': 5},
+                       'reset': {'domain': 'datapath', 'slot': 1, 'us': 160.0, 'release_at_edge': True}},
     'reset_solver': {'scenario': 'top_recovery_a',
-                     'reset': {'domain': 'solver', 'slot': 1, 'us': 250.0}},
+                     'reset': {'domain': 'solver', 'slot': 1, 'us': 250.0, 'first_cycle': False}},
     'reset_tx': {'scenario': 'top_recovery_a',
                  'reset': {'domain': 'tx', 'slot': 1, 'us': 470.0}},
     'reset_rx0': {'scenario': 'top_recovery_a',
                   'reset': {'domain': 'rx0', 'slot': 2, 'us': 94.0, 'hold_us': 11.0}},
     'reset_rx0_mid_frame': {'scenario': 'top_recovery_a',
                             'reset': {'domain': 'rx0', 'slot': 2, 'us': 106.0, 'cut_fragment': 2}},
+    'reset_board': {'scenario': 'top_recovery_a', 'overrides': {'slots': 5},
+                    'board_reset': {'slot': 1, 'us': 10.0, 'low_us': 1.0}},
+    'reset_board_mid_transfer': {'scenario': 'top_recovery_a', 'overrides': {'slots': 5},
+                                 'board_reset': {'slot': 1, 'us': 10.0, 'low_us': 1.0, 'transfer_us': 0.17}},
+    'reset_ref_lock': {'scenario': 'top_recovery_a', 'overrides': {'slots': 5},
+                       'board_reset': {'slot': 1, 'us': 10.0, 'low_us': 1.0, 'pin': 'ref_stop'}},
+    'reset_rx1': {'scenario': 'top_recovery_a',
+                  'reset': {'domain': 'rx1', 'slot': 1, 'us': 94.0, 'hold_us': 11.0}},
     'solver_reset_mid_slot': {'scenario': 'top_recovery_a',
-                              'reset': {'domain': 'solver', 'slot': 1, 'us': 366.0}},
+                              'reset': {'domain': 'solver', 'slot': 1, 'us': 366.0, 'clear_us': 372.2128}},
     'failover_silent': {'scenario': 'top_recovery_a',
                         'port0': {'loss': 'silent', 'slot': 1, 'us': 150.0}},
     'failover_link_down': {'scenario': 'top_recovery_a',
@@ -61,8 +73,73 @@ CASES = {
     'message_bad_fcs': {'scenario': 'top_bad_fcs_a', 'deadline_drops': 0},
 }
 
+# Variant B cases. Slots listed as silent send no frame on either port,
+# because their message is lost and B has no second copy.
+CASES_B = {
+    'short_b': {'scenario': 'top_short_b',
+                'links': {0: {'wander_ps': 3000, 'wander_period_us': 600.0},
+                          1: {'wander_ps': 3000, 'wander_period_us': 800.0}}},
+    'three_slots_b': {'scenario': 'top_three_slots_b'},
+    'frame_wrap_b': {'scenario': 'frame_wrap_changing_allocations', 'overrides': {'variant': 'B'},
+                     'silent_slots': (4,)},
+    'link_clock_loss_b': {'scenario': 'top_recovery_b',
+                          'outage': {'side': 0, 'slot': 1, 'sample': 2280, 'us': 5.0}},
+    'message_bad_fcs_b': {'scenario': 'top_bad_fcs_b', 'silent_slots': (1,)},
+    'port_link_down_b': {'scenario': 'top_recovery_b', 'silent_slots': (2,),
+                         'port_down': {'slot': 1, 'us': 50.0, 'moved_from_slot': 3}},
+    'reset_link_l_b': {'scenario': 'top_recovery_b',
+                       'reset': {'domain': 'link_l', 'slot': 1, 'sample': 2280}},
+    'reset_link_r_b': {'scenario': 'top_recovery_b',
+                       'reset': {'domain': 'link_r', 'slot': 1, 'sample': 8856}},
+    'reset_datapath_b': {'scenario': 'top_recovery_b',
+                         'overrides': {'messages': {'arrival_us': 10.0}, 'slots': 5}, 'silent_slots': (2,),
+                         'reset': {'domain': 'datapath', 'slot': 1, 'us': 160.0, 'release_at_edge': True}},
+    'reset_solver_b': {'scenario': 'top_recovery_b',
+                       'reset': {'domain': 'solver', 'slot': 1, 'us': 250.0, 'first_cycle': False}},
+    'reset_tx_b': {'scenario': 'top_recovery_b',
+                   'reset': {'domain': 'tx', 'slot': 1, 'us': 447.5}},
+    'reset_rx0_b': {'scenario': 'top_recovery_b', 'silent_slots': (3,),
+                    'reset': {'domain': 'rx0', 'slot': 2, 'us': 94.0, 'hold_us': 11.0}},
+    'reset_rx1_b': {'scenario': 'top_recovery_b', 'overrides': {'messages': {'arrival_us': 80.0, 'ports': [1]}},
+                    'silent_slots': (2,), 'reset': {'domain': 'rx1', 'slot': 1, 'us': 94.0, 'hold_us': 11.0}},
+    'reset_board_b': {'scenario': 'top_recovery_b', 'overrides': {'slots': 5}, 'silent_slots': (1, 2),
+                      'board_reset': {'slot': 1, 'us': 10.0, 'low_us': 1.0}},
+}
+CASES.update(CASES_B)
+
+# Cases for the design review's rows on weights, messages and link margins
+CASES_REVIEW = {
+    'late_weights': {'scenario': 'top_recovery_a', 'hold_done_us': 409.5, 'deadline_drops': 0},
+    'message_back_to_back': {'scenario': 'top_largest_message_a', 'back_to_back': True},
+    'message_at_boundary': {'scenario': 'top_largest_message_a', 'boundary': {'slot': 1, 'before_us': 3.0}},
+    'link_long_loss': {'scenario': 'top_long_loss_a',
+                       'outage': {'side': 1, 'slot': 1, 'sample': 2280, 'us': 10_000.0, 'rejoin_slot': 22},
+                       'sinr_slots': (0, 1, 11, 22, 23, 24, 25)},
+    'link_clock_wander': {'scenario': 'top_short_a',
+                          'links': {0: {'wander_ps': 4070, 'wander_period_us': 2000.0},
+                                    1: {'wander_ps': 4070, 'wander_period_us': 2000.0}}},
+    'link_join_margin': {'scenario': 'top_recovery_a',
+                         'links': {0: {'delay_ps': 1_930_000}, 1: {'delay_ps': 1_876_000}},
+                         'never_joins': 0,
+                         'outage': {'side': 1, 'slot': 1, 'sample': 6664, 'us': 0.5}},
+}
+CASES.update(CASES_REVIEW)
+
 # SOFT_RESET bits
 DOMAIN_BITS = {'link_l': 0, 'link_r': 1, 'datapath': 2, 'solver': 3, 'tx': 4, 'rx0': 5, 'rx1': 6}
+
+# Bench watch of each domain's first cycle after its reset, and whether the
+# transfer offered in it is taken. A link domain leaves reset in state 2.
+FIRST_CYCLE = {
+    'link_l': ('side[0].link.core.first_cycle', '0'),
+    'link_r': ('side[1].link.core.first_cycle', '0'),
+    'datapath': ('datapath_first_cycle', 'either'),
+    'solver': ('u_variant.solver_first_cycle', '0'),
+    'tx': ('u_fronthaul_0.tx_first_cycle', '0'),
+    'rx0': ('u_fronthaul_0.rx_first_cycle', '0'),
+    'rx1': ('u_fronthaul_1.rx_first_cycle', '0'),
+    'control': ('qspi.first_cycle', '0'),
+}
 
 # Board and transceiver timing shared by every case
 TIMING = {
@@ -132,9 +209,9 @@ MESSAGE_COUNTERS = [
 ]
 
 
-def register_program(scenario, timer_start, check_ps):
+def register_program(scenario, timer_start, check_ps, joined=(True, True)):
     config = scenario.config
-    lines = ['read 0x000 0x554C000A 0xFFFF00FF']
+    lines = [f'read 0x000 0x554C000{scenario.variant} 0xFFFF00FF']
 
     # Set the MAC addresses and EtherType of both ports
     unit_high, unit_low = mac_words(config['unit_mac'])
@@ -167,10 +244,11 @@ def register_program(scenario, timer_start, check_ps):
               'read 0x014 0x00000300 0x0000037C']
 
     # Check both sides joined before the first scenario slot
-    lines += [f'at {check_ps}',
-              'read 0x084 0x00000004 0x00000007',
-              'read 0x0A4 0x00000004 0x00000007',
-              'read 0x024 0x80000000 0x80000000']
+    lines.append(f'at {check_ps}')
+    for base, up in zip((0x084, 0x0A4), joined):
+        value, mask = (0x04, 0x07) if up else (0x20, 0x24)
+        lines.append(f'read 0x{base:03X} 0x{value:08X} 0x{mask:08X}')
+    lines.append('read 0x024 0x80000000 0x80000000')
     return lines
 
 
@@ -186,6 +264,9 @@ def counter_program(counters, count_ps, links=(0, 1, 0, 1, 0), extra=()):
 
 
 def run_model(scenario, case):
+    if scenario.variant == 'B':
+        return run_model_b(scenario, case)
+
     # Run the chain with the solver and datapath events of the case
     cleared = case.get('covariance_reset')
     dropped = case.get('dropped_slots', ())
@@ -210,9 +291,317 @@ def run_model(scenario, case):
         chain.run_slot_a = original
 
 
+def run_model_b(scenario, case):
+    # Run the variant B chain, leaving out a slot that a datapath reset cuts
+    skipped = case.get('skipped_slots', ())
+    original = chain.run_slot_b
+
+    def run_slot(record, natural, tables, nsym):
+        if record['index'] in skipped:
+            record.update(outputs={}, beams={}, skipped=True)
+            return
+        original(record, natural, tables, nsym)
+
+    chain.run_slot_b = run_slot
+    try:
+        return chain.run_variant_b(scenario)
+    finally:
+        chain.run_slot_b = original
+
+
+# Variant B timing from Specification (Latency): 2.34 us to the FFT, 76.5 us
+# of FFT and 10.6 us to assemble the first half band, then 11.4 us per frame
+B_FIRST_FRAME_US = 2.34 + 76.5 + 10.6
+FRAME_US = 11.4
+LATENCY_LIMIT_US = 400.0
+LOAD_LIMIT = 0.65
+
+
+def busiest_load(spans, window=1000.0):
+    # Largest share of any window that the spans cover, in the same unit
+    worst = 0.0
+    for start in [a for a, _ in spans] + [b - window for _, b in spans]:
+        busy = sum(max(0.0, min(b, start + window) - max(a, start)) for a, b in spans)
+        worst = max(worst, busy / window)
+    return worst
+
+
+def check_variant_b(name, scenario, case, result, slot_us, index_of):
+    # Check the model's frames against the allocations before any simulation
+    config = scenario.config
+    nsym = symbol_count(config['ext_cp'])
+    silent = set(case.get('silent_slots', ())) | set(case.get('skipped_slots', ()))
+    problems = []
+    want = 0
+    for index, allocations in enumerate(scenario.allocations):
+        halves = {rb // 50 for first, count, _, _ in allocations for rb in range(first, first + count)}
+        if index not in silent:
+            want += nsym * 2 * len(halves)
+    keys = []
+    for port in range(2):
+        fields = [parse_payload(frame[14:-4]) for frame in result.ports[port]]
+        if len(fields) != want:
+            problems.append(f'port {port} has {len(fields)} frames, the allocations give {want}')
+        if any(not item['variant_b'] for item in fields):
+            problems.append(f'port {port} has a frame without the variant B bit')
+        keys.append([(item['frame'], item['slot'], item['sym'], item['half'], item['stream'])
+                     for item in fields])
+    if keys[0] != keys[1]:
+        problems.append('the two ports carry different symbols or half bands')
+
+    # Every symbol of a slot that sends, DMRS included, in order
+    by_slot = {}
+    for frame, slot, sym, half, stream in keys[0]:
+        by_slot.setdefault((frame, slot), []).append(sym)
+    for slot, symbols in by_slot.items():
+        if sorted(set(symbols)) != list(range(nsym)) or symbols != sorted(symbols):
+            problems.append(f'slot {slot} sends symbols {sorted(set(symbols))}')
+
+    # Predict each symbol's frames on the wire and their latency and load
+    spans = []
+    worst_latency = 0.0
+    free = 0.0
+    for (frame, slot), symbols in by_slot.items():
+        k = index_of[(frame, slot)]
+        for sym in sorted(set(symbols)):
+            last = slot_us[k] + symbol_end_sample(sym, config['ext_cp']) / 30.72
+            start = max(last + B_FIRST_FRAME_US, free)
+            free = start + symbols.count(sym) * FRAME_US
+            spans.append((start, free))
+            worst_latency = max(worst_latency, free - last)
+    load = busiest_load(spans)
+    print(f'gen {name}: model gives {len(keys[0])} and {len(keys[1])} frames against {want} from the '
+          f'allocations, {len(by_slot)} slots sending', flush=True)
+    print(f'gen {name}: predicted worst latency {worst_latency:.1f} us against {LATENCY_LIMIT_US:.0f} us, '
+          f'busiest 1 ms load {100 * load:.1f} % against {100 * LOAD_LIMIT:.0f} %', flush=True)
+    if worst_latency > LATENCY_LIMIT_US:
+        problems.append(f'predicted latency {worst_latency:.1f} us')
+    if load > LOAD_LIMIT:
+        problems.append(f'predicted load {100 * load:.1f} %')
+    return problems
+
+
 def reader_time(slot_start, sample):
     # Time at which the link reader passes a sample of the slot
     return slot_start + READ_ORIGIN_PS + sample * SAMPLE_PS
+
+
+# Symbol 0 has left by the deadline plus 10.6 us of assembly and 45.6 us on
+# the wire when the weights come at the deadline (Specification, Latency)
+SYMBOL0_LEFT_US = 466.5
+
+# Control takes one byte of a committed fragment per control cycle. On the
+# RTL it completes a message the last fragment's payload plus about 16 cycles
+# after that frame has left the wire.
+CONTROL_BYTE_PS = 1e6 / 61.44
+CONTROL_LAG_BYTES = 16
+ACCEPT_WINDOW_US = 10.0
+
+
+def review_schedule(name, case, scenario, deliveries, settings, slot_ps, first_scenario):
+    # Hold the solver's done event in every slot until just before the deadline
+    if 'hold_done_us' in case:
+        hold = int(case['hold_done_us'] * PS_PER_US)
+        settings['hold_done'] = ','.join(f'{int(start)}:{int(start) + hold}' for start in slot_ps)
+        settings['symbol0_limit_us'] = SYMBOL0_LEFT_US
+        print(f'gen {name}: done event held until {case["hold_done_us"]} us into every slot', flush=True)
+
+    # Keep one side out for the whole run, as its marked word comes too late
+    if 'never_joins' in case:
+        scenario.link_events.append({'side': case['never_joins'], 'drop_slot': 0, 'drop_sample': 0,
+                                     'rejoin_slot': len(slot_ps)})
+
+    # Time the last fragment of one message on both ports so that control
+    # completes it just before the boundary of its target slot
+    boundary = case.get('boundary')
+    if boundary:
+        step = boundary['slot']
+        target_start = slot_ps[first_scenario + step]
+        accept_ps = target_start - boundary['before_us'] * PS_PER_US
+        for port in range(2):
+            last = [d for d in deliveries if d[0] == step and d[2] == port][-1]
+            payload_bytes = len(last[3]) - 18
+            wire_end = accept_ps - (payload_bytes + CONTROL_LAG_BYTES) * CONTROL_BYTE_PS
+            start = wire_end - wire_time_bytes(last[3]) * BYTE_PS
+            last[1] = (accept_ps - slot_ps[first_scenario - 1 + step]) / PS_PER_US
+            last.append(('end', int(start)))
+        settings['accept_window'] = f'{int(target_start - ACCEPT_WINDOW_US * PS_PER_US)}:{int(target_start)}'
+        print(f'gen {name}: message for slot {step} completes in control about {boundary["before_us"]} us '
+              f'before {target_start / PS_PER_US:.3f} us', flush=True)
+
+
+def review_checks(name, case, scenario, result, out, frames, settings, times, first_scenario, link_counts,
+                  extra_reads):
+    config = scenario.config
+    ext_cp = config['ext_cp']
+
+    # Check that every message went out as back-to-back fragments on both ports
+    if case.get('back_to_back'):
+        previous = {}
+        back_to_back = 0
+        for start, port, frame_bytes in frames:
+            payload = frame_bytes[14:]
+            if payload[0] != 0x01:
+                continue
+            index = payload[1] >> 4
+            if index > 0:
+                if previous.get(port) != start:
+                    sys.exit(f'gen {name}: fragment {index} on port {port} does not follow at once')
+                back_to_back += 1
+            previous[port] = start + wire_time_bytes(frame_bytes) * BYTE_PS
+        print(f'gen {name}: {back_to_back} fragments follow the one before with the minimum gap', flush=True)
+        extra_reads += [(0x260, 0, 0xFFFFFFFF), (0x264, 0, 0xFFFFFFFF)]
+
+    # A side that never joins counts neither a loss nor a join, and shows
+    # marker_late from its last join attempt
+    if 'never_joins' in case:
+        side = case['never_joins']
+        link_counts[2 * side] = 0
+        link_counts[2 * side + 1] = 0
+        extra_reads.append((0x084 + 0x20 * side, 0x20, 0x24))
+
+    # Both sides stay joined through the wander
+    if 'links' in case and 'never_joins' not in case:
+        extra_reads += [(0x084, 0x04, 0x07), (0x0A4, 0x04, 0x07)]
+
+    # Expect the covariance bit of the DMRS symbol in every frame of the drop
+    # slot and the lost bit from each symbol's own samples
+    outage = case.get('outage')
+    if case.get('headers'):
+        drop, sample, rejoin = outage['slot'], outage['sample'], outage.get('rejoin_slot', outage['slot'] + 1)
+        dmrs_end = symbol_end_sample(dmrs_symbol(ext_cp), ext_cp)
+        lines = []
+        for index in range(drop, rejoin + 1):
+            time = times[first_scenario + index]
+            halves = {rb // 50 for first, count, _, _ in scenario.allocations[index]
+                      for rb in range(first, first + count)}
+            skip = drop < index < rejoin or index == drop and sample < dmrs_end
+            for sym in range(symbol_count(ext_cp)):
+                if sym == dmrs_symbol(ext_cp):
+                    continue
+                lost = drop < index < rejoin or index == drop and symbol_end_sample(sym, ext_cp) > sample
+                status = int(skip) << 2 | int(lost) << outage['side']
+                lines.append(f'{time.frame} {time.slot} {sym} 0x07 0x{status:02X} {2 * len(halves)}')
+        with open(out / 'headers.txt', 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        settings['headers'] = 'headers.txt'
+        print(f'gen {name}: header status of {len(lines)} symbols in slots {drop} to {rejoin}', flush=True)
+
+    # Keep the double-precision receiver's view of the measured slots
+    if 'sinr_slots' in case:
+        write_sinr_reference(name, case, scenario, result, out, times, first_scenario)
+        settings['sinr'] = 'sinr_reference.npz'
+
+
+def write_sinr_reference(name, case, scenario, result, out, times, first_scenario):
+    # Skip the covariance update from the outage itself, not from the model's flags
+    config = scenario.config
+    ext_cp = config['ext_cp']
+    outage = case['outage']
+    dmrs_end = symbol_end_sample(dmrs_symbol(ext_cp), ext_cp)
+    saved = [record['skip_cov'] for record in result.slots]
+    for record in result.slots:
+        index = record['index']
+        record['skip_cov'] = (outage['slot'] < index < outage['rejoin_slot']
+                              or index == outage['slot'] and outage['sample'] < dmrs_end)
+    try:
+        float_slots = reference.run_reference(scenario, result)
+    finally:
+        for record, skip in zip(result.slots, saved):
+            record['skip_cov'] = skip
+
+    # Store the sent symbols and the receiver's outputs of each measured slot
+    nsym = symbol_count(ext_cp)
+    measured = case['sinr_slots']
+    meta = np.zeros((len(measured), 4), dtype=np.int64)
+    truth = np.zeros((len(measured), nsym, 2, 1200), dtype=complex)
+    double = np.zeros((len(measured), nsym, 2, 1200), dtype=complex)
+    allocated = np.zeros((len(measured), 1200), dtype=bool)
+    for n, index in enumerate(measured):
+        record = result.slots[index]
+        time = times[first_scenario + index]
+        meta[n] = [index, first_scenario + index, time.frame, time.slot]
+        truth[n] = scenario.symbols[index]
+        for sym, values in float_slots[index]['equalized'].items():
+            double[n, sym] = values
+        allocated[n] = np.repeat(record['alloc_map'] >= 0, 12)
+    np.savez(out / 'sinr_reference.npz', meta=meta, truth=truth, double=double, allocated=allocated,
+             dmrs=dmrs_symbol(ext_cp), drop=outage['slot'], join=outage['rejoin_slot'])
+    print(f'gen {name}: double-precision outputs of slots {list(measured)} kept for the SINR check', flush=True)
+
+
+# From the start of the write that clears SOFT_RESET.datapath to the
+# datapath's release, as run on the RTL. A write started this long before a
+# slot edge releases the datapath on that edge, whose slot_sync pulse then
+# lies in the first cycle after the reset.
+DATAPATH_RELEASE_PS = 2_769_140.625
+
+
+def board_counters(result, case, frames, keepalive, settings, count_ps):
+    # Every counter restarts at the board reset. Every copy of the message
+    # that arrives before the timer restarts is early, and each later slot is
+    # accepted once and, in variant A, duplicated once.
+    index = case['board_reset']['slot']
+    released = int(settings[case['board_reset'].get('pin', 'board_reset')].split(':')[1])
+    later = [record for record in result.slots if record['index'] >= index + 2]
+    copies = 2 if result.variant == 'A' else 1
+    counters = Counter(accepted=len(later), duplicate=len(later) * (copies - 1), early=copies)
+    counters['cov_skipped'] = sum(1 for record in later if record['skip_cov'])
+    counters['other_type'] = sum(
+        1 for start, _, frame_bytes in frames if frame_bytes is keepalive and released < start < count_ps)
+    return counters, [0, 1, 0, 1, 0]
+
+
+def run_refused(scenario, case, batches):
+    # Run the model as if the timer missed the edge and started a slot later.
+    # The message of that slot then arrives while the timer is stopped.
+    index = case['refused']
+    refused_case = dict(case, skipped_slots=(index, index + 1))
+    messages = scenario.messages
+    scenario.messages = [[] if step == index + 2 else batch for step, batch in enumerate(batches)]
+    try:
+        return run_model(scenario, refused_case)
+    finally:
+        scenario.messages = messages
+
+
+def outcome_frames(result, refused, case, port, index_of, first_scenario):
+    # Frames before the edge are common, and each outcome has its own after it
+    if refused is None:
+        return [(frame_bytes, '') for frame_bytes in result.ports[port]]
+    split = case['refused'] + 2
+    frames = []
+    for source, outcome in ((result, ''), (result, 'taken'), (refused, 'refused')):
+        for frame_bytes in source.ports[port]:
+            fields = parse_payload(frame_bytes[14:-4])
+            later = index_of[(fields['frame'], fields['slot'])] - first_scenario >= split
+            if later == bool(outcome):
+                frames.append((frame_bytes, outcome))
+    return frames
+
+
+def refused_program(refused, adjust, frames, keepalive, count_ps, extra_reads, program, link_counts):
+    # Counters if the edge was missed, which makes every copy of one message early
+    counters = Counter(refused.counters)
+    counters.update(adjust)
+    counters['early'] += 2 if refused.variant == 'A' else 1
+    counters['other_type'] += sum(
+        1 for start, _, frame_bytes in frames if frame_bytes is keepalive and start < count_ps)
+    extra = [(address, counters['cov_skipped'] if address == 0x248 else value, mask)
+             for address, value, mask in extra_reads]
+    return program(counters, count_ps, link_counts, extra)
+
+
+def per_outcome(program, other, length):
+    # Make each read whose value differs in the other outcome conditional
+    head = program[:length - len(other)]
+    lines = []
+    for taken, refused in zip(program[len(head):], other):
+        if taken == refused:
+            lines.append(taken)
+        else:
+            lines += [f'if taken {taken}', f'if refused {refused}']
+    return head + lines
 
 
 def main():
@@ -227,8 +616,8 @@ def main():
     # Load the scenario
     print(f'gen {args.case}: scenario {case["scenario"]}', flush=True)
     scenario = traffic.load(case['scenario'], **case.get('overrides', {}))
-    if scenario.variant != 'A':
-        sys.exit(f'gen {args.case}: variant {scenario.variant} is not variant A')
+    if scenario.variant not in ('A', 'B'):
+        sys.exit(f'gen {args.case}: unknown variant {scenario.variant}')
     config = scenario.config
     slots = config['slots']
 
@@ -266,11 +655,12 @@ def main():
     outage = case.get('outage')
     if outage:
         k = first_scenario + outage['slot']
-        start = reader_time(slot_ps[k], outage['sample']) - DECLARE_PS
+        start = reader_time(slot_ps[k], outage['sample']) - outage.get('declare_cycles', DECLARE_CYCLES) * CYCLE_PS
         name = 'lr'[outage['side']]
         settings[f'outage_{name}'] = f'{int(start)}:{int(start + outage["us"] * PS_PER_US)}'
         scenario.link_events.append({'side': outage['side'], 'drop_slot': outage['slot'],
-                                     'drop_sample': outage['sample'], 'rejoin_slot': outage['slot'] + 1})
+                                     'drop_sample': outage['sample'],
+                                     'rejoin_slot': outage.get('rejoin_slot', outage['slot'] + 1)})
         print(f'gen {args.case}: link {name.upper()} stops at {start / PS_PER_US:.3f} us '
               f'for {outage["us"]} us', flush=True)
 
@@ -287,23 +677,38 @@ def main():
         at = int(at)
         settings['reset_domain'] = domain
         settings['reset_ps'] = at
+        if reset.get('first_cycle', True):
+            settings['first_cycle_path'], settings['first_cycle_taken'] = FIRST_CYCLE[domain]
         events += [f'at {at}', f'write 0x010 0x{bit:08X}']
         if 'hold_us' in reset:
             events.append(f'at {int(at + reset["hold_us"] * PS_PER_US)}')
+        if reset.get('release_at_edge'):
+            events.append(f'at {slot_ps[k + 1] - DATAPATH_RELEASE_PS:.3f}')
+
+        # Clear the bit so that the release, 2.775 us after this write starts,
+        # falls on a record word of the estimator's pass
+        if 'clear_us' in reset:
+            events.append(f'at {slot_ps[k] + reset["clear_us"] * PS_PER_US:.3f}')
         events.append('write 0x010 0x00000000')
 
         # Read the domain's state at once; a link side is still down then
-        if domain == 'link_l':
-            events.append('read 0x084 0x00000000 0x00000007')
+        if domain in ('link_l', 'link_r'):
+            side = DOMAIN_BITS[domain]
+            events.append(f'read 0x{0x084 + 0x20 * side:03X} 0x00000000 0x00000007')
+            settings['first_cycle_detail'] = 2
         else:
             events.append(f'read 0x014 0x00000000 0x{bit:08X}')
         index = reset['slot']
-        if domain == 'link_l':
-            scenario.link_events.append({'side': 0, 'drop_slot': index, 'drop_sample': reset['sample'],
+        if domain in ('link_l', 'link_r'):
+            scenario.link_events.append({'side': side, 'drop_slot': index, 'drop_sample': reset['sample'],
                                          'rejoin_slot': index + 1})
         elif domain == 'datapath':
             # The timer stays stopped until the next slot_sync edge
-            events.append('read 0x024 0x00000000 0x80000000')
+            if reset.get('release_at_edge'):
+                events += ['if taken read 0x024 0x80000000 0x80000000',
+                           'if refused read 0x024 0x00000000 0x80000000']
+            else:
+                events.append('read 0x024 0x00000000 0x80000000')
             case['skipped_slots'] = (index,)
             optional_slots.add(index - 1)
             absent_slots.update({index, index + 1})
@@ -317,6 +722,12 @@ def main():
                     delivery.append('rtl_only')
             adjust['accepted'] += 1
             adjust['duplicate'] += 1
+
+            # Raise slot_sync in the first cycle after the release. Either
+            # outcome is legal, so the slots after it are checked per outcome.
+            if reset.get('release_at_edge'):
+                settings['sync_at_release'] = k + 1
+                case['refused'] = index
         elif domain == 'solver':
             if reset['us'] > 360.0:
                 case['dropped_slots'] = (index,)
@@ -328,14 +739,15 @@ def main():
         elif domain == 'tx':
             optional_slots.add(index)
             settings['cut_window'] = f'{int(at - 12 * PS_PER_US)}:{int(at + WRITE_PS + 0.1 * PS_PER_US)}'
-        elif domain == 'rx0':
+        elif domain in ('rx0', 'rx1'):
             # The reset cuts fragment 1, so fragments 0 and 1 are abandoned.
             # Fragment 2 starts in the first receive cycle after the reset and
             # fragment 3 follows later, all of the message that arrives in the
             # reset slot.
-            fragments = [d for d in deliveries if d[0] == index + 1 and d[2] == 0]
+            port = DOMAIN_BITS[domain] - DOMAIN_BITS['rx0']
+            fragments = [d for d in deliveries if d[0] == index + 1 and d[2] == port]
             for d in deliveries:
-                if d[0] == index + 1 and d[2] == 1:
+                if d[0] == index + 1 and d[2] == 1 - port:
                     d[1] += 100.0
             adjust['dropped_fragments'] += 1
             if 'cut_fragment' in reset:
@@ -347,7 +759,51 @@ def main():
                     d.append('rtl_only')
                 fragments[2].append('release')
                 fragments[3][1] = reset['us'] + 50.0
-                settings['release_frame_rx0'] = fragments[2][3].hex()
+                settings[f'release_frame_{domain}'] = fragments[2][3].hex()
+
+    # Variant B sends a symbol as soon as its FFT ends, so frames of the slot
+    # that a datapath reset cuts may leave before it, and a message has no
+    # second copy
+    if reset and reset['domain'] == 'datapath' and scenario.variant == 'B':
+        case['skipped_slots'] = ()
+        absent_slots.discard(reset['slot'])
+        optional_slots.add(reset['slot'])
+        adjust['duplicate'] -= 1
+
+    # Pull rst_n low or stop ref_clk, which drops the PLL's lock, for a while.
+    # Then bring the unit up again from control's first cycle, reading
+    # SCRATCH back at its reset value.
+    board = case.get('board_reset')
+    if board:
+        k = first_scenario + board['slot']
+        index = board['slot']
+        at = slot_ps[k] + int(board['us'] * PS_PER_US)
+        settings[board.get('pin', 'board_reset')] = f'{at}:{at + int(board["low_us"] * PS_PER_US)}'
+        settings['reset_domain'] = 'control'
+        settings['reset_ps'] = at
+        settings['first_cycle_path'], settings['first_cycle_taken'] = FIRST_CYCLE['control']
+        settings['cut_window'] = f'{at - 12 * PS_PER_US}:{at + 1 * PS_PER_US}'
+        events += [f'at {at - 20 * PS_PER_US}', 'write 0x008 0x5A5A0001', 'read 0x008 0x5A5A0001 0xFFFFFFFF']
+        if 'transfer_us' in board:
+            # Start a read whose CS_N falls during the reset, so that control
+            # leaves reset while SCK is low before cycle 4. The address nibbles
+            # from there spell a read command (0x0B), which a slave that took
+            # the tail of the transfer would serve, driving IO. It must be
+            # ignored, so IO stays with the pull-ups.
+            events += [f'at {at + int(board["transfer_us"] * PS_PER_US)}', 'read 0x00B 0xFFFFFFFF 0xFFFFFFFF']
+        else:
+            events += ['after control', 'read 0x008 0x00000000 0xFFFFFFFF', 'read 0x010 0x00000004 0x0000007F']
+        events += register_program(scenario, times[k + 1], slot_ps[k + 1] + 300 * PS_PER_US)
+
+        # The timer restarts at the next edge. The message for the slot after
+        # the reset arrives while it is stopped, and smoothing starts afresh.
+        case['skipped_slots'] = (index,)
+        case['covariance_reset'] = index + 2
+        optional_slots.add(index - 1)
+        absent_slots.update({index, index + 1})
+        for delivery in deliveries:
+            if delivery[0] == index + 1:
+                delivery.append('rtl_only')
 
     # Lose port 0, silent with its PHY up or link down by in-band status
     loss = case.get('port0')
@@ -362,6 +818,35 @@ def main():
     else:
         lost_from = None
         extra_reads += [(0x140, 0, 0x71), (0x24C, 0, 0xFFFFFFFF), (0x114, 0, 0x20)]
+
+    # Take port 0's link down in variant B, which never fails over. Its frames
+    # keep leaving. A message due on port 0 after the loss is lost, and the DU
+    # sends the messages from a later slot on port 1.
+    down = case.get('port_down')
+    if down:
+        k = first_scenario + down['slot']
+        down_from = slot_ps[k] + int(down['us'] * PS_PER_US)
+        settings['phy0_down_ps'] = down_from
+        kept = []
+        for step in sorted({d[0] for d in deliveries}):
+            batch = [d for d in deliveries if d[0] == step]
+            start = slot_ps[first_scenario - 1 + step] + min(d[1] for d in batch) * PS_PER_US
+            end = start + sum(wire_time_bytes(d[3]) for d in batch if d[2] == 0) * BYTE_PS
+            if start < down_from < end:
+                sys.exit(f'gen {args.case}: the message for slot {step} on port 0 meets the link loss')
+            for delivery in batch:
+                if delivery[2] == 0 and start >= down_from:
+                    if step < down['moved_from_slot']:
+                        continue
+                    delivery[2] = 1
+                kept.append(delivery)
+        deliveries[:] = kept
+        keep_ports[0] = [start for start in keep_ports[0] if start < down_from]
+        extra_reads += [(0x114, 0x00, 0x01), (0x134, 0x01, 0x01)]
+        print(f'gen {args.case}: port 0 link down from {down_from / PS_PER_US:.3f} us, messages on port 1 '
+              f'from the one for slot {down["moved_from_slot"]}', flush=True)
+
+    review_schedule(args.case, case, scenario, deliveries, settings, slot_ps, first_scenario)
 
     # Complete the messages 3 us and 199 us into their slots in turn, which
     # leaves 696 us between good frames on port 0, the longest legal silence
@@ -431,8 +916,18 @@ def main():
         batch.sort(key=lambda item: (item[0], item[1]))
     scenario.messages = model_batches
     result = run_model(scenario, case)
+    refused = run_refused(scenario, case, model_batches) if 'refused' in case else None
     print(f'gen {args.case}: {slots} slots, {len(result.ports[0])} frames on port 0, '
           f'{len(result.ports[1])} on port 1', flush=True)
+
+    # Check variant B's frames, latency and load in the model alone
+    if scenario.variant == 'B':
+        problems = check_variant_b(args.case, scenario, case, result,
+                                   [t / PS_PER_US for t in slot_ps], index_of)
+        for problem in problems:
+            print(f'gen {args.case}: FAIL {problem}', flush=True)
+        if problems:
+            sys.exit(f'gen {args.case}: the model frames fail {len(problems)} checks')
 
     # Write the lane words of each side, zeros outside the scenario
     for side, name in enumerate('lr'):
@@ -450,23 +945,24 @@ def main():
     for port in range(2):
         with open(out / f'expected_port{port}.txt', 'w') as handle:
             n = 0
-            for frame_bytes in result.ports[port]:
+            for frame_bytes, outcome in outcome_frames(result, refused, case, port, index_of, first_scenario):
                 fields = parse_payload(frame_bytes[14:-4])
                 k = index_of[(fields['frame'], fields['slot'])]
                 i = k - first_scenario
                 if i in absent_slots:
                     continue
                 mark = ' optional' if i in optional_slots else ''
+                mark = f' {outcome}' if outcome else mark
                 handle.write(f'{k} {fields["sym"]} {frame_bytes.hex()}{mark}\n')
-                if not mark:
-                    last_frames[(port, k, fields['sym'])] = n
+                if not mark or outcome:
+                    last_frames[(port, k, fields['sym'], outcome or 'any')] = n
                 n += 1
 
-    # Write the last sample of every sent data symbol
+    # Write the last sample of every sent data symbol, and the outcome it needs
     with open(out / 'symbols.txt', 'w') as handle:
-        for (port, k, sym), n in sorted(last_frames.items()):
+        for (port, k, sym, outcome), n in sorted(last_frames.items()):
             last_sample = symbol_end_sample(sym, config['ext_cp']) - 1
-            handle.write(f'{port} {k} {sym} {last_sample} {n}\n')
+            handle.write(f'{port} {k} {sym} {last_sample} {n} {outcome}\n')
 
     # Count the model's link events and the keep-alives in the counters
     check_ps = slot_ps[first_scenario - 1] + 300 * PS_PER_US
@@ -477,6 +973,8 @@ def main():
         1 for start, _, frame_bytes in frames if frame_bytes is keepalive and start < count_ps)
     link_counts = [counters['side_L_lost'], 1 + counters['side_L_joined'],
                    counters['side_R_lost'], 1 + counters['side_R_joined'], 0]
+    if board:
+        counters, link_counts = board_counters(result, case, frames, keepalive, settings, count_ps)
 
     # Check the variant A outcome counters in the new cases
     if args.case not in ('short_a', 'three_slots_a', 'frame_wrap_a'):
@@ -486,15 +984,33 @@ def main():
     else:
         extra_reads = []
 
+    # Check variant B's own counters: no reorder overrun, and as many slots
+    # failing the beam 1 tag check as slots without tables. The timer slots
+    # ahead of the scenario have no message either.
+    if scenario.variant == 'B':
+        extra_reads = [read for read in extra_reads if read[0] not in (0x244, 0x248)]
+        extra_reads.insert(0, (0x244, 0, 0xFFFFFFFF))
+        if not board and not (reset and reset['domain'] == 'datapath'):
+            missing = first_scenario + counters['missing_tables']
+            extra_reads[:0] = [(0x240, missing, 0xFFFFFFFF), (0x248, missing, 0xFFFFFFFF)]
+
+    review_checks(args.case, case, scenario, result, out, frames, settings, times, first_scenario, link_counts,
+                  extra_reads)
+
     # Write the register program
-    program = register_program(scenario, timer_start, check_ps) + events
+    joined = tuple(case.get('never_joins') != side for side in range(2))
+    program = register_program(scenario, timer_start, check_ps, joined) + events
     program += counter_program(counters, count_ps, link_counts, extra_reads)
+    if refused:
+        program = per_outcome(program, refused_program(refused, adjust, frames, keepalive, count_ps, extra_reads,
+                                                       counter_program, link_counts), len(program))
     with open(out / 'registers.txt', 'w') as handle:
         handle.write('\n'.join(program) + '\n')
 
     # Write the timeline and link settings
     settings.update({
         'case': args.case,
+        'variant': scenario.variant,
         'rst_release_ps': TIMING['rst_release_ps'],
         'qspi_start_ps': TIMING['qspi_start_ps'],
         'first_sync_ps': first_sync,
@@ -509,6 +1025,7 @@ def main():
         'plusargs': ','.join(eye_windows()),
     })
     for side, link in enumerate(LINKS):
+        link = dict(link, **case.get('links', {}).get(side, {}))
         name = 'lr'[side]
         settings[f'link_{name}_ppm'] = link['ppm']
         settings[f'link_{name}_wander_ps'] = link['wander_ps']

@@ -23,6 +23,12 @@ public:
     void write(uint32_t address, uint32_t value) { program_.push_back({WRITE, address, value, 0, nullptr}); }
     void read(uint32_t address, ReadDone done) { program_.push_back({READ, address, 0, 0, std::move(done)}); }
     void wait_until(Tick when) { program_.push_back({WAIT, 0, 0, when, nullptr}); }
+
+    // Hold the program until a time that another driver sets, and go on at once
+    void wait_for(const Tick* when) {
+        program_.push_back({WAIT, 0, 0, NEVER, nullptr});
+        program_.back().trigger = when;
+    }
     void start_at(Tick when) { resume_ = when; }
 
     bool idle() const { return program_.empty() && steps_.empty(); }
@@ -30,17 +36,18 @@ public:
 
     Tick next() const override {
         if (!steps_.empty()) return steps_.front().at;
-        if (!program_.empty()) return std::max(resume_, program_.front().kind == WAIT ? program_.front().when : resume_);
+        if (!program_.empty()) return std::max(resume_, program_.front().kind == WAIT ? wait_end() : resume_);
         return NEVER;
     }
 
     void fire(Tick now) override {
         if (steps_.empty()) {
             if (program_.empty() || now < resume_) return;
+            if (program_.front().kind == WAIT && now < wait_end()) return;
             Operation operation = program_.front();
             program_.pop_front();
             if (operation.kind == WAIT) {
-                resume_ = std::max(resume_, operation.when);
+                resume_ = std::max(resume_, wait_end(operation));
                 return;
             }
             expand(operation, now);
@@ -60,7 +67,13 @@ private:
         uint32_t value;
         Tick when;
         ReadDone done;
+        const Tick* trigger = nullptr;
     };
+
+    static Tick wait_end(const Operation& operation) {
+        return operation.trigger ? *operation.trigger : operation.when;
+    }
+    Tick wait_end() const { return wait_end(program_.front()); }
     enum Action { SELECT, RELEASE, SCK_HIGH, SCK_LOW, DRIVE, FLOAT, FINISH };
     struct Step {
         Tick at;

@@ -14,6 +14,23 @@
 #include <memory>
 #include <sstream>
 
+#include "Vtop__Dpi.h"
+
+// Reports of the bench's reset guards and first-cycle watches, passed on to
+// the checks of the running case
+namespace {
+std::function<void(const char*, const char*)> guard_report;
+std::function<void(const char*, double, int, int, int)> first_cycle_report;
+}  // namespace
+
+void reset_guard_failed(const char* where, const char* what) {
+    if (guard_report) guard_report(where, what);
+}
+
+void first_cycle_seen(const char* where, double started_ns, int offered, int accepted, int detail) {
+    if (first_cycle_report) first_cycle_report(where, started_ns, offered, accepted, detail);
+}
+
 namespace {
 
 struct ExpectedFrame {
@@ -21,6 +38,7 @@ struct ExpectedFrame {
     int symbol;
     std::vector<uint8_t> bytes;
     bool optional = false;
+    std::string outcome;
 };
 
 struct SymbolLatency {
@@ -29,6 +47,7 @@ struct SymbolLatency {
     int symbol;
     int last_sample;
     size_t frame;
+    std::string outcome;
 };
 
 struct Results {
@@ -248,7 +267,8 @@ int main(int argc, char** argv) {
             }
             fields >> mark;
             frame.optional = mark == "optional";
-            if (!mark.empty() && !frame.optional) files.unparsed(format("expected_port%d.txt", port), line);
+            if (mark == "taken" || mark == "refused") frame.outcome = mark;
+            else if (!mark.empty() && !frame.optional) files.unparsed(format("expected_port%d.txt", port), line);
             frame.bytes = from_hex(hex);
             expected[port].push_back(frame);
         }
@@ -257,7 +277,8 @@ int main(int argc, char** argv) {
     {
         auto stream = files.open("symbols.txt");
         SymbolLatency symbol;
-        while (stream >> symbol.port >> symbol.slot >> symbol.symbol >> symbol.last_sample >> symbol.frame)
+        while (stream >> symbol.port >> symbol.slot >> symbol.symbol >> symbol.last_sample >> symbol.frame >>
+               symbol.outcome)
             symbols.push_back(symbol);
         files.finished(stream, "symbols.txt");
     }
@@ -285,17 +306,31 @@ int main(int argc, char** argv) {
 
     // Board clocks, reset and slot sync
     std::vector<std::unique_ptr<Driver>> drivers;
-    drivers.emplace_back(new ClockSource(top->ref_clk, 30.72e6, 0.0, time));
+    auto reference = new ClockSource(top->ref_clk, 30.72e6, 0.0, time);
+    if (settings.count("ref_stop")) {
+        auto [from, to] = window(settings["ref_stop"]);
+        reference->stop(time.ps(from), time.ps(to));
+        std::printf("top %s: ref_clk stopped from %.3f to %.3f us\n", name.c_str(), from / 1e6, to / 1e6);
+    }
+    drivers.emplace_back(reference);
     drivers.emplace_back(new ClockSource(top->osc_clk, 25e6, 20.0, time, 7000.0));
     auto reset = new PinSchedule(top->rst_n, 0);
     reset->add(time.ps(number("rst_release_ps")), 1);
+    if (settings.count("board_reset")) {
+        auto [from, to] = window(settings["board_reset"]);
+        reset->add(time.ps(from), 0);
+        reset->add(time.ps(to), 1);
+        std::printf("top %s: rst_n low from %.3f to %.3f us\n", name.c_str(), from / 1e6, to / 1e6);
+    }
     drivers.emplace_back(reset);
 
     double first_sync = number("first_sync_ps");
     double slot_ps = number("slot_ps");
     int timer_slots = static_cast<int>(number("timer_slots"));
     auto sync = new PinSchedule(top->slot_sync, 0);
+    int moved_edge = settings.count("sync_at_release") ? static_cast<int>(number("sync_at_release")) : -1;
     for (int k = 0; k < timer_slots + 3; k++) {
+        if (k == moved_edge) continue;
         sync->add(time.ps(first_sync + k * slot_ps), 1);
         sync->add(time.ps(first_sync + k * slot_ps + 100000.0), 0);
     }
@@ -361,6 +396,29 @@ int main(int argc, char** argv) {
         files.finished(stream, "du_frames.txt");
     }
     drivers.emplace_back(new MdioIdle(top->mdio, top->mdio__out, top->mdio__en));
+
+    // Hold the solver's done event in the windows of the case
+    auto hold = new PinSchedule(top->hold_done, 0);
+    if (settings.count("hold_done")) {
+        std::stringstream list(settings["hold_done"]);
+        std::string item;
+        while (std::getline(list, item, ',')) {
+            auto [from, to] = window(item);
+            hold->add(time.ps(from), 1);
+            hold->add(time.ps(to), 0);
+        }
+    }
+    drivers.emplace_back(hold);
+
+    // Note every message that control accepts
+    std::vector<Tick> accepted_at;
+    drivers.emplace_back(new ResetWatch(top->probe_accepted, [&](Tick now, bool rising) {
+        if (rising) accepted_at.push_back(now);
+    }));
+
+    // Outcome of a first-cycle transfer that the specification leaves free,
+    // which selects the frames and reads marked with it
+    std::string outcome;
 
     // Frame checks against the model
     Results results;
@@ -434,8 +492,9 @@ int main(int argc, char** argv) {
         // Pass over frames of affected slots that never left
         auto& list = expected[port];
         auto want_of = [&](size_t n) { return renumber ? renumbered(list[n].bytes, sequence) : list[n].bytes; };
-        while (next_expected[port] < list.size() && list[next_expected[port]].optional &&
-               want_of(next_expected[port]) != frame.bytes) {
+        auto other_outcome = [&](size_t n) { return !list[n].outcome.empty() && list[n].outcome != outcome; };
+        while (next_expected[port] < list.size() && (other_outcome(next_expected[port]) ||
+               (list[next_expected[port]].optional && want_of(next_expected[port]) != frame.bytes))) {
             next_expected[port]++;
             optional_skipped++;
         }
@@ -494,6 +553,88 @@ int main(int argc, char** argv) {
                                    });
     drivers.emplace_back(tx_first);
 
+    // Fail on every reset guard that fires
+    int guard_failures = 0;
+    guard_report = [&](const char* where, const char* what) {
+        guard_failures++;
+        results.check(false, format("reset guard %s at %.3f us: %s", where, time.to_us(context->time()), what));
+    };
+
+    // Keep each domain's first cycle after a reset
+    struct FirstCycleReport {
+        std::string where;
+        bool offered;
+        bool accepted;
+        int detail;
+        Tick at;
+    };
+    std::vector<FirstCycleReport> first_cycles;
+    std::string first_path = settings.count("first_cycle_path") ? settings["first_cycle_path"] : "";
+    std::string first_taken = settings.count("first_cycle_taken") ? settings["first_cycle_taken"] : "0";
+    first_cycle_report = [&](const char* where, double started_ns, int offered, int accepted, int detail) {
+        Tick at = time.ps(started_ns * 1000.0);
+        first_cycles.push_back({where, offered != 0, accepted != 0, detail, at});
+        if (at < reset_after) return;
+        std::printf("top %s: first cycle of %s at %.3f us, transfer %s, %s, detail 0x%X\n", name.c_str(), where,
+                    time.to_us(at), offered ? "offered" : "not offered", accepted ? "taken" : "not taken", detail);
+
+        // Take the outcome that the specification leaves free from the first report
+        if (first_taken == "either" && outcome.empty() && !first_path.empty() &&
+            std::string(where).find(first_path) != std::string::npos)
+            outcome = accepted ? "taken" : "refused";
+    };
+
+    // Start the register program in control's first cycle after its reset
+    Tick release_control = NEVER;
+    drivers.emplace_back(new ResetWatch(top->probe_rst_control, [&](Tick now, bool rising) {
+        if (rising || now < reset_after || release_control != NEVER) return;
+        release_control = now;
+        std::printf("top %s: control leaves reset at %.3f us\n", name.c_str(), time.to_us(now));
+    }));
+
+    // Raise slot_sync in the datapath's first cycle, in place of the slot
+    // edge that follows within two cycles
+    Tick release_datapath = NEVER;
+    drivers.emplace_back(new ResetWatch(top->probe_rst_datapath, [&](Tick now, bool rising) {
+        if (rising || now < reset_after || release_datapath != NEVER) return;
+        release_datapath = now;
+        std::printf("top %s: datapath leaves reset at %.3f us\n", name.c_str(), time.to_us(now));
+        if (moved_edge < 0) return;
+        double nominal = first_sync + moved_edge * slot_ps;
+        double early = nominal - time.to_ps(now);
+        std::printf("top %s: slot_sync edge %d raised %.3f ns early, in the first datapath cycle\n", name.c_str(),
+                    moved_edge, early / 1e3);
+        if (early < -1000.0 || early > 16000.0)
+            results.error(format("the datapath left reset %.3f ns before slot edge %d, not within 16 ns before it",
+                                 early / 1e3, moved_edge));
+        sync->add(now, 1);
+        sync->add(now + time.ps(100000.0), 0);
+    }));
+
+    // Start a frame on port 1 in the first receive cycle after its reset
+    Tick release_rx1 = NEVER;
+    std::vector<uint8_t> release_frame_rx1;
+    if (settings.count("release_frame_rx1")) release_frame_rx1 = from_hex(settings["release_frame_rx1"]);
+    drivers.emplace_back(new ResetWatch(top->probe_rst_rx1, [&](Tick now, bool rising) {
+        if (rising || now < reset_after || release_rx1 != NEVER) return;
+        release_rx1 = now;
+        std::printf("top %s: rx1 leaves reset at %.3f us\n", name.c_str(), time.to_us(now));
+        if (!release_frame_rx1.empty()) phys[1]->send_first(now, release_frame_rx1);
+    }));
+
+    // Note when each link domain leaves reset
+    for (int side = 0; side < 2; side++)
+        drivers.emplace_back(new ResetWatch(side ? top->probe_rst_link_r : top->probe_rst_link_l,
+                                            [&, side](Tick now, bool rising) {
+            if (!rising && now >= reset_after)
+                std::printf("top %s: link %c leaves reset at %.3f us\n", name.c_str(), side ? 'R' : 'L',
+                            time.to_us(now));
+        }));
+    drivers.emplace_back(new ResetWatch(top->probe_rst_solver, [&](Tick now, bool rising) {
+        if (!rising && now >= reset_after)
+            std::printf("top %s: solver leaves reset at %.3f us\n", name.c_str(), time.to_us(now));
+    }));
+
     // Register program over QSPI
     auto qspi = new QspiMaster(top->qspi_sck, top->qspi_cs_n, top->qspi_io, top->qspi_io__out, top->qspi_io__en, time);
     qspi->start_at(time.ps(number("qspi_start_ps")));
@@ -503,8 +644,9 @@ int main(int argc, char** argv) {
         std::string line;
         while (std::getline(stream, line)) {
             std::stringstream fields(line);
-            std::string kind;
+            std::string kind, condition;
             fields >> kind;
+            if (kind == "if") fields >> condition >> kind;
             if (kind == "write") {
                 std::string address, value;
                 fields >> address >> value;
@@ -515,7 +657,16 @@ int main(int argc, char** argv) {
                 uint32_t want = std::stoul(value, nullptr, 16);
                 uint32_t bits = std::stoul(mask, nullptr, 16);
                 register_checks++;
-                qspi->read(std::stoul(address, nullptr, 16), [&, want, bits](uint32_t at, uint32_t seen, Tick now) {
+                qspi->read(std::stoul(address, nullptr, 16), [&, want, bits, condition](uint32_t at, uint32_t seen,
+                                                                                     Tick now) {
+                    if (!condition.empty() && condition != outcome) {
+                        std::printf("top %s: read 0x%03X = 0x%08X at %.3f us, not checked after outcome %s\n",
+                                    name.c_str(), at, seen, time.to_us(now),
+                                    outcome.empty() ? "unknown" : outcome.c_str());
+                        if (outcome.empty()) results.error("a conditional read came before the outcome was known");
+                        register_checks--;
+                        return;
+                    }
                     bool good = (seen & bits) == (want & bits);
                     std::printf("top %s: read 0x%03X = 0x%08X at %.3f us%s\n", name.c_str(), at, seen, time.to_us(now),
                                 good ? "" : format(", expected 0x%08X under mask 0x%08X", want, bits).c_str());
@@ -527,6 +678,8 @@ int main(int argc, char** argv) {
                 double when;
                 fields >> when;
                 qspi->wait_until(time.ps(when));
+            } else if (kind == "after" && line.find("control") != std::string::npos) {
+                qspi->wait_for(&release_control);
             } else if (!kind.empty()) {
                 results.error("registers.txt: unparsed line: " + line);
             }
@@ -633,13 +786,49 @@ int main(int argc, char** argv) {
                     good ? time.to_ps(started - release_rx0) / 1e3 : -1.0);
         results.check(good, "no frame started in the first receive cycle after the rx0 reset");
     }
+    // Check the transfer in the first cycle after the case's own reset
+    if (!first_path.empty()) {
+        const std::string& path = first_path;
+        const std::string& want = first_taken;
+        int seen = 0;
+        for (auto& report : first_cycles) {
+            if (report.at < reset_after || report.where.find(path) == std::string::npos) continue;
+            seen++;
+            std::string where = format("first cycle of %s at %.3f us", report.where.c_str(), time.to_us(report.at));
+            results.check(report.offered, where + ": no transfer offered");
+            if (want != "either") {
+                results.check(report.accepted == (want == "1"), where + ": transfer " +
+                              (report.accepted ? "taken" : "not taken") + ", expected " +
+                              (want == "1" ? "taken" : "not taken"));
+            }
+            if (settings.count("first_cycle_detail"))
+                results.check(report.detail == static_cast<int>(number("first_cycle_detail")),
+                              where + format(": detail 0x%X, expected 0x%X", report.detail,
+                                             static_cast<int>(number("first_cycle_detail"))));
+        }
+        std::printf("top %s: %d first cycles of %s after the reset%s%s\n", name.c_str(), seen, path.c_str(),
+                    outcome.empty() ? "" : ", outcome ", outcome.c_str());
+        results.check(seen > 0, "no first cycle of " + path + " after the reset");
+    }
+    std::printf("top %s: %d reset guards fired\n", name.c_str(), guard_failures);
+
+    // Check the first receive cycle after the rx1 reset
+    if (!release_frame_rx1.empty()) {
+        Tick started = phys[1]->first_started();
+        bool good = release_rx1 != NEVER && started != NEVER && started - release_rx1 <= time.ps(8000.0);
+        std::printf("top %s: frame started %.3f ns after rx1 left reset\n", name.c_str(),
+                    good ? time.to_ps(started - release_rx1) / 1e3 : -1.0);
+        results.check(good, "no frame started in the first receive cycle after the rx1 reset");
+    }
+
     if (reset_domain == "tx" && first_cycle_checks == 0)
         results.check(false, "the tx reset never ended, so its first cycle was not checked");
 
     // Count the frames that never came, except those of affected slots
     for (int port = 0; port < 2; port++)
         for (size_t index = next_expected[port]; index < expected[port].size(); index++) {
-            if (expected[port][index].optional) {
+            if (expected[port][index].optional ||
+                (!expected[port][index].outcome.empty() && expected[port][index].outcome != outcome)) {
                 optional_skipped++;
                 continue;
             }
@@ -651,11 +840,19 @@ int main(int argc, char** argv) {
                     optional_seen, optional_skipped);
 
     // Check each data symbol's latency from its last sample at the pins
+    double worst_latency = -1.0;
+    std::string worst_symbol;
     for (auto& symbol : symbols) {
         int64_t sample = static_cast<int64_t>(symbol.slot) * SLOT_SAMPLES + symbol.last_sample;
         double pins = std::max(links[0]->sample_end_ps(sample), links[1]->sample_end_ps(sample));
         std::string where = format("latency of timer slot %d symbol %d on port %d", symbol.slot, symbol.symbol,
                                    symbol.port);
+
+        // Measure a symbol that only one outcome sends when that outcome came
+        if (symbol.outcome != "any" && symbol.outcome != outcome) {
+            if (outcome.empty()) results.check(false, where + ": the outcome it needs was never known");
+            continue;
+        }
         if (symbol.frame >= matched_end[symbol.port].size() || matched_end[symbol.port][symbol.frame] == 0) {
             results.check(false, where + ": its last frame never left or did not match");
             continue;
@@ -664,21 +861,123 @@ int main(int argc, char** argv) {
         bool good = latency <= 400e6;
         std::printf("top %s: %s %.2f us%s\n", name.c_str(), where.c_str(), latency / 1e6, good ? "" : " over 400 us");
         results.check(good, where + format(" %.2f us", latency / 1e6));
+        if (latency > worst_latency) {
+            worst_latency = latency;
+            worst_symbol = format("timer slot %d symbol %d on port %d", symbol.slot, symbol.symbol, symbol.port);
+        }
     }
 
-    // Check each port's load over every 1 ms subframe
+    // Check each port's load over the busiest 1 ms, wherever it starts. A frame
+    // holds the wire for its bytes, preamble and gap, and only the part of it
+    // inside the window counts.
+    double worst_load[2] = {0.0, 0.0};
     for (int port = 0; port < 2; port++) {
-        std::map<int64_t, double> busy;
-        for (auto& [start, bytes] : wire[port]) {
-            int64_t window = static_cast<int64_t>(std::floor((time.to_ps(start) - first_sync) / 1e9));
-            busy[window] += bytes * 8000.0;
+        std::vector<std::pair<double, double>> spans;
+        for (auto& [start, bytes] : wire[port])
+            spans.push_back({time.to_ps(start), time.to_ps(start) + bytes * 8000.0});
+        std::vector<double> windows;
+        for (auto& [from, to] : spans) {
+            windows.push_back(from);
+            windows.push_back(to - 1e9);
         }
-        double worst = 0.0;
-        for (auto& [window, ps] : busy) worst = std::max(worst, ps / 1e9);
-        bool good = worst <= 0.65;
-        std::printf("top %s: port %d load %.1f %% of the busiest subframe, %zu frames\n", name.c_str(), port,
-                    100.0 * worst, wire[port].size());
-        results.check(good, format("port %d load %.1f %% over 65 %%", port, 100.0 * worst));
+        for (double from : windows) {
+            double busy = 0.0;
+            for (auto& span : spans)
+                busy += std::max(0.0, std::min(span.second, from + 1e9) - std::max(span.first, from));
+            worst_load[port] = std::max(worst_load[port], busy / 1e9);
+        }
+        bool good = worst_load[port] <= 0.65;
+        std::printf("top %s: port %d load %.1f %% of the busiest 1 ms, %zu frames\n", name.c_str(), port,
+                    100.0 * worst_load[port], wire[port].size());
+        results.check(good, format("port %d load %.1f %% over 65 %%", port, 100.0 * worst_load[port]));
+    }
+
+    // Time symbol 0 from the first sample of its slot at the pins
+    if (settings.count("symbol0_limit_us")) {
+        double limit = number("symbol0_limit_us");
+        int timed = 0;
+        for (auto& symbol : symbols) {
+            if (symbol.symbol != 0 || symbol.frame >= matched_end[symbol.port].size() ||
+                matched_end[symbol.port][symbol.frame] == 0)
+                continue;
+            double first = 16.0 * static_cast<double>(symbol.slot) * SLOT_SAMPLES;
+            double start = std::max(links[0]->bit_time_ps(first), links[1]->bit_time_ps(first));
+            double left = (time.to_ps(matched_end[symbol.port][symbol.frame]) - start) / 1e6;
+            std::printf("top %s: symbol 0 of timer slot %d has left port %d %.2f us into its slot, limit %.1f us\n",
+                        name.c_str(), symbol.slot, symbol.port, left, limit);
+            results.check(left <= limit, format("symbol 0 of timer slot %d left %.2f us into its slot", symbol.slot,
+                                                left));
+            timed++;
+        }
+        results.check(timed > 0, "no symbol 0 left to be timed");
+    }
+
+    // Check that control accepted a message inside the window before a slot boundary
+    if (settings.count("accept_window")) {
+        auto [from, to] = window(settings["accept_window"]);
+        bool inside = false;
+        for (Tick at : accepted_at) {
+            double ps = time.to_ps(at);
+            double slot_of = std::floor((ps - first_sync) / slot_ps);
+            std::printf("top %s: message accepted at %.3f us, %.3f us before the start of timer slot %.0f\n",
+                        name.c_str(), ps / 1e6, (first_sync + (slot_of + 1) * slot_ps - ps) / 1e6, slot_of + 1);
+            inside = inside || (ps >= from && ps < to);
+        }
+        results.check(inside, format("no message accepted from %.3f to %.3f us", from / 1e6, to / 1e6));
+    }
+
+    // Check the status byte of the frames listed in the case
+    if (settings.count("headers")) {
+        struct HeaderRule {
+            int frame, slot, symbol;
+            unsigned mask, value;
+            int count, seen;
+        };
+        std::vector<HeaderRule> rules;
+        std::ifstream stream(directory + "/" + settings["headers"]);
+        std::string line;
+        while (std::getline(stream, line)) {
+            std::stringstream fields(line);
+            HeaderRule rule{};
+            std::string mask, value;
+            if (!(fields >> rule.frame >> rule.slot >> rule.symbol >> mask >> value >> rule.count)) {
+                results.error("unparsed header rule: " + line);
+                continue;
+            }
+            rule.mask = std::stoul(mask, nullptr, 16);
+            rule.value = std::stoul(value, nullptr, 16);
+            rules.push_back(rule);
+        }
+        if (rules.empty()) results.error("no header rules in " + settings["headers"]);
+        for (int port = 0; port < 2; port++) {
+            captures[port].flush();
+            std::ifstream seen(directory + format("/received_port%d.txt", port));
+            int index;
+            double at;
+            std::string hex;
+            while (seen >> index >> at >> hex) {
+                auto bytes = from_hex(hex);
+                if (bytes.size() < 26) continue;
+                const uint8_t* payload = bytes.data() + 14;
+                int target = (payload[2] << 8) | payload[3];
+                for (auto& rule : rules) {
+                    if (rule.frame != target >> 6 || rule.slot != ((target >> 1) & 0x1F) || rule.symbol != payload[4])
+                        continue;
+                    rule.seen++;
+                    bool good = (payload[7] & rule.mask) == rule.value;
+                    if (!good)
+                        std::printf("top %s: port %d frame %d at %.3f us has status 0x%02X, expected 0x%02X under "
+                                    "0x%02X\n", name.c_str(), port, index, at, payload[7], rule.value, rule.mask);
+                    results.check(good, format("status of port %d frame %d", port, index));
+                }
+            }
+        }
+        for (auto& rule : rules) {
+            std::printf("top %s: frame %d slot %d symbol %d: %d frames with status checked, %d expected\n",
+                        name.c_str(), rule.frame, rule.slot, rule.symbol, rule.seen, rule.count);
+            results.check(rule.seen == rule.count, format("frame %d slot %d symbol %d: %d frames, expected %d",
+                                                          rule.frame, rule.slot, rule.symbol, rule.seen, rule.count));
+        }
     }
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
@@ -686,6 +985,14 @@ int main(int argc, char** argv) {
                 name.c_str(), time.to_us(finished), wall, phys[0]->sent() + phys[1]->sent(),
                 phys[0]->dropped() + phys[1]->dropped(), spis[0]->transactions(), spis[1]->transactions());
     for (auto& error : results.errors) std::printf("top %s: error: %s\n", name.c_str(), error.c_str());
+
+    // Print the worst figures last, for the README
+    if (worst_latency >= 0.0)
+        std::printf("top %s: worst latency %.2f us, %s\n", name.c_str(), worst_latency / 1e6, worst_symbol.c_str());
+    else
+        std::printf("top %s: worst latency not measured\n", name.c_str());
+    std::printf("top %s: worst load %.2f %% on port 0, %.2f %% on port 1\n", name.c_str(), 100.0 * worst_load[0],
+                100.0 * worst_load[1]);
     std::printf("top %s: %d passed, %d failed\n", name.c_str(), results.passed,
                 results.failed + static_cast<int>(results.errors.size()));
     return (results.failed || !results.errors.empty()) ? 1 : 0;

@@ -34,21 +34,18 @@ module fronthaul_rx_mac (
   localparam int ROOM_NEEDED = MAX_FRAME - 14 + 2;
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
-  // Register the input bytes
+  // Register the input bytes. These flops take no reset, because RXC runs
+  // through a receive reset and the resync state must see the line as it is
+  // in the first cycle after it. A reset value of 0 there would end a frame
+  // that is still on the wire and count its tail as an error.
   logic [7:0] in_data;
   logic       in_dv, in_er;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      in_dv <= 1'b0;
-      in_er <= 1'b0;
-    end else begin
-      in_dv <= rx_dv;
-      in_er <= rx_er;
-    end
-
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    in_dv   <= rx_dv;
+    in_er   <= rx_er;
     in_data <= rx_data;
+  end
 
   // Frame reception
   typedef enum logic [2:0] {RX_IDLE, RX_PREAMBLE, RX_FRAME, RX_DISCARD, RX_RESYNC} rx_state_t;

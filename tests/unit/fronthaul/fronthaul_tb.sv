@@ -434,13 +434,17 @@ module fronthaul_tb;
     repeat (bytes) rx_byte({status_nibble, status_nibble}, 0, 0);
   endtask
 
-  task automatic rx_frame(int index, int reset_at = -1);
+  task automatic rx_frame(int index, int reset_at = -1, int release_at = -1);
     int start = rx_index[index][31:12];
     int length = rx_index[index][11:0];
     for (int i = 0; i < length; i++) begin
       if (i == reset_at) begin
         @(posedge rx_clk);
         #0.1 rx_rst = 1;
+      end
+      if (i == release_at) begin
+        @(posedge rx_clk);
+        #0.1 rx_rst = 0;
       end
       rx_byte(rx_wire[start + i], 1, 0);
     end
@@ -661,8 +665,8 @@ module fronthaul_tb;
     wait_delivered(good_before(17));
     repeat (3000) @(posedge ctl_clk);
     check_rx_counts("control reset", 2, 0, 0, errors);
-    if (payload_pointer != payload_count) begin
-      $display("  rx: %0d payloads delivered, expected %0d", payload_pointer, payload_count);
+    if (payload_pointer != good_before(17)) begin
+      $display("  rx: %0d payloads delivered, expected %0d", payload_pointer, good_before(17));
       errors++;
     end
     if (valid_in_control_reset != 0) begin
@@ -670,6 +674,22 @@ module fronthaul_tb;
       errors++;
     end
     close_case("control reset mid-copy, next payload whole", errors);
+
+    // Receive reset set and released inside one frame
+    $display("[%0t ns] rx: receive reset inside a frame", $time / 1000);
+    mark_rx();
+    rx_idle(12);
+    rx_frame(17, 300, 400);
+    rx_idle(12);
+    rx_frame(18);
+    rx_idle(40);
+    wait_delivered(good_before(19));
+    check_rx_counts("receive reset inside a frame", 1, 0, 0, errors);
+    if (payload_pointer != payload_count) begin
+      $display("  rx: %0d payloads delivered, expected %0d", payload_pointer, payload_count);
+      errors++;
+    end
+    close_case("rx reset set and released inside a frame, no error counted", errors);
   endtask
 
   // Main sequence

@@ -195,6 +195,8 @@ def receive_cases(rng):
     cases.append(('after rx reset', frame_of(500)))
     cases.append(('control reset', frame_of(1000)))
     cases.append(('after control reset', frame_of(400)))
+    cases.append(('rx reset inside', frame_of(700)))
+    cases.append(('after rx reset inside', frame_of(300)))
     return cases
 
 
@@ -228,7 +230,7 @@ def main():
             code = RX_FCS
         elif reason == 'ethertype':
             code = RX_TYPE
-        elif name == 'rx reset':
+        elif name in ('rx reset', 'rx reset inside'):
             code = RX_CUT_BY_RX_RESET
         elif name == 'control reset':
             code = RX_LOST_TO_CONTROL_RESET

@@ -48,9 +48,11 @@ RTL_FAULTS = [
     ('rx in-band status between frames', RX_MAC,
      "link_up          <= in_data[0];", "link_up          <= in_data[1];"),
     ('rx reset mid-frame', RX_MAC,
-     "    if (rst) begin\n      in_dv <= 1'b0;", "    if (rst) begin\n      in_dv <= 1'b1;"),
+     "      state            <= RX_RESYNC;", "      state            <= RX_DISCARD;"),
     ('control reset mid-copy', 'common/async_fifo.sv',
      "      not_empty <= 1'b0;\n      rd_valid <= 1'b0;", "      not_empty <= 1'b0;\n      rd_valid <= 1'b1;"),
+    ('rx reset set and released inside a frame', RX_MAC,
+     "        RX_RESYNC:\n          if (!in_dv) state <= RX_IDLE;", "        RX_RESYNC:\n          state <= RX_IDLE;"),
 ]
 
 
@@ -107,7 +109,7 @@ def main():
     if chosen and 'vector' not in chosen:
         log(f'{tried - missed} of {tried} faults caught')
         return 1 if missed else 0
-    for name, case in (('payload', 'control reset mid-copy'), ('frames', 'every expected frame seen')):
+    for name, case in (('payload', 'rx reset set and released inside a frame'), ('frames', 'every expected frame seen')):
         work = BUILD / f'vector_{name}'
         shutil.rmtree(work, ignore_errors=True)
         vectors = work / UNIT / 'vectors'
