@@ -2,137 +2,144 @@
 # Top-level test run
 set -euo pipefail
 
-case_name=${1:?usage: run.sh CASE | ci | ci_b | full}
-root=$(cd "$(dirname "$0")/../.." && pwd)
+# The whole script is one function, so an edit while a case runs does not
+# change the commands that bash has still to read
+main() {
 
-# Named sets run one case after another and fail if any case fails
-ci_cases=(short_a link_short_loss reset_solver message_bad_fcs failover_link_down link_clock_wander)
-full_cases=(short_a three_slots_a frame_wrap_a link_clock_loss link_short_loss reset_link_l reset_datapath
-    reset_solver reset_tx reset_rx0 reset_rx0_mid_frame solver_reset_mid_slot reset_link_r reset_rx1
-    reset_board reset_board_mid_transfer reset_ref_lock failover_silent failover_link_down
-    message_worst_case_schedule message_bad_fcs
-    late_weights message_back_to_back message_at_boundary link_long_loss link_clock_wander link_join_margin
-    short_b three_slots_b frame_wrap_b link_clock_loss_b message_bad_fcs_b port_link_down_b
-    reset_link_l_b reset_link_r_b reset_datapath_b reset_solver_b reset_tx_b reset_rx0_b reset_rx1_b reset_board_b)
-ci_b_cases=(short_b)
-if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
-    case $case_name in
-        ci) cases=("${ci_cases[@]}") ;;
-        ci_b) cases=("${ci_b_cases[@]}") ;;
-        *) cases=("${full_cases[@]}") ;;
-    esac
-    failed=()
-    for name in "${cases[@]}"; do
-        echo "run: case $name"
-        mkdir -p "${TOP_BUILD:-$root/build/test_top}"
-        "$0" "$name" > "${TOP_BUILD:-$root/build/test_top}/$name.log" 2>&1 || failed+=("$name")
-        tail -1 "${TOP_BUILD:-$root/build/test_top}/$name.log"
-    done
-    echo "run: ${#cases[@]} cases, ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
-    [ ${#failed[@]} -eq 0 ]
-    exit
-fi
-here=$root/tests/top
-build=${TOP_BUILD:-$root/build/test_top}
-top_module=${TOP_MODULE:-ulc_top}
-variant=${VARIANT:-a}
-top_source=${TOP_SOURCE:-$(find "$root/rtl" -name "$top_module.sv" | head -1)}
-case_dir=$build/$case_name
-mkdir -p "$build"
+    case_name=${1:?usage: run.sh CASE | ci | ci_b | full}
+    root=$(cd "$(dirname "$0")/../.." && pwd)
 
-# Generate the stimulus from the model
-echo "run: generating $case_name"
-PYTHONPATH=$root/model python3 "$here/gen_stimulus.py" "$case_name" "$case_dir" || {
-    echo "top $case_name: 0 passed, 1 failed"
-    exit 1
-}
+    # Named sets run one case after another and fail if any case fails
+    ci_cases=(short_a link_short_loss reset_solver message_bad_fcs failover_link_down link_clock_wander)
+    full_cases=(short_a three_slots_a frame_wrap_a link_clock_loss link_short_loss reset_link_l reset_datapath
+        reset_solver reset_tx reset_rx0 reset_rx0_mid_frame solver_reset_mid_slot reset_link_r reset_rx1
+        reset_board reset_board_mid_transfer reset_ref_lock failover_silent failover_link_down
+        message_worst_case_schedule message_bad_fcs
+        late_weights message_back_to_back message_at_boundary link_long_loss link_clock_wander link_join_margin
+        short_b three_slots_b frame_wrap_b link_clock_loss_b message_bad_fcs_b port_link_down_b
+        reset_link_l_b reset_link_r_b reset_datapath_b reset_solver_b reset_tx_b reset_rx0_b reset_rx1_b reset_board_b)
+    ci_b_cases=(short_b)
+    if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
+        case $case_name in
+            ci) cases=("${ci_cases[@]}") ;;
+            ci_b) cases=("${ci_b_cases[@]}") ;;
+            *) cases=("${full_cases[@]}") ;;
+        esac
+        failed=()
+        for name in "${cases[@]}"; do
+            echo "run: case $name"
+            mkdir -p "${TOP_BUILD:-$root/build/test_top}"
+            "$0" "$name" > "${TOP_BUILD:-$root/build/test_top}/$name.log" 2>&1 || failed+=("$name")
+            tail -1 "${TOP_BUILD:-$root/build/test_top}/$name.log"
+        done
+        echo "run: ${#cases[@]} cases, ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
+        [ ${#failed[@]} -eq 0 ]
+        exit
+    fi
+    here=$root/tests/top
+    build=${TOP_BUILD:-$root/build/test_top}
+    top_module=${TOP_MODULE:-ulc_top}
+    variant=${VARIANT:-a}
+    top_source=${TOP_SOURCE:-$(find "$root/rtl" -name "$top_module.sv" | head -1)}
+    case_dir=$build/$case_name
+    mkdir -p "$build"
 
-# Take the variant from the case unless VARIANT is given
-if [ -z "${VARIANT:-}" ]; then
-    variant=$(awk '$1 == "variant" {print tolower($2)}' "$case_dir/timeline.txt")
-    variant=${variant:-a}
-fi
-echo "run: variant $variant"
-
-# Check for the top level
-if [ ! -f "$top_source" ]; then
-    echo "run: missing top level $top_module.sv under rtl"
-    echo "top $case_name: 0 passed, 1 failed"
-    exit 1
-fi
-
-# Collect the sources, packages first
-packages=(rtl/common/ulc_pkg.sv rtl/shell/fft/fft_pkg.sv rtl/variant_a/solver/solver_pkg.sv)
-models=()
-while read -r model; do
-    models+=("$model")
-done < <(cd "$root" && find rtl/sim -name '*.sv' | sort)
-libraries=()
-override=${RTL_OVERRIDE:-}
-if [ -n "$override" ]; then
-    libraries+=(-y "$override")
-fi
-while read -r folder; do
-    libraries+=(-y "$folder")
-done < <(cd "$root" && find rtl -type d | sort)
-harness=("$here/tb_top.sv" "$here/reset_checks.sv" "$here/tb_top.cpp" "$here/driver.h" "$here/transceiver.h" "$here/rgmii.h"
-    "$here/qspi_master.h")
-
-# Build once per content of the sources, harness and this script
-hash=$( (cd "$root" && find rtl -name '*.sv' -o -name '*.hex' | sort | xargs cat; cat "$top_source" "${harness[@]}" "$0"; [ -z "$override" ] || cat "$override"/*.sv; echo "variant $variant") \
-    | sha256sum | cut -c1-16)
-obj=$build/obj_${top_module}_$hash
-
-# Leave out the reset probes for a top level without the domain reset names
-defines=()
-if [ "${TOP_PROBES:-1}" = 0 ]; then
-    defines+=(-DNO_PROBES)
-    obj=${obj}_no_probes
-fi
-
-# Build variant B with the top level's parameter
-if [ "$variant" = b ]; then
-    defines+=(-GVARIANT_B=1)
-fi
-
-# Hold a lock so that runs started together share one build
-exec 9> "$obj.lock"
-flock 9
-if [ -x "$obj/Vtop" ]; then
-    echo "run: using the build in $obj"
-else
-    echo "run: building $top_module into $obj"
-    start=$(date +%s)
-    (cd "$root" && verilator --cc --exe --build --timing -j 2 \
-        --prefix Vtop --top-module tb_top -DTOP_MODULE="$top_module" "${defines[@]}" --pins-inout-enables \
-        --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        -CFLAGS "-O2 -std=c++17" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
-        -Mdir "$obj" -o Vtop "${libraries[@]}" \
-        "${packages[@]}" "${models[@]}" "$top_source" "$here/reset_checks.sv" "$here/tb_top.sv" "$here/tb_top.cpp") > "$build/build_$hash.log" 2>&1 || {
-        tail -40 "$build/build_$hash.log"
-        echo "run: build failed, log in $build/build_$hash.log"
+    # Generate the stimulus from the model
+    echo "run: generating $case_name"
+    PYTHONPATH=$root/model python3 "$here/gen_stimulus.py" "$case_name" "$case_dir" || {
         echo "top $case_name: 0 passed, 1 failed"
         exit 1
     }
-    echo "run: built in $(( $(date +%s) - start )) s"
-fi
-flock -u 9
 
-# Run from the checkout, where the ROM files are found
-echo "run: running $case_name"
-cd "$root"
-set +e
-timeout "${TOP_TIMEOUT:-900}" "$obj/Vtop" +case_dir="$case_dir" ${TOP_ARGS:-} 2>&1 | tee "$case_dir/run.log"
-status=${PIPESTATUS[0]}
-set -e
-if [ "$status" -eq 124 ]; then
-    echo "run: $case_name timed out"
-    echo "top $case_name: 0 passed, 1 failed"
-fi
+    # Take the variant from the case unless VARIANT is given
+    if [ -z "${VARIANT:-}" ]; then
+        variant=$(awk '$1 == "variant" {print tolower($2)}' "$case_dir/timeline.txt")
+        variant=${variant:-a}
+    fi
+    echo "run: variant $variant"
 
-# Measure the SINR of the received frames where the case keeps a reference
-if [ "$status" -ne 124 ] && [ -f "$case_dir/sinr_reference.npz" ]; then
-    echo "run: measuring the SINR of $case_name"
-    PYTHONPATH=$root/model python3 "$here/check_sinr.py" "$case_dir" || status=1
-fi
-exit "$status"
+    # Check for the top level
+    if [ ! -f "$top_source" ]; then
+        echo "run: missing top level $top_module.sv under rtl"
+        echo "top $case_name: 0 passed, 1 failed"
+        exit 1
+    fi
+
+    # Collect the sources, packages first
+    packages=(rtl/common/ulc_pkg.sv rtl/shell/fft/fft_pkg.sv rtl/variant_a/solver/solver_pkg.sv)
+    models=()
+    while read -r model; do
+        models+=("$model")
+    done < <(cd "$root" && find rtl/sim -name '*.sv' | sort)
+    libraries=()
+    override=${RTL_OVERRIDE:-}
+    if [ -n "$override" ]; then
+        libraries+=(-y "$override")
+    fi
+    while read -r folder; do
+        libraries+=(-y "$folder")
+    done < <(cd "$root" && find rtl -type d | sort)
+    harness=("$here/tb_top.sv" "$here/reset_checks.sv" "$here/tb_top.cpp" "$here/driver.h" "$here/transceiver.h" "$here/rgmii.h"
+        "$here/qspi_master.h")
+
+    # Build once per content of the sources, harness and this script
+    hash=$( (cd "$root" && find rtl -name '*.sv' -o -name '*.hex' | sort | xargs cat; cat "$top_source" "${harness[@]}" "$0"; [ -z "$override" ] || cat "$override"/*.sv; echo "variant $variant") \
+        | sha256sum | cut -c1-16)
+    obj=$build/obj_${top_module}_$hash
+
+    # Leave out the reset probes for a top level without the domain reset names
+    defines=()
+    if [ "${TOP_PROBES:-1}" = 0 ]; then
+        defines+=(-DNO_PROBES)
+        obj=${obj}_no_probes
+    fi
+
+    # Build variant B with the top level's parameter
+    if [ "$variant" = b ]; then
+        defines+=(-GVARIANT_B=1)
+    fi
+
+    # Hold a lock so that runs started together share one build
+    exec 9> "$obj.lock"
+    flock 9
+    if [ -x "$obj/Vtop" ]; then
+        echo "run: using the build in $obj"
+    else
+        echo "run: building $top_module into $obj"
+        start=$(date +%s)
+        (cd "$root" && verilator --cc --exe --build --timing -j 2 \
+            --prefix Vtop --top-module tb_top -DTOP_MODULE="$top_module" "${defines[@]}" --pins-inout-enables \
+            --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            -CFLAGS "-O2 -std=c++17" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+            -Mdir "$obj" -o Vtop "${libraries[@]}" \
+            "${packages[@]}" "${models[@]}" "$top_source" "$here/reset_checks.sv" "$here/tb_top.sv" "$here/tb_top.cpp") > "$build/build_$hash.log" 2>&1 || {
+            tail -40 "$build/build_$hash.log"
+            echo "run: build failed, log in $build/build_$hash.log"
+            echo "top $case_name: 0 passed, 1 failed"
+            exit 1
+        }
+        echo "run: built in $(( $(date +%s) - start )) s"
+    fi
+    flock -u 9
+
+    # Run from the checkout, where the ROM files are found
+    echo "run: running $case_name"
+    cd "$root"
+    set +e
+    timeout "${TOP_TIMEOUT:-900}" "$obj/Vtop" +case_dir="$case_dir" ${TOP_ARGS:-} 2>&1 | tee "$case_dir/run.log"
+    status=${PIPESTATUS[0]}
+    set -e
+    if [ "$status" -eq 124 ]; then
+        echo "run: $case_name timed out"
+        echo "top $case_name: 0 passed, 1 failed"
+    fi
+
+    # Measure the SINR of the received frames where the case keeps a reference
+    if [ "$status" -ne 124 ] && [ -f "$case_dir/sinr_reference.npz" ]; then
+        echo "run: measuring the SINR of $case_name"
+        PYTHONPATH=$root/model python3 "$here/check_sinr.py" "$case_dir" || status=1
+    fi
+    exit "$status"
+}
+
+main "$@"
