@@ -44,6 +44,10 @@ The last line of every run has the form `top <case>: N passed, N failed`.
 | `reset_board` | `top_recovery_a`, 5 slots | `rst_n` low for 1 µs 10 µs into slot 1, then the bring-up again | 24 optional and 48 | |
 | `reset_board_mid_transfer` | `top_recovery_a`, 5 slots | as `reset_board`, with a QSPI read whose CS_N falls during the reset | 24 optional and 48 | |
 | `reset_ref_lock` | `top_recovery_a`, 5 slots | `ref_clk` stopped for 1 µs 10 µs into slot 1, so the reference PLL loses lock | 24 optional and 48 | |
+| `failover_silent` | `top_recovery_a` | port 0 receives nothing from 150 µs into slot 1, and the output moves to port 1 | 48 on port 0, 48 on port 1 | |
+| `failover_link_down` | `top_recovery_a` | port 0's in-band status reports link down 150 µs into slot 1, and the output moves to port 1 | 24 on port 0, 72 on port 1 | yes |
+| `message_worst_case_schedule` | `top_worst_schedule_a` | the message schedule with the longest legal silence on port 0 | 48 | |
+| `message_bad_fcs` | `top_bad_fcs_a` | bad FCS on the second fragment of port 0's copy of the message for slot 1, port 1's copy used | 72 | yes |
 | `late_weights` | `top_recovery_a` | solver done event held until 409.5 µs into every slot | 96 | |
 | `message_back_to_back` | `top_largest_message_a` | largest message (16 allocations, 100 RBs) as four back-to-back fragments on both ports in every slot | 72 | |
 | `message_at_boundary` | `top_largest_message_a` | largest message for slot 1 accepted by control 3.1 µs before slot 1 starts | 72 | |
