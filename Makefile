@@ -9,10 +9,16 @@ LINT_FILES = $(shell $(PYTHON) syn/filelist.py all)
 TOP        = ulc_top
 CELLS      = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: test lint model-test unit-test top-test faults roms-check pins synth-a pack-a pnr-a full clean
+.PHONY: test checks lint model-test unit-test top-test top-test-b faults roms-check pins \
+	synth-a synth-b pack-a pack-b shell-check pnr-a pnr-b full clean
 
-test: pins lint model-test unit-test top-test faults pack-a
+# the CI set, with independent stages side by side
+JOBS ?= 6
+test:
+	$(MAKE) -j$(JOBS) --output-sync=target checks
 	@echo "make test: all stages passed"
+
+checks: pins lint model-test unit-test top-test top-test-b faults shell-check
 
 # lint every RTL file with all three front ends, once per variant
 lint:
@@ -36,31 +42,42 @@ model-test: roms-check
 unit-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_rtl_units.py
 
-# short top-level tests of variant A at the device pins
+# short top-level tests of each variant at the device pins
 top-test:
 	tests/top/run.sh ci
+
+top-test-b:
+	tests/top/run.sh ci_b
 
 # planted faults that the checks must catch, CI subset
 faults:
 	$(PYTHON) tests/faults/run.py --ci
 
-# synthesize variant A and pack it for the device
-synth-a:
-	$(PYTHON) syn/image.py synth --variant a
+# synthesize each image and pack it for the device
+synth-a synth-b: synth-%:
+	$(PYTHON) syn/image.py synth --variant $*
 
-pack-a:
-	$(PYTHON) syn/image.py pack --variant a
+pack-a pack-b: pack-%:
+	$(PYTHON) syn/image.py pack --variant $*
 
-# place and route variant A on the committed seed and three others, side by side
+# both images must hold the same shell netlist
+shell-check: pack-a pack-b
+	$(PYTHON) syn/check_shell.py a b
+
+# place and route an image on the committed seed and three others, side by side,
+# each run ending with the routed clock crossing check
 SEEDS ?= 1 2 3 4
-pnr-a: synth-a
-	@for seed in $(SEEDS); do \
-	  $(PYTHON) syn/image.py pnr --variant a --seed $$seed > $(BUILD)/syn/pnr_a_seed$$seed.log 2>&1 & \
-	done; wait
-	$(PYTHON) syn/timing_summary.py $(foreach seed,$(SEEDS),$(BUILD)/syn/a/seed$(seed))
+pnr-a pnr-b: pnr-%: synth-%
+	@pids=""; for seed in $(SEEDS); do \
+	  $(PYTHON) syn/image.py pnr --variant $* --seed $$seed > $(BUILD)/syn/pnr_$*_seed$$seed.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(PYTHON) syn/timing_summary.py $(foreach seed,$(SEEDS),$(BUILD)/syn/$*/seed$(seed)) && \
+	if [ $$failed = 1 ]; then echo "pnr-$*: a seed's run failed, see $(BUILD)/syn/pnr_$*_seed*.log"; exit 1; fi
 
 # every full-size result, outside CI
-full: test pnr-a
+full: test
+	$(MAKE) -j2 pnr-a pnr-b
 	tests/top/run.sh full
 
 # regenerate the ROM tables and compare with the committed copies

@@ -35,8 +35,10 @@ module control
   input  logic [1:0]        spi_done,
   input  logic [1:0][31:0]  spi_received,
 
-  // Variant status read-back, index 0 deadline drops and 1 covariance skips.
-  // status_read is a one-cycle pulse, never issued while a read is open.
+  // Variant status read-back, index 0 deadline drops or reorder overruns, 1
+  // covariance skips or beam 1 tag failures, and 2 in variant B the beam
+  // disagreements. status_read is a one-cycle pulse, never issued while a
+  // read is open.
   output logic              status_read,
   output logic [7:0]        status_address,
   input  logic              status_valid,
@@ -95,13 +97,14 @@ module control
   input  logic              tables_missing,
   input  logic [1:0]        frame_fifo_drop,
 
-  // Datapath settings
+  // Datapath settings, with settings_up high once they have crossed after a reset
   output logic [7:0][15:0]  path_gain,
   output logic [1:0][9:0]   link_offset,
   output logic              ext_cp_mode,
   output logic [9:0]        timer_load_frame,
   output logic [4:0]        timer_load_slot,
   output logic              active_port,
+  output logic              settings_up,
 
   // Transmit domain
   input  logic              tx_clk,
@@ -226,8 +229,20 @@ module control
                           link_status[1][16:8], link_status[1][5:4], link_status[1][2:0],
                           link_status[0][16:8], link_status[0][5:4], link_status[0][2:0]};
 
-  setting_sync #(.WIDTH(47)) dp_status_crossing (
+  // Mark a change of the word one cycle late, which keeps the wide compare
+  // off the crossing's load enables
+  logic [46:0] dp_status_last;
+  logic        dp_status_changed;
+
+  always_ff @(posedge dp_clk or posedge dp_rst)
+    if (dp_rst) dp_status_last <= '0;
+    else        dp_status_last <= dp_status_src;
+
+  assign dp_status_changed = dp_status_src != dp_status_last;
+
+  control_setting_sync #(.WIDTH(47)) dp_status_crossing (
     .src_clk(dp_clk), .src_rst(dp_rst), .src_data(dp_status_src),
+    .src_changed(dp_status_changed),
     .dst_clk(clk), .dst_rst(rst), .dst_data(dp_status), .dst_update(dp_status_update),
     .dst_up(dp_status_up));
 
@@ -310,7 +325,6 @@ module control
     .duplicate(message_duplicate), .malformed(message_malformed), .table_wr);
 
   // Count the control domain's events, COUNTER[5] to COUNTER[11] and COUNTER[19]
-  logic [7:0][31:0] control_count;
   logic [7:0][1:0]  control_step;
   logic             failover_event;
 
@@ -324,11 +338,6 @@ module control
   assign control_step[6] = 2'(assembler_other_type[0]) + 2'(assembler_other_type[1]);
   assign control_step[7] = {1'b0, failover_event};
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) control_count <= '0;
-    else
-      for (int i = 0; i < 8; i++) control_count[i] <= control_count[i] + 32'(control_step[i]);
-
   // Count the other domains' events where they happen
   logic [7:0]  dp_events;
 
@@ -340,11 +349,11 @@ module control
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0]  rx_frame_event, rx_error_event;
-  logic [3:0]  bank_request;
+  logic [4:0]  bank_request;
   logic [4:0]  bank_index;
-  logic [3:0]  bank_done;
-  logic [3:0][31:0] bank_value;
-  logic [3:0]  bank_up;
+  logic [4:0]  bank_done;
+  logic [4:0][31:0] bank_value;
+  logic [4:0]  bank_up;
 
   assign dp_events = {frame_fifo_drop, tables_missing, realignment,
                       side_joined[1], side_lost[1], side_joined[0], side_lost[0]};
@@ -375,6 +384,13 @@ module control
       .copy_index(bank_index), .copy_done(bank_done[2 + p]), .copy_value(bank_value[2 + p]),
       .up(bank_up[2 + p]), .seen(seen));
   end
+
+  // Keep the control domain's counters as bank 4, which is always up
+  control_counter_store #(.COUNTERS(8), .STEP(2)) control_counters (
+    .clk, .rst, .steps(control_step), .copy_request(bank_request[4]), .copy_index(bank_index),
+    .copy_done(bank_done[4]), .copy_value(bank_value[4]));
+
+  assign bank_up[4] = 1'b1;
 
   // Carry each port's in-band status, which reads 0 while its domain is in reset
   logic [1:0][3:0] rx_status;
@@ -673,28 +689,28 @@ module control
       irq_active <= |(irq_status & irq_enable);
     end
 
-  // Register reads, counters of other domains through their copy handshake
+  // Register reads, and every counter through its copy handshake
   localparam logic [13:0] COUNTER_BASE = 14'h080;
 
   logic [31:0] register_value;
   logic [4:0]  counter_number;
   logic        counter_read;
-  logic [1:0]  counter_bank;
+  logic [2:0]  counter_bank;
   logic [4:0]  counter_slot;
-  logic        counter_local;
   logic        counter_variant;
   logic        waiting;
-  logic [1:0]  waiting_bank;
+  logic [2:0]  waiting_bank;
   logic [5:0]  waiting_time;
 
   assign counter_number = read_addr[4:0];
-  assign counter_read   = read_addr[13:5] == COUNTER_BASE[13:5] && counter_number < 5'd28;
+  // COUNTER[28] exists in variant B only, because index 2 of variant A is a setting
+  assign counter_read   = read_addr[13:5] == COUNTER_BASE[13:5]
+                          && (counter_number < 5'd28 || counter_number == 5'd28 && variant_b);
 
   // Map a counter number to its domain and place there
   always_comb begin
-    counter_local   = 1'b0;
     counter_variant = 1'b0;
-    counter_bank    = 2'd0;
+    counter_bank    = 3'd0;
     counter_slot  = '0;
     case (counter_number)
       5'd0, 5'd1, 5'd2, 5'd3, 5'd4: counter_slot = counter_number;
@@ -704,27 +720,34 @@ module control
         counter_variant = 1'b1;
         counter_slot    = counter_number - 5'd17;
       end
+      5'd28: begin
+        counter_variant = 1'b1;
+        counter_slot    = 5'd2;
+      end
       5'd20, 5'd21: begin
-        counter_bank = 2'd1;
+        counter_bank = 3'd1;
         counter_slot = counter_number - 5'd20;
       end
       5'd26, 5'd27: begin
-        counter_bank = 2'd1;
+        counter_bank = 3'd1;
         counter_slot = counter_number - 5'd24;
       end
       5'd12, 5'd14: begin
-        counter_bank = 2'd2;
+        counter_bank = 3'd2;
         counter_slot = {4'd0, counter_number[1]};
       end
       5'd13, 5'd15: begin
-        counter_bank = 2'd3;
+        counter_bank = 3'd3;
         counter_slot = {4'd0, counter_number[1]};
       end
       5'd24, 5'd25: begin
-        counter_bank = {1'b1, counter_number[0]};
+        counter_bank = {2'b01, counter_number[0]};
         counter_slot = 5'd2;
       end
-      default: counter_local = 1'b1;
+      default: begin
+        counter_bank = 3'd4;
+        counter_slot = counter_number == 5'd19 ? 5'd7 : counter_number - 5'd5;
+      end
     endcase
   end
 
@@ -753,12 +776,6 @@ module control
 
     if (read_addr[13:4] == 10'h002) register_value = link_read[read_addr[3]];
     if (read_addr[13:4] == 10'h004) register_value = port_read[read_addr[3]];
-
-    if (counter_read && counter_local)
-      case (counter_number)
-        5'd19:   register_value = control_count[7];
-        default: register_value = control_count[counter_number - 5'd5];
-      endcase
   end
 
   // Poll the variant's deadline drops every 256 cycles between QSPI transfers,
@@ -817,7 +834,7 @@ module control
           waiting_time    <= '0;
           status_read     <= 1'b1;
           status_address  <= {3'd0, counter_slot};
-        end else if (counter_read && !counter_local && bank_up[counter_bank]) begin
+        end else if (counter_read && bank_up[counter_bank]) begin
           waiting                    <= 1'b1;
           variant_waiting            <= 1'b0;
           waiting_time               <= '0;
@@ -826,7 +843,7 @@ module control
           bank_index                 <= counter_slot;
         end else begin
           read_done <= 1'b1;
-          read_data <= counter_read && !counter_local ? 32'd0 : register_value;
+          read_data <= counter_read ? 32'd0 : register_value;
         end
       end else if (poll_timer == 8'hFF && !transfer_active) begin
         polling        <= 1'b1;
@@ -842,28 +859,38 @@ module control
   assign trx_rst_n  = ~trx_reset;
   assign phy_rst_n  = ~phy_reset;
 
-  // Send the settings to the other domains
-  setting_sync #(.WIDTH(165), .RESET({{8{16'h4000}}, {2{10'd64}}, 1'b0, 10'd0, 5'd0, 1'b0}))
+  // Send the settings to the other domains after every register write. The
+  // datapath's word also changes at each TIMER_LOAD step and failover.
+  logic datapath_changed;
+
+  assign datapath_changed = write_request || slot_edge || failover_event;
+
+  control_setting_sync #(.WIDTH(165), .RESET({{8{16'h4000}}, {2{10'd64}}, 1'b0, 10'd0, 5'd0, 1'b0}))
     datapath_settings (
       .src_clk(clk), .src_rst(rst),
       .src_data({gain, offset, cp_extended, load_frame, load_slot, active}),
+      .src_changed(datapath_changed),
       .dst_clk(dp_clk), .dst_rst(dp_rst),
       .dst_data({path_gain, link_offset, ext_cp_mode, timer_load_frame, timer_load_slot,
                  active_port}),
       .dst_update(setting_update[0]), .dst_up(setting_up[0]));
 
-  setting_sync #(.WIDTH(224), .RESET({48'd0, 48'd0, ETHERTYPE_RESET, 48'd0, 48'd0, ETHERTYPE_RESET}))
+  assign settings_up = setting_up[0];
+
+  control_setting_sync #(.WIDTH(224),
+                         .RESET({48'd0, 48'd0, ETHERTYPE_RESET, 48'd0, 48'd0, ETHERTYPE_RESET}))
     tx_settings (
       .src_clk(clk), .src_rst(rst),
       .src_data({own_mac[1], du_mac[1], ethertype[1], own_mac[0], du_mac[0], ethertype[0]}),
+      .src_changed(write_request),
       .dst_clk(tx_clk), .dst_rst(tx_rst),
       .dst_data({tx_own_mac[1], tx_du_mac[1], tx_ethertype[1],
                  tx_own_mac[0], tx_du_mac[0], tx_ethertype[0]}),
       .dst_update(setting_update[1]), .dst_up(setting_up[1]));
 
   for (genvar p = 0; p < 2; p++) begin : rx_settings
-    setting_sync #(.WIDTH(16), .RESET(ETHERTYPE_RESET)) ethertype_crossing (
-      .src_clk(clk), .src_rst(rst), .src_data(ethertype[p]),
+    control_setting_sync #(.WIDTH(16), .RESET(ETHERTYPE_RESET)) ethertype_crossing (
+      .src_clk(clk), .src_rst(rst), .src_data(ethertype[p]), .src_changed(write_request),
       .dst_clk(rx_clk[p]), .dst_rst(rx_rst[p]), .dst_data(rx_ethertype[p]),
       .dst_update(setting_update[2 + p]), .dst_up(setting_up[2 + p]));
   end

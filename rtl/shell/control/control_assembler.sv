@@ -89,8 +89,7 @@ module control_assembler (
   logic        order_bad;
   logic        mismatch;
 
-  // Body parser state
-  logic [14:0] body_count;
+  // Body parser state, with the body byte count kept as its staging position
   logic [15:0] stage_byte;
   logic [23:0] word_bytes;
   logic [4:0]  allocation_count;
@@ -266,7 +265,6 @@ module control_assembler (
   // Parse the body as it arrives
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      body_count       <= '0;
       stage_byte       <= '0;
       allocation_count <= '0;
       in_records       <= 1'b0;
@@ -283,7 +281,6 @@ module control_assembler (
       check_end        <= '0;
     end else begin
       if (start_message) begin
-        body_count       <= '0;
         stage_byte       <= 16'd2;
         allocation_count <= '0;
         in_records       <= 1'b0;
@@ -301,13 +298,14 @@ module control_assembler (
       end
 
       if (body_byte) begin
-        if (body_count != 15'h7FFF) body_count <= body_count + 15'd1;
+        // The count can wrap only in a message longer than 15 fragments,
+        // which breaks the index order and is malformed whatever its length
         stage_byte <= stage_byte + 16'd1;
 
-        if (body_count == 15'd0) begin
+        if (stage_byte == 16'd2) begin
           allocation_count <= in_byte[4:0];
           if (in_byte > 8'd16) body_bad <= 1'b1;
-        end else if (body_count == 15'd1) begin
+        end else if (stage_byte == 16'd3) begin
           if (in_byte != 8'd0) body_bad <= 1'b1;
           in_records <= allocation_count != 5'd0;
         end else if (in_records) begin
@@ -342,7 +340,7 @@ module control_assembler (
 
   // Keep each record's RBs and signature as it arrives
   always_ff @(posedge clk)
-    if (body_byte && in_records && body_count > 15'd1) begin
+    if (body_byte && in_records && stage_byte > 16'd3) begin
       if (record_byte == 7'd1) begin
         interval_first[record] <= current_first[6:0];
         interval_end[record]   <= 7'(current_first + in_byte);
@@ -388,11 +386,11 @@ module control_assembler (
   assign stage_data = high_selected ? high_data : low_data;
 
   // Judge the message once its last fragment is in
-  logic [16:0] expected_length;
+  logic [16:0] expected_end;
 
-  // Expect 2 + 68 N + 48 RBs bytes
-  assign expected_length = 17'd2 + {6'd0, allocation_count, 6'd0} + {10'd0, allocation_count, 2'd0}
-                           + {1'b0, rb_sum, 5'd0} + {2'd0, rb_sum, 4'd0};
+  // Expect 2 + 68 N + 48 RBs bytes, which end at staging byte 4 + 68 N + 48 RBs
+  assign expected_end = 17'd4 + {6'd0, allocation_count, 6'd0} + {10'd0, allocation_count, 2'd0}
+                        + {1'b0, rb_sum, 5'd0} + {2'd0, rb_sum, 4'd0};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -409,7 +407,7 @@ module control_assembler (
     end else if (finish) begin
       complete        <= 1'b1;
       good            <= !order_bad && !mismatch && !body_bad && !checking
-                         && {2'b00, body_count} == expected_length;
+                         && {1'b0, stage_byte} == expected_end;
       target_frame    <= first_target[15:6];
       target_slot     <= first_target[5:1];
       arrival_running <= now_running;

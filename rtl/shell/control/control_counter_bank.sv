@@ -19,18 +19,7 @@ module control_counter_bank #(
   output logic [EVENTS-1:0] seen
 );
 
-  // Count events
-  logic [31:0] count [COUNTERS];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int i = 0; i < COUNTERS; i++) count[i] <= '0;
-    end else begin
-      for (int i = 0; i < COUNTERS; i++)
-        if (events[i]) count[i] <= count[i] + 32'd1;
-    end
-
-  // Carry the index across and copy the counter when it arrives
+  // Carry the index across and the copy back
   logic        index_valid;
   logic [4:0]  index;
   logic        reply_ready;
@@ -48,24 +37,17 @@ module control_counter_bank #(
     .src_ready(request_ready), .src_up(request_up), .src_held(request_held),
     .dst_clk(clk), .dst_rst(rst), .dst_valid(index_valid), .dst_data(index), .dst_up(index_up));
 
-  logic [31:0] selected;
+  // Count events, one adder for all counters
+  logic copied;
 
-  always_comb begin
-    selected = '0;
-    for (int i = 0; i < COUNTERS; i++)
-      if (index == 5'(i)) selected = count[i];
-  end
+  control_counter_store #(.COUNTERS(COUNTERS)) store (
+    .clk, .rst, .steps(events[COUNTERS-1:0]),
+    .copy_request(index_valid), .copy_index(index), .copy_done(copied), .copy_value(reply_value));
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      reply_send  <= 1'b0;
-      reply_value <= '0;
-    end else if (index_valid) begin
-      reply_send  <= 1'b1;
-      reply_value <= selected;
-    end else if (reply_ready) begin
-      reply_send <= 1'b0;
-    end
+    if (rst)              reply_send <= 1'b0;
+    else if (copied)      reply_send <= 1'b1;
+    else if (reply_ready) reply_send <= 1'b0;
 
   handshake_sync #(.WIDTH(32)) reply_crossing (
     .src_clk(clk), .src_rst(rst), .src_send(reply_send), .src_data(reply_value),

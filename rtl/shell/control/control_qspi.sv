@@ -36,19 +36,31 @@ module control_qspi (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sck_sync <= 2'b00;
-      cs_sync  <= 2'b11;
       io_sync  <= '0;
       sck_last <= 1'b0;
     end else begin
       sck_sync <= {sck_sync[0], qspi_sck};
-      cs_sync  <= {cs_sync[0], qspi_cs_n};
       io_sync  <= {io_sync[0], qspi_io_in};
       sck_last <= sck_sync[1];
     end
 
+  // Keep CS_N's stages out of reset, so that they hold the pin itself when
+  // control leaves reset
+  always_ff @(posedge clk)
+    cs_sync <= {cs_sync[0], qspi_cs_n};
+
+  // Serve a transfer only after CS_N has been high since the reset. A
+  // transfer whose CS_N fell during the reset is then ignored to its end,
+  // while one that starts in the first cycle after it is served.
+  logic armed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             armed <= 1'b0;
+    else if (cs_sync[1]) armed <= 1'b1;
+
   assign rise     = sck_sync[1] && !sck_last;
   assign fall     = !sck_sync[1] && sck_last;
-  assign selected = !cs_sync[1];
+  assign selected = !cs_sync[1] && armed;
   assign transfer_active = selected;
 
   // Track the transfer phase

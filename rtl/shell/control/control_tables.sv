@@ -115,7 +115,7 @@ module control_tables
   logic [31:0] issue_data;
   logic        others_pending;
   logic        tag_gap_open;
-  logic        slot_unchanged;
+  logic        tags_in_time;
 
   logic [3:0]  tag_gap;
   logic        invalidate3, invalidate2, config_pending;
@@ -133,8 +133,13 @@ module control_tables
 
   assign others_pending = invalidate3 || invalidate2 || config_pending;
   assign tag_gap_open = tag_gap == 4'd0;
-  assign slot_unchanged = now_running && now_frame == chosen_arrival_frame
-                          && now_slot == chosen_arrival_slot;
+
+  // Write the tags while the timer is in the arrival slot or the target slot.
+  // A copy that starts before the boundary ends about 27 us into the target
+  // slot, long before the combiner checks the tags at 70 us.
+  assign tags_in_time = now_running
+                        && (now_frame == chosen_arrival_frame && now_slot == chosen_arrival_slot
+                            || now_frame == write_frame && now_slot == write_slot);
 
   always_comb begin
     issue            = 1'b0;
@@ -173,14 +178,14 @@ module control_tables
             issue_addr       = {1'b0, reference_base} + {8'd0, word_in_group};
           end
         TAG3:
-          if (tag_gap_open && slot_unchanged) begin
+          if (tag_gap_open && tags_in_time) begin
             issue       = 1'b1;
             issue_table = TBL_TAG;
             issue_addr  = 12'd0;
             issue_data  = {16'd0, 1'b1, write_frame, write_slot};
           end
         TAG2:
-          if (tag_gap_open && slot_unchanged) begin
+          if (tag_gap_open && tags_in_time) begin
             issue       = 1'b1;
             issue_table = TBL_TAG;
             issue_bank  = {1'b0, write_bank2};
@@ -345,9 +350,9 @@ module control_tables
             if (allocated[rb]) stage_addr <= stage_addr + 11'd1;
           end
 
-        // Tags last, and only while the message's slot is still current
+        // Tags last, and only while they are still in time
         TAG3:
-          if (!slot_unchanged) state <= DONE;
+          if (!tags_in_time) state <= DONE;
           else if (issue) begin
             wait_count <= 4'(TAG_GAP + 2);
             state      <= TAG_WAIT;
@@ -356,7 +361,7 @@ module control_tables
           if (wait_count == 4'd0) state <= TAG2;
           else wait_count <= wait_count - 4'd1;
         TAG2:
-          if (!slot_unchanged || issue) state <= DONE;
+          if (!tags_in_time || issue) state <= DONE;
         DONE: begin
           release_message[port] <= 1'b1;
           state <= SETTLE;

@@ -97,8 +97,11 @@ module control_tb;
 
   assign qspi_io_in = tb_drive ? tb_io : (qspi_io_oe ? qspi_io_out : 4'h0);
 
+  // Variant A unless a case selects B
+  logic variant_b = 0;
+
   control dut (
-    .clk, .rst, .variant_b(1'b0),
+    .clk, .rst, .variant_b,
     .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_oe, .irq_active,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1), .phy_rst_n,
     .trx_rst_n, .spi_length, .spi_divider, .train_on_word, .train_off_word, .spi_data,
@@ -323,7 +326,8 @@ module control_tb;
       status_delay = -1;
       if (!dp_rst) begin
         status_valid <= 1'b1;
-        status_data  <= status_held < 8'd2 ? variant_count[status_held[0]] : 32'd0;
+        status_data  <= status_held < 8'd2 ? variant_count[status_held[0]]
+                        : status_held == 8'd2 ? 32'd11 : 32'd0;
       end
     end
   end
@@ -419,6 +423,8 @@ module control_tb;
   logic [31:0] last_config = '0;
   bit record_open = 0;
   int rec_frame, rec_slot, rec_bank3, rec_bank2, rec_case, rec_allocations, rec_rbs, rec_writes;
+  bit rec_untagged;
+  int rec_writes_in_reset;
   logic [31:0] expect_map [100];
   logic [31:0] expect_w0 [128];
   logic [31:0] expect_w1 [128];
@@ -451,7 +457,8 @@ module control_tb;
     rec_slot = int'(expected_words[w + 1]);
     rec_bank3 = int'(expected_words[w + 2]);
     rec_bank2 = int'(expected_words[w + 3]);
-    rec_case = int'(expected_words[w + 4]);
+    rec_case = int'(expected_words[w + 4][7:0]);
+    rec_untagged = expected_words[w + 4][8];
     rec_allocations = int'(expected_words[w + 5]);
     rec_rbs = int'(expected_words[w + 6]);
     w += 7;
@@ -484,6 +491,7 @@ module control_tb;
     tag3_done = 0;
     tag2_done = 0;
     rec_writes = 0;
+    rec_writes_in_reset = 0;
   endtask
 
   function automatic int check_entries(bit refs);
@@ -536,6 +544,7 @@ module control_tb;
       return;
     end
     rec_writes++;
+    if (dp_rst) rec_writes_in_reset++;
     if (w.table_id == TBL_REF) begin
       if (int'(w.bank) != rec_bank2 || a >= 1200 || !ref_wanted[a] || tag2_done) begin
         error(rec_case, $sformatf("TBL_REF write to bank %0d addr %0d, expected bank %0d and an allocated RB before the tag",
@@ -599,6 +608,10 @@ module control_tb;
         || int'(w.bank) != (bank2 ? rec_bank2 : rec_bank3) || (bank2 ? tag2_done : tag3_done)) begin
       error(rec_case, $sformatf("tag %h at addr %0d bank %0d, expected frame %0d slot %0d bank %0d",
                                 value, w.addr, w.bank, rec_frame, rec_slot, bank2 ? rec_bank2 : rec_bank3));
+      return;
+    end
+    if (rec_untagged) begin
+      error(rec_case, $sformatf("tag %h written for a copy that met a datapath reset", value));
       return;
     end
     void'(check_entries(bank2));
@@ -894,6 +907,22 @@ module control_tb;
             end
           join_none
         end
+        "untagged": begin
+          if (!record_open || !rec_untagged) begin
+            error(c, "no open copy that met a datapath reset");
+          end else begin
+            if (rec_writes_in_reset == 0)
+              error(c, "no table write came while the datapath was in reset");
+            if (check_entries(0) + check_entries(1) == 0)
+              $display("[%0t ns] tables of frame %0d slot %0d: %0d writes, %0d of them in the datapath reset, no tags",
+                       $time / 1000, rec_frame, rec_slot, rec_writes, rec_writes_in_reset);
+            record++;
+            record_open = 0;
+            open_record();
+          end
+        end
+        "variant": variant_b = 1'(next_number());
+        "vcount": variant_count[0] = 32'(next_number());
         "ready_case": ready_case = c;
         "rxc": begin
           rxc_running = 1'b1;

@@ -132,6 +132,7 @@ class Judge:
         self.running = False
         self.time = None
         self.accepted = set()
+        self.untagged = False
 
     def start(self, frame, slot):
         self.time = SlotTime(frame, slot, 0, 0)
@@ -176,7 +177,9 @@ class Judge:
         self.accepted.add((target.frame, target.slot))
         allocations = len(tables.allocations)
         rbs = [int(rb) for rb in np.flatnonzero(tables.alloc_map >= 0)]
-        words = [target.frame, target.slot, target.bank3, target.bank2, case, allocations, len(rbs)]
+        # Bit 8 of the case word marks a copy whose tags must not be written
+        words = [target.frame, target.slot, target.bank3, target.bank2,
+                 case | (0x100 if self.untagged else 0), allocations, len(rbs)]
 
         # Map, weights, signatures, references
         words += [(0x10 | int(a)) if a >= 0 else 0 for a in tables.alloc_map]
@@ -846,6 +849,58 @@ def build(seed):
     plan.cmd('close', silent)
     plan.cmd('close', tags)
     plan.cmd('close', no_accept_in_reset)
+
+    # Datapath reset in the table copy of the largest message, the timer back in its target slot
+    log('copy and variant counter cases')
+    copy_reset = plan.case('datapath reset during a table copy: every entry written, no tags, slot missing')
+    counter28 = plan.case('COUNTER[28] reads variant status index 2 in variant B and 0 in variant A')
+    next_slot_checks(copy_reset)
+    plan.at(copy_reset, b.edge_of(k), 20)
+    target = b.target()
+    judge.untagged = True
+    b.deliver(copy_reset, 0, b.message(*target, allocations=random_allocations(b.rng, 16, fill=True)),
+              edge=b.edge_of(k), expect='accepted')
+    judge.untagged = False
+    judge.accepted.discard(target)
+    plan.cmd('idle', copy_reset, 0)
+    plan.write(copy_reset, SOFT_RESET, 1 << 2)
+    judge.stop()
+    b.clear_domain('dp')
+    plan.cmd('wait', copy_reset, 40000)
+    plan.cmd('untagged', copy_reset)
+    plan.at(copy_reset, b.edge_of(k), 300)
+    plan.read(copy_reset, TIMER_LOAD, [(target[0] << 16) | target[1]])
+    plan.write(copy_reset, SOFT_RESET, 0)
+    b.timer_edge = b.edge_of(k) + 1
+    k = 0
+    judge.start(*target)
+    b.tags(copy_reset, 0)
+    plan.at(copy_reset, b.edge_of(k), 150)
+    b.deliver(copy_reset, 1, b.message(*b.target()), edge=b.edge_of(k), expect='accepted')
+    plan.at(copy_reset, b.edge_of(k), 350)
+    b.control_counters(copy_reset)
+    next_slot_checks(copy_reset)
+    plan.cmd('close', copy_reset)
+
+    # The counter of beam disagreements, with index 2 answering 11
+    plan.at(counter28, b.edge_of(k), 100)
+    plan.cmd('variant', counter28, 1)
+    plan.read(counter28, COUNTER + 4 * 17, [VARIANT_COUNTS[17], VARIANT_COUNTS[18]])
+    plan.read(counter28, COUNTER + 4 * 28, [11, 0, 0])
+    plan.cmd('variant', counter28, 0)
+    plan.read(counter28, COUNTER + 4 * 28, [0])
+    plan.cmd('close', counter28)
+
+    # IRQ_STATUS bit 8 from the poll of index 0, set only when the count changes
+    poll_irq = plan.case('IRQ_STATUS bit 8 is set within 6 us of a change of variant status index 0')
+    plan.write(poll_irq, IRQ_STATUS, 1 << 8)
+    plan.cmd('wait', poll_irq, 10000)
+    plan.read(poll_irq, IRQ_STATUS, [0], [1 << 8])
+    plan.cmd('vcount', poll_irq, VARIANT_COUNTS[17] + 1)
+    plan.cmd('wait', poll_irq, 4800)
+    plan.read(poll_irq, IRQ_STATUS, [1 << 8], [1 << 8])
+    plan.read(poll_irq, COUNTER + 4 * 17, [VARIANT_COUNTS[17] + 1])
+    plan.cmd('close', poll_irq)
     plan.lines.append('end')
     return plan
 
