@@ -11,14 +11,17 @@ echo "ooc: synthesizing $top"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $cells $* --top $top; hierarchy -top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
 
-# place and route without I/O
+# place and route without I/O, with the blocks of a small unit fixed
 echo "ooc: placing and routing $top at $freq MHz, seed $seed"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
   --json "$out/$top.json" --freq "$freq" --seed "$seed" --placer static \
-  --report "$out/report.json" -l "$out/nextpnr.log" > /dev/null 2>&1 || {
+  --pre-place "$(dirname "$0")/ooc/block_sites.py" \
+  --report "$out/report.json" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || {
+  grep "^ooc:" "$out/nextpnr.out" || true
   echo "ooc: nextpnr failed, see $out/nextpnr.log"
   grep -E "ERROR|Max frequency" "$out/nextpnr.log" | tail -5
   [ -f "$out/report.json" ] && python3 "$(dirname "$0")/fmax.py" "$out/report.json" "$freq"
   exit 1; }
 
+grep "^ooc:" "$out/nextpnr.out" || true
 python3 "$(dirname "$0")/fmax.py" "$out/report.json" "$freq"

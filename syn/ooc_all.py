@@ -2,6 +2,7 @@
 # Out-of-context timing of every unit on two seeds
 import argparse
 import os
+import signal
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -25,9 +26,6 @@ TARGETS = [
 ]
 
 
-TIME_LIMIT = 900
-
-
 def files_of(unit):
     if unit == "fft_combiner":
         return COMMON + UNITS["fft"]["files"] + UNITS["combiner"]["files"] + ["syn/ooc/fft_combiner.sv"]
@@ -35,39 +33,50 @@ def files_of(unit):
 
 
 def run(job):
-    unit, top, target, seed, build = job
+    unit, top, target, seed, build, time_limit = job
     out = os.path.join(build, f"{top}_s{seed}")
-    # Stop a run whose placer does not converge, and count it as a miss
+    # Stop a run whose placer does not converge, with its own process group only,
+    # and count it as a miss
+    process = subprocess.Popen(["bash", "syn/ooc.sh", out, top, str(target), str(seed)] + files_of(unit),
+                               cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True)
     try:
-        result = subprocess.run(["bash", "syn/ooc.sh", out, top, str(target), str(seed)] + files_of(unit),
-                                cwd=ROOT, capture_output=True, text=True, timeout=TIME_LIMIT,
-                                start_new_session=True)
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
-        subprocess.run(["pkill", "-f", out])
-        return job, 124, output + f"ooc: stopped after {TIME_LIMIT} s\n"
-    return job, result.returncode, result.stdout + result.stderr
+        output, _ = process.communicate(timeout=time_limit)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        output, _ = process.communicate()
+        return job, 124, output + f"ooc: stopped after {time_limit} s\n"
+    return job, process.returncode, output
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", default="1,2")
+    parser.add_argument("--units", help="time only these unit tops, comma separated")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "ooc"))
     parser.add_argument("--table", help="write a Markdown table here")
+    parser.add_argument("--time-limit", type=int, default=2400, help="seconds before a run is stopped")
     args = parser.parse_args()
 
-    jobs = [(unit, top, target, int(seed), args.build)
-            for unit, top, target in TARGETS for seed in args.seeds.split(",")]
+    chosen = args.units.split(",") if args.units else [top for _, top, _ in TARGETS]
+    unknown = set(chosen) - {top for _, top, _ in TARGETS}
+    if unknown:
+        sys.exit(f"ooc: unknown unit tops {', '.join(sorted(unknown))}")
+    jobs = [(unit, top, target, int(seed), args.build, args.time_limit)
+            for unit, top, target in TARGETS if top in chosen for seed in args.seeds.split(",")]
     rows = []
     failed = 0
     with ThreadPoolExecutor(args.jobs) as pool:
-        for (unit, top, target, seed, _), code, output in pool.map(run, jobs):
+        for (unit, top, target, seed, _, _), code, output in pool.map(run, jobs):
             fmax = [line for line in output.splitlines() if line.startswith("fmax:")]
             use = {line.split()[1]: line.split()[2] for line in output.splitlines() if line.startswith("use:")}
             if code != 0 or not fmax:
                 failed += 1
             print(f"ooc: {top} seed {seed}: {'met' if code == 0 else 'FAILED'}", flush=True)
+            for line in output.splitlines():
+                if line.startswith(("ooc: stopped", "ooc: nextpnr failed")):
+                    print(f"  {line}")
             for line in fmax or ["fmax: no figures"]:
                 print(f"  {line}")
             worst = min((float(line.split()[2]) for line in fmax), default=0.0)

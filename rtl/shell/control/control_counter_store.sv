@@ -39,6 +39,14 @@ module control_counter_store #(
       if (last_turn) filled <= 1'b1;
     end
 
+  // Register the events beside the store, since they come from units
+  // across the device
+  logic [COUNTERS-1:0][STEP-1:0] steps_held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) steps_held <= '0;
+    else     steps_held <= steps;
+
   // Gather each counter's steps, and hand them over in the cycle before its
   // turn, so that the adder starts from registers
   logic [COUNTERS-1:0][PENDING-1:0] pending;
@@ -50,8 +58,8 @@ module control_counter_store #(
       head    <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++)
-        pending[i] <= next_turn == TURN'(i) ? '0 : pending[i] + PENDING'(steps[i]);
-      head <= pending[next_turn] + PENDING'(steps[next_turn]);
+        pending[i] <= next_turn == TURN'(i) ? '0 : pending[i] + PENDING'(steps_held[i]);
+      head <= pending[next_turn] + PENDING'(steps_held[next_turn]);
     end
 
   // Read each count one cycle ahead of its turn. The RAM has no reset, so

@@ -22,7 +22,7 @@ module fft2048 #(
   localparam int DEPTH = 6 * (1024 + 256 + 64 + 16 + 4) + 4
                        + STAGES * 3 + (STAGES - 1) * TWIDDLE_LATENCY + FIXED_TWIDDLE_LATENCY + 2;
 
-  logic               in_valid;
+  logic               in_valid, in_first;
   logic [12:0]        in_label;
   logic signed [17:0] in_re, in_im;
   sym_tag_t           in_tag;
@@ -34,11 +34,14 @@ module fft2048 #(
   logic [12:0]        last_label;
   logic signed [19:0] last_re, last_im;
 
-  logic               started, primed, input_start, output_start;
+  logic               last_en, output_en;
+  logic               started, almost_primed, primed, input_start, output_start;
   logic [13:0]        filled;
 
   sym_tag_t           tag_queue [4];
   logic [2:0]         tag_write, tag_read;
+  logic               queue_start, queue_update;
+  sym_tag_t           queue_tag;
 
   logic               out_valid;
   logic [12:0]        out_label;
@@ -46,14 +49,29 @@ module fft2048 #(
   sym_tag_t           out_tag;
 
   // Register the input
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst)
       in_valid <= 1'b0;
     else
       in_valid <= in_stream.valid;
 
+  // Give the last butterfly and the output their own copies of the valid. A single
+  // enable net for the whole pipeline spans the unit and sets its clock rate.
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst)
+      last_en <= 1'b0;
+    else
+      last_en <= in_stream.valid;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst)
+      output_en <= 1'b0;
+    else
+      output_en <= in_stream.valid;
+
   always_ff @(posedge clk) begin
     in_label <= {in_stream.index, in_stream.path};
+    in_first <= {in_stream.index, in_stream.path} == '0;
     in_re    <= in_stream.data.re;
     in_im    <= in_stream.data.im;
     in_tag   <= in_stream.tag;
@@ -71,7 +89,7 @@ module fft2048 #(
     ) pair (
       .clk,
       .rst,
-      .en       (in_valid),
+      .valid    (in_stream.valid),
       .label_in (stage_label[s]),
       .x_re     (stage_re[s]),
       .x_im     (stage_im[s]),
@@ -90,7 +108,7 @@ module fft2048 #(
   ) last (
     .clk,
     .rst,
-    .en       (in_valid),
+    .en       (last_en),
     .label_in (stage_label[STAGES]),
     .x_re     (stage_re[STAGES]),
     .x_im     (stage_im[STAGES]),
@@ -100,50 +118,77 @@ module fft2048 #(
   );
 
   // Mark outputs valid from the first whole symbol after reset
-  assign input_start = in_valid && in_label == '0;
-  assign primed = filled == 14'(DEPTH - 1);
+  // The count stops one beat short and the output side sets primed on the next beat,
+  // so only registers cross between the input and the output, which lie at opposite
+  // ends of the unit.
+  assign input_start = in_valid && in_first;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       started <= 1'b0;
       filled  <= '0;
+      almost_primed <= 1'b0;
     end else if (in_valid && (started || input_start)) begin
       started <= 1'b1;
-      if (!primed)
+      if (!almost_primed)
         filled <= filled + 1'b1;
+      if (filled == 14'(DEPTH - 3))
+        almost_primed <= 1'b1;
     end
-
-  // Queue the tags of symbols in flight
-  assign output_start = in_valid && primed && last_label == '0;
 
   always_ff @(posedge clk or posedge rst)
+    if (rst)
+      primed <= 1'b0;
+    else if (output_en && almost_primed)
+      primed <= 1'b1;
+
+  // Queue the tags of symbols in flight, a cycle behind the input so that only
+  // registers leave the input side. The late write and count are harmless
+  // because a symbol's first output beat comes about 50 beats after its last
+  // input beat.
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tag_write <= '0;
-      tag_read  <= '0;
+      queue_start  <= 1'b0;
+      queue_update <= 1'b0;
     end else begin
-      if (input_start)
-        tag_write <= tag_write + 1'b1;
-      if (output_start && tag_read != tag_write)
-        tag_read <= tag_read + 1'b1;
+      queue_start  <= input_start;
+      queue_update <= in_valid && started;
     end
+
+  always_ff @(posedge clk)
+    queue_tag <= in_tag;
+
+  assign output_start = output_en && primed && last_label == '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tag_write <= '0;
+    else if (queue_start)
+      tag_write <= tag_write + 1'b1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tag_read <= '0;
+    else if (output_start && tag_read != tag_write)
+      tag_read <= tag_read + 1'b1;
 
   // Keep the tag of the symbol's latest beat, so the lost bits and skip_cov
   // of its last sample reach the output
   always_ff @(posedge clk)
-    if (input_start)
-      tag_queue[tag_write[1:0]] <= in_tag;
-    else if (in_valid && started)
-      tag_queue[tag_write[1:0] - 2'd1] <= in_tag;
+    if (queue_start)
+      tag_queue[tag_write[1:0]] <= queue_tag;
+    else if (queue_update)
+      tag_queue[tag_write[1:0] - 2'd1] <= queue_tag;
 
   // Register the output
   always_ff @(posedge clk or posedge rst)
     if (rst)
       out_valid <= 1'b0;
     else
-      out_valid <= in_valid && primed;
+      out_valid <= output_en && primed;
 
   always_ff @(posedge clk)
-    if (in_valid) begin
+    if (output_en) begin
       out_label <= last_label;
       out_re    <= clamp18(22'(last_re >>> 1));
       out_im    <= clamp18(22'(last_im >>> 1));

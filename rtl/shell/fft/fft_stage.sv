@@ -5,7 +5,7 @@ module fft_stage #(
 ) (
   input  logic               clk,
   input  logic               rst,
-  input  logic               en,
+  input  logic               valid,
   input  logic [12:0]        label_in,
   input  logic signed [17:0] x_re,
   input  logic signed [17:0] x_im,
@@ -18,6 +18,7 @@ module fft_stage #(
 
   localparam int SPAN_BITS = $clog2(SPAN);
 
+  logic               first_en, second_en, scale_en, twiddle_en;
   logic [12:0]        first_label, second_label, scaled_label;
   logic signed [18:0] first_re, first_im;
   logic signed [20:0] second_re, second_im;
@@ -30,6 +31,33 @@ module fft_stage #(
   logic [10:0]        k;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Register the valid once for each block of the stage, which moves on the same beats
+  // as the rest of the pipeline. keep stops Yosys from merging the copies, so every
+  // enable net stays inside its own block.
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst)
+      first_en <= 1'b0;
+    else
+      first_en <= valid;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst)
+      second_en <= 1'b0;
+    else
+      second_en <= valid;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst)
+      scale_en <= 1'b0;
+    else
+      scale_en <= valid;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst)
+      twiddle_en <= 1'b0;
+    else
+      twiddle_en <= valid;
+
   // Butterfly over the span, with -j on the last quarter
   fft_butterfly #(
     .WIDTH(18),
@@ -38,7 +66,7 @@ module fft_stage #(
   ) first (
     .clk,
     .rst,
-    .en,
+    .en       (first_en),
     .label_in,
     .x_re,
     .x_im,
@@ -56,7 +84,7 @@ module fft_stage #(
   ) second (
     .clk,
     .rst,
-    .en,
+    .en       (second_en),
     .label_in (first_label),
     .x_re     (first_re),
     .x_im     (first_im),
@@ -73,7 +101,7 @@ module fft_stage #(
 
   // Scale by one half
   always_ff @(posedge clk)
-    if (en) begin
+    if (scale_en) begin
       scaled_re    <= clamp18(22'(second_re >>> 1));
       scaled_im    <= clamp18(22'(second_im >>> 1));
       scaled_label <= second_label;
@@ -86,7 +114,7 @@ module fft_stage #(
       .TWIDDLE_FILE(TWIDDLE_FILE)
     ) twiddle (
       .clk,
-      .en,
+      .en       (twiddle_en),
       .label_in (scaled_label),
       .k,
       .x_re     (scaled_re),
@@ -98,7 +126,7 @@ module fft_stage #(
   end else begin : rotate
     fft_twiddle_fixed twiddle (
       .clk,
-      .en,
+      .en       (twiddle_en),
       .label_in (scaled_label),
       .eighths  (k[9:8]),
       .x_re     (scaled_re),

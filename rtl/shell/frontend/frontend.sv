@@ -67,8 +67,6 @@ module frontend
   logic [1:0]              operand_path;
   logic [10:0]             operand_index;
   logic signed [15:0]      operand_x_re, operand_x_im;
-  logic signed [15:0]      rr_x, ii_x, ri_x, ir_x;
-  logic signed [17:0]      rr_c, ii_c, ri_c, ir_c;
   sym_tag_t                operand_tag;
 
   // Rotation products
@@ -101,8 +99,6 @@ module frontend
   logic                    factor_valid;
   logic [1:0]              factor_path;
   logic [10:0]             factor_index;
-  logic signed [17:0]      factor_y_re, factor_y_im;
-  logic signed [16:0]      factor_gain_re, factor_gain_im;
   sym_tag_t                factor_tag;
 
   // Gain products
@@ -195,20 +191,13 @@ module frontend
     operand_tag    <= rot_tag;
   end
 
-  // Give every multiplier its own operand registers. A register shared by two
-  // multipliers cannot be placed beside both, and the multiplier has no input
-  // register of its own here, so keep stops Yosys from merging the copies.
-  (* keep *) always_ff @(posedge clk) {rr_x, rr_c} <= {rot_x_re, rot_c_re};
-  (* keep *) always_ff @(posedge clk) {ii_x, ii_c} <= {rot_x_im, rot_c_im};
-  (* keep *) always_ff @(posedge clk) {ri_x, ri_c} <= {rot_x_re, rot_c_im};
-  (* keep *) always_ff @(posedge clk) {ir_x, ir_c} <= {rot_x_im, rot_c_re};
+  // Multiply by the rotation, with the operand and product registers in the DSPs
+  registered_multiplier #(.A_WIDTH(16)) multiply_rr (.clk, .a(rot_x_re), .b(rot_c_re), .product(prod_rr));
+  registered_multiplier #(.A_WIDTH(16)) multiply_ii (.clk, .a(rot_x_im), .b(rot_c_im), .product(prod_ii));
+  registered_multiplier #(.A_WIDTH(16)) multiply_ri (.clk, .a(rot_x_re), .b(rot_c_im), .product(prod_ri));
+  registered_multiplier #(.A_WIDTH(16)) multiply_ir (.clk, .a(rot_x_im), .b(rot_c_re), .product(prod_ir));
 
-  // Multiply by the rotation
   always_ff @(posedge clk) begin
-    prod_rr     <= rr_x * rr_c;
-    prod_ii     <= ii_x * ii_c;
-    prod_ri     <= ri_x * ri_c;
-    prod_ir     <= ir_x * ir_c;
     prod_bypass <= operand_bypass;
     prod_path   <= operand_path;
     prod_index  <= operand_index;
@@ -244,20 +233,17 @@ module frontend
     gain_tag    <= sum_tag;
   end
 
-  // Copy the gain for each multiplier
+  // Apply the path gain, with the operand and product registers in the DSPs
+  registered_multiplier #(.B_WIDTH(17)) multiply_re (.clk, .a(gain_y_re), .b(gain_factor), .product(scaled_re));
+  registered_multiplier #(.B_WIDTH(17)) multiply_im (.clk, .a(gain_y_im), .b(gain_factor), .product(scaled_im));
+
   always_ff @(posedge clk) begin
     factor_path  <= gain_path;
     factor_index <= gain_index;
     factor_tag   <= gain_tag;
   end
 
-  (* keep *) always_ff @(posedge clk) {factor_y_re, factor_gain_re} <= {gain_y_re, gain_factor};
-  (* keep *) always_ff @(posedge clk) {factor_y_im, factor_gain_im} <= {gain_y_im, gain_factor};
-
-  // Apply the path gain
   always_ff @(posedge clk) begin
-    scaled_re    <= factor_y_re * factor_gain_re;
-    scaled_im    <= factor_y_im * factor_gain_im;
     scaled_path  <= factor_path;
     scaled_index <= factor_index;
     scaled_tag   <= factor_tag;

@@ -374,13 +374,16 @@ module symbol_buffer
 
   // Six rows of 1,024 words in 18-bit columns, one EBR each. Every EBR output
   // is registered on its own before the row select, because the EBR output
-  // delay leaves no room for a multiplexer in the same cycle.
+  // delay leaves no room for a multiplexer in the same cycle. No read that is
+  // used meets the write of its word, which the checks below assert, so
+  // no_rw_check spares the collision logic that synthesis would otherwise put
+  // behind the EBR output.
   logic [5:0][71:0] row_word;
   logic [2:0]       read_row, word_row;
 
   for (genvar row = 0; row < 6; row++) begin : rows
     for (genvar column = 0; column < 4; column++) begin : columns
-      logic [17:0] bank [0:1023];
+      (* no_rw_check *) logic [17:0] bank [0:1023];
       logic [17:0] bank_read, bank_word;
 
       always_ff @(posedge clk) begin
@@ -520,6 +523,17 @@ module symbol_buffer
     .out,
     .out_ready
   );
+
+`ifndef SYNTHESIS
+  // Check that no read in use meets the write of its word. The estimator reads
+  // the DMRS region while it is still written, so its reads are checked by word.
+  always @(posedge clk)
+    if (write_enable && estimator_read_valid && read_address == write_address)
+      $error("symbol buffer: estimator read of word %0d in the cycle of its write", write_address);
+    else if (write_enable && sending && write_address - region_base(sending_region) < 13'(NSC))
+      $error("symbol buffer: write of word %0d into region %0d while it is sent", write_address,
+             sending_region);
+`endif
 
   // Return regions to the free list
   always_comb begin

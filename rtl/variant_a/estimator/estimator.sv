@@ -40,6 +40,8 @@ module estimator
   logic           capture_valid;
   sym_tag_t       capture_tag;
   logic           capture_new;
+  logic           note_valid, note_new;
+  logic [6:0]     note_rb;
 
   assign capture_new = !capture_valid || port.tag.frame != capture_tag.frame
                        || port.tag.slot != capture_tag.slot;
@@ -48,13 +50,26 @@ module estimator
     if (rst) begin
       capture_valid <= 1'b0;
       capture_tag   <= '0;
-      allocated     <= '0;
-    end else if (port.valid && port.tag.dmrs && port.rb < 7'(NRB)) begin
-      capture_valid <= 1'b1;
-      capture_tag   <= port.tag;
-      if (capture_new) allocated <= NRB'(1) << port.rb;
-      else             allocated[port.rb] <= 1'b1;
+      note_valid    <= 1'b0;
+      note_new      <= 1'b0;
+    end else begin
+      note_valid <= port.valid && port.tag.dmrs && port.rb < 7'(NRB);
+      if (port.valid && port.tag.dmrs && port.rb < 7'(NRB)) begin
+        capture_valid <= 1'b1;
+        capture_tag   <= port.tag;
+        note_new      <= capture_new;
+      end
     end
+
+  // Note each RB a cycle after its beat, so that the tag compare drives one flop
+  // rather than all 100. Every RB has a beat in the first eighth of the symbol,
+  // long before the walk reads the allocations.
+  always_ff @(posedge clk)
+    note_rb <= port.rb;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             allocated <= '0;
+    else if (note_valid) allocated <= (note_new ? '0 : allocated) | NRB'(1) << note_rb;
 
   always_ff @(posedge clk)
     if (port.valid && port.tag.dmrs) allocation_ram[port.rb] <= port.alloc;
@@ -173,18 +188,29 @@ module estimator
     if (rst) covariance_skip <= 1'b0;
     else     covariance_skip <= started && walk_mask != '0 && tag.skip_cov;
 
-  // Follow each read to its data
-  logic [3:0]       fetch_valid;
-  logic [3:0][3:0]  fetch_sc;
-  logic [3:0][6:0]  fetch_rb;
+  // Follow each read to its data, a cycle after it arrives
+  logic [4:0]       fetch_valid;
+  logic [4:0][3:0]  fetch_sc;
+  logic [4:0][6:0]  fetch_rb;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) fetch_valid <= '0;
-    else     fetch_valid <= {fetch_valid[2:0], issue};
+    else     fetch_valid <= {fetch_valid[3:0], issue};
 
   always_ff @(posedge clk) begin
-    fetch_sc <= {fetch_sc[2:0], phase[3:0]};
-    fetch_rb <= {fetch_rb[2:0], rb};
+    fetch_sc <= {fetch_sc[3:0], phase[3:0]};
+    fetch_rb <= {fetch_rb[3:0], rb};
+  end
+
+  // Register the word and the reference once more beside the correlation. Both
+  // come from memories elsewhere in the unit, and the reference scaling leaves
+  // no time for that distance in its cycle.
+  logic [71:0] word_held;
+  logic [31:0] reference_held;
+
+  always_ff @(posedge clk) begin
+    word_held      <= read_data;
+    reference_held <= reference_data;
   end
 
   // Keep the words of two RBs for the second port and the residual
@@ -193,13 +219,13 @@ module estimator
   logic        arrive;
   logic [4:0]  arrive_slot;
 
-  assign arrive = fetch_valid[3];
-  assign arrive_slot = {fetch_rb[3][0], fetch_sc[3]};
+  assign arrive = fetch_valid[4];
+  assign arrive_slot = {fetch_rb[4][0], fetch_sc[4]};
 
   always_ff @(posedge clk)
     if (arrive) begin
-      word_store[arrive_slot]      <= read_data;
-      reference_store[arrive_slot] <= reference_data;
+      word_store[arrive_slot]      <= word_held;
+      reference_store[arrive_slot] <= reference_held;
     end
 
   // Scale each reference by 683 ahead of the correlation
@@ -221,8 +247,8 @@ module estimator
 
   always_ff @(posedge clk) begin
     first_slot <= arrive_slot;
-    first_y    <= read_data[71:36];
-    for (int i = 0; i < 4; i++) first_scaled[i] <= times683(reference_data[31 - 8*i -: 8]);
+    first_y    <= word_held[71:36];
+    for (int i = 0; i < 4; i++) first_scaled[i] <= times683(reference_held[31 - 8*i -: 8]);
   end
 
   // Replay each subcarrier 12 cycles later for port Y

@@ -88,6 +88,11 @@ if python3 "$HERE/gen_buffer.py" "$BUILD/buffer"; then
       || fail "the free-list check did not fire exactly once with every region held"
     others=$(grep -vc 'in free_list_assertion$' "$BUILD/free_list.txt")
     [ "$others" -eq 0 ] || fail "the free-list check fired on legal traffic"
+
+    # Fail on any read in use that meets the write of its word
+    collisions=$(grep -c -E 'in the cycle of its write|while it is sent' "$BUILD/buffer.log")
+    echo "variant_a run: read and write collision check fired $collisions time(s)"
+    [ "$collisions" -eq 0 ] || fail "a read in use met the write of its word"
   else
     tail -30 "$BUILD/buffer_build.log"
     fail "buffer_tb build"

@@ -55,6 +55,74 @@ The estimator's seed 1 did not leave the static placer's spreading phase
 within 20 minutes and was stopped; seed 2 met its target. The same
 behaviour was seen on seeds 1 and 3 while the unit was written.
 
+## Second sweep, after the FFT valid fix
+
+The FFT's registered input valid enabled every stage and was routed across
+the unit (`Net u_fft_l.in_valid (75,39) -> (58,50)`, 1.94 ns), and its
+input and output control shared combinational logic at opposite ends of
+the unit. Each block of the pipeline now registers its own copy of the
+valid, and only registers cross between the input and output control. The
+FFT's values and latency are unchanged. The combiner's multipliers, whose
+3.07 ns DSP delay sat between fabric registers (`rr_w_MULT18X18D_B9.P27`,
+6.39 ns), now use the DSP's own input and output registers, and so do the
+front end's. The worst paths of the FFTs with the combiner are now an EBR
+output (`map_ram.0.0.DOB4`, 4.26 ns logic and 1.07 ns routing, seed 1) and
+the fixed-twiddle adder chain (5.59 ns, seed 2).
+
+The estimator stalled in the static placer with RAM overlap fixed at 20 %.
+Two of its five identically connected reference EBRs started on one tile
+and never separated, while the placer waits for the overlap to fall below
+15 % before it legalises EBR. `syn/ooc/block_sites.py` now fixes the EBR and
+multiplier sites of any unit with fewer than seven blocks of a kind, before
+placement, in the out-of-context flow only. Without it, seeds 1 and 3 of the
+current netlist still stall (RAM overlap at 20.0 % after 600 s). With it,
+seeds 1 and 4 then missed on two estimator paths, so the estimator also
+registers its buffer word and reference once more before the reference
+scaling, and notes the RB allocations a cycle after each beat. Its last
+record now leaves 2,444 cycles after the start, against the testbench's
+limit of 2,448.
+
+The sweep ran as `python3 syn/ooc_all.py --jobs 3 --units
+fft_combiner,frontend,control,fronthaul_rx_mac,estimator,symbol_buffer,solver`,
+with estimator seeds 3 and 4 run by `syn/ooc.sh`, on a working tree between
+commit 557edbe and the commit that adds this section. Fixing the block sites also changes the
+figures of the front end, control, receive MAC and solver, so they are not
+directly comparable with the first sweep.
+
+| Unit top | Seed | Target (MHz) | Slowest clock (MHz) | Result | LUTs | FFs | EBR | Multipliers |
+|---|---|---|---|---|---|---|---|---|
+| fft_combiner | 1 | 164 | 187.7 | met | 11291 | 12914 | 64 | 40 |
+| fft_combiner | 2 | 164 | 178.9 | met | 11291 | 12914 | 64 | 40 |
+| estimator | 1 | 164 | 175.9 | met | 5027 | 2885 | 5 | 25 |
+| estimator | 2 | 164 | 167.6 | met | 5027 | 2885 | 5 | 25 |
+| estimator | 3 | 164 | 172.6 | met | 5027 | 2885 | 5 | 25 |
+| estimator | 4 | 164 | 175.5 | met | 5027 | 2885 | 5 | 25 |
+| frontend | 1 | 164 | 203.7 | met | 351 | 907 | 4 | 6 |
+| frontend | 2 | 164 | 208.1 | met | 351 | 907 | 4 | 6 |
+| symbol_buffer | 1 | 164 | 170.6 | met | 3811 | 3025 | 24 | 8 |
+| symbol_buffer | 2 | 164 | 171.2 | met | 3811 | 3025 | 24 | 8 |
+| fronthaul_rx_mac | 1 | 167 | 202.1 | met | 515 | 205 | 4 | 0 |
+| fronthaul_rx_mac | 2 | 167 | 207.4 | met | 515 | 205 | 4 | 0 |
+| control | 1 | 82 | 106.3 | met | 5338 | 4334 | 6 | 0 |
+| control | 2 | 82 | 116.4 | met | 5338 | 4334 | 6 | 0 |
+| solver | 1 | 123 | 152.8 | met | 4124 | 4597 | 6 | 12 |
+| solver | 2 | 123 | 156.8 | met | 4124 | 4597 | 6 | 12 |
+
+| Unit | Seed | First sweep (MHz) | Second sweep (MHz) |
+|---|---|---|---|
+| fft_combiner | 1 | 156.4 | 187.7 |
+| fft_combiner | 2 | 148.0 | 178.9 |
+| estimator | 1 | placer stopped | 175.9 |
+| estimator | 2 | 176.6 | 167.6 |
+| estimator | 3 | stalled | 172.6 |
+| estimator | 4 | not run | 175.5 |
+
+The link core, timer, framer and transmit MAC were not run again, since
+their RTL did not change apart from the crossing modules of the link. The
+FFT's input valid now fans out to 22 registers from an input port, which
+out of context is not timed. `fmax.py` judges every clock of a unit against
+the unit's one target, so control's datapath clock is judged at 82 MHz.
+
 ## Variant B
 
 Variant B was timed alone with `syn/ooc.sh` at 164 MHz on both its clocks,
