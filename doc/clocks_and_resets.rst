@@ -454,7 +454,7 @@ must add a row or a path here for every new crossing.
      - datapath
      - allocation maps, weights, signatures and DMRS references
      - dual-clock EBR, each bank read only after its tag
-     - write dropped while the datapath is in reset
+     - written on the control clock even while the datapath is in reset
      - none
      - none
    * - control

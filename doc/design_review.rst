@@ -4,8 +4,10 @@ Design review
 Every row below is a fault that was shown with a concrete failing case,
 together with the fix, or the reason why there is none, and the test or run
 that covers it. Rows 1 to 9 come from the review of the architecture, rows
-10 to 15 from a later reading of the plan, and rows 16 on were found while
-the specification was written. A test marked as planned does not exist yet
+10 to 15 from a later reading of the plan, rows 16 to 23 were found while
+the specification was written, and rows 24 on come from a review of variant
+B and its use of the shell, made from the requirements and the documents.
+Rows 34 on are contradictions and gaps in the documents. A test marked as planned does not exist yet
 and is listed under the name it will have. Top-level tests run with
 ``tests/top/run.sh``, unit tests with ``tests/unit/<unit>/run.sh``. Model tests are named by file and
 function under ``tests/model``.
@@ -64,7 +66,7 @@ function under ``tests/model``.
      - The DU completes the message for slot s within the first 200 µs of
        slot s − 1 (an assumed DU figure), which caps legal silence at
        700 µs. The silence limit is 750 µs, and the PHY's fast link-down and
-       in-band status are used. The worst switch takes 804.5 µs. See
+       in-band status are used. The worst switch takes 806.1 µs. See
        Specification, Failover.
      - Top-level tests ``failover_silent``, ``failover_link_down`` and
        ``message_worst_case_schedule``.
@@ -117,8 +119,9 @@ function under ``tests/model``.
        out by the legalizer, which tears the FFT and combiner nets, and that
        placement would then be frozen.
      - medium
-     - One rectangle per shell unit and one for the variant (about 18,200
-       LUTs, 55 EBR and 58 multipliers). The FFTs and combiners are planned
+     - One rectangle per shell unit and one for the variant, which needs
+       about 18,200 LUTs, 55 EBR and 58 multipliers (row 46 gives what the
+       rectangle of Floorplan holds). The FFTs and combiners are planned
        around the DSP and EBR rows outside it.
      - Run record ``runs/pnr_variant_a.md``: first full placement of
        variant A with the floorplan, its picture and the per-clock
@@ -225,8 +228,9 @@ function under ``tests/model``.
        timer cycles 50,381 and 51,733), and the framer assembles a half band
        in 10.6 µs, so symbol 0 leaves by 466.5 µs (Specification, Derived
        sizes and margins).
-     - Planned: top-level test ``late_weights`` (done event held until just
-       before the deadline, time of symbol 0's last byte checked).
+     - Top-level test ``late_weights``: the done event is held until
+       409.5 µs into every slot, and symbol 0 leaves 465.8 µs into its slot
+       (393.9 µs after its last sample) against the 466.5 µs derived.
    * - 17
      - The DU sends a 100-RB message as four full fragments back to back, at
        1,496 payload bytes per 12.3 µs. A receive path that passes one byte
@@ -239,7 +243,9 @@ function under ``tests/model``.
        of the largest message (5,890 body bytes, 48 bytes of fragment
        headers and 2 length bytes per fragment) even if control takes
        nothing while it arrives (Specification, Receive).
-     - Planned: top-level test ``message_back_to_back``.
+     - Top-level test ``message_back_to_back``: the largest message as
+       four back-to-back fragments on both ports in every slot, with no
+       fragment dropped for lack of ring space.
    * - 18
      - Side R is lost for 10 ms. Only the slot of the drop and the slot of
        the join skip the update, so in the 18 slots between them R converges
@@ -252,8 +258,12 @@ function under ``tests/model``.
        the slots of the drop and the join, so the smoothed state keeps the
        covariance of both sides and needs no recovery (Datapath arithmetic,
        Covariance smoothing).
-     - Planned: top-level test ``link_long_loss``, recording the SINR of
-       the slots after the join.
+     - Top-level test ``link_long_loss``: side R lost for 10 ms, every
+       slot bit exact, and the SINR of the four slots after the join within
+       0.005 dB of a double-precision receiver whose update is skipped in
+       every slot of the loss. The fault is caught by the bit-exact
+       comparison, because with it the SINR after the join moves by only
+       0.14 dB.
    * - 19
      - You reset the datapath alone while traffic runs. The timer restarts
        from TIMER_LOAD at the first ``slot_sync`` edge after the release, and
@@ -278,8 +288,8 @@ function under ``tests/model``.
      - None in logic, because a wider band would let a short outage
        through. A wander below one word is stated as an assumed figure of
        the transceiver and board (Specification, Link monitor).
-     - Planned: top-level test ``link_clock_wander`` with a link clock that
-       drifts by one word, which must not drop.
+     - Top-level test ``link_clock_wander``: both link clocks wander by one
+       word (8.14 ns peak to peak), and neither side drops.
    * - 21
      - A side joins with its marked word only 2 words ahead of the read
        time, which "before its read time" allows. A later outage is
@@ -289,7 +299,10 @@ function under ``tests/model``.
      - medium
      - A join needs at least 16 words in the FIFO at the read time
        (Specification, Link FIFO and reader).
-     - Planned: top-level test ``link_join_margin``.
+     - Top-level test ``link_join_margin``: side L's marked word arrives
+       12 to 14 words ahead of its read time and never joins, and side R
+       joins with 18 words and loses its clock for 0.5 µs with every frame
+       bit exact.
    * - 22
      - Side L drops at 250 µs, inside the DMRS symbol of normal CP. The tags
        of symbols 0 to 2 were formed before the drop, so a framer that took
@@ -299,8 +312,8 @@ function under ``tests/model``.
      - low
      - The equalizer sets the covariance bit of every frame of the slot from
        the DMRS symbol's ``skip_cov``.
-     - Planned: top-level test ``link_clock_loss`` checks the header of
-       every frame of the slot.
+     - Top-level test ``link_clock_loss``: side L drops at 250 µs, and the
+       status byte of every frame of the slot and of the next is checked.
    * - 23
      - A message completes 3 µs before the start of slot s and is accepted.
        Copying the largest message into the tables takes about 26 µs, so a
@@ -310,4 +323,308 @@ function under ``tests/model``.
      - Each consumer checks its tags when the slot's symbol 0 reaches the
        combiner, at least 70 µs after the timer's slot start.
      - ``test_control.py::test_window`` (a message 499.9 µs into slot
-       s − 1). Planned: top-level test ``message_at_boundary``.
+       s − 1) and top-level test ``message_at_boundary`` (the largest
+       message accepted 3.1 µs before the boundary, slot s bit exact).
+   * - 24
+     - Channel 1's framer holds ``ready`` low from the last beat of symbol k
+       to cycle 10,000, so symbol k + 2 finds its bank unread at cycle 8,769
+       and is discarded, and COUNTER[17] reads 1. Interface sets IRQ bit 8
+       for a reorder overrun, but the only variant events are those of
+       variant A, which variant B never asserts, so by the documents bit 8
+       is never set and ``irq_n`` stays high.
+     - medium
+     - None in logic. The RTL already sets bit 8 from a poll: control reads
+       status index 0 every 256 control cycles and sets the bit when the
+       count changes, in both variants. Interface (Interrupts) and Internal
+       streams now state it, with its bound of 6 µs.
+     - Control unit case ``IRQ_STATUS bit 8 is set within 6 us of a change
+       of variant status index 0``, seen to fail when the bit is set on
+       every poll. Variant-B unit case ``long stall on channel 1: symbols
+       without a free bank are lost whole and counted``. Planned: top-level
+       test ``b_reorder_overrun`` (channel 1's ready forced low, COUNTER[17]
+       and IRQ_STATUS bit 8 read).
+   * - 25
+     - Slot 3 uses bank 0. A datapath reset lands after the shell combiner
+       has sent slot 3's tag into its handshake, but before the beam 1
+       combiner, which sees the write 2 control cycles later, has sent it. The timer restarts at slot 3 with bank 0, beam 0 fails its check
+       and beam 1 passes, so all 7 symbols carry beats on beam 1 only and
+       are dropped. Status index 2 rises by 7, but no counter or interrupt
+       shows it at the registers, and Interface never gives the drop rule.
+     - medium
+     - COUNTER[28] at 0x270 reads status index 2 in variant B and 0 in
+       variant A (control's counter map). Interface gives the drop rule and
+       a row of Concurrent requests for a tag write that meets a datapath
+       reset, whose order is free.
+     - Control unit case ``COUNTER[28] reads variant status index 2 in
+       variant B and 0 in variant A``, seen to fail when the counter is read
+       in variant A too. Variant-B unit case ``tag checks that disagree: no
+       beats, every symbol counted``. Planned: top-level test
+       ``b_beam_disagree`` reading COUNTER[28].
+   * - 26
+     - In the case of row 25 an assertion that "checks that the beams agree
+       in subcarrier, RB and tag" would fire on an outcome that
+       Specification (Variant B) calls legal.
+     - low
+     - The RTL assertion already compared subcarrier, RB and tag only in
+       cycles in which both beams carry a beat, which happens only when both
+       tag checks passed, so row 25's outcome does not fire it. It now also
+       checks every beat of beam 1 against its symbol's tag, and it fires
+       at the end of a symbol in which both beams carried beats but
+       differed.
+     - The assertions of the beam reorder, run in every variant-B unit case,
+       and a forced run in which one allocated RB was cleared in the beam 1
+       map only, with both tags valid: the new assertion fired on each of
+       the slot's 7 symbols.
+   * - 27
+     - Port 0's cable is pulled at the start of slot s. The DU sends variant
+       B's messages on port 0 only, so from slot s + 1 both tag checks fail,
+       port 1 sends nothing although its link is up, and COUNTER[16], [18]
+       and IRQ bit 7 count 2,000 slots per second. Interface (Failover) says
+       that the other port is not affected and then that neither port sends
+       frames.
+     - medium
+     - The DU sends every message on both ports in both variants. Control
+       already assembles both ports and takes the first good copy in either
+       variant. Interface (DU message format, Message acceptance, Failover)
+       and Specification (Per-slot tables) now say so, and the contradiction
+       is removed.
+     - Control unit case ``message on both ports, the first good copy wins,
+       the other is a duplicate``. Top-level test ``port_link_down_b``
+       (port 0 down, later messages on port 1). Planned: top-level test
+       ``b_port0_link_down`` (port 0 down for 5 ms with every message on
+       both ports, port 1 bit exact, one duplicate per slot).
+   * - 28
+     - The message for slot 3 (bank 0) is accepted 5 µs into slot 2, and its
+       copy of 1,672 writes takes 27.2 µs. SOFT_RESET.datapath is held from
+       10 to 13 µs. If the table writes were dropped during the reset, as
+       the clock plan's crossing list said, and control wrote the tags at
+       the end, the timer restarting at slot 3 with bank 0 would run slot 3
+       with entries left from slot 0, and nothing would count it.
+     - medium
+     - None in logic. The table memories are written on the control clock,
+       so a datapath reset drops no entry, and control writes the tags only
+       while the timer runs in the arrival or target slot, which the reset
+       stops. The copy ends without tags and slot 3 counts as missing. A tag
+       in the handshake at a datapath reset is lost, and only a tag still
+       queued is handed over afterwards. Specification (Per-slot tables),
+       Internal streams (Table write bus), Interface (Concurrent requests)
+       and the crossing list now say so.
+     - Control unit case ``datapath reset during a table copy: every entry
+       written, no tags, slot missing`` (the largest message, 1,525 of its
+       1,672 writes during the reset), seen to fail when control writes the
+       tags regardless of the timer. Planned: top-level test
+       ``reset_datapath_during_copy`` (slot 3 missing or bit exact, never
+       mixed).
+   * - 29
+     - The board's time base steps 300 µs forward, so the edge that starts
+       board slot 6 comes 200 µs into timer slot 5. The timer restarts slot
+       5 while control advances TIMER_LOAD to 7, so every later message is
+       judged early and dropped. After a single glitch at 200 µs, TIMER_LOAD
+       has advanced twice, so the next datapath reset starts the timer a
+       slot ahead and every message is late.
+     - medium
+     - At every realignment the timer takes its frame and slot from
+       TIMER_LOAD, as at its start, and it steps its bank counters only for
+       an edge in the second half of a slot, so no bank is reused early
+       (radio timer). Timer and control then always agree. A glitch still
+       moves both one slot ahead of the board, and Interface (Counters)
+       tells you to write TIMER_LOAD and reset the datapath.
+     - Timer unit case ``realignment numbers the slot from TIMER_LOAD, banks
+       stepped only in the second half``, which fails on the previous RTL.
+       Planned: top-level test ``slot_sync_step`` (the step and the glitch,
+       each followed by a datapath reset).
+   * - 30
+     - The framer takes 12 beats in 13 cycles, so its ``ready`` is low one
+       cycle in 13. With valid, data and ready each registered on both sides
+       of the boundary, a beat launched before ready falls would reach the
+       framer while ready is low, and no document gives a skid depth, so a
+       beat would be lost in every RB.
+     - medium
+     - None in logic. A beat crosses in each cycle in which valid and ready
+       are both high. Valid leaves a variant register and ready the register
+       of a two-beat skid buffer on the shell side, whose second entry takes
+       the one beat that arrives after the framer's ready falls. Internal
+       streams (Variant boundary) now states the rule and the depth.
+     - Top-level tests ``short_b`` and ``three_slots_b``, bit exact at the
+       framer's pace. Planned: framer unit case ``ready_round_trip``.
+   * - 31
+     - The latency budget gives the equalizer and framer 1,237 cycles
+       (10.1 µs), but a half band of 1,200 beats at 12 in 13 takes 1,300
+       cycles, so a correct framer fails the budget. The same 10.1 µs
+       appears in the frame FIFO's derivation and in the failover time.
+     - low
+     - The budget is 1,340 cycles (10.9 µs), 1,300 for the beats and 40 for
+       the pipelines. The times at which symbols leave, the frame FIFO's
+       derivation and the worst failover (806.1 µs, still inside 1 ms) are
+       recomputed (Specification, Latency and Sizes and margins).
+     - Top-level test ``late_weights`` (symbol 0 leaves 465.8 µs into its
+       slot against 466.5 µs). Planned: a per-unit latency check of the
+       equalizer and framer in the top-level test.
+   * - 32
+     - The latency budget gives the combiner and buffer write 16 cycles,
+       while Specification (Variant B) gives the combiner alone 17 cycles,
+       and the two boundary registers come after it.
+     - low
+     - One combiner latency of 17 cycles, from the FFT beat of path 3 to the
+       port beat. The budget from FFT beat to buffer write is 21 cycles (17,
+       2 boundary registers and at most 2 in the buffer's write path), and
+       the reorder buffer's edge delay of 17 follows because the FFT and
+       port streams pass the same boundary registers.
+     - The beam reorder's assertions ``beat outside a symbol`` and ``symbol
+       opened before the last one closed``, run in every variant-B unit
+       case. Planned: a per-unit latency check of the combiner in the
+       top-level test.
+   * - 33
+     - Channel 1 stalls from cycle 1 to 14,000 after the last beat of symbol
+       k. Symbol k + 2 is discarded. For k + 3 "take the banks in turn
+       again" allows two readings: if banks alternate, k + 3 meets bank 1,
+       still busy, and COUNTER[17] reads 2, and if a discarded symbol takes
+       no turn, k + 3 meets the free bank 0 and COUNTER[17] reads 1.
+     - low
+     - None in logic. The RTL already gives a discarded symbol no bank, so
+       the next symbol is offered the same bank. Specification (Reorder
+       overrun) now says so, with this case worked through.
+     - Variant-B unit case ``a discarded symbol takes no bank turn: a
+       14,000-cycle stall loses symbol 2 only``, seen to fail when a
+       discarded symbol takes a turn.
+   * - 34
+     - Specification gives the reorder timing twice: a symbol "read in
+       20 µs" with its bank "needed again 76 µs after the symbol completed"
+       under Buffer depths, and 2,600 cycles (21.2 µs) and 8,769 cycles
+       (71.4 µs), never less than 8,193 cycles (66.7 µs), under Variant B.
+     - low
+     - Buffer depths now quotes the figures of Variant B, which follow from
+       the FFT's 8,243 beats in flight.
+     - Variant-B unit case ``half band 0 not sent, two frame times of stall
+       before each half band`` (no symbol lost at the longest legal stall).
+   * - 35
+     - Specification (Resources) plans variant B at 104 EBR with a combiner
+       of 2 EBR, while the text gives the beam 1 combiner 4 EBR "as the
+       shell combiner does" and the whole image B 120 EBR.
+     - low
+     - The combiner row plans 4 EBR, as its synthesis gives, the planned
+       totals become 117 (A) and 106 (B), and the text explains the 14 EBR
+       by which the synthesized FFTs and fronthaul exceed the plan.
+     - Run record ``runs/pnr_variant_a.md`` (combiner 4 EBR, FFTs 60,
+       fronthaul 16).
+   * - 36
+     - Internal streams calls the variant events strobes for the shell's
+       counters and interrupts, and also says that control reads status
+       indices 0 and 1 as COUNTER[17] and COUNTER[18], so the source of
+       these counters in variant A is unclear.
+     - low
+     - None in logic. The image leaves the events unconnected and reads
+       both counters through the status read-back in both variants. The
+       boundary table now says so.
+     - Control unit case ``every counter counts its events`` (COUNTER[17]
+       and COUNTER[18] from the status read-back).
+   * - 37
+     - Interface checks a slot's tags "when it starts" (Message acceptance,
+       Concurrent requests), but Internal streams and Specification check
+       them when symbol 0 reaches the combiner, at least 70 µs later. A
+       message whose tags are written 3 µs after the boundary passes by one
+       and fails by the other.
+     - low
+     - None in logic. Interface now gives the check at symbol 0, as the RTL
+       makes it.
+     - ``test_control.py::test_window`` and top-level test
+       ``message_at_boundary``.
+   * - 38
+     - Specification (Transmit) holds ``ready`` low while the frame FIFO has
+       no room, but Interface (Counters) drops a frame "when the FIFO has no
+       room for it".
+     - low
+     - None in logic. The framer drops frames only while the frame FIFO's
+       crossing is closed by a reset, together with the frames it holds
+       then. Interface now says so.
+     - Fronthaul unit cases ``frame FIFO full: ready low, nothing lost,
+       12-byte gaps`` and ``transmit reset: six frames dropped whole and
+       counted, two sent``.
+   * - 39
+     - Interface (Failover) names only COUNTER[16] for variant B slots
+       without a message, and COUNTER[18] ("slots whose beam 1 tag check
+       failed") does not say whether such slots count.
+     - low
+     - None in logic. The beam 1 combiner counts every slot whose check
+       fails, so slots without a message count in both. Interface now says
+       so.
+     - Variant-B unit case ``status read-back of every index, tag failures
+       counted from the datapath reset`` (slots without a tag counted).
+   * - 40
+     - Specification (Reorder overrun) leaves open whether a symbol without
+       beats that meets an unread bank is counted, and which way a first
+       edge goes when it meets the bank's last read in the same cycle.
+       Concurrent requests has no row for it.
+     - low
+     - None in logic. A symbol without beats takes no bank and is never
+       counted, and an edge in the cycle of the last read finds the bank
+       busy and is discarded. Specification and a row of Concurrent
+       requests now say so.
+     - Planned: variant-B unit case ``overrun_edges`` (a symbol without
+       beats at an unread bank, and an edge in the cycle of the last read).
+   * - 41
+     - Specification (Variant B) says that the RBs with beats are the
+       allocated RBs, but not how the read-out learns which RBs of a sent
+       half band to send as zeros.
+     - low
+     - None in logic. The buffer notes per bank the RBs in which beam 0
+       wrote beats, and the read-out sends zeros for the others of a sent
+       half band. Specification now says so.
+     - Variant-B unit case ``half band 1 unallocated and not sent, zeros for
+       unallocated RBs``.
+   * - 42
+     - Specification says that "no symbol is ever sent in part", but after a
+       datapath or tx reset the DU can receive 1 to 3 of a symbol's 4
+       frames, and Interface does not say whether a cut or dropped frame
+       uses a sequence number.
+     - low
+     - None in logic. An overrun never cuts a symbol, a reset can. A frame
+       takes its sequence number when it starts on the wire, so a cut frame
+       uses one and a dropped frame none. Specification and Interface
+       (Output frame format) now say so.
+     - Fronthaul unit case ``datapath reset: frame cut with TX_ER, first
+       band after dropped, traffic resumes`` (the frame after the cut one
+       carries the next number).
+   * - 43
+     - Interface does not give the value read in variant B of
+       PORTx_STATUS.lost, FAILOVER_STATUS.cause, COUNTER[19] and header
+       status bit 2, which it marks as variant A only.
+     - low
+     - None in logic. Each reads 0 in variant B, because control and the
+       framer gate them with the variant. Interface now says so.
+     - Fronthaul unit case ``upper half band only, variant B`` (header bit
+       2 of a symbol with ``skip_cov`` set). Planned:
+       top-level test ``b_port0_link_down`` reading PORT0_STATUS.lost,
+       FAILOVER_STATUS and COUNTER[19].
+   * - 44
+     - Interface lets the marked sample reach the link FIFO anywhere "before
+       its read time and at most 127 samples earlier" (LINK_x_OFFSET, Link
+       states, ``marker_late``), but Specification joins only with 16 to
+       496 words in the FIFO and sets ``marker_late`` below 16 words too. A
+       marker 2 samples early never joins.
+     - low
+     - None in logic. Interface now gives the window of 4 to 124 samples
+       before the read time, as Specification and the RTL have it.
+     - Top-level test ``link_join_margin`` (12 to 14 words never join, 18
+       words join).
+   * - 45
+     - Interface reads the PHY's in-band speed but does not say what the
+       FPGA sends at 10 or 100 Mb/s. TXC is fixed at 125 MHz, and variant
+       B's load would be 638 % of a 100 Mb/s port.
+     - low
+     - The FPGA runs at 1000 Mb/s full duplex only and does not act on the
+       speed. Interface (RGMII) now says so and requires both PHYs to
+       advertise only 1000 Mb/s full duplex.
+     - None, because the rule binds the board's software and no FPGA test
+       can check it.
+   * - 46
+     - Row 7 gives the variant rectangle as about 18,200 LUTs, 55 EBR and 58
+       multipliers, but the rectangle of Floorplan (x 30 to 96, y 25 to 70)
+       holds 22,512 LUTs, 58 EBR and 58 multipliers.
+     - low
+     - Row 7 now gives its figures as what the variant needs. The rectangle
+       holds 1.7 times variant A's LUTs and EBR but only 1.29 times its 45
+       multipliers, short of the 1.3 of the architecture. The rectangles
+       are locked, so this is not changed here.
+     - The floorplan's pre-place report in the place-and-route flow
+       (``floorplan: variant ... mult 45/ 58``).

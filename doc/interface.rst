@@ -332,6 +332,13 @@ arrive centered in the RXD and RX_CTL data eye. While RX_CTL is low between
 frames, the FPGA reads the PHY's in-band status (link, speed and duplex) from
 RXD. The destination address of a received frame is not checked.
 
+The FPGA runs both directions at 1000 Mb/s full duplex only. It always
+drives TXC at 125 MHz with a byte per cycle and takes RXD on both edges of
+RXC. It reports the in-band speed in PORTx_STATUS and does not act on it.
+You must therefore set both PHYs over MDIO to advertise 1000 Mb/s full
+duplex only. A port whose PHY links at 10 or 100 Mb/s carries no usable
+frame in either direction.
+
 Transceiver SPI and MDIO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -431,8 +438,7 @@ The DU sends one message per slot. The message for slot s carries the
 allocations of slot s, the column weights of each allocation and the DMRS
 reference samples of every allocated RB. It travels as one to fifteen raw
 Ethernet frames (fragments) with the EtherType of the port's EtherType
-register. In variant A the DU sends every message on both ports. In variant
-B it sends it on port 0.
+register. The DU sends every message on both ports in both variants.
 
 All multi-byte fields are big-endian. Every fragment payload starts with an
 8-byte fragment header.
@@ -490,7 +496,8 @@ then Y, and within a polarization columns 0 to 3, each as a 16-bit I and a
 
 The 48 bytes of an RB hold its 12 subcarriers in order, each as layer 0 I,
 layer 0 Q, layer 1 I and layer 1 Q, 8 bits each (128 is unity). Variant B
-ignores the references.
+ignores the references, but its messages must still carry them, because the
+body length counts 48 bytes for every allocated RB.
 
 A message is malformed, and dropped whole, when the body length differs from
 2 + 68·N + 48·(allocated RBs), N exceeds 16, an allocation runs past RB 99,
@@ -571,15 +578,17 @@ every outcome except acceptance drops the frame, fragment or message.
 Slots are counted modulo 20,480 (1,024 frames of 20 slots), and the current
 slot is the one that the radio timer is in when the last fragment arrives.
 While the timer is not running, no slot is current and every complete message
-is counted as early. In variant A the DU sends each message on both ports, so
-the second copy is normally counted as a duplicate once per slot.
+is counted as early. The DU sends each message on both ports, so the second
+copy is normally counted as a duplicate once per slot.
 
 When a slot starts, the tags of the banks that the next slot will use are
-cleared. A slot whose tags do not match it when it starts is processed as
-unallocated, which means that no frame is sent for it, and it is counted as a
-slot with missing tables. A message that completes less than 2 µs before or
-after a slot boundary can be judged against either slot, so a testbench
-should keep its messages clear of that window or accept both outcomes.
+cleared. The tags of a slot are checked when its symbol 0 reaches the
+combiner, at least 70 µs after the slot starts. A slot whose tags do not
+match it then is processed as unallocated, which means that no frame is sent
+for it, and it is counted as a slot with missing tables. A message that
+completes less than 2 µs before or after a slot boundary can be judged
+against either slot, so a testbench should keep its messages clear of that
+window or accept both outcomes.
 
 Output frame format
 -------------------
@@ -614,10 +623,11 @@ The payload starts with a 12-byte header.
    * - 7
      - Status: side L lost during the symbol (bit 0), side R lost during the
        symbol (bit 1), covariance update skipped in this slot (bit 2, variant
-       A only), other bits zero
+       A only, 0 in variant B), other bits zero
    * - 8–9
      - Sequence number, counted per port from 0 after the transmit reset,
-       incremented by one per frame and wrapping at 65,536
+       incremented by one for every frame that starts on the wire and
+       wrapping at 65,536
    * - 10–11
      - Reserved, 0
 
@@ -655,7 +665,10 @@ the slot. Its unallocated RBs are sent with exponent 0 and zero mantissas.
 Variant A sends the data symbols only, and variant B sends every symbol. The
 frames of one symbol leave a port in the order half band 0 stream 0, half
 band 0 stream 1, half band 1 stream 0, half band 1 stream 1, and symbols leave
-in order.
+in order. A frame that is cut short on the wire has used its sequence
+number, and a frame dropped at the frame FIFO uses none, so the DU sees a
+gap in the numbers only after a cut frame. A reset can cut a symbol, so the
+DU can receive 1 to 3 of a symbol's 4 frames.
 
 Registers
 ---------
@@ -787,7 +800,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - frame
      - 0
      - RW
-     - Frame number of the slot that starts at the next ``slot_sync`` edge. Control advances FRAME and SLOT by one slot at every ``slot_sync`` edge, so a read returns the next slot and the datapath timer takes its numbers from here at its first edge after any reset. Write it once before the datapath leaves its first reset.
+     - Frame number of the slot that starts at the next ``slot_sync`` edge. Control advances FRAME and SLOT by one slot at every ``slot_sync`` edge, so a read returns the next slot. The datapath timer takes its numbers from here at its first edge after any reset and at every realignment (Counters). Write it once before the datapath leaves its first reset.
    * -
      -
      - 4:0
@@ -844,9 +857,9 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - 64
      - RW
      - Read time of the marked sample after the timer's slot start, in
-       samples. The marked sample must reach the link FIFO before its read
-       time and at most 127 samples earlier, because the FIFO holds 128
-       samples.
+       samples. The marked sample must reach the link FIFO at least 4 and at
+       most 124 samples before its read time, so that the FIFO holds 16 to
+       496 words at the join (Specification, Link FIFO and reader).
    * - 0x084
      - LINK_L_STATUS
      - 2:0
@@ -867,7 +880,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - marker_late
      - 0
      - RO
-     - At the last join attempt the marked sample had not reached the FIFO by its read time.
+     - At the last join attempt the marked sample had not reached the FIFO at least 4 samples before its read time.
    * -
      -
      - 15:8
@@ -1007,7 +1020,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - lost
      - 0
      - RO
-     - The port meets a loss condition of Failover. Variant A only.
+     - The port meets a loss condition of Failover. Variant A only, 0 in variant B.
    * - 0x118
      - PORT0_PHY
      - 0
@@ -1035,7 +1048,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - cause
      - 0
      - RO
-     - Cause of the last failover: in-band link down (bit 4), RXC missing (bit 5), silence (bit 6).
+     - Cause of the last failover: in-band link down (bit 4), RXC missing (bit 5), silence (bit 6). Always 0 in variant B.
    * - 0x144
      - FAILOVER_CTRL
      - 0
@@ -1131,7 +1144,7 @@ still uses the old value. Between the two, either value can apply.
      - the next SPI transaction
    * - TIMER_LOAD
      - immediately; it is taken by the timer at its first ``slot_sync`` edge
-       after a datapath reset
+       after a datapath reset and at every realignment
 
 Link states
 ~~~~~~~~~~~
@@ -1160,7 +1173,7 @@ carries on.
    * - 3
      - waiting
      - LINK_x_TRAIN_OFF has been sent and the side waits for a slot marker
-       that reaches the FIFO before its read time.
+       that reaches the FIFO 4 to 124 samples before its read time.
    * - 4
      - joined
      - The side carries its paths.
@@ -1181,8 +1194,15 @@ happens when its in-band status reports link down, when RXC shows no edge for
 8 µs, or when no frame with a good FCS and the right EtherType arrives for
 750 µs. The output then moves to port 1 at the next frame boundary and stays
 there until you write FAILOVER_CTRL. The move back also takes place at a frame
-boundary. Each port keeps its own sequence number. Variant B never fails
-over.
+boundary. Each port keeps its own sequence number.
+
+Variant B never fails over. Port 0 always carries polarization X and port 1
+polarization Y. When one port's link goes down, its framer and MAC go on
+sending at the same pace and its frames are lost. The DU sends every
+message on both ports, so the slots stay allocated from the other port's
+copies, and the other port's frames are not affected. If the DU loses the
+messages of a slot on both ports, the slot runs unallocated, neither port
+sends frames for it, and it is counted in COUNTER[16] and COUNTER[18].
 
 Counters
 ~~~~~~~~
@@ -1271,15 +1291,17 @@ nibble sent. A read of a counter whose domain is in reset returns 0.
      - datapath
    * - 17
      - 0x244
-     - slots dropped at the equalizer deadline (variant A)
+     - slots dropped at the equalizer deadline (variant A), symbols
+       discarded by a reorder overrun (variant B)
      - datapath
    * - 18
      - 0x248
-     - slots with the covariance update skipped (variant A)
+     - slots with the covariance update skipped (variant A), slots whose
+       beam 1 tag check failed, including slots without a message (variant B)
      - datapath
    * - 19
      - 0x24C
-     - failovers (variant A)
+     - failovers (variant A), 0 in variant B
      - control
    * - 20
      - 0x250
@@ -1313,13 +1335,29 @@ nibble sent. A read of a counter whose domain is in reset returns 0.
      - 0x26C
      - frames cut short with TX_ER, port 1
      - tx
+   * - 28
+     - 0x270
+     - symbols dropped because the two beams disagreed (variant B), 0 in
+       variant A
+     - datapath
 
 A realignment is a ``slot_sync`` edge that comes more than 2 datapath cycles
 away from the timer's slot boundary. The timer then restarts the slot at the
-edge, and it steps to the next slot number when the edge comes in the second
-half of a slot. A frame is counted as sent when its last FCS byte has left,
-and a frame cut short by a reset is not counted. A frame is dropped at the
-frame FIFO when the FIFO has no room for it or the transmit side is in reset.
+edge with the frame and slot of TIMER_LOAD, as at its start, and it steps its
+bank counters when the edge comes in the second half of a slot. Because
+control steps TIMER_LOAD at every edge, the timer follows a step of the
+board's time base and always agrees with TIMER_LOAD. An extra edge, such as a
+glitch on ``slot_sync``, steps both, so both then run one slot ahead of the
+board and every DU message is late. You then write TIMER_LOAD with the slot
+that starts at the next edge and reset the datapath.
+
+A frame is counted as sent when its last FCS byte has left, and a frame cut
+short by a reset is not counted. The framer never drops a frame for lack of
+room, because it holds ``ready`` low until the frame FIFO has room. A frame
+is dropped at the frame FIFO only while its crossing is closed because the
+datapath or the transmit side is in reset, and the frames held in the FIFO
+when the crossing closes, the one on the wire included, are dropped and
+counted too.
 
 A received frame with a good FCS and the right EtherType that finds no room
 in its port's receive ring is dropped and counted in COUNTER[24] or
@@ -1327,13 +1365,24 @@ COUNTER[25]. It still counts as traffic for failover. A frame that a reset
 cuts short on the wire is counted in COUNTER[26] or COUNTER[27] at the cut.
 Because a reset of the tx domain also clears these two counters, they keep
 only the frames cut by a reset of the datapath. None of the four counters
-sets an IRQ_STATUS bit.
+sets an IRQ_STATUS bit, and neither does COUNTER[28].
+
+COUNTER[17], COUNTER[18] and COUNTER[28] are held in the variant and are
+read through its status read-back (Internal streams and the variant
+boundary, Variant boundary).
 
 Interrupts
 ~~~~~~~~~~
 
 A bit of IRQ_STATUS is set when its event occurs, whatever IRQ_ENABLE holds,
 and ``irq_n`` is low while any bit is set in both registers.
+
+Bit 8 is set from the variant's count behind COUNTER[17], because the
+variant boundary carries no event for it. Control reads the count every 256
+control cycles while no QSPI transfer runs and sets the bit when the count
+has changed and is not 0. The bit is therefore set within 6 µs of the event,
+or after the end of a QSPI transfer that was running, and several events
+between two reads set it once.
 
 .. list-table::
    :header-rows: 1
@@ -1349,12 +1398,13 @@ and ``irq_n`` is low while any bit is set in both registers.
    * - 5
      - failover
    * - 6
-     - a message dropped for any reason of Message acceptance, which in
-       variant A includes the second copy of every slot
+     - a message dropped for any reason of Message acceptance, which
+       includes the second copy of every slot
    * - 7
      - a slot with missing tables
    * - 8
-     - a slot dropped at the equalizer deadline
+     - a slot dropped at the equalizer deadline (variant A), a symbol
+       discarded by a reorder overrun (variant B)
    * - 9
      - a frame dropped at the frame FIFO
    * - 10
@@ -1397,8 +1447,27 @@ either order.
    * - Control writes the tables of slot s while the datapath reads tables
      - They never share a bank. Slot s is written into the bank that slot
        s − 3 has released, and its tags are written last. A slot whose tags
-       are not written when it starts is counted as missing, as under Message
-       acceptance.
+       are not written when its symbol 0 reaches the combiner is counted as
+       missing, as under Message acceptance.
+   * - A datapath reset during the table copy of a message
+     - Every entry is still written. The tags are written only if the timer
+       has restarted in the target slot before the copy ends, so the slot
+       runs with the whole message or counts as missing (Specification,
+       Per-slot tables).
+   * - A tag write that meets a datapath reset (variant B)
+     - The order is free. Each combiner keeps the tag if it was still
+       queued when the reset came and loses it otherwise. The beam 1
+       combiner sees each table write 2 control cycles after the shell
+       combiner, so it can keep the tag that the shell combiner has lost.
+       The slot then counts as missing in COUNTER[16], has beats on beam 1
+       only, and each of its symbols is dropped and counted in COUNTER[28].
+       When neither keeps the tag, the slot counts as missing in COUNTER[16]
+       and COUNTER[18].
+   * - The first edge of a symbol and the last read of the bank it needs
+       come in the same cycle (variant B)
+     - The bank still counts as busy, so the symbol is discarded and, if it
+       carries beats, counted as a reorder overrun. An edge one cycle later
+       finds the bank free.
    * - Two messages for one slot, or the two ports' copies
      - The first to complete and pass every check is taken and the other is
        counted as a duplicate. Two ports that complete a message in the same

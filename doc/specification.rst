@@ -82,18 +82,28 @@ Radio timer
 The radio timer runs on the datapath clock and counts 61,440 cycles per
 slot. It starts at the first ``slot_sync`` edge after the datapath leaves
 reset and takes the frame and slot numbers of that slot from TIMER_LOAD,
-which control advances at every ``slot_sync`` edge, so the numbers stay right
-after a datapath reset alone.
-Each later edge is compared with the slot boundary of the timer. An edge
-that is off by more than two cycles is counted and realigns the timer as
-described under Interface (Counters). The board pulses ``slot_sync`` at the
+which control advances at every ``slot_sync`` edge. Each later edge is
+compared with the slot boundary of the timer. An edge that is off by more
+than two cycles is counted as a realignment and restarts the slot at the
+edge, again with the numbers of TIMER_LOAD (Interface, Counters). The timer
+and control therefore agree on the slot after a datapath reset alone and
+after a step of the board's time base. The board pulses ``slot_sync`` at the
 start of each slot, so in normal operation all edges fall on the boundary
 and nothing happens.
 
+At an edge the timer takes the value that TIMER_LOAD held before control's
+own step for that edge. The edge reaches the timer within 4 datapath cycles
+(32.6 ns), while control's step needs at least 65 ns to reach the datapath
+through its synchronizer and the settings crossing.
+
 The timer keeps the two bank counters of the per-slot tables. ``bank3``
 counts modulo 3 and ``bank2`` modulo 2. Both are 0 in the first slot after
-the timer starts and advance by one whenever the slot number advances,
-including the step of a realignment. They are carried with the data in the
+the timer starts and advance by one at every slot boundary that the timer
+reaches by itself. At a realignment they advance by one when the edge comes
+in the second half of the slot and stay otherwise, whatever numbers
+TIMER_LOAD gives, so the message for the next slot never goes into a bank
+that an earlier slot may still be using. A slot whose message went into
+other banks counts as missing. The counters are carried with the data in the
 symbol tag and are not derived from the slot number, because 20 slots per
 frame is not a multiple of 3.
 
@@ -395,14 +405,27 @@ A consumer compares the tag of its bank with the slot number in the tag of
 its data and, if they differ or the tag is not valid, processes the slot as
 unallocated. Control copies an accepted message into the tables at one word
 per control cycle. The largest message (16 allocations and 100 RBs) takes
-about 1,600 writes, which is 26 µs, and the first check of a slot comes
-when its symbol 0 reaches the combiner, at least 70 µs after the timer's
-slot start. So any message accepted in slot s − 1 is in place in time,
-including one that completes just before the boundary.
+1,672 writes (100 map entries cleared, 100 marked, 16 × 17 weights and
+signatures and 1,200 references), which is 27.2 µs, and the first check of
+a slot comes when its symbol 0 reaches the combiner, at least 70 µs after
+the timer's slot start. So any message accepted in slot s − 1 is in place in
+time, including one that completes just before the boundary.
 
-In variant A the DU sends each message on both ports. Each port assembles
-its copy in a separate staging buffer. The first copy to complete and pass
-all checks is written to the banks, and the other is counted as a
+The table memories are written on the control clock, so control writes
+every entry of a copy even while the datapath is in reset, and no entry is
+ever dropped. Control writes the two tags only while the timer runs in the
+arrival slot or the target slot of the message, and the timer is stopped
+from a datapath reset until its next start. A copy that meets a datapath
+reset therefore ends without tags, and its slot counts as missing, unless
+the timer has restarted in the target slot before the copy ends. The tags
+then follow every entry into the banks chosen before the reset, and the slot
+runs with the whole message if the restarted timer gives it those banks and
+counts as missing otherwise. A slot never runs with the entries of two
+messages.
+
+The DU sends each message on both ports in both variants. Each port
+assembles its copy in a separate staging buffer. The first copy to complete
+and pass all checks is written to the banks, and the other is counted as a
 duplicate when it completes. A copy that fails on one port does not affect
 the other.
 
@@ -422,8 +445,8 @@ the other.
    * - Duplicate
      - Dropped when it completes. The first copy stays.
    * - Partly failed (a fragment lost or with a bad FCS)
-     - Never complete on that port. In variant A the other port's copy is
-       used. Otherwise slot s runs unallocated.
+     - Never complete on that port. The other port's copy is used, and if
+       it fails too, slot s runs unallocated.
    * - Overlapping allocations or another body error
      - Malformed and dropped whole. Nothing is written.
    * - Fragments of two messages interleaved on one port
@@ -530,8 +553,16 @@ Variant B
 Variant B takes the two FFT streams across the boundary and forms beam 1 of
 each polarization with the beam 1 weights, using the same arithmetic as the
 shell combiner and the same allocation map bank, and it checks its tags as
-the shell combiner does. Beam 0 comes from the shell combiner's port
-stream.
+the shell combiner does. Beam 1 is formed by a second instance of the shell
+combiner. It receives the table writes with ``TBL_W1`` in place of
+``TBL_W0`` and keeps its own copies of the map and the tags. Beam 0 comes
+from the shell combiner's port stream. Both beams pass two registers after
+the FFT output, so the two beams of a subcarrier reach the reorder buffer in
+the same cycle. A beam carries beats only in a slot whose tag check it
+passed. A testbench assertion checks every beat of either beam against the
+tag of its symbol, and in a symbol in which both beams carry beats it checks
+that they agree beat for beat in subcarrier, RB and tag. A symbol with beats
+in one beam only is a legal outcome, described below, and does not fire it.
 
 The four beam streams are reordered in a double-banked buffer. Each output
 channel has its own memory with two columns (beam 0 and beam 1 of its
@@ -539,12 +570,70 @@ polarization), each column 2 banks × 1,200 words of 36 bits in 5 EBR, which
 is 20 EBR in all. A symbol is written into one bank while the previous
 symbol is read from the other, and reading in natural order is the reorder.
 Channel 0 carries polarization X and channel 1 polarization Y, one beat per
-cycle each, as the mode word selects.
+cycle each, as the mode word selects. Each channel reads the banks in the
+order they were filled and follows its own framer's ready, so the two
+channels can drift apart by up to one symbol.
 
 All symbols are forwarded, DMRS included, because the DU estimates from it.
-A symbol is read out within 20 µs of its completion, and its bank is
-needed again 76 µs after that completion, when the FFT output of the symbol
-after next begins.
+The combiner sends the beat of a subcarrier 17 datapath cycles after the FFT
+beat of its path 3, and this is the combiner latency that the budgets under
+Latency use. The FFT stream and the port stream pass the same two boundary
+registers, so the buffer takes the edges of each symbol from the FFT stream
+(position 0 of path 0 and position 2,047 of path 3) and delays them by
+exactly these 17 cycles, and every beat of the symbol falls between them.
+
+The RBs that carry beats are the allocated RBs of the slot. The buffer notes
+for each bank the RBs in which beam 0 wrote beats. The read-out sends a half
+band when any of its RBs is noted and sends zeros for the RBs of that half
+band that are not. A symbol of a slot that has no allocated RB, or that
+failed the tag check, therefore sends nothing, as in the model. A symbol in
+which only one beam carries beats, or the beams carry different
+subcarriers, is dropped whole and counted in COUNTER[28]. That happens only
+when the two tag checks disagree, which a tag write that meets a datapath
+reset can cause (Interface, Concurrent requests).
+
+A symbol is read in 2,600 cycles (21.2 µs) after its last beat is written,
+because the framer takes 12 beats in 13 cycles, and in at most 44 µs when
+the framer also holds ``ready`` low for its longest time of two frame
+times. Its bank is needed again when the symbol after next reaches the
+buffer. That is 8,769 cycles (71.4 µs) later in normal CP and never less
+than 8,193 cycles (66.7 µs), because the FFT sends whole symbols at least
+8,192 cycles apart.
+
+Reorder overrun
+~~~~~~~~~~~~~~~
+
+If a framer holds ``ready`` low for longer than two frame times, a bank can
+still be unread when the symbol after next arrives. The buffer checks the
+bank at the first edge of every symbol, after the 17-cycle delay. If either
+channel has not finished reading it, the whole new symbol is discarded on
+both channels and counted as a reorder overrun. A bank stays busy up to and
+including the cycle in which the read-out takes its last word, so a symbol
+whose first edge comes in that cycle is discarded too.
+
+A discarded symbol takes no bank, so the next symbol is offered the same
+bank. Take channel 1 held from the last beat of symbol k for 14,000 cycles.
+It finishes symbol k at about 16,600 cycles and k + 1 at about 19,200.
+Symbol k + 2 finds the bank of k busy and is discarded, and k + 3, offered
+the same bank at 17,537 cycles, finds it free, so one symbol is lost.
+A symbol without beats takes no bank and is never counted, whether its bank
+is free or not. The symbol being read is finished intact, and an overrun
+never sends a symbol in part or mixes it with another. The counters are
+listed in Internal streams and the variant boundary (Variant boundary).
+
+Resets in variant B
+~~~~~~~~~~~~~~~~~~~
+
+A datapath reset clears the buffer, both channels, the beam 1 combiner and
+the counters together with the framers. Frames stop at once and a frame on
+the wire is cut short, as under Interface (Domain resets), so every frame
+that the DU receives with a good FCS is whole. A datapath or tx reset can
+cut a symbol, and the DU can then receive 1 to 3 of its 4 frames. After the
+reset the buffer takes a symbol only from its first edge, so the tail of a
+symbol that started before the reset is never written. A control reset
+clears the tags of the beam 1 combiner as it clears those of the shell
+combiner, and the following slots send nothing until control writes their
+tags again. The solver clock and reset are not used.
 
 Fronthaul
 ---------
@@ -641,8 +730,10 @@ testbench sees if it forces that reset.
      - The deskew stage, alignment state and link FIFO are cleared.
        The monitor declares the side lost, and its reader passes zeros. The
        other side and all datapath units carry on.
-     - The LVDS inputs are ignored. In the first cycle after the reset the
-       FIFO is still closed and the side is in state 0.
+     - The LVDS inputs are ignored. When SOFT_RESET clears, the side is in
+       state 0. The link domain itself stays in reset until step 2 of the
+       rejoin sequence, and in its first cycle after that the side is in
+       state 2 and the FIFO is still closed.
      - The rejoin sequence runs from step 1 and the side joins within
        627 µs.
    * - datapath
@@ -654,10 +745,12 @@ testbench sees if it forces that reset.
      - The RGMII outputs and counters behave as in Interface (Domain
        resets), and ``slot_sync`` is ignored. In the first cycle after the
        reset the timer is still stopped, and each crossing of the domain
-       stays closed until its handshake completes.
+       stays closed until its handshake completes. A ``slot_sync`` edge that
+       comes before the settings have crossed again is ignored, so the timer
+       never starts from the reset value of TIMER_LOAD.
      - The timer starts at the next ``slot_sync`` edge from TIMER_LOAD, both
        sides rejoin, and slots are processed again from the first message
-       accepted after the timer starts.
+       whose tags are written after the timer starts (Per-slot tables).
    * - solver
      - The record crossing and the done crossing are closed. The estimator
        discards the records of the slot in progress. The valid bits of
@@ -672,7 +765,9 @@ testbench sees if it forces that reset.
        crossings are closed, and the tags in the datapath are cleared.
      - The QSPI slave ignores a transfer whose CS_N falls during the reset.
        SPI CS_N is high, ``irq_n`` is released, MDC is low and MDIO is
-       released. The first transfer that starts after the reset is served.
+       released. The first transfer that starts after the reset is served,
+       even if CS_N falls in its first cycle. A fall in the last two control
+       cycles of the reset can be taken as one after it.
      - Settings take their reset values, the output returns to port 0, and
        slots are allocated again from the next accepted message.
    * - tx
@@ -687,7 +782,8 @@ testbench sees if it forces that reset.
      - The receive MAC, its ring and its message crossing are cleared.
        Control abandons the port's assembly in progress.
      - Received frames are ignored until the first frame that starts after
-       the reset ends.
+       the reset ends. A frame still on the wire when the reset ends is
+       ignored to its end and is not counted as an error.
      - Messages are accepted from the next complete message. In variant A
        the other port's copy covers the gap.
 
@@ -736,7 +832,9 @@ Latency
 
 Times below count from the first sample of the slot at the pins, which is no
 earlier than 16 ns before the timer slot start. They hold when each unit
-keeps within the latency below, which the testbench checks.
+keeps within the latency below. The FFT and estimator unit tests check their
+own budgets, and the top-level test checks each symbol's time from its last
+sample at the pins.
 
 .. list-table:: Latency budgets
    :header-rows: 1
@@ -757,7 +855,7 @@ keeps within the latency below, which the testbench checks.
    * - Combiner and buffer write
      - FFT output beat
      - buffer write
-     - 16 datapath cycles
+     - 21 datapath cycles, 17 of them in the combiner
    * - Estimator
      - DMRS symbol complete in the buffer
      - last record written
@@ -773,13 +871,17 @@ keeps within the latency below, which the testbench checks.
    * - Equalizer and framer
      - done event, or symbol complete
      - both frames of the first half band complete
-     - 1,237 datapath cycles (10.1 µs)
+     - 1,340 datapath cycles (10.9 µs)
 
-With the reset offset the pins-to-FFT path takes at most 2.34 µs (256
-cycles of read time and 32 cycles). The FFT advances only on valid beats
-and holds 8,243 beats in flight, so the last 51 beats of a symbol leave
-while the symbol after next enters, one idle gap later than a pipeline that
-flushes itself. Once its first two frames are complete, a symbol's four
+With the reset offset the pins-to-FFT path takes at most 2.34 µs (256 cycles
+of read time and 32 cycles). After the combiner's 17 cycles, a beat passes
+the two boundary registers and at most 2 registers of the buffer's write
+path. The framer takes 12 beats in 13 cycles, so a half band of 1,200 beats
+takes 1,300 cycles, and the budget of 1,340 cycles leaves 40 cycles for the
+pipelines of the equalizer and the framer. The FFT advances only on valid
+beats and holds 8,243 beats in flight, so the last 51 beats of a symbol
+leave while the symbol after next enters, one idle gap later than a pipeline
+that flushes itself. Once its first two frames are complete, a symbol's four
 frames take 45.6 µs on the wire.
 
 .. list-table:: Variant A, normal CP, DMRS on symbol 3
@@ -810,85 +912,85 @@ frames take 45.6 µs on the wire.
    * - normal
      - 0
      - 71.9 µs
-     - 440.9 µs
+     - 441.7 µs
      - 466.5 µs
      - 471.9 µs
    * - normal
      - 1
      - 143.2 µs
-     - 486.5 µs
+     - 487.3 µs
      - 512.1 µs
      - 543.2 µs
    * - normal
      - 2
      - 214.6 µs
-     - 532.1 µs
+     - 532.9 µs
      - 557.7 µs
      - 614.6 µs
    * - normal
      - 4
      - 357.3 µs
-     - 577.7 µs
+     - 578.5 µs
      - 603.3 µs
      - 757.3 µs
    * - normal
      - 5
      - 428.6 µs
-     - 623.3 µs
+     - 624.1 µs
      - 648.9 µs
      - 828.6 µs
    * - normal
      - 6
      - 500.0 µs
-     - 668.9 µs
+     - 669.7 µs
      - 694.5 µs
      - 900.0 µs
    * - extended
      - 0
      - 83.3 µs
-     - 429.5 µs
+     - 429.8 µs
      - 477.5 µs
      - 483.3 µs
    * - extended
      - 1
      - 166.7 µs
-     - 475.1 µs
+     - 475.4 µs
      - 523.1 µs
      - 566.7 µs
    * - extended
      - 3
      - 333.3 µs
-     - 520.7 µs
+     - 521.0 µs
      - 568.7 µs
      - 733.3 µs
    * - extended
      - 4
      - 416.7 µs
-     - 575.6 µs
+     - 576.1 µs
      - 614.3 µs
      - 816.7 µs
    * - extended
      - 5
      - 500.0 µs
-     - 658.9 µs
+     - 659.5 µs
      - 659.9 µs
      - 900.0 µs
 
 In extended CP the DMRS symbol (2) ends at 250.0 µs and the done event
-arrives at 373.3 µs. Symbol 0 sets the deadline in both modes. With the
-done event at the deadline, symbol 0 has left at the deadline plus the
-assembly of its first half band plus 45.6 µs. The framer takes 12 beats in
-13 cycles, so a half band of 1,200 beats takes 10.6 µs, and symbol 0 has
-left at 466.5 µs against 471.9 µs in normal CP and 477.5 µs against
-483.3 µs in extended CP. The deadline sits 5 µs ahead of the latest value
-that meets the limit, so a slower framer or a longer first frame does not
-break the limit. In normal operation the deadline is 25 µs (normal CP) or
-48 µs (extended CP) after the done event.
+arrives at 373.3 µs. Symbol 0 sets the deadline in both modes. With the done
+event at the deadline, symbol 0 has left at the deadline plus the assembly
+of its first half band plus 45.6 µs. With the budget of 10.9 µs for the
+assembly, symbol 0 has left at 466.5 µs against 471.9 µs in normal CP and
+477.5 µs against 483.3 µs in extended CP. The deadline sits 5 µs ahead of
+the latest value that meets the limit, so a slower framer or a longer first
+frame does not break the limit. In normal operation the deadline is 25 µs
+(normal CP) or 48 µs (extended CP) after the done event.
 
-In variant B a symbol has left both ports 135.0 µs after its last sample in
-normal CP (2.34 µs to the FFT, 76.5 µs of FFT, 10.6 µs to assemble the
-first two frames and 45.6 µs on the wire) and 158.9 µs in extended CP,
-against the limit of 400 µs.
+In variant B a symbol has left both ports about 135.6 µs after its last
+sample in normal CP (2.34 µs to the FFT, 76.5 µs of FFT, about 0.6 µs
+through the combiners, the reorder buffer and the framer's input, 10.6 µs to
+assemble the first two frames and 45.6 µs on the wire) and about 159.5 µs in
+extended CP, against the limit of 400 µs.
 
 Buffer depths
 ~~~~~~~~~~~~~
@@ -922,12 +1024,14 @@ Buffer depths
        records and one EBR is its smallest size.
    * - Beam reorder (B)
      - 2 banks, 20 EBR
-     - Double banking suffices because a symbol is read in 20 µs and its
-       bank is needed again 76 µs after the symbol completed.
+     - Double banking suffices because a symbol is read in 2,600 cycles
+       (21.2 µs) after its last beat is written, and its bank is needed
+       again no sooner than 8,193 cycles (66.7 µs) later, as derived under
+       Variant B.
    * - Frame FIFO
      - 6 frames, 4 EBR per port
      - The framer writes the two frames of a half band together. With room
-       for three frames, the second half band (10.1 µs) is assembled while
+       for three frames, the second half band (10.9 µs) is assembled while
        the first two frames are on the wire (22.8 µs), so the port does not
        idle within a symbol. Six frames are what four EBR hold.
    * - Receive ring
@@ -968,10 +1072,10 @@ Failover and rejoin
 
 The slowest failover is a silent port 0. Counting from the last good frame,
 the silence limit takes 750 µs and the active-port bit crosses in 0.1 µs.
-The half band in progress on channel 0 then ends within 32.9 µs (two frame
-times to make room and 10.1 µs of assembly), and the first half band on port
-1 has left after 10.1 µs of assembly and 11.4 µs of wire time. The worst
-total is 804.5 µs, 195 µs inside the 1 ms subframe. Link down and a missing
+The half band in progress on channel 0 then ends within 33.7 µs (two frame
+times to make room and 10.9 µs of assembly), and the first half band on port
+1 has left after 10.9 µs of assembly and 11.4 µs of wire time. The worst
+total is 806.1 µs, 193.9 µs inside the 1 ms subframe. Link down and a missing
 RXC are detected sooner.
 
 The worst rejoin of a link side is 627 µs from the return of the clock, as
@@ -1005,7 +1109,7 @@ budget.
      - 32 (32)
    * - 4 Combiner, 2 instances
      - 2,000
-     - 2 (4)
+     - 4 (4)
      - 8 (8)
    * - 5 Estimator
      - 4,500
@@ -1029,15 +1133,15 @@ budget.
      - 0 (0)
    * - Variant A in all
      - 44,700 of 83,640
-     - 115 of 208 (132)
+     - 117 of 208 (132)
      - 96 of 156 (108)
    * - B Second beam and reorder
      - not estimated
-     - 22
+     - 24
      - 8
    * - Variant B in all
      - about 36,000
-     - 102 of 208
+     - 106 of 208
      - 60 of 156
 
 Unit 2 holds one full rotation table per side (2,048 × 36 bits, 4 EBR).
@@ -1050,4 +1154,10 @@ needs 5 EBR for both banks of the DMRS references and 24 multipliers to
 correlate, form the residual and sum the residual products of one port per
 cycle, 8 over its estimate. Unit 6 holds the record FIFO, the covariance
 state (five words per RB), the weights RAM (3 EBR) and the reciprocal table.
-In variant B the beam 1 weights take 2 EBR and the reorder buffer 20.
+In variant B the beam 1 combiner takes 4 EBR for its map and weights, as
+the shell combiner does, and the reorder buffer 20. Synthesized alone, unit
+B takes 3,168 LUTs (LUT4 cells plus two per CCU2C and four per DPR16X4),
+4,531 flip-flops, 24 EBR and 8 multipliers, and the whole image B takes
+25,454 LUTs, 120 EBR and 60 multipliers. The table's totals are planned
+figures. The synthesized FFTs take 60 EBR and the fronthaul 16, which adds
+14 EBR to each image, and image B stays well under its LUT estimate.

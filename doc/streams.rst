@@ -121,16 +121,18 @@ Every signal that crosses the boundary is registered on both sides.
    * - Events (``deadline_drop``, ``covariance_skip``)
      - variant to shell
      - datapath
-     - one-cycle strobes for the shell's counters and interrupts
+     - one-cycle strobes of variant A, which the shell leaves unconnected
    * - Output channels 0 and 1
      - variant to shell
      - datapath
-     - ``out_beat_t`` with valid and ready, one per framer
+     - ``out_beat_t`` with valid and ready, one per framer, through a skid
+       buffer on the shell side
    * - Mode word
      - variant to shell
      - constant
-     - bit 0 set in variant B, which maps channel 1 to port 1; in variant A
-       channel 0 goes to the active port and channel 1 is unused
+     - 0x01 in variant B, which maps channel 1 to port 1, and 0x00 in
+       variant A, where channel 0 goes to the active port and channel 1 is
+       unused
    * - Resets and clocks
      - shell to variant
      - none
@@ -141,6 +143,15 @@ half band in ascending order, and within an RB the 12 values of stream 0 and
 then the 12 values of stream 1, with ``last`` on the final value of the
 symbol. Unallocated RBs in a sent half band carry zeros. The framer
 compresses each RB and assembles the two frames of a half band at once.
+
+A beat crosses an output channel in each cycle in which valid and ready are
+both high. Valid and the beat leave a register in the variant, and ready
+leaves the register of a two-beat skid buffer on the shell side, which
+passes the beat on to the framer. That ready register falls one cycle after
+the framer's ready, so one more beat can arrive, and the skid buffer's
+second entry holds it. The round trip is therefore one register, and two
+beats of storage cover it with no credit rule, at the full rate of the
+framer (12 beats in 13 cycles).
 
 The variant A equalizer counts its deadline from ``timer_slot_start`` and
 not from the FFT stream, because the FFT advances only on valid beats.
@@ -157,6 +168,7 @@ You read the variant's status by asserting ``status_read`` for one control
 cycle with the index in ``status_address``. The variant answers with
 ``status_data`` in a single cycle of ``status_valid``, within 20 control
 cycles of the read. A read issued while another is outstanding is ignored.
+The indices of variant A are these.
 
 .. list-table::
    :header-rows: 1
@@ -172,12 +184,38 @@ cycles of the read. A read issued while another is outstanding is ignored.
    * - 3 … 255
      - 0
 
-Both counters are on the datapath clock and are cleared by a datapath
-reset. A counter read while the datapath is in reset, or while the crossing
-is closed after it, returns 0.
+Variant B answers with its own indices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - ``status_data``
+   * - 0
+     - symbols discarded by a reorder overrun, 32 bits, wrapping
+   * - 1
+     - slots whose beam 1 tag check failed, 32 bits, wrapping
+   * - 2
+     - symbols dropped because the two beams disagreed, 32 bits, wrapping
+   * - 3
+     - 0x0000000B
+   * - 4 … 255
+     - 0
+
+Index 3 reads 0 in variant A and 0x0000000B in variant B, so it tells you
+which image is loaded, as the mode word does. In both variants control
+reads indices 0 and 1 as COUNTER[17] and COUNTER[18], and in variant B
+index 2 as COUNTER[28] (Interface, Counters). Control also reads index 0
+every 256 control cycles and sets IRQ_STATUS bit 8 when it has changed
+(Interface, Interrupts).
+
+Every counter of both variants is on the datapath clock and is cleared by a
+datapath reset. A counter read while the datapath is in reset, or while the
+crossing is closed after it, returns 0.
 
 The events are asserted for one datapath cycle each, and neither is
-asserted during a datapath reset.
+asserted during a datapath reset. Variant B never asserts them, and the
+image leaves them unconnected.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +238,9 @@ one entry per cycle in which ``we`` is set. ``bank`` selects one of the three
 banks of the triple-banked tables, and a write with bank 3 is ignored. The
 DMRS references and their tag are double banked, so for them ``bank`` holds
 the ``bank2`` index, 0 or 1. The address and data layout of every table is
-given below. Bits that the table does not name must be zero.
+given below. Bits that the table does not name must be zero. The second
+beam of variant B uses ``TBL_MAP``, ``TBL_W1`` and the tag at ``TBL_TAG``
+address 0, and it ignores the other tables and ``TBL_CFG``.
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +294,12 @@ fails the check is treated as unallocated and sends no beats, and the
 combiner's ``tables_missing`` strobe is asserted once for it.
 
 A reset of the control domain clears the queue and the datapath copies of
-all three tags. A reset of the datapath domain clears the datapath copies,
-and a tag still in the handshake is taken again once the reset ends. In both
-cases a slot checked after the reset fails until control writes its tag
-again, and the table entries are kept. A tag write in the first control cycle after either
+all three tags. A reset of the datapath domain clears the datapath copies
+and the tag in the handshake, and a tag still queued is handed over once
+the crossing has reopened. After either reset a slot passes its check only
+with a tag that reached the datapath after the reset. The table entries are
+written on the control clock, so a datapath reset drops no entry and the
+entries are kept. A tag write in the first control cycle after either
 reset is not lost. The combiner does not detect a write to a bank that a
 symbol in flight is using, which control must avoid by writing slot s only
 into the bank that slot s − 3 released.

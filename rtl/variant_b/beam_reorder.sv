@@ -156,6 +156,7 @@ module beam_reorder
   // synthesis translate_off
   sym_tag_t final_tag;
   logic     opened;
+  logic     both_passed;
 
   always_ff @(posedge clk)
     if (symbol_final) final_tag <= fft.tag;
@@ -165,14 +166,23 @@ module beam_reorder
     if (rst)          opened <= 1'b0;
     else if (opening) opened <= 1'b1;
 
+  // A beam carries beats only in a slot whose tag check it passed. One beam
+  // alone is a legal outcome of a tag write that meets a datapath reset, but
+  // beams that both carry beats must agree beat for beat.
+  assign both_passed = (seen0 || beam0.valid) && (seen1 || beam1.valid);
+
   always @(posedge clk) begin
     if (beam0.valid && beam1.valid
         && (beam0.sc != beam1.sc || beam0.rb != beam1.rb || beam0.tag != beam1.tag))
       $error("beam_reorder: beams out of step");
+    if (closing && (writing || discarding) && both_passed && (differ || beat_differs))
+      $error("beam_reorder: beams differ in a symbol that passed both tag checks");
     if ((beam0.valid || beam1.valid) && opened && !writing && !discarding)
       $error("beam_reorder: beat outside a symbol");
     if (beam0.valid && (writing || discarding) && beam0.tag != symbol_tag)
       $error("beam_reorder: beat of another symbol");
+    if (beam1.valid && (writing || discarding) && beam1.tag != symbol_tag)
+      $error("beam_reorder: beam 1 beat of another symbol");
     if (closing && (writing || discarding) && final_tag != symbol_tag)
       $error("beam_reorder: symbol tag changed");
     if (opening && (writing || discarding))

@@ -7,13 +7,14 @@ module radio_timer
 // The first rising edge of slot_sync after reset starts slot start_slot of
 // start_frame, and slot_start is asserted 2 cycles after the first cycle in
 // which slot_sync is high. An edge more than 2 cycles off the slot boundary
-// starts a new slot 2 cycles later, the same slot again when it lands in the
-// first half of a slot and the next slot otherwise, and realign is asserted
-// in the cycle before that slot_start. slot_last is asserted in the last
-// cycle of a full slot. symbol_start is asserted DATA_ORIGIN + 4·u cycles
-// after slot_start, u being the first useful sample, and tag holds the
-// symbol's fields from then until the next symbol_start. skip_cov, lost_l
-// and lost_r pass to the tag with one cycle of delay.
+// starts a new slot 2 cycles later, again numbered from start_frame and
+// start_slot, with the bank counters stepped only when the edge lands in the
+// second half of a slot, and realign is asserted in the cycle before that
+// slot_start. slot_last is asserted in the last cycle of a full slot.
+// symbol_start is asserted DATA_ORIGIN + 4·u cycles after slot_start, u
+// being the first useful sample, and tag holds the symbol's fields from then
+// until the next symbol_start. skip_cov, lost_l and lost_r pass to the tag
+// with one cycle of delay.
 (
   input  logic             clk,
   input  logic             rst,
@@ -121,12 +122,20 @@ module radio_timer
       if (advance) begin
         bank3 <= (bank3 == 2'd2) ? 2'd0 : bank3 + 2'd1;
         bank2 <= ~bank2;
-        if (slot == 5'd19) begin
-          slot  <= '0;
-          frame <= frame + 10'd1;
-        end else begin
-          slot <= slot + 5'd1;
-        end
+      end
+
+      // Number a realigned slot from TIMER_LOAD, which control steps at every
+      // edge, so the timer and control never disagree after a time base step.
+      // The value still names this edge's slot, because control's step takes
+      // longer to cross than the edge takes to reach the timer.
+      if (restart) begin
+        frame <= start_frame;
+        slot  <= start_slot;
+      end else if (slot == 5'd19) begin
+        slot  <= '0;
+        frame <= frame + 10'd1;
+      end else begin
+        slot <= slot + 5'd1;
       end
     end else begin
       cycle <= cycle + 16'd1;

@@ -161,7 +161,9 @@ def main():
         tables[index] = f'{int(tables[index], 16) ^ 0x00010000:08x}'
         (vectors / 'tables.hex').write_text('\n'.join(tables) + '\n')
         script = (vectors / 'script.txt').read_text().splitlines()
-        tag_lines = [n for n, line in enumerate(script) if line.startswith('tags ')]
+        cases = (vectors / 'cases.txt').read_text().splitlines()
+        silent = next(n for n, name in enumerate(cases) if name.startswith('sixty silent slots'))
+        tag_lines = [n for n, line in enumerate(script) if line.startswith(f'tags {silent:x} ')]
         fields = script[tag_lines[-1]].split()
         fields[3] = f'{(int(fields[3], 16) + 1) % 20:x}'
         script[tag_lines[-1]] = ' '.join(fields)

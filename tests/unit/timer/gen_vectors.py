@@ -28,6 +28,7 @@ CASES = [
     'misplaced pulse in the second half starts the next slot',
     'pulse three cycles off the boundary realigns',
     'reset in mid-slot, then an edge in the first cycle after reset',
+    'realignment numbers the slot from TIMER_LOAD, banks stepped only in the second half',
     'symbol starts at the data origin, slot start plus 260 cycles, four cycles per sample',
 ]
 
@@ -127,10 +128,11 @@ def build():
     boundary += SLOT_CYCLES
     time = next_slot(time)
 
-    # Pulse 10,000 cycles into a slot restarts the same slot
+    # Pulse 10,000 cycles into a slot restarts the same slot, which TIMER_LOAD names
     timeline.act(boundary, SYNC)
     edge = boundary + 10000
     expect_slot(timeline, boundary, time, False, 6, no_flags, edge)
+    timeline.act(edge - 200, LOAD, pack([(time.frame, 10), (time.slot, 5)]))
     timeline.act(edge, SYNC)
     timeline.expect(edge, REALIGN, 0, 6)
     boundary = edge
@@ -138,10 +140,12 @@ def build():
     boundary += SLOT_CYCLES
     time = next_slot(time)
 
-    # Pulse 40,000 cycles into a slot starts the next one
+    # Pulse 40,000 cycles into a slot starts the next one, which TIMER_LOAD names
     timeline.act(boundary, SYNC)
     edge = boundary + 40000
     expect_slot(timeline, boundary, time, False, 7, no_flags, edge)
+    ahead = next_slot(time)
+    timeline.act(edge - 200, LOAD, pack([(ahead.frame, 10), (ahead.slot, 5)]))
     timeline.act(edge, SYNC)
     timeline.expect(edge, REALIGN, 0, 7)
     boundary = edge
@@ -153,6 +157,7 @@ def build():
     # Pulse three cycles late restarts the same slot
     edge = boundary + 3
     expect_slot(timeline, boundary, time, False, 8, no_flags, edge)
+    timeline.act(edge - 200, LOAD, pack([(time.frame, 10), (time.slot, 5)]))
     timeline.act(edge, SYNC)
     timeline.expect(edge, REALIGN, 0, 8)
     boundary = edge
@@ -162,10 +167,45 @@ def build():
 
     # Pulse three cycles early starts the next slot
     edge = boundary - 3
+    timeline.act(edge - 200, LOAD, pack([(time.frame, 10), (time.slot, 5)]))
     timeline.act(edge, SYNC)
     timeline.expect(edge, REALIGN, 0, 8)
     boundary = edge
     expect_slot(timeline, boundary, time, False, 8, no_flags, boundary + SLOT_CYCLES)
+    boundary += SLOT_CYCLES
+    time = next_slot(time)
+
+    # The board's time base steps forward, so the edge comes in the first half
+    # with TIMER_LOAD already one slot ahead. The slot takes that number and
+    # keeps its banks.
+    timeline.act(boundary, SYNC)
+    edge = boundary + 24000
+    expect_slot(timeline, boundary, time, False, 10, no_flags, edge)
+    ahead = next_slot(time)
+    timeline.act(edge - 200, LOAD, pack([(ahead.frame, 10), (ahead.slot, 5)]))
+    timeline.act(edge, SYNC)
+    timeline.expect(edge, REALIGN, 0, 10)
+    boundary = edge
+    time = SlotTime(ahead.frame, ahead.slot, time.bank3, time.bank2)
+    expect_slot(timeline, boundary, time, False, 10, no_flags, boundary + SLOT_CYCLES)
+    boundary += SLOT_CYCLES
+    time = next_slot(time)
+
+    # An edge in the second half with TIMER_LOAD far from the timer's count steps
+    # the banks and takes the loaded number, and the count runs on from there
+    timeline.act(boundary, SYNC)
+    edge = boundary + 50000
+    expect_slot(timeline, boundary, time, False, 10, no_flags, edge)
+    timeline.act(edge - 200, LOAD, pack([(700, 10), (19, 5)]))
+    timeline.act(edge, SYNC)
+    timeline.expect(edge, REALIGN, 0, 10)
+    boundary = edge
+    stepped = next_slot(time)
+    time = SlotTime(700, 19, stepped.bank3, stepped.bank2)
+    expect_slot(timeline, boundary, time, False, 10, no_flags, boundary + SLOT_CYCLES)
+    boundary += SLOT_CYCLES
+    time = next_slot(time)
+    expect_slot(timeline, boundary, time, False, 10, no_flags, boundary + SLOT_CYCLES)
     boundary += SLOT_CYCLES
     time = next_slot(time)
 

@@ -22,6 +22,7 @@ NORMAL, WRONG_TAG, NO_TAG, SHELL_TAG_ONLY, VARIANT_TAG_ONLY = range(5)
 # What else happens in a slot
 (PLAIN, DATAPATH_RESET, FIRST_AFTER_RESET, TAG_AFTER_RESET, LEGAL_STALL, OVERRUN, CONTROL_RESET,
  AFTER_CONTROL_RESET, TAG_AFTER_CONTROL_RESET) = range(9)
+BANK_TURN = 9
 
 
 def log(message):
@@ -49,6 +50,8 @@ def plan():
         (('random', False), NORMAL, TAG_AFTER_CONTROL_RESET),
         (('random', False), SHELL_TAG_ONLY, PLAIN),
         (('random', False), VARIANT_TAG_ONLY, PLAIN),
+        (('random', False), NORMAL, PLAIN),
+        (('both_halves', False), NORMAL, BANK_TURN),
         (('random', False), NORMAL, PLAIN),
     ]
 
@@ -88,6 +91,10 @@ def random_map(rng):
 
 def synthetic_slot(rng, kind, nsym):
     alloc_map = random_map(rng)
+
+    # Send both half bands, so that a symbol takes a full read of 2,400 beats
+    while kind == 'both_halves' and half_bands(alloc_map) != [0, 1]:
+        alloc_map = random_map(rng)
     if kind == 'saturate':
         extremes = np.array([-(1 << 15), (1 << 15) - 1])
         w0 = rng.choice(extremes, size=(16, 2, 4, 2))

@@ -15,6 +15,8 @@ module variant_b_tb;
   localparam int PLAIN = 0, DATAPATH_RESET = 1, FIRST_AFTER_RESET = 2, TAG_AFTER_RESET = 3;
   localparam int LEGAL_STALL = 4, OVERRUN = 5, CONTROL_RESET = 6, AFTER_CONTROL_RESET = 7;
   localparam int TAG_AFTER_CONTROL_RESET = 8;
+  localparam int BANK_TURN = 9;
+  localparam int BANK_TURN_STALL = 14000;
   localparam int TWO_FRAMES = 2801;
   localparam int OVERRUN_STALL = 30000;
   localparam int TAG_GAP = 10;
@@ -291,6 +293,8 @@ module variant_b_tb;
   int     stalled_at [2] = '{-1, -1};
   bit     overrun_started = 0;
   int     overrun_slot = -1, legal_slot = -1, control_slot = -1, disagree_slot = -1;
+  int     turn_slot = -1;
+  bit     turn_started = 0;
   longint stall_cycles [2] = '{0, 0};
 
   initial begin
@@ -323,6 +327,16 @@ module variant_b_tb;
         stall[1] = OVERRUN_STALL;
         $display("[%0d us] channel 1 held for %0d cycles before the first beat of slot %0d",
                  $time / 1000, OVERRUN_STALL, overrun_slot);
+      end
+
+      // Hold channel 1 from its first read of the bank turn slot, so that symbol 2
+      // finds its bank busy and symbol 3 finds the same bank free again
+      if (channel == 1 && !turn_started && turn_slot >= 0 && out[1].valid
+          && pointer[1] == expected_start(1, turn_slot)) begin
+        turn_started = 1;
+        stall[1] = BANK_TURN_STALL;
+        $display("[%0d us] channel 1 held for %0d cycles at the first beat of slot %0d",
+                 $time / 1000, BANK_TURN_STALL, turn_slot);
       end
 
       // Add short random holds now and then
@@ -377,7 +391,7 @@ module variant_b_tb;
     return index == 3 ? 32'h0000_000B : 32'd0;
   endfunction
 
-  int partial_losses = 0, overrun_symbols = 0;
+  int partial_losses = 0, overrun_symbols = 0, turn_errors = 0;
   int status_errors = 0, outstanding_errors = 0, first_read_errors = 0;
   int end_errors [4] = '{0, 0, 0, 0};
 
@@ -767,6 +781,7 @@ module variant_b_tb;
       if (plan_event(s) == LEGAL_STALL) legal_slot = s;
       if (plan_event(s) == CONTROL_RESET) control_slot = s;
       if (plan_mode(s) == SHELL_TAG_ONLY) disagree_slot = s;
+      if (plan_event(s) == BANK_TURN) turn_slot = s;
     end
     for (int symbol = 0; symbol < MAX_SYMBOLS; symbol++) begin
       symbol_missing[symbol][0] = 0;
@@ -825,6 +840,24 @@ module variant_b_tb;
                  lost[1], symbols);
     end
 
+    // Only symbol 2 of the bank turn slot may be lost, whole on both channels
+    turn_errors = turn_slot < 0;
+    if (turn_slot >= 0) begin
+      symbols = (expected_start(1, turn_slot + 1) - expected_start(1, turn_slot)) / plan_symbols(turn_slot);
+      for (int j = 0; j < plan_symbols(turn_slot); j++)
+        for (int channel = 0; channel < 2; channel++) begin
+          int lost;
+          lost = symbol_missing[first_symbol[turn_slot] + j][channel];
+          if (lost != (j == 2 ? symbols : 0)) begin
+            turn_errors++;
+            $display("  slot %0d symbol %0d: %0d of %0d beats not sent on channel %0d", turn_slot, j,
+                     lost, symbols, channel);
+          end
+        end
+      turn_errors += value_errors[turn_slot][0] + value_errors[turn_slot][1]
+                     + unexpected[turn_slot][0] + unexpected[turn_slot][1];
+    end
+
     // Counters at the end, which count from the datapath reset
     failures = 0;
     disagreements = 0;
@@ -835,7 +868,7 @@ module variant_b_tb;
         disagreements += plan_symbols(s);
     end
     repeat (10) @(posedge ctrl_clk);
-    check_status(0, 32'(overrun_symbols), "at the end", end_errors[0]);
+    check_status(0, 32'(overrun_symbols + (turn_slot >= 0)), "at the end", end_errors[0]);
     check_status(1, 32'(failures), "at the end", end_errors[1]);
     check_status(2, 32'(disagreements), "at the end", end_errors[2]);
     check_status(3, 32'h0000_000B, "at the end", end_errors[3]);
@@ -881,6 +914,8 @@ module variant_b_tb;
                status_errors + end_errors[1] + end_errors[3]);
     close_case("a status read while one is outstanding is ignored", outstanding_errors);
     close_case("mode word 0x01, no variant A events", mode_errors + event_errors);
+    close_case("a discarded symbol takes no bank turn: a 14,000-cycle stall loses symbol 2 only",
+               turn_errors + end_errors[0] + !turn_started);
     $display("unit variant_b: %0d passed, %0d failed", passed, failed);
     $finish;
   end
