@@ -850,8 +850,10 @@ sample at the pins.
    * - FFT
      - last input beat of a symbol
      - last output beat
-     - 9,397 datapath cycles (76.5 µs) in normal CP, 12,341 (100.4 µs) in
-       extended CP and for the last two symbols before a change to it
+     - 9,397 datapath cycles (76.5 µs) in normal CP, 9,461 (77.0 µs) for
+       symbols 5 and 6, whose output waits for the longer cyclic prefix of
+       the next slot's symbol 0, and 12,341 (100.4 µs) in extended CP and
+       for the last two symbols before a change to it
    * - Combiner and buffer write
      - FFT output beat
      - buffer write

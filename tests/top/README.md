@@ -213,8 +213,8 @@ slots without tables, which include the two timer slots ahead of the
 scenario.
 
 Symbols 0 to 4 of a slot leave 135.1 µs after their last sample, and
-symbols 5 and 6 leave 135.6 µs after it, 0.5 µs later than the
-Specification's figure. The difference is 64 datapath cycles, which are the
-16 samples by which the next slot's symbol 0 has the longer cyclic prefix.
-The FFT's output of symbols 5 and 6 waits for that symbol, so for them it
-takes longer than the 9,397 cycles of the Specification's latency budgets.
+symbols 5 and 6 leave 135.6 µs after it. The difference is 64 datapath
+cycles, which are the 16 samples by which the next slot's symbol 0 has the
+longer cyclic prefix. The FFT's output of symbols 5 and 6 waits for that
+symbol, which the Specification's latency budgets allow for. The
+generator's own check before a B case still lays every symbol at 135.0 µs.
