@@ -49,12 +49,13 @@ function under ``tests/model``.
      - Each crossing is one unit, cleared from either side and reopened only
        after a two-way handshake. Events carry their slot number instead of
        toggle parity. See Specification, Resets.
-     - Top-level tests ``reset_datapath``, ``reset_solver``, ``reset_tx``,
-       ``reset_rx0``, ``reset_rx0_mid_frame`` and ``reset_link_l``, with an
-       access in the first cycle after the reset for tx and rx0 and a
-       register read about 1 µs later for the others, and the unit tests'
-       reset cases, which access each port in the first cycle. Link R, rx1 and control alone are not run at the top
-       level. ``reset_rx0_mid_frame`` fails (README, Known issues).
+     - Top-level reset cases of every domain in both variants (link L and
+       R, datapath, solver, tx, rx0, rx1, and control through the board
+       reset and the reference lock), each with a transfer on the domain's
+       own ports in its first cycle after the reset, and the guards of
+       ``tests/top/reset_checks.sv`` on every shared crossing and the QSPI
+       slave. The unit tests' reset cases access each port in the first
+       cycle.
    * - 3
      - The message for slot 10 completes 20 µs into slot 9 and the one for
        slot 11 starts 400 µs into slot 10, so port 0 is legally silent for

@@ -7,10 +7,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "syn"))
-from units import IMAGES, SHELL  # noqa: E402
-
-VARIANT_PREFIX = "u_variant."
-
+from units import IMAGES, SHELL, UNITS  # noqa: E402
 
 def read_manifest(path):
     if not os.path.exists(path):
@@ -25,9 +22,28 @@ def read_manifest(path):
     return entries
 
 
-def shell_cells(path):
-    # Describe every shell cell of the joined netlist by its type, parameters
-    # and the shell-internal names of the nets on its ports
+def unit_prefixes(path):
+    # Find the instances of the shell units in the glue netlist
+    if not os.path.exists(path):
+        sys.exit(f"shell: missing {path}, synthesize the image first")
+    with open(path) as handle:
+        glue = json.load(handle)
+    tops = {UNITS[name]["top"] for name in SHELL}
+    prefixes = set()
+    for module in glue["modules"].values():
+        for name, cell in module["cells"].items():
+            if cell["type"] in tops:
+                prefixes.add(name + ".")
+    if not prefixes:
+        sys.exit(f"shell: no shell unit instance in {path}")
+    return prefixes
+
+
+def shell_cells(path, prefixes):
+    # Describe every cell of the shell units by its type, parameters and the
+    # nets on its ports, named inside its own unit. A net that leaves the unit
+    # or a constant on a unit port is only marked, since the glue around the
+    # units differs between the images.
     if not os.path.exists(path):
         sys.exit(f"shell: missing {path}, synthesize the image first")
     with open(path) as handle:
@@ -38,22 +54,27 @@ def shell_cells(path):
         sys.exit(f"shell: {path} has {len(tops)} top modules")
     top = tops[0]
 
-    def in_shell(name):
-        return name.startswith("u_") and not name.startswith(VARIANT_PREFIX)
+    def unit_of(name):
+        return next((prefix for prefix in prefixes if name.startswith(prefix)), None)
 
     names = {}
     for name, net in top["netnames"].items():
-        if not in_shell(name):
+        unit = unit_of(name)
+        if unit is None:
             continue
         for bit in net["bits"]:
-            if isinstance(bit, int) and (bit not in names or name < names[bit]):
-                names[bit] = name
+            if isinstance(bit, int):
+                key = (unit, bit)
+                if key not in names or name < names[key]:
+                    names[key] = name
     cells = {}
     for name, cell in top["cells"].items():
-        if not in_shell(name):
+        unit = unit_of(name)
+        if unit is None:
             continue
         ports = tuple(sorted(
-            (port, tuple(bit if isinstance(bit, str) else names.get(bit, "outside") for bit in bits))
+            (port, tuple(names.get((unit, bit), "boundary") if isinstance(bit, int) else "boundary"
+                         for bit in bits))
             for port, bits in cell["connections"].items()))
         cells[name] = (cell["type"], tuple(sorted(cell.get("parameters", {}).items())), ports)
     return cells
@@ -80,7 +101,11 @@ def main():
     print(f"shell: {len(SHELL)} shell unit netlists compared")
 
     # the same shell cells and shell nets after the join and flatten
-    cells = {image: shell_cells(os.path.join(args.build, image, "image.json")) for image in args.images}
+    prefixes = {image: unit_prefixes(os.path.join(args.build, image, "glue.json")) for image in args.images}
+    if prefixes[first] != prefixes[second]:
+        failures.append(f"shell unit instances differ: {sorted(prefixes[first] ^ prefixes[second])}")
+    cells = {image: shell_cells(os.path.join(args.build, image, "image.json"), prefixes[image])
+             for image in args.images}
     only_first = sorted(set(cells[first]) - set(cells[second]))
     only_second = sorted(set(cells[second]) - set(cells[first]))
     changed = sorted(name for name in set(cells[first]) & set(cells[second])
