@@ -117,9 +117,23 @@ directly comparable with the first sweep.
 | estimator | 3 | stalled | 172.6 |
 | estimator | 4 | not run | 175.5 |
 
-The link core, timer, framer and transmit MAC were not run again, since
-their RTL did not change apart from the crossing modules of the link. The
-FFT's input valid now fans out to 22 registers from an input port, which
+The link core, whose crossings moved onto the shared modules, and the
+timer, framer and transmit MAC were run again on commit 91d014c with
+`python3 syn/ooc_all.py --units
+link_core,radio_timer,fronthaul_framer,fronthaul_tx_mac --jobs 2`:
+
+| Unit top | Seed | Target (MHz) | Slowest clock (MHz) | Result | LUTs | FFs | EBR | Multipliers |
+|---|---|---|---|---|---|---|---|---|
+| link_core | 1 | 164 | 176.3 | met | 1106 | 1488 | 1 | 0 |
+| link_core | 2 | 164 | 177.0 | met | 1106 | 1488 | 1 | 0 |
+| radio_timer | 1 | 164 | 180.0 | met | 193 | 101 | 0 | 0 |
+| radio_timer | 2 | 164 | 199.2 | met | 193 | 101 | 0 | 0 |
+| fronthaul_framer | 1 | 164 | 192.6 | met | 658 | 419 | 0 | 0 |
+| fronthaul_framer | 2 | 164 | 191.0 | met | 658 | 419 | 0 | 0 |
+| fronthaul_tx_mac | 1 | 167 | 196.8 | met | 599 | 219 | 0 | 0 |
+| fronthaul_tx_mac | 2 | 167 | 197.7 | met | 599 | 219 | 0 | 0 |
+
+Every unit now keeps its third out of context. The FFT's input valid now fans out to 22 registers from an input port, which
 out of context is not timed. `fmax.py` judges every clock of a unit against
 the unit's one target, so control's datapath clock is judged at 82 MHz.
 
