@@ -447,7 +447,11 @@ function under ``tests/model``.
        the one beat that arrives after the framer's ready falls. Internal
        streams (Variant boundary) now states the rule and the depth.
      - Top-level tests ``short_b`` and ``three_slots_b``, bit exact at the
-       framer's pace. Planned: framer unit case ``ready_round_trip``.
+       framer's pace. Fronthaul unit case ``ready round trip through the
+       skid buffer: no beat lost or repeated at the framer's pace and with
+       the frame FIFO full`` (a registered source, the skid buffer and the
+       framer, every beat checked where the framer takes it), seen to fail
+       when the skid buffer's second entry is never filled.
    * - 31
      - The latency budget gives the equalizer and framer 1,237 cycles
        (10.1 µs), but a half band of 1,200 beats at 12 in 13 takes 1,300
@@ -561,8 +565,12 @@ function under ``tests/model``.
        counted, and an edge in the cycle of the last read finds the bank
        busy and is discarded. Specification and a row of Concurrent
        requests now say so.
-     - Planned: variant-B unit case ``overrun_edges`` (a symbol without
-       beats at an unread bank, and an edge in the cycle of the last read).
+     - Variant-B unit case ``overrun edges: an edge in the cycle of the
+       last read is discarded and counted, one a cycle later is kept, a
+       symbol without beats at an unread bank is not counted``, seen to fail
+       when a discarded symbol without beats is counted, when the bank is
+       free in the cycle of its last read and when it stays busy one cycle
+       longer.
    * - 41
      - Specification (Variant B) says that the RBs with beats are the
        allocated RBs, but not how the read-out learns which RBs of a sent

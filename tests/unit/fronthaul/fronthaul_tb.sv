@@ -22,6 +22,7 @@ module fronthaul_tb;
   always #8.138 ctl_clk = ~ctl_clk;
 
   // Unit under test
+  out_beat_t   framer_beat;
   logic        rst = 1, tx_rst = 1, rx_rst = 1, ctl_rst = 1;
   logic        variant_b = 0;
   out_beat_t   in_beat;
@@ -39,7 +40,7 @@ module fronthaul_tb;
   logic [10:0] message_length;
 
   fronthaul dut (
-    .clk, .rst, .variant_b, .in_beat, .in_ready, .tx_frame_dropped,
+    .clk, .rst, .variant_b, .in_beat(framer_beat), .in_ready, .tx_frame_dropped,
     .du_mac(DU_MAC), .own_mac(OWN_MAC), .ethertype(16'h88B5), .rx_ethertype(16'h88B5),
     .tx_clk, .tx_rst, .tx_frame_sent, .tx_frame_aborted, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rx_clk, .rx_rst, .rgmii_rxd, .rgmii_rx_ctl, .rx_link_up, .rx_link_speed,
@@ -692,6 +693,113 @@ module fronthaul_tb;
     close_case("rx reset set and released inside a frame, no error counted", errors);
   endtask
 
+  // Variant register, skid buffer and framer, joined as in the image top
+  localparam int BEAT_BITS = $bits(out_beat_t) - 1;
+  // Count as a full frame FIFO only stalls far longer than a band's close
+  // (18 cycles). A frame FIFO without room holds ready low for up to a frame time.
+  localparam int FULL_STALL = 200;
+
+  bit        through_skid = 0;
+  out_beat_t source_beat = '0, skid_beat;
+  logic      source_ready;
+
+  skid_buffer #(.WIDTH(BEAT_BITS)) skid (
+    .clk, .rst,
+    .in_valid(source_beat.valid), .in_ready(source_ready), .in_data(source_beat[BEAT_BITS-1:0]),
+    .out_valid(skid_beat.valid), .out_ready(through_skid && in_ready),
+    .out_data(skid_beat[BEAT_BITS-1:0]));
+
+  assign framer_beat = through_skid ? skid_beat : in_beat;
+
+  // Offer a new beat whenever the last one crossed, as the variant's output register does
+  int source_next = 0, source_end = 0, source_sent = 0;
+  bit source_moved;
+
+  always @(negedge clk) source_moved = source_beat.valid && source_ready;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (rst) begin
+      source_beat = '0;
+    end else if (!source_beat.valid || source_moved) begin
+      if (source_moved) source_sent++;
+      if (source_next < source_end) begin
+        source_beat = out_beat_t'(beats[source_next]);
+        source_next++;
+      end else begin
+        source_beat = '0;
+      end
+    end
+  end
+
+  // Check every beat the framer takes against the band order
+  int framer_next = 0, framer_taken = 0, framer_errors = 0;
+  int ready_run = 0, pace_drops = 0, full_drops = 0, longest_drop = 0, spare_cycles = 0;
+
+  always @(negedge clk) begin
+    if (through_skid && !rst) begin
+      if (framer_beat.valid && in_ready) begin
+        if (framer_beat !== out_beat_t'(beats[framer_next])) begin
+          if (framer_errors < 4)
+            $display("  tx: framer took rb %0d stream %0d sub %0d of symbol %0d, expected beat %0d (rb %0d stream %0d sub %0d)",
+                     framer_beat.rb, framer_beat.stream, framer_beat.sub, framer_beat.tag.sym,
+                     framer_next, beats[framer_next][73:67], beats[framer_next][74],
+                     beats[framer_next][66:63]);
+          framer_errors++;
+        end
+        framer_next++;
+        framer_taken++;
+      end
+
+      // Sort the framer's ready drops by length
+      if (!in_ready) begin
+        ready_run++;
+      end else if (ready_run != 0) begin
+        if (ready_run == 1) pace_drops++;
+        if (ready_run >= FULL_STALL) full_drops++;
+        if (ready_run > longest_drop) longest_drop = ready_run;
+        ready_run = 0;
+      end
+      if (skid.spare_valid) spare_cycles++;
+    end
+  end
+
+  task automatic ready_round_trip();
+    int errors, dropped_before, first = 1200 * (band_count - 6), count = 6 * 1200;
+    $display("[%0t ns] tx: six half bands at full rate through the skid buffer", $time / 1000);
+    tx_errors = 0;
+    dropped_before = dropped;
+
+    // Switch the framer over to the skid buffer while both are idle
+    @(posedge clk);
+    #0.1;
+    variant_b = band_variant[band_count - 6][0];
+    through_skid = 1;
+    framer_next = first;
+    source_next = first;
+    source_end = first + count;
+    wait_frames(frame_count);
+
+    errors = tx_errors + framer_errors;
+    if (source_sent != count || framer_taken != count) begin
+      $display("  tx: %0d beats left the source and %0d reached the framer, expected %0d",
+               source_sent, framer_taken, count);
+      errors++;
+    end
+    if (dropped != dropped_before) begin
+      $display("  tx: %0d frames dropped, expected none", dropped - dropped_before);
+      errors++;
+    end
+    $display("  tx: framer ready low for one cycle %0d times, for %0d cycles or more %0d times (longest %0d), skid entry two held %0d cycles",
+             pace_drops, FULL_STALL, full_drops, longest_drop, spare_cycles);
+    if (pace_drops == 0 || full_drops == 0 || spare_cycles == 0) begin
+      $display("  tx: the framer's pace, a full frame FIFO and the skid buffer's second entry must all be seen");
+      errors++;
+    end
+    through_skid = 0;
+    close_case("ready round trip through the skid buffer: no beat lost or repeated at the framer's pace and with the frame FIFO full", errors);
+  endtask
+
   // Main sequence
   initial begin
     in_beat = '0;
@@ -728,7 +836,10 @@ module fronthaul_tb;
     repeat (50) @(posedge clk);
 
     fork
-      transmit_cases();
+      begin
+        transmit_cases();
+        ready_round_trip();
+      end
       receive_cases();
     join
 

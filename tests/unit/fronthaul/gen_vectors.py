@@ -167,6 +167,14 @@ def build_transmit(rng):
     plan.band('A', tag, streams, 0, False, sent=False)
     tag = SymbolTag(frame=302, slot=10, sym=2)
     plan.band('A', tag, streams, 0, False, 3)
+
+    # Six half bands at full rate through a skid buffer
+    sequence = 5
+    for index in range(6):
+        tag = SymbolTag(frame=303, slot=11, sym=index // 2, bank3=index % 3, lost_r=bool(index % 2))
+        streams = [random_stream(rng, 18, np.ones(100, bool)) for _ in range(2)]
+        plan.band('B', tag, streams, index % 2, index % 2 == 1, sequence)
+        sequence += 2
     return plan
 
 

@@ -53,6 +53,8 @@ RTL_FAULTS = [
      "      not_empty <= 1'b0;\n      rd_valid <= 1'b0;", "      not_empty <= 1'b0;\n      rd_valid <= 1'b1;"),
     ('rx reset set and released inside a frame', RX_MAC,
      "        RX_RESYNC:\n          if (!in_dv) state <= RX_IDLE;", "        RX_RESYNC:\n          state <= RX_IDLE;"),
+    ('ready round trip through the skid buffer', 'common/skid_buffer.sv',
+     "        spare_valid <= 1'b1;", "        spare_valid <= 1'b0;"),
 ]
 
 

@@ -20,6 +20,7 @@ echo "fronthaul: compiling with Verilator"
 sources=(
   "$rtl/common/ulc_pkg.sv"
   "$rtl/common/async_fifo.sv"
+  "$rtl/common/skid_buffer.sv"
   "$rtl/sim/ecp5_ddr1.sv"
   "$rtl/shell/fronthaul/fronthaul_frame_store.sv"
   "$rtl/shell/fronthaul/fronthaul_framer.sv"

@@ -23,6 +23,7 @@ NORMAL, WRONG_TAG, NO_TAG, SHELL_TAG_ONLY, VARIANT_TAG_ONLY = range(5)
 (PLAIN, DATAPATH_RESET, FIRST_AFTER_RESET, TAG_AFTER_RESET, LEGAL_STALL, OVERRUN, CONTROL_RESET,
  AFTER_CONTROL_RESET, TAG_AFTER_CONTROL_RESET) = range(9)
 BANK_TURN = 9
+OVERRUN_EDGE, BEATLESS_AT_BUSY = 10, 11
 
 
 def log(message):
@@ -52,6 +53,9 @@ def plan():
         (('random', False), VARIANT_TAG_ONLY, PLAIN),
         (('random', False), NORMAL, PLAIN),
         (('both_halves', False), NORMAL, BANK_TURN),
+        (('random', False), NORMAL, PLAIN),
+        (('both_halves', False), NORMAL, OVERRUN_EDGE),
+        (('random', False), WRONG_TAG, BEATLESS_AT_BUSY),
         (('random', False), NORMAL, PLAIN),
     ]
 

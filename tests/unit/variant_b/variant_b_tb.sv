@@ -735,6 +735,197 @@ module variant_b_tb;
     return received[s][0] + received[s][1] + unexpected[s][0] + unexpected[s][1];
   endfunction
 
+  // Overrun edges. Channel 1 is steered so that the first edge of symbol 2 of
+  // the edge slot comes in the cycle of the last read of symbol 0's bank, the
+  // edge of symbol 5 one cycle after the last read of symbol 3's bank, and
+  // symbol 0 of the next slot, which has no beats, while symbol 5 is unread.
+  localparam int OVERRUN_EDGE = 10, BEATLESS_AT_BUSY = 11;
+  localparam int EDGE_ARM_BEATS = 40;
+
+  // A pop reaches the bank's last read 4 cycles later, and the edge delay
+  // register shows an edge 16 - index cycles ahead
+  localparam int POP_TO_RELEASE = 4;
+  localparam int EDGE_DELAY_TOP = 16;
+
+  int     edge_slot = -1, edge_beats = 0, edge_phase = 0, edge_reads = 0;
+  bit     edge_step = 0, edge_pop_empty = 0;
+  longint edge_cycle = 0, beatless_opened_at = -1;
+  longint edge_opened_at [8];
+  longint edge_released_at [2][8];
+  bit     beatless_busy = 0;
+  logic [31:0] edge_counts [3];
+
+  initial begin
+    for (int j = 0; j < 8; j++) begin
+      edge_opened_at[j] = -1;
+      edge_released_at[0][j] = -1;
+      edge_released_at[1][j] = -1;
+    end
+    wait (started[0]);
+    for (int s = 0; s < slot_count; s++)
+      if (plan_event(s) == OVERRUN_EDGE) edge_slot = s;
+    if (edge_slot >= 0)
+      edge_beats = (expected_start(1, edge_slot + 1) - expected_start(1, edge_slot)) / plan_symbols(edge_slot);
+  end
+
+  function automatic bit tag_in_slot(sym_tag_t tag, int s);
+    return s >= 0 && s < slot_count && int'(tag.frame) == plan_frame(s) && int'(tag.slot) == plan_slot(s);
+  endfunction
+
+  function automatic int edge_last_index(int symbol);
+    return expected_start(1, edge_slot) + (symbol + 1) * edge_beats - 1;
+  endfunction
+
+  // Note when each edge opens and when each channel takes the last word of a bank
+  always @(posedge clk) edge_cycle++;
+
+  always @(negedge clk)
+    if (edge_slot >= 0 && !rst) begin
+      if (dut.reorder.opening && tag_in_slot(dut.reorder.first_tag, edge_slot))
+        edge_opened_at[dut.reorder.first_tag.sym] = edge_cycle;
+      if (dut.reorder.opening && tag_in_slot(dut.reorder.first_tag, edge_slot + 1)
+          && dut.reorder.first_tag.sym == 0) begin
+        beatless_opened_at = edge_cycle;
+        beatless_busy = dut.reorder.bank_busy[dut.reorder.write_bank];
+      end
+      if (dut.reorder.channel0.release_bank && tag_in_slot(dut.reorder.channel0.tag, edge_slot))
+        edge_released_at[0][dut.reorder.channel0.tag.sym] = edge_cycle;
+      if (dut.reorder.channel1.release_bank && tag_in_slot(dut.reorder.channel1.tag, edge_slot))
+        edge_released_at[1][dut.reorder.channel1.tag.sym] = edge_cycle;
+    end
+
+  // Steer channel 1 after the pacing block has set its ready for the cycle
+  wire edge_at_last = dut.reorder.channel1.running && dut.reorder.channel1.final_rb
+                      && dut.reorder.channel1.stream && dut.reorder.channel1.sub == 4'd11;
+
+  always @(posedge clk) begin
+    int held, target, lead;
+    #0.3;
+    held = edge_phase < 4 ? 0 : 3;
+    target = held + 2;
+    lead = edge_phase < 4 ? 0 : 1;
+    if (edge_slot >= 0 && !rst)
+      case (edge_phase)
+        // Wait until channel 1 is near the end of the held symbol
+        0, 4:
+          if (pointer[1] >= edge_last_index(held) - EDGE_ARM_BEATS) begin
+            ready[1] = 0;
+            edge_phase++;
+          end
+
+        // Let the output queue fill so that the read-out stops
+        1, 5: begin
+          ready[1] = 0;
+          if (!dut.reorder.channel1.room) edge_phase++;
+        end
+
+        // Free one place every other cycle until only the last word is left
+        2, 6:
+          if (edge_at_last && !dut.reorder.channel1.room) begin
+            ready[1] = 0;
+            edge_phase++;
+          end else begin
+            edge_step = !edge_step;
+            ready[1] = edge_step;
+          end
+
+        // Pop once so that the last read meets the target edge, or comes one cycle before it
+        3, 7: begin
+          ready[1] = 0;
+          if (dut.reorder.first_delay[EDGE_DELAY_TOP - POP_TO_RELEASE - lead]
+              && tag_in_slot(dut.reorder.first_tag, edge_slot) && dut.reorder.first_tag.sym == 3'(target)) begin
+            ready[1] = 1;
+            if (!out[1].valid) edge_pop_empty = 1;
+            edge_phase++;
+          end
+        end
+
+        // Hold symbol 5 unread past the first edge of the slot without beats
+        8:
+          if (pointer[1] >= expected_start(1, edge_slot) + 5 * edge_beats + 100) begin
+            ready[1] = 0;
+            edge_phase++;
+          end
+        9: begin
+          ready[1] = 0;
+          if (beatless_opened_at >= 0 && edge_cycle >= beatless_opened_at + 200) edge_phase++;
+        end
+        default: ;
+      endcase
+  end
+
+  // Read the overrun counter before the edge slot, at symbol 6's edge and
+  // before the next slot with beats. A symbol is counted at its last edge, so
+  // each read follows the last edges of the symbols it covers.
+  initial begin
+    bit answered;
+    logic [31:0] value;
+    wait (edge_slot >= 0);
+    wait (first_driven[edge_slot]);
+    status_read_once(0, answered, value);
+    edge_counts[0] = value;
+    edge_reads += answered;
+    wait (edge_opened_at[6] >= 0);
+    status_read_once(0, answered, value);
+    edge_counts[1] = value;
+    edge_reads += answered;
+    wait (first_driven[edge_slot + 2]);
+    status_read_once(0, answered, value);
+    edge_counts[2] = value;
+    edge_reads += answered;
+    $display("[%0d us] overrun counter %0d before the edge slot, %0d at the edge of symbol 6, %0d before the next slot with beats",
+             $time / 1000, edge_counts[0], edge_counts[1], edge_counts[2]);
+  end
+
+  function automatic int overrun_edge_errors();
+    int errors = 0, first;
+    if (edge_slot < 0 || edge_slot + 2 >= slot_count || plan_event(edge_slot + 1) != BEATLESS_AT_BUSY
+        || plan_mode(edge_slot + 1) == NORMAL || plan_symbols(edge_slot) != 7) begin
+      $display("  overrun edges: the vectors do not hold the edge slot and a slot without beats after it");
+      return 1;
+    end
+    first = first_symbol[edge_slot];
+
+    // The steering must have placed every edge where intended
+    $display("  overrun edges: symbol 2 opened at %0d, bank of symbol 0 last read at %0d and %0d",
+             edge_opened_at[2], edge_released_at[0][0], edge_released_at[1][0]);
+    $display("  overrun edges: symbol 5 opened at %0d, bank of symbol 3 last read at %0d and %0d",
+             edge_opened_at[5], edge_released_at[0][3], edge_released_at[1][3]);
+    $display("  overrun edges: slot without beats opened at %0d with its bank busy %0d, steering phase %0d",
+             beatless_opened_at, beatless_busy, edge_phase);
+    if (edge_opened_at[2] < 0 || edge_opened_at[2] != edge_released_at[1][0]
+        || edge_released_at[0][0] < 0 || edge_released_at[0][0] >= edge_opened_at[2]) begin
+      $display("  overrun edges: the edge of symbol 2 did not meet the last read of its bank");
+      errors++;
+    end
+    if (edge_opened_at[5] < 0 || edge_opened_at[5] != edge_released_at[1][3] + 1
+        || edge_released_at[0][3] < 0 || edge_released_at[0][3] >= edge_opened_at[5]) begin
+      $display("  overrun edges: the edge of symbol 5 did not come one cycle after the last read of its bank");
+      errors++;
+    end
+    if (beatless_opened_at < 0 || !beatless_busy || edge_phase != 10 || edge_pop_empty) begin
+      $display("  overrun edges: the symbol without beats did not meet an unread bank");
+      errors++;
+    end
+
+    // Only symbol 2 is lost, whole on both channels, and it is the only one counted
+    for (int j = 0; j < 7; j++)
+      for (int channel = 0; channel < 2; channel++)
+        if (symbol_missing[first + j][channel] != (j == 2 ? edge_beats : 0)) begin
+          $display("  overrun edges: symbol %0d: %0d of %0d beats not sent on channel %0d", j,
+                   symbol_missing[first + j][channel], edge_beats, channel);
+          errors++;
+        end
+    errors += value_errors[edge_slot][0] + value_errors[edge_slot][1] + unexpected[edge_slot][0]
+              + unexpected[edge_slot][1] + silent(edge_slot + 1) + slot_errors(edge_slot + 2);
+    if (edge_reads != 3 || edge_counts[1] - edge_counts[0] != 1 || edge_counts[2] != edge_counts[1]) begin
+      $display("  overrun edges: %0d counter reads, counted %0d for symbols 0 to 5 and %0d for symbol 6 and the slot without beats, expected 1 and 0",
+               edge_reads, edge_counts[1] - edge_counts[0], edge_counts[2] - edge_counts[1]);
+      errors++;
+    end
+    return errors;
+  endfunction
+
   // Main sequence
   initial begin
     int symbols, failures, disagreements;
@@ -868,7 +1059,7 @@ module variant_b_tb;
         disagreements += plan_symbols(s);
     end
     repeat (10) @(posedge ctrl_clk);
-    check_status(0, 32'(overrun_symbols + (turn_slot >= 0)), "at the end", end_errors[0]);
+    check_status(0, 32'(overrun_symbols + (turn_slot >= 0) + (edge_slot >= 0)), "at the end", end_errors[0]);
     check_status(1, 32'(failures), "at the end", end_errors[1]);
     check_status(2, 32'(disagreements), "at the end", end_errors[2]);
     check_status(3, 32'h0000_000B, "at the end", end_errors[3]);
@@ -916,6 +1107,8 @@ module variant_b_tb;
     close_case("mode word 0x01, no variant A events", mode_errors + event_errors);
     close_case("a discarded symbol takes no bank turn: a 14,000-cycle stall loses symbol 2 only",
                turn_errors + end_errors[0] + !turn_started);
+    close_case("overrun edges: an edge in the cycle of the last read is discarded and counted, one a cycle later is kept, a symbol without beats at an unread bank is not counted",
+               overrun_edge_errors());
     $display("unit variant_b: %0d passed, %0d failed", passed, failed);
     $finish;
   end
