@@ -608,8 +608,9 @@ still be unread when the symbol after next arrives. The buffer checks the
 bank at the first edge of every symbol, after the 17-cycle delay. If either
 channel has not finished reading it, the whole new symbol is discarded on
 both channels and counted as a reorder overrun. A bank stays busy up to and
-including the cycle in which the read-out takes its last word, so a symbol
-whose first edge comes in that cycle is discarded too.
+including the cycle in which the last word of the read-out comes back from
+the memory, three cycles after its address is issued, so a symbol whose
+first edge comes in that cycle is discarded too.
 
 A discarded symbol takes no bank, so the next symbol is offered the same
 bank. Take channel 1 held from the last beat of symbol k for 14,000 cycles.
