@@ -290,6 +290,14 @@ module ulc_top
 
   assign variant_b = variant_mode[0];
 
+  // Register the active port beside the channel mux, since control sits at
+  // the far edge of the device and the bit is quasi-static
+  logic active_port_held;
+
+  always_ff @(posedge clk_datapath or posedge rst_datapath)
+    if (rst_datapath) active_port_held <= 1'b0;
+    else              active_port_held <= active_port;
+
   // Move channel 0 to the active port only between half bands, so a frame is never split
   always_ff @(posedge clk_datapath or posedge rst_datapath) begin
     if (rst_datapath) begin
@@ -300,11 +308,11 @@ module ulc_top
         between_bands <= channel0.stream && channel0.sub == 4'd11 &&
                          (channel0.rb == 7'd49 || channel0.rb == 7'd99);
       if (between_bands && !(channel0.valid && channel0_ready))
-        selected_port <= active_port;
+        selected_port <= active_port_held;
     end
   end
 
-  assign hold_switch = between_bands && selected_port != active_port;
+  assign hold_switch = between_bands && selected_port != active_port_held;
 
   always_comb begin
     port_beat0 = channel0;

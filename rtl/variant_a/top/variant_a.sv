@@ -142,6 +142,9 @@ module variant_a
   // Solver
   logic [8:0]  weights_address;
   logic [77:0] weights_data;
+  logic        solver_done_valid, solver_done_ready;
+  logic [9:0]  solver_done_frame;
+  logic [4:0]  solver_done_slot;
   logic        done_valid, done_ready;
   logic [9:0]  done_frame;
   logic [4:0]  done_slot;
@@ -152,7 +155,17 @@ module variant_a
     .smoothing_shift(solver_shift),
     .record_valid, .record_ready, .record_data,
     .weights_address, .weights_data,
-    .done_valid, .done_ready, .done_frame, .done_slot
+    .done_valid(solver_done_valid), .done_ready(solver_done_ready),
+    .done_frame(solver_done_frame), .done_slot(solver_done_slot)
+  );
+
+  // Register the done event on its way to the equalizer, which is placed
+  // away from the solver's crossing
+  skid_buffer #(.WIDTH(15)) done_stage (
+    .clk(dp_clk), .rst(dp_rst),
+    .in_valid(solver_done_valid), .in_ready(solver_done_ready),
+    .in_data({solver_done_frame, solver_done_slot}),
+    .out_valid(done_valid), .out_ready(done_ready), .out_data({done_frame, done_slot})
   );
 
   // Symbol buffer and equalizer, whose timer strobe passed a register on
