@@ -30,6 +30,17 @@ module clock_reset (
   output logic rst_rx1
 );
 
+  // Put every PLL clock on a global buffer of its own. nextpnr promotes a
+  // clock net only above a fan-out threshold, and in variant B the solver
+  // clock drives a few reset flops only, so it was left on fabric routing
+  // with 1.44 ns of skew and a hold violation.
+  logic pll_datapath, pll_solver, pll_control, pll_tx;
+
+  DCCA datapath_buffer (.CLKI(pll_datapath), .CE(1'b1), .CLKO(clk_datapath));
+  DCCA solver_buffer   (.CLKI(pll_solver),   .CE(1'b1), .CLKO(clk_solver));
+  DCCA control_buffer  (.CLKI(pll_control),  .CE(1'b1), .CLKO(clk_control));
+  DCCA tx_buffer       (.CLKI(pll_tx),       .CE(1'b1), .CLKO(clk_tx));
+
   // reference PLL: 737.28 MHz VCO
   (* FREQUENCY_PIN_CLKI = "30.72", FREQUENCY_PIN_CLKOP = "122.88",
      FREQUENCY_PIN_CLKOS = "92.16", FREQUENCY_PIN_CLKOS2 = "61.44" *)
@@ -39,11 +50,11 @@ module clock_reset (
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(8), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0),
     .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(12), .CLKOS2_CPHASE(11), .CLKOS2_FPHASE(0)
   ) reference_pll (
-    .CLKI(ref_clk), .CLKFB(clk_datapath), .RST(1'b0), .STDBY(1'b0),
+    .CLKI(ref_clk), .CLKFB(pll_datapath), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b1), .ENCLKOS3(1'b0),
-    .CLKOP(clk_datapath), .CLKOS(clk_solver), .CLKOS2(clk_control), .CLKOS3(),
+    .CLKOP(pll_datapath), .CLKOS(pll_solver), .CLKOS2(pll_control), .CLKOS3(),
     .LOCK(ref_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
@@ -53,11 +64,11 @@ module clock_reset (
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0)
   ) oscillator_pll (
-    .CLKI(osc_clk), .CLKFB(clk_tx), .RST(1'b0), .STDBY(1'b0),
+    .CLKI(osc_clk), .CLKFB(pll_tx), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b1), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_tx), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .CLKOP(pll_tx), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(osc_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 

@@ -237,9 +237,9 @@ module control_tables
       duplicate       <= 1'b0;
       malformed       <= 1'b0;
 
-      // Forget the taken slot while the timer is stopped, since it restarts from TIMER_LOAD
-      if (!now_running) taken_valid <= 1'b0;
-
+      // Keep the taken slot through a datapath reset. The other port's copy
+      // may complete before the reset and be judged after it, and it is
+      // still a duplicate.
       case (state)
         IDLE:
           if (complete[0] || complete[1]) begin

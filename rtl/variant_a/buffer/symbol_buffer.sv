@@ -84,8 +84,12 @@ module symbol_buffer
   logic [4:0]  deadline_slot;
   logic        deadline_now;
 
+  // A slot that a realignment cuts before its deadline meets it at the next
+  // slot start. Its symbols would otherwise wait for weights that never come
+  // and hold their regions for good.
   assign deadline_now = deadline_armed
-                        && slot_cycle == (deadline_ext_cp ? DEADLINE_EXTENDED : DEADLINE_NORMAL);
+                        && (timer_slot_start
+                            || slot_cycle == (deadline_ext_cp ? DEADLINE_EXTENDED : DEADLINE_NORMAL));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
