@@ -341,9 +341,11 @@ function under ``tests/model``.
      - Control unit case ``IRQ_STATUS bit 8 is set within 6 us of a change
        of variant status index 0``, seen to fail when the bit is set on
        every poll. Variant-B unit case ``long stall on channel 1: symbols
-       without a free bank are lost whole and counted``. Planned: top-level
-       test ``b_reorder_overrun`` (channel 1's ready forced low, COUNTER[17]
-       and IRQ_STATUS bit 8 read).
+       without a free bank are lost whole and counted``. Top-level test
+       ``b_reorder_overrun`` (channel 1's framer ready held low for 90 µs,
+       the symbol after next missing on both ports and every other frame bit
+       exact, COUNTER[17] reads 1 and IRQ_STATUS bit 8 is set after the
+       overrun).
    * - 25
      - Slot 3 uses bank 0. A datapath reset lands after the shell combiner
        has sent slot 3's tag into its handshake, but before the beam 1
@@ -359,8 +361,10 @@ function under ``tests/model``.
      - Control unit case ``COUNTER[28] reads variant status index 2 in
        variant B and 0 in variant A``, seen to fail when the counter is read
        in variant A too. Variant-B unit case ``tag checks that disagree: no
-       beats, every symbol counted``. Planned: top-level test
-       ``b_beam_disagree`` reading COUNTER[28].
+       beats, every symbol counted``. Top-level test ``b_beam_disagree``
+       (the datapath reset between the two combiners' takes of one tag, the
+       slot sends nothing, COUNTER[16], COUNTER[18] and COUNTER[28] read 1, 0
+       and 7, the next slots bit exact).
    * - 26
      - In the case of row 25 an assertion that "checks that the beams agree
        in subcarrier, RB and tag" would fire on an outcome that
@@ -391,9 +395,10 @@ function under ``tests/model``.
        is removed.
      - Control unit case ``message on both ports, the first good copy wins,
        the other is a duplicate``. Top-level test ``port_link_down_b``
-       (port 0 down, later messages on port 1). Planned: top-level test
+       (port 0 down, later messages on port 1). Top-level test
        ``b_port0_link_down`` (port 0 down for 5 ms with every message on
-       both ports, port 1 bit exact, one duplicate per slot).
+       both ports, both ports bit exact, one duplicate for each slot whose
+       two copies arrive).
    * - 28
      - The message for slot 3 (bank 0) is accepted 5 µs into slot 2, and its
        copy of 1,672 writes takes 27.2 µs. SOFT_RESET.datapath is held from
@@ -413,9 +418,13 @@ function under ``tests/model``.
      - Control unit case ``datapath reset during a table copy: every entry
        written, no tags, slot missing`` (the largest message, 1,525 of its
        1,672 writes during the reset), seen to fail when control writes the
-       tags regardless of the timer. Planned: top-level test
-       ``reset_datapath_during_copy`` (slot 3 missing or bit exact, never
-       mixed).
+       tags regardless of the timer. Top-level test
+       ``reset_datapath_during_copy`` (the largest message accepted 5 µs
+       into the slot before its own, the datapath reset from 10.1 to 13.2
+       µs with 191 table writes during it, the slot missing and counted in
+       COUNTER[16], the later slots bit exact), seen to fail when control
+       writes the tags regardless of the timer, with or without the
+       combiners dropping writes during the reset.
    * - 29
      - The board's time base steps 300 µs forward, so the edge that starts
        board slot 6 comes 200 µs into timer slot 5. The timer restarts slot
@@ -432,8 +441,13 @@ function under ``tests/model``.
        tells you to write TIMER_LOAD and reset the datapath.
      - Timer unit case ``realignment numbers the slot from TIMER_LOAD, banks
        stepped only in the second half``, which fails on the previous RTL.
-       Planned: top-level test ``slot_sync_step`` (the step and the glitch,
-       each followed by a datapath reset).
+       Top-level tests ``slot_sync_step`` (a 300 µs step 200 µs into a slot,
+       the restarted slot missing, TIMER_STATUS and TIMER_LOAD on the
+       board's numbers, the next slot bit exact) and ``slot_sync_glitch``
+       (one extra edge, timer and control a slot ahead and every message
+       late until TIMER_LOAD is written), each followed by a datapath reset
+       and bit exact slots after it, and each seen to fail on the previous
+       timer.
    * - 30
      - The framer takes 12 beats in 13 cycles, so its ``ready`` is low one
        cycle in 13. With valid, data and ready each registered on both sides
@@ -463,8 +477,9 @@ function under ``tests/model``.
        derivation and the worst failover (806.1 µs, still inside 1 ms) are
        recomputed (Specification, Latency and Sizes and margins).
      - Top-level test ``late_weights`` (symbol 0 leaves 465.8 µs into its
-       slot against 466.5 µs). Planned: a per-unit latency check of the
-       equalizer and framer in the top-level test.
+       slot against 466.5 µs). The equalizer and framer check of every
+       variant-A top-level case (at most 1,337 cycles), seen to fail with
+       the budget lowered to 1,336 cycles.
    * - 32
      - The latency budget gives the combiner and buffer write 16 cycles,
        while Specification (Variant B) gives the combiner alone 17 cycles,
@@ -477,8 +492,9 @@ function under ``tests/model``.
        port streams pass the same boundary registers.
      - The beam reorder's assertions ``beat outside a symbol`` and ``symbol
        opened before the last one closed``, run in every variant-B unit
-       case. Planned: a per-unit latency check of the combiner in the
-       top-level test.
+       case. The combiner and buffer write checks of every top-level case
+       (17 and 21 cycles in variant A, 17 and 20 in variant B), seen to
+       fail with the budgets lowered to 16 and 20 cycles.
    * - 33
      - Channel 1 stalls from cycle 1 to 14,000 after the last beat of symbol
        k. Symbol k + 2 is discarded. For k + 3 "take the banks in turn
@@ -602,9 +618,9 @@ function under ``tests/model``.
      - None in logic. Each reads 0 in variant B, because control and the
        framer gate them with the variant. Interface now says so.
      - Fronthaul unit case ``upper half band only, variant B`` (header bit
-       2 of a symbol with ``skip_cov`` set). Planned:
-       top-level test ``b_port0_link_down`` reading PORT0_STATUS.lost,
-       FAILOVER_STATUS and COUNTER[19].
+       2 of a symbol with ``skip_cov`` set). Top-level test
+       ``b_port0_link_down`` (PORT0_STATUS.lost, FAILOVER_STATUS and
+       COUNTER[19] read 0 while port 0 has been down for 1.5 ms).
    * - 44
      - Interface lets the marked sample reach the link FIFO anywhere "before
        its read time and at most 127 samples earlier" (LINK_x_OFFSET, Link

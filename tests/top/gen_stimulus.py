@@ -125,6 +125,34 @@ CASES_REVIEW = {
 }
 CASES.update(CASES_REVIEW)
 
+# Cases for the design review's rows on a datapath reset during a table copy
+# and on a step or a glitch of slot_sync
+CASES_PLANNED = {
+    'reset_datapath_during_copy': {'scenario': 'top_copy_reset_a', 'copy': {'us': 5.0},
+                                   'reset': {'domain': 'datapath', 'slot': 3, 'us': 7.3, 'hold_us': 3.0,
+                                             'first_cycle': False}},
+    'slot_sync_step': {'scenario': 'top_recovery_a', 'overrides': {'messages': {'arrival_us': 10.0}, 'slots': 7},
+                       'sync_step': {'slot': 1, 'us': 200.0},
+                       'reset': {'domain': 'datapath', 'slot': 4, 'us': 250.0, 'first_cycle': False}},
+    'slot_sync_glitch': {'scenario': 'top_recovery_a', 'overrides': {'messages': {'arrival_us': 10.0}, 'slots': 8},
+                         'sync_glitch': {'slot': 1, 'us': 200.0}, 'timer_load_us': 100.0,
+                         'reset': {'domain': 'datapath', 'slot': 4, 'us': 250.0, 'first_cycle': False}},
+}
+CASES.update(CASES_PLANNED)
+
+# Cases for the design review's rows on variant B overruns, beams and ports
+CASES_PLANNED_B = {
+    'b_reorder_overrun': {'scenario': 'top_recovery_b',
+                          'stall': {'slot': 2, 'symbol': 2, 'us': 90.0}},
+    'b_beam_disagree': {'scenario': 'top_recovery_b',
+                        'overrides': {'messages': {'arrival_us': 10.0, 'ports': [0, 1]}},
+                        'tag_reset': {'slot': 1, 'release_us': 250.0}},
+    'b_port0_link_down': {'scenario': 'top_recovery_b',
+                          'overrides': {'slots': 14, 'messages': {'arrival_us': 80.0, 'ports': [0, 1]}},
+                          'port0_down': {'slot': 1, 'us': 250.0, 'ms': 5.0}},
+}
+CASES.update(CASES_PLANNED_B)
+
 # SOFT_RESET bits
 DOMAIN_BITS = {'link_l': 0, 'link_r': 1, 'datapath': 2, 'solver': 3, 'tx': 4, 'rx0': 5, 'rx1': 6}
 
@@ -182,6 +210,9 @@ def eye_windows():
 
 # PHY receive clocks against 125 MHz
 PHY_PPM = [30.0, -40.0]
+
+# Per-unit latency budgets in datapath cycles (Specification, Latency budgets)
+LATENCY_BUDGETS = {'budget_combiner_cycles': 17, 'budget_buffer_cycles': 21, 'budget_framer_cycles': 1340}
 
 
 def previous_slot(time, count=1):
@@ -530,6 +561,240 @@ def write_sinr_reference(name, case, scenario, result, out, times, first_scenari
     print(f'gen {name}: double-precision outputs of slots {list(measured)} kept for the SINR check', flush=True)
 
 
+# From a symbol's last sample at the reader to its last beat at the beam
+# reorder: the FFT of Specification (Latency) and the combiner's 17 cycles
+B_REORDER_US = 76.5 + 17 * CYCLE_PS / PS_PER_US
+
+
+def planned_b_schedule(name, case, scenario, deliveries, keep_ports, settings, events, adjust, slot_ps,
+                       first_scenario):
+    config = scenario.config
+
+    # Hold channel 1's framer from just before the last beat of symbol k. The
+    # bank of k is then still unread when k + 2 reaches the buffer, and free
+    # again for k + 3 (Specification, Reorder overrun).
+    stall = case.get('stall')
+    if stall:
+        k = first_scenario + stall['slot']
+        last = reader_time(slot_ps[k], symbol_end_sample(stall['symbol'], config['ext_cp']) - 1)
+        start = int(last + (B_REORDER_US - 2.0) * PS_PER_US)
+        end = start + int(stall['us'] * PS_PER_US)
+        settings['hold_ready1'] = f'{start}:{end}'
+        settings['renumber'] = 1
+        case['discarded'] = (stall['slot'], stall['symbol'] + 2)
+        events += [f'at {start - 20 * PS_PER_US}', 'read 0x160 0x00000000 0x00000100',
+                   'after overrun', 'read 0x160 0x00000100 0x00000100',
+                   'write 0x160 0x00000100', 'read 0x160 0x00000000 0x00000100']
+        print(f'gen {name}: channel 1 held from {start / PS_PER_US:.3f} us for {stall["us"]} us, symbol '
+              f'{stall["symbol"] + 2} of slot {stall["slot"]} discarded', flush=True)
+
+    # Reset the datapath between the two combiners' takes of one tag. The
+    # harness holds the write's last SCK edge until control puts the message's
+    # tag on the table bus, so the shell combiner has sent it into its
+    # handshake and loses it while the beam 1 combiner still has it queued.
+    tag = case.get('tag_reset')
+    if tag:
+        index = tag['slot']
+        arrival = slot_ps[first_scenario - 1 + index]
+        for delivery in deliveries:
+            if delivery[0] == index:
+                delivery.append('rtl_only')
+        copies = len({delivery[2] for delivery in deliveries if delivery[0] == index})
+        adjust['accepted'] += 1
+        adjust['duplicate'] += copies - 1
+        case['skipped_slots'] = (index - 1,)
+        case['silent_slots'] = tuple(case.get('silent_slots', ())) + (index,)
+        settings['renumber'] = 1
+        events += [f'after accepted {arrival}', 'write_on_tag 0x010 0x00000004',
+                   f'at {arrival + int(tag["release_us"] * PS_PER_US)}', 'write 0x010 0x00000000',
+                   'read 0x014 0x00000000 0x00000004',
+                   f'at {arrival + SLOT_PS + 100 * PS_PER_US}', 'read 0x024 0x80000000 0x80000000']
+        print(f'gen {name}: datapath reset at the tag write of the message for slot {index}, released '
+              f'{tag["release_us"]} us into slot {index - 1}', flush=True)
+
+    # Take port 0's link down for a while. Every message and keep-alive that
+    # port 0 would receive meanwhile is lost, and port 1's copies carry on.
+    down = case.get('port0_down')
+    if down:
+        down_from = slot_ps[first_scenario + down['slot']] + int(down['us'] * PS_PER_US)
+        down_to = down_from + int(down['ms'] * 1000 * PS_PER_US)
+        settings['phy0_down_ps'] = down_from
+        settings['phy0_up_ps'] = down_to
+        lost = []
+        for step in sorted({d[0] for d in deliveries if d[2] == 0}):
+            batch = [d for d in deliveries if d[0] == step and d[2] == 0]
+            start = slot_ps[first_scenario - 1 + step] + min(d[1] for d in batch) * PS_PER_US
+            end = start + sum(wire_time_bytes(d[3]) for d in batch) * BYTE_PS
+            if start < down_from < end or start < down_to < end:
+                sys.exit(f'gen {name}: the message for slot {step} on port 0 meets an edge of the link loss')
+            if down_from <= start < down_to:
+                lost.append(step)
+        deliveries[:] = [d for d in deliveries if not (d[2] == 0 and d[0] in lost)]
+        keep_ports[0] = [t for t in keep_ports[0] if not down_from - PS_PER_US <= t < down_to]
+        both = sorted({d[0] for d in deliveries if d[2] == 0} & {d[0] for d in deliveries if d[2] == 1})
+        middle = down_from + int(1500 * PS_PER_US)
+        events += [f'at {middle}', 'read 0x114 0x00000000 0x00000021', 'read 0x134 0x00000001 0x00000021',
+                   'read 0x140 0x00000000 0x00000071', 'read 0x24C 0x00000000 0xFFFFFFFF',
+                   'read 0x160 0x00000000 0x00000020',
+                   f'at {down_to + 100 * PS_PER_US}', 'read 0x114 0x00000001 0x00000021']
+        print(f'gen {name}: port 0 link down from {down_from / PS_PER_US:.3f} to {down_to / PS_PER_US:.3f} us, '
+              f'port 0 copies lost for slots {lost}, both copies for slots {both}', flush=True)
+
+
+def discard_symbol(name, case, result, index_of, first_scenario):
+    # Take the discarded symbol's frames out of both ports' expected frames
+    slot, symbol = case['discarded']
+    for port in range(2):
+        kept = []
+        for frame_bytes in result.ports[port]:
+            fields = parse_payload(frame_bytes[14:-4])
+            if index_of[(fields['frame'], fields['slot'])] - first_scenario == slot and fields['sym'] == symbol:
+                continue
+            kept.append(frame_bytes)
+        if len(result.ports[port]) - len(kept) != 4:
+            sys.exit(f'gen {name}: symbol {symbol} of slot {slot} has {len(result.ports[port]) - len(kept)} '
+                     f'frames on port {port}, not 4')
+        result.ports[port] = kept
+    print(f'gen {name}: the 4 frames of symbol {symbol} of slot {slot} left out on both ports', flush=True)
+
+
+def planned_b_reads(case, scenario, extra_reads):
+    # Replace or add the variant B counters that these cases change
+    def expect(address, value):
+        for n, read in enumerate(extra_reads):
+            if read[0] == address:
+                extra_reads[n] = (address, value, 0xFFFFFFFF)
+                return
+        extra_reads.append((address, value, 0xFFFFFFFF))
+
+    if 'stall' in case:
+        expect(0x244, 1)
+        expect(0x270, 0)
+    if 'tag_reset' in case:
+        expect(0x240, 1)
+        expect(0x248, 0)
+        expect(0x270, symbol_count(scenario.config['ext_cp']))
+    if 'port0_down' in case:
+        expect(0x270, 0)
+
+
+# Fragments of a timed message end this far apart on the wire, so that
+# control has taken each one before the next is complete
+FRAGMENT_SPACING_PS = 30 * PS_PER_US
+
+
+def stepped_slots(case, slot_ps, first_scenario):
+    # Move the slots after a step of the board's time base earlier
+    step = case.get('sync_step')
+    if not step:
+        return slot_ps
+    first = first_scenario + step['slot'] + 1
+    early = SLOT_PS - int(step['us'] * PS_PER_US)
+    return [start - early if k >= first else start for k, start in enumerate(slot_ps)]
+
+
+def insert_events(events, at_ps, lines):
+    # Keep the register program in time order
+    for n, line in enumerate(events):
+        if line.startswith('at ') and float(line.split()[1]) > at_ps:
+            events[n:n] = [f'at {int(at_ps)}'] + lines
+            return
+    events += [f'at {int(at_ps)}'] + lines
+
+
+def timer_reads(time, following, realignments=None):
+    # TIMER_STATUS names the slot in progress and TIMER_LOAD the next one
+    lines = [f'read 0x024 0x{0x80000000 | time.frame << 16 | time.slot:08X} 0x83FF001F',
+             f'read 0x020 0x{following.frame << 16 | following.slot:08X} 0x03FF001F']
+    if realignments is not None:
+        lines.append(f'read 0x210 0x{realignments:08X} 0xFFFFFFFF')
+    return lines
+
+
+def planned_schedule(name, case, deliveries, settings, events, extra_reads, adjust, slot_ps, times,
+                     first_scenario, absent_slots, optional_slots):
+    reset = case.get('reset')
+
+    # Complete the message for the slot after the reset early in the reset
+    # slot, so that the reset comes during its table copy
+    copy = case.get('copy')
+    if copy:
+        step = reset['slot'] + 1
+        accept_ps = slot_ps[first_scenario + reset['slot']] + copy['us'] * PS_PER_US
+        for port in range(2):
+            fragments = [d for d in deliveries if d[0] == step and d[2] == port]
+            end = accept_ps - (len(fragments[-1][3]) - 18 + CONTROL_LAG_BYTES) * CONTROL_BYTE_PS
+            for n, delivery in enumerate(reversed(fragments)):
+                start = end - n * FRAGMENT_SPACING_PS - wire_time_bytes(delivery[3]) * BYTE_PS
+                delivery[1] = (start - slot_ps[first_scenario + reset['slot']]) / PS_PER_US
+                delivery.append(('end', int(start)))
+        settings['accept_window'] = f'{int(accept_ps - 2 * PS_PER_US)}:{int(accept_ps + 2 * PS_PER_US)}'
+        settings['copy_reset'] = 1
+        extra_reads.append((0x240, 1, 0xFFFFFFFF))
+        print(f'gen {name}: message for slot {step} completes in control {copy["us"]} us into slot '
+              f'{reset["slot"]}, datapath reset {reset["us"] + WRITE_PS / PS_PER_US:.1f} to '
+              f'{reset["us"] + reset["hold_us"] + DATAPATH_RELEASE_PS / PS_PER_US:.1f} us into it', flush=True)
+
+    # Step the board's time base forward at an edge in the first half of a
+    # timer slot. Both transceivers follow it and skip the rest of the slot.
+    # The timer restarts the slot with the next number and the same banks, so
+    # that slot's message is in other banks and the slot is missing.
+    step = case.get('sync_step')
+    glitch = case.get('sync_glitch')
+    if step:
+        cut = step['slot']
+        k = first_scenario + cut
+        early = SLOT_PS - int(step['us'] * PS_PER_US)
+        skip = round(early / SAMPLE_PS)
+        settings['sync_step'] = f'{k + 1}:{early}'
+        settings['link_step'] = f'{(k + 1) * SLOT_SAMPLES - skip}:{skip}'
+        missing = {cut + 1}
+
+        # Count the restarted slot's message, which was taken before the step
+        adjust['accepted'] += 1
+        adjust['duplicate'] += 1
+        insert_events(events, slot_ps[k + 1] + 100 * PS_PER_US, timer_reads(times[k + 1], times[k + 2], 1))
+        print(f'gen {name}: slot_sync steps {early / PS_PER_US:.0f} us forward {step["us"]} us into slot {cut}, '
+              f'the links skip {skip} samples', flush=True)
+
+    # Add one edge to slot_sync in the first half of a timer slot. The real
+    # edge that follows realigns the timer again, so the timer and control
+    # both run a slot ahead of the board and every later message is late,
+    # until TIMER_LOAD is written and the datapath reset.
+    elif glitch:
+        cut = glitch['slot']
+        k = first_scenario + cut
+        settings['sync_glitch'] = int(slot_ps[k] + glitch['us'] * PS_PER_US)
+        missing = set(range(cut + 1, reset['slot'] + 2))
+        late = missing - {cut + 1}
+
+        # The message for the slot after the glitch is taken, and the one
+        # that the reset slot would take is late, so only the late ones add
+        adjust['late'] += 2 * len(late)
+        insert_events(events, slot_ps[k + 2] + 100 * PS_PER_US, timer_reads(times[k + 3], times[k + 4], 2))
+        k = first_scenario + reset['slot']
+        insert_events(events, slot_ps[k] + case['timer_load_us'] * PS_PER_US,
+                      [f'write 0x020 0x{times[k + 1].frame << 16 | times[k + 1].slot:08X}'])
+        print(f'gen {name}: one slot_sync glitch {glitch["us"]} us into slot {cut}, messages for slots '
+              f'{sorted(late)} late, TIMER_LOAD written {case["timer_load_us"]} us into slot {reset["slot"]}',
+              flush=True)
+    else:
+        return
+
+    # Expect no frame from the cut slot and the missing ones, every frame of
+    # the slot before the reset, the timer back on the board's numbers after
+    # the reset, and one slot missing after it
+    case['skipped_slots'] = tuple(sorted(set(case.get('skipped_slots', ())) | {cut}))
+    absent_slots.update({cut} | missing)
+    optional_slots.discard(reset['slot'] - 1)
+    for delivery in deliveries:
+        if delivery[0] in missing and 'rtl_only' not in delivery:
+            delivery.append('rtl_only')
+    k = first_scenario + reset['slot'] + 2
+    insert_events(events, slot_ps[k] + 100 * PS_PER_US, timer_reads(times[k], times[k + 1]))
+    extra_reads.append((0x240, 1, 0xFFFFFFFF))
+
+
 # From the start of the write that clears SOFT_RESET.datapath to the
 # datapath's release, as run on the RTL. A write started this long before a
 # slot edge releases the datapath on that edge, whose slot_sync pulse then
@@ -628,6 +893,7 @@ def main():
     timer_start = previous_slot(scenario.start, warmup + 1)
     first_sync = TIMING['first_sync_ps']
     slot_ps = [first_sync + k * SLOT_PS for k in range(timer_slots)]
+    slot_ps = stepped_slots(case, slot_ps, first_scenario)
     end_ps = slot_ps[first_scenario + slots - 1] + 1000 * PS_PER_US
 
     times = [timer_start]
@@ -847,6 +1113,10 @@ def main():
               f'from the one for slot {down["moved_from_slot"]}', flush=True)
 
     review_schedule(args.case, case, scenario, deliveries, settings, slot_ps, first_scenario)
+    planned_schedule(args.case, case, deliveries, settings, events, extra_reads, adjust, slot_ps, times,
+                     first_scenario, absent_slots, optional_slots)
+    planned_b_schedule(args.case, case, scenario, deliveries, keep_ports, settings, events, adjust, slot_ps,
+                       first_scenario)
 
     # Complete the messages 3 us and 199 us into their slots in turn, which
     # leaves 696 us between good frames on port 0, the longest legal silence
@@ -928,6 +1198,8 @@ def main():
             print(f'gen {args.case}: FAIL {problem}', flush=True)
         if problems:
             sys.exit(f'gen {args.case}: the model frames fail {len(problems)} checks')
+    if 'discarded' in case:
+        discard_symbol(args.case, case, result, index_of, first_scenario)
 
     # Write the lane words of each side, zeros outside the scenario
     for side, name in enumerate('lr'):
@@ -994,6 +1266,7 @@ def main():
             missing = first_scenario + counters['missing_tables']
             extra_reads[:0] = [(0x240, missing, 0xFFFFFFFF), (0x248, missing, 0xFFFFFFFF)]
 
+    planned_b_reads(case, scenario, extra_reads)
     review_checks(args.case, case, scenario, result, out, frames, settings, times, first_scenario, link_counts,
                   extra_reads)
 
@@ -1024,6 +1297,7 @@ def main():
         'eye': EYE_DEFAULT,
         'plusargs': ','.join(eye_windows()),
     })
+    settings.update(LATENCY_BUDGETS)
     for side, link in enumerate(LINKS):
         link = dict(link, **case.get('links', {}).get(side, {}))
         name = 'lr'[side]

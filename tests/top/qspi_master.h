@@ -31,16 +31,34 @@ public:
     }
     void start_at(Tick when) { resume_ = when; }
 
-    bool idle() const { return program_.empty() && steps_.empty(); }
+    // Hold a write's last rising SCK edge until a time that another driver
+    // sets, and raise it 1 ns after that time
+    void write_held(uint32_t address, uint32_t value, const Tick* release) {
+        program_.push_back({WRITE, address, value, 0, nullptr});
+        program_.back().hold = release;
+    }
+    Tick held_edge() const { return held_edge_; }
+
+    bool idle() const { return program_.empty() && steps_.empty() && held_.empty(); }
     int transfers() const { return transfers_; }
 
     Tick next() const override {
         if (!steps_.empty()) return steps_.front().at;
+        if (!held_.empty()) return *hold_ == NEVER ? NEVER : held_release();
         if (!program_.empty()) return std::max(resume_, program_.front().kind == WAIT ? wait_end() : resume_);
         return NEVER;
     }
 
     void fire(Tick now) override {
+        // Release the held steps once their time has come
+        if (steps_.empty() && !held_.empty()) {
+            if (*hold_ == NEVER || now < held_release()) return;
+            Tick shift = now - held_.front().at;
+            for (auto& step : held_) steps_.push_back({step.at + shift, step.action, step.nibble});
+            held_.clear();
+            resume_ += shift;
+            held_edge_ = now;
+        }
         if (steps_.empty()) {
             if (program_.empty() || now < resume_) return;
             if (program_.front().kind == WAIT && now < wait_end()) return;
@@ -68,6 +86,7 @@ private:
         Tick when;
         ReadDone done;
         const Tick* trigger = nullptr;
+        const Tick* hold = nullptr;
     };
 
     static Tick wait_end(const Operation& operation) {
@@ -111,7 +130,18 @@ private:
         steps_.push_back({last_fall + time_.ps(300000.0), FINISH, 0});
         resume_ = last_fall + time_.ps(300000.0);
         transfers_++;
+
+        // Keep the last rising edge and all after it back for a held write
+        if (operation.hold) {
+            size_t last_rise = 0;
+            while (!(steps_[last_rise].action == SCK_HIGH && steps_[last_rise].nibble == cycles - 1)) last_rise++;
+            held_.assign(steps_.begin() + static_cast<std::ptrdiff_t>(last_rise), steps_.end());
+            steps_.erase(steps_.begin() + static_cast<std::ptrdiff_t>(last_rise), steps_.end());
+            hold_ = operation.hold;
+        }
     }
+
+    Tick held_release() const { return std::max(held_.front().at, *hold_ + time_.ps(1000.0)); }
 
     void apply(const Step& step, Tick now) {
         switch (step.action) {
@@ -165,4 +195,7 @@ private:
     bool driving_ = false;
     Tick resume_ = 0;
     int transfers_ = 0;
+    std::deque<Step> held_;
+    const Tick* hold_ = nullptr;
+    Tick held_edge_ = NEVER;
 };

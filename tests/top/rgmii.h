@@ -51,8 +51,11 @@ public:
         first_pending_ = true;
     }
 
-    // Report link down by in-band status from a given time
-    void link_down_from(Tick when) { down_from_ = when; }
+    // Report link down by in-band status from a given time, up to another if given
+    void link_down_from(Tick when, Tick until = NEVER) {
+        down_from_ = when;
+        down_to_ = until;
+    }
 
     Tick first_started() const { return first_started_; }
 
@@ -129,7 +132,7 @@ private:
             return;
         }
         pending_ctl_ = 0;
-        pending_rxd_ = !reset_n_ ? 0 : at >= down_from_ ? STATUS_DOWN : STATUS_UP;
+        pending_rxd_ = !reset_n_ ? 0 : at >= down_from_ && at < down_to_ ? STATUS_DOWN : STATUS_UP;
         if (!rising) idle_cycles_++;
     }
 
@@ -152,6 +155,7 @@ private:
     int sent_ = 0;
     int dropped_ = 0;
     Tick down_from_ = NEVER;
+    Tick down_to_ = NEVER;
     bool first_pending_ = false;
     Tick first_started_ = NEVER;
 };

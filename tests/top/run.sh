@@ -16,8 +16,10 @@ main() {
         reset_board reset_board_mid_transfer reset_ref_lock failover_silent failover_link_down
         message_worst_case_schedule message_bad_fcs
         late_weights message_back_to_back message_at_boundary link_long_loss link_clock_wander link_join_margin
+        reset_datapath_during_copy slot_sync_step slot_sync_glitch
         short_b three_slots_b frame_wrap_b link_clock_loss_b message_bad_fcs_b port_link_down_b
-        reset_link_l_b reset_link_r_b reset_datapath_b reset_solver_b reset_tx_b reset_rx0_b reset_rx1_b reset_board_b)
+        reset_link_l_b reset_link_r_b reset_datapath_b reset_solver_b reset_tx_b reset_rx0_b reset_rx1_b reset_board_b
+        b_reorder_overrun b_beam_disagree b_port0_link_down)
     ci_b_cases=(short_b)
     if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
         case $case_name in

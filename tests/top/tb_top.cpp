@@ -329,12 +329,24 @@ int main(int argc, char** argv) {
     int timer_slots = static_cast<int>(number("timer_slots"));
     auto sync = new PinSchedule(top->slot_sync, 0);
     int moved_edge = settings.count("sync_at_release") ? static_cast<int>(number("sync_at_release")) : -1;
+    auto [step_edge, step_ps] = settings.count("sync_step") ? window(settings["sync_step"]) : std::make_pair(-1.0, 0.0);
     for (int k = 0; k < timer_slots + 3; k++) {
         if (k == moved_edge) continue;
-        sync->add(time.ps(first_sync + k * slot_ps), 1);
-        sync->add(time.ps(first_sync + k * slot_ps + 100000.0), 0);
+        double edge = first_sync + k * slot_ps - (step_edge >= 0 && k >= step_edge ? step_ps : 0.0);
+        sync->add(time.ps(edge), 1);
+        sync->add(time.ps(edge + 100000.0), 0);
     }
     drivers.emplace_back(sync);
+
+    // Step the board's time base forward, or add one glitch edge
+    if (step_edge >= 0)
+        std::printf("top %s: slot_sync steps %.1f us forward at edge %.0f\n", name.c_str(), step_ps / 1e6, step_edge);
+    if (settings.count("sync_glitch")) {
+        double glitch = number("sync_glitch");
+        sync->add(time.ps(glitch), 1);
+        sync->add(time.ps(glitch + 100000.0), 0);
+        std::printf("top %s: slot_sync glitch at %.3f us\n", name.c_str(), glitch / 1e6);
+    }
 
     // Transceiver links and their SPI ports
     TransceiverLink* links[2];
@@ -356,6 +368,12 @@ int main(int argc, char** argv) {
             links[1] = new TransceiverLink("link R", top->link_r_clk, top->link_r_frame, top->link_r_data,
                                            top->trx_r_rst_n, link, time, anchor, lanes_r);
         drivers.emplace_back(links[side]);
+
+        // Follow a step of the board's time base
+        if (settings.count("link_step")) {
+            auto [from, skip] = window(settings["link_step"]);
+            links[side]->add_step(static_cast<int64_t>(from), static_cast<int64_t>(skip));
+        }
 
         // Stop the forwarded clock for a while
         std::string outage = side ? "outage_r" : "outage_l";
@@ -382,7 +400,9 @@ int main(int argc, char** argv) {
                      number("phy1_ppm"), time)};
     drivers.emplace_back(phys[0]);
     drivers.emplace_back(phys[1]);
-    if (settings.count("phy0_down_ps")) phys[0]->link_down_from(time.ps(number("phy0_down_ps")));
+    if (settings.count("phy0_down_ps"))
+        phys[0]->link_down_from(time.ps(number("phy0_down_ps")),
+                                settings.count("phy0_up_ps") ? time.ps(number("phy0_up_ps")) : NEVER);
     int du_frames = 0;
     {
         auto stream = files.open("du_frames.txt");
@@ -414,6 +434,38 @@ int main(int argc, char** argv) {
     std::vector<Tick> accepted_at;
     drivers.emplace_back(new ResetWatch(top->probe_accepted, [&](Tick now, bool rising) {
         if (rising) accepted_at.push_back(now);
+    }));
+
+    // Hold channel 1's framer ready low in the window of the case
+    auto hold_ready1 = new PinSchedule(top->hold_ready1, 0);
+    if (settings.count("hold_ready1")) {
+        auto [from, to] = window(settings["hold_ready1"]);
+        hold_ready1->add(time.ps(from), 1);
+        hold_ready1->add(time.ps(to), 0);
+        std::printf("top %s: channel 1 ready held low from %.3f to %.3f us\n", name.c_str(), from / 1e6, to / 1e6);
+    }
+    drivers.emplace_back(hold_ready1);
+
+    // Note the first reorder overrun, and read IRQ_STATUS 6 us after it
+    Tick overrun_at = NEVER, overrun_read = NEVER;
+    drivers.emplace_back(new ResetWatch(top->probe_overrun, [&](Tick now, bool rising) {
+        if (!rising || overrun_at != NEVER) return;
+        overrun_at = now;
+        overrun_read = now + time.ps(6e6);
+        std::printf("top %s: reorder overrun at %.3f us\n", name.c_str(), time.to_us(now));
+    }));
+
+    // Take the first message accepted after a given time, and then the next
+    // tag write of a message on control's table bus
+    Tick accept_arm = NEVER, accepted_armed = NEVER, tag_written = NEVER;
+    bool held_write = false;
+    drivers.emplace_back(new ResetWatch(top->probe_accepted, [&](Tick now, bool rising) {
+        if (rising && now >= accept_arm && accepted_armed == NEVER) accepted_armed = now;
+    }));
+    drivers.emplace_back(new ResetWatch(top->probe_tag_write, [&](Tick now, bool rising) {
+        if (!rising || accepted_armed == NEVER || tag_written != NEVER) return;
+        tag_written = now;
+        std::printf("top %s: message tag on the table bus at %.3f us\n", name.c_str(), time.to_us(now));
     }));
 
     // Outcome of a first-cycle transfer that the specification leaves free,
@@ -622,6 +674,22 @@ int main(int argc, char** argv) {
         if (!release_frame_rx1.empty()) phys[1]->send_first(now, release_frame_rx1);
     }));
 
+    // Count the table writes of control while the datapath is in reset
+    uint32_t writes_at_reset = 0;
+    int64_t writes_in_reset = -1;
+    if (settings.count("copy_reset"))
+        drivers.emplace_back(new ResetWatch(top->probe_rst_datapath, [&](Tick now, bool rising) {
+            if (now < reset_after) return;
+            if (rising) {
+                writes_at_reset = top->probe_table_writes;
+                std::printf("top %s: datapath enters reset at %.3f us\n", name.c_str(), time.to_us(now));
+            } else if (writes_in_reset < 0) {
+                writes_in_reset = top->probe_table_writes - writes_at_reset;
+                std::printf("top %s: %lld table writes while the datapath was in reset, up to %.3f us\n", name.c_str(),
+                            static_cast<long long>(writes_in_reset), time.to_us(now));
+            }
+        }));
+
     // Note when each link domain leaves reset
     for (int side = 0; side < 2; side++)
         drivers.emplace_back(new ResetWatch(side ? top->probe_rst_link_r : top->probe_rst_link_l,
@@ -680,6 +748,19 @@ int main(int argc, char** argv) {
                 qspi->wait_until(time.ps(when));
             } else if (kind == "after" && line.find("control") != std::string::npos) {
                 qspi->wait_for(&release_control);
+            } else if (kind == "after" && line.find("overrun") != std::string::npos) {
+                qspi->wait_for(&overrun_read);
+            } else if (kind == "after" && line.find("accepted") != std::string::npos) {
+                std::string what;
+                double from;
+                fields >> what >> from;
+                accept_arm = time.ps(from);
+                qspi->wait_for(&accepted_armed);
+            } else if (kind == "write_on_tag") {
+                std::string address, value;
+                fields >> address >> value;
+                qspi->write_held(std::stoul(address, nullptr, 16), std::stoul(value, nullptr, 16), &tag_written);
+                held_write = true;
             } else if (!kind.empty()) {
                 results.error("registers.txt: unparsed line: " + line);
             }
@@ -824,6 +905,26 @@ int main(int argc, char** argv) {
     if (reset_domain == "tx" && first_cycle_checks == 0)
         results.check(false, "the tx reset never ended, so its first cycle was not checked");
 
+    // Check that the held write's last SCK edge came 1 ns after the tag write
+    if (held_write) {
+        Tick edge = qspi->held_edge();
+        bool good = tag_written != NEVER && edge != NEVER && edge - tag_written <= time.ps(1000.0);
+        if (good)
+            std::printf("top %s: last SCK edge of the held write %.3f ns after the tag write\n", name.c_str(),
+                        time.to_ps(edge - tag_written) / 1e3);
+        results.check(good, "the held write's last SCK edge did not follow the tag write by 1 ns");
+    }
+
+    // Check that the held framer ready caused a reorder overrun
+    if (settings.count("hold_ready1")) {
+        double from = window(settings["hold_ready1"]).first;
+        if (overrun_at != NEVER)
+            std::printf("top %s: reorder overrun %.3f us after channel 1 was held\n", name.c_str(),
+                        (time.to_ps(overrun_at) - from) / 1e6);
+        results.check(overrun_at != NEVER && time.to_ps(overrun_at) > from,
+                      "no reorder overrun after channel 1 was held");
+    }
+
     // Count the frames that never came, except those of affected slots
     for (int port = 0; port < 2; port++)
         for (size_t index = next_expected[port]; index < expected[port].size(); index++) {
@@ -892,6 +993,32 @@ int main(int argc, char** argv) {
         results.check(good, format("port %d load %.1f %% over 65 %%", port, 100.0 * worst_load[port]));
     }
 
+    // Check the per-unit latency budgets on the internal probes. The
+    // equalizer and framer exist in variant A only.
+    struct UnitLatency {
+        std::string stage, budget, what;
+        uint32_t worst, count;
+    };
+    std::vector<UnitLatency> unit_latencies = {
+        {"combiner", "budget_combiner_cycles", "port beats", top->probe_combiner_worst, top->probe_combiner_beats},
+        {"combiner and buffer write", "budget_buffer_cycles", "buffer writes", top->probe_buffer_worst,
+         top->probe_buffer_beats}};
+    if (settings["variant"] != "B")
+        unit_latencies.push_back({"equalizer and framer", "budget_framer_cycles", "symbols", top->probe_framer_worst,
+                                  top->probe_framer_symbols});
+    for (auto& unit : unit_latencies) {
+        double budget = number(unit.budget);
+        std::string worst_symbol;
+        if (unit.stage == "equalizer and framer" && unit.count > 0)
+            worst_symbol = format(" (frame %u slot %u symbol %u)", top->probe_framer_worst_symbol >> 8,
+                                  (top->probe_framer_worst_symbol >> 3) & 0x1F, top->probe_framer_worst_symbol & 7);
+        std::printf("top %s: %s latency at most %u cycles%s over %u %s, budget %.0f cycles\n", name.c_str(),
+                    unit.stage.c_str(), unit.worst, worst_symbol.c_str(), unit.count, unit.what.c_str(), budget);
+        results.check(unit.count > 0, unit.stage + " latency: nothing timed");
+        results.check(unit.worst <= budget, format("%s latency %u cycles%s over its budget of %.0f cycles",
+                                                   unit.stage.c_str(), unit.worst, worst_symbol.c_str(), budget));
+    }
+
     // Time symbol 0 from the first sample of its slot at the pins
     if (settings.count("symbol0_limit_us")) {
         double limit = number("symbol0_limit_us");
@@ -925,6 +1052,10 @@ int main(int argc, char** argv) {
         }
         results.check(inside, format("no message accepted from %.3f to %.3f us", from / 1e6, to / 1e6));
     }
+
+    // Check that the datapath reset came during the table copy
+    if (settings.count("copy_reset"))
+        results.check(writes_in_reset > 0, "no table write while the datapath was in reset");
 
     // Check the status byte of the frames listed in the case
     if (settings.count("headers")) {

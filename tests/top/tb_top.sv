@@ -1,5 +1,19 @@
 // Top-level testbench pins
 `timescale 1ns / 1fs
+
+// Overrun strobe of the beam reorder in variant B. Verilator resolves a
+// dotted name through the image's variant block to variant A only, so the
+// strobe is passed up from a bound instance.
+module reorder_overrun_probe (
+  input logic overrun
+);
+  assign tb_top.reorder_overrun = overrun;
+endmodule
+
+`ifndef NO_PROBES
+bind beam_reorder reorder_overrun_probe overrun_probe (.overrun);
+`endif
+
 `ifndef TOP_MODULE
 `define TOP_MODULE ulc_top
 `endif
@@ -57,9 +71,24 @@ module tb_top #(
   output logic       probe_rst_solver,
   output logic       probe_rst_control,
 
+  // Channel 1 ready hold, reorder overruns and message tags, for the variant B review cases
+  input  logic       hold_ready1,
+  output logic       probe_overrun,
+  output logic       probe_tag_write,
+
   // Solver done hold and message acceptance, for the design review cases
   input  logic       hold_done,
-  output logic       probe_accepted
+  output logic       probe_accepted,
+
+  // Per-unit latencies in datapath cycles, and table writes on the control clock
+  output logic [31:0] probe_combiner_worst,
+  output logic [31:0] probe_combiner_beats,
+  output logic [31:0] probe_buffer_worst,
+  output logic [31:0] probe_buffer_beats,
+  output logic [31:0] probe_framer_worst,
+  output logic [31:0] probe_framer_symbols,
+  output logic [17:0] probe_framer_worst_symbol,
+  output logic [31:0] probe_table_writes
 );
 
   // Relay both PLL inputs by 1 fs. Verilator 5.046 drops the LOCK update of
@@ -131,4 +160,209 @@ module tb_top #(
   end
 `endif
 
+  // Hold channel 1's framer ready low while hold_ready1 is high. The framer
+  // reads its own in_ready as well, so it takes no beat while held.
+`ifdef NO_PROBES
+  assign probe_overrun   = 1'b0;
+  assign probe_tag_write = 1'b0;
+`else
+  always @(hold_ready1)
+    if (hold_ready1) force dut.u_fronthaul_1.framer.in_ready = 1'b0;
+    else             release dut.u_fronthaul_1.framer.in_ready;
+
+  // Mark control's write of a valid tag at address 0 on the table bus
+  assign probe_tag_write = dut.table_wr.we && dut.table_wr.table_id == ulc_pkg::TBL_TAG
+                           && dut.table_wr.addr == 12'd0 && dut.table_wr.data[15];
+
+  // Take the overrun strobe of variant B from a bound instance, as below
+  logic reorder_overrun;
+
+  assign probe_overrun = reorder_overrun;
+
+  if (!VARIANT_B) begin : no_overrun_probe
+    assign reorder_overrun = 1'b0;
+  end
+`endif
+
+  // Per-unit latency probes
+`ifdef NO_PROBES
+  assign probe_combiner_worst      = '0;
+  assign probe_combiner_beats      = '0;
+  assign probe_buffer_worst        = '0;
+  assign probe_buffer_beats        = '0;
+  assign probe_framer_worst        = '0;
+  assign probe_framer_symbols      = '0;
+  assign probe_framer_worst_symbol = '0;
+  assign probe_table_writes        = '0;
+`else
+  int unsigned cycle = 0;
+  int unsigned position_cycle [2048];
+  int unsigned combiner_worst = 0;
+  int unsigned combiner_beats = 0;
+  int unsigned buffer_worst = 0;
+  int unsigned buffer_beats = 0;
+  int unsigned framer_worst = 0;
+  int unsigned framer_symbols = 0;
+  logic [17:0] framer_worst_symbol = '0;
+  int unsigned table_writes = 0;
+
+  assign probe_combiner_worst      = combiner_worst;
+  assign probe_combiner_beats      = combiner_beats;
+  assign probe_buffer_worst        = buffer_worst;
+  assign probe_buffer_beats        = buffer_beats;
+  assign probe_framer_worst        = framer_worst;
+  assign probe_framer_symbols      = framer_symbols;
+  assign probe_framer_worst_symbol = framer_worst_symbol;
+  assign probe_table_writes        = table_writes;
+
+  // Output position of the FFT that holds a subcarrier
+  function automatic logic [10:0] position_of(input int unsigned subcarrier);
+    logic [10:0] bin;
+    bin = 11'(subcarrier + 1448);
+    for (int i = 0; i < 11; i++) position_of[i] = bin[10 - i];
+  endfunction
+
+  // Pick the buffer write of the variant. Either buffer keeps a subcarrier
+  // at its natural index plus a multiple of 1,200.
+  logic        buffer_write;
+  logic [12:0] buffer_address;
+
+  if (!VARIANT_B) begin : symbol_buffer_probe
+    assign buffer_write   = dut.variant.u_variant.buffer_unit.write_enable;
+    assign buffer_address = dut.variant.u_variant.buffer_unit.write_address;
+  end
+
+  // Time the port beat and the buffer write of each subcarrier from the
+  // path 3 beat of its position at the FFT output
+  always @(posedge dut.clk_datapath) begin
+    int unsigned latency;
+    cycle = cycle + 1;
+    if (dut.fft_l_out.valid && dut.fft_l_out.path == 2'd3) position_cycle[dut.fft_l_out.index] = cycle;
+    if (dut.combined.valid) begin
+      latency = cycle - position_cycle[position_of(32'(dut.combined.sc))];
+      if (latency > combiner_worst) combiner_worst = latency;
+      combiner_beats = combiner_beats + 1;
+    end
+    if (buffer_write) begin
+      latency = cycle - position_cycle[position_of(32'(buffer_address) % 1200)];
+      if (latency > buffer_worst) buffer_worst = latency;
+      buffer_beats = buffer_beats + 1;
+    end
+  end
+
+  // Time the equalizer and framer of variant A. A symbol is complete in the
+  // buffer at its last write, or at its last FFT beat plus the budget of the
+  // combiner and buffer write if that is later, because the beats of
+  // unallocated RBs are never written. It is ready at the latest of that,
+  // its slot's done event and the commit of the band before it, and is timed
+  // to the commit of both frames of its first half band. Cycles in which that
+  // band waits for room in the frame store are left out, because the wire
+  // sets their pace. A symbol whose first half band the framer drops is not
+  // timed.
+  if (!VARIANT_B) begin : framer_probe
+    // Combiner and buffer write budget of Specification (Latency budgets)
+    localparam int BUFFER_WRITE_CYCLES = 21;
+
+    int unsigned done_at [logic [14:0]];
+    int unsigned written_at [logic [17:0]];
+    int unsigned complete_at [logic [17:0]];
+    int unsigned ready_at [logic [17:0]];
+    bit          first_dropped [logic [17:0]];
+    bit          timed [logic [17:0]];
+    int unsigned committed_at = 0;
+    logic [17:0] written_symbol = '0;
+    logic [1:0][17:0] band_symbol = '0;
+    logic [1:0] admitting = '0;
+    int unsigned waited_until [2] = '{0, 0};
+
+    always @(posedge dut.clk_datapath) begin
+      logic [17:0] symbol;
+      int unsigned ready;
+      if (dut.rst_datapath) begin
+        done_at.delete();
+        written_at.delete();
+        complete_at.delete();
+        ready_at.delete();
+        first_dropped.delete();
+        timed.delete();
+      end else begin
+        if (dut.variant.u_variant.buffer_unit.done_valid && dut.variant.u_variant.buffer_unit.done_ready)
+          done_at[{dut.variant.u_variant.buffer_unit.done_frame, dut.variant.u_variant.buffer_unit.done_slot}] = cycle;
+        if (dut.variant.u_variant.buffer_unit.write_enable) written_at[written_symbol] = cycle;
+        if (dut.fft_l_out.valid && dut.fft_l_out.path == 2'd3 && dut.fft_l_out.index == 11'd2047)
+          complete_at[{dut.fft_l_out.tag.frame, dut.fft_l_out.tag.slot, dut.fft_l_out.tag.sym}] = cycle + BUFFER_WRITE_CYCLES;
+
+        // Note when each symbol could first be sent
+        if (dut.variant.u_variant.buffer_unit.symbol_taken) begin
+          symbol = {dut.variant.u_variant.buffer_unit.send_tag.frame, dut.variant.u_variant.buffer_unit.send_tag.slot,
+                    dut.variant.u_variant.buffer_unit.send_tag.sym};
+          ready = 0;
+          if (done_at.exists(symbol[17:3])) ready = done_at[symbol[17:3]];
+          if (written_at.exists(symbol) && written_at[symbol] > ready) ready = written_at[symbol];
+          if (complete_at.exists(symbol) && complete_at[symbol] > ready) ready = complete_at[symbol];
+          ready_at[symbol] = ready;
+        end
+
+        // Time the first half band of each symbol on either port
+        if (dut.u_fronthaul_0.framer.admit) begin
+          symbol = {dut.u_fronthaul_0.framer.main_beat.tag.frame, dut.u_fronthaul_0.framer.main_beat.tag.slot,
+                    dut.u_fronthaul_0.framer.main_beat.tag.sym};
+          band_symbol[0] = symbol;
+          waited_until[0] = admitting[0] ? cycle : 0;
+          if (!first_dropped.exists(symbol)) first_dropped[symbol] = !dut.u_fronthaul_0.framer.crossing_up;
+        end
+        admitting[0] = dut.u_fronthaul_0.framer.admit;
+        if (dut.u_fronthaul_1.framer.admit) begin
+          symbol = {dut.u_fronthaul_1.framer.main_beat.tag.frame, dut.u_fronthaul_1.framer.main_beat.tag.slot,
+                    dut.u_fronthaul_1.framer.main_beat.tag.sym};
+          band_symbol[1] = symbol;
+          waited_until[1] = admitting[1] ? cycle : 0;
+          if (!first_dropped.exists(symbol)) first_dropped[symbol] = !dut.u_fronthaul_1.framer.crossing_up;
+        end
+        admitting[1] = dut.u_fronthaul_1.framer.admit;
+        for (int port = 0; port < 2; port++) begin
+          if (port == 0 ? dut.u_fronthaul_0.framer.commit_last : dut.u_fronthaul_1.framer.commit_last) begin
+            symbol = band_symbol[port];
+            if (ready_at.exists(symbol) && !timed.exists(symbol) && !first_dropped[symbol]) begin
+              ready = ready_at[symbol];
+              if (waited_until[port] > ready) ready = waited_until[port];
+              if (committed_at > ready) ready = committed_at;
+              timed[symbol] = 1'b1;
+              framer_symbols = framer_symbols + 1;
+              if (cycle - ready > framer_worst) begin
+                framer_worst = cycle - ready;
+                framer_worst_symbol = symbol;
+              end
+            end
+            committed_at = cycle;
+          end
+        end
+      end
+
+      // Keep the symbol of the beat that the buffer writes in the next cycle
+      written_symbol = {dut.variant.u_variant.buffer_unit.beat_tag.frame, dut.variant.u_variant.buffer_unit.beat_tag.slot,
+                        dut.variant.u_variant.buffer_unit.beat_tag.sym};
+    end
+  end
+
+  // Count table writes for the copy cases
+  always @(posedge dut.clk_control)
+    if (dut.table_wr.we) table_writes <= table_writes + 1;
+`endif
+
 endmodule
+
+// Reorder buffer writes of variant B. Verilator resolves a dotted name
+// through the image's variant block to variant A only, so the writes are
+// passed up from a bound instance.
+module reorder_write_probe (
+  input logic        write_enable,
+  input logic [11:0] write_address
+);
+  assign tb_top.buffer_write   = write_enable;
+  assign tb_top.buffer_address = 13'(write_address);
+endmodule
+
+`ifndef NO_PROBES
+bind beam_reorder reorder_write_probe write_probe (.write_enable, .write_address);
+`endif

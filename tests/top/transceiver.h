@@ -47,9 +47,18 @@ public:
                + settings_.wander_ps * std::sin(2.0 * M_PI * elapsed / settings_.wander_period_ps);
     }
 
-    // Time at which the last bit of sample s has reached every lane
+    // Time at which the last bit of sample s of the word table has reached
+    // every lane, after any step of the time base
     double sample_end_ps(int64_t sample) const {
+        if (sample >= step_from_ + step_skip_) sample -= step_skip_;
         return bit_time_ps(static_cast<double>(16 * sample + 15 + max_skew_));
+    }
+
+    // Follow a forward step of the board's time base: from sample from on,
+    // send the word table's samples skip later
+    void add_step(int64_t from, int64_t skip) {
+        step_from_ = from;
+        step_skip_ = skip;
     }
 
     // Switch the pattern from the first sample that starts at or after when
@@ -112,6 +121,7 @@ private:
         for (auto& mode : modes_)
             if (sample >= mode.first) train = mode.second;
         if (train) return TRAIN_WORD;
+        if (sample >= step_from_) sample += step_skip_;
         if (sample < 0) return lane == FRAME_LANE ? FRAME_WORD : 0;
         int64_t count = static_cast<int64_t>(words_.size()) / LANES;
         if (sample < count) return words_[sample * LANES + lane];
@@ -169,6 +179,8 @@ private:
     int max_skew_;
     std::vector<std::pair<int64_t, bool>> modes_;
     std::vector<std::pair<Tick, Tick>> outages_;
+    int64_t step_from_ = std::numeric_limits<int64_t>::max() / 2;
+    int64_t step_skip_ = 0;
     bool running_ = false;
     uint8_t last_reset_n_ = 0;
     Tick start_at_ = NEVER;

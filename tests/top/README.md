@@ -54,6 +54,9 @@ The last line of every run has the form `top <case>: N passed, N failed`.
 | `link_long_loss` | `top_long_loss_a` | link R clock stopped for 10 ms from 74 µs into slot 1, rejoin at slot 22 | 624 | |
 | `link_clock_wander` | `top_short_a` | both link clocks wander by one word (8.14 ns peak to peak, 2 ms period) | 24 | yes |
 | `link_join_margin` | `top_recovery_a` | link L's marked word 12 to 14 words ahead of its read time, link R's 18 words ahead and its clock stopped for 0.5 µs in slot 1 | 96 | |
+| `reset_datapath_during_copy` | `top_copy_reset_a` | largest message for slot 4 accepted 5 µs into slot 3, SOFT_RESET datapath from 10.1 to 13.2 µs into slot 3 | 96 and 24 optional | |
+| `slot_sync_step` | `top_recovery_a`, 7 slots, messages at 10 µs | `slot_sync` steps 300 µs forward 200 µs into slot 1, SOFT_RESET datapath 250 µs into slot 4 | 72 | |
+| `slot_sync_glitch` | `top_recovery_a`, 8 slots, messages at 10 µs | one extra `slot_sync` edge 200 µs into slot 1, TIMER_LOAD written 100 µs and SOFT_RESET datapath 250 µs into slot 4 | 72 | |
 
 ## Design review cases
 
@@ -100,6 +103,81 @@ These cases have the following weaknesses.
   (`variant.u_variant.solver_unit.finish_ready`) and must follow a rename
   there. `message_at_boundary` assumes control's byte rate, and the
   acceptance window shows when that assumption no longer holds.
+
+## Timer and table copy cases
+
+These three cases cover the design review's rows 28 and 29. Slot numbers
+below count from the first slot of the scenario.
+
+| Case | Check |
+|---|---|
+| `reset_datapath_during_copy` | The four fragments of each copy of the message for slot 4 are spaced 30 µs apart, so that control completes the message 5 µs into slot 3, and a message must be accepted within 2 µs of that time. The datapath reset must come during the table copy, which the harness sees as table writes while the datapath is in reset. The timer is stopped when the copy ends, so control writes no tags and slot 4 must send nothing (Specification, Per-slot tables). COUNTER[16] must read 1 at the end, slots 5 and 6 must be bit exact, and the second copy of the message must count as a duplicate. Slot 1 has other allocations and weights than slot 4 and uses the bank that slot 4's message is written into, so a slot run with entries of both messages differs from the model. |
+| `slot_sync_step` | From the edge 200 µs into slot 1 every edge comes 300 µs early, and both transceivers skip the rest of slot 1 and go on with slot 2. Slot 1 and the restarted slot 2, whose message went into other banks, must send nothing. 100 µs into slot 2, TIMER_STATUS must name slot 2, TIMER_LOAD slot 3 and the realignment counter 1. Slot 3 must be bit exact. After the datapath reset in slot 4, slot 5 must send nothing, TIMER_STATUS must name slot 6 and TIMER_LOAD slot 7 100 µs into slot 6, and slot 6 must be bit exact. |
+| `slot_sync_glitch` | The glitch restarts slot 1 as slot 2, and the board's next edge restarts it again as slot 3, so the timer and control run one slot ahead of the board (Interface, Counters). 100 µs into the board's slot 3, TIMER_STATUS must name slot 4, TIMER_LOAD slot 5 and the realignment counter 2. The messages for slots 3, 4 and 5 must be counted late, and no frame may leave from slot 1 to slot 5. TIMER_LOAD is then written with slot 5 and the datapath reset, after which TIMER_STATUS must name slot 6 and TIMER_LOAD slot 7, and slots 6 and 7 must be bit exact. |
+
+The transceivers are assumed to follow a step of the board's time base, so
+their slot markers stay on the board's edges. After the step in
+`slot_sync_step` both sides stay joined. A glitch moves no transceiver.
+
+Each case was seen to fail with a copy of the RTL in `RTL_OVERRIDE`:
+
+| Case | Copy | Failure |
+|---|---|---|
+| `reset_datapath_during_copy` | `control_tables` that writes the tags whatever the timer does | slot 4 sent, COUNTER[16] reads 0 (81 checks fail) |
+| `reset_datapath_during_copy` | as above, with `polarization_combiner` dropping map and weight writes during a datapath reset | slot 4 sent, COUNTER[16] reads 0 (81 checks fail) |
+| `slot_sync_step` | `radio_timer` before realignments took their numbers from TIMER_LOAD | frames of slot 3 carry slot 2, TIMER_STATUS names slot 1 (34 checks fail) |
+| `slot_sync_glitch` | the same `radio_timer` | TIMER_STATUS names slot 3, no message late, frames carry the wrong slot (104 checks fail) |
+
+These cases have the following weaknesses.
+
+- `reset_datapath_during_copy` checks only the outcome that the timing
+  allows. A slot run with the whole message would be legal only if the timer
+  restarted in the target slot before the copy ended, and no case covers it.
+- The acceptance time of `reset_datapath_during_copy` assumes control's
+  byte rate, as in `message_at_boundary`.
+- Nothing checks that a side is lost and rejoins at a realignment, because
+  the transceivers follow the step and a glitch is followed by a datapath
+  reset.
+
+## Per-unit latency
+
+Every case checks three stages of Specification (Latency budgets) on
+internal probes of `tb_top.sv`, and fails if a stage exceeds its budget or
+if nothing was timed. Each FFT beat of path 3 stamps its output position, and
+the port beat and the buffer write of that position's subcarrier are timed
+from the stamp. The buffer is the symbol buffer in variant A and the beam
+reorder buffer in variant B. The equalizer and framer are timed in variant A
+only, to the commit of both frames of a symbol's first half band, from the
+latest of the slot's done event at the buffer, the symbol's completion in
+the buffer and the commit of the band before it. A symbol is complete at its
+last buffer write, or 21 cycles after its last FFT beat if that is later,
+because the beats of unallocated RBs are never written. The cycles in which
+the band waits for room in the frame store are left out, because the wire
+sets their pace. A run prints each stage's worst figure before its closing
+lines.
+
+| Stage | Budget | Worst, variant A | Worst, variant B |
+|---|---|---|---|
+| Combiner, FFT beat to port beat | 17 cycles | 17 cycles | 17 cycles |
+| Combiner and buffer write, FFT beat to buffer write | 21 cycles | 21 cycles | 20 cycles |
+| Equalizer and framer | 1,340 cycles | 1,337 cycles | not timed |
+
+Each check was seen to fail on `short_a` with its budget lowered by one
+cycle (16, 20 and 1,336 cycles) in the case's `timeline.txt`.
+
+These checks have the following weaknesses.
+
+- The equalizer and framer budget is met by 3 cycles. The budget does not
+  say when a symbol that waits behind another may start, so the check starts
+  it at the commit of the band before it.
+- A symbol whose last RBs are unallocated is taken as complete from the
+  budget of the stage before, not from a measured event.
+- The probes name signals inside the combiner, the symbol buffer, the
+  equalizer and both framers, and must follow a rename there. A build
+  without probes (`TOP_PROBES=0`) times nothing, so every case fails.
+- Verilator resolves a name through the image's variant block to variant A
+  only, so the reorder buffer's writes reach `tb_top` through a module bound
+  into `beam_reorder`.
 
 ## Reset cases
 
@@ -198,6 +276,9 @@ the worst load of each port.
 | `reset_rx0_b` | `top_recovery_b` | SOFT_RESET rx0 across the end of a fragment, a frame in its first cycle, so slot 3 sends nothing | 84 | 135.6 µs | 63.8 % | |
 | `reset_rx1_b` | `top_recovery_b` | messages on port 1, SOFT_RESET rx1 across the end of a fragment, a frame in its first cycle, so slot 2 sends nothing | 84 | 135.6 µs | 63.8 % | |
 | `reset_board_b` | `top_recovery_b` | `rst_n` low for 1 µs, 10 µs into slot 1, a QSPI access in control's first cycle, 5 slots | 56 and 28 optional | 135.6 µs | 63.8 % | |
+| `b_reorder_overrun` | `top_recovery_b` | channel 1's framer ready held low for 90 µs from the end of symbol 2 of slot 2, so symbol 4 is discarded | 108 | 222.9 µs | 63.8 % | |
+| `b_beam_disagree` | `top_recovery_b`, messages on both ports at 10 µs | SOFT_RESET datapath between the two combiners' takes of slot 1's tag, released 250 µs into slot 0 | 56 | 135.6 µs | 63.8 % | |
+| `b_port0_link_down` | `top_recovery_b`, 14 slots, messages on both ports | port 0 link down for 5 ms from 250 µs into slot 1 | 392 | 135.6 µs | 63.8 % | |
 
 The control domain is never reset alone (Specification, Resets), so
 `reset_board_b` resets it with the board reset, which resets every domain.
@@ -206,11 +287,12 @@ only that every frame is unchanged. In `reset_datapath_b` the `slot_sync`
 edge in the datapath's first cycle may start the timer or be missed, and the
 run checks the slots after it against the outcome that it sees.
 
-Every B case reads COUNTER[17] and expects no reorder overrun. All but the
+Every B case reads COUNTER[17] and expects no reorder overrun, except
+`b_reorder_overrun`, which expects one. All but the
 two cases whose reset clears the datapath counters also read COUNTER[16]
 and COUNTER[18] and expect as many slots failing the beam 1 tag check as
 slots without tables, which include the two timer slots ahead of the
-scenario.
+scenario. `b_beam_disagree` expects its own values, given below.
 
 Symbols 0 to 4 of a slot leave 135.1 µs after their last sample, and
 symbols 5 and 6 leave 135.6 µs after it. The difference is 64 datapath
@@ -218,3 +300,40 @@ cycles, which are the 16 samples by which the next slot's symbol 0 has the
 longer cyclic prefix. The FFT's output of symbols 5 and 6 waits for that
 symbol, which the Specification's latency budgets allow for. The
 generator's own check before a B case still lays every symbol at 135.0 µs.
+
+## Variant B review cases
+
+The last three B cases cover the design review's rows 24, 25, 27 and 43.
+Besides the frame comparison, latency and load, each checks the outcome of
+its rows.
+
+| Case | Check |
+|---|---|
+| `b_reorder_overrun` | The testbench forces the in_ready of port 1's framer low for 90 µs, from 2 µs before the last beat of symbol 2 reaches the beam reorder. Symbol 2's bank is then still unread when symbol 4 arrives and free again for symbol 5 (Specification, Reorder overrun). The 4 frames of symbol 4 must be missing on both ports and every other frame bit exact. COUNTER[17] must read 1, IRQ_STATUS bit 8 must read 0 before the stall and 1 in a read started 6 µs after the overrun strobe, and it must stay 0 once cleared. |
+| `b_beam_disagree` | The message for slot 1 goes into bank 0, which the restarted timer gives slot 1. The harness holds the last SCK edge of the SOFT_RESET write until control puts the message's tag on the table bus and raises it 1 ns later, so the datapath enters reset after the shell combiner has sent the tag into its handshake and before the beam 1 combiner has taken it from its queue (Interface, Concurrent requests). Slot 1 must send nothing, and COUNTER[16], COUNTER[18] and COUNTER[28] must read 1, 0 and 7 after the reset. Slots 2 and 3 must be bit exact, and both copies of every message must count as one accepted and one duplicate. |
+| `b_port0_link_down` | The DU sends every message on both ports. Port 0's PHY reports link down for 5 ms, so port 0's copies of the messages for slots 3 to 12 are lost. Both ports' frames must be bit exact, with one duplicate counted for each of slots 0, 1, 2 and 13. During the outage PORT0_STATUS must read link 0 and lost 0, PORT1_STATUS link 1 and lost 0, FAILOVER_STATUS 0, COUNTER[19] 0 and IRQ_STATUS bit 5 0, and PORT0_STATUS must read link 1 after it. |
+
+Each case was seen to fail with a copy of the RTL in `RTL_OVERRIDE`:
+
+| Case | Copy | Failure |
+|---|---|---|
+| `b_reorder_overrun` | `beam_reorder` that writes a symbol into a bank still being read | symbol 2 overwritten on port 1 and symbol 4 sent, no overrun, so the IRQ_STATUS read never starts (106 checks fail) |
+| `b_beam_disagree` | `variant_b_status` that does not count disagreements | COUNTER[28] reads 0 |
+| `b_port0_link_down` | `control` that fails over in variant B too | FAILOVER_STATUS reads 0x11, COUNTER[19] 1 and IRQ_STATUS bit 5 is set (5 checks fail, every frame still matches) |
+
+These cases have the following weaknesses.
+
+- `b_beam_disagree` hits a window of two control cycles. The datapath enters
+  reset at the fourth control edge after the SCK edge, which is the later of
+  the two edges that give this outcome. It relies on control's QSPI path and
+  on the beam 1 combiner seeing each table write 2 control cycles after the
+  shell combiner. One more cycle in the QSPI path, or one fewer between the
+  combiners, moves the reset out of the window, and the case then fails on
+  its counters and frames.
+- The IRQ_STATUS read of `b_reorder_overrun` fetches the register about
+  1.2 µs after it starts, so it checks bit 8 within about 7.2 µs of the
+  overrun strobe, not 6 µs.
+- `b_reorder_overrun` times the stall from the Specification's FFT latency
+  of 76.5 µs. The stall leaves about 30 µs of margin on either side before a
+  second symbol is lost or none is.
+
