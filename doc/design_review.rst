@@ -7,7 +7,8 @@ that covers it. Rows 1 to 9 come from the review of the architecture, rows
 10 to 15 from a later reading of the plan, rows 16 to 23 were found while
 the specification was written, and rows 24 on come from a review of variant
 B and its use of the shell, made from the requirements and the documents.
-Rows 34 on are contradictions and gaps in the documents. A test marked as planned does not exist yet
+Rows 34 to 46 are contradictions and gaps in the documents, and rows 47 and
+48 were found by the tests written for that review. A test marked as planned does not exist yet
 and is listed under the name it will have. Top-level tests run with
 ``tests/top/run.sh``, unit tests with ``tests/unit/<unit>/run.sh``. Model tests are named by file and
 function under ``tests/model``.
@@ -653,3 +654,25 @@ function under ``tests/model``.
        are locked, so this is not changed here.
      - The floorplan's pre-place report in the place-and-route flow
        (``floorplan: variant ... mult 45/ 58``).
+   * - 47
+     - Port 1's copy of the message for slot 3 completes before a datapath
+       reset but waits behind port 0's table copy. Control forgot the slot
+       already taken while the timer was stopped, so port 1's copy, judged
+       during the reset, was accepted again and its tables written a second
+       time, where Interface (Message acceptance) makes it a duplicate.
+     - medium
+     - Control keeps its record of the slot already taken through a
+       datapath reset.
+     - Top-level tests ``b_beam_disagree`` (messages accepted 4, duplicates
+       4) and ``reset_datapath_during_copy``.
+   * - 48
+     - The board's time base steps 300 µs forward, so a realignment cuts
+       slot s before its deadline cycle. The equalizer's deadline for slot s
+       never comes, its symbols keep their regions, and the buffer runs out
+       of regions two slots later (``no free region for frame 0 slot 3
+       symbol 2``).
+     - high
+     - A slot cut before its deadline meets it at the next slot start, where
+       it is dropped and counted if its done event has not arrived
+       (Specification, Equalizer and deadline).
+     - Top-level tests ``slot_sync_step`` and ``slot_sync_glitch``.

@@ -121,8 +121,9 @@ The timer also issues the events that other units wait for: the slot start
 to control, the read time of each side, the symbol starts of the front end
 and FFTs, and the equalizer deadline of variant A.
 
-A realignment restarts the slot at the edge, so both sides' markers come out
-of place and both sides are lost and rejoin. The front end drops any symbol
+A realignment restarts the slot at the edge. Unless the transceivers step
+with the board's time base, both sides' markers then come out of place and
+both sides are lost and rejoin. The front end drops any symbol
 of the restarted slot whose input would overlap the symbol still entering
 the FFT, so each FFT always receives whole symbols at least 8,192 cycles
 apart.
@@ -545,7 +546,10 @@ the buffered symbols of the slot, discards the later symbols of the slot as
 they arrive without taking regions, and counts the slot. A done event that
 arrives after the deadline is ignored. The deadline covers a solver reset, a
 slot whose DMRS references are missing and a message that failed in part.
-The deadline cycles are derived under Latency.
+The deadline cycles are derived under Latency. A slot that a realignment
+cuts before its deadline cycle meets its deadline at the next slot start
+instead, and is dropped and counted there if its done event has not
+arrived, so its symbols never hold their regions for good.
 
 Variant B
 ---------
