@@ -45,6 +45,8 @@ module equalizer
   logic [12:0]    region_base;
   sym_tag_t       tag;
   logic [NRB-1:0] allocated;
+  logic           shift_pending;
+  logic           rb_allocated;
   logic           upper_sent;
   logic [6:0]     rb;
   logic           stream;
@@ -60,7 +62,8 @@ module equalizer
   logic           pop;
 
   assign final_rb   = rb == (upper_sent ? 7'(NRB - 1) : 7'(NRB / 2 - 1));
-  assign need_read  = !stream && allocated[0];
+  assign rb_allocated = shift_pending ? allocated[1] : allocated[0];
+  assign need_read  = !stream && rb_allocated;
   assign issue      = running && room && (!need_read || read_grant);
   // Take a symbol only once the last one has drained, since the beats carry
   // its tag. The take is registered, so the head must hold for a cycle.
@@ -129,13 +132,18 @@ module equalizer
       end
     end
 
-  // Shift the allocation once per RB, from a registered end flag because the
-  // enable reaches 100 flops
+  // Shift the allocation in the cycle after the last issue of each RB, from a
+  // register because the enable reaches 100 flops. The RB's bit is taken one
+  // place up until then. Two shifts are always at least 12 cycles apart.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) shift_pending <= 1'b0;
+    else     shift_pending <= issue && rb_end && !symbol_taken;
+
   always_ff @(posedge clk)
     if (symbol_taken) begin
       if (lower_allocated) allocated <= symbol_allocated;
       else                 allocated <= symbol_allocated >> (NRB / 2);
-    end else if (issue && rb_end) begin
+    end else if (shift_pending) begin
       allocated <= allocated >> 1;
     end
 
@@ -156,7 +164,7 @@ module equalizer
   always_ff @(posedge clk) begin
     read_address    <= region_base + 13'(sc);
     weights_address <= {tag.slot[0], rb, stream};
-    stage_zero      <= {stage_zero[LATENCY-2:0], !allocated[0]};
+    stage_zero      <= {stage_zero[LATENCY-2:0], !rb_allocated};
     stage_stream    <= {stage_stream[LATENCY-2:0], stream};
     stage_rb        <= {stage_rb[LATENCY-2:0], rb};
     stage_sub       <= {stage_sub[LATENCY-2:0], sub};

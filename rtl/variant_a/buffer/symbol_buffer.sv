@@ -82,15 +82,16 @@ module symbol_buffer
   logic        deadline_ext_cp;
   logic [9:0]  deadline_frame;
   logic [4:0]  deadline_slot;
+  logic        deadline_match;
   logic        deadline_now;
 
   // A slot that a realignment cuts before its deadline meets it at the next
   // slot start. Its symbols would otherwise wait for weights that never come
   // and hold their regions for good.
-  assign deadline_now = deadline_armed
-                        && (timer_slot_start
-                            || slot_cycle == (deadline_ext_cp ? DEADLINE_EXTENDED : DEADLINE_NORMAL));
+  assign deadline_now = deadline_armed && (timer_slot_start || deadline_match);
 
+  // Compare the count with the deadline a cycle ahead, so that the drop and
+  // weights enables, which are spread across the buffer, start at a flop
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       slot_cycle      <= '0;
@@ -98,14 +99,18 @@ module symbol_buffer
       deadline_ext_cp <= 1'b0;
       deadline_frame  <= '0;
       deadline_slot   <= '0;
+      deadline_match  <= 1'b0;
     end else if (timer_slot_start) begin
       slot_cycle      <= 16'(TIMER_DELAY + 1);
       deadline_armed  <= 1'b1;
       deadline_ext_cp <= timer_ext_cp;
       deadline_frame  <= timer_frame;
       deadline_slot   <= timer_slot;
+      deadline_match  <= 16'(TIMER_DELAY + 1) == (timer_ext_cp ? DEADLINE_EXTENDED : DEADLINE_NORMAL);
     end else if (deadline_armed) begin
-      slot_cycle <= slot_cycle + 16'd1;
+      slot_cycle     <= slot_cycle + 16'd1;
+      deadline_match <= slot_cycle == (deadline_ext_cp ? DEADLINE_EXTENDED - 16'd1
+                                                       : DEADLINE_NORMAL - 16'd1);
       if (deadline_now) deadline_armed <= 1'b0;
     end
 
@@ -136,14 +141,20 @@ module symbol_buffer
   logic [1:0]       weights_valid;
   logic [1:0][9:0]  weights_frame;
   logic [1:0][4:0]  weights_slot;
+  logic       accept_valid;
+  logic [9:0] accept_frame;
+  logic [4:0] accept_slot;
   logic       active_valid;
   logic [9:0] active_frame;
   logic [4:0] active_slot;
   logic       weights_here;
 
-  assign weights_here = weights_valid[deadline_slot[0]]
-                        && weights_frame[deadline_slot[0]] == deadline_frame
-                        && weights_slot[deadline_slot[0]] == deadline_slot;
+  // Take an accepted done event that is not yet written in place of its entry
+  assign weights_here = accept_valid && accept_slot[0] == deadline_slot[0]
+                        ? same_slot(accept_frame, accept_slot, deadline_frame, deadline_slot)
+                        : weights_valid[deadline_slot[0]]
+                          && same_slot(weights_frame[deadline_slot[0]], weights_slot[deadline_slot[0]],
+                                       deadline_frame, deadline_slot);
 
   // Accept done events once out of reset
   always_ff @(posedge clk or posedge rst)
@@ -155,6 +166,9 @@ module symbol_buffer
       dropped_valid <= 1'b0;
       dropped_frame <= '0;
       dropped_slot  <= '0;
+      accept_valid  <= 1'b0;
+      accept_frame  <= '0;
+      accept_slot   <= '0;
       weights_valid <= '0;
       weights_frame <= '0;
       weights_slot  <= '0;
@@ -172,11 +186,18 @@ module symbol_buffer
       end
 
       // Ignore a done event that comes after its slot's deadline
-      if (done_valid && !(dropped_valid && dropped_frame == done_frame && dropped_slot == done_slot)
-          && !(deadline_now && same_slot(deadline_frame, deadline_slot, done_frame, done_slot))) begin
-        weights_valid[done_slot[0]] <= 1'b1;
-        weights_frame[done_slot[0]] <= done_frame;
-        weights_slot[done_slot[0]]  <= done_slot;
+      accept_valid <= done_valid
+                      && !(dropped_valid && dropped_frame == done_frame && dropped_slot == done_slot)
+                      && !(deadline_now && same_slot(deadline_frame, deadline_slot, done_frame, done_slot));
+      accept_frame <= done_frame;
+      accept_slot  <= done_slot;
+
+      // Write the accepted event a cycle later, so that the decision drives
+      // one flop and not the enables of both entries
+      if (accept_valid) begin
+        weights_valid[accept_slot[0]] <= 1'b1;
+        weights_frame[accept_slot[0]] <= accept_frame;
+        weights_slot[accept_slot[0]]  <= accept_slot;
       end
     end
 
@@ -471,9 +492,11 @@ module symbol_buffer
       head_weights <= 1'b0;
       head_late    <= 1'b0;
     end else begin
-      head_weights <= weights_valid[head_tag.slot[0]]
-                      && weights_frame[head_tag.slot[0]] == head_tag.frame
-                      && weights_slot[head_tag.slot[0]] == head_tag.slot;
+      head_weights <= accept_valid && accept_slot[0] == head_tag.slot[0]
+                      ? same_slot(accept_frame, accept_slot, head_tag.frame, head_tag.slot)
+                      : weights_valid[head_tag.slot[0]]
+                        && same_slot(weights_frame[head_tag.slot[0]], weights_slot[head_tag.slot[0]],
+                                     head_tag.frame, head_tag.slot);
       head_late    <= dropped_valid
                       && same_slot(head_tag.frame, head_tag.slot, dropped_frame, dropped_slot);
     end
