@@ -137,6 +137,22 @@ Every unit now keeps its third out of context. The FFT's input valid now fans ou
 out of context is not timed. `fmax.py` judges every clock of a unit against
 the unit's one target, so control's datapath clock is judged at 82 MHz.
 
+## Symbol buffer after the full-image paths
+
+The worst datapath paths of the fourth routed result of variant A ran
+through the symbol buffer's deadline compare into the weights registers and
+through the equalizer's allocation shift. After commit 8ffe042 registered
+each of them, `python3 syn/ooc_all.py --units symbol_buffer --jobs 2` gave:
+
+| Unit top | Seed | Before (MHz) | After (MHz) | Worst path after |
+|---|---|---|---|---|
+| symbol_buffer | 1 | 173.40 | 171.56 | EBR output to register |
+| symbol_buffer | 2 | 166.56 | 178.13 | EBR output to register |
+
+Before the change, seed 2's worst path was the equalizer's `allocated`
+reset. Both seeds are now limited by the EBR read port (4.26 ns clock to
+output), so the difference on seed 1 is placement.
+
 ## Variant B
 
 Variant B was timed alone with `syn/ooc.sh` at 164 MHz on both its clocks,
