@@ -172,10 +172,10 @@ function under ``tests/model``.
      - The routed delay of every gray-pointer bit, in both directions, is
        bounded below the shorter of the two clock periods. Clock and reset
        plan carries the bound.
-     - ``syn/check_crossings.py`` on the routed variant-A image: every
-       gray-pointer bit of the shared FIFOs is within its bound. The same
-       run fails on crossings built outside the shared modules (README,
-       Known issues).
+     - ``syn/check_crossings.py``, run by the flow after routing: every
+       gray-pointer bit is within its bound, and every crossing of the
+       image matches a row of the crossing list, on all four seeds of both
+       images (worst gray-pointer bit 1.435 ns against 8.00 ns).
    * - 12
      - In variant A the DU sent its messages only on port 0. After port 0
        fails the messages have no defined path, so every later slot is

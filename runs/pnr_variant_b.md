@@ -7,7 +7,8 @@ side). Each run used the static placer, the floorplan rectangles of
 `syn/floorplan.py` (the variant rectangle takes variant B), the committed LPF
 and no allow-fail or allow-unconstrained option, and ended with the routed
 crossing check. `syn/check_shell.py a b` found the shell units of both
-images identical before the runs.
+images identical before the runs. The same check failed with 322 differing
+shell cells when image B was built with the timer changed by one constant.
 
 ## First routed result
 
