@@ -175,7 +175,7 @@ function under ``tests/model``.
      - ``syn/check_crossings.py``, run by the flow after routing: every
        gray-pointer bit is within its bound, and every crossing of the
        image matches a row of the crossing list, on all four seeds of both
-       images (worst gray-pointer bit 1.435 ns against 8.00 ns).
+       images (least gray-pointer slack 6.084 ns, seed 3 of variant B).
    * - 12
      - In variant A the DU sent its messages only on port 0. After port 0
        fails the messages have no defined path, so every later slot is
