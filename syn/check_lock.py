@@ -9,8 +9,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lock_files import (FABRIC, KINDS, LOCK_FOLDER, VARIANT, device_sites,  # noqa: E402
-                        floorplan_regions, inside, io_settings, json_keys, json_top, lock_exists, read_lock,
-                        region_of, released_units, site_location, unit_of)
+                        floorplan_regions, inside, io_settings, json_keys, json_top, lock_exists, read_assignment,
+                        read_lock, region_of, released_units, run_released, site_location, unit_of)
 
 SHOWN = 5
 RAM_PART = re.compile(r"^(.*)\$(DPRAM_COMB[0-3]|RAMW_BLOCK[01]|RAMW_SLICE)$")
@@ -228,20 +228,33 @@ def print_fill(image, regions, device):
         print(f"check_lock:   {name:12s}{row}")
 
 
-def released_report(report, image, locked, released, regions):
+# A released cell must lie in the rectangle that the floorplan gave it in
+# this run, which for a flip-flop fed straight by another region's LUT is
+# that LUT's rectangle
+def released_report(report, image, locked, released, regions, assignment):
     for unit in sorted(released):
         members = [key for key, owner in image.units.items() if owner == unit]
         moved = sum(1 for key in members if key in locked and locked[key][1] != image.sites.get(key))
         print(f"check_lock: unit {unit} released, {len(members)} cells, {moved} away from their lock sites")
-        outside = []
+        outside, unassigned, elsewhere = [], [], collections.Counter()
         for key in members:
             if image.type_of(key) not in FABRIC:
                 continue
-            region = region_of(key, regions)
+            region = assignment.get(image.by_key[key])
+            if region is None or region not in regions:
+                unassigned.append(key)
+                continue
+            if region != region_of(key, regions):
+                elsewhere[region] += 1
             place = site_location(image.sites[key])
-            if region is None or not inside(regions[region][1], place[0], place[1]):
-                outside.append(f"{key} on {image.sites[key]}")
-        report.fail(f"cells of released unit {unit} lie outside its rectangle in {image.label}", outside)
+            if not inside(regions[region][1], place[0], place[1]):
+                outside.append(f"{key} on {image.sites[key]}, {region} rectangle")
+        if elsewhere:
+            print(f"check_lock: unit {unit} has cells in other units' rectangles by the pairing rule: "
+                  + ", ".join(f"{count} in {region}" for region, count in sorted(elsewhere.items())))
+        report.fail(f"cells of released unit {unit} have no rectangle in the floorplan assignment of "
+                    f"{image.label}", unassigned)
+        report.fail(f"cells of released unit {unit} lie outside their rectangle in {image.label}", outside)
 
 
 def main():
@@ -289,17 +302,34 @@ def main():
             sys.exit("check_lock: give one routed run folder, and the other image's with --other")
         runs = [args.netlists[0]] + ([args.other] if args.other else [])
         images = [Image(short_label(run), os.path.join(run, "routed.json"), routed=True) for run in runs]
-        for image in images:
+
+        # judge each run by the units released when it was placed
+        run_units = [run_released(run) for run in runs]
+        if any(units != run_units[0] for units in run_units):
+            report.fail("the runs were placed with different units released: "
+                        + "; ".join(f"{short_label(run)} {', '.join(sorted(units)) or 'none'}"
+                                    for run, units in zip(runs, run_units)))
+        if os.environ.get("ULC_RELEASE") is not None and released != run_units[0]:
+            report.fail(f"ULC_RELEASE names {', '.join(sorted(released)) or 'no unit'}, but "
+                        f"{short_label(runs[0])} was placed with {', '.join(sorted(run_units[0])) or 'none'} released")
+        released = run_units[0]
+        if released:
+            print(f"check_lock: units released in these runs: {', '.join(sorted(released))}")
+        for run, image in zip(runs, images):
             shell = compare_entries(report, image, locked, released)
             compare_sites(report, image, sites, "the lock", [key for key in shell if key in sites])
             compare_settings(report, image.settings, image.label, locked_settings, "the lock")
-            released_report(report, image, locked, released, regions)
+            if released:
+                released_report(report, image, locked, released, regions,
+                                read_assignment(os.path.join(run, "regions.txt")))
             check_rectangles(report, image, regions)
             print(f"check_lock: {len(shell)} shell cells and {len(image.settings)} pins of {image.label} "
                   f"compared with the lock", flush=True)
         if len(images) == 2:
             first, second = images
-            shared = set(first.shell()) | set(second.shell())
+            # released units are placed by each image on its own
+            shared = {key for key in set(first.shell()) | set(second.shell())
+                      if (first.units.get(key) or second.units.get(key)) not in released}
             report.fail(f"shell cells only in {first.label}", [key for key in shared if key not in second.sites])
             report.fail(f"shell cells only in {second.label}", [key for key in shared if key not in first.sites])
             compare_sites(report, first, second.sites, second.label,

@@ -1,4 +1,5 @@
 # Floorplan regions, run by nextpnr-ecp5 --pre-place
+import os
 from collections import Counter
 
 # One rectangle per region, as (x0, y0, x1, y1) in device tiles, each with
@@ -140,6 +141,14 @@ for cell_name, cell in ctx.cells:
         crossing.append(f"{cell_name} ({own} to {other})")
 for entry in crossing:
     print(f"floorplan: moved with its driving LUT: {entry}")
+
+# Write the assignment for the lock placement and the routed lock check,
+# which judge a released cell by it
+assignment_path = os.environ.get("ULC_ASSIGNMENT")
+if assignment_path:
+    with open(assignment_path, "w") as handle:
+        for cell_name in sorted(assignment):
+            handle.write(f"{cell_name} {assignment[cell_name]}\n")
 
 demand = {name: Counter() for name in REGIONS}
 for cell_name, region in assignment.items():

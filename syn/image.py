@@ -202,6 +202,15 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
     if locked and not pack_only:
         os.environ["ULC_FLOORPLAN"] = floorplan or "syn/floorplan.py"
         command += ["--pre-place", "syn/lock_place.py", "--pre-route", "syn/lock_place.py"]
+
+        # record the units released from the lock and the floorplan's
+        # assignment, by which the lock check judges their cells
+        with open(os.path.join(run_dir, "released.txt"), "w") as handle:
+            handle.write(os.environ.get("ULC_RELEASE", "").strip() + "\n")
+        assignment = os.path.join(run_dir, "regions.txt")
+        if os.path.exists(assignment):
+            os.remove(assignment)
+        os.environ["ULC_ASSIGNMENT"] = assignment
     elif not locked:
         print(f"image: no shell lock in {lock_folder}, the shell is placed freely and not checked against one")
 
@@ -247,7 +256,11 @@ def main():
                         help="pre-place script with the unit rectangles, or none")
     parser.add_argument("--label", default="", help="suffix of the run folder")
     parser.add_argument("--router", default="router1", choices=["router1", "router2"])
+    parser.add_argument("--release", help="shell units placed again inside their rectangles, comma separated "
+                        "(default ULC_RELEASE)")
     args = parser.parse_args()
+    if args.release is not None:
+        os.environ["ULC_RELEASE"] = args.release
 
     # refuse to build on rectangles that differ from the locked floorplan
     if subprocess.run([sys.executable, os.path.join(ROOT, "syn", "check_floorplan.py")]).returncode:

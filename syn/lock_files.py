@@ -264,3 +264,46 @@ def device_sites():
     if len(sites) < 100000:
         raise SystemExit(f"lock: nextpnr listed only {len(sites)} sites")
     return sites
+
+
+# Region of every fabric cell as the floorplan assigned it in one run, the
+# pairing rule included, written by syn/floorplan.py to ULC_ASSIGNMENT
+def read_assignment(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"lock: no floorplan assignment {path}")
+    assignment = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").rsplit(" ", 1)
+            if len(fields) != 2 or not fields[0] or not fields[1]:
+                raise SystemExit(f"lock: {path}:{number}: unparsed line {line.strip()!r}")
+            assignment[fields[0]] = fields[1]
+    if not assignment:
+        raise SystemExit(f"lock: floorplan assignment {path} is empty")
+    return assignment
+
+
+# Rectangles whose every prefix belongs to a released unit. A unit that
+# shares a rectangle with a locked unit cannot be released alone, because
+# the locked cells moved onto their sites after placement would evict it.
+def released_regions(released, regions):
+    names, shared = [], []
+    for name, (prefixes, _) in regions.items():
+        owners = {unit for prefix in prefixes for unit, unit_prefixes in SHELL_INSTANCES.items()
+                  if prefix.startswith(tuple(unit_prefixes))}
+        if owners and owners <= set(released):
+            names.append(name)
+        elif owners & set(released):
+            shared.append(f"{name} holds {', '.join(sorted(owners - set(released)))} as well")
+    if shared:
+        raise SystemExit(f"lock: release every unit of a shared rectangle: {'; '.join(shared)}")
+    return names
+
+
+# Units released in a run, as recorded beside it by syn/image.py
+def run_released(run):
+    path = os.path.join(run, "released.txt")
+    if not os.path.exists(path):
+        raise SystemExit(f"lock: no {path}, so the units released in this run are unknown")
+    with open(path) as handle:
+        return released_units(handle.read().strip())

@@ -4,7 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lock_files import (FABRIC, LOCK_FOLDER, VARIANT, cell_keys, floorplan_regions,  # noqa: E402
-                        read_lock, region_of, released_units, unit_of)
+                        read_assignment, read_lock, region_of, released_regions, released_units, unit_of)
 
 folder = os.environ.get("ULC_LOCK", LOCK_FOLDER)
 released = released_units()
@@ -29,6 +29,29 @@ def net_of(cell, port):
 
 
 BLOCKS = {"DP16KD", "MULT18X18D", "ALU54B"}
+
+
+def clustered(cell):
+    if cell.type == "TRELLIS_RAMW":
+        return True
+    if cell.type == "TRELLIS_COMB":
+        return "MODE" in cell.params and str(cell.params["MODE"]) in ("CCU2", "DPRAM", "RAMW")
+    return False
+
+
+def inside_box(box, loc):
+    x0, y0, x1, y1 = box
+    return x0 <= loc.x <= x1 and y0 <= loc.y <= y1
+
+
+# A released cell is judged by the rectangle that the floorplan gave it
+open_regions = released_regions(released, regions) if released else []
+assignment = {}
+if released:
+    assignment_path = os.environ.get("ULC_ASSIGNMENT")
+    if not assignment_path:
+        raise RuntimeError("lock: units are released but ULC_ASSIGNMENT names no floorplan assignment")
+    assignment = read_assignment(assignment_path)
 
 # Name every cell as the lock does
 names, carry_in, carry_out, types = [], {}, {}, {}
@@ -109,22 +132,33 @@ if stage == "pre-place":
         if current is not None and current != site:
             errors.append(f"{keys[name]} is on {current} before placement, the lock has {site}")
 
-    # Carry feed cells carry no unit prefix, so constrain them by their key
+    # Released units keep the rectangles that the floorplan gave their cells
     for unit, members in placed_again.items():
-        loose = 0
-        for name, key in members:
-            if types[name] not in FABRIC:
-                continue
-            region = region_of(key, regions)
-            if region is None:
-                loose += 1
-            elif region_of(name, regions) is None:
-                ctx.constrainCellToRegion(name, region)
+        loose = [key for name, key in members if types[name] in FABRIC and name not in assignment]
         if loose:
-            errors.append(f"released unit {unit} has {loose} fabric cells without a rectangle, "
-                          f"so it cannot be placed again inside its own region")
+            errors.append(f"released unit {unit} has {len(loose)} fabric cells that the floorplan gave "
+                          f"no rectangle, first {sorted(loose)[:3]}")
         else:
             print(f"lock: unit {unit} released, {len(members)} cells placed again in their rectangles")
+
+    # Bind now every locked cell that lies inside a released rectangle, so
+    # that the placer fills the rest of the tile around it
+    early = 0
+    for name, site in shell.items():
+        loc = ctx.getBelLocation(site)
+        if types[name] not in FABRIC or not any(inside_box(regions[region][1], loc) for region in open_regions):
+            continue
+        if clustered(ctx.cells[name]):
+            errors.append(f"{keys[name]} is locked inside released rectangle on {site} and belongs to a "
+                          f"carry chain or RAM, which the placer does not keep")
+        elif not ctx.checkBelAvail(site):
+            errors.append(f"{keys[name]} is locked to {site}, already taken")
+        else:
+            ctx.bindBel(site, ctx.cells[name], STRENGTH_LOCKED)
+            early += 1
+    if released:
+        print(f"lock: {early} locked cells inside the released rectangles {', '.join(open_regions)} "
+              f"bound before placement")
     if errors:
         stop()
 
@@ -176,12 +210,6 @@ else:
         ctx.bindBel(site, cell, STRENGTH_LOCKED)
 
     # place each displaced cell on the nearest free valid site inside its rectangle
-    def clustered(cell):
-        if cell.type == "TRELLIS_RAMW":
-            return True
-        if cell.type == "TRELLIS_COMB":
-            return "MODE" in cell.params and str(cell.params["MODE"]) in ("CCU2", "DPRAM", "RAMW")
-        return False
 
     sites_of_type, tile_sites = {}, {}
     for site, site_type in site_types.items():
@@ -194,7 +222,7 @@ else:
         if clustered(cell):
             errors.append(f"{name} sits on or beside locked site {old_site} and belongs to a carry chain or RAM")
             return
-        region = region_of(keys[name], regions)
+        region = assignment.get(name) or region_of(keys[name], regions)
         x0, y0, x1, y1 = regions[region][1] if region else (0, 0, 10 ** 6, 10 ** 6)
         origin = ctx.getBelLocation(old_site)
         choices = sorted((abs(x - origin.x) + abs(y - origin.y), site) for x, y, site in sites_of_type[cell.type]

@@ -6,8 +6,9 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from lock_files import (FABRIC, LOCK_FOLDER, PINS, ROOT, VARIANT, floorplan_regions, inside,  # noqa: E402
-                        io_settings, json_keys, json_top, site_location, unit_of, write_lock)
+from lock_files import (FABRIC, LOCK_FOLDER, PINS, ROOT, VARIANT, floorplan_regions, header,  # noqa: E402
+                        inside, io_settings, json_keys, json_top, read_lock, released_units, site_location,
+                        unit_of, write_lock)
 
 
 def main():
@@ -17,7 +18,10 @@ def main():
     parser.add_argument("--strays", choices=["fail", "skip"], default="fail",
                         help="skip cells outside every unit, for trial locks only")
     parser.add_argument("--floorplan", default="syn/floorplan.py")
+    parser.add_argument("--units", help="write only these shell units again, comma separated, and require "
+                        "every other unit and the pin settings to match the lock")
     args = parser.parse_args()
+    only = released_units(args.units) if args.units else None
 
     # read the routed netlist
     routed = os.path.join(args.run, "routed.json")
@@ -81,6 +85,9 @@ def main():
     settings = io_settings(cells)
     run = os.path.relpath(os.path.abspath(args.run), ROOT)
     command = f"python3 syn/lock_write.py {run}"
+    if only:
+        write_units(args, sites, settings, only, command + f" --units {','.join(sorted(only))}", run)
+        return
     if args.lock != LOCK_FOLDER:
         command += f" --lock {args.lock}"
     if args.strays != "fail":
@@ -92,6 +99,44 @@ def main():
         print(f"lock_write: {unit:12s} {len(sites[unit]):6d} cells")
     print(f"lock_write: {sum(len(entries) for entries in sites.values())} shell cells and "
           f"{len(settings)} pins written to {args.lock}")
+
+
+# Write the named units again and leave every other lock file as it is,
+# which the run must match exactly
+def write_units(args, sites, settings, only, command, run):
+    locked, locked_settings, problems = read_lock(args.lock)
+    failures = list(problems)
+    kept = {}
+    for key, (unit, site) in locked.items():
+        if unit not in only:
+            kept.setdefault(unit, {})[key] = site
+    for unit in sorted(set(kept) | set(sites)):
+        if unit in only:
+            continue
+        now, before = sites.get(unit, {}), kept.get(unit, {})
+        moved = [key for key in set(now) | set(before) if now.get(key) != before.get(key)]
+        if moved:
+            failures.append(f"unit {unit} is not released and {len(moved)} of its cells differ from the lock, "
+                            f"first {sorted(moved)[:3]}")
+    if settings != locked_settings:
+        changed = sorted(port for port in set(settings) | set(locked_settings)
+                         if settings.get(port) != locked_settings.get(port))
+        failures.append(f"pin settings differ from the lock on {len(changed)} pins, first {changed[:3]}")
+    for unit in sorted(only):
+        if unit not in sites:
+            failures.append(f"released unit {unit} has no cell in {run}")
+    if failures:
+        for failure in failures:
+            print(f"lock_write: {failure}")
+        sys.exit("lock_write: FAIL, no lock written")
+    for unit in sorted(only):
+        with open(os.path.join(args.lock, f"{unit}.sites"), "w") as handle:
+            handle.write(header(unit, command, f"the routed netlist in {run}"))
+            for key in sorted(sites[unit]):
+                handle.write(f"{key} {sites[unit][key]}\n")
+        print(f"lock_write: {unit:12s} {len(sites[unit]):6d} cells written again")
+    print(f"lock_write: {len(only)} units written to {args.lock}, every other unit and the pin settings "
+          f"unchanged")
 
 
 if __name__ == "__main__":
