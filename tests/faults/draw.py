@@ -30,6 +30,12 @@ LOCK_POOLS = {
     "io-setting": ("change I/O setting", ["lock"]),
     "lock-delete": ("delete lock entry", ["lock"]),
 }
+
+# The released-unit row narrows one side of a released unit's rectangle, so
+# that the routed lock check must find its cells on the lost edge
+FLOORPLAN = "syn/floorplan.py"
+RELEASE_POOL = ("release-region", "narrow a rectangle by one", ["lock-released"])
+RELEASED_UNIT = "control"
 IO_SETTINGS = {"SLEWRATE": ["FAST", "SLOW"], "PULLMODE": ["UP", "DOWN", "NONE"], "OPENDRAIN": ["ON", "OFF"]}
 
 KEYWORDS = {
@@ -569,6 +575,22 @@ def lock_candidates(commit, pool, taken):
     return lines
 
 
+def release_candidates(commit, taken):
+    raw = committed(commit, FLOORPLAN).split("\n")
+    lines = []
+    for index, line in enumerate(raw):
+        found = re.match(rf'\s*"{RELEASED_UNIT}":.*\((\d+), (\d+), (\d+), (\d+)\)\),', line)
+        if not found or (FLOORPLAN, line.strip()) in taken:
+            continue
+        sites = []
+        for side in range(4):
+            value = int(found.group(side + 1))
+            narrowed = value + 1 if side < 2 else value - 1
+            sites.append((RELEASE_POOL[1], found.start(side + 1), found.end(side + 1), [str(narrowed)]))
+        lines.append((FLOORPLAN, index, raw, sites, RELEASE_POOL[2]))
+    return lines
+
+
 def neighbour(raw, index, step):
     place = index + step
     while 0 <= place < len(raw):
@@ -583,6 +605,8 @@ def draw_row(number, commit, pool, taken, folders=RTL_FOLDERS):
     generator = random.Random(SEED * 1000 + number)
     if pool in LOCK_POOLS:
         lines = lock_candidates(commit, pool, taken)
+    elif pool == RELEASE_POOL[0]:
+        lines = release_candidates(commit, taken)
     else:
         lines = candidates(commit, pool, taken, folders)
     if not lines:
@@ -612,6 +636,9 @@ def main():
     parser.add_argument("--lock", action="store_true",
                         help="draw one row each of a moved lock entry, a changed I/O setting and a deleted "
                              "lock entry, and list the packed-image ones in ci")
+    parser.add_argument("--release", action="store_true",
+                        help=f"draw one row that narrows the rectangle of the released unit {RELEASED_UNIT}, "
+                             "checked on a routed run with that unit released")
     parser.add_argument("--commit", default="HEAD")
     parser.add_argument("--dry-run", action="store_true")
     parser.add_argument("--table", type=Path, default=TABLE)
@@ -631,6 +658,8 @@ def main():
     pools = [("rtl", args.rtl), ("flow", args.flow)]
     if args.lock:
         pools += [(pool, 1) for pool in LOCK_POOLS]
+    if args.release:
+        pools.append((RELEASE_POOL[0], 1))
     for pool, count in pools:
         for _ in range(count):
             number = max((row["id"] for row in rows), default=0) + 1

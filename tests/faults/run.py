@@ -21,6 +21,9 @@ TIME_LIMIT = 900
 # A routed run placed from the committed lock, for the lock rows that need one
 ROUTED_RUN = Path(os.environ.get("ULC_ROUTED_RUN", ROOT / "build" / "syn" / "a" / "seed1"))
 
+# A routed run with control and the units sharing its rectangle released
+RELEASED_RUN = Path(os.environ.get("ULC_RELEASED_RUN", ROOT / "build" / "syn" / "a" / "seed1_rel"))
+
 CASE = re.compile(r"\bcase (.+?): (passed|FAILED)")
 SUMMARY = re.compile(r"^unit (\S+): \d+ passed, \d+ failed$")
 MESSAGE = re.compile(r"^(?:\S+ run|\w+): (FAIL\b.*|.*compile failed|no summary line.*|missing .*)$")
@@ -58,6 +61,8 @@ def command_of(check, work):
     if check == "lock-routed":
         return [sys.executable, "syn/check_lock.py", "routed",
                 str(ROUTED_RUN)], {}
+    if check == "lock-released":
+        return [sys.executable, "syn/check_lock.py", "routed", str(RELEASED_RUN)], {}
     raise SystemExit(f"faults: unknown check {check}")
 
 
