@@ -2,6 +2,7 @@
 # Top-level stimulus generator
 
 import argparse
+import copy
 import sys
 from collections import Counter
 from pathlib import Path
@@ -160,6 +161,71 @@ CASES_FRAME = {
     'full_frame_b': {'scenario': 'top_full_frame_b', 'frame_report': True},
 }
 CASES.update(CASES_FRAME)
+
+
+def cp_middle(symbol, ext_cp):
+    # Middle sample of a symbol's cyclic prefix, 144 or 512 samples long
+    start = symbol_end_sample(symbol - 1, ext_cp) if symbol else 0
+    return start + (256 if ext_cp else 72)
+
+
+# The DMRS symbol's FFT output completes 1,472 datapath cycles earlier in
+# extended CP, because its last sample comes 1,104 samples earlier and the
+# FFT takes 2,944 cycles longer (Specification, Latency budgets). The
+# estimator's pass, which starts there, moves by as much.
+EXT_PASS_EARLIER_US = (4 * 1104 - (12341 - 9397)) / 122.88
+
+
+def extended(name, **changes):
+    # Copy a normal-CP case into extended CP, replacing or merging its settings
+    case = copy.deepcopy(CASES[name])
+    case['overrides'] = dict(case.get('overrides', {}), ext_cp=True)
+    for key, value in changes.items():
+        if isinstance(value, dict) and isinstance(case.get(key), dict):
+            value = dict(case[key], **value)
+        case[key] = value
+    return case
+
+
+# The same cases in extended CP. A reset or loss placed in a cyclic prefix or
+# in the DMRS symbol of the normal layout is moved to the same place in the
+# extended one (Specification, Slot and symbol timing).
+CASES_EXT = {
+    'short_a_ext': extended('short_a'),
+    'short_b_ext': extended('short_b'),
+    'three_slots_a_ext': extended('three_slots_a'),
+    'three_slots_b_ext': extended('three_slots_b'),
+    'full_frame_a_ext': extended('full_frame_a'),
+    'full_frame_b_ext': extended('full_frame_b'),
+    'link_clock_loss_ext': extended('link_clock_loss', outage={'sample': 6656, 'declare_cycles': 10}),
+    'link_short_loss_ext': extended('link_short_loss', outage={'sample': cp_middle(2, True)}),
+    'link_clock_loss_b_ext': extended('link_clock_loss_b', outage={'sample': cp_middle(1, True)}),
+    'reset_link_l_ext': extended('reset_link_l', reset={'sample': cp_middle(1, True)}),
+    'reset_link_r_ext': extended('reset_link_r', reset={'sample': cp_middle(4, True)}),
+    'reset_datapath_ext': extended('reset_datapath'),
+    'reset_solver_ext': extended('reset_solver', reset={'us': 205.0}),
+    'reset_tx_ext': extended('reset_tx'),
+    'reset_rx0_ext': extended('reset_rx0'),
+    'reset_rx1_ext': extended('reset_rx1'),
+    'reset_board_ext': extended('reset_board'),
+    'reset_link_l_b_ext': extended('reset_link_l_b', reset={'sample': cp_middle(1, True)}),
+    'reset_link_r_b_ext': extended('reset_link_r_b', reset={'sample': cp_middle(4, True)}),
+    'reset_datapath_b_ext': extended('reset_datapath_b'),
+    'reset_solver_b_ext': extended('reset_solver_b', reset={'us': 205.0}),
+    'reset_tx_b_ext': extended('reset_tx_b'),
+    'reset_rx0_b_ext': extended('reset_rx0_b'),
+    'reset_rx1_b_ext': extended('reset_rx1_b'),
+    'reset_board_b_ext': extended('reset_board_b'),
+    'solver_reset_mid_slot_ext': extended('solver_reset_mid_slot',
+                                          reset={'us': 366.0 - EXT_PASS_EARLIER_US,
+                                                 'clear_us': 372.2128 - EXT_PASS_EARLIER_US}),
+    'late_weights_ext': extended('late_weights', hold_done_us=420.5),
+    'failover_silent_ext': extended('failover_silent'),
+    'failover_link_down_ext': extended('failover_link_down'),
+    'message_bad_fcs_ext': extended('message_bad_fcs'),
+    'message_bad_fcs_b_ext': extended('message_bad_fcs_b'),
+}
+CASES.update(CASES_EXT)
 
 # SOFT_RESET bits
 DOMAIN_BITS = {'link_l': 0, 'link_r': 1, 'datapath': 2, 'solver': 3, 'tx': 4, 'rx0': 5, 'rx1': 6}
@@ -353,8 +419,10 @@ def run_model_b(scenario, case):
 
 
 # Variant B timing from Specification (Latency): 2.34 us to the FFT, 76.5 us
-# of FFT and 10.6 us to assemble the first half band, then 11.4 us per frame
-B_FIRST_FRAME_US = 2.34 + 76.5 + 10.6
+# of FFT (100.4 us in extended CP) and 10.6 us to assemble the first half
+# band, then 11.4 us per frame
+FFT_US = {False: 76.5, True: 100.4}
+B_FIRST_FRAME_US = {ext_cp: 2.34 + fft + 10.6 for ext_cp, fft in FFT_US.items()}
 FRAME_US = 11.4
 LATENCY_LIMIT_US = LIMITS['latency_limit_us']
 LOAD_LIMIT = LIMITS['load_limit_percent'] / 100
@@ -408,7 +476,7 @@ def check_variant_b(name, scenario, case, result, slot_us, index_of):
         k = index_of[(frame, slot)]
         for sym in sorted(set(symbols)):
             last = slot_us[k] + symbol_end_sample(sym, config['ext_cp']) / 30.72
-            start = max(last + B_FIRST_FRAME_US, free)
+            start = max(last + B_FIRST_FRAME_US[config['ext_cp']], free)
             free = start + symbols.count(sym) * FRAME_US
             spans.append((start, free))
             worst_latency = max(worst_latency, free - last)
@@ -429,9 +497,10 @@ def reader_time(slot_start, sample):
     return slot_start + READ_ORIGIN_PS + sample * SAMPLE_PS
 
 
-# Symbol 0 has left by the deadline plus 10.6 us of assembly and 45.6 us on
-# the wire when the weights come at the deadline (Specification, Latency)
-SYMBOL0_LEFT_US = 466.5
+# Symbol 0 has left by the deadline (410 us, or 421 us in extended CP) plus
+# 10.9 us of assembly and 45.6 us on the wire when the weights come at the
+# deadline (Specification, Latency)
+SYMBOL0_LEFT_US = {False: 466.5, True: 477.5}
 
 # Control takes one byte of a committed fragment per control cycle. On the
 # RTL it completes a message the last fragment's payload plus about 16 cycles
@@ -446,7 +515,7 @@ def review_schedule(name, case, scenario, deliveries, settings, slot_ps, first_s
     if 'hold_done_us' in case:
         hold = int(case['hold_done_us'] * PS_PER_US)
         settings['hold_done'] = ','.join(f'{int(start)}:{int(start) + hold}' for start in slot_ps)
-        settings['symbol0_limit_us'] = SYMBOL0_LEFT_US
+        settings['symbol0_limit_us'] = SYMBOL0_LEFT_US[scenario.config['ext_cp']]
         print(f'gen {name}: done event held until {case["hold_done_us"]} us into every slot', flush=True)
 
     # Keep one side out for the whole run, as its marked word comes too late
@@ -575,7 +644,7 @@ def write_sinr_reference(name, case, scenario, result, out, times, first_scenari
 
 # From a symbol's last sample at the reader to its last beat at the beam
 # reorder: the FFT of Specification (Latency) and the combiner's 17 cycles
-B_REORDER_US = 76.5 + 17 * CYCLE_PS / PS_PER_US
+B_REORDER_US = {ext_cp: fft + 17 * CYCLE_PS / PS_PER_US for ext_cp, fft in FFT_US.items()}
 
 
 def planned_b_schedule(name, case, scenario, deliveries, keep_ports, settings, events, adjust, slot_ps,
@@ -589,7 +658,7 @@ def planned_b_schedule(name, case, scenario, deliveries, keep_ports, settings, e
     if stall:
         k = first_scenario + stall['slot']
         last = reader_time(slot_ps[k], symbol_end_sample(stall['symbol'], config['ext_cp']) - 1)
-        start = int(last + (B_REORDER_US - 2.0) * PS_PER_US)
+        start = int(last + (B_REORDER_US[config['ext_cp']] - 2.0) * PS_PER_US)
         end = start + int(stall['us'] * PS_PER_US)
         settings['hold_ready1'] = f'{start}:{end}'
         settings['renumber'] = 1
@@ -807,6 +876,12 @@ def planned_schedule(name, case, deliveries, settings, events, extra_reads, adju
     extra_reads.append((0x240, 1, 0xFFFFFFFF))
 
 
+# A solver reset written from here on meets the estimator's pass, which
+# starts when the DMRS symbol's FFT output is complete, at 364.7 us or
+# 352.7 us into the slot (Specification, Latency)
+SOLVER_CUT_US = {False: 360.0, True: 348.0}
+
+
 # From the start of the write that clears SOFT_RESET.datapath to the
 # datapath's release, as run on the RTL. A write started this long before a
 # slot edge releases the datapath on that edge, whose slot_sync pulse then
@@ -1007,7 +1082,7 @@ def main():
                 settings['sync_at_release'] = k + 1
                 case['refused'] = index
         elif domain == 'solver':
-            if reset['us'] > 360.0:
+            if reset['us'] > SOLVER_CUT_US[config['ext_cp']]:
                 case['dropped_slots'] = (index,)
                 case['covariance_reset'] = index + 1
                 case['deadline_drops'] = 1
