@@ -222,7 +222,10 @@ CASES_EXT = {
     'late_weights_ext': extended('late_weights', hold_done_us=420.5),
     'failover_silent_ext': extended('failover_silent'),
     'failover_link_down_ext': extended('failover_link_down'),
+    'message_worst_case_schedule_ext': extended('message_worst_case_schedule'),
     'message_bad_fcs_ext': extended('message_bad_fcs'),
+    'message_back_to_back_ext': extended('message_back_to_back'),
+    'message_at_boundary_ext': extended('message_at_boundary'),
     'message_bad_fcs_b_ext': extended('message_bad_fcs_b'),
 }
 CASES.update(CASES_EXT)

@@ -10,7 +10,7 @@ main() {
     root=$(cd "$(dirname "$0")/../.." && pwd)
 
     # Named sets run one case after another and fail if any case fails
-    ci_cases=(short_a link_short_loss reset_solver message_bad_fcs failover_link_down link_clock_wander short_a_ext)
+    ci_cases=(short_a link_short_loss reset_solver message_bad_fcs failover_link_down link_clock_wander)
     full_cases=(short_a three_slots_a frame_wrap_a link_clock_loss link_short_loss reset_link_l reset_datapath
         reset_solver reset_tx reset_rx0 reset_rx0_mid_frame solver_reset_mid_slot reset_link_r reset_rx1
         reset_board reset_board_mid_transfer reset_ref_lock failover_silent failover_link_down
@@ -19,14 +19,18 @@ main() {
         reset_datapath_during_copy slot_sync_step slot_sync_glitch
         short_b three_slots_b frame_wrap_b link_clock_loss_b message_bad_fcs_b port_link_down_b
         reset_link_l_b reset_link_r_b reset_datapath_b reset_solver_b reset_tx_b reset_rx0_b reset_rx1_b reset_board_b
-        b_reorder_overrun b_beam_disagree b_port0_link_down full_frame_a full_frame_b
-        short_a_ext three_slots_a_ext link_clock_loss_ext link_short_loss_ext reset_link_l_ext reset_link_r_ext
-        reset_datapath_ext reset_solver_ext solver_reset_mid_slot_ext reset_tx_ext reset_rx0_ext reset_rx1_ext
-        reset_board_ext late_weights_ext failover_silent_ext failover_link_down_ext message_bad_fcs_ext
+        b_reorder_overrun b_beam_disagree b_port0_link_down full_frame_a full_frame_b)
+
+    # Extended CP
+    ext_cases=(short_a_ext three_slots_a_ext link_clock_loss_ext link_short_loss_ext reset_link_l_ext
+        reset_link_r_ext reset_datapath_ext reset_solver_ext solver_reset_mid_slot_ext reset_tx_ext reset_rx0_ext
+        reset_rx1_ext reset_board_ext late_weights_ext failover_silent_ext failover_link_down_ext
+        message_worst_case_schedule_ext message_bad_fcs_ext message_back_to_back_ext message_at_boundary_ext
         short_b_ext three_slots_b_ext link_clock_loss_b_ext reset_link_l_b_ext reset_link_r_b_ext
         reset_datapath_b_ext reset_solver_b_ext reset_tx_b_ext reset_rx0_b_ext reset_rx1_b_ext reset_board_b_ext
         message_bad_fcs_b_ext full_frame_a_ext full_frame_b_ext)
-    ci_b_cases=(short_b short_b_ext)
+    full_cases+=("${ext_cases[@]}")
+    ci_b_cases=(short_b)
     if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
         case $case_name in
             ci) cases=("${ci_cases[@]}") ;;
