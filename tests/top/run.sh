@@ -20,6 +20,16 @@ main() {
         short_b three_slots_b frame_wrap_b link_clock_loss_b message_bad_fcs_b port_link_down_b
         reset_link_l_b reset_link_r_b reset_datapath_b reset_solver_b reset_tx_b reset_rx0_b reset_rx1_b reset_board_b
         b_reorder_overrun b_beam_disagree b_port0_link_down full_frame_a full_frame_b)
+
+    # Extended CP
+    ext_cases=(short_a_ext three_slots_a_ext link_clock_loss_ext link_short_loss_ext reset_link_l_ext
+        reset_link_r_ext reset_datapath_ext reset_solver_ext solver_reset_mid_slot_ext reset_tx_ext reset_rx0_ext
+        reset_rx1_ext reset_board_ext late_weights_ext failover_silent_ext failover_link_down_ext
+        message_worst_case_schedule_ext message_bad_fcs_ext message_back_to_back_ext message_at_boundary_ext
+        short_b_ext three_slots_b_ext link_clock_loss_b_ext reset_link_l_b_ext reset_link_r_b_ext
+        reset_datapath_b_ext reset_solver_b_ext reset_tx_b_ext reset_rx0_b_ext reset_rx1_b_ext reset_board_b_ext
+        message_bad_fcs_b_ext full_frame_a_ext full_frame_b_ext)
+    full_cases+=("${ext_cases[@]}")
     ci_b_cases=(short_b)
     if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
         case $case_name in
