@@ -762,3 +762,44 @@ function under ``tests/model``.
        the timer), and stops the run on such a pair across the variant
        boundary.
      - Every place and route of both images (``runs/shell_lock.md``).
+   * - 55
+     - Control's rectangle also holds 40 locked cells of units that stay
+       locked (34 of the clock and reset unit, five QSPI and MDIO tristate
+       inverters, one timer flip-flop) over 22 tiles. With control released,
+       the placer fills those tiles, and the move of the locked cells before
+       routing evicts control's carry chains and distributed RAMs, so only
+       about 1 % of runs would pass.
+     - high
+     - The clock and reset unit is released with control, since it shares
+       control's rectangle. The locked cells left inside a released
+       rectangle are bound before placement. The release path is run on the
+       unchanged RTL before any change is placed.
+     - ``runs/release_path.md``: front end, control, timer and clock and
+       reset unit released on the unchanged RTL, seeds 1 to 4 of both
+       images, every clock met with hold, crossing and lock checks passed.
+   * - 56
+     - Four control flip-flops fed straight by LUTs of other regions are
+       placed in the link and fronthaul rectangles by the pairing rule, but
+       the routed lock check judged a released cell by its name prefix, so
+       it would fail on every seed once control is released.
+     - medium
+     - The floorplan writes each cell's region, the pairing rule included,
+       and both the placement script and the routed lock check judge a
+       released cell by that assignment.
+     - ``runs/release_path.md`` (the lock check reports the paired cells and
+       passes on all eight runs), and planted-fault row 30, which narrows
+       control's rectangle by one column and is caught.
+   * - 57
+     - The plan counted the radio timer under control, but the lock keeps it
+       as a unit of its own with its own rectangle and lock file. Releasing
+       only the front end and control stops the run before placement if the
+       timer's netlist changes.
+     - low
+     - The release names the lock units it frees (front end, control, timer,
+       clock and reset unit), and every lock unit whose netlist changes is
+       released. ``syn/lock_write.py --units`` rewrites only the named units
+       and fails if any other unit's sites or pin settings differ from the
+       lock.
+     - ``runs/release_path.md`` lists the released lock units. The lock
+       rewrite and its diff belong to the extended CP re-placement, which
+       has not been run (Known issues).

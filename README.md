@@ -88,11 +88,11 @@ locked shell, every top-level case instrumented for line coverage, the
 netlist and four-state runs and the checks of CI. On this 15-core machine
 the stages that finished took at most 36 minutes each (a netlist smoke test,
 mostly its simulator build; the slowest routed seed took 31.5 minutes), so a
-run from an empty build folder takes about 50 minutes, except that variant
-A's seed 3, which does not finish routing, holds the run until its stage
-limit of 150 minutes unless it is stopped. The model figures come from commit f2314cb
-(`runs/model_targets.md`). `.ci/run` passed in a clean clone of commit
-1db085b in about 13 minutes.
+run from an empty build folder takes about 50 minutes, plus the 34 minutes
+that variant A's seed 3 needs to finish routing (see Known issues). The
+model figures come from commit f2314cb (`runs/model_targets.md`). The
+release path and the extended CP figures come from later runs named in
+their rows. `.ci/run` passed in a clean clone of commit 68df775.
 
 | Target | State |
 |---|---|
@@ -105,7 +105,7 @@ limit of 150 minutes unless it is stopped. The model figures come from commit f2
 | Symbol latency under 400 µs | met: variant A at most 369.8 µs, and 394.0 µs with the done event held to 0.5 µs before the deadline (`late_weights`); variant B at most 135.6 µs, and 222.9 µs with a framer stalled into a reorder overrun (`b_reorder_overrun`); a full 10 ms frame at 100 RBs gives 369.8 µs and 135.6 µs (`full_frame_a`, `full_frame_b`) |
 | Port load under 65 % | met: variant A at most 54.7 % of the active port; variant B 63.8 % of each port in every 1 ms of a full frame, 1.2 points from the limit |
 | Failover within one subframe | met: 787.8 µs with port 0 silent and its PHY up (`failover_silent`), 257.1 µs with port 0's link down (`failover_link_down`) |
-| Every clock met, hold too, on the committed seed and one other | met on the locked shell: variant A seeds 1, 2 and 4 (datapath 153.59, 155.01 and 141.68 MHz), seed 3 stopped routing with 120 arcs left and is a miss; variant B seeds 1 to 4 (datapath 159.67, 160.90, 147.47 and 159.24 MHz); no hold violation on any routed seed (release run, `runs/release_1.0.md`) |
+| Every clock met, hold too, on the committed seed and one other | met on the locked shell: variant A seeds 1, 2 and 4 (datapath 153.59, 155.01 and 141.68 MHz); seed 3, stopped in the release run, met every clock when left to finish (datapath 147.49 MHz, a run of seed 3 alone from the release 1.0 netlists, Known issues); variant B seeds 1 to 4 (datapath 159.67, 160.90, 147.47 and 159.24 MHz); no hold violation on any routed seed (release run, `runs/release_1.0.md`) |
 | Routed clock crossings within their bounds | met on every routed seed of both images (`syn/check_crossings.py`) |
 | One shell placement for both images | met: `syn/lock/` holds every shell cell's site and every pin's I/O settings, taken from variant A seed 3 of the unlocked final shell; every routed seed of both images matches it and the other image (`syn/check_lock.py`, `runs/shell_lock.md`) |
 | Both images with one shell netlist, no cell outside the shell units and the variant | met, `syn/check_shell.py a b` and the packed-netlist lock check in CI |
@@ -114,7 +114,10 @@ limit of 150 minutes unless it is stopped. The model figures come from commit f2
 | Line coverage of the RTL by the top-level testbench, 90 % | met: 96.4 % (4,114 of 4,268 lines) over the 49 cases, no unit under 93 % (release run) |
 | Netlist smoke test | met: the joined netlist of each image in the top-level harness, every frame bit exact with the model (`short_a`, `short_b`), the checks that need probes reported as not run (release run) |
 | Four-state run after each reset (Icarus) | met for both images: no X or Z on an output pin and no unknown valid, enable or state register after any of 11 resets (release run) |
-| Extended cyclic prefix | not started |
+| Release path: front end, control, timer and clock and reset unit placed again inside their rectangles, every other shell cell locked | met on the release 1.0 RTL: seeds 1 to 4 of both images meet every clock with hold, crossing and lock checks passed on every seed, and planted-fault row 30 (control's rectangle narrowed) is caught (`runs/release_path.md`, scripts of commit f6ad25f) |
+| Extended cyclic prefix, constant, at the pins | 32 of 34 top-level cases pass bit exact in extended CP (run of each case in `tests/top/run.sh`'s extended CP list on commit 68df775); `link_clock_loss_ext` and `reset_tx_ext` fail (Known issues) |
+| Symbol latency, port load and failover in extended CP | met in the 32 passing cases: variant A at most 346.34 µs, and 393.50 µs with the done event held to just before the 421 µs deadline (`late_weights_ext`); variant B at most 159.02 µs; load at most 45.60 % (A) and 54.72 % (B); failover 775.79 µs with port 0 silent and 245.13 µs with its link down (same run) |
+| Extended cyclic prefix, release 1.1 | open: mode changes in mid-traffic, the model targets in extended CP, the re-placement of the released units on new netlists, the rewritten lock, VERSION 1.1 and the release run are not done (Known issues) |
 
 ## Known issues
 
@@ -135,17 +138,35 @@ limit of 150 minutes unless it is stopped. The model figures come from commit f2
   distributed RAMs, so `syn/lock_place.py` binds only block RAMs and
   multipliers before placement and moves the rest before routing. The
   variant is therefore placed against the placer's own shell, and a
-  variant cell or constant driver found on a locked site is moved. Releasing
-  one shell unit into its region has been run only on its error paths.
-- Variant A's seed 3 does not finish routing on the locked shell: in the
-  second release pass router1 was left with 120 arcs and cleared none of
-  them in its last 17 minutes before it was stopped at 47.7 minutes, and the
-  third pass reached the same iteration with the same 120 arcs and was
-  stopped there. Seeds
-  1, 2 and 4 meet every clock, so the image closes under the rule of the
-  committed seed and one other, and seed 3 is reported as a miss. Its cause
-  was not looked into. The release run gives a place and route stage 150
-  minutes before it stops it.
+  variant cell or constant driver found on a locked site is moved. A
+  released unit is placed by the placer inside its rectangle
+  (`runs/release_path.md`).
+- Variant A's seed 3 is slow to route on the locked shell, and the release
+  1.0 record reports it as a miss because its passes were stopped before
+  the router's next progress line. Left to finish from the release 1.0
+  netlists, it routed and passed every check: nextpnr 2,037 s, router1
+  1,639.85 s, of which the last 1,164 iterations (about 1,100 s) cleared the
+  last 120 arcs; datapath 147.49 MHz, solver 126.06, control 103.86, tx
+  144.11, link L 159.13, link R 146.52, rx0 160.62, rx1 172.56, no hold
+  violation, crossing and lock checks passed. Where those arcs lie and why
+  router1 spends so long on them was not found. With the front end,
+  control, timer and clock and reset unit released, the same seed spent
+  297.93 s in router1 (`runs/release_path.md`), which points at, but does
+  not show, the move of the shell after placement. The release script
+  still stops a place and route stage at 150 minutes and does not report
+  router time per seed.
+- Extended CP: `link_clock_loss_ext` fails 25 of its frame comparisons in
+  the slot after the loss (port 0 frames 20 to 27 onward differ from the
+  model within the payload), and `reset_tx_ext` fails its first-cycle
+  access check (no transfer offered in the first cycle after the tx reset).
+  Both cases take their loss and reset times unchanged from the normal-CP
+  cases, and whether the case settings or the RTL is at fault was not
+  found. No case changes the CP mode in mid-traffic, and the model carries
+  the mode per run, not per slot.
+- Open from the release 1.0 findings: the block RAM reads that meet a write
+  are neither listed with their reasons nor shown unused by a run; the
+  bitstream carries no build identity (no USERCODE, no SHA-256 record); the
+  Hand-off has no RGMII receive qualification step.
 - The tx clock's worst paths are the quasi-static MAC address settings,
   which cross from control at the bottom to the tx MACs at the top (about
   7.1 ns of 8.0 ns); a register stage at the fronthaul would remove them.

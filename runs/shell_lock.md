@@ -185,6 +185,22 @@ table, and seed 3 of variant A stopped at the same router iteration with the
 same 120 arcs left. Its lock check compared both images on seeds 1, 2 and 4
 with the lock and with each other and passed.
 
+Seed 3 of variant A does finish when it is left alone. A run of that seed
+by itself from the release 1.0 netlists took 2,037 s of nextpnr, of which
+router1 took 1,639.85 s, and about 1,100 s of that went to the last 1,164
+iterations that cleared the last 120 arcs:
+
+```
+ 295000 |    67861     221012 |  339   595 |       120|     120.66     540.37|
+ 296000 |    68406     221450 |  545   438 |         6|     946.45    1486.82|
+ 296164 |    68517     221503 |  111    53 |         0|     153.03    1639.85|
+```
+
+It met every clock with no hold violation (datapath 147.49 MHz, solver
+126.06, control 103.86, tx 144.11, link L 159.13, link R 146.52, rx0
+160.62, rx1 172.56) and passed the crossing check and the lock check. Where
+those arcs lie was not found.
+
 The shell clocks now hold the same margins in both images (tx 140.4 to
 144.7 MHz, link R 143.5 to 146.9 MHz), because their paths are placed
 identically. The worst datapath paths lie in the variant for A (symbol
