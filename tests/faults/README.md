@@ -18,6 +18,8 @@ python3 tests/faults/draw.py --rtl 2 --flow 1
 python3 tests/faults/draw.py --lock
 ```
 
+`--release` draws one row that narrows one side of control's rectangle in the floorplan by one site, so that the released cells on the lost edge must be found by the routed lock check.
+
 `--lock` draws one row of each shell lock operator from the committed `syn/lock/` and LPF, so it needs a committed lock. A neighbouring site is the same site in the next tile in x or y, the other half of its slice, the next slice of the tile or the next block of a row, and it must exist in the device with the same type. The rows that the packed-image lock check can catch are added to `ci`.
 
 The seed of each row is derived from its number, so a draw from the same commit and table gives the same rows. Existing rows are never rewritten, because the script only appends.
@@ -53,6 +55,7 @@ Every check is first run on an unmodified copy. A fault counts as caught only if
 | `image` | `syn/image.py pack --variant a` |
 | `lock` | `syn/image.py pack --variant a`, whose pack stage runs `syn/check_lock.py packed`, with the unit cache seeded from `build/syn/units` |
 | `lock-routed` | `syn/check_lock.py routed build/syn/a/seed1` on the copy's lock, or on the run named by `ULC_ROUTED_RUN`. That run must have been placed from the committed lock, so this check does not run in CI |
+| `lock-released` | `syn/check_lock.py routed build/syn/a/seed1_rel` on the copy's floorplan, or on the run named by `ULC_RELEASED_RUN`. That run must have been placed with control and the units sharing its rectangle released (`syn/image.py pnr --release frontend,control,timer,clocks --label _rel`), so this check does not run in CI |
 
 The scratch copies go under `build/faults/` and are removed after the run unless you give `--keep`. The last line reads `faults: N caught, N missed`, and the exit status is non-zero if any row that is open, caught or missed was missed or could not be applied. With `--record` the outcome of each row is written back to its state and note.
 
