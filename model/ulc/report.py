@@ -71,43 +71,51 @@ def frame_values(result, port):
     return values
 
 
-def measure_point(snr, log=print):
+def measure_point(snr, log=print, ext_cp=False):
     name = case_name(snr)
-    scenario = traffic.load(name)
-    log(f'report: {name}, variant A, {scenario.config["slots"]} slots '
+    mode = 'extended CP' if ext_cp else 'normal CP'
+    scenario = traffic.load(name, ext_cp=ext_cp)
+    log(f'report: {name}, {mode}, variant A, {scenario.config["slots"]} slots '
         f'({scenario.config["settle_slots"]} to settle)')
     result = chain.run_variant_a(scenario, keep=False, warmup=scenario.config['settle_slots'])
     float_slots = reference.run_reference(scenario, result)
     model_db, float_db = sinr_figures(scenario, result, float_slots)
     evm_a = compression_evm(result, scenario.config['settle_slots'])
 
-    log(f'report: {name}, variant B, {BEAM_SLOTS} slots')
-    beam_scenario = traffic.load(name, variant='B', slots=BEAM_SLOTS, settle_slots=0)
+    log(f'report: {name}, {mode}, variant B, {BEAM_SLOTS} slots')
+    beam_scenario = traffic.load(name, variant='B', slots=BEAM_SLOTS, settle_slots=0, ext_cp=ext_cp)
     evm_b = compression_evm(chain.run_variant_b(beam_scenario, keep=False))
-    return dict(snr=snr, model_db=model_db, float_db=float_db, evm_a=evm_a, evm_b=evm_b)
+    return dict(snr=snr, ext_cp=ext_cp, model_db=model_db, float_db=float_db, evm_a=evm_a,
+                evm_b=evm_b)
+
+
+def cp_name(point):
+    return 'extended' if point.get('ext_cp') else 'normal'
 
 
 def misses(point):
     found = []
+    where = f'{cp_name(point)} CP, SNR {point["snr"]} dB'
     for layer in range(2):
         gap = point['float_db'][layer] - point['model_db'][layer]
-        if abs(gap) > SINR_MARGIN_DB:
-            found.append(f'SNR {point["snr"]} dB layer {layer}: SINR gap {gap:.2f} dB')
+        if not abs(gap) <= SINR_MARGIN_DB:
+            found.append(f'{where} layer {layer}: SINR gap {gap:.2f} dB')
     for variant in ('a', 'b'):
         if not point[f'evm_{variant}'] < EVM_LIMIT:
-            found.append(f'SNR {point["snr"]} dB variant {variant.upper()}: '
+            found.append(f'{where} variant {variant.upper()}: '
                          f'compression EVM {100 * point[f"evm_{variant}"]:.3f} %')
     return found
 
 
 def table(points):
-    lines = ['| Input SNR (dB) | Layer | Bit-exact SINR (dB) | Double SINR (dB) | Gap (dB) '
+    lines = ['| CP | Input SNR (dB) | Layer | Bit-exact SINR (dB) | Double SINR (dB) | Gap (dB) '
              '| EVM A (%) | EVM B (%) |',
-             '|---|---|---|---|---|---|---|']
+             '|---|---|---|---|---|---|---|---|']
     for point in points:
         for layer in range(2):
             gap = point['float_db'][layer] - point['model_db'][layer]
-            lines.append(f'| {point["snr"]} | {layer} | {point["model_db"][layer]:.2f} '
+            lines.append(f'| {cp_name(point)} | {point["snr"]} | {layer} '
+                         f'| {point["model_db"][layer]:.2f} '
                          f'| {point["float_db"][layer]:.2f} | {gap:.3f} '
                          f'| {100 * point["evm_a"]:.3f} | {100 * point["evm_b"]:.3f} |')
     return '\n'.join(lines)
@@ -120,10 +128,12 @@ def log_progress(text):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog='python3 -m ulc.report')
     parser.add_argument('--snr', type=int, nargs='*', default=list(SNR_POINTS))
+    parser.add_argument('--cp', choices=('normal', 'extended', 'both'), default='normal')
     args = parser.parse_args(argv)
+    modes = {'normal': [False], 'extended': [True], 'both': [False, True]}[args.cp]
 
     # Measure every point, then judge them together
-    points = [measure_point(snr, log_progress) for snr in args.snr]
+    points = [measure_point(snr, log_progress, ext_cp) for ext_cp in modes for snr in args.snr]
     print(table(points))
     found = [miss for point in points for miss in misses(point)]
     for miss in found:

@@ -5,9 +5,10 @@ import pytest
 from ulc import report
 
 
+@pytest.mark.parametrize('ext_cp', (False, True), ids=('normal_cp', 'extended_cp'))
 @pytest.mark.parametrize('snr', report.SNR_POINTS)
-def test_sinr_and_evm(snr, note):
-    point = report.measure_point(snr, log=note)
+def test_sinr_and_evm(snr, ext_cp, note):
+    point = report.measure_point(snr, log=note, ext_cp=ext_cp)
     for layer in range(2):
         note(f'layer {layer}: bit-exact {point["model_db"][layer]:.2f} dB, '
              f'double {point["float_db"][layer]:.2f} dB')

@@ -60,7 +60,7 @@ database, Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 | `make pnr-a`, `make pnr-b` | Place and route of one image on seeds 1 to 4 side by side, on the locked shell, each ending with the routed crossing check and the lock check |
 | `make release` | Every release result from a clean checkout: both images, seeds 1 to 4 of each on the locked shell with their checks, CI's checks, every top-level case instrumented for line coverage, the coverage report, the netlist smoke tests and the four-state runs, with a summary in `build/release/summary.md` (`release/README.md`) |
 | `make full` | `make test`, both place and route runs, the lock check of both and every top-level case |
-| `python3 -m ulc.report` | Per-layer SINR against the double-precision receiver, and compression EVM |
+| `python3 -m ulc.report` | Per-layer SINR against the double-precision receiver, and compression EVM, in normal CP unless `--cp extended` or `--cp both` is given |
 
 `build/` holds every product. Make it a link to a folder outside the checkout
 if you want results to survive a new checkout; each synthesis stage is redone

@@ -20,7 +20,8 @@ PYTHONPATH=model python3 -m ulc.report
 ```
 
 `tests/model/test_targets.py` runs the same points in CI and fails on any
-miss.
+miss. The report now also takes `--cp extended` or `--cp both`; the
+normal CP table was not made again with the changed report.
 
 ## Results
 
@@ -50,6 +51,46 @@ Every target is met, with the largest gap 0.019 dB and the largest EVM
 | Mantissas cut to 6 bits | EVM A 4.85 %, B 5.01 % | EVM A 2.80 %, B 3.96 % | 6 of 6 |
 | Covariance forced to zero in the bit-exact solver | gaps 3.99 and 3.41 dB | gaps 0.77 and 0.52 dB | 6 of 6 |
 
+## Extended CP
+
+The same six scenario files were run again with the CP mode set to extended
+(six symbols per slot, DMRS on symbol 2) and nothing else changed. Because a
+slot then has six symbols, the random draws of the data symbols and the noise
+differ from the normal CP run, so the two tables do not compare point by
+point. The figures come from commit 861813a with the report's CP option
+added (it changes no figure of the model), made with this command:
+
+```
+PYTHONPATH=model python3 -m ulc.report --cp extended
+```
+
+| Input SNR (dB) | Layer | Bit-exact SINR (dB) | Double SINR (dB) | Gap (dB) | EVM A (%) | EVM B (%) |
+|---|---|---|---|---|---|---|
+| 0 | 0 | 0.81 | 0.81 | -0.004 | 0.336 | 0.347 |
+| 0 | 1 | -1.60 | -1.65 | -0.044 | 0.336 | 0.347 |
+| 5 | 0 | 4.54 | 4.54 | -0.004 | 0.308 | 0.314 |
+| 5 | 1 | 1.96 | 1.96 | -0.006 | 0.308 | 0.314 |
+| 10 | 0 | 7.68 | 7.67 | -0.004 | 0.280 | 0.291 |
+| 10 | 1 | 5.59 | 5.59 | -0.004 | 0.280 | 0.291 |
+| 15 | 0 | 9.98 | 9.97 | -0.004 | 0.242 | 0.281 |
+| 15 | 1 | 9.16 | 9.16 | -0.004 | 0.242 | 0.281 |
+| 20 | 0 | 11.69 | 11.69 | -0.003 | 0.208 | 0.276 |
+| 20 | 1 | 12.47 | 12.47 | -0.005 | 0.208 | 0.276 |
+| 25 | 0 | 12.75 | 12.74 | -0.005 | 0.194 | 0.274 |
+| 25 | 1 | 15.02 | 15.02 | -0.004 | 0.194 | 0.274 |
+
+Every target is met in extended CP, with the largest gap 0.044 dB (0 dB,
+layer 1) and the largest EVM 0.347 %. `tests/model/test_targets.py` runs
+these points beside the normal CP ones (`python3 -m pytest
+tests/model/test_targets.py -k extended_cp`, 6 passed in 17 s). Both checks
+were seen to fail at the 0 dB point in extended CP when the model was broken
+on purpose, by a patch applied in a separate script and not committed.
+
+| Deliberate fault, extended CP, 0 dB | Figures | Misses |
+|---|---|---|
+| Mantissas cut to 6 bits | EVM A 4.871 %, B 5.040 % | both EVM checks |
+| Covariance forced to zero in the bit-exact solver | gaps 3.38 and 2.93 dB | both layers |
+
 ## Limits
 
 Above 15 dB input SNR the layers are limited by the interferer, because two
@@ -61,5 +102,6 @@ SINR with gaps under 0.01 dB, but it is not part of the table or of CI.
 The 16 settling slots are an approximation of a settled state. The weight of
 the first slot's estimate is still (7/8)^16, about 12 %, in the first measured
 slot. Both receivers carry exactly the same smoothing, so this affects the
-absolute SINR and not the gap. Extended CP, the link-loss and message-fault
-scenarios and variant A's failover are not part of these figures.
+absolute SINR and not the gap. The link-loss and message-fault scenarios,
+variant A's failover and a change of CP mode in mid-traffic are not part of
+these figures.
