@@ -115,10 +115,12 @@ function under ``tests/model``.
      - medium
      - The assertion checks the real hazard, two records of one RB within
        the pipeline depth plus 16 cycles. The specification derives the
-       minimum spacing (42,768 solver cycles).
+       least spacing from the moment the DMRS symbol's FFT output completes
+       (44,976 solver cycles across a change to extended CP).
      - Hazard assertion of the solver core, run in the solver unit test
-       with the full-then-single-RB schedule (42,772 cycles apart) and seen
-       to fire once on a forced back-to-back record.
+       with the full-then-single-RB schedule in one CP mode and across a
+       change to extended CP, and with a single RB 42,768 cycles apart, and
+       seen to fire once on a forced back-to-back record.
    * - 7
      - nextpnr holds a region only to its bounding box, so a shell region
        shaped as a frame around the variant covers the whole die. Shell

@@ -1558,8 +1558,8 @@ by their name in the top-level case list.
    * - Two covariance updates of one RB
      - They cannot meet. The solver takes records one at a time in arrival
        order, each RB has at most one record per slot, and two records of one
-       RB are at least about 42,000 solver cycles apart, far beyond the
-       pipeline. A record is always computed from the state that the previous
+       RB are far more than the pipeline apart (Specification, Solver
+       budget). A record is always computed from the state that the previous
        record of its RB left.
      - solver unit cases ``solver_rb_spacing`` and ``hazard_back_to_back``
    * - A soft reset bit written while traffic runs

@@ -1064,11 +1064,31 @@ split so that each multiplier sees signed operands of at most 18 bits.
 The estimator walks all 100 RBs at a fixed pace from the moment its DMRS
 symbol's FFT output is complete, so each record leaves at a fixed offset
 from that moment, and the solver does not queue it. Two updates of one RB
-are therefore one DMRS period apart, which is one slot (46,080 solver
-cycles) while the CP mode stays the same. When slot s + 1 switches to
-extended CP, its DMRS symbol ends 1,104 samples (35.9 µs) earlier in its
-slot, so the spacing shrinks by 3,312 cycles to 42,768 solver cycles. A
-join, a rejoin or a new offset does not move the records, because the FFTs
+are therefore as far apart as the moments at which the FFT output of the
+two DMRS symbols completes. While the CP mode stays the same, that is one
+slot (61,440 datapath cycles, 46,080 solver cycles).
+
+A change to extended CP brings the two closest. The DMRS symbol's last
+input beat comes 4 × 8,784 = 35,136 datapath cycles after the slot start in
+normal CP (symbol 3) and 4 × 7,680 = 30,720 in extended CP (symbol 2), plus
+the same read time and front end in both. Its FFT output then completes
+9,397 datapath cycles later in normal CP and 12,341 later in extended CP
+(Latency budgets), because its last beats wait for the cyclic prefixes of
+the two symbols after it. The output of slot s therefore completes at 44,533
+cycles (364.7 µs at the pins, as in the latency table) and that of an
+extended slot s + 1 at 30,720 + 12,341 = 43,061 cycles (352.8 µs). The
+earlier end of the DMRS symbol (4,416 cycles) is thus partly offset by the
+longer FFT wait (2,944 cycles), and the records of slot s + 1 come 1,472
+datapath cycles earlier in their slot than those of slot s. The least
+spacing of two records of one RB is 61,440 − 1,472 = 59,968 datapath
+cycles, which is 44,976 solver cycles. A change back to normal CP moves the
+records 1,472 cycles later instead, to 47,184 solver cycles. The solver
+unit test queues a whole slot of 100 records at once, which the estimator
+never does, so RB 99 of that slot is taken 693 solver cycles later than when
+it arrives alone, and its schedule across a change to extended CP is the
+closer 45,387 − 1,104 = 44,283 solver cycles.
+
+A join, a rejoin or a new offset does not move the records, because the FFTs
 and the estimator run on the symbol positions of the timer. Only a
 realignment can shorten a slot, and even then the FFT receives whole symbols
 at least 8,192 datapath cycles apart, so two records of one RB cannot come

@@ -372,13 +372,22 @@ def case_rb_spacing(plan, rng):
     # All 100 RBs queued at once, so the solver takes one every 16 cycles
     plan.slot(12, 4, batch, gap=0)
 
-    # RB 99 alone in the next slot, then again across a change to extended CP
+    # RB 99 alone in the next slot, then again 2,208 cycles closer than any legal spacing
     for slot, spacing in ((5, 45387), (6, 42768)):
         h, r = smoothing_records(rng, [99])[99]
         plan.record(Record(12, slot, 99, h, r, 0xC0DE0001, first=True, last=True), spacing=spacing)
         plan.slot_end()
+
+    # All 100 RBs again a slot later, then RB 99 alone across a change to extended CP
+    plan.wait_cycles(SLOT_SOLVER_CYCLES)
+    pool = smoothing_records(rng, range(100))
+    plan.slot(12, 7, [Record(0, 0, rb, *pool[rb], 0xC0DE0001) for rb in range(100)], gap=0)
+    h, r = smoothing_records(rng, [99])[99]
+    plan.record(Record(12, 8, 99, h, r, 0xC0DE0001, first=True, last=True), spacing=44283)
+    plan.slot_end()
     plan.end_case()
-    log('case solver_rb_spacing: 100 RBs, then RB 99 alone 45,387 and 42,768 cycles later')
+    log('case solver_rb_spacing: 100 RBs, then RB 99 alone 45,387 and 42,768 cycles later, '
+        'then 100 RBs and RB 99 alone 44,283 cycles later')
 
 
 def case_done(plan, rng):

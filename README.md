@@ -97,8 +97,8 @@ limit of 150 minutes unless it is stopped. The model figures come from commit f2
 | Target | State |
 |---|---|
 | Bit-exact model of both variants | met |
-| SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB (`runs/model_targets.md`, commit f2314cb) |
-| Compression EVM under 1 % | met, at most 0.347 % (`runs/model_targets.md`) |
+| SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB (`runs/model_targets.md`, commit f2314cb), and 0.044 dB in extended CP (commit 861813a with the report's CP option) |
+| Compression EVM under 1 % | met, at most 0.347 % in both CP modes (`runs/model_targets.md`) |
 | Variant A and variant B RTL, every unit at full size | built |
 | Unit testbenches against the model | every case of the ten units passes (release run) |
 | Both variants at the pins, bit exact against the model | 49 of 49 top-level cases pass in the release run, 31 of variant A and 18 of variant B, with the table bank use checked in every case |
