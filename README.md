@@ -60,7 +60,7 @@ database, Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 | `make pnr-a`, `make pnr-b` | Place and route of one image on seeds 1 to 4 side by side, on the locked shell, each ending with the routed crossing check and the lock check |
 | `make release` | Every release result from a clean checkout: both images, seeds 1 to 4 of each on the locked shell with their checks, CI's checks, every top-level case instrumented for line coverage, the coverage report, the netlist smoke tests and the four-state runs, with a summary in `build/release/summary.md` (`release/README.md`) |
 | `make full` | `make test`, both place and route runs, the lock check of both and every top-level case |
-| `python3 -m ulc.report` | Per-layer SINR against the double-precision receiver, and compression EVM |
+| `python3 -m ulc.report` | Per-layer SINR against the double-precision receiver, and compression EVM, in normal CP unless `--cp extended` or `--cp both` is given |
 
 `build/` holds every product. Make it a link to a folder outside the checkout
 if you want results to survive a new checkout; each synthesis stage is redone
@@ -97,8 +97,8 @@ their rows. `.ci/run` passed in a clean clone of commit 68df775.
 | Target | State |
 |---|---|
 | Bit-exact model of both variants | met |
-| SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB (`runs/model_targets.md`, commit f2314cb) |
-| Compression EVM under 1 % | met, at most 0.347 % (`runs/model_targets.md`) |
+| SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB (`runs/model_targets.md`, commit f2314cb), and 0.044 dB in extended CP (commit 861813a with the report's CP option) |
+| Compression EVM under 1 % | met, at most 0.347 % in both CP modes (`runs/model_targets.md`) |
 | Variant A and variant B RTL, every unit at full size | built |
 | Unit testbenches against the model | every case of the ten units passes (release run) |
 | Both variants at the pins, bit exact against the model | 49 of 49 top-level cases pass in the release run, 31 of variant A and 18 of variant B, with the table bank use checked in every case |
