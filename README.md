@@ -97,7 +97,7 @@ their rows. `.ci/run` passed in a clean clone of commit 68df775.
 | Target | State |
 |---|---|
 | Bit-exact model of both variants | met |
-| SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB (`runs/model_targets.md`, commit f2314cb), and 0.044 dB in extended CP (commit 861813a with the report's CP option) |
+| SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB (`runs/model_targets.md`, commit f2314cb), and 0.044 dB in extended CP (`python3 -m ulc.report --cp extended`, commit 5dee5a0) |
 | Compression EVM under 1 % | met, at most 0.347 % in both CP modes (`runs/model_targets.md`) |
 | Variant A and variant B RTL, every unit at full size | built |
 | Unit testbenches against the model | every case of the ten units passes (release run) |
@@ -117,7 +117,7 @@ their rows. `.ci/run` passed in a clean clone of commit 68df775.
 | Release path: front end, control, timer and clock and reset unit placed again inside their rectangles, every other shell cell locked | met on the release 1.0 RTL: seeds 1 to 4 of both images meet every clock with hold, crossing and lock checks passed on every seed, and planted-fault row 30 (control's rectangle narrowed) is caught (`runs/release_path.md`, scripts of commit f6ad25f) |
 | Extended cyclic prefix, constant, at the pins | 32 of 34 top-level cases pass bit exact in extended CP (run of each case in `tests/top/run.sh`'s extended CP list on commit 68df775); `link_clock_loss_ext` and `reset_tx_ext` fail (Known issues) |
 | Symbol latency, port load and failover in extended CP | met in the 32 passing cases: variant A at most 346.34 µs, and 393.50 µs with the done event held to just before the 421 µs deadline (`late_weights_ext`); variant B at most 159.02 µs; load at most 45.60 % (A) and 54.72 % (B); failover 775.79 µs with port 0 silent and 245.13 µs with its link down (same run) |
-| Extended cyclic prefix, release 1.1 | open: mode changes in mid-traffic, the model targets in extended CP, the re-placement of the released units on new netlists, the rewritten lock, VERSION 1.1 and the release run are not done (Known issues) |
+| Extended cyclic prefix, release 1.1 | open: mode changes in mid-traffic, the re-placement of the released units on new netlists, the rewritten lock, VERSION 1.1 and the release run are not done (Known issues) |
 
 ## Known issues
 

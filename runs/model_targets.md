@@ -57,8 +57,8 @@ The same six scenario files were run again with the CP mode set to extended
 (six symbols per slot, DMRS on symbol 2) and nothing else changed. Because a
 slot then has six symbols, the random draws of the data symbols and the noise
 differ from the normal CP run, so the two tables do not compare point by
-point. The figures come from commit 861813a with the report's CP option
-added (it changes no figure of the model), made with this command:
+point. The figures come from commit 5dee5a0, which adds the report's CP option
+and changes no figure of the model, made with this command:
 
 ```
 PYTHONPATH=model python3 -m ulc.report --cp extended
