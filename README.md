@@ -92,7 +92,7 @@ run from an empty build folder takes about 50 minutes, plus the 34 minutes
 that variant A's seed 3 needs to finish routing (see Known issues). The
 model figures come from commit f2314cb (`runs/model_targets.md`). The
 release path and the extended CP figures come from later runs named in
-their rows. `.ci/run` passed in a clean clone of commit 68df775.
+their rows. `.ci/run` passed in a clean clone of commit 74de7ce.
 
 | Target | State |
 |---|---|
