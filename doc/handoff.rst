@@ -221,10 +221,11 @@ Telling the images apart
 ------------------------
 
 The host reads ID and VERSION. ID bits 7:0 read 0x0A in variant A and 0x0B
-in variant B, and bits 31:16 read 0x554C in both. VERSION reads 0x00000100
-in both images, which is release 1.0 (major 1 in bits 15:8, minor 0 in bits
-7:0) of the register map and formats. The DU can also tell the variant from
-bit 3 of byte 0 of every output frame header, which is 1 in variant B.
+in variant B, and bits 31:16 read 0x554C in both. VERSION reads 0x00000101
+in both images, which is release 1.1 (major 1 in bits 15:8, minor 1 in bits
+7:0) of the register map and formats. Release 1.0 images read 0x00000100 and
+are qualified in normal CP only. The DU can also tell the variant from bit 3
+of byte 0 of every output frame header, which is 1 in variant B.
 
 Assumed figures
 ---------------

@@ -717,7 +717,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      -
      - 7:0
      - minor
-     - 0
+     - 1
      - RO
      - Minor version.
    * - 0x008

@@ -323,7 +323,7 @@ MESSAGE_COUNTERS = [
 
 def register_program(scenario, timer_start, check_ps, joined=(True, True)):
     config = scenario.config
-    lines = [f'read 0x000 0x554C000{scenario.variant} 0xFFFF00FF', 'read 0x004 0x00000100 0xFFFFFFFF']
+    lines = [f'read 0x000 0x554C000{scenario.variant} 0xFFFF00FF', 'read 0x004 0x00000101 0xFFFFFFFF']
 
     # Set the MAC addresses and EtherType of both ports
     unit_high, unit_low = mac_words(config['unit_mac'])

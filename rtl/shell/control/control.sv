@@ -755,7 +755,7 @@ module control
     register_value = '0;
     case (read_addr)
       14'h000: register_value = {16'h554C, 8'd0, variant_b ? 8'h0B : 8'h0A};
-      14'h001: register_value = 32'h00000100;
+      14'h001: register_value = 32'h00000101;
       14'h002: register_value = scratch;
       14'h004: register_value = {25'd0, soft_reset_bits};
       14'h005: register_value = {22'd0, lock_sync[1][1], lock_sync[1][0], 1'b0, in_reset_sync[1]};
