@@ -217,6 +217,18 @@ and LINK_x_TRAIN_OFF itself, and you write nothing more. A side that stays
 in state 3 with marker_late set receives its marked sample too late for its
 read time, and you raise its LINK_x_OFFSET.
 
+Selecting extended CP
+~~~~~~~~~~~~~~~~~~~~~
+
+Write 1 to CP_MODE to run extended CP, either in step 5 of the bring-up or
+later in mid-traffic, and 0 to return to normal CP. The mode changes at the
+first slot start at least 2 µs after the write (Interface, Cyclic prefix
+mode), so write it during the slot before the change, at least 2 µs ahead
+of its end. Tell the DU the first slot of the new mode. In a six-symbol slot the DU sends the usual slot message with the
+DMRS references of symbol 2, and it receives five data symbols per slot in
+variant A and six symbols in variant B, each frame with bit 2 of header
+byte 0 set.
+
 Telling the images apart
 ------------------------
 

@@ -673,6 +673,45 @@ number, and a frame dropped at the frame FIFO uses none, so the DU sees a
 gap in the numbers only after a cut frame. A reset can cut a symbol, so the
 DU can receive 1 to 3 of a symbol's 4 frames.
 
+Cyclic prefix mode
+------------------
+
+The CP_MODE register selects normal CP (0) or extended CP (1) for the whole
+image. The radio timer samples it at each slot start, and the slot keeps that
+mode through every unit to the last of its frames. A write takes effect at
+the first slot start that comes at least 2 µs after it, and a slot start
+less than 2 µs after the write can take either mode. Settings and counters
+are left as they are by a change, and traffic goes on across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Symbols per slot
+     - DMRS symbol
+     - Frames per slot and port, variant A
+     - Frames per slot and port, variant B
+     - Header byte 0 bit 2
+   * - Normal
+     - 7 (0 … 6)
+     - 3
+     - 24, symbols 0 to 2 and 4 to 6
+     - 28, symbols 0 to 6
+     - 0
+   * - Extended
+     - 6 (0 … 5)
+     - 2
+     - 20, symbols 0, 1 and 3 to 5
+     - 24, symbols 0 to 5
+     - 1
+
+The frame counts are those of a slot with both half bands allocated. The DU
+message of a six-symbol slot has the format of any other slot, and its DMRS
+references are those of symbol 2. It is judged by the rules of Message
+acceptance, as in normal CP. The mode is not carried in the message, so the DU must know from the host
+which slot the change reaches, and can check it in bit 2 of the frame
+header.
+
 Registers
 ---------
 

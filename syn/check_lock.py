@@ -288,7 +288,10 @@ def main():
         for path in args.netlists:
             image = Image(short_label(os.path.dirname(path)), path, routed=False)
             shell = compare_entries(report, image, locked, released)
-            check_sites(report, image, locked, device)
+
+            # a released unit is placed again, so its old sites are not judged
+            kept = {key: entry for key, entry in locked.items() if entry[0] not in released}
+            check_sites(report, image, kept, device)
 
             # fixed sites given by the packer and the constraints
             fixed = [key for key in shell if key in image.sites and key in sites]
