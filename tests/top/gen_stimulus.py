@@ -197,7 +197,7 @@ CASES_EXT = {
     'three_slots_b_ext': extended('three_slots_b'),
     'full_frame_a_ext': extended('full_frame_a'),
     'full_frame_b_ext': extended('full_frame_b'),
-    'link_clock_loss_ext': extended('link_clock_loss', outage={'sample': 6656, 'declare_cycles': 10}),
+    'link_clock_loss_ext': extended('link_clock_loss', outage={'sample': 6656}),
     'link_short_loss_ext': extended('link_short_loss', outage={'sample': cp_middle(2, True)}),
     'link_clock_loss_b_ext': extended('link_clock_loss_b', outage={'sample': cp_middle(1, True)}),
     'reset_link_l_ext': extended('reset_link_l', reset={'sample': cp_middle(1, True)}),
