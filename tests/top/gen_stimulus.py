@@ -204,7 +204,10 @@ CASES_EXT = {
     'reset_link_r_ext': extended('reset_link_r', reset={'sample': cp_middle(4, True)}),
     'reset_datapath_ext': extended('reset_datapath'),
     'reset_solver_ext': extended('reset_solver', reset={'us': 205.0}),
-    'reset_tx_ext': extended('reset_tx'),
+    # Reset tx while symbol 3 is still offered to the framer. By 470 us it is
+    # whole in the frame store, which the reset flushes, and symbol 4 is not
+    # ready, so the first cycle would see no beat.
+    'reset_tx_ext': extended('reset_tx', reset={'us': 441.0}),
     'reset_rx0_ext': extended('reset_rx0'),
     'reset_rx1_ext': extended('reset_rx1'),
     'reset_board_ext': extended('reset_board'),

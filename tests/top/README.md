@@ -91,9 +91,13 @@ These cases have the following weaknesses.
 
 - The model drops a side on a sample boundary, but the link monitor cuts
   the stream at a word. The generator starts each outage so that the loss
-  is declared on a sample boundary, and `link_clock_loss` needs its outage a
-  cycle earlier than the others (`declare_cycles`). A change of one cycle in
-  the monitor's detection can therefore fail a loss case without a fault.
+  is declared on a sample boundary. The other loss cases place the loss in a
+  cyclic prefix, where a word either way is discarded, but `link_clock_loss`
+  and `link_clock_loss_ext` place it inside the DMRS symbol and need their
+  outage a cycle earlier (`declare_cycles`). With the default, the reader of
+  `link_clock_loss_ext` passed path 0 of sample 6656 and every frame of the
+  slot failed. A change of one cycle in the monitor's detection can
+  therefore fail either case without a fault.
 - The SINR check alone does not catch the fault of row 18. With the update
   skipped only in the slot of the drop, the SINR after the join moves by at
   most 0.14 dB (slot 22, layer 1), so the fault is caught by the bit-exact
@@ -352,6 +356,13 @@ These cases have the following weaknesses.
   `DATAPATH_RELEASE_PS` in `gen_stimulus.py`). A change of latency in
   control or the estimator moves the release, and the case then fails with
   no transfer offered or with the edge outside its 16 ns window.
+- The tx cases find a beat in the framer's first cycle only while the
+  equalizer has a symbol waiting for the frame store. In extended CP that
+  holds for resets started from 430.5 to 451 µs into the slot, because by
+  470 µs symbol 3 is already whole in the store, which the reset flushes,
+  and symbol 4 is not ready. `reset_tx_ext` therefore starts its reset at
+  441 µs instead of the 470 µs of `reset_tx`. A change of latency in the
+  FFT, equalizer or framer moves this window.
 - The RTL now always misses a `slot_sync` edge in the datapath's first
   cycle, so the `taken` expectations of `reset_datapath` have not passed on
   any run.
