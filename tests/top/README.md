@@ -96,8 +96,11 @@ These cases have the following weaknesses.
   and `link_clock_loss_ext` place it inside the DMRS symbol and need their
   outage a cycle earlier (`declare_cycles`). With the default, the reader of
   `link_clock_loss_ext` passed path 0 of sample 6656 and every frame of the
-  slot failed. A change of one cycle in the monitor's detection can
-  therefore fail either case without a fault.
+  slot failed. In both cases the side is declared 10 cycles after the clock
+  stops, and the clock stops about 2 ns before the link edge that would
+  have written one more word. A change of one cycle in the monitor's
+  detection, or of 2 ns in the link clock's phase, can therefore fail
+  either case without a fault.
 - The SINR check alone does not catch the fault of row 18. With the update
   skipped only in the slot of the drop, the SINR after the join moves by at
   most 0.14 dB (slot 22, layer 1), so the fault is caught by the bit-exact
