@@ -28,6 +28,9 @@ READ_ORIGIN_PS = 265 * CYCLE_PS
 # A register write ends at the last rising SCK edge, 2.7 us after CS_N falls
 WRITE_PS = 2.7 * PS_PER_US
 
+# A register write takes 3.1 us of the QSPI program, with CS_N high after it
+QSPI_WRITE_SLOT_PS = 3.1 * PS_PER_US
+
 # A side is declared lost about 10 datapath cycles after its clock stops. The
 # model drops whole samples, so a case whose declaration lands one cycle late
 # sets declare_cycles to start its outage a cycle earlier.
@@ -230,6 +233,17 @@ CASES_EXT = {
 }
 CASES.update(CASES_EXT)
 
+# Cases for the MDIO master and the transceiver SPI masters, in mid-traffic
+CASES_MANAGEMENT = {
+    'mdio_phy_setup': {'scenario': 'top_recovery_a', 'mdio': {'slot': 0, 'us': 20.0}},
+    'trx_spi_access': {'scenario': 'top_recovery_a', 'spi': {'slot': 0, 'us': 20.0}},
+    'trx_spi_reset_link_l': {'scenario': 'top_recovery_a', 'spi': {'slot': 0, 'us': 20.0, 'cut': 0},
+                             'reset': {'domain': 'link_l', 'slot': 1, 'sample': 2280}},
+    'trx_spi_reset_link_r': {'scenario': 'top_recovery_a', 'spi': {'slot': 0, 'us': 20.0, 'cut': 1},
+                             'reset': {'domain': 'link_r', 'slot': 1, 'sample': 8856}},
+}
+CASES.update(CASES_MANAGEMENT)
+
 # SOFT_RESET bits
 DOMAIN_BITS = {'link_l': 0, 'link_r': 1, 'datapath': 2, 'solver': 3, 'tx': 4, 'rx0': 5, 'rx1': 6}
 
@@ -299,6 +313,135 @@ LIMITS = {'latency_limit_us': 400.0, 'load_limit_percent': 65.0, 'failover_limit
 def previous_slot(time, count=1):
     absolute = (time.absolute - count) % (1024 * 20)
     return SlotTime(absolute // 20, absolute % 20, 0, 0)
+
+
+# PHY addresses of ports 0 and 1 on the shared MDIO line
+MDIO_PHYS = (1, 2)
+
+# PHY setup of Hand-off (PHY setup) in its order: RGMII-ID delays, 1000 Mb/s
+# full duplex as the only ability (registers 4 and 9), restart of
+# autonegotiation with 1000 Mb/s full duplex (register 0), fast link-down
+# and in-band status. The three vendor settings use the PHY model's own
+# addresses (tests/top/mdio_phy.h), because the Hand-off leaves them to the
+# PHY's data sheet.
+PHY_SETUP = [(20, 0x0003), (4, 0x0001), (9, 0x0200), (0, 0x1340), (21, 0x0001), (22, 0x0001)]
+PHY_SELF_CLEARING = {0: 0x8200}
+
+# A transaction takes 64 MDC cycles (33.3 us), and a poll gives up after 50 us
+MDIO_LIMIT_US = 50.0
+
+
+def mdio_command(read, phy, register, data=0):
+    return int(read) << 31 | phy << 24 | register << 16 | data
+
+
+def mdio_transaction(read, phy, register, data, expected):
+    # Start one transaction, wait for busy to fall and check read data
+    command = mdio_command(read, phy, register, 0 if read else data)
+    expected.append(f'{"read" if read else "write"} {phy} {register} 0x{data:04X}')
+    lines = ['write 0x150 0x%08X' % command, f'poll 0x154 0x00000000 0x80000000 {MDIO_LIMIT_US}']
+    if read:
+        lines.append(f'read 0x154 0x{data:08X} 0x8000FFFF')
+    return lines
+
+
+def mdio_program(expected):
+    lines = []
+
+    # Set up both PHYs, then read every setting back
+    for phy in MDIO_PHYS:
+        for register, value in PHY_SETUP:
+            lines += mdio_transaction(False, phy, register, value, expected)
+        for register, value in PHY_SETUP:
+            stored = value & ~PHY_SELF_CLEARING.get(register, 0)
+            lines += mdio_transaction(True, phy, register, stored, expected)
+
+    # Write MDIO_CMD while a read runs. The write is ignored, so MDIO_CMD
+    # keeps the read, no frame carries the write, and register 4 of port 0's
+    # PHY keeps its value (Interface, Concurrent requests).
+    phy = MDIO_PHYS[0]
+    advertised = dict(PHY_SETUP)[4]
+    running = mdio_command(True, phy, 4)
+    lines += ['write 0x160 0x00002000', 'read 0x160 0x00000000 0x00002000',
+              f'write 0x150 0x{running:08X}', 'read 0x154 0x80000000 0x80000000',
+              f'write 0x150 0x{mdio_command(False, phy, 4, 0x01E1):08X}', 'read 0x154 0x80000000 0x80000000',
+              f'read 0x150 0x{running:08X} 0x9F1FFFFF', 'read 0x160 0x00000000 0x00002000',
+              f'poll 0x154 0x00000000 0x80000000 {MDIO_LIMIT_US}', f'read 0x154 0x{advertised:08X} 0x8000FFFF',
+              'read 0x160 0x00002000 0x00002000', 'write 0x160 0x00002000', 'read 0x160 0x00000000 0x00002000']
+    expected.append(f'read {phy} 4 0x{advertised:04X}')
+    lines += mdio_transaction(True, phy, 4, advertised, expected)
+    return lines
+
+
+# Transceiver SPI at 24 bits and divider 15 (SCLK 1.92 MHz), so that a
+# transaction lasts 12.5 us and the registers can be read while it runs. A
+# transaction holds a read flag (bit 23), an address (bits 22:8) and data.
+SPI_CONFIG = 0x0F18
+SPI_BASES = (0x080, 0x0A0)
+SPI_TEST_REGISTERS = ((0x21, 0x55), (0x33, 0xC3))
+SPI_LIMIT_US = 30.0
+TRAIN_WORDS = [('write', 0x0A, TRAIN_ON & 0xFF), ('write', 0x0A, TRAIN_OFF & 0xFF)]
+
+
+def spi_reads_back(sides, expected):
+    # Read the test register of each side back into LINK_x_SPI_DATA
+    lines = []
+    for side in sides:
+        base = SPI_BASES[side]
+        address, value = SPI_TEST_REGISTERS[side]
+        lines += [f'write 0x{base + 0x14:03X} 0x{0x800000 | address << 8:08X}', f'write 0x{base + 0x18:03X} 0x00000001']
+        expected[side].append(('read', address, value))
+    for side in sides:
+        base = SPI_BASES[side]
+        lines += [f'poll 0x{base + 0x18:03X} 0x00000000 0x00000001 {SPI_LIMIT_US}',
+                  f'read 0x{base + 0x14:03X} 0x{SPI_TEST_REGISTERS[side][1]:08X} 0xFFFFFFFF']
+    return lines
+
+
+def spi_program(case, expected):
+    # Write the test register of each side, side R started while side L runs
+    sides = (0, 1) if 'cut' not in case['spi'] else (case['spi']['cut'],)
+    irq = sum(0x800 << side for side in sides)
+    lines = [f'write 0x{SPI_BASES[side] + 0x08:03X} 0x{SPI_CONFIG:08X}' for side in sides]
+    lines += [f'write 0x160 0x{irq:08X}', f'read 0x160 0x00000000 0x{irq:08X}']
+    for side in sides:
+        base = SPI_BASES[side]
+        address, value = SPI_TEST_REGISTERS[side]
+        lines += [f'write 0x{base + 0x14:03X} 0x{address << 8 | value:08X}', f'write 0x{base + 0x18:03X} 0x00000001']
+        expected[side].append(('write', address, value))
+
+    # Write LINK_x_SPI_DATA of the last side while its transaction runs,
+    # which is ignored (Interface, Registers)
+    base = SPI_BASES[sides[-1]]
+    address, value = SPI_TEST_REGISTERS[sides[-1]]
+    lines += [f'read 0x{base + 0x18:03X} 0x00000001 0x00000001', f'write 0x{base + 0x14:03X} 0x0000DEAD',
+              f'read 0x{base + 0x14:03X} 0x{address << 8 | value:08X} 0xFFFFFFFF']
+
+    # Take the bits from MISO, all low in a write, and the end events
+    for side in sides:
+        base = SPI_BASES[side]
+        lines += [f'poll 0x{base + 0x18:03X} 0x00000000 0x00000001 {SPI_LIMIT_US}',
+                  f'read 0x{base + 0x14:03X} 0x00000000 0xFFFFFFFF']
+    lines += [f'read 0x160 0x{irq:08X} 0x{irq:08X}', f'write 0x160 0x{irq:08X}',
+              f'read 0x160 0x00000000 0x{irq:08X}']
+    if 'cut' not in case['spi']:
+        lines += spi_reads_back(sides, expected)
+    return lines
+
+
+def spi_cut_program(case, at, expected):
+    # Start a read of the test register so that the side's soft reset, whose
+    # write starts at at, lands in its middle. The transaction runs on in
+    # the control domain and ends with its data, and the side's training
+    # transactions of the rejoin follow it (Interface, Concurrent requests).
+    side = case['spi']['cut']
+    base = SPI_BASES[side]
+    address, value = SPI_TEST_REGISTERS[side]
+    start = [f'write 0x{base + 0x14:03X} 0x{0x800000 | address << 8:08X}', f'write 0x{base + 0x18:03X} 0x00000001']
+    expected[side].extend([('read', address, value)] + TRAIN_WORDS)
+    after = [f'poll 0x{base + 0x18:03X} 0x00000000 0x00000001 {SPI_LIMIT_US}',
+             f'read 0x{base + 0x14:03X} 0x{value:08X} 0xFFFFFFFF', f'read 0x160 0x{0x800 << side:08X} 0x{0x800 << side:08X}']
+    return at - 2 * QSPI_WRITE_SLOT_PS - 0.2 * PS_PER_US, start, after
 
 
 def mac_words(address):
@@ -1116,6 +1259,37 @@ def main():
                 fragments[2].append('release')
                 fragments[3][1] = reset['us'] + 50.0
                 settings[f'release_frame_{domain}'] = fragments[2][3].hex()
+
+    # Run the case's MDIO or transceiver SPI program in mid-traffic
+    mdio_expected = []
+    spi_expected = ([], [])
+    if 'mdio' in case:
+        at = slot_ps[first_scenario + case['mdio']['slot']] + case['mdio']['us'] * PS_PER_US
+        insert_events(events, at, mdio_program(mdio_expected))
+        print(f'gen {args.case}: {len(mdio_expected)} MDIO transactions from {at / PS_PER_US:.1f} us', flush=True)
+    spi = case.get('spi')
+    if spi:
+        for side in range(2):
+            spi_expected[side].extend(TRAIN_WORDS)
+        at = slot_ps[first_scenario + spi['slot']] + spi['us'] * PS_PER_US
+        insert_events(events, at, spi_program(case, spi_expected))
+        if 'cut' in spi:
+            reset_at = settings['reset_ps']
+            start_at, start, after = spi_cut_program(case, reset_at, spi_expected)
+            insert_events(events, start_at, start)
+            insert_events(events, reset_at + 20 * PS_PER_US, after)
+            settings['spi_cut'] = spi['cut']
+            extra_reads.append((SPI_BASES[spi['cut']] + 0x04, 0x04, 0x07))
+            print(f'gen {args.case}: link {"LR"[spi["cut"]]} SPI read started {(reset_at - start_at) / PS_PER_US:.1f} '
+                  f'us before its soft reset write', flush=True)
+        with open(out / 'spi_expected.txt', 'w') as handle:
+            for side in range(2):
+                for kind, address, value in spi_expected[side]:
+                    handle.write(f'{"LR"[side]} {kind} 0x{address:02X} 0x{value:02X}\n')
+        settings['spi_expected'] = 'spi_expected.txt'
+    with open(out / 'mdio_expected.txt', 'w') as handle:
+        handle.write(''.join(line + '\n' for line in mdio_expected))
+    settings['mdio_phys'] = ','.join(str(phy) for phy in MDIO_PHYS)
 
     # Variant B sends a symbol as soon as its FFT ends, so frames of the slot
     # that a datapath reset cuts may leave before it

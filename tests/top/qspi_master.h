@@ -22,6 +22,11 @@ public:
 
     void write(uint32_t address, uint32_t value) { program_.push_back({WRITE, address, value, 0, nullptr}); }
     void read(uint32_t address, ReadDone done) { program_.push_back({READ, address, 0, 0, std::move(done)}); }
+
+    // Read again ahead of the rest of the program, as in a poll
+    void read_next(uint32_t address, ReadDone done) {
+        program_.push_front({READ, address, 0, 0, std::move(done)});
+    }
     void wait_until(Tick when) { program_.push_back({WAIT, 0, 0, when, nullptr}); }
 
     // Hold the program until a time that another driver sets, and go on at once

@@ -30,6 +30,10 @@ main() {
         reset_datapath_b_ext reset_solver_b_ext reset_tx_b_ext reset_rx0_b_ext reset_rx1_b_ext reset_board_b_ext
         message_bad_fcs_b_ext full_frame_a_ext full_frame_b_ext)
     full_cases+=("${ext_cases[@]}")
+
+    # MDIO and transceiver SPI
+    management_cases=(mdio_phy_setup trx_spi_access trx_spi_reset_link_l trx_spi_reset_link_r)
+    full_cases+=("${management_cases[@]}")
     ci_b_cases=(short_b)
     if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
         case $case_name in
@@ -92,7 +96,7 @@ main() {
         libraries+=(-y "$folder")
     done < <(cd "$root" && find rtl -type d | sort)
     harness=("$here/tb_top.sv" "$here/reset_checks.sv" "$here/tb_top.cpp" "$here/driver.h" "$here/transceiver.h" "$here/rgmii.h"
-        "$here/qspi_master.h")
+        "$here/mdio_phy.h" "$here/qspi_master.h")
 
     # Build once per content of the sources, harness and this script
     # Extra Verilator arguments, such as coverage or the cell models of a netlist

@@ -3,12 +3,14 @@
 #include "verilated.h"
 
 #include "driver.h"
+#include "mdio_phy.h"
 #include "qspi_master.h"
 #include "rgmii.h"
 #include "transceiver.h"
 
 #include <chrono>
 #include <cstdarg>
+#include <deque>
 #include <fstream>
 #include <map>
 #include <memory>
@@ -176,22 +178,6 @@ public:
 private:
     std::string directory_;
     std::vector<std::string> missing_;
-};
-
-// Pull-up on MDIO, which the PHYs leave idle
-class MdioIdle : public Driver {
-public:
-    MdioIdle(uint8_t& pin, const uint8_t& out, const uint8_t& enable) : pin_(pin), out_(out), enable_(enable) {
-        pin_ = 1;
-    }
-    Tick next() const override { return NEVER; }
-    void fire(Tick) override {}
-    void observe(Tick) override { pin_ = enable_ ? out_ : 1; }
-
-private:
-    uint8_t& pin_;
-    const uint8_t& out_;
-    const uint8_t& enable_;
 };
 
 // Calls back on every change of a reset probe
@@ -430,7 +416,54 @@ int main(int argc, char** argv) {
         }
         files.finished(stream, "du_frames.txt");
     }
-    drivers.emplace_back(new MdioIdle(top->mdio, top->mdio__out, top->mdio__en));
+
+    // Both PHYs on the shared MDIO line, each answering only while out of reset
+    auto mdio = new MdioBus(top->mdio, top->mdio__out, top->mdio__en, top->mdc, time);
+    {
+        std::stringstream list(settings.count("mdio_phys") ? settings["mdio_phys"] : "");
+        std::string item;
+        const uint8_t* resets[2] = {&top->phy0_rst_n, &top->phy1_rst_n};
+        for (int port = 0; port < 2 && std::getline(list, item, ','); port++)
+            mdio->add_phy(format("phy %d", port), std::stoi(item), *resets[port]);
+    }
+    drivers.emplace_back(mdio);
+    std::vector<MdioTransaction> mdio_expected;
+    {
+        auto stream = files.open("mdio_expected.txt");
+        std::string line;
+        while (std::getline(stream, line)) {
+            std::stringstream fields(line);
+            std::string kind, value;
+            MdioTransaction transaction{};
+            if (!(fields >> kind >> transaction.phy >> transaction.address >> value) ||
+                (kind != "read" && kind != "write")) {
+                files.unparsed("mdio_expected.txt", line);
+                continue;
+            }
+            transaction.read = kind == "read";
+            transaction.value = static_cast<uint16_t>(std::stoul(value, nullptr, 16));
+            mdio_expected.push_back(transaction);
+        }
+    }
+
+    // Transactions that each transceiver must see, where the case lists them
+    std::vector<std::pair<int, SpiTransaction>> spi_expected;
+    if (settings.count("spi_expected")) {
+        auto stream = files.open(settings["spi_expected"]);
+        std::string line;
+        while (std::getline(stream, line)) {
+            std::stringstream fields(line);
+            std::string side, kind, address, value;
+            if (!(fields >> side >> kind >> address >> value) || (side != "L" && side != "R") ||
+                (kind != "read" && kind != "write")) {
+                files.unparsed(settings["spi_expected"], line);
+                continue;
+            }
+            SpiTransaction transaction{kind == "read", static_cast<int>(std::stoul(address, nullptr, 16)),
+                                       static_cast<int>(std::stoul(value, nullptr, 16)), 24, 0};
+            spi_expected.push_back({side == "R", transaction});
+        }
+    }
 
     // Hold the solver's done event in the windows of the case
     auto hold = new PinSchedule(top->hold_done, 0);
@@ -720,6 +753,18 @@ int main(int argc, char** argv) {
                 std::printf("top %s: link %c leaves reset at %.3f us\n", name.c_str(), side ? 'R' : 'L',
                             time.to_us(now));
         }));
+
+    // Note whether the case's SPI transaction runs when its side's link domain enters reset
+    int spi_cut = settings.count("spi_cut") ? static_cast<int>(number("spi_cut")) : -1;
+    int spi_cut_running = -1;
+    if (spi_cut >= 0)
+        drivers.emplace_back(new ResetWatch(spi_cut ? top->probe_rst_link_r : top->probe_rst_link_l,
+                                            [&](Tick now, bool rising) {
+            if (!rising || now < reset_after || spi_cut_running >= 0) return;
+            spi_cut_running = (spi_cut ? top->trx_r_cs_n : top->trx_l_cs_n) ? 0 : 1;
+            std::printf("top %s: link %c enters reset at %.3f us with its SPI CS_N %s\n", name.c_str(),
+                        spi_cut ? 'R' : 'L', time.to_us(now), spi_cut_running ? "low" : "high");
+        }));
     drivers.emplace_back(new ResetWatch(top->probe_rst_solver, [&](Tick now, bool rising) {
         if (!rising && now >= reset_after)
             std::printf("top %s: solver leaves reset at %.3f us\n", name.c_str(), time.to_us(now));
@@ -729,6 +774,31 @@ int main(int argc, char** argv) {
     auto qspi = new QspiMaster(top->qspi_sck, top->qspi_cs_n, top->qspi_io, top->qspi_io__out, top->qspi_io__en, time);
     qspi->start_at(time.ps(number("qspi_start_ps")));
     int register_checks = 0;
+
+    // Read a register again until it shows a value, within a time limit
+    struct Poll {
+        uint32_t address, want, mask;
+        Tick limit;
+        Tick started = NEVER;
+        int reads = 0;
+    };
+    std::deque<Poll> polls;
+    std::function<void(Poll*, uint32_t, Tick)> polled = [&](Poll* poll, uint32_t seen, Tick now) {
+        poll->reads++;
+        if (poll->started == NEVER) poll->started = now;
+        bool good = (seen & poll->mask) == (poll->want & poll->mask);
+        if (good || now - poll->started > poll->limit) {
+            std::printf("top %s: poll of 0x%03X read 0x%08X at %.3f us after %d reads%s\n", name.c_str(),
+                        poll->address, seen, time.to_us(now), poll->reads,
+                        good ? "" : format(", never 0x%08X under mask 0x%08X", poll->want, poll->mask).c_str());
+            if (!good)
+                results.error(format("register 0x%03X never read 0x%08X under 0x%08X within %.1f us", poll->address,
+                                     poll->want, poll->mask, time.to_us(poll->limit)));
+            register_checks--;
+            return;
+        }
+        qspi->read_next(poll->address, [&, poll](uint32_t, uint32_t value, Tick at) { polled(poll, value, at); });
+    };
     {
         auto stream = files.open("registers.txt");
         std::string line;
@@ -764,6 +834,19 @@ int main(int argc, char** argv) {
                                                     seen, want, bits));
                     register_checks--;
                 });
+            } else if (kind == "poll") {
+                std::string address, value, mask;
+                double limit_us = 0.0;
+                if (!(fields >> address >> value >> mask >> limit_us)) {
+                    results.error("registers.txt: unparsed line: " + line);
+                    continue;
+                }
+                polls.push_back({static_cast<uint32_t>(std::stoul(address, nullptr, 16)),
+                                 static_cast<uint32_t>(std::stoul(value, nullptr, 16)),
+                                 static_cast<uint32_t>(std::stoul(mask, nullptr, 16)), time.ps(limit_us * 1e6)});
+                Poll* poll = &polls.back();
+                register_checks++;
+                qspi->read(poll->address, [&, poll](uint32_t, uint32_t seen, Tick at) { polled(poll, seen, at); });
             } else if (kind == "at") {
                 double when;
                 fields >> when;
@@ -1243,6 +1326,69 @@ int main(int argc, char** argv) {
                                                           rule.frame, rule.slot, rule.symbol, rule.seen, rule.count));
         }
     }
+
+    // Check every MDIO frame and the transactions in the order the case gives
+    for (auto& problem : mdio->errors()) results.check(false, problem);
+    auto& mdio_seen = mdio->transactions();
+    auto mdio_text = [](const MdioTransaction& item) {
+        return format("%s of PHY %d register %d, 0x%04X", item.read ? "read" : "write", item.phy, item.address,
+                      item.value);
+    };
+    for (size_t i = 0; i < std::max(mdio_seen.size(), mdio_expected.size()); i++) {
+        if (i >= mdio_seen.size()) {
+            results.check(false, format("MDIO transaction %zu never seen, %s expected", i,
+                                        mdio_text(mdio_expected[i]).c_str()));
+            continue;
+        }
+        auto& seen = mdio_seen[i];
+        if (i >= mdio_expected.size()) {
+            results.check(false, format("MDIO transaction %zu at %.3f us not expected: %s", i, time.to_us(seen.at),
+                                        mdio_text(seen).c_str()));
+            continue;
+        }
+        auto& want = mdio_expected[i];
+        bool good = seen.read == want.read && seen.phy == want.phy && seen.address == want.address &&
+                    seen.value == want.value;
+        results.check(good, format("MDIO transaction %zu at %.3f us: %s, expected %s", i, time.to_us(seen.at),
+                                   mdio_text(seen).c_str(), mdio_text(want).c_str()));
+    }
+    std::printf("top %s: %zu MDIO transactions against %zu expected, %zu protocol errors\n", name.c_str(),
+                mdio_seen.size(), mdio_expected.size(), mdio->errors().size());
+
+    // Check the transceiver SPI frames, and each side's transactions where the case lists them
+    auto spi_text = [](const SpiTransaction& item) {
+        if (item.bits != 24) return format("transaction cut at %d bits", item.bits);
+        return format("%s of register 0x%02X, 0x%02X", item.read ? "read" : "write", item.address, item.value);
+    };
+    for (int side = 0; side < 2; side++) {
+        for (auto& problem : spis[side]->errors()) results.check(false, problem);
+        if (!settings.count("spi_expected")) continue;
+        std::vector<SpiTransaction> want;
+        for (auto& [which, item] : spi_expected)
+            if (which == side) want.push_back(item);
+        auto& seen = spis[side]->log();
+        for (size_t i = 0; i < std::max(seen.size(), want.size()); i++) {
+            std::string where = format("link %c SPI transaction %zu", side ? 'R' : 'L', i);
+            if (i >= seen.size()) {
+                results.check(false, where + " never seen, " + spi_text(want[i]) + " expected");
+                continue;
+            }
+            where += format(" at %.3f us", time.to_us(seen[i].at));
+            if (i >= want.size()) {
+                results.check(false, where + " not expected: " + spi_text(seen[i]));
+                continue;
+            }
+            bool good = seen[i].bits == want[i].bits && seen[i].read == want[i].read &&
+                        seen[i].address == want[i].address && seen[i].value == want[i].value;
+            results.check(good, where + ": " + spi_text(seen[i]) + ", expected " + spi_text(want[i]));
+        }
+        std::printf("top %s: link %c SPI transactions %zu against %zu expected\n", name.c_str(), side ? 'R' : 'L',
+                    seen.size(), want.size());
+    }
+
+    if (spi_cut >= 0)
+        results.check(spi_cut_running == 1, format("link %c's SPI transaction was not running when its link domain "
+                                                   "entered reset", spi_cut ? 'R' : 'L'));
 
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     std::printf("top %s: simulated %.1f us in %.0f s, %d DU frames sent, %d dropped, SPI transactions %d and %d\n",

@@ -189,10 +189,19 @@ private:
     Tick next_ = NEVER;
 };
 
+struct SpiTransaction {
+    bool read;
+    int address;
+    int value;
+    int bits;
+    Tick at;
+};
+
 // SPI slave of the transceiver, mode 0. A 24-bit transaction holds a read
 // flag (bit 23), a register address (bits 22:8) and data (bits 7:0).
 // Register 0x0A bit 0 selects the training pattern, which starts 2 us after
-// CS_N rises (an assumed figure of the transceiver).
+// CS_N rises (an assumed figure of the transceiver). MISO is released to the
+// FPGA's pull-down while CS_N is high and until the reply starts.
 class TransceiverSpi : public Driver {
 public:
     TransceiverSpi(std::string name, const uint8_t& sclk, const uint8_t& mosi, const uint8_t& cs_n,
@@ -211,18 +220,24 @@ public:
     }
 
     void observe(Tick now) override {
+        bool rising = !cs_n_ && sclk_ && !last_sclk_;
+
+        // Check mode 0: SCLK low at both ends, MOSI still while SCLK is high
+        if (cs_n_ != last_cs_n_ && sclk_) error(now, cs_n_ ? "CS_N rose with SCLK high" : "CS_N fell with SCLK high");
+        if (!cs_n_ && mosi_ != last_mosi_ && sclk_)
+            error(now, rising ? "MOSI changed at a rising SCLK" : "MOSI changed while SCLK was high");
+
         if (!cs_n_ && last_cs_n_) {
             bits_ = 0;
             shift_ = 0;
         }
-        if (!cs_n_ && sclk_ && !last_sclk_) {
+        if (rising) {
             shift_ = (shift_ << 1) | (mosi_ & 1);
             bits_++;
         }
 
         // Latch the reply once the read flag and address are in
-        if (!cs_n_ && sclk_ && !last_sclk_ && bits_ == 16)
-            reply_ = ((shift_ >> 15) & 1) ? registers_[shift_ & 0xFF] : 0;
+        if (rising && bits_ == 16) reply_ = ((shift_ >> 15) & 1) ? registers_[shift_ & 0xFF] : 0;
 
         // Shift out the reply after each falling edge
         if (!cs_n_ && !sclk_ && last_sclk_ && bits_ >= 16 && bits_ < 24) {
@@ -232,24 +247,37 @@ public:
         if (cs_n_ && !last_cs_n_) finish(now);
         last_cs_n_ = cs_n_;
         last_sclk_ = sclk_;
+        last_mosi_ = mosi_;
     }
 
-    int transactions() const { return transactions_; }
+    int transactions() const { return static_cast<int>(log_.size()); }
+    const std::vector<SpiTransaction>& log() const { return log_; }
+    const std::vector<std::string>& errors() const { return errors_; }
 
 private:
+    void error(Tick now, const std::string& what) {
+        char text[200];
+        std::snprintf(text, sizeof text, "%s: %s at %.3f us", name_.c_str(), what.c_str(), time_.to_us(now));
+        errors_.push_back(text);
+        std::printf("%s\n", text);
+    }
+
     void finish(Tick now) {
-        transactions_++;
+        miso_ = 0;
+        miso_at_ = NEVER;
+        bool read = (shift_ >> 23) & 1;
+        int address = static_cast<int>((shift_ >> 8) & 0x7FFF);
+        int value = static_cast<int>(shift_ & 0xFF);
         if (bits_ != 24) {
+            log_.push_back({false, 0, static_cast<int>(shift_), bits_, now});
             std::printf("%s: ignored transaction of %d bits at %.3f us\n", name_.c_str(), bits_,
                         time_.to_us(now));
             return;
         }
-        bool read = (shift_ >> 23) & 1;
-        int address = static_cast<int>((shift_ >> 8) & 0x7FFF);
-        int value = static_cast<int>(shift_ & 0xFF);
+        if (read) value = registers_[address & 0xFF];
+        log_.push_back({read, address, value, bits_, now});
         std::printf("%s: %s register 0x%02X value 0x%02X at %.3f us\n", name_.c_str(),
-                    read ? "read" : "write", address, read ? registers_[address & 0xFF] : value,
-                    time_.to_us(now));
+                    read ? "read" : "write", address, value, time_.to_us(now));
         if (read) return;
         registers_[address & 0xFF] = value;
         if (address == TRAINING_REGISTER) link_.set_training(value & 1, now + time_.ps(2e6));
@@ -266,11 +294,13 @@ private:
     const Timebase& time_;
     uint8_t last_cs_n_ = 1;
     uint8_t last_sclk_ = 0;
+    uint8_t last_mosi_ = 0;
     int bits_ = 0;
     uint32_t shift_ = 0;
     int reply_ = 0;
     std::array<int, 256> registers_{};
     uint8_t miso_next_ = 0;
     Tick miso_at_ = NEVER;
-    int transactions_ = 0;
+    std::vector<SpiTransaction> log_;
+    std::vector<std::string> errors_;
 };
