@@ -94,9 +94,11 @@ outputs, until you write the registers below in order. Addresses are those
 of Interface (Registers), and ``x`` stands for L or R of a link, or 0 or 1
 of a port. The top-level testbench reads ID, makes the writes of steps 2,
 3 and 5 to 9 and checks the timer and the join of steps 9 and 10, against
-simulated transceivers and PHYs. It runs no MDIO transaction, no transceiver
-setup and no FAILOVER_CTRL write, and the sequence has not been run on a
-board.
+simulated transceivers and PHYs. It runs no transceiver setup and no
+FAILOVER_CTRL write, and the sequence has not been run on a board. The PHY
+setup of step 4 and SPI transactions of your own run only in mid-traffic, in
+the top-level cases ``mdio_phy_setup`` and ``trx_spi_access``, against PHY
+models whose vendor registers are the testbench's own.
 
 .. list-table::
    :header-rows: 1

@@ -1470,14 +1470,16 @@ by their name in the top-level case list.
    * - A write to MDIO_CMD or LINK_x_SPI_CTRL while busy reads 1
      - The write is ignored. Wait for busy to read 0.
      - link unit case "SPI access while the training transaction runs,
-       second start ignored", none for MDIO
+       second start ignored", top-level case ``mdio_phy_setup`` for MDIO_CMD
    * - The link state machine needs the SPI while your transaction runs, or
        you start one while the state machine's runs
      - The running transaction finishes first. A waiting hardware
        transaction goes before a waiting one of yours, and busy stays 1 until
        yours has ended.
      - link unit case "SPI access while the training transaction runs,
-       second start ignored"
+       second start ignored", top-level cases ``trx_spi_reset_link_l`` and
+       ``trx_spi_reset_link_r`` (the training of a rejoin waits for your
+       transaction)
    * - An MDIO transaction while port 0 reports link down
      - They share nothing in the FPGA. The transaction runs to its end and
        sets IRQ_STATUS bit 13, and the link down is acted on as under
@@ -1486,7 +1488,8 @@ by their name in the top-level case list.
        variant A it moves the output to port 1 like any other loss. While
        PORT0_PHY holds the PHY in reset, the in-band status is ignored and
        only a missing RXC or silence is seen.
-     - none, no test runs an MDIO transaction
+     - none, no case runs an MDIO transaction while port 0 reports link
+       down
    * - FAILOVER_CTRL written in the cycle in which port 0 is lost
      - The failover wins and the output stays on port 1.
      - none

@@ -58,6 +58,10 @@ The last line of every run has the form `top <case>: N passed, N failed`.
 | `slot_sync_step` | `top_recovery_a`, 7 slots, messages at 10 µs | `slot_sync` steps 300 µs forward 200 µs into slot 1, SOFT_RESET datapath 250 µs into slot 4 | 72 | |
 | `slot_sync_glitch` | `top_recovery_a`, 8 slots, messages at 10 µs | one extra `slot_sync` edge 200 µs into slot 1, TIMER_LOAD written 100 µs and SOFT_RESET datapath 250 µs into slot 4 | 72 | |
 | `full_frame_a` | `top_full_frame_a` | radio frame 1023 and slot 0 of frame 0, all 100 RBs in every slot, allocations changing every slot | 504 | |
+| `mdio_phy_setup` | `top_recovery_a` | PHY setup of both PHYs over MDIO from 20 µs into slot 0, each setting read back, and an MDIO_CMD write while a read runs | 96 | |
+| `trx_spi_access` | `top_recovery_a` | a write and a read of one transceiver register on each side from 20 µs into slot 0, the two sides overlapping | 96 | |
+| `trx_spi_reset_link_l` | `top_recovery_a` | a link L SPI read running across SOFT_RESET link_l in the cyclic prefix of symbol 1 of slot 1 | 96 | |
+| `trx_spi_reset_link_r` | `top_recovery_a` | a link R SPI read running across SOFT_RESET link_r in the cyclic prefix of symbol 4 of slot 1 | 96 | |
 
 ## Design review cases
 
@@ -358,6 +362,80 @@ These cases have the following weaknesses.
 - Crossings built outside the shared modules, such as the link monitor's
   alignment levels and the training requests to the link SPI master, have no
   guard.
+
+## MDIO and transceiver SPI cases
+
+The last four cases of the first table run the management interfaces in
+mid-traffic, and every frame is compared with the model as in every other
+case. Slot numbers count from the first slot of the scenario.
+
+Two clause 22 PHY models, one per port at PHY addresses 1 and 2, share the
+MDIO pin with its pull-up (`mdio_phy.h`). A PHY answers only while its
+`phyx_rst_n` is high, and it launches each bit of a read 300 ns after the
+rising MDC, the latest that clause 22 allows. The transceiver models of
+`transceiver.h` are the SPI slaves. They drive MISO 10 ns after a falling
+SCLK and release it to the FPGA's pull-down while CS_N is high and until
+the reply starts. In every case of either variant, a protocol fault fails
+the run:
+
+- on MDIO, a preamble that is not 32 ones driven by the FPGA, a start other
+  than 01, an opcode that is neither read nor write, a write turnaround
+  other than 10, the FPGA releasing MDIO in a write or before a read's
+  turnaround, or driving it from a read's turnaround on, a turnaround bit
+  from the PHY not seen as 0, the FPGA and a PHY driving at once, an MDIO
+  change within 10 ns of a rising MDC, and an MDC period more than 1 % off
+  1.92 MHz or a phase under 160 ns;
+- on each transceiver SPI, CS_N changing while SCLK is high, or MOSI
+  changing while SCLK is high or at its rising edge.
+
+Each slave also logs its transactions, and the harness compares the logs
+in order with the case's `mdio_expected.txt` and `spi_expected.txt`. Every
+case writes `mdio_expected.txt`, which is empty outside `mdio_phy_setup`,
+so an MDIO transaction that no case asked for fails the run. A `poll` line
+in `registers.txt` reads a register again until it shows a value under a
+mask, and fails the case if that takes longer than its limit in µs.
+
+| Case | Check |
+|---|---|
+| `mdio_phy_setup` | Each PHY gets the six writes of the table below, in that order, and each setting is read back through MDIO_STATUS after busy reads 0, 24 transactions in all. MDIO_CMD is then written while a read of register 4 of port 0's PHY runs. MDIO_STATUS must read busy before and after that write, MDIO_CMD must still hold the read, and IRQ_STATUS bit 13 must read 0 until the read ends and 1 after it. No frame may carry the write, and register 4 must still read 0x0001 in the read that follows (Interface, Concurrent requests). |
+| `trx_spi_access` | Both sides run at divider 15 (SCLK 1.92 MHz), so that a transaction lasts 12.5 µs, and link R's write starts while link L's runs. LINK_R_SPI_CTRL must read 1 during link R's write, and a write of LINK_R_SPI_DATA then must be ignored (Interface, Registers). After the writes both LINK_x_SPI_DATA must read 0, because MISO stays low, and IRQ_STATUS bits 11 and 12 must be set. After the reads they must hold the values written (0x55 on link L, 0xC3 on link R). Each transceiver must see its two training transactions of the first join, the write and the read, and nothing else. |
+| `trx_spi_reset_link_l`, `trx_spi_reset_link_r` | The side's test register is written in slot 0 at divider 15, and a read of it is started 6.4 µs before the SOFT_RESET write of `reset_link_l` or `reset_link_r`. The harness requires the side's CS_N to be low when its link domain enters reset. The read must end with all 24 bits, LINK_x_SPI_DATA must then hold the register's value and the side's IRQ_STATUS bit must be set. The transceiver must see the read and then the training pair of the rejoin, and the side must be lost, rejoin and read joined at the end, with every frame bit exact. The other side must see only the training pair of its first join. |
+
+| Register | Written | Read back | Setting |
+|---|---|---|---|
+| 20 | 0x0003 | 0x0003 | RGMII-ID delays on RXC and on the received TXC, at the model's own address |
+| 4 | 0x0001 | 0x0001 | no 10 or 100 Mb/s ability advertised |
+| 9 | 0x0200 | 0x0200 | 1000BASE-T full duplex as the only 1000 Mb/s ability |
+| 0 | 0x1340 | 0x1140 | restart of autonegotiation at 1000 Mb/s full duplex, whose restart bit clears itself |
+| 21 | 0x0001 | 0x0001 | fast link-down, at the model's own address |
+| 22 | 0x0001 | 0x0001 | in-band status, at the model's own address |
+
+Interface does not say what a reset of the side's link domain does to a
+transaction that you started. The SPI masters run in the control domain,
+which no SOFT_RESET bit resets (Specification, Resets), so the two reset
+cases expect the transaction to finish and the rejoin's training to wait for
+it, as for any transaction that the link state machine meets (Interface,
+Concurrent requests). The RTL does this.
+
+These cases have the following weaknesses.
+
+- The Hand-off leaves the addresses and values of the RGMII-ID, fast
+  link-down and in-band status settings to the PHY's data sheet. The case
+  writes them at addresses that only the model gives, so it shows the MDIO
+  transport and not a setup that a given PHY takes.
+- The PHY model's registers do not act on its RGMII side. A real PHY
+  reports link down after a restart of autonegotiation, which in variant A
+  moves the output to port 1 (Hand-off, PHY setup), so the case runs the
+  setup in mid-traffic to exercise the MDIO master rather than in the order
+  of the bring-up. No case runs an MDIO transaction while port 0 reports
+  link down, and no case writes FAILOVER_CTRL.
+- The PHY answers only at the latest time that clause 22 allows. A PHY that
+  answers at once, which tests the FPGA's hold instead, is not run.
+- The cut read is placed by the pace of the QSPI program. A change of that
+  pace can move it out of the transaction, which the CS_N check then
+  reports.
+- No case of variant B runs MDIO or transceiver SPI transactions, and no
+  case starts a transaction of its own while a training transaction runs.
 
 ## Variant B cases
 
