@@ -410,6 +410,20 @@ mask, and fails the case if that takes longer than its limit in µs.
 | 21 | 0x0001 | 0x0001 | fast link-down, at the model's own address |
 | 22 | 0x0001 | 0x0001 | in-band status, at the model's own address |
 
+Each check was seen to fail once, with a copy of the RTL in `RTL_OVERRIDE`,
+a copy of the harness, or an edited case folder run on the built simulator:
+
+| Case | Change | Failure |
+|---|---|---|
+| `mdio_phy_setup` | PHY model that drives 1 in the second turnaround bit | turnaround bit not seen as 0 in all 14 reads |
+| `mdio_phy_setup` | `control_mdio` that drives MDIO through the first turnaround bit of a read | FPGA drives MDIO after a read's address, in all 14 reads |
+| `mdio_phy_setup` | `control` that takes an MDIO_CMD write while busy | MDIO_CMD reads the ignored write (0x010401E1) instead of the running read (0x81040000) |
+| `mdio_phy_setup` | register 4 expected as 0x0002 in one line of `mdio_expected.txt`, register 9 as 0x0300 in one read of `registers.txt` | that transaction and that read fail |
+| `trx_spi_access` | `control` that takes a LINK_x_SPI_DATA write while busy | LINK_R_SPI_DATA reads 0x0000DEAD |
+| `trx_spi_access` | `link_spi` that changes MOSI at the rising SCLK | MOSI changes at every rising edge, no side joins (649 checks fail) |
+| `trx_spi_access` | link L's write expected as 0x56 in `spi_expected.txt` | that transaction fails |
+| `trx_spi_reset_link_l` | the read started after the SOFT_RESET writes in `registers.txt` | link L's CS_N is high when its domain enters reset |
+
 Interface does not say what a reset of the side's link domain does to a
 transaction that you started. The SPI masters run in the control domain,
 which no SOFT_RESET bit resets (Specification, Resets), so the two reset
