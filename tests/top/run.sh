@@ -19,7 +19,8 @@ main() {
         reset_datapath_during_copy slot_sync_step slot_sync_glitch
         short_b three_slots_b frame_wrap_b link_clock_loss_b message_bad_fcs_b port_link_down_b
         reset_link_l_b reset_link_r_b reset_datapath_b reset_solver_b reset_tx_b reset_rx0_b reset_rx1_b reset_board_b
-        b_reorder_overrun b_beam_disagree b_port0_link_down full_frame_a full_frame_b)
+        b_reorder_overrun b_beam_disagree b_port0_link_down full_frame_a full_frame_b
+        mdio_phy_setup trx_spi_access trx_spi_reset_link_l trx_spi_reset_link_r)
 
     # Extended CP
     ext_cases=(short_a_ext three_slots_a_ext link_clock_loss_ext link_short_loss_ext reset_link_l_ext
@@ -30,10 +31,6 @@ main() {
         reset_datapath_b_ext reset_solver_b_ext reset_tx_b_ext reset_rx0_b_ext reset_rx1_b_ext reset_board_b_ext
         message_bad_fcs_b_ext full_frame_a_ext full_frame_b_ext)
     full_cases+=("${ext_cases[@]}")
-
-    # MDIO and transceiver SPI
-    management_cases=(mdio_phy_setup trx_spi_access trx_spi_reset_link_l trx_spi_reset_link_r)
-    full_cases+=("${management_cases[@]}")
     ci_b_cases=(short_b)
     if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
         case $case_name in
