@@ -424,6 +424,11 @@ a copy of the harness, or an edited case folder run on the built simulator:
 | `trx_spi_access` | link L's write expected as 0x56 in `spi_expected.txt` | that transaction fails |
 | `trx_spi_reset_link_l` | the read started after the SOFT_RESET writes in `registers.txt` | link L's CS_N is high when its domain enters reset |
 
+A line-coverage build (`--coverage-line`, as in the release run) of
+`mdio_phy_setup`, `trx_spi_access` and `trx_spi_reset_link_l` reached every
+coverage point of `control_mdio.sv` (20) and `link_spi.sv` (36), and the
+MDIO_CMD, MDIO_STATUS and LINK_x SPI register lines of `control.sv`.
+
 Interface does not say what a reset of the side's link domain does to a
 transaction that you started. The SPI masters run in the control domain,
 which no SOFT_RESET bit resets (Specification, Resets), so the two reset
