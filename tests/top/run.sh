@@ -19,7 +19,8 @@ main() {
         reset_datapath_during_copy slot_sync_step slot_sync_glitch
         short_b three_slots_b frame_wrap_b link_clock_loss_b message_bad_fcs_b port_link_down_b
         reset_link_l_b reset_link_r_b reset_datapath_b reset_solver_b reset_tx_b reset_rx0_b reset_rx1_b reset_board_b
-        b_reorder_overrun b_beam_disagree b_port0_link_down full_frame_a full_frame_b)
+        b_reorder_overrun b_beam_disagree b_port0_link_down full_frame_a full_frame_b
+        mdio_phy_setup trx_spi_access trx_spi_reset_link_l trx_spi_reset_link_r)
 
     # Extended CP
     ext_cases=(short_a_ext three_slots_a_ext link_clock_loss_ext link_short_loss_ext reset_link_l_ext
@@ -92,7 +93,7 @@ main() {
         libraries+=(-y "$folder")
     done < <(cd "$root" && find rtl -type d | sort)
     harness=("$here/tb_top.sv" "$here/reset_checks.sv" "$here/tb_top.cpp" "$here/driver.h" "$here/transceiver.h" "$here/rgmii.h"
-        "$here/qspi_master.h")
+        "$here/mdio_phy.h" "$here/qspi_master.h")
 
     # Build once per content of the sources, harness and this script
     # Extra Verilator arguments, such as coverage or the cell models of a netlist
