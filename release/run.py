@@ -124,9 +124,9 @@ def stage(name, kind, needs=(), uses=(), after=(), estimate=None, **values):
 
 
 def full_cases(root):
-    text = open(os.path.join(root, "tests", "top", "run.sh")).read()
-    match = re.search(r"\bfull_cases=\(([^)]*)\)", text)
-    return match.group(1).split() if match else []
+    listed = subprocess.run(["bash", os.path.join(root, "tests", "top", "run.sh"), "--list", "full"],
+                            capture_output=True, text=True)
+    return listed.stdout.split() if listed.returncode == 0 else []
 
 
 def unit_benches(root):
@@ -175,7 +175,7 @@ def release_stages(root):
     coverage = stage("coverage", "coverage", uses=[f"case-{case}" for case in cases] +
                      [f"unit-coverage-{bench}" for bench in benches])
     if not cases:
-        coverage["error"] = "no full_cases list in tests/top/run.sh"
+        coverage["error"] = "tests/top/run.sh --list full gave no case"
     stages.append(coverage)
 
     # Netlist smoke test on each image's own netlist, and the four-state runs

@@ -22,8 +22,14 @@ def load_units(root):
 
 
 def case_sets(root):
-    text = open(os.path.join(root, "tests", "top", "run.sh")).read()
-    return {name: body.split() for name, body in re.findall(r"\b(\w+)_cases=\(([^)]*)\)", text)}
+    sets = {}
+    for name in ("ci", "ci_b", "full"):
+        listed = subprocess.run(["bash", os.path.join(root, "tests", "top", "run.sh"), "--list", name],
+                                capture_output=True, text=True)
+        if listed.returncode or not listed.stdout.split():
+            sys.exit(f"coverage: tests/top/run.sh --list {name} failed")
+        sets[name] = listed.stdout.split()
+    return sets
 
 
 def unit_benches(root):

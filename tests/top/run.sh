@@ -6,7 +6,7 @@ set -euo pipefail
 # change the commands that bash has still to read
 main() {
 
-    case_name=${1:?usage: run.sh CASE | ci | ci_b | full}
+    case_name=${1:?usage: run.sh CASE | ci | ci_b | full | --list SET}
     root=$(cd "$(dirname "$0")/../.." && pwd)
 
     # Named sets run one case after another and fail if any case fails
@@ -32,6 +32,17 @@ main() {
         message_bad_fcs_b_ext full_frame_a_ext full_frame_b_ext)
     full_cases+=("${ext_cases[@]}")
     ci_b_cases=(short_b)
+
+    # Print a named set, one case per line, for the release run and the coverage report
+    if [ "$case_name" = --list ]; then
+        case ${2:-} in
+            ci) printf '%s\n' "${ci_cases[@]}" ;;
+            ci_b) printf '%s\n' "${ci_b_cases[@]}" ;;
+            full) printf '%s\n' "${full_cases[@]}" ;;
+            *) echo "usage: run.sh --list ci | ci_b | full" >&2; exit 2 ;;
+        esac
+        exit 0
+    fi
     if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
         case $case_name in
             ci) cases=("${ci_cases[@]}") ;;
