@@ -13,6 +13,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "syn"))
 from units import COMMON, UNITS, IMAGES  # noqa: E402
+from check_identity import UNCOMMITTED, checkout_commit, usercode_of  # noqa: E402
 
 
 def run(command, log):
@@ -225,9 +226,14 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
         with open(lock_log) as handle:
             print(f"image: {handle.read().splitlines()[-1]}")
     if not pack_only:
-        run(["ecppack", "--compress", os.path.join(run_dir, "image.config"),
+        # pack the commit's first 8 hex digits as the USERCODE
+        commit = checkout_commit(ROOT)
+        usercode = usercode_of(commit)
+        if usercode == UNCOMMITTED:
+            print(f"image: uncommitted changes or no git checkout, USERCODE 0x{usercode:08x}")
+        run(["ecppack", "--compress", "--usercode", str(usercode), os.path.join(run_dir, "image.config"),
              os.path.join(run_dir, "image.bit")], os.path.join(run_dir, "ecppack.log"))
-        print(f"image: bitstream {run_dir}/image.bit")
+        print(f"image: bitstream {run_dir}/image.bit, USERCODE 0x{usercode:08x} from {commit or 'no commit'}")
 
         # check every clock crossing against its bound on the routed delays
         crossings_log = os.path.join(run_dir, "crossings.log")
