@@ -31,6 +31,30 @@ STAGES = [
 ]
 '''
 
+# Two fake place and route seeds with nextpnr's router lines, one that
+# finishes and one that is still routing at its limit of 3 s
+ROUTED_LOG = '''Info: Routing 221503 arcs.
+Info:            |   (re-)routed arcs  |   delta    | remaining|       time spent     |
+Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:     295000 |    67861     221012 |  339   595 |       120|     120.66     540.37|
+Info:     296164 |    68517     221503 |  111    53 |         0|     153.03    1639.85|
+Info: Routing complete.
+Info: Router1 time 1639.85s
+'''
+SLOW_LOG = '''Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:       1000 |      521       1000 |  521  1000 |     41205|       0.95       0.95|
+Info:     295000 |    67861     221012 |  339   595 |       120|     120.66     540.37|
+'''
+PNR_TABLE = '''
+STAGES = [
+    {"name": "pnr-t-seed1", "kind": "pnr", "result": "syn/t/seed1",
+     "command": "mkdir -p {build}/syn/t/seed1 && cp inputs/routed.log {build}/syn/t/seed1/nextpnr.log && "
+                "echo 'image: nextpnr finished in 2037 s'"},
+    {"name": "pnr-t-seed2", "kind": "pnr", "result": "syn/t/seed2", "limit": 0.05, "report": True,
+     "command": "mkdir -p {build}/syn/t/seed2 && cp inputs/slow.log {build}/syn/t/seed2/nextpnr.log && sleep 60"},
+]
+'''
+
 
 def main():
     parser = argparse.ArgumentParser(description="Check that the release run reuses and redoes the right stages")
@@ -127,6 +151,32 @@ def main():
     summary_has("sixth run", "| slow | cut off |")
     release("seventh run after the cut, inputs unchanged", expect_runs=["slow", "broken", "reader"])
     release("eighth run, inputs unchanged", expect_runs=["broken", "reader"])
+
+    # Read the router lines of a finished seed and of one stopped at its limit
+    print("resume: place and route figures of a routed seed and of one stopped at its limit", flush=True)
+    pnr_root = os.path.join(work, "pnr")
+    os.makedirs(os.path.join(pnr_root, "inputs"), exist_ok=True)
+    subprocess.run(["git", "init", "-q", pnr_root], check=True)
+    for name, text in (("routed.log", ROUTED_LOG), ("slow.log", SLOW_LOG), ("../table.py", PNR_TABLE),
+                       ("../.gitignore", "build\ntable.py\n")):
+        with open(os.path.join(pnr_root, "inputs", name), "w") as handle:
+            handle.write(text)
+    result = subprocess.run([sys.executable, args.script, "--root", pnr_root, "--table",
+                             os.path.join(pnr_root, "table.py"), "--jobs", "2"], capture_output=True, text=True)
+    path = os.path.join(pnr_root, "build", "release", "summary.md")
+    found = open(path).read() if os.path.exists(path) else ""
+    problems = [] if result.returncode == 1 else [f"exit status {result.returncode}, expected 1"]
+    for wanted in ("| t-seed1 | passed | 0.0 | 2,037 | 1,639.85 | 0 |", "| t-seed2 | stopped | 0.1 | - | - | 120 |",
+                   "- pnr-t-seed2: stopped, stopped at the limit after 0 min, router1 at 120 arcs left"):
+        if wanted not in found:
+            problems.append(f"summary lacks {wanted!r}")
+    if "did not close" in found or "pnr-t-seed2: failed" in found:
+        problems.append("summary counts the stopped seed as a seed that did not close")
+    for problem in problems:
+        failures.append(f"place and route figures: {problem}")
+        print(f"resume: FAIL place and route figures: {problem}", flush=True)
+    if problems:
+        sys.stdout.write(result.stdout[-2000:] + found)
 
     if failures:
         print(f"resume: {len(failures)} checks failed")

@@ -39,6 +39,7 @@ COMMANDS = {
                  "--units {build}/coverage/units --out {build}/coverage"),
     "netlist": "NETLIST_BUILD={build}/netlist NETLIST_JSON={build}/syn/{variant}/image.json tests/netlist/run.sh {variant}",
     "fourstate": "FOURSTATE_BUILD={build}/fourstate tests/fourstate/run.sh {variant}",
+    "identity": "python3 syn/check_identity.py {build}/syn/{variant}/seed1/image.bit --stamp {build}/syn/{variant}/seed1.stamp",
 }
 
 # Result of each stage, under the build folder. Its stamp is written beside it.
@@ -66,6 +67,7 @@ INPUTS = {
     "pnr": FLOW,
     "timing": ["syn/timing_summary.py", "constraints/"],
     "io-timing": ["syn/io_timing.py"],
+    "identity": ["syn/check_identity.py"],
     "lock-check": ["Makefile", "syn/"],
     "shell-check": ["Makefile", "syn/"],
     "case": SIMULATION,
@@ -82,7 +84,7 @@ TOOLS = {
     "synth": ["yosys"], "pack": ["yosys", "nextpnr-ecp5"], "pnr": ["nextpnr-ecp5", "ecppack"],
     "io-timing": ["nextpnr-ecp5"], "lint": ["verilator", "iverilog", "yosys"], "shell-check": ["make"],
     "case": ["verilator"], "unit-coverage": ["verilator"], "coverage": ["verilator_coverage"],
-    "netlist": ["yosys", "verilator"], "fourstate": ["iverilog", "vvp"],
+    "netlist": ["yosys", "verilator"], "fourstate": ["iverilog", "vvp"], "identity": ["ecpunpack"],
     "lock-check": ["make"], "pins": ["make"], "model-test": ["make"], "unit-test": ["make"], "faults": ["make"],
 }
 SCRIPTS = {
@@ -91,6 +93,7 @@ SCRIPTS = {
     "lock-check": ["syn/check_lock.py"], "shell-check": ["syn/check_shell.py", "syn/check_lock.py"],
     "case": ["tests/top/run.sh"], "coverage": ["tests/coverage/report.py"],
     "netlist": ["tests/netlist/run.sh"], "fourstate": ["tests/fourstate/run.sh"],
+    "identity": ["syn/check_identity.py"],
 }
 
 # Log lines that fail a stage even when its command passes. Without a lock
@@ -98,10 +101,12 @@ SCRIPTS = {
 REFUSE = {"pnr": r"^image: no shell lock"}
 
 # Minutes and cores of each stage, and the limit in minutes after which it is
-# stopped as failed. Place and route times are the longest of the run records,
-# the others were measured on this machine.
+# stopped. Place and route times are the longest of the run records, the
+# others were measured on this machine. The place and route limit is 4.4 times
+# the slowest seed recorded (variant A seed 3, 34 min of nextpnr).
 ESTIMATES = {
-    "synth": (2.5, 4, 60), "pack": (1, 1, 60), "pnr-a": (26, 1, 150), "pnr-b": (31, 1, 150),
+    "synth": (2.5, 4, 60), "pack": (1, 1, 60), "pnr-a": (34, 1, 150), "pnr-b": (31, 1, 150),
+    "identity": (0.5, 1, 10),
     "timing": (0.2, 1, 10), "io-timing": (1.5, 1, 30), "lock-check": (1, 1, 30),  # lock-check a guess
     "pins": (0.5, 1, 30), "lint": (0.5, 1, 60), "unit-test": (9, 1, 90), "shell-check": (0.5, 1, 30),
     "case": (2, 1, 60), "full-frame": (7, 1, 90), "unit-coverage": (1.5, 1, 60), "coverage": (1, 1, 30),
@@ -156,6 +161,7 @@ def release_stages(root):
         runs = " ".join(f"{{build}}/syn/{variant}/seed{seed}" for seed in SEEDS)
         stages.append(stage(f"timing-{variant}", "timing", uses=seeds, variant=variant, runs=runs))
         stages.append(stage(f"io-timing-{variant}", "io-timing", needs=[f"pnr-{variant}-seed1"], variant=variant))
+        stages.append(stage(f"identity-{variant}", "identity", needs=[f"pnr-{variant}-seed1"], variant=variant))
     stages.append(stage("lock-check", "lock-check", uses=[f"pnr-{variant}-seed{seed}" for variant in VARIANTS
                                                           for seed in SEEDS]))
 
@@ -324,6 +330,36 @@ def plan(stages, jobs):
     return clock, starts, finished, busy
 
 
+# nextpnr's router1 progress line (iterations, arcs rerouted, arcs left, batch
+# and total seconds) and its closing time line
+ROUTER_PROGRESS = re.compile(r"^Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|\s+[\d.]+\s+([\d.]+)\|$")
+ROUTER_TIME = re.compile(r"^Info: Router1 time ([\d.]+)s$")
+NEXTPNR_TIME = re.compile(r"^image: nextpnr finished in (\d+) s$")
+
+
+def router_state(lines):
+    progress = [match for match in map(ROUTER_PROGRESS.match, lines) if match]
+    finished = [match for match in map(ROUTER_TIME.match, lines) if match]
+    return {"arcs_left": int(progress[-1].group(2)) if progress else None,
+            "router_seconds": float(finished[-1].group(1)) if finished else None}
+
+
+def read_lines(path):
+    try:
+        with open(path, errors="replace") as handle:
+            return [line.rstrip("\n") for line in handle]
+    except OSError:
+        return []
+
+
+def router_text(state):
+    if state["router_seconds"] is not None:
+        return f"router1 finished in {state['router_seconds']:.0f} s"
+    if state["arcs_left"] is not None:
+        return f"router1 at {state['arcs_left']:,} arcs left"
+    return "router1 not started"
+
+
 class Run:
     def __init__(self, root, stages, jobs, keep_failed):
         self.root = root
@@ -344,6 +380,16 @@ class Run:
 
     def command(self, item):
         return item["command"].replace("{build}", self.build)
+
+    def router(self, item):
+        folder = self.path(item, "result")
+        lines = read_lines(os.path.join(folder, "nextpnr.log")) or read_lines(os.path.join(folder, "console.log"))
+        return router_state(lines)
+
+    def halt_reason(self, item, what, seconds):
+        # Name the router's progress, so that a stopped seed is never read as a timing result
+        reason = f"{what} after {seconds / 60:.0f} min"
+        return f"{reason}, {router_text(self.router(item))}" if item["kind"] == "pnr" else reason
 
     def read_stamp(self, item):
         try:
@@ -465,11 +511,13 @@ class Run:
             log.close()
             refused = self.refused(item) if status == 0 else ""
             if status == "timeout":
-                self.finish(item, "failed", seconds, f"stopped at its limit of {item['limit']} min")
+                self.finish(item, "stopped", seconds, self.halt_reason(item, "stopped at the limit", seconds))
             elif refused:
                 self.finish(item, "failed", seconds, f"log line {refused!r}")
             elif status == 0:
                 self.finish(item, "passed", seconds)
+            elif item["kind"] == "pnr":
+                self.finish(item, "failed", seconds, f"exit status {status}, {router_text(self.router(item))}")
             else:
                 self.finish(item, "failed", seconds, f"exit status {status}")
 
@@ -512,7 +560,7 @@ class Run:
             seconds = time.time() - self.running[name][1]
             self.running[name][2].close()
             del self.running[name]
-            self.finish(self.stages[name], "cut off", seconds)
+            self.finish(self.stages[name], "cut off", seconds, self.halt_reason(self.stages[name], "cut off", seconds))
 
 
 # Key figures, each taken from a stage's log
@@ -536,10 +584,11 @@ LOAD_LINE = re.compile(r"^top (\w+): worst load ([\d.]+) % on port 0, ([\d.]+) %
 FAILOVER_LINE = re.compile(r"^top (\w+): failover ([\d.]+) us (.*)$")
 CASE_CLOSING = re.compile(r"^top (\w+): (\d+) passed, (\d+) failed$")
 COVERAGE_LINE = re.compile(r"^coverage: (passed|failed), (\d+) of (\d+) lines, ([\d.]+) %$")
+IDENTITY_LINE = re.compile(r"^identity: PASS, (\S+) USERCODE (0x[0-9a-f]{8}), commit ([0-9a-f]{40}), SHA-256 ([0-9a-f]{64})$")
 
 
 def figures(run):
-    found = {"timing": {}, "holds": {}, "cases": {}, "coverage": None, "problems": []}
+    found = {"timing": {}, "holds": {}, "cases": {}, "coverage": None, "problems": [], "pnr": {}, "identity": {}}
     for name, item in run.stages.items():
         outcome = run.outcome.get(name, {})
         lines = log_lines(run, name)
@@ -573,6 +622,21 @@ def figures(run):
             missing = [key for key in wanted if case.get(key) is None]
             if outcome.get("status") == "passed" and missing:
                 found["problems"].append(f"{name}: passed without its {', '.join(missing)} line")
+        elif kind == "pnr" and outcome.get("status", "not run") != "not run":
+            state = run.router(item)
+            totals = [int(match.group(1)) for match in map(NEXTPNR_TIME.match, lines) if match]
+            state["nextpnr_seconds"] = totals[-1] if totals else None
+            found["pnr"][name] = state
+            if outcome.get("status") == "passed":
+                missing = [text for key, text in (("nextpnr_seconds", "nextpnr time"),
+                                                  ("router_seconds", "Router1 time")) if state[key] is None]
+                if missing:
+                    found["problems"].append(f"{name}: passed without its {' and '.join(missing)} line")
+        elif kind == "identity" and outcome.get("status", "not run") != "not run":
+            match = IDENTITY_LINE.match(last_line(lines, "identity: "))
+            found["identity"][name] = match.groups() if match else None
+            if outcome.get("status") == "passed" and not match:
+                found["problems"].append(f"{name}: passed without its identity line")
         elif kind == "coverage":
             match = COVERAGE_LINE.match(last_line(lines, "coverage: "))
             found["coverage"] = match.groups() if match else None
@@ -651,7 +715,8 @@ def write_summary(run, wall, estimate):
     top_level(run, found)
     outcomes = [run.outcome.get(name, {"status": "not run"}) for name in run.stages]
     misses = [name for name, outcome in zip(run.stages, outcomes)
-              if outcome["status"] == "failed" and run.stages[name].get("report")]
+              if outcome["status"] == "failed" and run.stages[name].get("report")
+              and found["pnr"].get(name, {}).get("router_seconds") is not None]
     failures = [(name, outcome) for name, outcome in zip(run.stages, outcomes)
                 if outcome["status"] != "passed" and name not in misses]
     passed = sum(1 for outcome in outcomes if outcome["status"] == "passed")
@@ -691,6 +756,34 @@ def write_summary(run, wall, estimate):
         lines.append("| hold violations | 0 | " + " | ".join(holds) + " |")
         lines.append("")
 
+    # Router and nextpnr time of every seed
+    if found["pnr"]:
+        lines += ["## Place and route", "",
+                  "nextpnr's time in all and its router1 time on each seed, or the arcs that router1 had left "
+                  "when the seed was stopped.", "",
+                  "| Seed | Result | Stage (min) | nextpnr (s) | Router1 (s) | Arcs left |", "|---|---|---|---|---|---|"]
+        for name, state in found["pnr"].items():
+            outcome = run.outcome[name]
+            shown = ["-" if state[key] is None else f"{state[key]:,.{digits}f}"
+                     for key, digits in (("nextpnr_seconds", 0), ("router_seconds", 2))]
+            left = "0" if state["router_seconds"] is not None else \
+                "-" if state["arcs_left"] is None else f"{state['arcs_left']:,}"
+            lines.append(f"| {name[4:]} | {outcome['status']} | {outcome.get('seconds', 0) / 60:.1f} | "
+                         f"{shown[0]} | {shown[1]} | {left} |")
+        lines.append("")
+
+    # Shipped bitstreams with the commit they were built from
+    if found["identity"]:
+        lines += ["## Bitstreams", "", "| Image | Bitstream | USERCODE | Commit | SHA-256 |", "|---|---|---|---|---|"]
+        for name, identity in found["identity"].items():
+            if identity:
+                bitstream, usercode, commit, digest = identity
+                lines.append(f"| {name[9:].upper()} | {os.path.relpath(bitstream, run.root)} | {usercode} | "
+                             f"{commit} | {digest} |")
+            else:
+                lines.append(f"| {name[9:].upper()} | not shipped, {name} {run.outcome[name]['status']} | | | |")
+        lines.append("")
+
     lines += found["top_level"]
     if found["coverage"]:
         verdict, hit, total, percent = found["coverage"]
@@ -699,7 +792,7 @@ def write_summary(run, wall, estimate):
 
     # Seeds that did not close, beside the committed one
     if misses:
-        lines += ["## Seeds that did not close", ""]
+        lines += ["## Seeds that routed and did not close", ""]
         for name in misses:
             reason = run.outcome[name].get("reason") or "failed"
             log = os.path.relpath(run.path(run.stages[name], "log"), run.root)
