@@ -225,6 +225,8 @@ module tb_fourstate;
   localparam logic [15:0] ID = 16'h000;
   localparam logic [15:0] SCRATCH = 16'h008;
   localparam logic [15:0] SOFT_RESET = 16'h010;
+  localparam logic [15:0] TIMER_STATUS = 16'h024;
+  localparam logic [15:0] CP_MODE = 16'h028;
   localparam logic [15:0] LINK_L_TRX = 16'h09C;
   localparam logic [15:0] LINK_R_TRX = 16'h0BC;
   localparam logic [15:0] PORT0_PHY = 16'h118;
@@ -263,6 +265,26 @@ module tb_fourstate;
 
   int windows = 0;
 
+  // Check that the radio timer runs slots in extended CP
+  task automatic check_extended(input string when);
+    if (dut.u_timer.core.running !== 1'b1 || dut.u_timer.core.slot_ext_cp !== 1'b1)
+      report($sformatf("radio timer %s: running %b, slot_ext_cp %b, expected 1 and 1", when,
+                       dut.u_timer.core.running, dut.u_timer.core.slot_ext_cp));
+    else
+      $display("fourstate: radio timer in extended CP %s at %0.3f us", when, $realtime / 1000.0);
+  endtask
+
+  // Assert one soft reset for 2 us in mid-traffic
+  task automatic soft_reset_window(input int domain, input string suffix);
+    start_window({"SOFT_RESET ", soft_name(domain), suffix});
+    write_register(SOFT_RESET, 32'd1 << domain);
+    #2000.0;
+    write_register(SOFT_RESET, 32'd0);
+    read_register(SCRATCH, PATTERN, '1);
+    #(WINDOW_NS);
+    sweep_registers();
+  endtask
+
   initial begin
     realtime started;
     started = $realtime;
@@ -282,13 +304,7 @@ module tb_fourstate;
 
     // Each soft reset alone, asserted for 2 us in mid-traffic
     for (int domain = 0; domain < 7; domain++) begin
-      start_window({"SOFT_RESET ", soft_name(domain)});
-      write_register(SOFT_RESET, 32'd1 << domain);
-      #2000.0;
-      write_register(SOFT_RESET, 32'd0);
-      read_register(SCRATCH, PATTERN, '1);
-      #(WINDOW_NS);
-      sweep_registers();
+      soft_reset_window(domain, "");
       windows++;
     end
 
@@ -318,6 +334,28 @@ module tb_fourstate;
     #500.0;
     bring_up();
     windows++;
+
+    // Switch to extended CP just after a slot start. The setting crosses to
+    // the datapath within 2 us, so the timer takes it at the next slot start.
+    start_window("extended CP");
+    @(posedge slot_sync);
+    write_register(CP_MODE, 32'd1);
+    @(posedge slot_sync);
+    #1000.0;
+    check_extended("after the switch");
+    read_register(CP_MODE, 32'd1, 32'd1);
+    read_register(TIMER_STATUS, 32'h80000000, 32'h80000000);
+    sweep_registers();
+    windows++;
+
+    // Each soft reset alone again, now in extended CP
+    for (int domain = 0; domain < 7; domain++) begin
+      soft_reset_window(domain, ", extended CP");
+      windows++;
+    end
+    @(posedge slot_sync);
+    #1000.0;
+    check_extended("after the resets");
 
     $display("fourstate: %0d windows in %0.1f us, %0d registers and %0d pins checked, %0d register reads",
              windows, ($realtime - started) / 1000.0, REGISTER_COUNT, 29, reads);
