@@ -45,6 +45,22 @@ SLOW_LOG = '''Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| b
 Info:       1000 |      521       1000 |  521  1000 |     41205|       0.95       0.95|
 Info:     295000 |    67861     221012 |  339   595 |       120|     120.66     540.37|
 '''
+# A counter on the release device, to pack with a USERCODE and read it back
+COUNTER = '''module counter (input clk, output [3:0] led);
+  reg [23:0] count = 0;
+  always @(posedge clk) count <= count + 1;
+  assign led = count[23:20];
+endmodule
+'''
+COUNTER_LPF = '''LOCATE COMP "clk" SITE "P3";
+LOCATE COMP "led[0]" SITE "E16";
+LOCATE COMP "led[1]" SITE "D17";
+LOCATE COMP "led[2]" SITE "D18";
+LOCATE COMP "led[3]" SITE "E18";
+FREQUENCY PORT "clk" 25 MHZ;
+'''
+COMMIT = "0123abcd" + "5" * 32
+
 PNR_TABLE = '''
 STAGES = [
     {"name": "pnr-t-seed1", "kind": "pnr", "result": "syn/t/seed1",
@@ -177,6 +193,46 @@ def main():
         print(f"resume: FAIL place and route figures: {problem}", flush=True)
     if problems:
         sys.stdout.write(result.stdout[-2000:] + found)
+
+    # Read the USERCODE back from a packed counter, and see a wrong one fail
+    print("resume: USERCODE of a counter packed for the LFE5U-85F", flush=True)
+    folder = os.path.join(work, "identity")
+    os.makedirs(folder, exist_ok=True)
+    for name, text in (("counter.v", COUNTER), ("counter.lpf", COUNTER_LPF)):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(text)
+    checker = os.path.join(os.path.dirname(HERE), "syn", "check_identity.py")
+    steps = [["yosys", "-q", "-p", "synth_ecp5 -top counter -json counter.json", "counter.v"],
+             ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--json", "counter.json",
+              "--lpf", "counter.lpf", "--textcfg", "counter.config", "--log", "nextpnr.log", "--quiet"],
+             ["ecppack", "--compress", "--usercode", str(int(COMMIT[:8], 16)), "counter.config", "counter.bit"]]
+    built = True
+    for step in steps:
+        try:
+            status = subprocess.run(step, cwd=folder, capture_output=True).returncode
+        except OSError as error:
+            status = str(error)
+        if status != 0:
+            failures.append(f"identity: {step[0]} failed ({status})")
+            print(f"resume: FAIL identity: {step[0]} failed ({status})", flush=True)
+            built = False
+            break
+    if built:
+        with open(os.path.join(folder, "counter.bit"), "rb") as handle:
+            flipped = bytearray(handle.read())
+        flipped[len(flipped) // 2] ^= 0x10
+        with open(os.path.join(folder, "flipped.bit"), "wb") as handle:
+            handle.write(flipped)
+        for label, bitstream, commit, expected in (
+                ("its own commit", "counter.bit", COMMIT, 0),
+                ("another commit", "counter.bit", "0123abce" + "5" * 32, 1),
+                ("one bit flipped", "flipped.bit", COMMIT, 1)):
+            result = subprocess.run([sys.executable, checker, os.path.join(folder, bitstream), "--commit", commit],
+                                    capture_output=True, text=True)
+            print(f"resume: identity, {label}: {result.stdout.strip()[:160]}", flush=True)
+            if result.returncode != expected:
+                failures.append(f"identity, {label}: exit status {result.returncode}, expected {expected}")
+                print(f"resume: FAIL identity, {label}: exit status {result.returncode}, expected {expected}")
 
     if failures:
         print(f"resume: {len(failures)} checks failed")

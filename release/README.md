@@ -24,6 +24,7 @@ stages run side by side as soon as the stages they wait for have finished.
 | `pnr-V-seedS`, seeds 1 to 4 | `syn/image.py pnr`, which places the shell from the lock, packs the bitstream and runs the crossing and lock checks | synthesis passed, packing finished |
 | `timing-a`, `timing-b` | `syn/timing_summary.py` on the four seeds | the four seeds finished |
 | `io-timing-a`, `io-timing-b` | `syn/io_timing.py` on seed 1 | seed 1 passed |
+| `identity-a`, `identity-b` | `syn/check_identity.py` on the bitstream of seed 1 | seed 1 passed |
 | `lock-check` | `make lock-check`, both images seed by seed | the eight seeds finished |
 | `pins`, `lint`, `model-test`, `unit-test`, `faults` | `make` of the same name | |
 | `shell-check` | `make shell-check` on the packed images, without packing again | both packings passed |
@@ -58,7 +59,10 @@ again, which covers a changed input, a changed upstream result, a failure
 and a stage that was cut off (its stamp is removed when it starts). Add
 `--keep-failed` to reuse failed stages as well.
 
-A failed stage does not stop the stages that do not need its result. A stage
+A stage that runs past its limit (the third figure of `ESTIMATES` in
+`release/run.py`) is stopped and reported as stopped, and so is every
+running stage on an interrupt, as cut off. Neither is stamped, so the next
+run starts it again. A failed stage does not stop the stages that do not need its result. A stage
 that needs a failed one is reported as blocked. A missing tool or script
 fails its stage before it starts, and a place and route run that finds no
 shell lock in `syn/lock` fails, because the flow would place the shell
@@ -71,9 +75,50 @@ written.
 
 `build/release/summary.md` gives the commit, every stage's result, minutes
 and key figures, the achieved frequency of every clock on every seed with
-the hold violations, the worst latency, port load and failover time over the
-top-level cases of each variant, the line coverage total and the list of
-failures. Each stage's output is in `build/release/logs/STAGE.log`.
+the hold violations, nextpnr's and router1's time on every seed, the shipped
+bitstreams with their USERCODE, commit and SHA-256, the worst latency, port
+load and failover time over the top-level cases of each variant, the line
+coverage total and the list of failures. Each stage's output is in
+`build/release/logs/STAGE.log`.
+
+The nextpnr time is the `image: nextpnr finished in N s` line of the
+stage's log, and the router1 time is nextpnr's `Info: Router1 time Ns` line
+in `build/syn/V/seedS/nextpnr.log`. A place and route stage that passed
+without either line fails the run, because its figures cannot be read.
+
+## Build identity
+
+`syn/image.py` packs every bitstream with `ecppack --usercode`. The 32-bit
+USERCODE is the first 8 hex digits of the commit of the checkout (commit
+`3d9d16e8…` gives 0x3D9D16E8). A checkout with uncommitted or untracked
+changes, or a folder that is not the top of a git checkout, gives
+0xFFFFFFFF, and ecppack's default of 0 means that no identity was packed.
+
+The stage `identity-V` decodes the bitstream of seed 1 with `ecpunpack -v`,
+which also checks the bitstream's CRC, and takes the value from its `set
+USERCODE` line. It fails unless there is exactly one such line and the value
+matches the commit in the stamp of the place and route stage that built the
+bitstream. A stamp that records uncommitted changes fails the stage, so a
+release run on a changed checkout ships nothing. A place and route stage
+reused from an earlier commit keeps that commit in its bitstream and in the
+summary, which is the commit that the bitstream was built from.
+
+## Slow seeds
+
+The place and route limit is 150 minutes. The slowest seed recorded is
+variant A seed 3 on the fully locked shell, which needed 2,037 s of nextpnr
+(34 minutes, 1,640 s of it in router1) when it ran alone from the release
+1.0 netlists (Shell lock record), so the limit is 4.4 times that. In the
+release 1.0 run the seeds took 1.1 times as long as alone.
+
+A seed that reaches the limit is stopped and reported as `stopped at the
+limit after N min, router1 at M arcs left`, with M from the last router1
+progress line of its `nextpnr.log`. It is neither a pass nor a seed that did
+not close, and it fails the run. A seed that is cut off or fails before
+router1 finishes is reported the same way. Only a seed whose router1
+finished and which then failed (a clock missed, or the crossing or lock
+check) is listed under the seeds that routed and did not close, which the
+timing stage judges by the rule of the committed seed and one other.
 
 ## Options
 
@@ -98,7 +143,7 @@ carried a load of about 15 from other work, so they are on the slow side.
 | `synth-a`, every unit | 2.3 | 2 | measured |
 | `synth-b`, units shared with A | 0.7 | 2 | measured |
 | `pack-a`, `pack-b` | 0.9, 0.7 | 1 | measured |
-| `pnr-a-seedS` | 20 to 25 | 1 | run record of variant A |
+| `pnr-a-seedS` | 26 to 34 | 1 | release 1.0 record and the seed 3 run of the Shell lock record |
 | `pnr-b-seedS` | 15 to 30 | 1 | run record of variant B |
 | `case-short_a`, with the instrumented build | 1.9, of which the build 1.3 | 1 | measured |
 | other cases | about 1 to 4, full frames about 7 | 1 | case logs |
@@ -107,12 +152,14 @@ carried a load of about 15 from other work, so they are on the slow side.
 | `fourstate-a` | 2.8 | 1 | measured |
 | `netlist-a` | about 20, the Verilator build 15 | 2 | netlist build logs |
 | `io-timing-a` on an earlier seed 1 | 1.3 | 1 | measured |
+| `identity-a` on a small design, mostly the database load of ecpunpack | 0.2 | 1 | measured |
 | `model-test` | 1.5 | 1 | measured |
 | `faults`, CI rows | 1.9 | 1 | measured |
 
 `lock-check` was not timed, and its estimate of one minute is a guess. With
-these figures `python3 release/run.py --plan` gives 36 minutes with 14 jobs,
-61 minutes with 8 and 4 hours with 2, for about 480 core-minutes of work.
+these figures `python3 release/run.py --plan` gives 39 minutes with 14 jobs,
+64 minutes with 8 and about 4 hours with 2, for about 510 core-minutes of
+work.
 The run records placed the shell without the lock, so the place and route
 times on the locked shell may differ. The longest chain is the synthesis of
 B, its slowest seed and the lock check. A stage that needs several cores
@@ -126,4 +173,14 @@ checkout of its own with a table of fake stages, eight times, and fails
 unless each run redoes the stages that it should, and no others: everything
 at first, then only the failed stage and its reader, nothing with
 `--keep-failed`, a stage and the stage that needs it after an input change
-or a removed result, and a stage cut off by an interrupt.
+or a removed result, and a stage cut off by an interrupt. A ninth run takes
+two fake place and route seeds with nextpnr's router1 lines, one routed and
+one still routing at a limit of 3 s, and fails unless the summary gives the
+first one's nextpnr and router1 times and reports the second one as stopped
+at the limit with 120 arcs left, not as a seed that did not close.
+
+`syn/check_identity.py` was seen to pass on a counter placed on the
+LFE5U-85F and packed with the USERCODE of its commit, and to fail on the
+same design with another commit, without a USERCODE, with a stamp that
+records uncommitted changes and with one bitstream bit flipped (a CRC
+error from ecpunpack).
