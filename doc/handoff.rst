@@ -47,8 +47,8 @@ Building the images
 Both bitstreams are built from a clean checkout of the release commit with
 the tools named in the README. No bitstream, netlist or log is kept in the
 repository, so the release record names the commit from which the shipped
-files were built. The bitstream itself carries no commit identity. The make
-targets are these.
+files were built, and each bitstream carries that commit in its USERCODE
+(Build identity). The make targets are these.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +225,67 @@ in variant B, and bits 31:16 read 0x554C in both. VERSION reads 0x00000100
 in both images, which is release 1.0 (major 1 in bits 15:8, minor 0 in bits
 7:0) of the register map and formats. The DU can also tell the variant from
 bit 3 of byte 0 of every output frame header, which is 1 in variant B.
+
+Build identity
+~~~~~~~~~~~~~~
+
+Every bitstream is packed with its commit in the device's 32-bit USERCODE,
+which holds the first 8 hex digits of the commit hash (commit ``3d9d16e8…``
+reads 0x3D9D16E8). A bitstream built from a checkout with uncommitted
+changes carries 0xFFFFFFFF, and one that reads 0x00000000 was packed
+without an identity. The register map does not reach the USERCODE. The
+board reads it over JTAG with the device's USERCODE instruction, which
+shifts out the 32-bit value of the loaded configuration.
+
+The release summary (``build/release/summary.md``) lists each shipped
+bitstream with its USERCODE, its full commit and its SHA-256. The release
+run reads the USERCODE back from each shipped bitstream with ``ecpunpack``
+and fails if it does not match the commit that built it, so you can check a
+file against the summary with ``sha256sum`` and a loaded device against it
+with the USERCODE read.
+
+Board qualification
+-------------------
+
+RGMII receive margin
+~~~~~~~~~~~~~~~~~~~~
+
+The receive timing of the RGMII ports has no margin figure from the tools
+(Interface timing, and the README's known issues), so every board design is
+qualified by a receive run on both ports at the lowest and at the highest
+temperature of its rated range, with the board at a steady temperature.
+
+1. Load either image and make steps 1 to 4 of Bring-up, so that both PHYs
+   and both rx domains are released and the PHYs are set up. Leave the
+   datapath bit of SOFT_RESET set, as it is after a board reset. The radio
+   timer then stays stopped, so variant A's silence count does not run, and
+   the datapath and transmit ports stay idle.
+2. Connect a frame generator to each port as its link partner at 1000 Mb/s
+   full duplex.
+3. Read COUNTER[12] to COUNTER[15] (FCS errors and wrong EtherType of ports
+   0 and 1).
+4. On both ports at once, send 247,000,000 frames of 1,518 bytes with a
+   pseudo-random payload, back to back at line rate, with an EtherType other
+   than PORTx_ETHERTYPE (0x88B6, for example). Each good frame is then
+   counted as a wrong EtherType, after the FCS check, and the datapath takes
+   none of them.
+5. Read the four counters again and take the differences.
+
+A port passes at one temperature when its FCS error count rose by 0 and its
+wrong EtherType count rose by exactly 247,000,000, so that no frame was
+corrupted and none was lost without a count. The board passes when both
+ports pass at both temperatures.
+
+The frame count is the qualification's own figure. It shows a bit error
+rate below 10\ :sup:`-12` with 95 % confidence, which needs
+−ln(0.05)/10\ :sup:`-12` = 3.0·10\ :sup:`12` bits without an error. A
+1,518-byte frame puts 12,144 bits under the FCS, so 2.47·10\ :sup:`8`
+frames are needed. With the preamble and the inter-frame gap a frame takes
+12.3 µs at line rate, so each run takes about 51 minutes. The counters do
+not wrap in a run.
+
+Note that the run leaves both transmit ports idle, so it does not include
+the switching noise of the transmit pins in banks 0 and 1.
 
 Assumed figures
 ---------------
