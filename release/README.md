@@ -179,8 +179,9 @@ one still routing at a limit of 3 s, and fails unless the summary gives the
 first one's nextpnr and router1 times and reports the second one as stopped
 at the limit with 120 arcs left, not as a seed that did not close.
 
-`syn/check_identity.py` was seen to pass on a counter placed on the
-LFE5U-85F and packed with the USERCODE of its commit, and to fail on the
-same design with another commit, without a USERCODE, with a stamp that
-records uncommitted changes and with one bitstream bit flipped (a CRC
-error from ecpunpack).
+The check then places a small counter on the LFE5U-85F, packs it with the
+USERCODE of a made-up commit, and fails unless `syn/check_identity.py`
+passes on that commit and fails on another commit and on a copy of the
+bitstream with one bit flipped, which ecpunpack rejects by its CRC. The
+identity check was also seen to fail on a bitstream packed without a
+USERCODE and on a stamp that records uncommitted changes.
