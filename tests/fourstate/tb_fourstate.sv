@@ -89,9 +89,13 @@ module tb_fourstate;
     end
   end
 
-  // Slot sync every 10 us
+  // Slot sync every 10 us. The extended CP windows space the pulses 25 us
+  // apart, because the first useful sample of an extended slot comes 18.8 us
+  // after its start and a closer pulse would realign the timer before it.
+  realtime sync_gap = 10000.0;
+
   always begin
-    #10000.0 slot_sync = 1'b1;
+    #(sync_gap) slot_sync = 1'b1;
     #100.0 slot_sync = 1'b0;
   end
 
@@ -265,13 +269,20 @@ module tb_fourstate;
 
   int windows = 0;
 
-  // Check that the radio timer runs slots in extended CP
+  // Count the symbols that the radio timer starts in extended CP
+  int extended_symbols = 0;
+
+  always @(posedge dut.u_timer.core.symbol_start)
+    if (dut.u_timer.core.ext_cp === 1'b1) extended_symbols++;
+
+  // Check that the radio timer runs slots in extended CP and starts their symbols
   task automatic check_extended(input string when);
-    if (dut.u_timer.core.running !== 1'b1 || dut.u_timer.core.slot_ext_cp !== 1'b1)
-      report($sformatf("radio timer %s: running %b, slot_ext_cp %b, expected 1 and 1", when,
-                       dut.u_timer.core.running, dut.u_timer.core.slot_ext_cp));
+    if (dut.u_timer.core.running !== 1'b1 || dut.u_timer.core.slot_ext_cp !== 1'b1 || extended_symbols == 0)
+      report($sformatf("radio timer %s: running %b, slot_ext_cp %b, %0d extended CP symbols started", when,
+                       dut.u_timer.core.running, dut.u_timer.core.slot_ext_cp, extended_symbols));
     else
-      $display("fourstate: radio timer in extended CP %s at %0.3f us", when, $realtime / 1000.0);
+      $display("fourstate: radio timer in extended CP %s at %0.3f us, %0d symbols started", when,
+               $realtime / 1000.0, extended_symbols);
   endtask
 
   // Assert one soft reset for 2 us in mid-traffic
@@ -338,10 +349,11 @@ module tb_fourstate;
     // Switch to extended CP just after a slot start. The setting crosses to
     // the datapath within 2 us, so the timer takes it at the next slot start.
     start_window("extended CP");
+    sync_gap = 25000.0;
     @(posedge slot_sync);
     write_register(CP_MODE, 32'd1);
     @(posedge slot_sync);
-    #1000.0;
+    #20000.0;
     check_extended("after the switch");
     read_register(CP_MODE, 32'd1, 32'd1);
     read_register(TIMER_STATUS, 32'h80000000, 32'h80000000);
@@ -353,8 +365,9 @@ module tb_fourstate;
       soft_reset_window(domain, ", extended CP");
       windows++;
     end
+    extended_symbols = 0;
     @(posedge slot_sync);
-    #1000.0;
+    #20000.0;
     check_extended("after the resets");
 
     $display("fourstate: %0d windows in %0.1f us, %0d registers and %0d pins checked, %0d register reads",
