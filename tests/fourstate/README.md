@@ -25,7 +25,7 @@ The testbench `tb_fourstate.sv` drives the board pins as follows.
 | `ref_clk`, `osc_clk` | 30.72 MHz and 25 MHz, each stopped for 1 µs in its own window |
 | `link_l_*`, `link_r_*` | forwarded clock at 245.76 MHz, the framing word 0xFF00 on the frame lane and zeros on the data lanes |
 | `rgmii0_rx*`, `rgmii1_rx*` | RXC at 125 MHz, RX_CTL low and the in-band status of a 1000 Mb/s full-duplex link |
-| `slot_sync` | a 100 ns pulse every 10 µs |
+| `slot_sync` | a 100 ns pulse every 10 µs, and every 25 µs in the extended CP windows |
 | `qspi_*` | register accesses with 100 ns SCK phases, as in Interface (Register access) |
 | `mdio`, `qspi_io` | pull-ups |
 
@@ -39,6 +39,14 @@ and reads SCRATCH over QSPI, and the register sweep runs at its end.
 | ref_clk stopped | the reference PLL loses lock, which resets control, the datapath and the solver, then the bring-up again |
 | osc_clk stopped | the oscillator PLL loses lock, which resets tx |
 | board reset in traffic | `rst_n` low for 1 µs, then the bring-up again |
+| extended CP | CP_MODE written to 1 just after a `slot_sync` pulse, so that the radio timer takes extended CP at the next slot start, then CP_MODE and TIMER_STATUS read back |
+| SOFT_RESET link_l to rx1, extended CP | one SOFT_RESET bit at a time again, with extended CP in force (seven windows) |
+
+Every `slot_sync` pulse after the first realigns the radio timer, because a
+slot is 500 µs long. In normal CP the first useful sample of a slot comes
+7.3 µs after its start, so symbol 0 starts in every slot. In extended CP it
+comes 18.8 µs after the start, so the extended CP windows space the pulses
+25 µs apart.
 
 The PLL model (`rtl/sim/ecp5_pll.sv`) drops LOCK when its input misses two
 edges, so a 1 µs stop of either clock is a loss of lock.
@@ -54,7 +62,12 @@ the testbench fails on:
 - an X or Z in a listed register, at every change of the register and in a
   sweep over all of them at the end of each window;
 - a register read that returns an unknown bit or a value other than the
-  expected one (ID under its mask, SCRATCH as written).
+  expected one (ID under its mask, SCRATCH as written, CP_MODE 1 and
+  TIMER_STATUS running);
+- a radio timer that is not running in extended CP (`running` and
+  `slot_ext_cp` of `u_timer.core`), or has started no symbol of an extended
+  slot, 20 µs after a pulse at the start of the extended CP windows and again
+  after their resets.
 
 Both tristate pins (`mdio` and `qspi_io`) have a pull-up in the testbench.
 A released pin then reads 1, and a pin whose enable is unknown, or whose
@@ -84,21 +97,22 @@ packed struct register, because the struct is one vector under its own name.
 
 ## Results
 
-Run on the RTL of commit b408ae3, with Icarus Verilog 13.0 and Yosys 0.69.
+Run with Icarus Verilog 13.0 and Yosys 0.69 on commit dce2805, whose RTL is
+unchanged since commit 3d9d16e.
 
-| Variant | Registers checked | Without reset | Cannot reach | Simulated | Wall time | Result |
+| Variant | Registers checked | Without reset | Cannot reach | Simulated | Compile, simulation | Result |
 |---|---|---|---|---|---|---|
-| A | 207 | 3 | 0 | 225.2 µs, 11 windows | 120 s | FAILED, `variant.u_variant.solver_unit.core.valid_bit` is X in every window (12 events) |
-| B | 195 | 2 | 0 | 225.2 µs, 11 windows | 112 s (compile 16 s, simulation 96 s) | passed |
+| A | 207 | 2 | 0 | 427.9 µs, 19 windows | 15 s, 329 s | passed |
+| B | 195 | 2 | 0 | 427.9 µs, 19 windows | 14 s, 323 s | passed |
 
 The registers without a reset are `tx_mac.tx_en` of both fronthaul ports in
-both variants, and `solver_core.valid_bit` in variant A. No pin was unknown
-and every register read returned its expected value in either variant.
+both variants. No pin was unknown and every register read returned its
+expected value in either variant. In extended CP the timer ran with
+`slot_ext_cp` set, and it started symbol 0 of an extended slot once after
+the switch and twice after the resets.
 
-`solver_core.valid_bit` has no reset and is loaded only in the first step of
-a record, so it stays X from power-up until the solver takes its first
-record. Nothing reads it before that, but it matches the rule, so variant A
-fails until it is given a reset.
+An earlier run, on the RTL of commit b408ae3 and with the first 11 windows
+only, failed in variant A because `solver_core.valid_bit` had no reset.
 
 The run was seen to fail on a copy of `skid_buffer` whose `out_valid` has
 no reset:
@@ -118,6 +132,24 @@ The pin check was seen to fail on a copy of `ulc_top` that drives `irq_n`
 with X and gives the `mdio` driver an X enable. Both pins are reported in
 every window.
 
+The extended CP check was seen to fail on a copy of `radio_timer` that takes
+normal CP at every slot start after the first:
+
+```
+mkdir -p /tmp/fourstate_fault
+sed "/else if (restart || wrapped)/,/ext_cp_mode;/s/ext_cp      <= ext_cp_mode;/ext_cp      <= 1'b0;/" \
+    rtl/shell/timer/radio_timer.sv > /tmp/fourstate_fault/radio_timer.sv
+FOURSTATE_OVERRIDE=/tmp/fourstate_fault tests/fourstate/run.sh b
+```
+
+It then reports the timer at both checks, and the closing line counts the
+two failures among the unknown events:
+
+```
+fourstate: FAIL at 277.300 us in window extended CP: radio timer after the switch: running 1, slot_ext_cp 0, 0 extended CP symbols started
+fourstate b: FAILED at the simulation (status 0), registers: 195 registers checked (2 without a reset), ...
+```
+
 ## Assertion messages
 
 The link core's check that its write count moves one gray step at a time
@@ -131,9 +163,11 @@ its reset has reached the counter.
 
 ## Weaknesses
 
-- The traffic is idle. No link joins, no frame is received or sent, and the
-  timer never starts, so a register that turns unknown only with data is not
-  exercised.
+- The traffic is idle. No link joins and no frame is received or sent, so
+  a register that turns unknown only with data is not exercised. The timer
+  is realigned by every `slot_sync` pulse, so it starts symbol 0 of each
+  slot (and symbol 1 of none), and a change of CP mode is made only while
+  the timer runs, in one direction.
 - The registers are found by name. A control register with another name,
   or a valid bit inside a struct, is not checked.
 - The pins are sampled every 0.5 ns, so a shorter unknown pulse is missed.
