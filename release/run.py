@@ -110,7 +110,7 @@ ESTIMATES = {
     "timing": (0.2, 1, 10), "io-timing": (1.5, 1, 30), "lock-check": (1, 1, 30),  # lock-check a guess
     "pins": (0.5, 1, 30), "lint": (0.5, 1, 60), "unit-test": (9, 1, 90), "shell-check": (0.5, 1, 30),
     "case": (2, 1, 60), "full-frame": (7, 1, 90), "unit-coverage": (1.5, 1, 60), "coverage": (1, 1, 30),
-    "netlist": (20, 2, 120), "fourstate": (3, 1, 90), "model-test": (1.5, 1, 60), "faults": (2, 1, 90),
+    "netlist": (20, 2, 120), "fourstate": (6, 1, 90), "model-test": (1.5, 1, 60), "faults": (2, 1, 90),
 }
 
 SEEDS = [1, 2, 3, 4]

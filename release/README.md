@@ -149,7 +149,7 @@ carried a load of about 15 from other work, so they are on the slow side.
 | other cases | about 1 to 4, full frames about 7 | 1 | case logs |
 | `unit-test` | 3.9 to 8.8 | 1 | measured |
 | `lint` | 0.4 | 1 | measured |
-| `fourstate-a` | 2.8 | 1 | measured |
+| `fourstate-a`, `fourstate-b`, with the extended CP windows | 5.8, 5.6 | 1 | measured |
 | `netlist-a` | about 20, the Verilator build 15 | 2 | netlist build logs |
 | `io-timing-a` on an earlier seed 1 | 1.3 | 1 | measured |
 | `identity-a` on a small design, mostly the database load of ecpunpack | 0.2 | 1 | measured |
@@ -157,8 +157,8 @@ carried a load of about 15 from other work, so they are on the slow side.
 | `faults`, CI rows | 1.9 | 1 | measured |
 
 `lock-check` was not timed, and its estimate of one minute is a guess. With
-these figures `python3 release/run.py --plan` gives 39 minutes with 14 jobs,
-64 minutes with 8 and about 4 hours with 2, for about 510 core-minutes of
+these figures `python3 release/run.py --plan` gives 40 minutes with 14 jobs,
+65 minutes with 8 and about 4 hours with 2, for about 515 core-minutes of
 work.
 The run records placed the shell without the lock, so the place and route
 times on the locked shell may differ. The longest chain is the synthesis of
