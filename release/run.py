@@ -39,7 +39,8 @@ COMMANDS = {
                  "--units {build}/coverage/units --out {build}/coverage"),
     "netlist": "NETLIST_BUILD={build}/netlist NETLIST_JSON={build}/syn/{variant}/image.json tests/netlist/run.sh {variant}",
     "fourstate": "FOURSTATE_BUILD={build}/fourstate tests/fourstate/run.sh {variant}",
-    "identity": "python3 syn/check_identity.py {build}/syn/{variant}/seed1/image.bit --stamp {build}/syn/{variant}/seed1.stamp",
+    "identity": ("python3 syn/check_identity.py {build}/syn/{variant}/seed1/image.bit "
+                 "--stamp {build}/syn/{variant}/seed1.stamp"),
 }
 
 # Result of each stage, under the build folder. Its stamp is written beside it.
@@ -584,7 +585,8 @@ LOAD_LINE = re.compile(r"^top (\w+): worst load ([\d.]+) % on port 0, ([\d.]+) %
 FAILOVER_LINE = re.compile(r"^top (\w+): failover ([\d.]+) us (.*)$")
 CASE_CLOSING = re.compile(r"^top (\w+): (\d+) passed, (\d+) failed$")
 COVERAGE_LINE = re.compile(r"^coverage: (passed|failed), (\d+) of (\d+) lines, ([\d.]+) %$")
-IDENTITY_LINE = re.compile(r"^identity: PASS, (\S+) USERCODE (0x[0-9a-f]{8}), commit ([0-9a-f]{40}), SHA-256 ([0-9a-f]{64})$")
+IDENTITY_LINE = re.compile(r"^identity: PASS, (\S+) USERCODE (0x[0-9a-f]{8}), commit ([0-9a-f]{40}), "
+                           r"SHA-256 ([0-9a-f]{64})$")
 
 
 def figures(run):
@@ -761,7 +763,8 @@ def write_summary(run, wall, estimate):
         lines += ["## Place and route", "",
                   "nextpnr's time in all and its router1 time on each seed, or the arcs that router1 had left "
                   "when the seed was stopped.", "",
-                  "| Seed | Result | Stage (min) | nextpnr (s) | Router1 (s) | Arcs left |", "|---|---|---|---|---|---|"]
+                  "| Seed | Result | Stage (min) | nextpnr (s) | Router1 (s) | Arcs left |",
+                  "|---|---|---|---|---|---|"]
         for name, state in found["pnr"].items():
             outcome = run.outcome[name]
             shown = ["-" if state[key] is None else f"{state[key]:,.{digits}f}"
