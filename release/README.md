@@ -103,6 +103,11 @@ release run on a changed checkout ships nothing. A place and route stage
 reused from an earlier commit keeps that commit in its bitstream and in the
 summary, which is the commit that the bitstream was built from.
 
+`syn/image.py` reads the commit when it packs the bitstream, at the end of
+place and route, while the stamp holds the commit on which the release run
+started. A commit or an edit in the checkout during a release run therefore
+fails the identity stage, so make neither until the run has finished.
+
 ## Slow seeds
 
 The place and route limit is 150 minutes. The slowest seed recorded is
