@@ -31,6 +31,46 @@ STAGES = [
 ]
 '''
 
+# Two fake place and route seeds with nextpnr's router lines, one that
+# finishes and one that is still routing at its limit of 3 s
+ROUTED_LOG = '''Info: Routing 221503 arcs.
+Info:            |   (re-)routed arcs  |   delta    | remaining|       time spent     |
+Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:     295000 |    67861     221012 |  339   595 |       120|     120.66     540.37|
+Info:     296164 |    68517     221503 |  111    53 |         0|     153.03    1639.85|
+Info: Routing complete.
+Info: Router1 time 1639.85s
+'''
+SLOW_LOG = '''Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:       1000 |      521       1000 |  521  1000 |     41205|       0.95       0.95|
+Info:     295000 |    67861     221012 |  339   595 |       120|     120.66     540.37|
+'''
+# A counter on the release device, to pack with a USERCODE and read it back
+COUNTER = '''module counter (input clk, output [3:0] led);
+  reg [23:0] count = 0;
+  always @(posedge clk) count <= count + 1;
+  assign led = count[23:20];
+endmodule
+'''
+COUNTER_LPF = '''LOCATE COMP "clk" SITE "P3";
+LOCATE COMP "led[0]" SITE "E16";
+LOCATE COMP "led[1]" SITE "D17";
+LOCATE COMP "led[2]" SITE "D18";
+LOCATE COMP "led[3]" SITE "E18";
+FREQUENCY PORT "clk" 25 MHZ;
+'''
+COMMIT = "0123abcd" + "5" * 32
+
+PNR_TABLE = '''
+STAGES = [
+    {"name": "pnr-t-seed1", "kind": "pnr", "result": "syn/t/seed1",
+     "command": "mkdir -p {build}/syn/t/seed1 && cp inputs/routed.log {build}/syn/t/seed1/nextpnr.log && "
+                "echo 'image: nextpnr finished in 2037 s'"},
+    {"name": "pnr-t-seed2", "kind": "pnr", "result": "syn/t/seed2", "limit": 0.05, "report": True,
+     "command": "mkdir -p {build}/syn/t/seed2 && cp inputs/slow.log {build}/syn/t/seed2/nextpnr.log && sleep 60"},
+]
+'''
+
 
 def main():
     parser = argparse.ArgumentParser(description="Check that the release run reuses and redoes the right stages")
@@ -127,6 +167,72 @@ def main():
     summary_has("sixth run", "| slow | cut off |")
     release("seventh run after the cut, inputs unchanged", expect_runs=["slow", "broken", "reader"])
     release("eighth run, inputs unchanged", expect_runs=["broken", "reader"])
+
+    # Read the router lines of a finished seed and of one stopped at its limit
+    print("resume: place and route figures of a routed seed and of one stopped at its limit", flush=True)
+    pnr_root = os.path.join(work, "pnr")
+    os.makedirs(os.path.join(pnr_root, "inputs"), exist_ok=True)
+    subprocess.run(["git", "init", "-q", pnr_root], check=True)
+    for name, text in (("routed.log", ROUTED_LOG), ("slow.log", SLOW_LOG), ("../table.py", PNR_TABLE),
+                       ("../.gitignore", "build\ntable.py\n")):
+        with open(os.path.join(pnr_root, "inputs", name), "w") as handle:
+            handle.write(text)
+    result = subprocess.run([sys.executable, args.script, "--root", pnr_root, "--table",
+                             os.path.join(pnr_root, "table.py"), "--jobs", "2"], capture_output=True, text=True)
+    path = os.path.join(pnr_root, "build", "release", "summary.md")
+    found = open(path).read() if os.path.exists(path) else ""
+    problems = [] if result.returncode == 1 else [f"exit status {result.returncode}, expected 1"]
+    for wanted in ("| t-seed1 | passed | 0.0 | 2,037 | 1,639.85 | 0 |", "| t-seed2 | stopped | 0.1 | - | - | 120 |",
+                   "- pnr-t-seed2: stopped, stopped at the limit after 0 min, router1 at 120 arcs left"):
+        if wanted not in found:
+            problems.append(f"summary lacks {wanted!r}")
+    if "did not close" in found or "pnr-t-seed2: failed" in found:
+        problems.append("summary counts the stopped seed as a seed that did not close")
+    for problem in problems:
+        failures.append(f"place and route figures: {problem}")
+        print(f"resume: FAIL place and route figures: {problem}", flush=True)
+    if problems:
+        sys.stdout.write(result.stdout[-2000:] + found)
+
+    # Read the USERCODE back from a packed counter, and see a wrong one fail
+    print("resume: USERCODE of a counter packed for the LFE5U-85F", flush=True)
+    folder = os.path.join(work, "identity")
+    os.makedirs(folder, exist_ok=True)
+    for name, text in (("counter.v", COUNTER), ("counter.lpf", COUNTER_LPF)):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(text)
+    checker = os.path.join(os.path.dirname(HERE), "syn", "check_identity.py")
+    steps = [["yosys", "-q", "-p", "synth_ecp5 -top counter -json counter.json", "counter.v"],
+             ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--json", "counter.json",
+              "--lpf", "counter.lpf", "--textcfg", "counter.config", "--log", "nextpnr.log", "--quiet"],
+             ["ecppack", "--compress", "--usercode", str(int(COMMIT[:8], 16)), "counter.config", "counter.bit"]]
+    built = True
+    for step in steps:
+        try:
+            status = subprocess.run(step, cwd=folder, capture_output=True).returncode
+        except OSError as error:
+            status = str(error)
+        if status != 0:
+            failures.append(f"identity: {step[0]} failed ({status})")
+            print(f"resume: FAIL identity: {step[0]} failed ({status})", flush=True)
+            built = False
+            break
+    if built:
+        with open(os.path.join(folder, "counter.bit"), "rb") as handle:
+            flipped = bytearray(handle.read())
+        flipped[len(flipped) // 2] ^= 0x10
+        with open(os.path.join(folder, "flipped.bit"), "wb") as handle:
+            handle.write(flipped)
+        for label, bitstream, commit, expected in (
+                ("its own commit", "counter.bit", COMMIT, 0),
+                ("another commit", "counter.bit", "0123abce" + "5" * 32, 1),
+                ("one bit flipped", "flipped.bit", COMMIT, 1)):
+            result = subprocess.run([sys.executable, checker, os.path.join(folder, bitstream), "--commit", commit],
+                                    capture_output=True, text=True)
+            print(f"resume: identity, {label}: {result.stdout.strip()[:160]}", flush=True)
+            if result.returncode != expected:
+                failures.append(f"identity, {label}: exit status {result.returncode}, expected {expected}")
+                print(f"resume: FAIL identity, {label}: exit status {result.returncode}, expected {expected}")
 
     if failures:
         print(f"resume: {len(failures)} checks failed")
