@@ -54,9 +54,6 @@ def link_events_for(scenario, index):
 
 def run(scenario, variant, keep=True, warmup=0):
     config = scenario.config
-    ext_cp = config['ext_cp']
-    nsym = symbol_count(ext_cp)
-    dmrs = dmrs_symbol(ext_cp)
     result = ChainResult(variant)
 
     # Start the radio timer one slot early for the first message
@@ -81,6 +78,9 @@ def run(scenario, variant, keep=True, warmup=0):
         if step == 0:
             continue
         index = step - 1
+        ext_cp = scenario.modes[index]
+        nsym = symbol_count(ext_cp)
+        dmrs = dmrs_symbol(ext_cp)
 
         # Feed zeros for a side that is not joined
         samples = np.array(scenario.samples[index], dtype=np.int64)
@@ -101,7 +101,7 @@ def run(scenario, variant, keep=True, warmup=0):
         # Front end and FFT
         symbols = remove_cp(samples, ext_cp)
         z = shift_gain(symbols, config['gains'])
-        record = dict(index=index, time=time, tags=tags, alloc_map=alloc_map.copy(),
+        record = dict(index=index, time=time, ext_cp=ext_cp, tags=tags, alloc_map=alloc_map.copy(),
                       tables=tables, refs=refs, skip_cov=skip, samples=samples)
 
         # Only the DMRS symbol of a warm-up slot is processed, to settle the smoothing quickly

@@ -150,7 +150,7 @@ def run_reference(scenario, chain_result):
     slots = []
     for record in chain_result.slots:
         slots.append(receive_slot(record['samples'], record['tables'], record['refs'],
-                                  covariance, config['gains'], config['ext_cp'],
+                                  covariance, config['gains'], record['ext_cp'],
                                   record['skip_cov'], chain_result.variant,
                                   record.get('warmup', False)))
     return slots

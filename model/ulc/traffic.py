@@ -68,6 +68,7 @@ SLOT_RULE_KEYS = {'slot', 'omit', 'target_offset', 'delivery_offset', 'malformed
                   'omit_fragments', 'fcs_errors', 'fault_ports', 'port1_delay_us',
                   'arrival_us', 'ports', 'fragment_bytes'}
 LINK_LOSS_KEYS = {'side', 'drop_slot', 'drop_sample', 'rejoin_slot'}
+CP_CHANGE_KEYS = {'slot', 'ext_cp'}
 
 
 @dataclass
@@ -85,6 +86,7 @@ class Scenario:
     messages: list = field(default_factory=list)
     channels: list = field(default_factory=list)
     link_events: list = field(default_factory=list)
+    modes: list = field(default_factory=list)
 
 
 def load(path_or_name, **overrides):
@@ -219,7 +221,7 @@ def check_keys(where, given, allowed):
 def check_scenario(raw):
     # Refuse any key the generator would not read
     check_keys('scenario', raw, set(DEFAULTS) | {'variant', 'ue', 'interferer', 'messages',
-                                                 'link_loss'})
+                                                 'link_loss', 'cp_changes'})
     for ue in raw.get('ue', []):
         check_keys('ue', ue, set(UE_DEFAULTS) | {'first_rb', 'rb_count'})
     check_keys('interferer', raw.get('interferer', {}), INTERFERER_DEFAULTS)
@@ -229,13 +231,32 @@ def check_scenario(raw):
         check_keys('messages.slot', rule, SLOT_RULE_KEYS)
     for event in raw.get('link_loss', []):
         check_keys('link_loss', event, LINK_LOSS_KEYS)
+    for change in raw.get('cp_changes', []):
+        check_keys('cp_changes', change, CP_CHANGE_KEYS)
+
+
+def slot_modes(config, changes):
+    # CP mode of every slot, the first from ext_cp and later ones from the changes
+    by_slot = {}
+    for change in changes:
+        slot = change['slot']
+        if not 1 <= slot < config['slots'] or slot in by_slot:
+            raise ValueError(f'cp_changes: slot {slot} is not a later slot of the scenario, or is given twice')
+        by_slot[slot] = bool(change['ext_cp'])
+    modes = [bool(config['ext_cp'])]
+    for index in range(1, config['slots']):
+        mode = by_slot.get(index, modes[-1])
+        if index in by_slot and mode == modes[-1]:
+            raise ValueError(f'cp_changes: slot {index} is already in that mode')
+        modes.append(mode)
+    return modes
 
 
 def generate(raw, name='scenario'):
     check_scenario(raw)
     config = dict(DEFAULTS)
     config.update({key: value for key, value in raw.items()
-                   if key not in ('ue', 'interferer', 'messages', 'link_loss')})
+                   if key not in ('ue', 'interferer', 'messages', 'link_loss', 'cp_changes')})
     variant = config.get('variant', 'A')
     ues = [dict(UE_DEFAULTS, **ue) for ue in raw.get('ue', [])]
     interferer = raw.get('interferer')
@@ -247,7 +268,8 @@ def generate(raw, name='scenario'):
 
     start = SlotTime(config['start_frame'], config['start_slot'], 0, 0)
     scenario = Scenario(name=name, variant=variant, config=config, ues=ues,
-                        interferer=interferer, start=start)
+                        interferer=interferer, start=start,
+                        modes=slot_modes(config, raw.get('cp_changes', [])))
     seeds = np.random.SeedSequence(config['seed']).spawn(3)
     channel_rng = np.random.default_rng(seeds[0])
     data_rng = np.random.default_rng(seeds[1])
@@ -259,9 +281,6 @@ def generate(raw, name='scenario'):
     if interferer is not None:
         interferer_channel = path_channel(rb_channel(channel_rng, interferer, 1))
 
-    ext_cp = config['ext_cp']
-    nsym = symbol_count(ext_cp)
-    dmrs = dmrs_symbol(ext_cp)
     noise_power = 10 ** (-config['snr_db'] / 10)
     scale = None
 
@@ -271,6 +290,9 @@ def generate(raw, name='scenario'):
             if interferer is not None:
                 interferer_channel = path_channel(rb_channel(channel_rng, interferer, 1))
         scenario.channels.append(channels)
+        ext_cp = scenario.modes[index]
+        nsym = symbol_count(ext_cp)
+        dmrs = dmrs_symbol(ext_cp)
 
         # Allocations and references of this slot
         allocations = []

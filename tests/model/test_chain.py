@@ -219,3 +219,79 @@ def test_extended_cp(note):
     error = relative_error(pairs)
     note(f'equalizer output against the double receiver: {100 * error:.3f} % RMS')
     assert error < VALUE_LIMIT
+
+
+def layer_sinr_db(record, sent, values):
+    # Per-layer SINR of equalized values against the sent symbols, data REs only
+    allocated = np.repeat(record['alloc_map'] >= 0, 12)
+    signal = error = 0.0
+    for j, x in values.items():
+        truth = sent[j][:, allocated]
+        signal += np.sum(np.abs(truth) ** 2)
+        error += np.sum(np.abs(x[:, allocated] - truth) ** 2)
+    return 10 * np.log10(signal / error)
+
+
+@pytest.mark.parametrize('first_ext', (False, True), ids=('to_extended', 'to_normal'))
+@pytest.mark.parametrize('variant', ('A', 'B'))
+def test_cp_change(first_ext, variant, note):
+    # Change the CP mode at scenario slot 2 of 4
+    change = [{'slot': 2, 'ext_cp': not first_ext}]
+    scenario = traffic.load('short_two_layer', variant=variant, slots=4, ext_cp=first_ext, cp_changes=change)
+    steady = traffic.load('short_two_layer', variant=variant, slots=4, ext_cp=first_ext)
+    modes = [first_ext, first_ext, not first_ext, not first_ext]
+    assert scenario.modes == modes
+    run = chain.run_variant_a if variant == 'A' else chain.run_variant_b
+    result = run(scenario)
+    constant = run(steady)
+
+    # Slots before the change are exactly those of the constant-mode run
+    for index in range(2):
+        assert np.array_equal(scenario.samples[index], steady.samples[index])
+        assert scenario.messages[index] == steady.messages[index]
+    count = sum(1 for frame in frames(constant, 0) if frame['slot'] < 2)
+    assert count > 0 and result.ports[0][:count] == constant.ports[0][:count]
+
+    # Each slot sends its own mode's symbols with its own mode bit
+    sent = frames(result, 0)
+    for record, ext_cp in zip(result.slots, modes):
+        mine = [f for f in sent if f['slot'] == record['time'].slot]
+        symbols = sorted({f['sym'] for f in mine})
+        data = [j for j in range(6 if ext_cp else 7) if variant == 'B' or j != (2 if ext_cp else 3)]
+        note(f'slot {record["time"].slot}: {"extended" if ext_cp else "normal"} CP, symbols {symbols}')
+        assert record['ext_cp'] == ext_cp
+        assert symbols == data and len(mine) == 4 * len(data)
+        assert all(f['ext_cp'] == int(ext_cp) for f in mine)
+        assert all(tag.ext_cp == ext_cp for tag in record['tags'])
+    assert [f['sequence'] for f in sent] == list(range(len(sent)))
+    if variant == 'B':
+        return
+
+    # The reference takes each slot's mode, and both receivers recover the
+    # sent symbols in the first slot of the new mode
+    float_slots = reference.run_reference(scenario, result)
+    record = result.slots[2]
+    model = {j: as_complex(x) / 4096 for j, x in record['equalized'].items()}
+    exact = float_slots[2]['equalized']
+    assert sorted(model) == sorted(exact)
+    allocated = np.repeat(record['alloc_map'] >= 0, 12)
+    error = relative_error([(model[j][:, allocated], exact[j][:, allocated]) for j in model])
+    model_db = layer_sinr_db(record, scenario.symbols[2], model)
+    exact_db = layer_sinr_db(record, scenario.symbols[2], exact)
+    note(f'slot 2 against the double receiver {100 * error:.3f} % RMS, SINR {model_db:.2f} dB and '
+         f'{exact_db:.2f} dB in double precision')
+    assert error < VALUE_LIMIT
+    assert model_db > 10.0 and exact_db - model_db < 0.5
+
+
+def test_cp_change_refused(note):
+    note('a change in the first slot, past the last or to the mode in use is refused')
+    for change in ({'slot': 0, 'ext_cp': True}, {'slot': 3, 'ext_cp': True}, {'slot': 1, 'ext_cp': False}):
+        with pytest.raises(ValueError, match='cp_changes'):
+            traffic.load('short_two_layer', cp_changes=[change])
+    with pytest.raises(ValueError, match='cp_changes'):
+        traffic.load('short_two_layer', cp_changes=[{'slot': 1, 'ext_cp': True, 'symbol': 2}])
+    plain = traffic.load('short_two_layer')
+    empty = traffic.load('short_two_layer', cp_changes=[])
+    assert plain.modes == empty.modes == [False] * 3
+    assert all(np.array_equal(a, b) for a, b in zip(plain.samples, empty.samples))
