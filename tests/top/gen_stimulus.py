@@ -230,6 +230,37 @@ CASES_EXT = {
 }
 CASES.update(CASES_EXT)
 
+
+def cp_change(name, slot=2, slots=6, **changes):
+    # Copy a case and change its CP mode at one scenario slot, with at least
+    # three slots after that one
+    case = copy.deepcopy(CASES[name])
+    overrides = dict(case.get('overrides', {}))
+    first_ext = overrides.get('ext_cp', False)
+    overrides['slots'] = max(slots, overrides.get('slots', 0))
+    overrides['cp_changes'] = [{'slot': slot, 'ext_cp': not first_ext}]
+    case['overrides'] = overrides
+    case['frame_report'] = True
+    case.update(changes)
+    return case
+
+
+# Changes of CP mode in mid-traffic at 100 RBs, and a change at a slot_sync
+# step, at a side's rejoin after a link loss and after a slot whose weights
+# come at the deadline
+CASES_MODE = {
+    'cp_change_to_ext_a': cp_change('full_frame_a'),
+    'cp_change_to_normal_a': cp_change('full_frame_a_ext'),
+    'cp_change_to_ext_b': cp_change('full_frame_b'),
+    'cp_change_to_normal_b': cp_change('full_frame_b_ext'),
+    'cp_change_sync_step': cp_change('slot_sync_step', slots=8),
+    'cp_change_link_rejoin': cp_change('link_short_loss'),
+    'cp_change_link_rejoin_b': cp_change('link_clock_loss_b_ext'),
+    'cp_change_late_weights': cp_change('late_weights', hold_done_us={False: 409.5, True: 420.5}),
+    'cp_change_late_weights_to_normal': cp_change('late_weights_ext', hold_done_us={False: 409.5, True: 420.5}),
+}
+CASES.update(CASES_MODE)
+
 # SOFT_RESET bits
 DOMAIN_BITS = {'link_l': 0, 'link_r': 1, 'datapath': 2, 'solver': 3, 'tx': 4, 'rx0': 5, 'rx1': 6}
 
@@ -296,6 +327,11 @@ LATENCY_BUDGETS = {'budget_combiner_cycles': 17, 'budget_buffer_cycles': 21, 'bu
 LIMITS = {'latency_limit_us': 400.0, 'load_limit_percent': 65.0, 'failover_limit_us': 1000.0}
 
 
+def slot_mode(scenario, index):
+    # CP mode of a scenario slot; the timer slots around the scenario keep the nearest one
+    return scenario.modes[min(max(index, 0), len(scenario.modes) - 1)]
+
+
 def previous_slot(time, count=1):
     absolute = (time.absolute - count) % (1024 * 20)
     return SlotTime(absolute // 20, absolute % 20, 0, 0)
@@ -321,8 +357,31 @@ MESSAGE_COUNTERS = [
 ]
 
 
-def register_program(scenario, timer_start, check_ps, joined=(True, True)):
+# A CP_MODE write takes effect at the first slot start at least 2 us after it
+# ends (Interface, Registers). It is started this long before the boundary of
+# the slot that must take the new mode, which also clears a boundary moved
+# forward by a slot_sync step.
+CP_WRITE_LEAD_US = 150.0
+
+
+def cp_mode_writes(name, scenario, events, slot_ps, first_scenario):
+    # Write CP_MODE in the slot before each change and read it back
+    for index in range(1, len(scenario.modes)):
+        ext_cp = scenario.modes[index]
+        if ext_cp == scenario.modes[index - 1]:
+            continue
+        boundary = slot_ps[first_scenario + index]
+        at = boundary - CP_WRITE_LEAD_US * PS_PER_US
+        if at - slot_ps[first_scenario + index - 1] < 2 * PS_PER_US:
+            sys.exit(f'gen {name}: the slot before the change to slot {index} is too short for the CP_MODE write')
+        insert_events(events, at, [f'write 0x028 0x{int(ext_cp):08X}', f'read 0x028 0x{int(ext_cp):08X} 0x00000001'])
+        print(f'gen {name}: CP_MODE set to {"extended" if ext_cp else "normal"} at {at / PS_PER_US:.3f} us, '
+              f'{CP_WRITE_LEAD_US} us before scenario slot {index}', flush=True)
+
+
+def register_program(scenario, timer_start, check_ps, joined=(True, True), ext_cp=None):
     config = scenario.config
+    ext_cp = config['ext_cp'] if ext_cp is None else ext_cp
     lines = [f'read 0x000 0x554C000{scenario.variant} 0xFFFF00FF', 'read 0x004 0x00000100 0xFFFFFFFF']
 
     # Set the MAC addresses and EtherType of both ports
@@ -340,7 +399,7 @@ def register_program(scenario, timer_start, check_ps, joined=(True, True)):
     for g, gain in enumerate(config['gains']):
         lines.append(f'write 0x{0x40 + 4 * g:03X} 0x{gain:08X}')
     lines += [f'write 0x030 0x{config["smoothing_shift"]:08X}',
-              f'write 0x028 0x{int(config["ext_cp"]):08X}']
+              f'write 0x028 0x{int(ext_cp):08X}']
 
     # Set the training transactions and release both transceivers
     for base in (0x080, 0x0A0):
@@ -425,8 +484,25 @@ def run_model_b(scenario, case):
 # of FFT (100.4 us in extended CP) and 10.6 us to assemble the first half
 # band, then 11.4 us per frame
 FFT_US = {False: 76.5, True: 100.4}
-B_FIRST_FRAME_US = {ext_cp: 2.34 + fft + 10.6 for ext_cp, fft in FFT_US.items()}
 FRAME_US = 11.4
+
+
+def cp_samples(symbol, ext_cp):
+    return 512 if ext_cp else (160 if symbol == 0 else 144)
+
+
+def b_first_frame_us(scenario, index, symbol):
+    # The FFT's last beats of a symbol wait for the cyclic prefixes of the two
+    # symbols after it (Specification, Solver budget), 9,397 cycles
+    # with two prefixes of 144 samples
+    prefixes = 0
+    for _ in range(2):
+        symbol += 1
+        if symbol == symbol_count(slot_mode(scenario, index)):
+            index, symbol = index + 1, 0
+        prefixes += cp_samples(symbol, slot_mode(scenario, index))
+    fft_us = (9397 + 4 * (prefixes - 288)) * CYCLE_PS / PS_PER_US
+    return 2.34 + fft_us + 10.6
 LATENCY_LIMIT_US = LIMITS['latency_limit_us']
 LOAD_LIMIT = LIMITS['load_limit_percent'] / 100
 
@@ -440,17 +516,16 @@ def busiest_load(spans, window=1000.0):
     return worst
 
 
-def check_variant_b(name, scenario, case, result, slot_us, index_of):
+def check_variant_b(name, scenario, case, result, slot_us, index_of, settings):
     # Check the model's frames against the allocations before any simulation
-    config = scenario.config
-    nsym = symbol_count(config['ext_cp'])
+    first_scenario = TIMING['warmup_slots'] + 1
     silent = set(case.get('silent_slots', ())) | set(case.get('skipped_slots', ()))
     problems = []
     want = 0
     for index, allocations in enumerate(scenario.allocations):
         halves = {rb // 50 for first, count, _, _ in allocations for rb in range(first, first + count)}
         if index not in silent:
-            want += nsym * 2 * len(halves)
+            want += symbol_count(scenario.modes[index]) * 2 * len(halves)
     keys = []
     for port in range(2):
         fields = [parse_payload(frame[14:-4]) for frame in result.ports[port]]
@@ -468,6 +543,7 @@ def check_variant_b(name, scenario, case, result, slot_us, index_of):
     for frame, slot, sym, half, stream in keys[0]:
         by_slot.setdefault((frame, slot), []).append(sym)
     for slot, symbols in by_slot.items():
+        nsym = symbol_count(slot_mode(scenario, index_of[slot] - first_scenario))
         if sorted(set(symbols)) != list(range(nsym)) or symbols != sorted(symbols):
             problems.append(f'slot {slot} sends symbols {sorted(set(symbols))}')
 
@@ -477,9 +553,10 @@ def check_variant_b(name, scenario, case, result, slot_us, index_of):
     free = 0.0
     for (frame, slot), symbols in by_slot.items():
         k = index_of[(frame, slot)]
+        ext_cp = slot_mode(scenario, k - first_scenario)
         for sym in sorted(set(symbols)):
-            last = slot_us[k] + symbol_end_sample(sym, config['ext_cp']) / 30.72
-            start = max(last + B_FIRST_FRAME_US[config['ext_cp']], free)
+            last = slot_us[k] + symbol_end_sample(sym, ext_cp) / 30.72
+            start = max(last + b_first_frame_us(scenario, k - first_scenario, sym), free)
             free = start + symbols.count(sym) * FRAME_US
             spans.append((start, free))
             worst_latency = max(worst_latency, free - last)
@@ -488,10 +565,10 @@ def check_variant_b(name, scenario, case, result, slot_us, index_of):
           f'allocations, {len(by_slot)} slots sending', flush=True)
     print(f'gen {name}: predicted worst latency {worst_latency:.1f} us against {LATENCY_LIMIT_US:.0f} us, '
           f'busiest 1 ms load {100 * load:.1f} % against {100 * LOAD_LIMIT:.0f} %', flush=True)
-    if worst_latency > LATENCY_LIMIT_US:
-        problems.append(f'predicted latency {worst_latency:.1f} us')
-    if load > LOAD_LIMIT:
-        problems.append(f'predicted load {100 * load:.1f} %')
+
+    # Leave the predicted figures to the harness, so that the RTL's own are measured as well
+    settings['predicted_latency_us'] = f'{worst_latency:.1f}'
+    settings['predicted_load_percent'] = f'{100 * load:.1f}'
     return problems
 
 
@@ -516,10 +593,17 @@ ACCEPT_WINDOW_US = 10.0
 def review_schedule(name, case, scenario, deliveries, settings, slot_ps, first_scenario):
     # Hold the solver's done event in every slot until just before the deadline
     if 'hold_done_us' in case:
-        hold = int(case['hold_done_us'] * PS_PER_US)
-        settings['hold_done'] = ','.join(f'{int(start)}:{int(start) + hold}' for start in slot_ps)
-        settings['symbol0_limit_us'] = SYMBOL0_LEFT_US[scenario.config['ext_cp']]
-        print(f'gen {name}: done event held until {case["hold_done_us"]} us into every slot', flush=True)
+        hold_us = case['hold_done_us']
+        if not isinstance(hold_us, dict):
+            hold_us = {False: hold_us, True: hold_us}
+        modes = [slot_mode(scenario, k - first_scenario) for k in range(len(slot_ps))]
+        settings['hold_done'] = ','.join(f'{int(start)}:{int(start + hold_us[mode] * PS_PER_US)}'
+                                         for start, mode in zip(slot_ps, modes))
+        settings['symbol0_limit_us'] = SYMBOL0_LEFT_US[modes[0]]
+        if len(set(modes)) > 1:
+            settings['symbol0_limit_slots'] = ','.join(f'{k}:{SYMBOL0_LEFT_US[mode]}' for k, mode in enumerate(modes))
+        held = ' and '.join(f'{hold_us[mode]} us' for mode in sorted(set(modes)))
+        print(f'gen {name}: done event held until {held} into every slot', flush=True)
 
     # Keep one side out for the whole run, as its marked word comes too late
     if 'never_joins' in case:
@@ -547,8 +631,6 @@ def review_schedule(name, case, scenario, deliveries, settings, slot_ps, first_s
 
 def review_checks(name, case, scenario, result, out, frames, settings, times, first_scenario, link_counts,
                   extra_reads):
-    config = scenario.config
-    ext_cp = config['ext_cp']
 
     # Check that every message went out as back-to-back fragments on both ports
     if case.get('back_to_back'):
@@ -584,9 +666,10 @@ def review_checks(name, case, scenario, result, out, frames, settings, times, fi
     outage = case.get('outage')
     if case.get('headers'):
         drop, sample, rejoin = outage['slot'], outage['sample'], outage.get('rejoin_slot', outage['slot'] + 1)
-        dmrs_end = symbol_end_sample(dmrs_symbol(ext_cp), ext_cp)
         lines = []
         for index in range(drop, rejoin + 1):
+            ext_cp = slot_mode(scenario, index)
+            dmrs_end = symbol_end_sample(dmrs_symbol(ext_cp), ext_cp)
             time = times[first_scenario + index]
             halves = {rb // 50 for first, count, _, _ in scenario.allocations[index]
                       for rb in range(first, first + count)}
@@ -612,6 +695,8 @@ def write_sinr_reference(name, case, scenario, result, out, times, first_scenari
     # Skip the covariance update from the outage itself, not from the model's flags
     config = scenario.config
     ext_cp = config['ext_cp']
+    if len(set(scenario.modes)) > 1:
+        sys.exit(f'gen {name}: the SINR reference holds one CP mode, and the scenario changes it')
     outage = case['outage']
     dmrs_end = symbol_end_sample(dmrs_symbol(ext_cp), ext_cp)
     saved = [record['skip_cov'] for record in result.slots]
@@ -660,8 +745,9 @@ def planned_b_schedule(name, case, scenario, deliveries, keep_ports, settings, e
     stall = case.get('stall')
     if stall:
         k = first_scenario + stall['slot']
-        last = reader_time(slot_ps[k], symbol_end_sample(stall['symbol'], config['ext_cp']) - 1)
-        start = int(last + (B_REORDER_US[config['ext_cp']] - 2.0) * PS_PER_US)
+        ext_cp = slot_mode(scenario, stall['slot'])
+        last = reader_time(slot_ps[k], symbol_end_sample(stall['symbol'], ext_cp) - 1)
+        start = int(last + (B_REORDER_US[ext_cp] - 2.0) * PS_PER_US)
         end = start + int(stall['us'] * PS_PER_US)
         settings['hold_ready1'] = f'{start}:{end}'
         settings['renumber'] = 1
@@ -757,7 +843,7 @@ def planned_b_reads(case, scenario, extra_reads):
     if 'tag_reset' in case:
         expect(0x240, 1)
         expect(0x248, 0)
-        expect(0x270, symbol_count(scenario.config['ext_cp']))
+        expect(0x270, symbol_count(slot_mode(scenario, case['tag_reset']['slot'] - 1)))
     if 'port0_down' in case:
         expect(0x270, 0)
 
@@ -1085,7 +1171,7 @@ def main():
                 settings['sync_at_release'] = k + 1
                 case['refused'] = index
         elif domain == 'solver':
-            if reset['us'] > SOLVER_CUT_US[config['ext_cp']]:
+            if reset['us'] > SOLVER_CUT_US[slot_mode(scenario, index)]:
                 case['dropped_slots'] = (index,)
                 case['covariance_reset'] = index + 1
                 case['deadline_drops'] = 1
@@ -1147,7 +1233,8 @@ def main():
             events += [f'at {at + int(board["transfer_us"] * PS_PER_US)}', 'read 0x00B 0xFFFFFFFF 0xFFFFFFFF']
         else:
             events += ['after control', 'read 0x008 0x00000000 0xFFFFFFFF', 'read 0x010 0x00000004 0x0000007F']
-        events += register_program(scenario, times[k + 1], slot_ps[k + 1] + 300 * PS_PER_US)
+        events += register_program(scenario, times[k + 1], slot_ps[k + 1] + 300 * PS_PER_US,
+                                   ext_cp=slot_mode(scenario, index + 1))
 
         # The timer restarts at the next edge. The message for the slot after
         # the reset arrives while it is stopped, and smoothing starts afresh.
@@ -1230,6 +1317,8 @@ def main():
                 delivery.append(('end', slot_ps[k] + int(done_us * PS_PER_US) - wire))
         settings['longest_silence_us'] = 500.0 - 3.0 + 199.0
 
+    cp_mode_writes(args.case, scenario, events, slot_ps, first_scenario)
+
     # Schedule the DU frames, serialized per port
     busy_until = [0, 0]
     frames = []
@@ -1285,7 +1374,7 @@ def main():
     # Check variant B's frames, latency and load in the model alone
     if scenario.variant == 'B':
         problems = check_variant_b(args.case, scenario, case, result,
-                                   [t / PS_PER_US for t in slot_ps], index_of)
+                                   [t / PS_PER_US for t in slot_ps], index_of, settings)
         for problem in problems:
             print(f'gen {args.case}: FAIL {problem}', flush=True)
         if problems:
@@ -1325,7 +1414,7 @@ def main():
     # Write the last sample of every sent data symbol, and the outcome it needs
     with open(out / 'symbols.txt', 'w') as handle:
         for (port, k, sym, outcome), n in sorted(last_frames.items()):
-            last_sample = symbol_end_sample(sym, config['ext_cp']) - 1
+            last_sample = symbol_end_sample(sym, slot_mode(scenario, k - first_scenario)) - 1
             handle.write(f'{port} {k} {sym} {last_sample} {n} {outcome}\n')
 
     # Count the model's link events and the keep-alives in the counters
@@ -1393,6 +1482,9 @@ def main():
     settings.update(LIMITS)
     if case.get('frame_report'):
         settings['frame_report'] = 1
+    if len(set(scenario.modes)) > 1:
+        settings['ext_slots'] = ','.join(str(k) for k in range(timer_slots)
+                                         if slot_mode(scenario, k - first_scenario))
     for side, link in enumerate(LINKS):
         link = dict(link, **case.get('links', {}).get(side, {}))
         name = 'lr'[side]

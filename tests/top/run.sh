@@ -30,6 +30,12 @@ main() {
         reset_datapath_b_ext reset_solver_b_ext reset_tx_b_ext reset_rx0_b_ext reset_rx1_b_ext reset_board_b_ext
         message_bad_fcs_b_ext full_frame_a_ext full_frame_b_ext)
     full_cases+=("${ext_cases[@]}")
+
+    # Changes of CP mode in mid-traffic
+    mode_cases=(cp_change_to_ext_a cp_change_to_normal_a cp_change_to_ext_b cp_change_to_normal_b
+        cp_change_sync_step cp_change_link_rejoin cp_change_link_rejoin_b cp_change_late_weights
+        cp_change_late_weights_to_normal)
+    full_cases+=("${mode_cases[@]}")
     ci_b_cases=(short_b)
     if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then
         case $case_name in

@@ -12,6 +12,7 @@
 #include <fstream>
 #include <map>
 #include <memory>
+#include <set>
 #include <sstream>
 
 #include "Vtop__Dpi.h"
@@ -1079,6 +1080,34 @@ int main(int argc, char** argv) {
         results.check(!worst_of_symbol.empty(), "no symbol latency measured");
     }
 
+    // Split the worst latency of each symbol by CP mode where the run changes it
+    if (settings.count("ext_slots")) {
+        std::set<int> ext_slots;
+        std::stringstream list(settings["ext_slots"]);
+        std::string item;
+        while (std::getline(list, item, ',')) ext_slots.insert(std::stoi(item));
+        std::map<std::pair<bool, int>, double> worst_by_mode;
+        for (auto& symbol : symbols) {
+            if (symbol.outcome != "any" && symbol.outcome != outcome) continue;
+            if (symbol.frame >= matched_end[symbol.port].size() || matched_end[symbol.port][symbol.frame] == 0)
+                continue;
+            int64_t sample = static_cast<int64_t>(symbol.slot) * SLOT_SAMPLES + symbol.last_sample;
+            double pins = std::max(links[0]->sample_end_ps(sample), links[1]->sample_end_ps(sample));
+            double latency = time.to_ps(matched_end[symbol.port][symbol.frame]) - pins;
+            std::pair<bool, int> key = {ext_slots.count(symbol.slot) > 0, symbol.symbol};
+            if (!worst_by_mode.count(key) || latency > worst_by_mode[key]) worst_by_mode[key] = latency;
+        }
+        for (bool ext : {false, true}) {
+            std::string line;
+            for (auto& [key, worst] : worst_by_mode)
+                if (key.first == ext)
+                    line += format(" %d:%.2f", key.second, worst / 1e6);
+            std::printf("top %s: %s CP worst latency per symbol in us:%s\n", name.c_str(),
+                        ext ? "extended" : "normal", line.empty() ? " none" : line.c_str());
+            results.check(!line.empty(), format("no %s CP symbol timed", ext ? "extended" : "normal"));
+        }
+    }
+
     // Check each port's load over the busiest 1 ms, wherever it starts. A frame
     // holds the wire for its bytes, preamble and gap, and only the part of it
     // inside the window counts.
@@ -1125,6 +1154,16 @@ int main(int argc, char** argv) {
         }
     }
 
+    // Check the figures that the model predicts for variant B
+    if (settings.count("predicted_latency_us")) {
+        double latency = number("predicted_latency_us");
+        double load = number("predicted_load_percent");
+        std::printf("top %s: model predicts worst latency %.1f us and busiest 1 ms load %.1f %%\n", name.c_str(),
+                    latency, load);
+        results.check(latency <= number("latency_limit_us"), format("predicted latency %.1f us", latency));
+        results.check(load <= number("load_limit_percent"), format("predicted load %.1f %%", load));
+    }
+
     // Check the per-unit latency budgets on the internal probes. The
     // equalizer and framer exist in variant A only.
     struct UnitLatency {
@@ -1154,12 +1193,30 @@ int main(int argc, char** argv) {
 
     // Time symbol 0 from the first sample of its slot at the pins
     if (settings.count("symbol0_limit_us")) {
-        double limit = number("symbol0_limit_us");
+        // Take a timer slot's own limit where the CP mode changes in the run
+        std::map<int, double> slot_limits;
+        if (settings.count("symbol0_limit_slots")) {
+            std::stringstream list(settings["symbol0_limit_slots"]);
+            std::string item;
+            while (std::getline(list, item, ',')) {
+                auto [slot, value] = window(item);
+                slot_limits[static_cast<int>(slot)] = value;
+            }
+            if (slot_limits.empty()) results.error("no limits in symbol0_limit_slots");
+        }
         int timed = 0;
         for (auto& symbol : symbols) {
             if (symbol.symbol != 0 || symbol.frame >= matched_end[symbol.port].size() ||
                 matched_end[symbol.port][symbol.frame] == 0)
                 continue;
+            double limit = number("symbol0_limit_us");
+            if (!slot_limits.empty()) {
+                if (!slot_limits.count(symbol.slot)) {
+                    results.error(format("no symbol 0 limit for timer slot %d", symbol.slot));
+                    continue;
+                }
+                limit = slot_limits[symbol.slot];
+            }
             double first = 16.0 * static_cast<double>(symbol.slot) * SLOT_SAMPLES;
             double start = std::max(links[0]->bit_time_ps(first), links[1]->bit_time_ps(first));
             double left = (time.to_ps(matched_end[symbol.port][symbol.frame]) - start) / 1e6;
