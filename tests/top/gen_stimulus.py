@@ -231,6 +231,13 @@ CASES_EXT = {
 CASES.update(CASES_EXT)
 
 
+# Variant B sends the symbols of the slot that a slot_sync step cuts, and one
+# whose input the step splits carries samples of both slots, which the model
+# does not predict. One B case steps in the middle of symbol 2's cyclic prefix
+# at the reader, and another 200 us into the slot, inside symbol 2.
+SYNC_STEP_B_US = round(cp_middle(2, False) / 30.72 + READ_ORIGIN_PS / PS_PER_US, 1)
+
+
 def cp_change(name, slot=2, slots=6, **changes):
     # Copy a case and change its CP mode at one scenario slot, with at least
     # three slots after that one
@@ -254,6 +261,10 @@ CASES_MODE = {
     'cp_change_to_ext_b': cp_change('full_frame_b'),
     'cp_change_to_normal_b': cp_change('full_frame_b_ext'),
     'cp_change_sync_step': cp_change('slot_sync_step', slots=8),
+    'cp_change_sync_step_b': cp_change('slot_sync_step', slots=8, scenario='top_recovery_b', silent_slots=(2, 5),
+                                       sync_step={'slot': 1, 'us': SYNC_STEP_B_US}),
+    'cp_change_sync_step_split_b': cp_change('slot_sync_step', slots=8, scenario='top_recovery_b',
+                                             silent_slots=(2, 5)),
     'cp_change_link_rejoin': cp_change('link_short_loss'),
     'cp_change_link_rejoin_b': cp_change('link_clock_loss_b_ext'),
     'cp_change_late_weights': cp_change('late_weights', hold_done_us={False: 409.5, True: 420.5}),
@@ -359,8 +370,8 @@ MESSAGE_COUNTERS = [
 
 # A CP_MODE write takes effect at the first slot start at least 2 us after it
 # ends (Interface, Registers). It is started this long before the boundary of
-# the slot that must take the new mode, which also clears a boundary moved
-# forward by a slot_sync step.
+# the slot that must take the new mode, or half way into a slot that a
+# slot_sync step cuts shorter.
 CP_WRITE_LEAD_US = 150.0
 
 
@@ -371,12 +382,13 @@ def cp_mode_writes(name, scenario, events, slot_ps, first_scenario):
         if ext_cp == scenario.modes[index - 1]:
             continue
         boundary = slot_ps[first_scenario + index]
-        at = boundary - CP_WRITE_LEAD_US * PS_PER_US
-        if at - slot_ps[first_scenario + index - 1] < 2 * PS_PER_US:
+        lead = min(CP_WRITE_LEAD_US * PS_PER_US, (boundary - slot_ps[first_scenario + index - 1]) / 2)
+        if lead < WRITE_PS + 2 * PS_PER_US:
             sys.exit(f'gen {name}: the slot before the change to slot {index} is too short for the CP_MODE write')
+        at = boundary - lead
         insert_events(events, at, [f'write 0x028 0x{int(ext_cp):08X}', f'read 0x028 0x{int(ext_cp):08X} 0x00000001'])
         print(f'gen {name}: CP_MODE set to {"extended" if ext_cp else "normal"} at {at / PS_PER_US:.3f} us, '
-              f'{CP_WRITE_LEAD_US} us before scenario slot {index}', flush=True)
+              f'{lead / PS_PER_US:.1f} us before scenario slot {index}', flush=True)
 
 
 def register_program(scenario, timer_start, check_ps, joined=(True, True), ext_cp=None):
@@ -1294,6 +1306,14 @@ def main():
     review_schedule(args.case, case, scenario, deliveries, settings, slot_ps, first_scenario)
     planned_schedule(args.case, case, deliveries, settings, events, extra_reads, adjust, slot_ps, times,
                      first_scenario, absent_slots, optional_slots)
+
+    # Variant B sends a symbol as soon as its FFT ends, so the symbols of the
+    # slot that a slot_sync step cuts may leave if they were complete before it
+    if case.get('sync_step') and scenario.variant == 'B':
+        cut = case['sync_step']['slot']
+        case['skipped_slots'] = tuple(index for index in case['skipped_slots'] if index != cut)
+        absent_slots.discard(cut)
+        optional_slots.add(cut)
     planned_b_schedule(args.case, case, scenario, deliveries, keep_ports, settings, events, adjust, slot_ps,
                        first_scenario)
 

@@ -33,8 +33,8 @@ main() {
 
     # Changes of CP mode in mid-traffic
     mode_cases=(cp_change_to_ext_a cp_change_to_normal_a cp_change_to_ext_b cp_change_to_normal_b
-        cp_change_sync_step cp_change_link_rejoin cp_change_link_rejoin_b cp_change_late_weights
-        cp_change_late_weights_to_normal)
+        cp_change_sync_step cp_change_sync_step_b cp_change_sync_step_split_b cp_change_link_rejoin
+        cp_change_link_rejoin_b cp_change_late_weights cp_change_late_weights_to_normal)
     full_cases+=("${mode_cases[@]}")
     ci_b_cases=(short_b)
     if [ "$case_name" = ci ] || [ "$case_name" = ci_b ] || [ "$case_name" = full ]; then

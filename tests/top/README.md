@@ -376,11 +376,16 @@ copies fail or the scenario sends one copy.
 Before it simulates a B case, the generator checks the model's frames. Both
 ports must carry the same symbols and half bands in the same order, every
 symbol of a slot that sends must be there, and the frame count must follow
-from the allocations, less the slots whose message the case loses. It also
-lays each symbol's frames on the wire at the Specification's latency budget
-(Latency, 135.0 µs in variant B) and stops the case if a symbol would leave
-more than 400 µs after its last sample or a port would be busy for more than
-65 % of any 1 ms.
+from the allocations, less the slots whose message the case loses, or the
+case stops. It also lays each symbol's frames on the wire at the
+Specification's latency budget, with the FFT's last beats waiting for the
+cyclic prefixes of the two symbols after it (Specification, Solver budget).
+The predicted worst latency and busiest 1 ms load go to the harness in
+`timeline.txt` (`predicted_latency_us`, `predicted_load_percent`), which
+prints them and fails the case if a symbol would leave more than 400 µs
+after its last sample or a port would be busy for more than 65 % of any
+1 ms. The simulation still runs, so the RTL's own figures are measured as
+well.
 
 In the simulation, every case of either variant checks each sent symbol's
 latency from its last sample at the pins against 400 µs, and each port's load
@@ -428,8 +433,8 @@ Symbols 0 to 4 of a slot leave 135.1 µs after their last sample, and
 symbols 5 and 6 leave 135.6 µs after it. The difference is 64 datapath
 cycles, which are the 16 samples by which the next slot's symbol 0 has the
 longer cyclic prefix. The FFT's output of symbols 5 and 6 waits for that
-symbol, which the Specification's latency budgets allow for. The
-generator's own check before a B case still lays every symbol at 135.0 µs.
+symbol, which the Specification's latency budgets allow for, and the
+generator's own check lays them at 135.5 µs and the others at 135.0 µs.
 
 ## Variant B review cases
 
@@ -467,3 +472,80 @@ These cases have the following weaknesses.
   of 76.5 µs. The stall leaves about 30 µs of margin on either side before a
   second symbol is lost or none is.
 
+
+## CP mode change cases
+
+These cases change the CP mode in mid-traffic. Each runs a scenario with a
+`cp_changes` list in its overrides, so that scenario slot 2 takes the other
+mode, and runs three slots or more after it. The generator writes CP_MODE
+150 µs before the start of slot 2, or half way into slot 1 where a
+`slot_sync` step cuts it shorter, and reads it back. That is well clear of
+the 2 µs before a boundary in which either mode may apply (Interface,
+Registers), so slot 2 is the first slot in the new mode. The model takes
+each slot's own mode, so the transceivers' samples carry each slot's own
+symbol layout from slot 2 on, and the expected frames and their mode bit,
+each symbol's last sample, the header status checks and the symbol 0 limits
+all follow it.
+
+Every frame of both ports is compared with the model. Each case also gives
+the frame report of `full_frame_a`, with the load of the 1 ms from each
+timer slot checked against 65 %, and one line per CP mode with the worst
+latency of each symbol, for example:
+
+```
+top cp_change_to_ext_a: extended CP worst latency per symbol in us: 0:346.34 1:308.60 3:187.53 4:159.12 5:159.12
+```
+
+| Case | Copy of | Change | Event | Frames per port | CI |
+|---|---|---|---|---|---|
+| `cp_change_to_ext_a` | `full_frame_a`, 6 slots | normal to extended | none, 100 RBs in every slot | 128 | |
+| `cp_change_to_normal_a` | `full_frame_a_ext`, 6 slots | extended to normal | none, 100 RBs in every slot | 136 | |
+| `cp_change_to_ext_b` | `full_frame_b`, 6 slots | normal to extended | none, 100 RBs in every slot | 152 | |
+| `cp_change_to_normal_b` | `full_frame_b_ext`, 6 slots | extended to normal | none, 100 RBs in every slot | 160 | |
+| `cp_change_sync_step` | `slot_sync_step`, 8 slots | normal to extended | CP_MODE written 100 µs into slot 1, half way to the step, so the slot that the step restarts takes the new mode | 84 | |
+| `cp_change_sync_step_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 147.7 µs into slot 1, in the middle of symbol 2's cyclic prefix at the reader | 152, of which 28 of slot 1 optional | |
+| `cp_change_sync_step_split_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 200 µs into slot 1, inside symbol 2 | 152, of which 28 of slot 1 optional | |
+| `cp_change_link_rejoin` | `link_short_loss`, 6 slots | normal to extended | link R lost in slot 1, rejoining at the marker of slot 2 | 128 | |
+| `cp_change_link_rejoin_b` | `link_clock_loss_b_ext`, 6 slots | extended to normal | link L lost in slot 1, rejoining at the marker of slot 2 | 160 | |
+| `cp_change_late_weights` | `late_weights`, 6 slots | normal to extended | done event held until 409.5 µs into every normal slot and 420.5 µs into every extended one | 128 | |
+| `cp_change_late_weights_to_normal` | `late_weights_ext`, 6 slots | extended to normal | as `cp_change_late_weights` | 136 | |
+
+Variant B sends each symbol of the slot that a step cuts as soon as its FFT
+ends, so the frames of slot 1 are optional in the B cases. In
+`cp_change_sync_step_b` symbols 0 and 1 of slot 1 leave and match the model,
+and symbol 2 has not started when the step comes. In
+`cp_change_sync_step_split_b` the step comes inside symbol 2, whose input
+the front end completes with samples of the restarted slot. Variant B then
+sends that symbol as symbol 2 of slot 1 with a status byte of 0, the model
+does not predict its values, and the case fails on those four frames per
+port and on the frames after them. Neither the Specification nor the model
+says what the DU should receive for such a symbol.
+
+In the two late-weights cases the weights of slot 1, the last slot before
+the change, come at its deadline, as in every other slot. Symbol 0 must have
+left by 466.5 µs into a normal slot and 477.5 µs into an extended one, and
+the harness takes each timer slot's own limit from `symbol0_limit_slots`.
+
+Each case was seen to fail on an edited copy of its folder, run on the
+built simulator:
+
+| Case | Edit | Failure |
+|---|---|---|
+| `cp_change_to_ext_a` | the CP_MODE write and its read back removed | every frame from slot 2 on differs from byte 14, the mode bit (113 checks fail) |
+| `cp_change_to_ext_a` | `ext_slots` naming no slot of the run | no extended CP symbol timed |
+| `cp_change_late_weights` | the symbol 0 limit of the first extended slot lowered to 470 µs | symbol 0 of timer slot 4 left 476.84 µs into its slot |
+| `cp_change_to_normal_b` | `predicted_load_percent` set to 66.2 | predicted load 66.2 % |
+
+These cases have the following weaknesses.
+
+- In `cp_change_sync_step` the slot that the step restarts sends nothing,
+  because its message went into other banks. Its own mode is therefore not
+  seen at the pins, and a timer that took CP_MODE at the slots it reaches by
+  itself but not at a realignment would pass as well, with slot 3 in the new
+  mode either way.
+- The change always comes at scenario slot 2, once in each case, and no
+  case writes CP_MODE inside the 2 µs in which either mode may apply, or
+  changes the mode in two slots running.
+- The late-weights cases hold the done event in every slot, so a fault that
+  needs late weights in the last slot before the change alone, with timely
+  weights after it, is not singled out.
