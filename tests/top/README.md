@@ -503,8 +503,8 @@ top cp_change_to_ext_a: extended CP worst latency per symbol in us: 0:346.34 1:3
 | `cp_change_to_ext_b` | `full_frame_b`, 6 slots | normal to extended | none, 100 RBs in every slot | 152 | |
 | `cp_change_to_normal_b` | `full_frame_b_ext`, 6 slots | extended to normal | none, 100 RBs in every slot | 160 | |
 | `cp_change_sync_step` | `slot_sync_step`, 8 slots | normal to extended | CP_MODE written 100 µs into slot 1, half way to the step, so the slot that the step restarts takes the new mode | 84 | |
-| `cp_change_sync_step_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 147.7 µs into slot 1, in the middle of symbol 2's cyclic prefix at the reader | 152, of which 28 of slot 1 optional | |
-| `cp_change_sync_step_split_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 200 µs into slot 1, inside symbol 2 | 152, of which 28 of slot 1 optional | |
+| `cp_change_sync_step_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 147.7 µs into slot 1, in the middle of symbol 2's cyclic prefix at the reader | 152, of which 28 of slot 1 and 24 of slot 4 optional | |
+| `cp_change_sync_step_split_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 200 µs into slot 1, inside symbol 2 | 152, of which 28 of slot 1 and 24 of slot 4 optional | |
 | `cp_change_link_rejoin` | `link_short_loss`, 6 slots | normal to extended | link R lost in slot 1, rejoining at the marker of slot 2 | 128 | |
 | `cp_change_link_rejoin_b` | `link_clock_loss_b_ext`, 6 slots | extended to normal | link L lost in slot 1, rejoining at the marker of slot 2 | 160 | |
 | `cp_change_late_weights` | `late_weights`, 6 slots | normal to extended | done event held until 409.5 µs into every normal slot and 420.5 µs into every extended one | 128 | |
@@ -518,7 +518,8 @@ and symbol 2 has not started when the step comes. In
 the front end completes with samples of the restarted slot. Variant B then
 sends that symbol as symbol 2 of slot 1 with a status byte of 0, the model
 does not predict its values, and the case fails on those four frames per
-port and on the frames after them. Neither the Specification nor the model
+port and on every frame after them, which the harness then compares one
+frame out of step (191 checks fail). Neither the Specification nor the model
 says what the DU should receive for such a symbol.
 
 In the two late-weights cases the weights of slot 1, the last slot before
