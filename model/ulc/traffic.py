@@ -66,7 +66,8 @@ MESSAGE_DEFAULTS = {
 
 SLOT_RULE_KEYS = {'slot', 'omit', 'target_offset', 'delivery_offset', 'malformed',
                   'omit_fragments', 'fcs_errors', 'fault_ports', 'port1_delay_us',
-                  'arrival_us', 'ports', 'fragment_bytes'}
+                  'arrival_us', 'ports', 'fragment_bytes', 'truncate_bytes', 'length_short',
+                  'trailing_bytes', 'message_type', 'other_type_after', 'first_rb', 'repeat'}
 LINK_LOSS_KEYS = {'side', 'drop_slot', 'drop_sample', 'rejoin_slot'}
 CP_CHANGE_KEYS = {'slot', 'ext_cp'}
 
@@ -355,6 +356,27 @@ def generate(raw, name='scenario'):
     return scenario
 
 
+def damage_fragment(rule, index, count, payload):
+    # Apply the fragment faults of a rule to fragment index of count
+    payload = bytearray(payload)
+    last = index == count - 1
+    if 'message_type' in rule:
+        payload[0] = rule['message_type']
+    if rule.get('malformed') and last:
+        payload[6] = 0x01
+    if 'first_rb' in rule and index == 0:
+        record, value = rule['first_rb']
+        payload[8 + 2 + 68 * record] = value
+    if 'length_short' in rule and last:
+        length = int.from_bytes(payload[4:6], 'big') - rule['length_short']
+        payload[4:6] = length.to_bytes(2, 'big')
+    if 'trailing_bytes' in rule and last:
+        payload += bytes([0xA5] * rule['trailing_bytes'])
+    if 'truncate_bytes' in rule and last:
+        payload = payload[:len(payload) - rule['truncate_bytes']]
+    return bytes(payload)
+
+
 def build_messages(scenario, defaults, overrides):
     # Step 0 is the slot before the first; the message for slot i arrives in step i
     config = scenario.config
@@ -371,29 +393,43 @@ def build_messages(scenario, defaults, overrides):
         if rule.get('omit'):
             continue
         target = slot_times[index]
+        good = encode_message(target.frame, target.slot, scenario.allocations[index],
+                              scenario.refs[index], rule['fragment_bytes'])
+
+        # A target offset moves the message of the fault ports to another slot
+        shifted = good
         shift = rule.get('target_offset', 0)
-        frame, slot = target.frame, target.slot
         if shift:
             absolute = (target.absolute + shift) % (1024 * 20)
-            frame, slot = absolute // 20, absolute % 20
-        payloads = encode_message(frame, slot, scenario.allocations[index],
-                                  scenario.refs[index], rule['fragment_bytes'])
+            shifted = encode_message(absolute // 20, absolute % 20, scenario.allocations[index],
+                                     scenario.refs[index], rule['fragment_bytes'])
 
         # Apply deliberate faults on the chosen ports
         for port in rule['ports']:
             faulty = port in rule.get('fault_ports', rule['ports'])
+            payloads = shifted if faulty else good
+            sent = []
             for i, payload in enumerate(payloads):
                 if faulty and i in rule.get('omit_fragments', []):
                     continue
-                if faulty and rule.get('malformed') and i == len(payloads) - 1:
-                    payload = payload[:6] + b'\x01' + payload[7:]
-                frame_bytes = ethernet_frame(config['unit_mac'], config['du_mac'],
-                                             config['ethertype'], payload)
+                frame_bytes = ethernet_frame(config['unit_mac'], config['du_mac'], config['ethertype'],
+                                             damage_fragment(rule, i, len(payloads), payload) if faulty else payload)
                 if faulty and i in rule.get('fcs_errors', []):
                     frame_bytes = frame_bytes[:-1] + bytes([frame_bytes[-1] ^ 0xFF])
-                arrival = rule['arrival_us'] + (rule.get('port1_delay_us', 0) if port else 0)
-                delivery = index + rule.get('delivery_offset', 0)
-                if 0 <= delivery <= config['slots']:
+                sent.append(frame_bytes)
+
+                # Put a fragment of another type behind the chosen one
+                if faulty and rule.get('other_type_after') == i:
+                    other = bytes([0x7F]) + payload[1:]
+                    sent.append(ethernet_frame(config['unit_mac'], config['du_mac'], config['ethertype'], other))
+
+            # Send the whole copy again on a fault port
+            if faulty:
+                sent = sent * (1 + rule.get('repeat', 0))
+            arrival = rule['arrival_us'] + (rule.get('port1_delay_us', 0) if port else 0)
+            delivery = index + rule.get('delivery_offset', 0)
+            if 0 <= delivery <= config['slots']:
+                for frame_bytes in sent:
                     scenario.messages[delivery].append((arrival, port, frame_bytes))
     for batch in scenario.messages:
         batch.sort(key=lambda item: (item[0], item[1]))
