@@ -10,7 +10,8 @@ from pathlib import Path
 import numpy as np
 
 from ulc import chain, reference, traffic
-from ulc.ethernet import ethernet_frame, mac_bytes, wire_time_bytes
+from ulc.crc import crc32
+from ulc.ethernet import ethernet_frame, mac_bytes, receive_frame, wire_time_bytes
 from ulc.framing import parse_payload
 from ulc.link import slot_words
 from ulc.timer import SLOT_SAMPLES, SlotTime, dmrs_symbol, next_slot, symbol_count, symbol_end_sample
@@ -164,6 +165,33 @@ CASES_FRAME = {
     'full_frame_b': {'scenario': 'top_full_frame_b', 'frame_report': True},
 }
 CASES.update(CASES_FRAME)
+
+# Receive faults put between fragments 1 and 2 of a port's copy of a message:
+# frames of 63, 1,518 and 1,519 bytes, a wrong EtherType with and without a
+# good FCS, and RX_ER inside a frame, on each port
+RX_FAULTS = ([{'step': 1, 'port': port, 'kind': kind} for port in (0, 1) for kind in ('runt', 'longest', 'oversize')]
+             + [{'step': 2, 'port': port, 'kind': kind} for port in (0, 1)
+                for kind in ('ethertype', 'ethertype_bad_fcs')]
+             + [{'step': 3, 'port': port, 'kind': 'rx_er'} for port in (0, 1)])
+
+# Port 0 lost and brought back, with FAILOVER_CTRL written once while it is
+# still lost and once in the middle of a slot's frames
+PORT0_BACK = {'kind': 'back', 'slot': 1, 'us': 150.0, 'up_us': 50.0, 'ignored_us': 300.0, 'back_us': 470.0}
+
+# Cases for malformed DU messages, receive faults and failover back to port 0
+# or from power-on
+CASES_FAULTS = {
+    'message_faults': {'scenario': 'top_message_faults_a', 'step_counters': True},
+    'message_faults_b': {'scenario': 'top_message_faults_a', 'overrides': {'variant': 'B'}, 'step_counters': True},
+    'rx_errors': {'scenario': 'top_recovery_a', 'step_counters': True, 'rx_faults': RX_FAULTS},
+    'rx_errors_b': {'scenario': 'top_recovery_b', 'step_counters': True, 'rx_faults': RX_FAULTS},
+    'failover_back': {'scenario': 'top_recovery_a', 'port0_fault': PORT0_BACK},
+    'failover_back_b': {'scenario': 'top_recovery_b', 'port0_fault': PORT0_BACK},
+    'failover_power_on': {'scenario': 'top_recovery_a', 'port0_fault': {'kind': 'power_on_down'}},
+    'failover_power_on_no_rxc': {'scenario': 'top_recovery_a', 'port0_fault': {'kind': 'power_on_no_clock'}},
+    'port0_down_power_on_b': {'scenario': 'top_recovery_b', 'port0_fault': {'kind': 'power_on_down'}},
+}
+CASES.update(CASES_FAULTS)
 
 
 def cp_middle(symbol, ext_cp):
@@ -536,10 +564,12 @@ def cp_mode_writes(name, scenario, events, slot_ps, first_scenario):
               f'{lead / PS_PER_US:.1f} us before scenario slot {index}', flush=True)
 
 
-def register_program(scenario, timer_start, check_ps, joined=(True, True), ext_cp=None):
+def register_program(scenario, timer_start, check_ps, joined=(True, True), ext_cp=None, early=(),
+                     reset_mask=0x37C):
     config = scenario.config
     ext_cp = config['ext_cp'] if ext_cp is None else ext_cp
     lines = [f'read 0x000 0x554C000{scenario.variant} 0xFFFF00FF', 'read 0x004 0x00000101 0xFFFFFFFF']
+    lines += list(early)
 
     # Set the MAC addresses and EtherType of both ports
     unit_high, unit_low = mac_words(config['unit_mac'])
@@ -569,7 +599,7 @@ def register_program(scenario, timer_start, check_ps, joined=(True, True), ext_c
     lines += [f'write 0x020 0x{load:08X}',
               f'read 0x020 0x{load:08X} 0x03FF001F',
               'write 0x010 0x00000000',
-              'read 0x014 0x00000300 0x0000037C']
+              f'read 0x014 0x00000300 0x{reset_mask:08X}']
 
     # Check both sides joined before the first scenario slot
     lines.append(f'at {check_ps}')
@@ -580,11 +610,17 @@ def register_program(scenario, timer_start, check_ps, joined=(True, True), ext_c
     return lines
 
 
-def counter_program(counters, count_ps, links=(0, 1, 0, 1, 0), extra=()):
+def choices(value, spread=0):
+    # A register value, or the values from it to spread above it
+    return '|'.join(f'0x{value + n:08X}' for n in range(spread + 1))
+
+
+def counter_program(counters, count_ps, links=(0, 1, 0, 1, 0), extra=(), spread=None):
     # Read the message counters once the last message is in, and the link counters
+    spread = spread or {}
     lines = [f'at {count_ps}']
     for address, name in MESSAGE_COUNTERS:
-        lines.append(f'read 0x{address:03X} 0x{counters.get(name, 0):08X} 0xFFFFFFFF')
+        lines.append(f'read 0x{address:03X} {choices(counters.get(name, 0), spread.get(name, 0))} 0xFFFFFFFF')
     for i, value in enumerate(links):
         lines.append(f'read 0x{0x200 + 4 * i:03X} 0x{value:08X} 0xFFFFFFFF')
     lines += [f'read 0x{address:03X} 0x{value:08X} 0x{mask:08X}' for address, value, mask in extra]
@@ -1202,6 +1238,144 @@ def per_outcome(program, other, length):
     return head + lines
 
 
+# Byte of a frame, counted from the destination address, that carries RX_ER
+RX_ERROR_BYTE = 30
+
+# Frame sizes with the FCS, either side of the 64 to 1,518 bytes that the
+# receive MAC takes
+RX_FAULT_BYTES = {'runt': 63, 'longest': 1518, 'oversize': 1519}
+
+
+def rx_fault_frame(config, kind):
+    # A fragment of type 2, which control drops and counts if the MAC passes it
+    ethertype = config['ethertype']
+    if kind.startswith('ethertype'):
+        ethertype ^= 0x0001
+    frame = mac_bytes(config['unit_mac']) + mac_bytes(config['du_mac']) + ethertype.to_bytes(2, 'big')
+    frame += bytes([0x02, 0x01, 0, 0, 0, 1, 0, 0])
+    frame += bytes(RX_FAULT_BYTES.get(kind, 64) - 4 - len(frame))
+    fcs = crc32(frame).to_bytes(4, 'little')
+    if kind == 'ethertype_bad_fcs':
+        fcs = bytes([fcs[0] ^ 0xFF]) + fcs[1:]
+    return frame + fcs
+
+
+def insert_rx_faults(name, case, scenario, deliveries):
+    # Put each faulty frame behind fragment 1 of its port's copy, and any
+    # earlier faulty frames there. Interface gives no outcome for RX_ER, so
+    # the model does not see that frame and its counters take either outcome.
+    anchors = {}
+    for fault in case.get('rx_faults', ()):
+        copy = [d for d in deliveries if d[0] == fault['step'] and d[2] == fault['port'] and len(d) == 4]
+        anchor = copy[1]
+        after = anchors.get(id(anchor), anchor)
+        delivery = [fault['step'], anchor[1], fault['port'], rx_fault_frame(scenario.config, fault['kind'])]
+        if fault['kind'] == 'rx_er':
+            delivery += ['rtl_only', ('rx_er', RX_ERROR_BYTE)]
+        position = next(n for n, d in enumerate(deliveries) if d is after)
+        deliveries.insert(position + 1, delivery)
+        anchors[id(anchor)] = delivery
+        print(f'gen {name}: {fault["kind"]} frame of {len(delivery[3])} bytes behind fragment 1 of the port '
+              f'{fault["port"]} copy of the message for slot {fault["step"]}', flush=True)
+
+
+# The move back to port 0 waits for the half band in progress on port 1. This
+# harness bounds it by 2 us for the command, one symbol's four frames on the
+# wire and the assembly of a half band (Specification, Latency), since
+# Interface gives no time for it.
+FAILBACK_LIMIT_US = 2.0 + 4 * FRAME_US + 10.6
+
+
+def port0_fault(name, case, scenario, slot_ps, first_scenario, settings, events, extra_reads):
+    # Lose port 0 and bring it back, or lose it from power-on. Returns the
+    # window in which the DU sends nothing on port 0.
+    fault = case['port0_fault']
+    variant_b = scenario.variant == 'B'
+    irq = 0 if variant_b else 0x20
+    if fault['kind'] == 'back':
+        k = first_scenario + fault['slot']
+        down_from = slot_ps[k] + int(fault['us'] * PS_PER_US)
+        up_at = slot_ps[k + 1] + int(fault['up_us'] * PS_PER_US)
+        ignored = slot_ps[k] + int(fault['ignored_us'] * PS_PER_US)
+        back = slot_ps[k + 1] + int(fault['back_us'] * PS_PER_US)
+        settings['phy0_down_ps'] = down_from
+        settings['phy0_up_ps'] = up_at
+
+        # Variant A fails over on the link down and keeps the cause after the
+        # move back. Variant B never fails over and ignores FAILOVER_CTRL.
+        active, cause, lost = (0, 0, 0) if variant_b else (1, 0x10, 0x20)
+        events += [f'at {ignored}', 'write 0x144 0x00000001',
+                   f'read 0x140 0x{cause | active:08X} 0x00000071', f'read 0x114 0x{lost:08X} 0x00000021',
+                   f'at {up_at + 100 * PS_PER_US}', 'read 0x114 0x00000001 0x00000021',
+                   f'read 0x140 0x{cause | active:08X} 0x00000071',
+                   f'at {back}', 'write 0x144 0x00000001', f'read 0x140 0x{cause:08X} 0x00000071']
+        extra_reads += [(0x140, cause, 0x71), (0x24C, active, 0xFFFFFFFF), (0x114, 0x01, 0x21), (0x160, irq, 0x20)]
+        if not variant_b:
+            settings['failover'] = 1
+            settings['port0_loss_ps'] = down_from
+            settings['failback_ps'] = int(back + WRITE_PS)
+            settings['failback_limit_us'] = FAILBACK_LIMIT_US
+        print(f'gen {name}: port 0 link down from {down_from / PS_PER_US:.3f} to {up_at / PS_PER_US:.3f} us, '
+              f'FAILOVER_CTRL written at {ignored / PS_PER_US:.3f} and {back / PS_PER_US:.3f} us', flush=True)
+        return down_from, up_at
+
+    # Port 0 never comes up: its PHY reports link down, or drives no RXC, from
+    # power-on. The in-band status counts only once PORT0_PHY releases the rx0
+    # domain, while a missing RXC is seen from the end of control's reset.
+    no_clock = fault['kind'] == 'power_on_no_clock'
+    if no_clock:
+        settings['phy0_no_clock'] = 1
+        status, port_status, port_mask = 0x21, 0x20, 0x3F
+    else:
+        settings['phy0_down_ps'] = 0
+        status, port_status, port_mask = 0x11, 0x30, 0x31
+    if variant_b:
+        status, port_status = 0, port_status & ~0x20
+    else:
+        settings['failover'] = 1
+        settings['failover_power_on'] = 1
+        settings['port0_loss_ps'] = 0
+    events += [f'read 0x140 0x{status:08X} 0x00000071', f'read 0x24C 0x{status & 1:08X} 0xFFFFFFFF',
+               f'read 0x114 0x{port_status:08X} 0x{port_mask:08X}', f'read 0x160 0x{irq:08X} 0x00000020']
+    extra_reads += [(0x140, status, 0x71), (0x24C, status & 1, 0xFFFFFFFF), (0x114, port_status, port_mask),
+                    (0x160, irq, 0x20)]
+    print(f'gen {name}: port 0 {"drives no RXC" if no_clock else "reports link down"} from power-on', flush=True)
+    return 0, float('inf')
+
+
+# Each step's counters are read this long into its slot, once both copies of
+# its message and the faulty frames are in
+STEP_READ_US = 300.0
+
+
+def step_counter_reads(result, frames, keepalive, error_bytes, config, slot_ps, first_scenario, index_of, steps,
+                       end_ps):
+    # Count the model's message outcomes up to each step, the keep-alives and
+    # the receive MAC's drops before the read. A frame with RX_ER may be taken
+    # or dropped, so it spreads its port's FCS count and the other-type count.
+    outcomes = [(reason, index_of[(now.frame, now.slot)] - (first_scenario - 1))
+                for reason, _, now, _ in result.control.log]
+    reads = []
+    for step in range(steps + 1):
+        at = end_ps if step == steps else slot_ps[first_scenario - 1 + step] + int(STEP_READ_US * PS_PER_US)
+        counts = Counter(reason for reason, seen in outcomes if seen <= step)
+        spread = Counter()
+        for start, port, frame_bytes in frames:
+            if start >= at:
+                continue
+            if frame_bytes is keepalive:
+                counts['other_type'] += 1
+            elif (start, port) in error_bytes:
+                spread[f'fcs_errors_port{port}'] += 1
+                spread['other_type'] += 1
+            else:
+                error = receive_frame(frame_bytes, config['ethertype'])[1]
+                if error:
+                    counts[f'{error}_errors_port{port}'] += 1
+        reads.append((at, counts, spread))
+    return reads
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('case', choices=sorted(CASES))
@@ -1444,8 +1618,11 @@ def main():
             settings['phy0_down_ps'] = lost_from
         extra_reads += [(0x140, 0x41 if loss['loss'] == 'silent' else 0x11, 0x71),
                         (0x24C, 1, 0xFFFFFFFF), (0x114, 0x20, 0x20)]
+        port0_gap = (lost_from, float('inf'))
+    elif 'port0_fault' in case:
+        port0_gap = port0_fault(args.case, case, scenario, slot_ps, first_scenario, settings, events, extra_reads)
     else:
-        lost_from = None
+        port0_gap = None
         extra_reads += [(0x140, 0, 0x71), (0x24C, 0, 0xFFFFFFFF), (0x114, 0, 0x20)]
 
     # Take port 0's link down in variant B, which never fails over. Its frames
@@ -1492,6 +1669,7 @@ def main():
         optional_slots.add(cut)
     planned_b_schedule(args.case, case, scenario, deliveries, keep_ports, settings, events, adjust, slot_ps,
                        first_scenario)
+    insert_rx_faults(args.case, case, scenario, deliveries)
 
     # Complete the messages 3 us and 199 us into their slots in turn, which
     # leaves 696 us between good frames on port 0, the longest legal silence
@@ -1515,9 +1693,11 @@ def main():
 
     cp_mode_writes(args.case, scenario, events, slot_ps, first_scenario)
 
-    # Schedule the DU frames, serialized per port
+    # Schedule the DU frames, serialized per port. The DU sends nothing on
+    # port 0 while it is lost.
     busy_until = [0, 0]
     frames = []
+    error_bytes = {}
     model_batches = [[] for _ in scenario.messages]
     for delivery in sorted(deliveries, key=lambda d: (d[0], d[1], d[2])):
         step, arrival, port, frame_bytes = delivery[:4]
@@ -1525,19 +1705,23 @@ def main():
         k = first_scenario - 1 + step
         start = max(slot_ps[k] + int(arrival * PS_PER_US), busy_until[port])
         for flag in flags:
-            if isinstance(flag, tuple):
+            if isinstance(flag, tuple) and flag[0] == 'end':
                 start = flag[1]
-        if lost_from is not None and port == 0 and start + wire_time_bytes(frame_bytes) * BYTE_PS > lost_from:
+        end = start + wire_time_bytes(frame_bytes) * BYTE_PS
+        if port0_gap and port == 0 and end > port0_gap[0] and start < port0_gap[1]:
             continue
         if 'keepalive' not in flags and 'rtl_only' not in flags and step < len(model_batches):
             model_batches[step].append((min(arrival, 499.0), port, frame_bytes))
         if 'release' in flags:
             continue
         frames.append((start, port, frame_bytes))
-        busy_until[port] = start + wire_time_bytes(frame_bytes) * BYTE_PS
+        for flag in flags:
+            if isinstance(flag, tuple) and flag[0] == 'rx_er':
+                error_bytes[(start, port)] = flag[1]
+        busy_until[port] = end
     for port in range(2):
         for start in keep_ports[port]:
-            if lost_from is not None and port == 0 and start >= lost_from:
+            if port0_gap and port == 0 and port0_gap[0] <= start < port0_gap[1]:
                 continue
             clash = any(p == port and s <= start < s + wire_time_bytes(f) * BYTE_PS
                         for s, p, f in frames)
@@ -1547,7 +1731,8 @@ def main():
     frames.sort(key=lambda item: (item[0], item[1]))
     with open(out / 'du_frames.txt', 'w') as handle:
         for start, port, frame_bytes in frames:
-            handle.write(f'{start} {port} {frame_bytes.hex()}\n')
+            error = error_bytes.get((start, port))
+            handle.write(f'{start} {port} {frame_bytes.hex()}' + ('' if error is None else f' {error}') + '\n')
     print(f'gen {args.case}: {len(frames)} DU frames with keep-alives', flush=True)
 
     # Note the end of the last good frame on port 0 before a silence
@@ -1644,13 +1829,34 @@ def main():
             extra_reads[:0] = [(0x240, missing, 0xFFFFFFFF), (0x248, missing, 0xFFFFFFFF)]
 
     planned_b_reads(case, scenario, extra_reads)
+
+    # Read the message and receive counters after every step. The last read
+    # must agree with the model's counters at the end.
+    spread = None
+    if case.get('step_counters'):
+        reads = step_counter_reads(result, frames, keepalive, error_bytes, config, slot_ps, first_scenario, index_of,
+                                   slots, count_ps)
+        for at, step_counts, step_spread in reads[:-1]:
+            insert_events(events, at, [f'read 0x{address:03X} {choices(step_counts.get(name, 0), step_spread[name])} '
+                                       f'0xFFFFFFFF' for address, name in MESSAGE_COUNTERS])
+        _, last_counts, spread = reads[-1]
+        differ = [name for _, name in MESSAGE_COUNTERS if last_counts.get(name, 0) != counters.get(name, 0)]
+        if differ:
+            sys.exit(f'gen {args.case}: step counts end away from the model at {differ}')
+        print(f'gen {args.case}: message and receive counters read in {len(reads) - 1} steps, RX_ER spreads '
+              f'{dict(spread)}', flush=True)
     review_checks(args.case, case, scenario, result, out, frames, settings, times, first_scenario, link_counts,
                   extra_reads)
 
     # Write the register program
     joined = tuple(case.get('never_joins') != side for side in range(2))
-    program = register_program(scenario, timer_start, check_ps, joined) + events
-    program += counter_program(counters, count_ps, link_counts, extra_reads)
+    early, reset_mask = [], 0x37C
+    if case.get('port0_fault', {}).get('kind') == 'power_on_down':
+        early.append('read 0x140 0x00000000 0x00000071')
+    if case.get('port0_fault', {}).get('kind') == 'power_on_no_clock':
+        reset_mask &= ~0x20
+    program = register_program(scenario, timer_start, check_ps, joined, early=early, reset_mask=reset_mask) + events
+    program += counter_program(counters, count_ps, link_counts, extra_reads, spread)
     if refused:
         program = per_outcome(program, refused_program(refused, adjust, frames, keepalive, count_ps, extra_reads,
                                                        counter_program, link_counts), len(program))

@@ -26,7 +26,8 @@ inline bool fcs_good(const std::vector<uint8_t>& frame) {
 // 125 MHz grid and RXC is delayed by 2 ns into the middle of each half
 // cycle. Between frames RXD carries the in-band status. RXC keeps running
 // while the PHY is held in reset (an assumption), but frames are not sent
-// and the status reads link down.
+// and the status reads link down. A case can stop RXC for the whole run, and
+// raise RX_ER on one byte of a frame (RX_CTL low on the falling edge).
 class RgmiiPhy : public Driver {
 public:
     static constexpr uint8_t STATUS_UP = 0xD;
@@ -42,12 +43,20 @@ public:
         schedule();
     }
 
-    // Queue a frame (destination address to FCS) to start at or after when
-    void send(Tick when, std::vector<uint8_t> frame) { queue_.push_back({when, std::move(frame)}); }
+    // Queue a frame (destination address to FCS) to start at or after when,
+    // with RX_ER on byte error_byte of it if that is not negative
+    void send(Tick when, std::vector<uint8_t> frame, int error_byte = -1) {
+        queue_.push_back({when, std::move(frame)});
+        errors_.push_back(error_byte);
+    }
+
+    // Keep RXC low from the start
+    void stop_clock() { clock_stopped_ = true; }
 
     // Put a frame ahead of all others, to start on the next rising edge
     void send_first(Tick when, std::vector<uint8_t> frame) {
         queue_.push_front({when, std::move(frame)});
+        errors_.push_front(-1);
         first_pending_ = true;
     }
 
@@ -70,7 +79,7 @@ public:
             rx_ctl_ = pending_ctl_;
             rxd_ = pending_rxd_;
         } else {
-            rxc_ = (half_index_ % 2 == 0) ? 1 : 0;
+            rxc_ = (half_index_ % 2 == 0 && !clock_stopped_) ? 1 : 0;
             half_index_++;
         }
         schedule();
@@ -104,6 +113,8 @@ private:
         if (rising && wire_.empty() && !queue_.empty() && at >= queue_.front().first && idle_cycles_ >= 12) {
             auto frame = std::move(queue_.front().second);
             queue_.pop_front();
+            int error_byte = errors_.front();
+            errors_.pop_front();
             if (!reset_n_) {
                 dropped_++;
                 std::printf("%s: frame dropped while the PHY is in reset at %.3f us\n", name_.c_str(),
@@ -117,13 +128,17 @@ private:
                 wire_.push_back(0xD5);
                 wire_.insert(wire_.end(), frame.begin(), frame.end());
                 position_ = 0;
+                error_position_ = error_byte < 0 ? -1 : 8 + error_byte;
                 sent_++;
+                if (error_byte >= 0)
+                    std::printf("%s: RX_ER on byte %d of a frame of %zu bytes at %.3f us\n", name_.c_str(),
+                                error_byte, frame.size(), time_.to_us(at));
             }
         }
 
         if (!wire_.empty()) {
             uint8_t byte = wire_[position_];
-            pending_ctl_ = 1;
+            pending_ctl_ = rising || static_cast<int>(position_) != error_position_ ? 1 : 0;
             pending_rxd_ = rising ? (byte & 0xF) : (byte >> 4);
             if (!rising && ++position_ == wire_.size()) {
                 wire_.clear();
@@ -144,8 +159,11 @@ private:
     const Timebase& time_;
     double half_;
     std::deque<std::pair<Tick, std::vector<uint8_t>>> queue_;
+    std::deque<int> errors_;
     std::vector<uint8_t> wire_;
     size_t position_ = 0;
+    int error_position_ = -1;
+    bool clock_stopped_ = false;
     int idle_cycles_ = 12;
     uint64_t half_index_ = 0;
     int phase_ = 1;

@@ -37,6 +37,11 @@ main() {
         cp_change_sync_step cp_change_sync_step_b cp_change_sync_step_split_b cp_change_link_rejoin
         cp_change_link_rejoin_b cp_change_late_weights cp_change_late_weights_to_normal)
     full_cases+=("${mode_cases[@]}")
+
+    # Malformed DU messages, receive faults, and failover back and from power-on
+    fault_cases=(message_faults rx_errors failover_back failover_power_on failover_power_on_no_rxc
+        message_faults_b rx_errors_b failover_back_b port0_down_power_on_b)
+    full_cases+=("${fault_cases[@]}")
     ci_b_cases=(short_b)
 
     # Print a named set, one case per line, for the release run and the coverage report

@@ -405,17 +405,30 @@ int main(int argc, char** argv) {
     if (settings.count("phy0_down_ps"))
         phys[0]->link_down_from(time.ps(number("phy0_down_ps")),
                                 settings.count("phy0_up_ps") ? time.ps(number("phy0_up_ps")) : NEVER);
+    if (settings.count("phy0_no_clock")) {
+        phys[0]->stop_clock();
+        std::printf("top %s: phy 0 drives no RXC\n", name.c_str());
+    }
+
+    // Each DU frame may name one byte that carries RX_ER
     int du_frames = 0;
     {
         auto stream = files.open("du_frames.txt");
-        double start;
-        int port;
-        std::string hex;
-        while (stream >> start >> port >> hex) {
-            phys[port & 1]->send(time.ps(start), from_hex(hex));
+        std::string line;
+        while (std::getline(stream, line)) {
+            std::stringstream fields(line);
+            double start;
+            int port;
+            std::string hex;
+            int error_byte = -1;
+            if (!(fields >> start >> port >> hex)) {
+                files.unparsed("du_frames.txt", line);
+                continue;
+            }
+            fields >> error_byte;
+            phys[port & 1]->send(time.ps(start), from_hex(hex), error_byte);
             du_frames++;
         }
-        files.finished(stream, "du_frames.txt");
     }
 
     // Both PHYs on the shared MDIO line, each answering only while out of reset
@@ -536,6 +549,10 @@ int main(int argc, char** argv) {
     Tick frame_last[2] = {0, 0};
     bool renumber = settings.count("renumber") || settings.count("reset_domain") || settings.count("failover");
     bool failover = settings.count("failover") > 0;
+    bool failback = settings.count("failback_ps") > 0;
+    bool power_on = settings.count("failover_power_on") > 0;
+    std::vector<CapturedFrame> held[2];
+    std::vector<int> held_sequence[2];
     auto [cut_from, cut_to] = settings.count("cut_window") ? window(settings["cut_window"]) : std::make_pair(0.0, -1.0);
     int optional_seen = 0, optional_skipped = 0;
     std::ofstream captures[2] = {std::ofstream(directory + "/received_port0.txt"),
@@ -580,6 +597,13 @@ int main(int argc, char** argv) {
             std::printf("top %s: port %d frame cut with TX_ER at %.3f us, as the reset requires\n", name.c_str(),
                         port, time.to_us(frame.end));
             results.check(true, "");
+            return;
+        }
+
+        // Compare both ports at the end when the output moves back to port 0
+        if (failback) {
+            held[port].push_back(frame);
+            held_sequence[port].push_back(sequence);
             return;
         }
 
@@ -815,11 +839,18 @@ int main(int argc, char** argv) {
             } else if (kind == "read") {
                 std::string address, value, mask;
                 fields >> address >> value >> mask;
-                uint32_t want = std::stoul(value, nullptr, 16);
+
+                // Take value1|value2|... where the specification allows several
+                std::vector<uint32_t> choices;
+                std::stringstream list(value);
+                std::string item;
+                while (std::getline(list, item, '|')) choices.push_back(std::stoul(item, nullptr, 16));
+                uint32_t want = choices.front();
                 uint32_t bits = std::stoul(mask, nullptr, 16);
                 register_checks++;
-                qspi->read(std::stoul(address, nullptr, 16), [&, want, bits, condition](uint32_t at, uint32_t seen,
-                                                                                     Tick now) {
+                qspi->read(std::stoul(address, nullptr, 16), [&, want, bits, condition, choices](uint32_t at,
+                                                                                              uint32_t seen,
+                                                                                              Tick now) {
                     if (!condition.empty() && condition != outcome) {
                         std::printf("top %s: read 0x%03X = 0x%08X at %.3f us, not checked after outcome %s\n",
                                     name.c_str(), at, seen, time.to_us(now),
@@ -828,8 +859,11 @@ int main(int argc, char** argv) {
                         register_checks--;
                         return;
                     }
-                    bool good = (seen & bits) == (want & bits);
-                    std::printf("top %s: read 0x%03X = 0x%08X at %.3f us%s\n", name.c_str(), at, seen, time.to_us(now),
+                    bool good = false;
+                    for (uint32_t choice : choices) good = good || (seen & bits) == (choice & bits);
+                    std::printf("top %s: read 0x%03X = 0x%08X at %.3f us%s%s\n", name.c_str(), at, seen,
+                                time.to_us(now), choices.size() > 1 ? format(", one of %zu values", choices.size()).c_str()
+                                                                    : "",
                                 good ? "" : format(", expected 0x%08X under mask 0x%08X", want, bits).c_str());
                     if (!good) results.error(format("register 0x%03X read 0x%08X, expected 0x%08X under 0x%08X", at,
                                                     seen, want, bits));
@@ -970,9 +1004,87 @@ int main(int argc, char** argv) {
     if (received[0] + received[1] == 0) results.error("no frame seen on either port");
     if (register_checks > 0) results.error(format("%d register reads never completed", register_checks));
 
-    // Compare the frames that left port 1 after the failover
+    // Split the model's frames into those on port 0 up to the failover, on
+    // port 1 up to the move back and on port 0 after it. The first frame on
+    // port 1 is found by its header, and each port keeps its own sequence.
     std::string failover_line;
-    if (failover) {
+    if (failback) {
+        auto& list = expected[0];
+        size_t split = list.size();
+        auto same_header = [](const std::vector<uint8_t>& a, const std::vector<uint8_t>& b) {
+            return a.size() >= 22 && b.size() >= 22 && std::equal(a.begin() + 14, a.begin() + 22, b.begin() + 14);
+        };
+        if (!held[1].empty()) {
+            for (size_t n = 0; n < list.size() && split == list.size(); n++)
+                if (same_header(list[n].bytes, held[1].front().bytes)) split = n;
+            if (split == list.size())
+                results.check(false, "the first frame on port 1 is none of the model's frames, " +
+                                         header(held[1].front().bytes));
+        }
+        size_t moved = held[1].size();
+        for (int port = 0; port < 2; port++)
+            for (size_t i = 0; i < held[port].size(); i++) {
+                auto& frame = held[port][i];
+                size_t n = port ? split + i : (i < split ? i : i + moved);
+                if (n >= list.size()) {
+                    results.check(false, format("port %d frame %zu: unexpected frame at %.3f us, %s", port, i,
+                                                time.to_us(frame.end), header(frame.bytes).c_str()));
+                    continue;
+                }
+                std::string where = format("port %d frame %zu (timer slot %d symbol %d) at %.3f us", port, i,
+                                           list[n].slot, list[n].symbol, time.to_us(frame.end));
+                std::string problem = compare(frame, renumbered(list[n].bytes, held_sequence[port][i]), i);
+                if (problem.empty()) {
+                    std::printf("top %s: %s matches\n", name.c_str(), where.c_str());
+                    matched_end[0][n] = frame.end;
+                }
+                results.check(problem.empty(), where + ":" + problem);
+            }
+        next_expected[0] = held[0].size() + held[1].size();
+        std::printf("top %s: %zu frames on port 0 before the failover, %zu on port 1, %zu on port 0 after the "
+                    "move back\n", name.c_str(), std::min(split, held[0].size()), moved,
+                    held[0].size() - std::min(split, held[0].size()));
+
+        // Time the failover as in the one-way cases
+        double loss = number("port0_loss_ps");
+        double limit = number("failover_limit_us");
+        if (held[1].empty()) {
+            failover_line = format("failover not seen, no frame on port 1, limit %.0f us", limit);
+            results.check(false, "no frame on port 1 after the loss of port 0");
+        } else {
+            double moved_us = (time.to_ps(held[1].front().end) - loss) / 1e6;
+            failover_line = format("failover %.2f us from the loss of port 0 to the end of the first frame on "
+                                   "port 1, limit %.0f us", moved_us, limit);
+            results.check(moved_us <= limit, format("traffic on port 1 %.2f us after the loss of port 0, over %.0f us",
+                                                    moved_us, limit));
+        }
+
+        // Time the move back from the FAILOVER_CTRL write to the first frame
+        // that starts on port 0 after it, against the harness's own bound
+        double back = number("failback_ps");
+        double back_limit = number("failback_limit_us");
+        if (held[0].size() <= split) {
+            results.check(false, "no frame on port 0 after the FAILOVER_CTRL write");
+        } else {
+            auto& first = held[0][split];
+            double started_us = (time.to_ps(first.start) - back) / 1e6;
+            std::printf("top %s: port 0 starts again %.2f us after the FAILOVER_CTRL write, the last frame on port 1 "
+                        "%s, limit %.1f us\n", name.c_str(), started_us,
+                        moved ? format("started %.2f us after it", (time.to_ps(held[1].back().start) - back) / 1e6)
+                                    .c_str() : "none", back_limit);
+            results.check(started_us >= 0.0 && started_us <= back_limit,
+                          format("port 0 starts again %.2f us after the FAILOVER_CTRL write", started_us));
+        }
+
+        // Port 0 stays quiet from 1 ms after the loss until the move back
+        for (auto& frame : held[0]) {
+            double start = time.to_ps(frame.start);
+            results.check(start <= loss + 1e9 || start >= back,
+                          format("a frame started on port 0 at %.3f us, between the failover and the move back",
+                                 start / 1e6));
+        }
+    } else if (failover) {
+        // Compare the frames that left port 1 after the failover
         size_t first = next_expected[0];
         for (size_t i = 0; i < deferred.size(); i++) {
             auto& frame = deferred[i];
@@ -994,21 +1106,30 @@ int main(int argc, char** argv) {
         }
         next_expected[0] = first + deferred.size();
 
-        // Time the move from the loss at port 0's pins to the end of the
-        // first frame on port 1, and check it against one subframe
+        // A port 0 that never comes up must never carry a frame. Otherwise
+        // time the move from the loss at port 0's pins to the end of the
+        // first frame on port 1, and check it against one subframe.
         double loss = number("port0_loss_ps");
         double limit = number("failover_limit_us");
-        std::printf("top %s: port 0 lost at %.3f us, first frame on port 1 %s\n", name.c_str(), loss / 1e6,
-                    deferred.empty() ? "never" : format("at %.3f us", time.to_us(deferred.front().end)).c_str());
-        if (deferred.empty()) {
-            failover_line = format("failover not seen, no frame on port 1, limit %.0f us", limit);
-            results.check(false, "no frame on port 1 after the loss of port 0");
+        if (power_on) {
+            std::printf("top %s: port 0 lost from power-on, %zu frames on port 0 and %zu on port 1\n", name.c_str(),
+                        received[0], deferred.size());
+            failover_line = format("failover at power-on, %zu frames on port 1", deferred.size());
+            results.check(received[0] == 0, format("%zu frames left port 0, which never came up", received[0]));
+            results.check(!deferred.empty(), "no frame on port 1 with port 0 lost from power-on");
         } else {
-            double moved_us = (time.to_ps(deferred.front().end) - loss) / 1e6;
-            failover_line = format("failover %.2f us from the loss of port 0 to the end of the first frame on "
-                                   "port 1, limit %.0f us", moved_us, limit);
-            results.check(moved_us <= limit, format("traffic on port 1 %.2f us after the loss of port 0, over %.0f us",
-                                                    moved_us, limit));
+            std::printf("top %s: port 0 lost at %.3f us, first frame on port 1 %s\n", name.c_str(), loss / 1e6,
+                        deferred.empty() ? "never" : format("at %.3f us", time.to_us(deferred.front().end)).c_str());
+            if (deferred.empty()) {
+                failover_line = format("failover not seen, no frame on port 1, limit %.0f us", limit);
+                results.check(false, "no frame on port 1 after the loss of port 0");
+            } else {
+                double moved_us = (time.to_ps(deferred.front().end) - loss) / 1e6;
+                failover_line = format("failover %.2f us from the loss of port 0 to the end of the first frame on "
+                                       "port 1, limit %.0f us", moved_us, limit);
+                results.check(moved_us <= limit, format("traffic on port 1 %.2f us after the loss of port 0, over "
+                                                        "%.0f us", moved_us, limit));
+            }
         }
         bool stopped = received[0] == 0 || frame_last[0] <= time.ps(loss + 1e9);
         results.check(stopped, "a frame left port 0 more than 1 ms after its loss");
