@@ -67,7 +67,8 @@ MESSAGE_DEFAULTS = {
 SLOT_RULE_KEYS = {'slot', 'omit', 'target_offset', 'delivery_offset', 'malformed',
                   'omit_fragments', 'fcs_errors', 'fault_ports', 'port1_delay_us',
                   'arrival_us', 'ports', 'fragment_bytes', 'truncate_bytes', 'length_short',
-                  'trailing_bytes', 'message_type', 'other_type_after', 'first_rb', 'repeat'}
+                  'trailing_bytes', 'message_type', 'other_type_after', 'first_rb', 'repeat',
+                  'truncate_fragment'}
 LINK_LOSS_KEYS = {'side', 'drop_slot', 'drop_sample', 'rejoin_slot'}
 CP_CHANGE_KEYS = {'slot', 'ext_cp'}
 
@@ -372,7 +373,7 @@ def damage_fragment(rule, index, count, payload):
         payload[4:6] = length.to_bytes(2, 'big')
     if 'trailing_bytes' in rule and last:
         payload += bytes([0xA5] * rule['trailing_bytes'])
-    if 'truncate_bytes' in rule and last:
+    if 'truncate_bytes' in rule and index == rule.get('truncate_fragment', count - 1):
         payload = payload[:len(payload) - rule['truncate_bytes']]
     return bytes(payload)
 
