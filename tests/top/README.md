@@ -661,3 +661,164 @@ These cases have the following weaknesses.
 - The late-weights cases hold the done event in every slot, so a fault that
   needs late weights in the last slot before the change alone, with timely
   weights after it, is not singled out.
+
+## Message, receive and port 0 fault cases
+
+These cases check the outcomes of Interface (Message acceptance, Failover
+and Counters) for faulty DU traffic and for a port 0 that is lost and comes
+back or never comes up. They are kept in their own list (`fault_cases` in
+`run.sh`), appended to the full set after the extended CP cases. Every frame
+is compared with the model as in every other case.
+
+| Case | Scenario | Event | Frames |
+|---|---|---|---|
+| `message_faults` | `top_message_faults_a` | one faulty copy of the message on port 0 in each of slots 1 to 14, port 1's good copy 100 µs later | 360 |
+| `message_faults_b` | `top_message_faults_a` in variant B | as `message_faults` | 420 per port |
+| `rx_errors` | `top_recovery_a` | faulty frames between fragments 1 and 2 of each port's copy of the messages for slots 1 to 3 | 96 |
+| `rx_errors_b` | `top_recovery_b` | as `rx_errors` | 112 per port |
+| `failover_back` | `top_recovery_a` | port 0's link down from 150 µs into slot 1 to 50 µs into slot 2, FAILOVER_CTRL written 300 µs into slot 1 and 470 µs into slot 2 | 24 on port 0, 36 on port 1, 36 on port 0 |
+| `failover_back_b` | `top_recovery_b` | as `failover_back`, which variant B ignores | 112 per port |
+| `failover_power_on` | `top_recovery_a` | port 0's PHY reports link down from power-on | 96 on port 1 |
+| `failover_power_on_no_rxc` | `top_recovery_a` | port 0's PHY drives no RXC from power-on | 96 on port 1 |
+| `port0_down_power_on_b` | `top_recovery_b` | port 0's PHY reports link down from power-on | 112 per port |
+
+### Message faults
+
+Each slot of `top_message_faults_a` from slot 1 on has one fault in port 0's
+copy of its message. Port 1's good copy comes 100 µs later, so every slot
+keeps its tables and sends all its frames.
+
+| Slot | Fault in port 0's copy | Outcome |
+|---|---|---|
+| 1 | last fragment 100 bytes shorter than its body length | fragment malformed, port 1's copy accepted |
+| 2 | body length of the last fragment one byte less than the bytes it carries | message malformed, because its body is one byte short |
+| 3 | 64 bytes after the body of the last fragment | ignored, port 0's copy accepted and port 1's a duplicate |
+| 4 | every fragment of type 0x03 | four fragments of other type |
+| 5 | a fragment of type 0x7F between fragments 1 and 2 | one fragment of other type, the assembly goes on and port 0's copy is accepted |
+| 6 | first RB 100 in allocation 0 | message malformed |
+| 7 | allocation 1 moved to RBs 70 to 105 | message malformed |
+| 8 | target one slot before the current one | late |
+| 9 | target the current slot | late |
+| 10 | target two slots ahead | early |
+| 11 | target 10,239 slots ahead | early |
+| 12 | target 10,240 slots ahead | late |
+| 13 | the whole copy sent twice | the first accepted, the second and port 1's copy duplicates |
+| 14 | fragment 1 100 bytes shorter than its body length | fragment malformed, fragments 2 and 3 dropped because no message is being assembled |
+
+The generator reads COUNTER[5] to COUNTER[15] 300 µs into every slot, once
+both copies of the slot's message are in, and expects the model's outcomes up
+to that slot. Each fault's outcome is therefore checked on its own. The last
+read must agree with the model's totals, or the generator stops.
+
+### Receive faults
+
+Every faulty frame carries a fragment of type 2, which control drops and
+counts as other type if the receive MAC passes the frame. The PHY model
+raises RX_ER by driving RX_CTL low on the falling RXC edge of one byte.
+
+| Step | Frame on each port | Outcome |
+|---|---|---|
+| 1 | 63 bytes with a good FCS | FCS error of the port |
+| 1 | 1,518 bytes | passed, counted as other type |
+| 1 | 1,519 bytes with a good FCS | FCS error of the port |
+| 2 | EtherType 0x88B4 | wrong EtherType of the port |
+| 2 | EtherType 0x88B4 and a bad FCS | FCS error only, the first outcome in the table's order |
+| 3 | 64 bytes with RX_ER on byte 30 | either an FCS error or other type |
+
+Interface gives no outcome for RX_ER inside a frame, so the case accepts
+either one in COUNTER[11], COUNTER[12] and COUNTER[13] from step 3 on
+(`value|value` in `registers.txt`). The RTL drops the frame and counts it as
+an FCS error: at the step 3 read of `rx_errors` both FCS counters read 4,
+the higher of their two allowed values, and the other-type count reads 12,
+the lowest of its three.
+
+### Failover back to port 0
+
+`failover_back` compares the frames of both ports at the end of the run.
+The first frame on port 1 is looked up by its header among the model's
+frames, and the model's frames before it must be port 0's first frames, the
+following ones port 1's frames and the rest port 0's later frames, each
+port with its own sequence numbers. The case also checks the following.
+
+- The first frame on port 1 ends within 1 ms of the link down (257.12 µs).
+- FAILOVER_CTRL written while port 0 is lost is ignored. FAILOVER_STATUS
+  reads 0x11 and PORT0_STATUS shows link 0 and lost 1.
+- 100 µs after the link comes back, PORT0_STATUS shows link 1 and lost 0,
+  and FAILOVER_STATUS still reads 0x11.
+- After the second write FAILOVER_STATUS reads 0x10, since the cause of the
+  last failover is kept, and COUNTER[19] reads 1.
+- The first frame on port 0 after the write starts within 58.2 µs of the
+  write's last SCK edge (12.67 µs in the run). Interface gives no time for
+  the move back. The bound is this harness's own: 2 µs for the command, one
+  symbol's four frames on the wire and 10.6 µs to assemble a half band.
+- No frame starts on port 0 from 1 ms after the loss until the write.
+
+After the move back both ports send at once for about 36 µs. Port 1 still
+drains symbol 2 of timer slot 4 (frames ending at 2,648.31 to 2,682.51 µs)
+while port 0 already sends symbol 4 of the same slot (2,646.66 to
+2,680.86 µs). Each port keeps its symbols in order, which is what Interface
+states, but a DU that follows both ports sees symbol 4 before symbol 2.
+
+`failover_back_b` runs the same events in variant B, where FAILOVER_STATUS
+reads 0, COUNTER[19] 0 and IRQ_STATUS bit 5 stays clear, and both ports'
+frames are bit exact throughout.
+
+### Port 0 lost from power-on
+
+In `failover_power_on` port 0's PHY reports link down from power-on while
+its RXC runs. FAILOVER_STATUS must read 0 before PORT0_PHY releases the rx0
+domain, because the in-band status is ignored until then, and 0x11 from the
+first scenario slot on, with COUNTER[19] 1, IRQ_STATUS bit 5 set and
+PORT0_STATUS 0x30 under 0x31 (link 0, RXC toggling, lost). In
+`failover_power_on_no_rxc` port 0's PHY drives no RXC, and FAILOVER_STATUS
+must read 0x21 and PORT0_STATUS 0x20 under 0x3F. In both, the DU sends
+nothing on port 0, no frame may leave port 0 and every frame must leave
+port 1. The failover time is not measured, since no frame is due before the
+failover.
+
+Without RXC the rx0 domain never leaves reset, and RESET_STATUS reads 0x323
+with bit 5 set. Interface does not say whether a domain without its clock
+reads as in reset, so the case does not check bit 5.
+
+`port0_down_power_on_b` runs the link down from power-on in variant B,
+which never fails over. FAILOVER_STATUS and COUNTER[19] read 0,
+PORT0_STATUS 0x10 under 0x31 and IRQ_STATUS bit 5 stays clear.
+
+Each case was seen to fail on a bad input, either an expectation edited in
+its generated folder and run on the built simulator, or a copy of the RTL in
+`RTL_OVERRIDE`:
+
+| Case | Bad input | Failure |
+|---|---|---|
+| `message_faults` | COUNTER[9] of the slot 1 read expected 0 | register 0x224 reads 1 (1 check fails) |
+| `message_faults_b` | COUNTER[7] of the slot 12 read expected 2 | register 0x21C reads 3 (1 check fails) |
+| `rx_errors` | COUNTER[12] of the step 1 read expected 1 | register 0x230 reads 2 (1 check fails) |
+| `rx_errors_b` | COUNTER[15] of the step 2 read expected 0 | register 0x23C reads 1 (1 check fails) |
+| `failover_back` | `failback_limit_us` 10 in `timeline.txt` | port 0 starts again 12.67 µs after the write (1 check fails) |
+| `failover_back` | `control` that takes FAILOVER_CTRL while port 0 is lost | the first write moves the output back and port 0 fails over again at once, so COUNTER[19] reads 2 (1 check fails, every frame matches) |
+| `failover_back_b` | COUNTER[19] expected 1 at the end | register 0x24C reads 0 (1 check fails) |
+| `failover_power_on` | FAILOVER_STATUS expected 0x21 | register 0x140 reads 0x11 (1 check fails) |
+| `failover_power_on_no_rxc` | FAILOVER_STATUS expected 0x11 | register 0x140 reads 0x21 (1 check fails) |
+| `port0_down_power_on_b` | PORT0_STATUS expected lost (0x30 under 0x31) | register 0x114 reads 0x1C (1 check fails) |
+
+These cases have the following weaknesses.
+
+- The RX_ER step accepts either outcome, so a receive MAC that ignores
+  RX_ER passes. A copy of `fronthaul_rx_mac` that leaves RX_ER out of its
+  frame error passed `rx_errors`, with both RX_ER frames counted as other
+  type (COUNTER[11] 14, COUNTER[12] and COUNTER[13] 3 at the step 3 read).
+- The per-slot reads assume that control has judged both copies of a slot's
+  message 300 µs into the slot. A slower control fails on the counts, not on
+  an outcome.
+- The model judges the copies of a message in the order of their scheduled
+  start and port, not of their completion. For these faults either order
+  gives the same counts.
+- Every faulty copy is on port 0 and comes before port 1's good copy. No
+  case sends a faulty copy after a good one, or faults on both ports.
+- A move back taken while port 0 is lost is undone at once by a new
+  failover, so it shows in COUNTER[19] alone.
+- The move back is run once, at one point of a slot, and its time bound is
+  the harness's own.
+- The power-on cases keep port 0 down for the whole run, so a port 0 that
+  comes up late in the bring-up, and a move back after a power-on failover,
+  are not run.
