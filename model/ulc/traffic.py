@@ -68,7 +68,7 @@ SLOT_RULE_KEYS = {'slot', 'omit', 'target_offset', 'delivery_offset', 'malformed
                   'omit_fragments', 'fcs_errors', 'fault_ports', 'port1_delay_us',
                   'arrival_us', 'ports', 'fragment_bytes', 'truncate_bytes', 'length_short',
                   'trailing_bytes', 'message_type', 'other_type_after', 'first_rb', 'repeat',
-                  'truncate_fragment'}
+                  'truncate_fragment', 'body_byte', 'header_byte'}
 LINK_LOSS_KEYS = {'side', 'drop_slot', 'drop_sample', 'rejoin_slot'}
 CP_CHANGE_KEYS = {'slot', 'ext_cp'}
 
@@ -368,6 +368,11 @@ def damage_fragment(rule, index, count, payload):
     if 'first_rb' in rule and index == 0:
         record, value = rule['first_rb']
         payload[8 + 2 + 68 * record] = value
+    if 'body_byte' in rule and index == 0:
+        offset, value = rule['body_byte']
+        payload[8 + offset] = value
+    if 'header_byte' in rule and index == rule['header_byte'][0]:
+        payload[rule['header_byte'][1]] = rule['header_byte'][2]
     if 'length_short' in rule and last:
         length = int.from_bytes(payload[4:6], 'big') - rule['length_short']
         payload[4:6] = length.to_bytes(2, 'big')

@@ -672,8 +672,8 @@ is compared with the model as in every other case.
 
 | Case | Scenario | Event | Frames |
 |---|---|---|---|
-| `message_faults` | `top_message_faults_a` | one faulty copy of the message on port 0 in each of slots 1 to 14, port 1's good copy 100 µs later | 360 |
-| `message_faults_b` | `top_message_faults_a` in variant B | as `message_faults` | 420 per port |
+| `message_faults` | `top_message_faults_a` | one faulty copy of the message on port 0 in each of slots 1 to 21, port 1's good copy 100 µs later | 528 |
+| `message_faults_b` | `top_message_faults_a` in variant B | as `message_faults` | 616 per port |
 | `rx_errors` | `top_recovery_a` | faulty frames between fragments 1 and 2 of each port's copy of the messages for slots 1 to 3 | 96 |
 | `rx_errors_b` | `top_recovery_b` | as `rx_errors` | 112 per port |
 | `failover_back` | `top_recovery_a` | port 0's link down from 150 µs into slot 1 to 50 µs into slot 2, FAILOVER_CTRL written 300 µs into slot 1 and 470 µs into slot 2 | 24 on port 0, 36 on port 1, 36 on port 0 |
@@ -704,6 +704,13 @@ keeps its tables and sends all its frames.
 | 12 | target 10,240 slots ahead | late |
 | 13 | the whole copy sent twice | the first accepted, the second and port 1's copy duplicates |
 | 14 | fragment 1 100 bytes shorter than its body length | fragment malformed, fragments 2 and 3 dropped because no message is being assembled |
+| 15 | 17 allocations | message malformed |
+| 16 | RB count 0 in allocation 0 | message malformed |
+| 17 | allocation 1 moved onto RBs 50 to 85, over allocation 0 | message malformed |
+| 18 | reserved byte 2 of allocation 1 not zero | message malformed |
+| 19 | reserved body byte 1 not zero | message malformed |
+| 20 | fragment 1 with index 4 of count 4 | fragment malformed, fragments 2 and 3 dropped |
+| 21 | reserved header byte 6 of the last fragment not zero | fragment malformed |
 
 The generator reads COUNTER[5] to COUNTER[15] 300 µs into every slot, once
 both copies of the slot's message are in, and expects the model's outcomes up
