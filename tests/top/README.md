@@ -764,7 +764,8 @@ After the move back both ports send at once for about 36 µs. Port 1 still
 drains symbol 2 of timer slot 4 (frames ending at 2,648.31 to 2,682.51 µs)
 while port 0 already sends symbol 4 of the same slot (2,646.66 to
 2,680.86 µs). Each port keeps its symbols in order, which is what Interface
-states, but a DU that follows both ports sees symbol 4 before symbol 2.
+states, but a DU that takes both ports together receives the first frame of
+symbol 4 before any frame of symbol 2.
 
 `failover_back_b` runs the same events in variant B, where FAILOVER_STATUS
 reads 0, COUNTER[19] 0 and IRQ_STATUS bit 5 stays clear, and both ports'
