@@ -667,8 +667,8 @@ These cases have the following weaknesses.
 These cases check the outcomes of Interface (Message acceptance, Failover
 and Counters) for faulty DU traffic and for a port 0 that is lost and comes
 back or never comes up. They are kept in their own list (`fault_cases` in
-`run.sh`), appended to the full set after the extended CP cases. Every frame
-is compared with the model as in every other case.
+`run.sh`), appended to the full set after the CP mode change cases. Every
+frame is compared with the model as in every other case.
 
 | Case | Scenario | Event | Frames |
 |---|---|---|---|
