@@ -717,6 +717,11 @@ both copies of the slot's message are in, and expects the model's outcomes up
 to that slot. Each fault's outcome is therefore checked on its own. The last
 read must agree with the model's totals, or the generator stops.
 
+The two message cases simulate 12.4 ms each. With three cases running at once
+on a machine loaded to about 28, they took 650 s and 599 s, which leaves about
+250 s of the 900 s time-out of `run.sh`. The other fault cases took 132 to
+230 s.
+
 ### Receive faults
 
 Every faulty frame carries a fragment of type 2, which control drops and
