@@ -164,7 +164,8 @@ main() {
     echo "run: running $case_name"
     cd "$root"
     set +e
-    timeout "${TOP_TIMEOUT:-900}" "$obj/Vtop" +case_dir="$case_dir" ${TOP_ARGS:-} 2>&1 | tee "$case_dir/run.log"
+    # The message fault cases take about 650 s on a loaded machine, more with coverage
+    timeout "${TOP_TIMEOUT:-2400}" "$obj/Vtop" +case_dir="$case_dir" ${TOP_ARGS:-} 2>&1 | tee "$case_dir/run.log"
     status=${PIPESTATUS[0]}
     set -e
     if [ "$status" -eq 124 ]; then

@@ -240,7 +240,7 @@ it starts, is over 65 %.
 
 The run times were taken with three cases running at once on a shared
 machine with a load of about 20 on 15 cores. A slot takes 10 to 12 s to
-simulate, so both cases stay inside the 900 s time-out of `run.sh`.
+simulate, so both cases stay inside the 2,400 s time-out of `run.sh`.
 
 The limits come from `gen_stimulus.py` through each case's `timeline.txt`
 (`latency_limit_us`, `load_limit_percent` and `failover_limit_us`). Each
@@ -718,9 +718,10 @@ to that slot. Each fault's outcome is therefore checked on its own. The last
 read must agree with the model's totals, or the generator stops.
 
 The two message cases simulate 12.4 ms each. With three cases running at once
-on a machine loaded to about 28, they took 650 s and 599 s, which leaves about
-250 s of the 900 s time-out of `run.sh`. The other fault cases took 132 to
-230 s.
+on a machine loaded to about 28, they took 650 s and 599 s. The time-out of
+`run.sh` was raised from 900 s to 2,400 s for them, because the release run
+builds every case with line coverage on a busier machine. The other fault
+cases took 132 to 230 s.
 
 ### Receive faults
 
