@@ -148,6 +148,7 @@ module DP16KD #(
 
   // Gather the pins
   logic [17:0] data_in_a, data_in_b;
+  logic [35:0] wide_in;
   logic [13:0] address_a, address_b;
   logic        clock_a, clock_b;
   logic        enable_a, enable_b;
@@ -156,6 +157,7 @@ module DP16KD #(
                       DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   assign data_in_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
                       DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+  assign wide_in = {data_in_b, data_in_a};
   assign address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   assign address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
   assign clock_a = CLKAMUX == "INV" ? !CLKA : CLKA;
@@ -211,9 +213,24 @@ module DP16KD #(
   longint unsigned read_time [2];
   logic [13:0]     write_address [2];
   logic [13:0]     read_address [2];
+  logic [35:0]     write_data [2];
   int              collisions;
   logic [35:0]     latch_a, latch_b;
   logic [35:0]     held_a, held_b;
+  string           collided_data;
+
+  // Choose what a collided read returns, random unless +ebr_collision= names
+  // old or new. EBR_UNKNOWN returns X for a four-state simulator.
+  initial begin
+    if (!$value$plusargs("ebr_collision=%s", collided_data)) collided_data = "random";
+    if (collided_data != "random" && collided_data != "old" && collided_data != "new")
+      $fatal(1, "DP16KD model: +ebr_collision=%s is not random, old or new", collided_data);
+`ifdef EBR_UNKNOWN
+    collided_data = "unknown";
+`endif
+  end
+
+  final if (collisions > 0) $display("DP16KD collision count: %m: %0d", collisions);
 
   initial begin
     write_time[0] = 0;
@@ -246,9 +263,16 @@ module DP16KD #(
     if (hit != '0) begin
       collisions++;
       if (collisions <= 4)
-        $display("DP16KD collision: %m: read on port %s meets a write at %0t, random data returned",
-                 reader == 0 ? "A" : "B", $time);
-      word = read_word(port_width(reader), read_address[reader]) & ~hit | 36'({$urandom, $urandom}) & hit;
+        $display("DP16KD collision: %m: read on port %s of address %0d meets a write at %0t, %0s data returned",
+                 reader == 0 ? "A" : "B", read_address[reader], $time, collided_data);
+      word = read_word(port_width(reader), read_address[reader]);
+      case (collided_data)
+        "old":     word = word;
+        "new":     for (int b = 0; b < port_width(reader); b++)
+                     if (hit[b]) word[b] = write_data[writer][read_start + b - write_start];
+        "unknown": word = word & ~hit | 36'bx & hit;
+        default:   word = word & ~hit | 36'({$urandom, $urandom}) & hit;
+      endcase
       if (reader == 0) latch_a <= word;
       else             latch_b <= word;
     end
@@ -258,6 +282,7 @@ module DP16KD #(
     if (write) begin
       write_time[port] = $time + 1;
       write_address[port] = address;
+      write_data[port] = WIDE ? wide_in : port == 0 ? 36'(data_in_a) : 36'(data_in_b);
       if (read_time[1 - port] == $time + 1) spoil_read(1 - port);
     end else begin
       read_time[port] = $time + 1;
@@ -269,10 +294,8 @@ module DP16KD #(
   // Write, update the output latch and register, and look for a collision.
   // Port A is only the write half of a 36-bit pair. RSTA and RSTB clear the
   // outputs only.
-  logic [35:0] wide_in;
   logic        reset_a, reset_b;
 
-  assign wide_in = {data_in_b, data_in_a};
   assign reset_a = RESETMODE == "ASYNC" && RSTA;
   assign reset_b = RESETMODE == "ASYNC" && RSTB;
 

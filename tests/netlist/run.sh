@@ -10,13 +10,12 @@ case $variant in
 esac
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${NETLIST_BUILD:-$root/build/netlist}/$variant
-case_name=short_$variant
 mkdir -p "$build"
 cd "$root"
 
 # Stop with the summary line at the first failing step
 failed() {
-    echo "netlist $variant: $case_name FAILED at $1 after $(( $(date +%s) - started )) s"
+    echo "netlist $variant: FAILED at $1 after $(( $(date +%s) - started )) s"
     exit 1
 }
 started=$(date +%s)
@@ -61,26 +60,39 @@ awk -v bit="$variant_bit" '
     }' "$build/netlist.v" > "$build/ulc_top_netlist.v"
 grep -q "parameter VARIANT_B" "$build/ulc_top_netlist.v" || failed "adding the VARIANT_B parameter"
 
-# Run the short case on the netlist, with the probes left out
-step=$(date +%s)
-set +e
-TOP_SOURCE=$build/ulc_top_netlist.v TOP_PROBES=0 TOP_BUILD=$build/top VARIANT=$variant \
-    TOP_VERILATOR_EXTRA="-I$cells/ecp5 $build/cells_sim.v $cells/simcells.v $root/tests/netlist/ecp5_ebr.sv" \
-    TOP_TIMEOUT=${NETLIST_TIMEOUT:-5400} tests/top/run.sh "$case_name" 2>&1 | tee "$build/$case_name.log"
-status=${PIPESTATUS[0]}
-set -e
-case_seconds=$(( $(date +%s) - step ))
+# Run the normal and the extended CP case on one build, with the probes left out
+status_all=0
+for case_name in short_$variant short_${variant}_ext; do
+    step=$(date +%s)
+    set +e
+    TOP_SOURCE=$build/ulc_top_netlist.v TOP_PROBES=0 TOP_BUILD=$build/top VARIANT=$variant \
+        TOP_VERILATOR_EXTRA="-I$cells/ecp5 $build/cells_sim.v $cells/simcells.v $root/tests/netlist/ecp5_ebr.sv" \
+        TOP_TIMEOUT=${NETLIST_TIMEOUT:-5400} tests/top/run.sh "$case_name" 2>&1 | tee "$build/$case_name.log"
+    status=${PIPESTATUS[0]}
+    set -e
+    case_seconds=$(( $(date +%s) - step ))
 
-# Summarize the case from its closing lines
-built=$(sed -n 's/^run: built in \([0-9]*\) s$/\1/p' "$build/$case_name.log")
-simulated=$(sed -n 's/^top [a-z_]*: simulated \([0-9.]*\) us in \([0-9]*\) s,.*/\1 us in \2 s/p' "$build/$case_name.log")
-closing=$(tail -1 "$build/$case_name.log")
-not_run=$(grep -c "^top $case_name: not run: " "$build/$case_name.log" || true)
-collisions=$(grep -c "^DP16KD collision: " "$build/$case_name.log" || true)
-if [ "$status" -ne 0 ] || ! [[ $closing =~ ^top\ $case_name:\ ([0-9]+)\ passed,\ 0\ failed$ ]]; then
-    failed "the case (${closing:-no closing line}, $not_run checks not run, $collisions EBR collisions shown)"
+    # Summarize the case from its closing lines
+    log=$build/$case_name.log
+    built=$(sed -n 's/^run: built in \([0-9]*\) s$/\1/p' "$log")
+    simulated=$(sed -n 's/^top [a-z_]*: simulated \([0-9.]*\) us in \([0-9]*\) s,.*/\1 us in \2 s/p' "$log")
+    closing=$(tail -1 "$log")
+    not_run=$(grep -c "^top $case_name: not run: " "$log" || true)
+    collisions=$(awk '/^DP16KD collision count: / { total += $NF } END { print total + 0 }' "$log")
+    cells=$(grep -c "^DP16KD collision count: " "$log" || true)
+    if [ "$status" -ne 0 ] || ! [[ $closing =~ ^top\ $case_name:\ ([0-9]+)\ passed,\ 0\ failed$ ]]; then
+        echo "netlist $variant: $case_name FAILED (${closing:-no closing line}, $not_run checks not run," \
+            "$collisions EBR collisions in $cells cells) after $case_seconds s"
+        status_all=1
+        continue
+    fi
+    echo "netlist $variant: $case_name passed, ${BASH_REMATCH[1]} checks passed, $not_run not run," \
+        "$collisions EBR collisions in $cells cells;" \
+        "simulator build ${built:-reused}${built:+ s}, simulated ${simulated:-?}, case $case_seconds s"
+done
+
+# Close with one line for both cases
+if [ "$status_all" -ne 0 ]; then
+    failed "a case"
 fi
-echo "netlist $variant: $case_name passed, ${BASH_REMATCH[1]} checks passed, $not_run not run," \
-    "$collisions EBR collisions shown;" \
-    "synthesis $synthesis_seconds s, simulator build ${built:-reused}${built:+ s}, simulated ${simulated:-?}," \
-    "case $case_seconds s, total $(( $(date +%s) - started )) s"
+echo "netlist $variant: passed, synthesis $synthesis_seconds s, total $(( $(date +%s) - started )) s"

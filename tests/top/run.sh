@@ -98,7 +98,9 @@ main() {
     # Extra Verilator arguments, such as coverage or the cell models of a netlist
     read -r -a extra <<< "${TOP_VERILATOR_EXTRA:-}"
 
-    hash=$( (cd "$root" && find rtl -name '*.sv' -o -name '*.hex' | sort | xargs cat; cat "$top_source" "${harness[@]}" "$0"; [ -z "$override" ] || cat "$override"/*.sv; echo "variant $variant ${extra[*]}") \
+    # Hash the files among the extra arguments too, such as the netlist's cell models
+    hash=$( (cd "$root" && find rtl -name '*.sv' -o -name '*.hex' | sort | xargs cat; cat "$top_source" "${harness[@]}" "$0"; [ -z "$override" ] || cat "$override"/*.sv; echo "variant $variant ${extra[*]}"
+        for argument in "${extra[@]}"; do [ ! -f "$argument" ] || cat "$argument"; done) \
         | sha256sum | cut -c1-16)
     obj=$build/obj_${top_module}_$hash
 
