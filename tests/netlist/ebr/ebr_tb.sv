@@ -23,6 +23,9 @@ module ebr_tb;
   logic        narrow_write = 0, narrow_read = 0;
   logic [12:0] narrow_write_address = '0, narrow_read_address = '0;
   logic [8:0]  narrow_write_data = '0;
+  logic        word_write = 0;
+  logic [9:0]  word_write_address = '0, word_read_address = '0;
+  logic [35:0] word_write_data = '0;
   logic        rom_read = 0;
   logic [10:0] rom_address = '0;
 
@@ -31,6 +34,8 @@ module ebr_tb;
   logic [1:0][8:0]  byte_read_data;
   logic [1:0][3:0]  nibble_read_data;
   logic [1:0][1:0]  pair_read_data;
+  logic [1:0][31:0] word_read_data;
+  logic [1:0][35:0] wide_read_data;
   logic [1:0][8:0]  rom_narrow_data;
   logic [1:0][35:0] rom_wide_data;
 
@@ -42,6 +47,8 @@ module ebr_tb;
     .table_read_data(table_read_data[0]),
     .narrow_write, .narrow_write_address, .narrow_write_data, .narrow_read, .narrow_read_address,
     .byte_read_data(byte_read_data[0]), .nibble_read_data(nibble_read_data[0]), .pair_read_data(pair_read_data[0]),
+    .word_write, .word_write_address, .word_write_data, .word_read_address,
+    .word_read_data(word_read_data[0]), .wide_read_data(wide_read_data[0]),
     .rom_read, .rom_address, .rom_narrow_data(rom_narrow_data[0]), .rom_wide_data(rom_wide_data[0]));
 
   ebr_shapes_netlist netlist (
@@ -52,6 +59,8 @@ module ebr_tb;
     .table_read_data(table_read_data[1]),
     .narrow_write, .narrow_write_address, .narrow_write_data, .narrow_read, .narrow_read_address,
     .byte_read_data(byte_read_data[1]), .nibble_read_data(nibble_read_data[1]), .pair_read_data(pair_read_data[1]),
+    .word_write, .word_write_address, .word_write_data, .word_read_address,
+    .word_read_data(word_read_data[1]), .wide_read_data(wide_read_data[1]),
     .rom_read, .rom_address, .rom_narrow_data(rom_narrow_data[1]), .rom_wide_data(rom_wide_data[1]));
 
   // Count compares and report the first mismatches
@@ -78,6 +87,8 @@ module ebr_tb;
       compare("9-bit RAM", 36'(byte_read_data[0]), 36'(byte_read_data[1]));
       compare("4-bit RAM", 36'(nibble_read_data[0]), 36'(nibble_read_data[1]));
       compare("2-bit RAM", 36'(pair_read_data[0]), 36'(pair_read_data[1]));
+      compare("32-bit RAM", 36'(word_read_data[0]), 36'(word_read_data[1]));
+      compare("36-bit RAM", wide_read_data[0], wide_read_data[1]);
       compare("9-bit ROM", 36'(rom_narrow_data[0]), 36'(rom_narrow_data[1]));
       compare("36-bit ROM", rom_wide_data[0], rom_wide_data[1]);
     end
@@ -90,6 +101,9 @@ module ebr_tb;
       fifo_write <= 1;
       fifo_write_address <= 9'(cycle);
       rom_address <= 11'(cycle);
+      word_write <= 1;
+      word_write_address <= 10'(cycle);
+      word_read_address <= 10'(cycle - 1);
       narrow_read <= cycle > 1;
       narrow_read_address <= 13'(cycle - 1);
       table_read <= cycle > 1;
@@ -102,6 +116,9 @@ module ebr_tb;
       fifo_write <= 1'($urandom);
       fifo_write_address <= 9'($urandom);
       rom_address <= 11'($urandom);
+      word_write <= 1'($urandom);
+      word_write_address <= 10'($urandom);
+      word_read_address <= 10'($urandom);
       narrow_read <= 1'($urandom);
       narrow_read_address <= 13'($urandom);
       table_read <= 1'($urandom);
@@ -110,6 +127,7 @@ module ebr_tb;
     narrow_write_data <= 9'($urandom);
     table_write_data <= 18'($urandom);
     fifo_write_data <= 34'({$urandom, $urandom});
+    word_write_data <= 36'({$urandom, $urandom});
     rom_read <= cycle < 8192 || 1'($urandom);
     if (cycle == CYCLES) begin
       $display("ebr: %0d cycles, %0d compares, %0d of them nonzero, %0d mismatches", cycle, compares, reads_nonzero,

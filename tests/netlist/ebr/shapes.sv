@@ -51,6 +51,14 @@ module ebr_shapes (
   output logic [3:0]  nibble_read_data,
   output logic [1:0]  pair_read_data,
 
+  // Staging and covariance RAMs, 1024 x 32 and 512 x 36, read in every cycle
+  input  logic        word_write,
+  input  logic [9:0]  word_write_address,
+  input  logic [35:0] word_write_data,
+  input  logic [9:0]  word_read_address,
+  output logic [31:0] word_read_data,
+  output logic [35:0] wide_read_data,
+
   // ROMs of 2048 x 9 and 512 x 36
   input  logic        rom_read,
   input  logic [10:0] rom_address,
@@ -84,6 +92,17 @@ module ebr_shapes (
     if (table_write[0]) table_memory[table_write_address][8:0] <= table_write_data[8:0];
     if (table_write[1]) table_memory[table_write_address][17:9] <= table_write_data[17:9];
     if (table_read) table_read_data <= table_memory[table_read_address];
+  end
+
+  // Write and read the staging and covariance shapes as control and the solver do
+  logic [31:0] words [1024];
+  logic [35:0] wide [512];
+
+  always_ff @(posedge clk_a) begin
+    if (word_write) words[word_write_address] <= word_write_data[31:0];
+    if (word_write) wide[word_write_address[8:0]] <= word_write_data;
+    word_read_data <= words[word_read_address];
+    wide_read_data <= wide[word_read_address[8:0]];
   end
 
   // Fill the ROMs with a pattern that differs in every byte

@@ -36,6 +36,7 @@ sources=(
   "$rtl/shell/fronthaul/fronthaul_rx_mac.sv"
   "$rtl/shell/fronthaul/fronthaul_tx_mac.sv"
   "$rtl/shell/fronthaul/fronthaul.sv"
+  "$root/tests/unit/fronthaul/ring_check.sv"
   "$root/tests/unit/fronthaul/fronthaul_tb.sv"
 )
 for file in "${sources[@]}"; do
@@ -51,6 +52,13 @@ echo "fronthaul: running"
 # Count assertion errors from the RTL as failures too
 if grep -q '%Error' "$build/run.log"; then
   echo "fronthaul: the run reported errors"
+  exit 1
+fi
+
+# Fail unless the ring check saw collided reads to follow
+ring_collisions=$(awk '/^ring check: / { total += $4 } END { print total + 0 }' "$build/run.log")
+if [ "$ring_collisions" -eq 0 ]; then
+  echo "fronthaul: the ring check saw no read meet a write"
   exit 1
 fi
 
