@@ -75,6 +75,7 @@ module estimator
     if (port.valid && port.tag.dmrs) allocation_ram[port.rb] <= port.alloc;
 
   // Tables
+  logic        reference_read;
   logic [11:0] reference_address;
   logic [31:0] reference_data;
   logic [5:0]  signature_address;
@@ -83,7 +84,7 @@ module estimator
 
   estimator_tables tables (
     .clk, .rst, .ctrl_clk, .ctrl_rst, .table_wr,
-    .reference_address, .reference_data,
+    .reference_read, .reference_address, .reference_data,
     .signature_address, .signature_data,
     .check_tag(capture_tag), .tags_match
   );
@@ -141,10 +142,12 @@ module estimator
       walk_mask    <= '0;
       tag          <= '0;
       read_valid   <= 1'b0;
+      reference_read <= 1'b0;
       finish_delay <= '0;
       finished     <= 1'b0;
     end else begin
       read_valid   <= issue;
+      reference_read <= issue;
       finish_delay <= {finish_delay[1:0], walking && walk_cycle == 12'(WALK_CYCLES - 1)};
       finished     <= finish_delay[2];
 

@@ -10,6 +10,7 @@ module estimator_tables
   input  table_wr_t   table_wr,
 
   // Reference of one subcarrier at bank2 * 1200 + sc, data three cycles later
+  input  logic        reference_read,
   input  logic [11:0] reference_address,
   output logic [31:0] reference_data,
 
@@ -63,15 +64,51 @@ module estimator_tables
   for (genvar block = 0; block < 5; block++) begin : blocks
     logic [31:0] reference_ram [0:511];
     logic [31:0] block_read;
+    logic        block_write_enable, block_read_enable;
+
+    // Read only the block that holds a wanted reference. Every block reads
+    // otherwise, and one that control writes at the same instant returns
+    // undefined data in the device.
+    assign block_write_enable = reference_write && reference_write_address[11:9] == 3'(block);
+    assign block_read_enable  = reference_read && reference_address[11:9] == 3'(block);
 
     always_ff @(posedge ctrl_clk)
-      if (reference_write && reference_write_address[11:9] == 3'(block))
-        reference_ram[reference_write_address[8:0]] <= reference_write_data;
+      if (block_write_enable) reference_ram[reference_write_address[8:0]] <= reference_write_data;
 
     always_ff @(posedge clk) begin
-      block_read            <= reference_ram[reference_address[8:0]];
+      if (block_read_enable) block_read <= reference_ram[reference_address[8:0]];
       reference_word[block] <= block_read;
     end
+
+`ifndef SYNTHESIS
+    // Fail on a read and a write of one word at one instant. Edges less than
+    // 1 ns apart count as one instant, which also covers the whole nanoseconds
+    // in which the netlist's block RAM model compares its ports.
+    localparam realtime INSTANT = 1ns;
+    realtime    last_write_time, last_read_time;
+    logic [8:0] last_write_word, last_read_word;
+
+    initial begin
+      last_write_time = -INSTANT;
+      last_read_time  = -INSTANT;
+    end
+
+    always @(posedge ctrl_clk)
+      if (block_write_enable) begin
+        last_write_time = $realtime;
+        last_write_word = reference_write_address[8:0];
+        if ($realtime - last_read_time < INSTANT && last_read_word == last_write_word)
+          $error("estimator_tables: block %0d word %0d read and written at one instant", block, last_write_word);
+      end
+
+    always @(posedge clk)
+      if (block_read_enable) begin
+        last_read_time = $realtime;
+        last_read_word = reference_address[8:0];
+        if ($realtime - last_write_time < INSTANT && last_read_word == last_write_word)
+          $error("estimator_tables: block %0d word %0d read and written at one instant", block, last_read_word);
+      end
+`endif
   end
 
   always_ff @(posedge clk) begin
