@@ -77,7 +77,7 @@ if python3 "$HERE/gen_buffer.py" "$BUILD/buffer"; then
   if verilator --binary --timing -j 2 --timescale 1ps/1ps --no-sched-zero-delay -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
       --top-module buffer_tb "${coverage[@]}" -Mdir "$BUILD/buffer_obj" -o buffer_tb \
       -y "$RTL/variant_a/buffer" -y "$RTL/variant_a/top" -y "$RTL/common" \
-      "${BUFFER_SOURCES[@]}" "$HERE/buffer_tb.sv" > "$BUILD/buffer_build.log" 2>&1; then
+      "${BUFFER_SOURCES[@]}" "$HERE/bank_check.sv" "$HERE/buffer_tb.sv" > "$BUILD/buffer_build.log" 2>&1; then
     echo "variant_a run: running buffer_tb"
     timeout 300 "$BUILD/buffer_obj/buffer_tb" +vectors="$BUILD/buffer" +verilator+error+limit+1000 ${UNIT_COVERAGE:+"+verilator+coverage+file+$UNIT_COVERAGE/variant_a_buffer.dat"} 2>&1 \
       | tee "$BUILD/buffer.log"
@@ -100,6 +100,13 @@ if python3 "$HERE/gen_buffer.py" "$BUILD/buffer"; then
     collisions=$(grep -c -E 'in the cycle of its write|while it is sent' "$BUILD/buffer.log")
     echo "variant_a run: read and write collision check fired $collisions time(s)"
     [ "$collisions" -eq 0 ] || fail "a read in use met the write of its word"
+
+    # Follow every collided bank read, and fail if one is taken or none was seen
+    taken=$(grep -c 'bank_check: .* takes a collided bank word' "$BUILD/buffer.log")
+    followed=$(awk '/^bank check: / { total += $4 } END { print total + 0 }' "$BUILD/buffer.log")
+    echo "variant_a run: $followed collided bank reads followed, $taken taken"
+    [ "$taken" -eq 0 ] || fail "a collided bank read was taken"
+    [ "$followed" -gt 0 ] || fail "no bank read met a write, so the bank check showed nothing"
   else
     tail -30 "$BUILD/buffer_build.log"
     fail "buffer_tb build"
