@@ -79,15 +79,15 @@ for case_name in short_$variant short_${variant}_ext; do
     closing=$(tail -1 "$log")
     not_run=$(grep -c "^top $case_name: not run: " "$log" || true)
     collisions=$(awk '/^DP16KD collision count: / { total += $NF } END { print total + 0 }' "$log")
-    cells=$(grep -c "^DP16KD collision count: " "$log" || true)
+    collided_cells=$(grep -c "^DP16KD collision count: " "$log" || true)
     if [ "$status" -ne 0 ] || ! [[ $closing =~ ^top\ $case_name:\ ([0-9]+)\ passed,\ 0\ failed$ ]]; then
         echo "netlist $variant: $case_name FAILED (${closing:-no closing line}, $not_run checks not run," \
-            "$collisions EBR collisions in $cells cells) after $case_seconds s"
+            "$collisions EBR collisions in $collided_cells cells) after $case_seconds s"
         status_all=1
         continue
     fi
     echo "netlist $variant: $case_name passed, ${BASH_REMATCH[1]} checks passed, $not_run not run," \
-        "$collisions EBR collisions in $cells cells;" \
+        "$collisions EBR collisions in $collided_cells cells;" \
         "simulator build ${built:-reused}${built:+ s}, simulated ${simulated:-?}, case $case_seconds s"
 done
 
