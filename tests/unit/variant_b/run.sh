@@ -35,6 +35,7 @@ sources=(
   "$rtl/variant_b/beam_reorder.sv"
   "$rtl/variant_b/variant_b_status.sv"
   "$rtl/variant_b/variant_b.sv"
+  "$root/tests/unit/variant_b/reorder_check.sv"
   "$root/tests/unit/variant_b/variant_b_tb.sv"
 )
 for file in "${sources[@]}"; do
@@ -50,6 +51,14 @@ echo "variant_b: running"
 # Count assertion errors from the RTL as failures too
 if grep -q '%Error' "$build/run.log"; then
   echo "variant_b: the run reported errors"
+  exit 1
+fi
+
+# Fail unless the reorder check saw collided reads to follow
+followed=$(awk '/^reorder check: / { total += $4 } END { print total + 0 }' "$build/run.log")
+echo "variant_b: $followed collided bank reads followed"
+if [ "$followed" -eq 0 ]; then
+  echo "variant_b: no bank read met a write, so the reorder check showed nothing"
   exit 1
 fi
 
