@@ -91,6 +91,10 @@ for case_name in short_$variant short_${variant}_ext; do
         "simulator build ${built:-reused}${built:+ s}, simulated ${simulated:-?}, case $case_seconds s"
 done
 
+# List the block RAM cells with collided reads in either case
+python3 tests/netlist/collisions.py "$build/image.json" "$build/short_$variant.log" "$build/short_${variant}_ext.log" \
+    | tee "$build/collisions.md" || failed "the collision list"
+
 # Close with one line for both cases
 if [ "$status_all" -ne 0 ]; then
     failed "a case"
