@@ -49,9 +49,11 @@ top-test:
 top-test-b:
 	tests/top/run.sh ci_b
 
-# the block RAM model of the netlist smoke test against Yosys's own mapping
+# the block RAM model of the netlist smoke test against Yosys's own mapping,
+# and the estimator's netlist with its clocks locked, free of collided reads
 netlist-models:
 	bash tests/netlist/ebr/run.sh
+	bash tests/netlist/estimator/run.sh
 
 # planted faults that the checks must catch, CI subset
 # after pack-a, whose unit netlists the lock rows reuse

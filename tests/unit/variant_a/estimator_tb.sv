@@ -17,12 +17,21 @@ module estimator_tb;
   int   drift_step = 1;
 
   initial forever #(DATAPATH_HALF) clk = ~clk;
-  initial forever #(ctrl_half) ctrl_clk = ~ctrl_clk;
+
+  // Lock control's rising edges onto datapath edges with +locked_clocks, as
+  // the PLL gives them in the top-level harness
+  bit locked = 1'b0;
+
+  initial begin
+    locked = $test$plusargs("locked_clocks");
+    if (locked) #(DATAPATH_HALF);
+    forever #(ctrl_half) ctrl_clk = ~ctrl_clk;
+  end
 
   always @(posedge ctrl_clk) begin
     if (drift >= 80) drift_step = -1;
     if (drift <= -80) drift_step = 1;
-    drift = drift + drift_step;
+    if (!locked) drift = drift + drift_step;
     ctrl_half = CONTROL_HALF + drift;
   end
 
