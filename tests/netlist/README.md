@@ -11,8 +11,9 @@ tests/netlist/run.sh a
 tests/netlist/run.sh b
 ```
 
-The script takes these steps and ends with one line that starts
-`netlist a:` or `netlist b:`. It exits non-zero if any step fails.
+The script takes these steps. It prints one line per case and ends with one
+line that starts `netlist a:` or `netlist b:`, and it exits non-zero if any
+step or either case fails.
 
 | Step | What it does |
 |---|---|
@@ -20,10 +21,14 @@ The script takes these steps and ends with one line that starts
 | Cell check | `check_cells.py` counts the cells of every type and fails on a type without exactly one simulation model, or on a parameter that the model does not declare and that is not at the primitive's default |
 | Cell library | A copy of Yosys's `ecp5/cells_sim.v` without its black boxes is written to the build folder |
 | Verilog | Yosys writes the netlist with `read_json` and `write_verilog`, and the script adds a `VARIANT_B` parameter that stops the run if it does not match the image |
-| Case | `tests/top/run.sh short_a` or `short_b` with `TOP_SOURCE` set to the netlist, `TOP_PROBES=0` and the Yosys cell models in `TOP_VERILATOR_EXTRA` |
+| Cases | `tests/top/run.sh short_a` and then `short_a_ext` (or `short_b` and `short_b_ext`) with `TOP_SOURCE` set to the netlist, `TOP_PROBES=0` and the Yosys cell models in `TOP_VERILATOR_EXTRA`. Both cases use one simulator build |
+| Collision list | `collisions.py` lists every DP16KD that saw a collided read in either case, with its widths, write modes and clocks, in `collisions.md` |
 
 Set `NETLIST_BUILD` to write somewhere other than `build/netlist`, and
-`NETLIST_TIMEOUT` (seconds, default 5400) to change the case's time limit.
+`NETLIST_TIMEOUT` (seconds, default 5400) to change each case's time limit.
+The simulator build is keyed by the content of the netlist, the RTL, the
+harness and the cell models, so a change to any of them builds again (about
+45 minutes on one core).
 
 ## Cell models
 
@@ -73,19 +78,34 @@ library's layout and Yosys's mapping.
 | REGMODE, RST | OUTREG adds the output register, loaded when OCE is high. RST clears the latch and register, at once with RESETMODE ASYNC. GSR is not modelled |
 
 A read on one port and a write on the other to the same bits at the same
-instant are undefined in the cell. The model returns random data in the bits
-that the write changes and prints the first four such collisions of each
-cell, so a design that uses such a read fails its checks. Where both ports
-share a clock, Yosys registers the write for one cycle and forwards the
-pending word to a read of the same address, so collisions there are expected
-and their data is not used. The summary line of the run gives the number of
-collisions printed.
+instant are undefined in the cell. The model returns other data in the bits
+that the write changes, prints the first four such collisions of each cell
+with the address, and prints the count of each cell that had any at the end
+of the run (`DP16KD collision count:`). The model compares the two ports'
+times in whole nanoseconds, so edges of two clocks less than 1 ns apart can
+count as one instant.
 
-`ebr/run.sh` checks the model against Yosys's mapping. It synthesizes seven
+| Plusarg | Data of a collided read |
+|---|---|
+| none, or `+ebr_collision=random` | random bits |
+| `+ebr_collision=old` | the word before the write |
+| `+ebr_collision=new` | the word being written |
+
+Any other value stops the run. With `EBR_UNKNOWN` defined the model returns
+X, for a four-state simulator. The summary line of each case gives the
+number of collisions and of cells.
+
+`ebr/run.sh` checks the model against Yosys's mapping. It synthesizes nine
 memories in the shapes that the images use (the link FIFO at 36 bits on two
-clocks, a table of 18 bits with two byte enables, RAMs of 9, 4 and 2 bits, and
+clocks, a table of 18 bits with two byte enables, RAMs of 9, 4 and 2 bits, a
+staging RAM of 1,024 words of 32 bits and a RAM of 512 words of 36 bits, and
 ROMs of 9 and 36 bits) and runs the RTL and the netlist side by side on the
-same random stimulus for 60,000 cycles, after a sweep of every address.
+same stimulus for 60,000 cycles. The first 8,192 cycles write every address
+and read the one written a cycle earlier, which is the pending write that
+Yosys forwards, so every RAM on one clock sees a collided read in each of
+them. Random accesses follow. The test runs three times, with random, old
+and new data on a collided read, and fails if the RTL and netlist differ or
+if any RAM on one clock saw no collision.
 
 ```
 tests/netlist/ebr/run.sh
@@ -94,13 +114,55 @@ tests/netlist/ebr/run.sh
 It builds in `build/netlist/ebr` (`EBR_BUILD`) and takes the model from
 `EBR_MODEL` if you set it, and it ends with `ebr: passed` or `ebr: FAILED`.
 
-It passes with 0 mismatches in 404,029 compares. It was seen to fail on
-four copies of the model, each with one fault: the byte enables of the
-18-bit port swapped (33,853 mismatches), the halves of the 36-bit read
+It passes with 0 mismatches in 524,027 compares in each of the three runs,
+with 8,190 to 8,251 collisions in each of the seven cells on one clock. It
+fails on a copy of the shapes in which the 36-bit RAM carries `no_rw_check`,
+so that Yosys leaves out the forwarding (51 mismatches). It was also seen to
+fail on four copies of the model, each with one fault: the byte enables of
+the 18-bit port swapped (33,853 mismatches), the halves of the 36-bit read
 swapped (104,032), the INITVAL words shifted by one bit (90,012) and DOB tied
 to zero as the black box leaves it (294,844). The x1 and x2 data pins follow
 Yosys's use of DIA0 and DIA1. Whether nextpnr and the device use the same
 pins at those widths is not checked here.
+
+## Collided reads
+
+Each block RAM below saw a collided read in the netlist runs. None of them
+uses the collided word, for the reason given and shown by the run named.
+Where both ports share a clock and Yosys built the collision logic, the
+mapping registers the write for a cycle and, on an address match, replaces
+the EBR output with the pending word. Where the RTL sets `no_rw_check`, Yosys
+builds no such logic and the design must never take a collided word, which
+a checker bound into the unit testbench follows from the read through the
+row select to its consumer.
+
+| Memory | Cells | Clocks | Why the word is unused | Shown by |
+|---|---|---|---|---|
+| Message staging (`u_control.core.port_assembly[n].assembler.stage_low`, `stage_high`) | 2 × 2 at 18 bits, 2 × 1 at 36 bits | control | Replaced by the forwarded word | `ebr/run.sh`, staging and 36-bit shapes |
+| Covariance state (`u_variant.solver_unit.core.covariance`, A) | 1 at 36 bits | solver | Replaced by the forwarded word | `ebr/run.sh`, 36-bit shape |
+| Receive ring (`u_fronthaul_n.rx_mac.ring`) | 2 × 4 at 2 bits | RGMII receive | The commit writes the length bytes at the read pointer of an idle copy. The copy leaves idle only once the commit pointer has moved, a cycle after the collided byte has passed | `ring_check.sv` in the fronthaul unit test |
+| Symbol buffer banks (`u_variant.buffer_unit.rows[r].columns[c].bank`, A) | up to 24 at 18 bits | datapath | Every row reads in every cycle. A collided word of another row is dropped by the row select, and one of the selected row is never taken by the estimator or the equalizer | `bank_check.sv` in the variant A unit test |
+| Reorder banks (`u_variant.reorder.channel[n].rows[r].columns[c].bank`, B) | up to 20 at 36 bits | datapath | As the symbol buffer, for the read-out | `reorder_check.sv` in the variant B unit test |
+| DMRS references (`u_variant.estimator_unit.tables.blocks[n]`, A) | 5 at 36 bits | control writes, datapath reads | No longer collides. Every block read in every cycle at the low bits of the walk's address, so control's write of a word at that offset met a block that was not selected. A block now reads only for an issued read of its own words, and control writes only the other bank while the walk runs | Netlist runs below, the simulation check in `estimator_tables`, and the unit netlist run below |
+
+The checkers count the collided reads that they follow and fail if they see
+none. Each was seen to fail on a copy of the RTL that takes a collided word.
+
+| Checker | Legal run | Planted copy | Result on the copy |
+|---|---|---|---|
+| `ring_check.sv` | 9 collided reads, none taken, 23 cases pass | the copy leaves idle one cycle earlier | 5 errors, 4 cases fail |
+| `bank_check.sv` | 80 collided reads, 2 of them selected, none taken | a write cycle reads the written word for the equalizer | 1,000 errors (the error limit) |
+| `reorder_check.sv` | 115 collided reads, none selected | the read-out starts on a bank under write | 34 errors, 18 cases fail |
+| `estimator_tables` check | no error in the RTL cases listed below | every block reads in every cycle, as before | stops `short_a` at 852 µs on block 1 word 0 |
+
+`estimator/run.sh` (also in `make netlist-models`) runs the estimator's unit
+testbench on a netlist of the estimator alone with `+locked_clocks`, which
+puts control's rising edges on datapath edges as the PLL does in the
+top-level harness. It fails on any collided read or failed case. The current
+RTL passes its 8 cases with no collided read. A copy in which every block
+reads in every cycle, as before, gives 32 collided reads in all five blocks
+at words 0, 176 and 352 (the low bits of the parked addresses 0, 1,200 and
+2,400) and fails.
 
 ## Checks without probes
 
@@ -129,16 +191,31 @@ in such a build, because it cannot run at all.
 
 ## Results
 
-Run on the netlists of commit b408ae3, synthesized with Yosys 0.69 and
-simulated with Verilator 5.046. The later runs reuse the netlist of the first
-(`NETLIST_JSON`), so they differ from it only in the DP16KD model.
+The runs were made with Yosys 0.69 and Verilator 5.046. The first three used
+the netlist of variant A at commit b408ae3 and differ only in the DP16KD
+model. The later ones used the netlists of commit cc3e92d, in which the
+DMRS reference blocks read only for an issued read, with the model as
+committed. The netlist of variant B is byte for byte the one that 3d9d16e
+gives, since the change touches variant A only. Its simulator build was made
+once (2,465 s) and used for both cases and for the runs with old and new
+collided data (`TOP_ARGS=+ebr_collision=old` and `new`).
 
-| Variant | DP16KD model | Simulator build | Case | Checks | Not run | Result |
+| Variant | Netlist | DP16KD model | Case | Checks | Not run | Result |
 |---|---|---|---|---|---|---|
-| A | Yosys black box | 880 s | 2,150 µs simulated in 86 s | 2 passed, 39 failed | 5 | FAILED, no frame leaves |
-| A | `ecp5_ebr.sv`, a collided read keeps the old data | 2,782 s | 1,919.3 µs simulated in 224 s | 32 passed, 0 failed | 5 | passed, 24 of 24 frames match, 115 collisions printed |
-| A | `ecp5_ebr.sv` as committed | 3,405 s | 1,919.3 µs simulated in 264 s | 32 passed, 0 failed | 5 | passed, 24 of 24 frames match, 72 collisions printed |
-| B | | not run | not run | | | not run |
+| A | b408ae3 | Yosys black box | `short_a`, 2,150 µs in 86 s | 2 passed, 39 failed | 5 | FAILED, no frame leaves |
+| A | b408ae3 | a collided read keeps the old data | `short_a`, 1,919.3 µs in 224 s | 32 passed, 0 failed | 5 | passed, 115 collisions printed |
+| A | b408ae3 | random collided data | `short_a`, 1,919.3 µs in 264 s | 32 passed, 0 failed | 5 | passed, 72 collisions printed in 41 cells |
+| A | cc3e92d | random | `short_a` | A_SHORT | | |
+| A | cc3e92d | random | `short_a_ext` | A_EXT | | |
+| B | cc3e92d | random | `short_b`, 1,885.6 µs in 471 s | 72 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
+| B | cc3e92d | random | `short_b_ext`, 1,909.1 µs in 454 s | 62 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
+B_OLD_NEW
+
+The collided cells of these runs are listed below. In variant B they are
+the same 22 cells, with the same counts, in both CP modes. The counts of the
+first three runs are of printed lines, at most four a cell.
+
+COLLISION_TABLE
 
 With the black box, every EBR of the netlist read 0. The link FIFO then
 handed the reader only zero words, so no marked path-0 word was ever at the
@@ -158,13 +235,14 @@ the four byte enables (ADA3 to ADA0) and WEA tied high, which is the cell's
 own way to write at that width. The fault was in the simulation only, and
 the device is expected to behave as the RTL.
 
-The collisions of the last run were in 41 cells. In 39 of them both ports
-share a clock. The other two are DMRS reference tables of the estimator
+The collisions of the third run were in 41 cells. In 39 of them both ports
+share a clock. The other two were DMRS reference blocks of the estimator
 (`estimator_unit.tables.blocks[1]` and `blocks[2]`), written on the control
-clock and read on the datapath clock. Every frame still matched with random
-data in the collided bits, so in this case no collided read reached an
-output, but the run does not show why the estimator reads an entry that
-control is writing.
+clock and read on the datapath clock. Every block read in every cycle at the
+walk's address, which rests at 0, 1,200 or 2,400 between walks, so control's
+write of a word at the same offset in any block met a read. The block was
+never the selected one, so its word was dropped, but the run did not show
+that. The blocks now read only for an issued read (Collided reads).
 
 The cell check was seen to fail twice: on the `$_TBUF_` cells of the
 tristate pins before `simcells.v` was among the models, and on a copy of
@@ -185,7 +263,13 @@ Verilator refused.
   DP16KD model is the exception, because the RTL infers its memories, and it
   is checked against Yosys's mapping by `ebr/run.sh`. A fault shared by that
   mapping and the model is not found.
-- The model finds a collision only when both clock edges fall at the same
-  simulated instant. Accesses on two clocks a few picoseconds apart, which
-  would also collide in the device, are not flagged.
-- Variant B has not been run with the DP16KD model.
+- The model compares the ports' times in whole nanoseconds. Two edges less
+  than 1 ns apart count as one instant only when they round to the same
+  nanosecond, and the device's own collision window is not modelled. The
+  simulation check in `estimator_tables` uses a 1 ns window either side.
+- The reasons for the RAMs that set `no_rw_check` are shown by checkers in
+  the unit testbenches, on the RTL and on the units' own traffic. In the
+  netlist runs a collided word of those RAMs is judged only by the frame
+  comparison, which passes with random, old and new data but does not follow
+  the word.
+- No four-state run of a netlist was made. `EBR_UNKNOWN` is there for one.
