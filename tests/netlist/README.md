@@ -141,9 +141,9 @@ row select to its consumer.
 | Message staging (`u_control.core.port_assembly[n].assembler.stage_low`, `stage_high`) | 2 × 2 at 18 bits, 2 × 1 at 36 bits | control | Replaced by the forwarded word | `ebr/run.sh`, staging and 36-bit shapes |
 | Covariance state (`u_variant.solver_unit.core.covariance`, A) | 1 at 36 bits | solver | Replaced by the forwarded word | `ebr/run.sh`, 36-bit shape |
 | Receive ring (`u_fronthaul_n.rx_mac.ring`) | 2 × 4 at 2 bits | RGMII receive | The commit writes the length bytes at the read pointer of an idle copy. The copy leaves idle only once the commit pointer has moved, a cycle after the collided byte has passed | `ring_check.sv` in the fronthaul unit test |
-| Symbol buffer banks (`u_variant.buffer_unit.rows[r].columns[c].bank`, A) | up to 24 at 18 bits | datapath | Every row reads in every cycle. A collided word of another row is dropped by the row select, and one of the selected row is never taken by the estimator or the equalizer | `bank_check.sv` in the variant A unit test |
-| Reorder banks (`u_variant.reorder.channel[n].rows[r].columns[c].bank`, B) | up to 20 at 36 bits | datapath | As the symbol buffer, for the read-out | `reorder_check.sv` in the variant B unit test |
-| DMRS references (`u_variant.estimator_unit.tables.blocks[n]`, A) | 5 at 36 bits | control writes, datapath reads | No longer collides. Every block read in every cycle at the low bits of the walk's address, so control's write of a word at that offset met a block that was not selected. A block now reads only for an issued read of its own words, and control writes only the other bank while the walk runs | Netlist runs below, the simulation check in `estimator_tables`, and the unit netlist run below |
+| Symbol buffer banks (`u_variant.buffer_unit.rows[r].columns[c].bank`, A) | 24 at 18 bits | datapath | Every row reads in every cycle. A collided word of another row is dropped by the row select, and one of the selected row is never taken by the estimator or the equalizer | `bank_check.sv` in the variant A unit test |
+| Reorder banks (`u_variant.reorder.channel[n].rows[r].columns[c].bank`, B) | 8 of 20 at 36 bits | datapath | As the symbol buffer, for the read-out | `reorder_check.sv` in the variant B unit test |
+| DMRS references (`u_variant.estimator_unit.tables.blocks[n]`, A) | 5 at 36 bits | control writes, datapath reads | No longer collides. Every block read in every cycle at the low bits of the walk's address, so control's write of a word at that offset met a block that was not selected. A block now reads only for an issued read of its own words, and control writes only the other bank while the walk runs | Netlist runs at cc3e92d (no collision), the simulation check in `estimator_tables`, and `estimator/run.sh` |
 
 The checkers count the collided reads that they follow and fail if they see
 none. Each was seen to fail on a copy of the RTL that takes a collided word.
@@ -198,24 +198,38 @@ DMRS reference blocks read only for an issued read, with the model as
 committed. The netlist of variant B is byte for byte the one that 3d9d16e
 gives, since the change touches variant A only. Its simulator build was made
 once (2,465 s) and used for both cases and for the runs with old and new
-collided data (`TOP_ARGS=+ebr_collision=old` and `new`).
+collided data (`TOP_ARGS=+ebr_collision=old` and `new`). The smoke test
+script was that of 525cac7 for A and of 8d07847 for B.
 
 | Variant | Netlist | DP16KD model | Case | Checks | Not run | Result |
 |---|---|---|---|---|---|---|
 | A | b408ae3 | Yosys black box | `short_a`, 2,150 µs in 86 s | 2 passed, 39 failed | 5 | FAILED, no frame leaves |
 | A | b408ae3 | a collided read keeps the old data | `short_a`, 1,919.3 µs in 224 s | 32 passed, 0 failed | 5 | passed, 115 collisions printed |
 | A | b408ae3 | random collided data | `short_a`, 1,919.3 µs in 264 s | 32 passed, 0 failed | 5 | passed, 72 collisions printed in 41 cells |
-| A | cc3e92d | random | `short_a` | A_SHORT | | |
-| A | cc3e92d | random | `short_a_ext` | A_EXT | | |
+| A | cc3e92d | random | `short_a`, 1,919.3 µs in 794 s | 32 passed, 0 failed | 5 | passed, 170 collisions in 39 cells |
+| A | cc3e92d | old | `short_a`, 1,919.3 µs in 794 s | 32 passed, 0 failed | 5 | passed, 170 collisions in 39 cells |
+| A | cc3e92d | new | `short_a`, 1,919.3 µs in 680 s | 32 passed, 0 failed | 5 | passed, 170 collisions in 39 cells |
+| A | cc3e92d | random | `short_a_ext`, 1,909.2 µs in 650 s | 27 passed, 0 failed | 5 | passed, 162 collisions in 31 cells |
 | B | cc3e92d | random | `short_b`, 1,885.6 µs in 471 s | 72 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
 | B | cc3e92d | random | `short_b_ext`, 1,909.1 µs in 454 s | 62 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
-B_OLD_NEW
+| B | cc3e92d | old | `short_b`, 1,885.6 µs in 277 s | 72 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
+| B | cc3e92d | new | `short_b`, 1,885.6 µs in 236 s | 72 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
 
-The collided cells of these runs are listed below. In variant B they are
-the same 22 cells, with the same counts, in both CP modes. The counts of the
-first three runs are of printed lines, at most four a cell.
+The runs at cc3e92d saw collided reads in the memories below, all with both
+ports on one clock, and none in the DMRS reference blocks. The script's
+`collisions.md` gives them cell by cell. The counts of the first three runs
+above are of printed lines, at most four a cell. The simulator build of A
+took 3,565 s, and the cases ran two at a time on a loaded machine, which
+slowed them.
 
-COLLISION_TABLE
+| Memory (collisions in cells) | A normal CP | A extended CP | B normal CP | B extended CP |
+|---|---|---|---|---|
+| Message staging, 36 bits | 2 in 2 | 2 in 2 | 2 in 2 | 2 in 2 |
+| Message staging, 18 bits | 4 in 4 | 4 in 4 | 4 in 4 | 4 in 4 |
+| Receive ring | 40 in 8 | 40 in 8 | 40 in 8 | 40 in 8 |
+| Symbol buffer banks | 28 in 24 | 20 in 16 | 0 | 0 |
+| Covariance state | 96 in 1 | 96 in 1 | 0 | 0 |
+| Reorder banks | 0 | 0 | 8 in 8 | 8 in 8 |
 
 With the black box, every EBR of the netlist read 0. The link FIFO then
 handed the reader only zero words, so no marked path-0 word was ever at the
@@ -244,13 +258,27 @@ write of a word at the same offset in any block met a read. The block was
 never the selected one, so its word was dropped, but the run did not show
 that. The blocks now read only for an issued read (Collided reads).
 
+The simulation check in `estimator_tables` ran in these RTL cases at
+cc3e92d, and every one passed with no error: `short_a`, `three_slots_a`,
+`frame_wrap_a`, `message_back_to_back`, `message_at_boundary`,
+`message_worst_case_schedule`, `late_weights`, `reset_datapath`,
+`reset_datapath_during_copy`, `reset_board`, the CI set (`link_short_loss`,
+`reset_solver`, `message_bad_fcs`, `failover_link_down`,
+`link_clock_wander`), and `short_a_ext`, `three_slots_a_ext`,
+`reset_datapath_ext`, `message_at_boundary_ext`, `message_back_to_back_ext`
+and `reset_board_ext`.
+
 The cell check was seen to fail twice: on the `$_TBUF_` cells of the
 tristate pins before `simcells.v` was among the models, and on a copy of
 the netlist with `MULT_BYPASS` set to `ENABLED` on one multiplier. It also
 fails on the netlist of variant A with the models as they were before
 `ecp5_ebr.sv` ("DP16KD 131 NO MODEL, only the black box in ...
 ecp5/cells_sim.v"). The summary line was seen to fail on a build that
-Verilator refused.
+Verilator refused. The same happened to the extended CP case alone, when a
+fault in the script broke the include path of its build: its line read
+FAILED and the run ended `netlist b: FAILED at a case` although `short_b`
+had passed. `collisions.py` fails on a count line that names no cell of the
+netlist and on a log with neither a count nor a closing line.
 
 ## Weaknesses
 
@@ -270,6 +298,6 @@ Verilator refused.
 - The reasons for the RAMs that set `no_rw_check` are shown by checkers in
   the unit testbenches, on the RTL and on the units' own traffic. In the
   netlist runs a collided word of those RAMs is judged only by the frame
-  comparison, which passes with random, old and new data but does not follow
-  the word.
+  comparison, which passes with random, old and new data in normal CP but
+  does not follow the word.
 - No four-state run of a netlist was made. `EBR_UNKNOWN` is there for one.
