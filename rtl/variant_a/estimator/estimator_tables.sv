@@ -83,7 +83,10 @@ module estimator_tables
 `ifndef SYNTHESIS
     // Fail on a read and a write of one word at one instant. Edges less than
     // 1 ns apart count as one instant, which also covers the whole nanoseconds
-    // in which the netlist's block RAM model compares its ports.
+    // in which the netlist's block RAM model compares its ports. The times are
+    // kept with blocking assignments, so that the second edge of an instant
+    // sees the first.
+    /* verilator lint_off BLKSEQ */
     localparam realtime INSTANT = 1ns;
     realtime    last_write_time, last_read_time;
     logic [8:0] last_write_word, last_read_word;
@@ -108,6 +111,7 @@ module estimator_tables
         if ($realtime - last_write_time < INSTANT && last_read_word == last_write_word)
           $error("estimator_tables: block %0d word %0d read and written at one instant", block, last_read_word);
       end
+    /* verilator lint_on BLKSEQ */
 `endif
   end
 
