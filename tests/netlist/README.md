@@ -199,7 +199,9 @@ committed. The netlist of variant B is byte for byte the one that 3d9d16e
 gives, since the change touches variant A only. Its simulator build was made
 once (2,465 s) and used for both cases and for the runs with old and new
 collided data (`TOP_ARGS=+ebr_collision=old` and `new`). The smoke test
-script was that of 525cac7 for A and of 8d07847 for B.
+script was that of 525cac7 for A and of 8d07847 for B. A later commit that
+waives a lint warning in the simulation check of `estimator_tables` gives
+the same netlist of A apart from its source line attributes.
 
 | Variant | Netlist | DP16KD model | Case | Checks | Not run | Result |
 |---|---|---|---|---|---|---|
