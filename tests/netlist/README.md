@@ -11,8 +11,9 @@ tests/netlist/run.sh a
 tests/netlist/run.sh b
 ```
 
-The script takes these steps and ends with one line that starts
-`netlist a:` or `netlist b:`. It exits non-zero if any step fails.
+The script takes these steps. It prints one line per case and ends with one
+line that starts `netlist a:` or `netlist b:`, and it exits non-zero if any
+step or either case fails.
 
 | Step | What it does |
 |---|---|
@@ -20,10 +21,14 @@ The script takes these steps and ends with one line that starts
 | Cell check | `check_cells.py` counts the cells of every type and fails on a type without exactly one simulation model, or on a parameter that the model does not declare and that is not at the primitive's default |
 | Cell library | A copy of Yosys's `ecp5/cells_sim.v` without its black boxes is written to the build folder |
 | Verilog | Yosys writes the netlist with `read_json` and `write_verilog`, and the script adds a `VARIANT_B` parameter that stops the run if it does not match the image |
-| Case | `tests/top/run.sh short_a` or `short_b` with `TOP_SOURCE` set to the netlist, `TOP_PROBES=0` and the Yosys cell models in `TOP_VERILATOR_EXTRA` |
+| Cases | `tests/top/run.sh short_a` and then `short_a_ext` (or `short_b` and `short_b_ext`) with `TOP_SOURCE` set to the netlist, `TOP_PROBES=0` and the Yosys cell models in `TOP_VERILATOR_EXTRA`. Both cases use one simulator build |
+| Collision list | `collisions.py` lists every DP16KD that saw a collided read in either case, with its widths, write modes and clocks, in `collisions.md` |
 
 Set `NETLIST_BUILD` to write somewhere other than `build/netlist`, and
-`NETLIST_TIMEOUT` (seconds, default 5400) to change the case's time limit.
+`NETLIST_TIMEOUT` (seconds, default 5400) to change each case's time limit.
+The simulator build is keyed by the content of the netlist, the RTL, the
+harness and the cell models, so a change to any of them builds again (about
+45 minutes on one core).
 
 ## Cell models
 
@@ -73,19 +78,34 @@ library's layout and Yosys's mapping.
 | REGMODE, RST | OUTREG adds the output register, loaded when OCE is high. RST clears the latch and register, at once with RESETMODE ASYNC. GSR is not modelled |
 
 A read on one port and a write on the other to the same bits at the same
-instant are undefined in the cell. The model returns random data in the bits
-that the write changes and prints the first four such collisions of each
-cell, so a design that uses such a read fails its checks. Where both ports
-share a clock, Yosys registers the write for one cycle and forwards the
-pending word to a read of the same address, so collisions there are expected
-and their data is not used. The summary line of the run gives the number of
-collisions printed.
+instant are undefined in the cell. The model returns other data in the bits
+that the write changes, prints the first four such collisions of each cell
+with the address, and prints the count of each cell that had any at the end
+of the run (`DP16KD collision count:`). The model compares the two ports'
+times in whole nanoseconds, so edges of two clocks less than 1 ns apart can
+count as one instant.
 
-`ebr/run.sh` checks the model against Yosys's mapping. It synthesizes seven
+| Plusarg | Data of a collided read |
+|---|---|
+| none, or `+ebr_collision=random` | random bits |
+| `+ebr_collision=old` | the word before the write |
+| `+ebr_collision=new` | the word being written |
+
+Any other value stops the run. With `EBR_UNKNOWN` defined the model returns
+X, for a four-state simulator. The summary line of each case gives the
+number of collisions and of cells.
+
+`ebr/run.sh` checks the model against Yosys's mapping. It synthesizes nine
 memories in the shapes that the images use (the link FIFO at 36 bits on two
-clocks, a table of 18 bits with two byte enables, RAMs of 9, 4 and 2 bits, and
+clocks, a table of 18 bits with two byte enables, RAMs of 9, 4 and 2 bits, a
+staging RAM of 1,024 words of 32 bits and a RAM of 512 words of 36 bits, and
 ROMs of 9 and 36 bits) and runs the RTL and the netlist side by side on the
-same random stimulus for 60,000 cycles, after a sweep of every address.
+same stimulus for 60,000 cycles. The first 8,192 cycles write every address
+and read the one written a cycle earlier, which is the pending write that
+Yosys forwards, so every RAM on one clock sees a collided read in each of
+them. Random accesses follow. The test runs three times, with random, old
+and new data on a collided read, and fails if the RTL and netlist differ or
+if any RAM on one clock saw no collision.
 
 ```
 tests/netlist/ebr/run.sh
@@ -94,13 +114,55 @@ tests/netlist/ebr/run.sh
 It builds in `build/netlist/ebr` (`EBR_BUILD`) and takes the model from
 `EBR_MODEL` if you set it, and it ends with `ebr: passed` or `ebr: FAILED`.
 
-It passes with 0 mismatches in 404,029 compares. It was seen to fail on
-four copies of the model, each with one fault: the byte enables of the
-18-bit port swapped (33,853 mismatches), the halves of the 36-bit read
+It passes with 0 mismatches in 524,027 compares in each of the three runs,
+with 8,190 to 8,251 collisions in each of the seven cells on one clock. It
+fails on a copy of the shapes in which the 36-bit RAM carries `no_rw_check`,
+so that Yosys leaves out the forwarding (51 mismatches). It was also seen to
+fail on four copies of the model, each with one fault: the byte enables of
+the 18-bit port swapped (33,853 mismatches), the halves of the 36-bit read
 swapped (104,032), the INITVAL words shifted by one bit (90,012) and DOB tied
 to zero as the black box leaves it (294,844). The x1 and x2 data pins follow
 Yosys's use of DIA0 and DIA1. Whether nextpnr and the device use the same
 pins at those widths is not checked here.
+
+## Collided reads
+
+Each block RAM below saw a collided read in the netlist runs. None of them
+uses the collided word, for the reason given and shown by the run named.
+Where both ports share a clock and Yosys built the collision logic, the
+mapping registers the write for a cycle and, on an address match, replaces
+the EBR output with the pending word. Where the RTL sets `no_rw_check`, Yosys
+builds no such logic and the design must never take a collided word, which
+a checker bound into the unit testbench follows from the read through the
+row select to its consumer.
+
+| Memory | Cells | Clocks | Why the word is unused | Shown by |
+|---|---|---|---|---|
+| Message staging (`u_control.core.port_assembly[n].assembler.stage_low`, `stage_high`) | 2 × 2 at 18 bits, 2 × 1 at 36 bits | control | Replaced by the forwarded word | `ebr/run.sh`, staging and 36-bit shapes |
+| Covariance state (`u_variant.solver_unit.core.covariance`, A) | 1 at 36 bits | solver | Replaced by the forwarded word | `ebr/run.sh`, 36-bit shape |
+| Receive ring (`u_fronthaul_n.rx_mac.ring`) | 2 × 4 at 2 bits | RGMII receive | The commit writes the length bytes at the read pointer of an idle copy. The copy leaves idle only once the commit pointer has moved, a cycle after the collided byte has passed | `ring_check.sv` in the fronthaul unit test |
+| Symbol buffer banks (`u_variant.buffer_unit.rows[r].columns[c].bank`, A) | 24 at 18 bits | datapath | Every row reads in every cycle. A collided word of another row is dropped by the row select, and one of the selected row is never taken by the estimator or the equalizer | `bank_check.sv` in the variant A unit test |
+| Reorder banks (`u_variant.reorder.channel[n].rows[r].columns[c].bank`, B) | 8 of 20 at 36 bits | datapath | As the symbol buffer, for the read-out | `reorder_check.sv` in the variant B unit test |
+| DMRS references (`u_variant.estimator_unit.tables.blocks[n]`, A) | 5 at 36 bits | control writes, datapath reads | No longer collides. Every block read in every cycle at the low bits of the walk's address, so control's write of a word at that offset met a block that was not selected. A block now reads only for an issued read of its own words, and control writes only the other bank while the walk runs | Netlist runs at cc3e92d (no collision), the simulation check in `estimator_tables`, and `estimator/run.sh` |
+
+The checkers count the collided reads that they follow and fail if they see
+none. Each was seen to fail on a copy of the RTL that takes a collided word.
+
+| Checker | Legal run | Planted copy | Result on the copy |
+|---|---|---|---|
+| `ring_check.sv` | 9 collided reads, none taken, 23 cases pass | the copy leaves idle one cycle earlier | 5 errors, 4 cases fail |
+| `bank_check.sv` | 80 collided reads, 2 of them selected, none taken | a write cycle reads the written word for the equalizer | 1,000 errors (the error limit) |
+| `reorder_check.sv` | 115 collided reads, none selected | the read-out starts on a bank under write | 34 errors, 18 cases fail |
+| `estimator_tables` check | no error in the RTL cases listed below | every block reads in every cycle, as before | stops `short_a` at 852 µs on block 1 word 0 |
+
+`estimator/run.sh` (also in `make netlist-models`) runs the estimator's unit
+testbench on a netlist of the estimator alone with `+locked_clocks`, which
+puts control's rising edges on datapath edges as the PLL does in the
+top-level harness. It fails on any collided read or failed case. The current
+RTL passes its 8 cases with no collided read. A copy in which every block
+reads in every cycle, as before, gives 32 collided reads in all five blocks
+at words 0, 176 and 352 (the low bits of the parked addresses 0, 1,200 and
+2,400) and fails.
 
 ## Checks without probes
 
@@ -129,16 +191,47 @@ in such a build, because it cannot run at all.
 
 ## Results
 
-Run on the netlists of commit b408ae3, synthesized with Yosys 0.69 and
-simulated with Verilator 5.046. The later runs reuse the netlist of the first
-(`NETLIST_JSON`), so they differ from it only in the DP16KD model.
+The runs were made with Yosys 0.69 and Verilator 5.046. The first three used
+the netlist of variant A at commit b408ae3 and differ only in the DP16KD
+model. The later ones used the netlists of commit cc3e92d, in which the
+DMRS reference blocks read only for an issued read, with the model as
+committed. The netlist of variant B is byte for byte the one that 3d9d16e
+gives, since the change touches variant A only. Its simulator build was made
+once (2,465 s) and used for both cases and for the runs with old and new
+collided data (`TOP_ARGS=+ebr_collision=old` and `new`). The smoke test
+script was that of 525cac7 for A and of 8d07847 for B. A later commit that
+waives a lint warning in the simulation check of `estimator_tables` gives
+the same netlist of A apart from its source line attributes.
 
-| Variant | DP16KD model | Simulator build | Case | Checks | Not run | Result |
+| Variant | Netlist | DP16KD model | Case | Checks | Not run | Result |
 |---|---|---|---|---|---|---|
-| A | Yosys black box | 880 s | 2,150 µs simulated in 86 s | 2 passed, 39 failed | 5 | FAILED, no frame leaves |
-| A | `ecp5_ebr.sv`, a collided read keeps the old data | 2,782 s | 1,919.3 µs simulated in 224 s | 32 passed, 0 failed | 5 | passed, 24 of 24 frames match, 115 collisions printed |
-| A | `ecp5_ebr.sv` as committed | 3,405 s | 1,919.3 µs simulated in 264 s | 32 passed, 0 failed | 5 | passed, 24 of 24 frames match, 72 collisions printed |
-| B | | not run | not run | | | not run |
+| A | b408ae3 | Yosys black box | `short_a`, 2,150 µs in 86 s | 2 passed, 39 failed | 5 | FAILED, no frame leaves |
+| A | b408ae3 | a collided read keeps the old data | `short_a`, 1,919.3 µs in 224 s | 32 passed, 0 failed | 5 | passed, 115 collisions printed |
+| A | b408ae3 | random collided data | `short_a`, 1,919.3 µs in 264 s | 32 passed, 0 failed | 5 | passed, 72 collisions printed in 41 cells |
+| A | cc3e92d | random | `short_a`, 1,919.3 µs in 794 s | 32 passed, 0 failed | 5 | passed, 170 collisions in 39 cells |
+| A | cc3e92d | old | `short_a`, 1,919.3 µs in 794 s | 32 passed, 0 failed | 5 | passed, 170 collisions in 39 cells |
+| A | cc3e92d | new | `short_a`, 1,919.3 µs in 680 s | 32 passed, 0 failed | 5 | passed, 170 collisions in 39 cells |
+| A | cc3e92d | random | `short_a_ext`, 1,909.2 µs in 650 s | 27 passed, 0 failed | 5 | passed, 162 collisions in 31 cells |
+| B | cc3e92d | random | `short_b`, 1,885.6 µs in 471 s | 72 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
+| B | cc3e92d | random | `short_b_ext`, 1,909.1 µs in 454 s | 62 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
+| B | cc3e92d | old | `short_b`, 1,885.6 µs in 277 s | 72 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
+| B | cc3e92d | new | `short_b`, 1,885.6 µs in 236 s | 72 passed, 0 failed | 4 | passed, 54 collisions in 22 cells |
+
+The runs at cc3e92d saw collided reads in the memories below, all with both
+ports on one clock, and none in the DMRS reference blocks. The script's
+`collisions.md` gives them cell by cell. The counts of the first three runs
+above are of printed lines, at most four a cell. The simulator build of A
+took 3,565 s, and the cases ran two at a time on a loaded machine, which
+slowed them.
+
+| Memory (collisions in cells) | A normal CP | A extended CP | B normal CP | B extended CP |
+|---|---|---|---|---|
+| Message staging, 36 bits | 2 in 2 | 2 in 2 | 2 in 2 | 2 in 2 |
+| Message staging, 18 bits | 4 in 4 | 4 in 4 | 4 in 4 | 4 in 4 |
+| Receive ring | 40 in 8 | 40 in 8 | 40 in 8 | 40 in 8 |
+| Symbol buffer banks | 28 in 24 | 20 in 16 | 0 | 0 |
+| Covariance state | 96 in 1 | 96 in 1 | 0 | 0 |
+| Reorder banks | 0 | 0 | 8 in 8 | 8 in 8 |
 
 With the black box, every EBR of the netlist read 0. The link FIFO then
 handed the reader only zero words, so no marked path-0 word was ever at the
@@ -158,13 +251,24 @@ the four byte enables (ADA3 to ADA0) and WEA tied high, which is the cell's
 own way to write at that width. The fault was in the simulation only, and
 the device is expected to behave as the RTL.
 
-The collisions of the last run were in 41 cells. In 39 of them both ports
-share a clock. The other two are DMRS reference tables of the estimator
+The collisions of the third run were in 41 cells. In 39 of them both ports
+share a clock. The other two were DMRS reference blocks of the estimator
 (`estimator_unit.tables.blocks[1]` and `blocks[2]`), written on the control
-clock and read on the datapath clock. Every frame still matched with random
-data in the collided bits, so in this case no collided read reached an
-output, but the run does not show why the estimator reads an entry that
-control is writing.
+clock and read on the datapath clock. Every block read in every cycle at the
+walk's address, which rests at 0, 1,200 or 2,400 between walks, so control's
+write of a word at the same offset in any block met a read. The block was
+never the selected one, so its word was dropped, but the run did not show
+that. The blocks now read only for an issued read (Collided reads).
+
+The simulation check in `estimator_tables` ran in these RTL cases at
+cc3e92d, and every one passed with no error: `short_a`, `three_slots_a`,
+`frame_wrap_a`, `message_back_to_back`, `message_at_boundary`,
+`message_worst_case_schedule`, `late_weights`, `reset_datapath`,
+`reset_datapath_during_copy`, `reset_board`, the CI set (`link_short_loss`,
+`reset_solver`, `message_bad_fcs`, `failover_link_down`,
+`link_clock_wander`), and `short_a_ext`, `three_slots_a_ext`,
+`reset_datapath_ext`, `message_at_boundary_ext`, `message_back_to_back_ext`
+and `reset_board_ext`.
 
 The cell check was seen to fail twice: on the `$_TBUF_` cells of the
 tristate pins before `simcells.v` was among the models, and on a copy of
@@ -172,7 +276,11 @@ the netlist with `MULT_BYPASS` set to `ENABLED` on one multiplier. It also
 fails on the netlist of variant A with the models as they were before
 `ecp5_ebr.sv` ("DP16KD 131 NO MODEL, only the black box in ...
 ecp5/cells_sim.v"). The summary line was seen to fail on a build that
-Verilator refused.
+Verilator refused. The same happened to the extended CP case alone, when a
+fault in the script broke the include path of its build: its line read
+FAILED and the run ended `netlist b: FAILED at a case` although `short_b`
+had passed. `collisions.py` fails on a count line that names no cell of the
+netlist and on a log with neither a count nor a closing line.
 
 ## Weaknesses
 
@@ -185,7 +293,13 @@ Verilator refused.
   DP16KD model is the exception, because the RTL infers its memories, and it
   is checked against Yosys's mapping by `ebr/run.sh`. A fault shared by that
   mapping and the model is not found.
-- The model finds a collision only when both clock edges fall at the same
-  simulated instant. Accesses on two clocks a few picoseconds apart, which
-  would also collide in the device, are not flagged.
-- Variant B has not been run with the DP16KD model.
+- The model compares the ports' times in whole nanoseconds. Two edges less
+  than 1 ns apart count as one instant only when they round to the same
+  nanosecond, and the device's own collision window is not modelled. The
+  simulation check in `estimator_tables` uses a 1 ns window either side.
+- The reasons for the RAMs that set `no_rw_check` are shown by checkers in
+  the unit testbenches, on the RTL and on the units' own traffic. In the
+  netlist runs a collided word of those RAMs is judged only by the frame
+  comparison, which passes with random, old and new data in normal CP but
+  does not follow the word.
+- No four-state run of a netlist was made. `EBR_UNKNOWN` is there for one.
