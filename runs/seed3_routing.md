@@ -121,12 +121,27 @@ run after the change passed the routed crossing check and the lock check.
 | A seed 3, before (idle machine) | 296,164 | 120 in 1,164 | 1,639.85 | 2,037 | 147.49 | 126.06 | 103.86 | 144.11 | 159.13 | 146.52 | 160.62 | 172.56 | 0 |
 | A seed 3, before, no move (loaded) | 286,351 | 316 in 351 | 2,099.24 | 3,250 | 148.32 | 125.41 | 104.76 | 140.37 | 174.16 | 138.73 | 175.93 | 155.50 | 0 |
 | A seed 3, after (loaded) | 273,129 | 113 in 129 | 893.75 | 1,561 | 154.15 | 122.59 | 104.04 | 143.55 | 157.88 | 141.16 | 164.34 | 172.56 | 0 |
-| B seed 3, after (loaded) | 188,445 | | 1,120.29 | 1,960 | 149.25 | 1,412.43 | 102.06 | 140.35 | 159.13 | 145.90 | 164.53 | 176.77 | 0 |
+| A seed 1, after (loaded) | 287,950 | 668 in 950 | 3,029.45 | 4,166 | 144.91 | 133.64 | 102.28 | 143.27 | 158.70 | 146.63 | 160.80 | 172.56 | 0 |
+| A seed 2, after (loaded) | 284,319 | 146 in 319 | 951.92 | 2,243 | 156.18 | 117.94 | 100.38 | 143.78 | 159.13 | 142.03 | 160.57 | 172.56 | 0 |
+| A seed 4, after (loaded) | 267,450 | 274 in 450 | 730.58 | 1,662 | 153.47 | 134.32 | 101.96 | 141.98 | 159.13 | 145.90 | 156.42 | 172.06 | 0 |
+| B seed 3, after (loaded) | 188,445 | 246 in 445 | 1,120.29 | 1,960 | 149.25 | 1,412.43 | 102.06 | 140.35 | 159.13 | 145.90 | 164.53 | 176.77 | 0 |
 
 The targets are 122.88 MHz (datapath, link L, link R), 92.16 (solver),
 61.44 (control) and 125.00 (tx, rx0, rx1).
 
+Seed 1 of variant A has a slow stretch of its own after the change. From
+iteration 150,000 to 168,000 the count of arcs left stayed between 82,600
+and 80,000 while router1 spent about 1,540 s, and the run took 3,029 s of
+router1 against 731 to 952 s for seeds 2 and 4 on the same machine at the
+same time. The release record gives seed 1 1,691 to 1,857 s of nextpnr
+before the change and no router time, so whether the change slowed seed 1
+or the machine's load did is not known, and where those arcs lie was not
+looked at.
+
 ## Not run or not checked
+
+- Seed 1 of variant A was not run before the change on the loaded machine,
+  nor after it on an idle one, so its slow stretch has no comparison.
 
 - The tail of the debug run beyond iteration 295,698 was not seen.
 - The release path (`--release frontend,control,timer,clocks`) was not run
