@@ -351,7 +351,9 @@ the FPGA's own part of the loop, which leaves about 49.6 ns at the reset
 divider (Interface timing, Transceiver SPI). A divider below 1 leaves no
 time for the transceiver and must not be used. The
 hardware and the board controller share each master as described under
-Concurrent requests.
+Concurrent requests. The masters are in the control domain, so a soft reset
+of a link domain does not cut a transaction that is running. It ends
+normally, and the training transactions of the side's rejoin follow it.
 
 MDC runs at 1.92 MHz (the control clock divided by 32) and is shared by both
 PHYs, which must have different PHY addresses. The FPGA runs IEEE 802.3
@@ -524,7 +526,8 @@ every outcome except acceptance drops the frame, fragment or message.
      - Outcome
      - Counter
    * - Frame
-     - shorter than 64 bytes, longer than 1,518 bytes, or bad FCS
+     - shorter than 64 bytes, longer than 1,518 bytes, bad FCS, or RX_ER
+       asserted while RX_DV is high
      - dropped
      - FCS errors of the port
    * - Frame

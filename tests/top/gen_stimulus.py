@@ -1262,8 +1262,8 @@ def rx_fault_frame(config, kind):
 
 def insert_rx_faults(name, case, scenario, deliveries):
     # Put each faulty frame behind fragment 1 of its port's copy, and any
-    # earlier faulty frames there. Interface gives no outcome for RX_ER, so
-    # the model does not see that frame and its counters take either outcome.
+    # earlier faulty frames there. The receive MAC drops a frame with RX_ER,
+    # so the model does not see it.
     anchors = {}
     for fault in case.get('rx_faults', ()):
         copy = [d for d in deliveries if d[0] == fault['step'] and d[2] == fault['port'] and len(d) == 4]
@@ -1351,8 +1351,8 @@ STEP_READ_US = 300.0
 def step_counter_reads(result, frames, keepalive, error_bytes, config, slot_ps, first_scenario, index_of, steps,
                        end_ps):
     # Count the model's message outcomes up to each step, the keep-alives and
-    # the receive MAC's drops before the read. A frame with RX_ER may be taken
-    # or dropped, so it spreads its port's FCS count and the other-type count.
+    # the receive MAC's drops before the read. A frame with RX_ER counts as an
+    # FCS error of its port.
     outcomes = [(reason, index_of[(now.frame, now.slot)] - (first_scenario - 1))
                 for reason, _, now, _ in result.control.log]
     reads = []
@@ -1366,8 +1366,7 @@ def step_counter_reads(result, frames, keepalive, error_bytes, config, slot_ps, 
             if frame_bytes is keepalive:
                 counts['other_type'] += 1
             elif (start, port) in error_bytes:
-                spread[f'fcs_errors_port{port}'] += 1
-                spread['other_type'] += 1
+                counts[f'fcs_errors_port{port}'] += 1
             else:
                 error = receive_frame(frame_bytes, config['ethertype'])[1]
                 if error:
@@ -1805,6 +1804,11 @@ def main():
     counters.update(adjust)
     counters['other_type'] += sum(
         1 for start, _, frame_bytes in frames if frame_bytes is keepalive and start < count_ps)
+
+    # Count the frames with RX_ER, which the model never receives
+    for start, port in error_bytes:
+        if start < count_ps:
+            counters[f'fcs_errors_port{port}'] += 1
     link_counts = [counters['side_L_lost'], 1 + counters['side_L_joined'],
                    counters['side_R_lost'], 1 + counters['side_R_joined'], 0]
     if board:
@@ -1843,8 +1847,7 @@ def main():
         differ = [name for _, name in MESSAGE_COUNTERS if last_counts.get(name, 0) != counters.get(name, 0)]
         if differ:
             sys.exit(f'gen {args.case}: step counts end away from the model at {differ}')
-        print(f'gen {args.case}: message and receive counters read in {len(reads) - 1} steps, RX_ER spreads '
-              f'{dict(spread)}', flush=True)
+        print(f'gen {args.case}: message and receive counters read in {len(reads) - 1} steps', flush=True)
     review_checks(args.case, case, scenario, result, out, frames, settings, times, first_scenario, link_counts,
                   extra_reads)
 

@@ -736,14 +736,13 @@ raises RX_ER by driving RX_CTL low on the falling RXC edge of one byte.
 | 1 | 1,519 bytes with a good FCS | FCS error of the port |
 | 2 | EtherType 0x88B4 | wrong EtherType of the port |
 | 2 | EtherType 0x88B4 and a bad FCS | FCS error only, the first outcome in the table's order |
-| 3 | 64 bytes with RX_ER on byte 30 | either an FCS error or other type |
+| 3 | 64 bytes with RX_ER on byte 30 | FCS error of the port |
 
-Interface gives no outcome for RX_ER inside a frame, so the case accepts
-either one in COUNTER[11], COUNTER[12] and COUNTER[13] from step 3 on
-(`value|value` in `registers.txt`). The RTL drops the frame and counts it as
-an FCS error: at the step 3 read of `rx_errors` both FCS counters read 4,
-the higher of their two allowed values, and the other-type count reads 12,
-the lowest of its three.
+Interface (Message acceptance) drops a frame with RX_ER raised while RX_DV is
+high and counts it as an FCS error of the port, and the case expects exactly
+that in COUNTER[12] and COUNTER[13] from step 3 on. A copy of
+`fronthaul_rx_mac` that leaves RX_ER out of its frame error fails 6 checks
+of `rx_errors`.
 
 ### Failover back to port 0
 
@@ -817,10 +816,6 @@ its generated folder and run on the built simulator, or a copy of the RTL in
 
 These cases have the following weaknesses.
 
-- The RX_ER step accepts either outcome, so a receive MAC that ignores
-  RX_ER passes. A copy of `fronthaul_rx_mac` that leaves RX_ER out of its
-  frame error passed `rx_errors`, with both RX_ER frames counted as other
-  type (COUNTER[11] 14, COUNTER[12] and COUNTER[13] 3 at the step 3 read).
 - The per-slot reads assume that control has judged both copies of a slot's
   message 300 µs into the slot. A slower control fails on the counts, not on
   an outcome.
