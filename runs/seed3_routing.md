@@ -114,7 +114,8 @@ check_lock: FAIL 1 shell cells of a/seed3_all moved from the lock: u_port_select
 
 Seed 3 of variant A before (release record, commit 3d9d16e scripts) and
 after the change (commit 14b97f0), and the other seeds run after it. Every
-run after the change passed the routed crossing check and the lock check.
+run after the change that routed passed the routed crossing check and the
+lock check.
 
 | Run | Router1 iterations | Last arcs, iterations | Router1 (s) | nextpnr (s) | datapath | solver | control | tx | link L | link R | rx0 | rx1 | Hold |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
@@ -125,9 +126,34 @@ run after the change passed the routed crossing check and the lock check.
 | A seed 2, after (loaded) | 284,319 | 146 in 319 | 951.92 | 2,243 | 156.18 | 117.94 | 100.38 | 143.78 | 159.13 | 142.03 | 160.57 | 172.56 | 0 |
 | A seed 4, after (loaded) | 267,450 | 274 in 450 | 730.58 | 1,662 | 153.47 | 134.32 | 101.96 | 141.98 | 159.13 | 145.90 | 156.42 | 172.06 | 0 |
 | B seed 3, after (loaded) | 188,445 | 246 in 445 | 1,120.29 | 1,960 | 149.25 | 1,412.43 | 102.06 | 140.35 | 159.13 | 145.90 | 164.53 | 176.77 | 0 |
+| B seed 2, after (loaded) | 188,670 | 546 in 670 | 597.48 | 1,066 | 147.67 | 1,412.43 | 101.56 | 141.10 | 158.48 | 146.35 | 160.62 | 172.56 | 0 |
+| B seed 4, after (loaded) | 189,625 | 251 in 625 | 962.32 | 1,414 | 148.81 | 1,412.43 | 105.60 | 145.88 | 156.20 | 143.51 | 159.34 | 172.89 | 0 |
+| B seed 1, after (loaded) | stopped in placement | | | | | | | | | | | | |
 
 The targets are 122.88 MHz (datapath, link L, link R), 92.16 (solver),
 61.44 (control) and 125.00 (tx, rx0, rx1).
+
+The routed lock check compared each image with the lock and with the other
+image on seeds 2, 3 and 4 and passed (`check_lock: PASS, the shell of
+a/seed4_fix and b/seed4_fix matches the lock`).
+
+Seed 1 of variant B did not place. The static placer legalises the block
+RAMs and multipliers only once their overlap falls under 15 %, and with the
+whole shell bound the block RAM overlap stayed at 33.3 % from its iteration
+311 to iteration 2,908, where the run was stopped after 24 minutes. The
+placer's loop ends only when the overlap falls, so the run would not have
+ended by itself. It is the
+stall that the first trials of a bound shell met before release 1.0, and
+its cause was not found. The same seed placed with only the block RAMs and
+multipliers bound in the release run.
+
+```
+Info: overlap: COMB=0.7%, FF=0.7%, RAM=33.3%, MUL=0.0%
+Info: iter=2908 steplen=2.011870 a=1456.831177 penalty=[2545.80, 2545.80, 2545.80, 2545.80]
+```
+
+Variant B's seed 4 spent 459 s of router1 on its last 251 arcs in 625
+iterations, which is a smaller tail of the same kind, not traced.
 
 Seed 1 of variant A has a slow stretch of its own after the change. From
 iteration 150,000 to 168,000 the count of arcs left stayed between 82,600
@@ -140,6 +166,8 @@ looked at.
 
 ## Not run or not checked
 
+- Variant B seed 1 has no placement with the change, so seed 1 is
+  compared by the lock check in neither image.
 - Seed 1 of variant A was not run before the change on the loaded machine,
   nor after it on an idle one, so its slow stretch has no comparison.
 
