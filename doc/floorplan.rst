@@ -203,8 +203,9 @@ The flow relies on the static placer. nextpnr 0.11's annealer moves bound
 carry chains and its analytic placer stops with an out-of-range error on
 them. With the whole shell bound, the static placer can also stall
 before it places the block RAMs: on variant B seed 1 their overlap stayed
-at 33.3 % and the run was stopped, so you choose another seed for that
-image until the cause is found. In release 1.0 only the block RAMs and multipliers were bound, and the
+at 33.3 % and the run was stopped. Seed 1 is the committed seed of both
+images, so that image has no committed placement on this flow until the
+cause is found. In release 1.0 only the block RAMs and multipliers were bound, and the
 rest of the shell was placed by the placer and moved to its sites before
 routing, so the variant was placed against a shell that differed from the
 routed one. On variant A seed 3 that move cost router1 about 1,100 s on its
