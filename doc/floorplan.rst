@@ -183,35 +183,28 @@ Before placement it matches every shell cell with its entry and stops the
 run on a shell cell without an entry, an entry that names no cell, a cell in
 no unit, a site that does not exist or does not suit its cell, a site locked
 twice, or a fixed-site cell (I/O cell, PLL, edge clock, global buffer) that
-the packer or the constraints put elsewhere. It then binds every shell cell
-to its locked site with locked strength, so the placer places the variant
-and any released unit around the shell that the image is routed with. The
-static placer keeps a packer cluster (a carry chain, a distributed RAM, or a
-LUT with the flip-flop on its direct input) fixed only when every cell of it
-is bound. A cluster that also holds a free cell, which is a released cell or
-one of nextpnr's constant drivers, is therefore left to the placer, and
-before routing the script moves its shell cells to their locked sites. A
-variant cell found on such a site, or in a tile that the locked shell makes
-invalid, is moved to the nearest free valid site of its rectangle. Every
-shell flip-flop then takes its site's data input, the direct input where it
-shares a slice position with its driving LUT and the routed input
-elsewhere, because the packer's choice between the two differs between the
-images. The run stops if a moved cell belongs to a carry chain or a
-distributed RAM, or if a slice that holds shell cells stays invalid.
+the packer or the constraints put elsewhere. It then binds the shell's block
+RAMs and multipliers to their sites with locked strength, and the placer
+places the rest of the image inside the rectangles. Before routing, the
+script moves every other shell cell to its locked site with locked strength.
+A variant cell that the placer left on a locked site, or in a tile that the
+locked shell makes invalid, is moved to the nearest free valid site of its
+rectangle. Every shell flip-flop then takes its site's data input, the
+direct input where it shares a slice position with its driving LUT and the
+routed input elsewhere, because the packer's choice between the two differs
+between the images. The run stops if a moved cell belongs to a carry chain
+or a distributed RAM, or if a slice that holds shell cells stays invalid.
 
-The flow relies on the static placer. nextpnr 0.11's annealer moves bound
-carry chains and its analytic placer stops with an out-of-range error on
-them. With the whole shell bound, the static placer can also stall
-before it places the block RAMs: on variant B seed 1 their overlap stayed
-at 33.3 % and the run was stopped. Seed 1 is the committed seed of both
-images, so that image has no committed placement on this flow until the
-cause is found. In release 1.0 only the block RAMs and multipliers were bound, and the
-rest of the shell was placed by the placer and moved to its sites before
-routing, so the variant was placed against a shell that differed from the
-routed one. On variant A seed 3 that move cost router1 about 1,100 s on its
-last 120 arcs (``runs/seed3_routing.md``). The multipliers cannot be moved
-after placement at all, because nextpnr shares out each DSP block's clock,
-enable and reset lines among its multipliers when placement ends.
+The logic cells are moved after placement because nextpnr 0.11's placers do
+not keep cells that are bound before placement once carry chains and
+distributed RAMs are among them. The static placer leaves the flip-flops of
+free carry chains unplaced and then stops on an assertion, the annealer's
+chain legaliser moves bound chains, and the analytic placer stops with an
+out-of-range error. The multipliers cannot be moved after placement,
+because nextpnr shares out each DSP block's clock, enable and reset lines
+among its multipliers when placement ends. Because the variant is placed
+against the shell logic that the placer chose in the same run, a locked
+image can lose some margin on the paths that cross the variant boundary.
 
 When a change alters a shell unit, you release that unit, and only its cells
 are placed again, inside its own rectangle:

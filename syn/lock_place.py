@@ -177,54 +177,14 @@ if stage == "pre-place":
 
     if errors:
         stop()
+    print(f"lock: {len(shell)} shell cells matched with {folder}, {blocks} block RAMs and multipliers "
+          f"bound, the rest moved to their sites before routing")
 
-    # Group the cells that the packer keeps together: carry chains,
-    # distributed RAMs, and a LUT with the flip-flop on its direct input
-    group = {name: name for name in names}
-
-    def root(name):
-        while group[name] != name:
-            group[name] = group[group[name]]
-            name = group[name]
-        return name
-
-    for name in names:
-        for port_name, port in ctx.cells[name].ports:
-            net = port.net
-            driver = net.driver.cell if net is not None else None
-            if driver is None or driver.type not in FABRIC:
-                continue
-            if port_name in ("FCI", "DI") or driver.type == "TRELLIS_RAMW":
-                group[root(name)] = root(driver.name)
-    locked_members = {}
-    for name in names:
-        locked_members.setdefault(root(name), []).append(name in shell and types[name] in FABRIC)
-
-    # Bind every other locked cell as well, so that the variant is placed
-    # against the shell it is routed with. The static placer keeps a bound
-    # cluster fixed only when all of its cells are bound, so a cluster that
-    # holds a free cell (a released cell or a constant driver) is left to the
-    # placer and moved before routing.
-    bound, left = 0, 0
-    for name, site in shell.items():
-        cell = ctx.cells[name]
-        if types[name] not in FABRIC or cell.bel is not None:
-            continue
-        if not all(locked_members[root(name)]):
-            left += 1
-            continue
-        if not ctx.checkBelAvail(site):
-            errors.append(f"{keys[name]} is locked to {site}, already taken")
-            continue
-        ctx.bindBel(site, cell, STRENGTH_LOCKED)
-        bound += 1
-    if errors:
-        stop()
-    print(f"lock: {len(shell)} shell cells matched with {folder}, {blocks} block RAMs and multipliers and "
-          f"{bound} other cells bound, {left} cells that share a cluster with a free cell moved before routing")
-
-# Before routing, move every shell cell that is still free, which is one
-# that shares a cluster with a free cell, to its locked site
+# Before routing, move every shell cell to its locked site. nextpnr 0.11's
+# placers do not keep cells that are bound before placement when carry
+# chains or distributed RAMs are among them (the static placer leaves chain
+# flip-flops unplaced, the annealer's chain legaliser moves them), so the
+# placer places the shell inside its rectangles and this step replaces it.
 else:
     if errors:
         stop()

@@ -180,3 +180,12 @@ looked at.
   lock-check` were not run as targets. Their commands were run by hand, per
   seed, as given above.
 - No run measured router time on an idle machine after the change.
+
+## Outcome
+
+The binding of the whole shell before placement was withdrawn before the
+release 1.1 run, because it stops variant B's committed seed in placement.
+`syn/lock_place.py` keeps the release 1.0 flow (block RAMs and multipliers
+bound, the rest moved before routing), and release 1.1 was placed and routed
+with it. The cause of the slow tail stands as found above, and a remedy for
+the block RAM stall of a fully bound shell is still open.
