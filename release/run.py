@@ -620,7 +620,9 @@ def figures(run):
                     if match:
                         case[key] = match.groups()
             found["cases"][name[5:]] = case
-            wanted = ["closing", "latency", "load"] + (["failover"] if name.startswith("case-failover_") else [])
+            # Variant B has no failover, so its failover cases print no failover time
+            failover = name.startswith("case-failover_") and case["variant"] == "a"
+            wanted = ["closing", "latency", "load"] + (["failover"] if failover else [])
             missing = [key for key in wanted if case.get(key) is None]
             if outcome.get("status") == "passed" and missing:
                 found["problems"].append(f"{name}: passed without its {', '.join(missing)} line")
