@@ -620,8 +620,10 @@ def figures(run):
                     if match:
                         case[key] = match.groups()
             found["cases"][name[5:]] = case
-            # Variant B has no failover, so its failover cases print no failover time
-            failover = name.startswith("case-failover_") and case["variant"] == "a"
+            # Variant B has no failover, and a port 0 lost from power-on fails
+            # over before traffic starts, so those cases print no failover time
+            failover = (name.startswith("case-failover_") and case["variant"] == "a"
+                        and not name.startswith("case-failover_power_on"))
             wanted = ["closing", "latency", "load"] + (["failover"] if failover else [])
             missing = [key for key in wanted if case.get(key) is None]
             if outcome.get("status") == "passed" and missing:
