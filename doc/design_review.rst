@@ -802,6 +802,7 @@ function under ``tests/model``.
        released. ``syn/lock_write.py --units`` rewrites only the named units
        and fails if any other unit's sites or pin settings differ from the
        lock.
-     - ``runs/release_path.md`` lists the released lock units. The lock
-       rewrite and its diff belong to the extended CP re-placement, which
-       has not been run (Known issues).
+     - ``runs/release_path.md`` lists the released lock units.
+       ``runs/release_1.1.md`` gives the re-placement on the release 1.1
+       netlists and the lock rewrite, whose diff names only the four
+       released units.

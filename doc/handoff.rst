@@ -82,8 +82,9 @@ beside its ``report.json``. Seed 1 is the committed seed of both images,
 and seeds 2 to 4 give the three further results that a release reports.
 Every nextpnr run is single-threaded, and ``make full`` runs the eight runs
 of both images at once, so it needs eight free cores. The release record
-(``runs/release_1.0.md``) names the commit of the shipped bitstreams, the
-time of each stage and every figure.
+(``runs/release_1.1.md``, and ``runs/release_1.0.md`` for the first
+release) names the commit of the shipped bitstreams, their USERCODE and
+SHA-256, the time of each stage and every figure.
 
 Bring-up
 --------

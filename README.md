@@ -58,7 +58,7 @@ database, Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 |---|---|
 | `make test` | The CI set, its stages side by side: pin, clock, flow and floorplan checks, lint of both variants with Verilator, Icarus and Yosys, model tests, every unit testbench, the short top-level tests of both variants, the CI subset of planted faults, synthesis and packing of both images, the comparison of their shells and the check of both packed images against the shell lock |
 | `make pnr-a`, `make pnr-b` | Place and route of one image on seeds 1 to 4 side by side, on the locked shell, each ending with the routed crossing check and the lock check |
-| `make release` | Every release result from a clean checkout: both images, seeds 1 to 4 of each on the locked shell with their checks, CI's checks, every top-level case instrumented for line coverage, the coverage report, the netlist smoke tests and the four-state runs, with a summary in `build/release/summary.md` (`release/README.md`) |
+| `make release` | Every release result from a clean checkout: both images, seeds 1 to 4 of each on the locked shell with their checks, the USERCODE read back from each bitstream, CI's checks, every top-level case instrumented for line coverage, the coverage report, the netlist smoke tests and the four-state runs, with a summary in `build/release/summary.md` (`release/README.md`) |
 | `make full` | `make test`, both place and route runs, the lock check of both and every top-level case |
 | `python3 -m ulc.report` | Per-layer SINR against the double-precision receiver, and compression EVM, in normal CP unless `--cp extended` or `--cp both` is given |
 
@@ -67,139 +67,143 @@ if you want results to survive a new checkout; each synthesis stage is redone
 only when the content of its inputs changes, and `make release` redoes only
 the stages whose inputs changed since they passed.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit a18c72c. `make release` from a clean clone gave every
-figure below (`runs/release_1.0.md`, three passes on one build folder, the
-last on a18c72c): both bitstreams, packed from seed 1 of each image on the
-locked shell, with `VERSION` reading 1.0. The run takes about 50 minutes on
-this 15-core, 48 GiB machine with a job limit of 13, plus the time that the
-unroutable seed 3 of variant A is given (see Known issues). Later commits
-change records and documents only, and the closing line of the release
-script.
+Release 1.1 is commit 835f87f, and its bitstreams carry USERCODE
+0x835f87f2. It adds extended CP and changes of CP mode in mid-traffic in
+both images, reads VERSION 0x00000101, gates the estimator's reference
+table reads, and packs the commit into each bitstream. Its shell is that of
+release 1.0 with the front end, control, the radio timer and the clock and
+reset unit placed again. `make release` in a clean clone gave every figure
+below (`runs/release_1.1.md`). Its last full pass ran on 835f87f and took
+70 minutes on this 15-core, 48 GiB machine with a job limit of 13, and two
+later passes changed only the release script's rules for a case's figures.
+Later commits change records and documents only.
+
+Release 1.0 is commit a18c72c (`runs/release_1.0.md`), normal CP only.
 
 ## Status
 
 Each figure names its run. The release figures come from `make release` in
-a clean clone, whose last pass ran on commit a18c72c and reused the stages
-whose inputs were unchanged since earlier passes (`runs/release_1.0.md`):
-both images synthesized, seeds 1 to 4 of each placed and routed on the
-locked shell, every top-level case instrumented for line coverage, the
-netlist and four-state runs and the checks of CI. On this 15-core machine
-the stages that finished took at most 36 minutes each (a netlist smoke test,
-mostly its simulator build; the slowest routed seed took 31.5 minutes), so a
-run from an empty build folder takes about 50 minutes, plus the 34 minutes
-that variant A's seed 3 needs to finish routing (see Known issues). The
-model figures come from commit f2314cb (`runs/model_targets.md`). The
-release path and the extended CP figures come from later runs named in
-their rows. `.ci/run` passed in a clean clone of commit 74de7ce.
+a clean clone on commit 835f87f (`runs/release_1.1.md`). The model figures
+come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
+`runs/model_targets.md`). `.ci/run` passed in a clean clone of commit
+835f87f.
 
 | Target | State |
 |---|---|
-| Bit-exact model of both variants | met |
-| SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB (`runs/model_targets.md`, commit f2314cb), and 0.044 dB in extended CP (`python3 -m ulc.report --cp extended`, commit 5dee5a0) |
+| Bit-exact model of both variants | met, with a per-slot CP mode |
+| SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB in normal CP (commit f2314cb) and 0.044 dB in extended CP (commit 5dee5a0, `runs/model_targets.md`) |
 | Compression EVM under 1 % | met, at most 0.347 % in both CP modes (`runs/model_targets.md`) |
-| Variant A and variant B RTL, every unit at full size | built |
 | Unit testbenches against the model | every case of the ten units passes (release run) |
-| Both variants at the pins, bit exact against the model | 49 of 49 top-level cases pass in the release run, 31 of variant A and 18 of variant B, with the table bank use checked in every case |
-| Symbol latency under 400 µs | met: variant A at most 369.8 µs, and 394.0 µs with the done event held to 0.5 µs before the deadline (`late_weights`); variant B at most 135.6 µs, and 222.9 µs with a framer stalled into a reorder overrun (`b_reorder_overrun`); a full 10 ms frame at 100 RBs gives 369.8 µs and 135.6 µs (`full_frame_a`, `full_frame_b`) |
-| Port load under 65 % | met: variant A at most 54.7 % of the active port; variant B 63.8 % of each port in every 1 ms of a full frame, 1.2 points from the limit |
-| Failover within one subframe | met: 787.8 µs with port 0 silent and its PHY up (`failover_silent`), 257.1 µs with port 0's link down (`failover_link_down`) |
-| Every clock met, hold too, on the committed seed and one other | met on the locked shell: variant A seeds 1, 2 and 4 (datapath 153.59, 155.01 and 141.68 MHz); seed 3, stopped in the release run, met every clock when left to finish (datapath 147.49 MHz, a run of seed 3 alone from the release 1.0 netlists, Known issues); variant B seeds 1 to 4 (datapath 159.67, 160.90, 147.47 and 159.24 MHz); no hold violation on any routed seed (release run, `runs/release_1.0.md`) |
-| Routed clock crossings within their bounds | met on every routed seed of both images (`syn/check_crossings.py`) |
-| One shell placement for both images | met: `syn/lock/` holds every shell cell's site and every pin's I/O settings, taken from variant A seed 3 of the unlocked final shell; every routed seed of both images matches it and the other image (`syn/check_lock.py`, `runs/shell_lock.md`) |
+| Both variants at the pins, bit exact against the model | 106 of 107 top-level cases pass in the release run: 49 in normal CP as in release 1.0, 34 in extended CP, 10 of 11 changes of CP mode, 9 DU message, receive and port 0 fault cases and 4 MDIO and SPI cases; `cp_change_sync_step_split_b` fails (Known issues) |
+| Symbol latency under 400 µs | met. Variant A at most 369.77 µs in normal CP and 346.34 µs in extended CP, and 393.96 µs and 393.50 µs with the done event held to just before each deadline (`late_weights`, `late_weights_ext`, and the same across a mode change in `cp_change_late_weights`); variant B at most 135.58 µs in normal CP, 159.02 µs in extended CP, 159.04 µs across a mode change and 222.88 µs with a framer stalled into a reorder overrun (release run) |
+| Port load under 65 % in every 1 ms | met. Variant A at most 54.72 % in normal CP, 45.60 % in extended CP and 55.92 % across a change to extended CP (`cp_change_to_ext_a`); variant B 63.84 % of each port in normal CP and across mode changes, 54.72 % in extended CP (release run) |
+| Failover within one subframe | met: 787.77 µs (normal CP) and 775.79 µs (extended CP) with port 0 silent, 257.12 µs and 245.13 µs with its link down (`failover_silent`, `failover_link_down` and their extended-CP cases); a move back to port 0 by software and a port 0 lost from power-on pass bit exact (release run) |
+| Every clock met, hold too, on the committed seed and one other | met on all four seeds of both images on the release 1.1 lock: variant A datapath 153.30, 157.26, 156.49 and 152.37 MHz, variant B 159.03, 151.63, 150.94 and 150.33 MHz, no hold violation (release run, `runs/release_1.1.md`) |
+| Routed clock crossings within their bounds | met on every routed seed of both images (`syn/check_crossings.py`, release run) |
+| One shell placement for both images | met: every routed seed of both images matches `syn/lock/` and the other image (release run). The re-placement wrote only the four released units' lock files again (`runs/release_1.1.md`) |
+| Released units inside their rectangles, every other shell cell on its release 1.0 site | met: seeds 1 to 4 of both images with the four units released met every clock with hold and passed the crossing and lock checks (`runs/release_1.1.md`, netlists of commit 1ddbb80) |
 | Both images with one shell netlist, no cell outside the shell units and the variant | met, `syn/check_shell.py a b` and the packed-netlist lock check in CI |
 | Units timed alone a third above their clocks | met for every unit (`runs/ooc_units.md`) |
-| Every external interface with a timing budget | written in Interface timing; RGMII receive open (see below) |
-| Line coverage of the RTL by the top-level testbench, 90 % | met: 96.4 % (4,114 of 4,268 lines) over the 49 cases, no unit under 93 % (release run) |
-| Netlist smoke test | met: the joined netlist of each image in the top-level harness, every frame bit exact with the model (`short_a`, `short_b`), the checks that need probes reported as not run (release run) |
-| Four-state run after each reset (Icarus) | met for both images: no X or Z on an output pin and no unknown valid, enable or state register after any of 11 resets (release run) |
-| Release path: front end, control, timer and clock and reset unit placed again inside their rectangles, every other shell cell locked | met on the release 1.0 RTL: seeds 1 to 4 of both images meet every clock with hold, crossing and lock checks passed on every seed, and planted-fault row 30 (control's rectangle narrowed) is caught (`runs/release_path.md`, scripts of commit f6ad25f) |
-| Extended cyclic prefix, constant, at the pins | 32 of 34 top-level cases pass bit exact in extended CP (run of each case in `tests/top/run.sh`'s extended CP list on commit 68df775); `link_clock_loss_ext` and `reset_tx_ext` fail (Known issues) |
-| Symbol latency, port load and failover in extended CP | met in the 32 passing cases: variant A at most 346.34 µs, and 393.50 µs with the done event held to just before the 421 µs deadline (`late_weights_ext`); variant B at most 159.02 µs; load at most 45.60 % (A) and 54.72 % (B); failover 775.79 µs with port 0 silent and 245.13 µs with its link down (same run) |
-| Extended cyclic prefix, release 1.1 | open: mode changes in mid-traffic, the re-placement of the released units on new netlists, the rewritten lock, VERSION 1.1 and the release run are not done (Known issues) |
+| Every external interface with a timing budget | written in Interface timing; RGMII receive open (Known issues) |
+| Line coverage of the RTL by the top-level testbench, 90 % | met: 97.7 % (4,181 of 4,280 lines) over the 107 cases, no unit under 94 % (release run) |
+| Netlist smoke test | met: the joined netlist of each image in the top-level harness, every frame bit exact with the model in `short_a`, `short_a_ext`, `short_b` and `short_b_ext`, the checks that need probes reported as not run (release run) |
+| Four-state run after each reset (Icarus) | met for both images: no X or Z on an output pin and no unknown valid, enable or state register in 19 windows, 8 of them in extended CP (release run) |
+| Block RAM reads that meet a write | every collided cell listed with the reason its data are unused and the check that shows it; the estimator's reference reads are gated so that none collides (`tests/netlist/README.md`) |
+| Build identity | met: each bitstream packs the commit as its USERCODE, which the release run reads back, with the SHA-256 of each bitstream in its summary (`runs/release_1.1.md`) |
 
 ## Known issues
 
+- `cp_change_sync_step_split_b` fails (101 checks passed, 191 failed). A
+  slot_sync step lands inside symbol 2 of the slot that it cuts. The front
+  end completes that symbol with samples of the restarted slot, and variant
+  B sends it as slot 1 symbol 2 with status 0, four frames per port that
+  the model does not predict, after which every frame comparison is one
+  frame out of step. Neither the specification nor the model says what the
+  DU receives for a symbol that a realignment splits, so the case stays in
+  as a miss until that rule is written. The same change with the step in
+  symbol 2's cyclic prefix (`cp_change_sync_step_b`) passes.
 - RGMII receive has no timing margin shown. RXC reaches the IDDRX1F cells
   through a global clock whose insertion delay neither nextpnr nor the
   Trellis database gives, and the data sheet's setup and hold for this
   clocking were not found. The data inputs pass a DELAYG in the
   SCLK_CENTERED mode (39 taps), which is the vendor's setting for it. The
-  planned fix takes the data sheet's figures and, if needed, changes the tap
-  value, which changes one setting per I/O cell and moves no cell.
+  Hand-off gives the board qualification step that measures it (Board
+  qualification), which no board has run.
 - RGMII transmit keeps 0.47 ns of its ±0.5 ns before the skew of the clock
   tree across a port's six I/O cells, which is not known. The QSPI output
-  margin (2.3 ns in the release run) assumes an output buffer figure whose
-  slew rate the database does not state. The LVDS eye after training is
-  shown, its drift afterwards is not checked.
+  margin assumes an output buffer figure whose slew rate the database does
+  not state. The LVDS eye after training is shown, its drift afterwards is
+  not checked.
 - The shell lock moves the shell onto its sites after placement rather than
-  before: nextpnr 0.11's placers do not keep bound carry chains and
-  distributed RAMs, so `syn/lock_place.py` binds only block RAMs and
-  multipliers before placement and moves the rest before routing. The
-  variant is therefore placed against the placer's own shell, and a
-  variant cell or constant driver found on a locked site is moved. A
-  released unit is placed by the placer inside its rectangle
-  (`runs/release_path.md`).
-- Variant A's seed 3 is slow to route on the locked shell, and the release
-  1.0 record reports it as a miss because its passes were stopped before
-  the router's next progress line. Left to finish from the release 1.0
-  netlists, it routed and passed every check: nextpnr 2,037 s, router1
-  1,639.85 s, of which the last 1,164 iterations (about 1,100 s) cleared the
-  last 120 arcs; datapath 147.49 MHz, solver 126.06, control 103.86, tx
-  144.11, link L 159.13, link R 146.52, rx0 160.62, rx1 172.56, no hold
-  violation, crossing and lock checks passed. Where those arcs lie and why
-  router1 spends so long on them was not found. With the front end,
-  control, timer and clock and reset unit released, the same seed spent
-  297.93 s in router1 (`runs/release_path.md`), which points at, but does
-  not show, the move of the shell after placement. The release script
-  still stops a place and route stage at 150 minutes and does not report
-  router time per seed.
-- Extended CP: `link_clock_loss_ext` fails 25 of its frame comparisons in
-  the slot after the loss (port 0 frames 20 to 27 onward differ from the
-  model within the payload), and `reset_tx_ext` fails its first-cycle
-  access check (no transfer offered in the first cycle after the tx reset).
-  Both cases take their loss and reset times unchanged from the normal-CP
-  cases, and whether the case settings or the RTL is at fault was not
-  found. No case changes the CP mode in mid-traffic, and the model carries
-  the mode per run, not per slot.
-- Open from the release 1.0 findings: the block RAM reads that meet a write
-  are neither listed with their reasons nor shown unused by a run; the
-  bitstream carries no build identity (no USERCODE, no SHA-256 record); the
-  Hand-off has no RGMII receive qualification step.
+  before: `syn/lock_place.py` binds only block RAMs and multipliers before
+  placement and moves the rest before routing. That move causes router1's
+  slow tail on some seeds (`runs/seed3_routing.md`): on release 1.0's
+  variant A seed 3, 616 of the 699 arcs of the tail's last 698 iterations
+  were on nextpnr's ground net to the left FFT's and front end's
+  multipliers, and the same placement routed with no tail when the move
+  was left out. Binding the whole shell before placement removed the tail
+  on seed 3 but stopped variant B seed 1, the committed seed, in the static
+  placer's block RAM legalisation (33.3 % overlap for 2,600 iterations), so
+  it was withdrawn. The re-placement of the released units showed the tail
+  on variant A seed 4 (router1 7,082 s on a loaded machine), and the
+  release 1.1 run on variant B seed 2 (910 s of its 1,592 s of router1 on
+  the last 308 arcs, `runs/release_1.1.md`).
+- Interface gives no time for the move back to port 0 after a failover;
+  for about 36 µs both ports send, and port 0's first frames can reach the
+  DU before port 1's last ones (`failover_back`). Interface does not say
+  whether a domain held without its clock reads as in reset (RESET_STATUS
+  with no RXC on port 0).
+- The Hand-off leaves the PHY's RGMII-ID delay and fast link-down register
+  addresses to the PHY data sheet, so `mdio_phy_setup` writes them at
+  addresses of the harness's own PHY model and tests the MDIO transport,
+  not a particular PHY.
+- The block RAM reads that meet a write are each shown unused by a checker
+  that follows them in a unit testbench on RTL (receive ring, symbol
+  buffer, reorder banks), by the model test against Yosys's forwarding
+  (same-clock RAMs), or removed by the estimator's gated reads, which a
+  netlist run of the estimator's unit testbench checks
+  (`tests/netlist/README.md`). No four-state netlist run exists, and in the
+  netlist smoke test those RAMs are judged by the frame comparison only.
+  The combiner's table RAMs are written on the control clock and read on the
+  datapath clock like the estimator's were; they showed no collision and
+  were not analysed further.
 - The tx clock's worst paths are the quasi-static MAC address settings,
   which cross from control at the bottom to the tx MACs at the top (about
   7.1 ns of 8.0 ns); a register stage at the fronthaul would remove them.
-- Control's region holds 5,356 LUTs of shell logic against the requirements'
+- Control's region holds 5,355 LUTs of shell logic against the requirements'
   3,500 for unit 9, and the link receivers 2,599 against 1,400, which is
   function (`runs/unit_use.md`). The variant rectangle holds 58 multipliers,
   1.29 times variant A's 45, just short of the architecture's 1.3 margin.
-- Coverage: 29 of the 154 uncovered lines are a Verilator counting fault (a
-  `return` inside a function is never counted), 6 are unreachable defaults,
-  and the rest need tests that do not exist: MDIO, transceiver SPI started
-  from the registers, failover back to port 0, malformed DU messages, RGMII
-  receive errors and several variant-A corners (`tests/coverage/README.md`).
-  No test runs an MDIO transaction, and none covers a failover at power-up.
+- Coverage: `tests/coverage/README.md` lists the uncovered lines by area;
+  29 are a Verilator counting fault (a `return` inside a function is never
+  counted) and 6 are unreachable defaults.
 - The bank-use check of the top-level harness does not catch a write made
   before a slot's first read; such a fault is caught by the frame
   comparison only.
 - The netlist smoke test takes its DP16KD model from the project
   (`tests/netlist/ecp5_ebr.sv`), because Yosys ships only a black box; its
   reading of the primitive is checked against Yosys's mapping, not against
-  hardware. Two estimator reference tables are read while written on another
-  clock in the netlist run, with random data on those reads and the frames
-  still bit exact.
+  hardware. The model finds a collision only when both clock edges fall in
+  the same simulated nanosecond.
 - Out of context, the FFT's input valid fans out to 22 registers from an
   input port, which is not timed there, and `syn/ooc/block_sites.py`
   protects only units with fewer than seven blocks of a kind.
 - Top-level weaknesses, each described in `tests/top/README.md`: the loss
-  cases depend on the cycle at which the monitor declares a loss,
-  `link_clock_wander` moves the fill by one word only, the `taken` outcome
-  of `reset_datapath` has never been seen, `b_beam_disagree` must hit a
-  window of two control cycles, and the solver and datapath reset cases take
-  their first-cycle timing from measured RTL latencies. The
-  equalizer-and-framer latency budget is met with 3 cycles to spare (1,337 of
-  1,340).
+  cases depend on the cycle at which the monitor declares a loss, and the
+  two losses inside a DMRS symbol (`link_clock_loss`,
+  `link_clock_loss_ext`) stop the clock about 2 ns before the link edge
+  that would write one more word; `reset_tx_ext` must start its reset in a
+  window of about 20 µs in which a beat waits for the framer;
+  `link_clock_wander` moves the fill by one word only; the `taken` outcome
+  of `reset_datapath` has never been seen; `b_beam_disagree` must hit a
+  window of two control cycles; the solver and datapath reset cases take
+  their first-cycle timing from measured RTL latencies; the mode-change
+  cases change mode once, at scenario slot 2, never inside the 2 µs window
+  where either mode may apply, and the restarted slot of a sync step has no
+  tables; the equalizer-and-framer latency budget is met with 3 cycles to
+  spare (1,337 of 1,340).
 - In the variant B unit bench the beam disagreement is forced by the bench
   rather than raised by a tag write racing the check, and the read-out times
   of the reorder are not checked. `syn/fmax.py` judges every clock of a unit
@@ -207,4 +211,7 @@ their rows. `.ci/run` passed in a clean clone of commit 74de7ce.
 - Planted-fault rows: CI runs rows 2, 4, 7, 28 and 29; rows 1 and 3 do not
   build and are dropped, and every other row is caught
   (`tests/faults/table.toml`).
-- The extended cyclic prefix release has not started.
+- The USERCODE read back in the release run comes from the packed
+  bitstream. No board has read it over JTAG, and the Hand-off names the
+  device's USERCODE instruction without its code, which no source on this
+  machine gives.

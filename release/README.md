@@ -79,7 +79,9 @@ the hold violations, nextpnr's and router1's time on every seed, the shipped
 bitstreams with their USERCODE, commit and SHA-256, the worst latency, port
 load and failover time over the top-level cases of each variant, the line
 coverage total and the list of failures. Each stage's output is in
-`build/release/logs/STAGE.log`.
+`build/release/logs/STAGE.log`. A passed case must print its closing line,
+worst latency and worst load, and a failover case of variant A its failover
+time, except the power-on cases, whose port 0 is lost before traffic.
 
 The nextpnr time is the `image: nextpnr finished in N s` line of the
 stage's log, and the router1 time is nextpnr's `Info: Router1 time Ns` line

@@ -137,6 +137,19 @@ Both runs below were made on commit b408ae3 with the harness lines that
 write the data and the coverage option of the unit testbenches added. Every
 case and every unit testbench passed in both.
 
+In the release 1.1 run (`runs/release_1.1.md`, commit 835f87f) the 107
+cases of the full list covered 97.7 % of the lines, 4,181 of 4,280, and no
+unit is under 94 %. The MDIO, transceiver SPI, failover-back, malformed
+message and register lines of the table below are now covered by the cases
+that were added for them. The 99 lines still uncovered are in
+`build/coverage/uncovered.txt` of that run: the function-return and
+default lines below, the fourteen lines of the FFT's twiddle table
+function, which runs at elaboration, and receive MAC, link error, QSPI and
+variant A corners.
+
+The figures and the table that follow are from the earlier run of 47
+cases.
+
 The CI set (`ci` and `ci_b`, seven cases, `run.py ci ci_b --jobs 3`)
 covered 95.3 % of the lines, 4,038 of 4,238. The full list (47 cases,
 `run.py full --jobs 3`) covered 96.7 %, and no unit is under 90 %.
