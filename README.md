@@ -88,7 +88,7 @@ Each figure names its run. The release figures come from `make release` in
 a clean clone on commit 835f87f (`runs/release_1.1.md`). The model figures
 come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
 `runs/model_targets.md`). `.ci/run` passed in a clean clone of commit
-835f87f.
+6aff6c5.
 
 | Target | State |
 |---|---|
