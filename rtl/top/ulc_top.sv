@@ -139,13 +139,13 @@ module ulc_top
   frontend u_frontend_l (
     .clk(clk_datapath), .rst(rst_datapath),
     .in_i(link_i[0]), .in_q(link_q[0]), .in_path(link_path[0]),
-    .symbol_start, .tag(symbol_tag), .gain(path_gain[3:0]), .out(frontend_l_out)
+    .symbol_start, .realign(timer_realign), .tag(symbol_tag), .gain(path_gain[3:0]), .out(frontend_l_out)
   );
 
   frontend u_frontend_r (
     .clk(clk_datapath), .rst(rst_datapath),
     .in_i(link_i[1]), .in_q(link_q[1]), .in_path(link_path[1]),
-    .symbol_start, .tag(symbol_tag), .gain(path_gain[7:4]), .out(frontend_r_out)
+    .symbol_start, .realign(timer_realign), .tag(symbol_tag), .gain(path_gain[7:4]), .out(frontend_r_out)
   );
 
   fft2048 u_fft_l (

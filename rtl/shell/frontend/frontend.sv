@@ -7,7 +7,8 @@ module frontend
 // Path 0 of useful sample 0 must be on in_i, in_q and in_path in the cycle in
 // which symbol_start is asserted, and the other 8,191 words of the symbol must
 // follow on consecutive cycles. Sample n of path p leaves 11 cycles after it
-// arrives. A symbol_start while a symbol is still entering is ignored.
+// arrives. A symbol_start while a symbol is still entering is ignored. A
+// realign before the last word of a symbol has entered sets its bank3 to 3.
 (
   input  logic                    clk,
   input  logic                    rst,
@@ -19,6 +20,7 @@ module frontend
 
   // Timer, with path 0 of useful sample 0 on the in_* ports
   input  logic                    symbol_start,
+  input  logic                    realign,
   input  sym_tag_t                tag,
 
   // Per-path gain, 16384 is unity
@@ -135,6 +137,11 @@ module frontend
     end else if (in_valid) begin
       in_valid   <= beat != 13'(BEATS - 1);
       beat       <= beat + 13'd1;
+
+      // Mark a symbol that a realignment splits with bank3 3, which no table
+      // bank holds, so that the combiners send nothing for it
+      if (realign && beat != 13'(BEATS - 1))
+        symbol_tag.bank3 <= 2'd3;
     end
   end
 

@@ -56,11 +56,11 @@ module frontend_tb;
   assign tag_in   = use_timer ? timer_tag : tag;
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) dut_l (
-    .clk, .rst, .in_i(in_i[0]), .in_q(in_q[0]), .in_path, .symbol_start(start_in), .tag(tag_in),
+    .clk, .rst, .in_i(in_i[0]), .in_q(in_q[0]), .in_path, .symbol_start(start_in), .realign(1'b0), .tag(tag_in),
     .gain(gain[0]), .out(out_l));
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) dut_r (
-    .clk, .rst, .in_i(in_i[1]), .in_q(in_q[1]), .in_path, .symbol_start(start_in), .tag(tag_in),
+    .clk, .rst, .in_i(in_i[1]), .in_q(in_q[1]), .in_path, .symbol_start(start_in), .realign(1'b0), .tag(tag_in),
     .gain(gain[1]), .out(out_r));
 
   // Vectors
