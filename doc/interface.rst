@@ -1405,6 +1405,14 @@ glitch on ``slot_sync``, steps both, so both then run one slot ahead of the
 board and every DU message is late. You then write TIMER_LOAD with the slot
 that starts at the next edge and reset the datapath.
 
+Of the slot that a realignment cuts, a symbol is sent only if its last
+sample had reached the front end before the edge. The symbol whose input the
+edge splits is not sent in either variant. When that is the first symbol of
+its slot, the slot also counts in COUNTER[16] and sets IRQ_STATUS bit 7.
+Variant A sends the symbols of a cut slot only if the slot's done event came
+before the edge, because the cut slot meets its deadline at the slot start that the edge makes
+(Specification, Equalizer and deadline).
+
 A frame is counted as sent when its last FCS byte has left, and a frame cut
 short by a reset is not counted. The framer never drops a frame for lack of
 room, because it holds ``ready`` low until the frame FIFO has room. A frame

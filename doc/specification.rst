@@ -128,6 +128,13 @@ of the restarted slot whose input would overlap the symbol still entering
 the FFT, so each FFT always receives whole symbols at least 8,192 cycles
 apart.
 
+The symbol still entering the front end at the edge holds samples of both
+slots. The front end sets its ``bank3`` to 3, which names no table bank, so
+every combiner, variant B's beam 1 combiner included, treats it as
+unallocated and no frame is sent for it. When it is the first symbol of its
+slot to reach the combiner, its slot fails the tag check and is counted as a
+slot with missing tables.
+
 Link receiver
 -------------
 
