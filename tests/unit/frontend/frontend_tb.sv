@@ -22,7 +22,7 @@ module frontend_tb;
 
   // The reader takes 4 of the 32 cycles from read time to FFT input
   localparam int LATENCY_LIMIT = 28;
-  localparam int START = 0, RESET = 1, FLAGS = 2;
+  localparam int START = 0, RESET = 1, FLAGS = 2, REALIGN = 3;
 
   // Clock and units under test, one per side
   logic clk = 0;
@@ -30,6 +30,7 @@ module frontend_tb;
   logic signed [15:0] in_i [2], in_q [2];
   logic [1:0] in_path;
   logic symbol_start;
+  logic realign;
   sym_tag_t tag;
   logic [3:0][15:0] gain [2];
   path_stream_t out_l, out_r;
@@ -56,11 +57,11 @@ module frontend_tb;
   assign tag_in   = use_timer ? timer_tag : tag;
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) dut_l (
-    .clk, .rst, .in_i(in_i[0]), .in_q(in_q[0]), .in_path, .symbol_start(start_in), .realign(1'b0), .tag(tag_in),
+    .clk, .rst, .in_i(in_i[0]), .in_q(in_q[0]), .in_path, .symbol_start(start_in), .realign, .tag(tag_in),
     .gain(gain[0]), .out(out_l));
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) dut_r (
-    .clk, .rst, .in_i(in_i[1]), .in_q(in_q[1]), .in_path, .symbol_start(start_in), .realign(1'b0), .tag(tag_in),
+    .clk, .rst, .in_i(in_i[1]), .in_q(in_q[1]), .in_path, .symbol_start(start_in), .realign, .tag(tag_in),
     .gain(gain[1]), .out(out_r));
 
   // Vectors
@@ -203,6 +204,7 @@ module frontend_tb;
     @(posedge clk);
     #0.1;
     symbol_start = 1'b0;
+    realign = 1'b0;
   endtask
 
   task automatic pause(int cycles);
@@ -289,6 +291,7 @@ module frontend_tb;
             pointer[1] = int'(events[e][25:10]);
             $display("[%0t ns] reset for %0d cycles", $time / 1000, reset_left);
           end
+          REALIGN: realign = 1'b1;
           default: {tag.skip_cov, tag.lost_l, tag.lost_r} = events[e][2:0];
         endcase
         e++;
@@ -310,6 +313,7 @@ module frontend_tb;
     $display("frontend_tb: %0d segments, %0d expected symbols from %s", segment_count, symbol_count, dir);
     tag = '0;
     symbol_start = 1'b0;
+    realign = 1'b0;
     gain[0] = '0;
     gain[1] = '0;
     pause(8);

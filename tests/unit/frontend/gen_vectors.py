@@ -10,7 +10,7 @@ from ulc.frontend import NFFT, SLOT_SAMPLES, remove_cp, shift_gain, symbol_layou
 from ulc.timer import SymbolTag
 
 BEATS = 4 * NFFT
-START, RESET, FLAGS = range(3)
+START, RESET, FLAGS, REALIGN = range(4)
 RESET_CYCLES = 19
 
 CASES = [
@@ -22,6 +22,9 @@ CASES = [
     'symbol start during a symbol is dropped and the symbol stays whole',
     'normal CP slot cut at the symbol starts of the radio timer',
     'extended CP slot cut at the symbol starts of the radio timer',
+    'realign early, in the middle and one word before the end gives bank3 3 to the rest of the symbol',
+    'realign with the last word or between symbols leaves bank3 alone',
+    'symbol after a split symbol carries its own bank3',
     'first beat of every symbol at most 28 cycles after its symbol start',
 ]
 
@@ -81,6 +84,11 @@ class Segment:
     def flags(self, cycle, skip_cov, lost_l, lost_r):
         self.events.append((cycle, FLAGS, (skip_cov, lost_l, lost_r)))
 
+    def realign(self, sample, beat):
+        # Pulse realign while the input stage holds this beat of the symbol
+        # that starts at sample, one cycle after the beat was on the input
+        self.events.append((4 * sample + 1 + beat, REALIGN, None))
+
 
 def expected_symbols(segment):
     # Follow the front end as the specification describes it, one cycle at a time
@@ -102,6 +110,13 @@ def expected_symbols(segment):
                 reset_until = cycle + RESET_CYCLES
             elif kind == FLAGS:
                 flags = value
+            elif kind == REALIGN:
+                # Mark the beats after the one in the input stage, up to the
+                # last, since the earlier ones have already left
+                if symbol and len(symbol['tags']) == 0:
+                    raise ValueError('realign in the cycle of a symbol start')
+                if symbol and len(symbol['tags']) < BEATS:
+                    symbol['tag'] = replace(symbol['tag'], bank3=3)
             elif cycle < reset_until:
                 raise ValueError('symbol start inside a reset')
             elif symbol is None:
@@ -189,6 +204,37 @@ def build_segments(rng):
             timed.start(sample, SymbolTag(frame, slot, sym, 0, 0, ext_cp,
                                           sym == (2 if ext_cp else 3)))
         segments.append(timed)
+
+    # Realign at beat 5, 4096 and 8190 of three symbols, and a symbol start
+    # of the restarted slot during the second, which is dropped
+    split = Segment(8, random_samples(rng, 4 * 2192), distinct_gains(rng), False)
+    for n, beat in enumerate((5, 4096, BEATS - 2)):
+        first = 144 + 2192 * n
+        split.start(first, symbol_tag(519, 7, 4 + n, False))
+        split.realign(first, beat)
+    split.start(144 + 2192 + 1200, symbol_tag(519, 8, 0, False))
+    split.start(144 + 3 * 2192, symbol_tag(519, 8, 1, False))
+    segments.append(split)
+
+    # Realign with the last beat, while the last beats are still in the
+    # pipeline, and in the middle of the gap before the next symbol
+    whole = Segment(9, random_samples(rng, 2 * 2192 + 144), distinct_gains(rng), False)
+    whole.start(144, symbol_tag(519, 9, 2, False))
+    whole.realign(144, BEATS - 1)
+    whole.realign(144, BEATS + 4)
+    whole.realign(144, BEATS + 300)
+    whole.start(144 + 2192, symbol_tag(519, 9, 3, False))
+    segments.append(whole)
+
+    # Split a symbol of bank 1 and one of bank 2, each followed by symbol 0
+    # of the next slot
+    following = Segment(10, random_samples(rng, 4 * 2192), distinct_gains(rng), False)
+    for n, slot in enumerate((10, 11)):
+        first = 144 + 2 * 2192 * n
+        following.start(first, symbol_tag(519, slot, 6, False))
+        following.realign(first, 2000)
+        following.start(first + 2192, symbol_tag(519, slot + 1, 0, False))
+    segments.append(following)
     return segments
 
 
@@ -203,7 +249,7 @@ def main():
     segments = build_segments(rng)
 
     # Check the windows of the two full slots against the model's own CP removal
-    for segment in segments[:2] + segments[6:]:
+    for segment in segments[:2] + segments[6:8]:
         symbols = expected_symbols(segment)
         model = shift_gain(remove_cp(segment.samples, segment.ext_cp).reshape(-1, NFFT, 2),
                            np.tile(segment.gains, len(symbols)))
@@ -234,6 +280,8 @@ def main():
                 expected_after += 1
             elif kind == RESET:
                 arg = pack([(expected_after, 16), (RESET_CYCLES, 10)])
+            elif kind == REALIGN:
+                arg = 0
             else:
                 arg = pack([(flag, 1) for flag in value])
             event_words.append(pack([(cycle, 20), (kind, 2), (arg, 26)]))

@@ -39,6 +39,19 @@ RTL_FAULTS = [
      "EXT_STEP     = 16'd10240;", "EXT_STEP     = 16'd10244;"),
     ('reset in mid-symbol', 'shell/frontend/frontend.sv',
      "      out_valid     <= 1'b0;\n    end else begin", "    end else begin"),
+    ('realign early, in the middle', 'shell/frontend/frontend.sv',
+     "        symbol_tag.bank3 <= 2'd3;", "        symbol_tag.bank3 <= symbol_tag.bank3;"),
+    ('realign with the last word', 'shell/frontend/frontend.sv',
+     "    read_tag    <= in_tag;", "    read_tag    <= in_tag;\n    if (realign && in_valid) read_tag.bank3 <= 2'd3;"),
+    ('realign with the last word', 'shell/frontend/frontend.sv',
+     "    out_tag     <= round_tag;", "    out_tag     <= round_tag;\n    if (realign) out_tag.bank3 <= 2'd3;"),
+    ('realign early, in the middle', 'shell/frontend/frontend.sv',
+     "        symbol_tag.bank3 <= 2'd3;", "        symbol_tag <= '{bank3: 2'd3, default: '0};"),
+    ('realign early, in the middle', 'shell/frontend/frontend.sv',
+     "    gain_factor <= {1'b0, gain_q[sum_path]};",
+     "    gain_factor <= sum_tag.bank3 == 2'd3 ? 17'd0 : {1'b0, gain_q[sum_path]};"),
+    ('symbol after a split symbol', 'shell/frontend/frontend.sv',
+     "      symbol_tag <= tag;", "      symbol_tag <= tag;\n      if (symbol_tag.bank3 == 2'd3) symbol_tag.bank3 <= 2'd3;"),
 ]
 
 
