@@ -275,11 +275,18 @@ CASES_MANAGEMENT = {
 }
 CASES.update(CASES_MANAGEMENT)
 
-# Variant B sends the symbols of the slot that a slot_sync step cuts, and one
-# whose input the step splits carries samples of both slots, which the model
-# does not predict. One B case steps in the middle of symbol 2's cyclic prefix
-# at the reader, and another 200 us into the slot, inside symbol 2.
-SYNC_STEP_B_US = round(cp_middle(2, False) / 30.72 + READ_ORIGIN_PS / PS_PER_US, 1)
+
+def reader_step_us(sample):
+    # Step time into a slot at which the reader passes about this sample of
+    # it. The step is a whole number of 24 samples (0.78125 us), so that the
+    # edges keep their phase to the clocks to the picosecond and the
+    # transceivers, which skip whole samples, stay in step with the board.
+    return round((sample + READ_ORIGIN_PS / SAMPLE_PS) / 24) * 0.78125
+
+
+# One B case steps in the middle of symbol 2's cyclic prefix at the reader,
+# and another 200 us into the slot, inside symbol 2
+SYNC_STEP_B_US = reader_step_us(cp_middle(2, False))
 
 
 def cp_change(name, slot=2, slots=6, **changes):
@@ -315,6 +322,7 @@ CASES_MODE = {
     'cp_change_late_weights_to_normal': cp_change('late_weights_ext', hold_done_us={False: 409.5, True: 420.5}),
 }
 CASES.update(CASES_MODE)
+
 
 # SOFT_RESET bits
 DOMAIN_BITS = {'link_l': 0, 'link_r': 1, 'datapath': 2, 'solver': 3, 'tx': 4, 'rx0': 5, 'rx1': 6}
@@ -747,7 +755,7 @@ def check_variant_b(name, scenario, case, result, slot_us, index_of, settings):
     for (frame, slot), symbols in by_slot.items():
         k = index_of[(frame, slot)]
         ext_cp = slot_mode(scenario, k - first_scenario)
-        for sym in sorted(set(symbols)):
+        for sym in sorted(set(symbols) - case.get('unsent', {}).get(k - first_scenario, set())):
             last = slot_us[k] + symbol_end_sample(sym, ext_cp) / 30.72
             start = max(last + b_first_frame_us(scenario, k - first_scenario, sym), free)
             free = start + symbols.count(sym) * FRAME_US
@@ -1074,6 +1082,14 @@ def timer_reads(time, following, realignments=None):
     return lines
 
 
+def completion_ps(deliveries, step, port, slot_start):
+    # Time at which control completes a port's copy of a message whose
+    # fragments are sent back to back from their arrival
+    batch = [d for d in deliveries if d[0] == step and d[2] == port]
+    wire_end = slot_start + min(d[1] for d in batch) * PS_PER_US + sum(wire_time_bytes(d[3]) for d in batch) * BYTE_PS
+    return wire_end + (len(batch[-1][3]) - 18 + CONTROL_LAG_BYTES) * CONTROL_BYTE_PS
+
+
 def planned_schedule(name, case, deliveries, settings, events, extra_reads, adjust, slot_ps, times,
                      first_scenario, absent_slots, optional_slots):
     reset = case.get('reset')
@@ -1098,10 +1114,10 @@ def planned_schedule(name, case, deliveries, settings, events, extra_reads, adju
               f'{reset["slot"]}, datapath reset {reset["us"] + WRITE_PS / PS_PER_US:.1f} to '
               f'{reset["us"] + reset["hold_us"] + DATAPATH_RELEASE_PS / PS_PER_US:.1f} us into it', flush=True)
 
-    # Step the board's time base forward at an edge in the first half of a
-    # timer slot. Both transceivers follow it and skip the rest of the slot.
-    # The timer restarts the slot with the next number and the same banks, so
-    # that slot's message is in other banks and the slot is missing.
+    # Step the board's time base forward at an edge. Both transceivers follow
+    # it and skip the rest of the slot. The timer restarts the slot with the
+    # next number. In the first half of a slot it keeps the banks, so that
+    # slot's message is in other banks and the slot is missing.
     step = case.get('sync_step')
     glitch = case.get('sync_glitch')
     if step:
@@ -1111,14 +1127,26 @@ def planned_schedule(name, case, deliveries, settings, events, extra_reads, adju
         skip = round(early / SAMPLE_PS)
         settings['sync_step'] = f'{k + 1}:{early}'
         settings['link_step'] = f'{(k + 1) * SLOT_SAMPLES - skip}:{skip}'
-        missing = {cut + 1}
+        if abs(step['us'] - SLOT_PS / 2 / PS_PER_US) < 1.0:
+            sys.exit(f'gen {name}: the step is too close to the middle of the slot to tell whether the banks step')
+        missing = {cut + 1} if step['us'] < SLOT_PS / 2 / PS_PER_US else set()
 
-        # Count the restarted slot's message, which was taken before the step
-        adjust['accepted'] += 1
-        adjust['duplicate'] += 1
+        # Count each copy of the restarted slot's message that control
+        # completes before the edge as taken or a duplicate, and each one
+        # completed after it as late, because the timer then runs in its slot
+        if missing:
+            ends = [completion_ps(deliveries, cut + 1, port, slot_ps[k])
+                    for port in sorted({d[2] for d in deliveries if d[0] == cut + 1})]
+            if any(abs(end - slot_ps[k + 1]) < 5 * PS_PER_US for end in ends):
+                sys.exit(f'gen {name}: a copy of the message for slot {cut + 1} completes within 5 us of the step')
+            taken = sum(1 for end in ends if end < slot_ps[k + 1])
+            adjust['accepted'] += min(taken, 1)
+            adjust['duplicate'] += max(taken - 1, 0)
+            adjust['late'] += len(ends) - taken
         insert_events(events, slot_ps[k + 1] + 100 * PS_PER_US, timer_reads(times[k + 1], times[k + 2], 1))
         print(f'gen {name}: slot_sync steps {early / PS_PER_US:.0f} us forward {step["us"]} us into slot {cut}, '
-              f'the links skip {skip} samples', flush=True)
+              f'the links skip {skip} samples, restarted slot {"missing" if missing else "with its tables"}',
+              flush=True)
 
     # Add one edge to slot_sync in the first half of a timer slot. The real
     # edge that follows realigns the timer again, so the timer and control
@@ -1156,6 +1184,108 @@ def planned_schedule(name, case, deliveries, settings, events, extra_reads, adju
     k = first_scenario + reset['slot'] + 2
     insert_events(events, slot_ps[k] + 100 * PS_PER_US, timer_reads(times[k], times[k + 1]))
     extra_reads.append((0x240, 1, 0xFFFFFFFF))
+
+
+# The realign pulse reaches the front ends 4 cycles after its slot_sync edge,
+# one cycle before the slot start that READ_ORIGIN_PS counts from
+REALIGN_PS = 4 * CYCLE_PS
+
+# Within this much of a symbol's end the synchronizer's phase decides the outcome
+STEP_MARGIN_PS = 8 * CYCLE_PS
+
+# The done event of a variant A slot comes after the FFT output of its DMRS
+# symbol is complete and before the equalizer deadline (Specification, Latency)
+DONE_WINDOW_US = {False: (364.7, 410.0), True: (352.7, 421.0)}
+
+
+def useful_start(symbol, ext_cp):
+    return symbol_end_sample(symbol, ext_cp) - 2048
+
+
+def step_symbols(name, case, scenario, slot_ps, first_scenario, absent_slots):
+    # Expect the symbols of the cut slot whose last word reached the front
+    # ends before the realign pulse, and none after them. Variant A sends them
+    # only if the slot's done event came before the edge. The restarted slot
+    # loses every symbol that starts while the split one still enters.
+    step = case.get('sync_step')
+    if not step:
+        return
+    cut = step['slot']
+    k = first_scenario + cut
+    edge = slot_ps[k + 1]
+    realign = edge + REALIGN_PS
+    ext_cp = slot_mode(scenario, cut)
+    sent, split_end = 0, None
+    for symbol in range(symbol_count(ext_cp)):
+        end = reader_time(slot_ps[k], symbol_end_sample(symbol, ext_cp))
+        if abs(end - realign) < STEP_MARGIN_PS:
+            sys.exit(f'gen {name}: the step comes within {STEP_MARGIN_PS / 1000:.0f} ns of the end of symbol {symbol}')
+        if end <= realign:
+            sent += 1
+        elif split_end is None and reader_time(slot_ps[k], useful_start(symbol, ext_cp)) < realign:
+            split_end = end
+
+    # Drop the symbols of the restarted slot that start while the split one enters
+    restart_ext_cp = slot_mode(scenario, cut + 1)
+    accepted, dropped = [], set()
+    for symbol in range(symbol_count(restart_ext_cp)):
+        start = reader_time(edge, useful_start(symbol, restart_ext_cp))
+        if split_end is not None and abs(start - split_end) < STEP_MARGIN_PS:
+            sys.exit(f'gen {name}: symbol {symbol} of the restarted slot starts as the split symbol ends')
+        if split_end is not None and start < split_end:
+            dropped.add(symbol)
+        else:
+            accepted.append(start)
+
+    case['split_first'] = split_end is not None and sent == 0
+    split = f'symbol {sent} split' if split_end is not None else 'no symbol split'
+    step_us = (edge - slot_ps[k]) / PS_PER_US
+    if scenario.variant == 'A':
+        opens, closes = DONE_WINDOW_US[ext_cp]
+        if opens <= step_us <= closes:
+            sys.exit(f'gen {name}: the step at {step_us:.1f} us comes between {opens} and {closes} us, '
+                     'where the time of the done event decides')
+        if step_us < opens:
+            sent = 0
+    if sent:
+        case['skipped_slots'] = tuple(index for index in case['skipped_slots'] if index != cut)
+        absent_slots.discard(cut)
+    case['unsent'] = {cut: set(range(sent, symbol_count(ext_cp))), cut + 1: dropped}
+    case['restart_starts'] = accepted
+    print(f'gen {name}: slot {cut} sends symbols {list(range(sent))}, {split}, restarted slot {cut + 1} '
+          f'drops symbols {sorted(dropped)}', flush=True)
+
+
+def step_reads(name, case, scenario, result, events, slot_ps, first_scenario):
+    # Read COUNTER[16], and COUNTER[18] in variant B, once the slot after the
+    # restarted one has started. Before the cut slot, only the timer slots
+    # ahead of the scenario and the slots whose message the model lost count.
+    step = case.get('sync_step')
+    if not step:
+        return
+    cut = step['slot']
+    k = first_scenario + cut
+    edge = slot_ps[k + 1]
+    before = first_scenario + sum(1 for record in result.slots[:cut]
+                                  if scenario.allocations[record['index']] and not np.any(record['alloc_map'] >= 0))
+    addresses = (0x240, 0x248) if scenario.variant == 'B' else (0x240,)
+    split_first = int(case['split_first'])
+    restart_missing = int(step['us'] < SLOT_PS / 2 / PS_PER_US)
+    insert_events(events, slot_ps[k + 2] + 100 * PS_PER_US,
+                  [f'read 0x{address:03X} 0x{before + split_first + restart_missing:08X} 0xFFFFFFFF'
+                   for address in addresses])
+
+    # A split symbol 0 is tag checked when the restarted slot's first symbol
+    # enters the FFT, and that slot when its second one enters. Clear
+    # IRQ_STATUS bit 7 before the edge and read it between the two checks.
+    if split_first:
+        first, second = case['restart_starts'][:2]
+        insert_events(events, edge - 20 * PS_PER_US, ['write 0x160 0x00000080', 'read 0x160 0x00000000 0x00000080'])
+        insert_events(events, (first + second) / 2,
+                      ['read 0x160 0x00000080 0x00000080']
+                      + [f'read 0x{address:03X} 0x{before + 1:08X} 0xFFFFFFFF' for address in addresses])
+        print(f'gen {name}: IRQ_STATUS bit 7 cleared 20 us before the edge and read '
+              f'{((first + second) / 2 - edge) / PS_PER_US:.1f} us after it', flush=True)
 
 
 # A solver reset written from here on meets the estimator's pass, which
@@ -1659,13 +1789,7 @@ def main():
     planned_schedule(args.case, case, deliveries, settings, events, extra_reads, adjust, slot_ps, times,
                      first_scenario, absent_slots, optional_slots)
 
-    # Variant B sends a symbol as soon as its FFT ends, so the symbols of the
-    # slot that a slot_sync step cuts may leave if they were complete before it
-    if case.get('sync_step') and scenario.variant == 'B':
-        cut = case['sync_step']['slot']
-        case['skipped_slots'] = tuple(index for index in case['skipped_slots'] if index != cut)
-        absent_slots.discard(cut)
-        optional_slots.add(cut)
+    step_symbols(args.case, case, scenario, slot_ps, first_scenario, absent_slots)
     planned_b_schedule(args.case, case, scenario, deliveries, keep_ports, settings, events, adjust, slot_ps,
                        first_scenario)
     insert_rx_faults(args.case, case, scenario, deliveries)
@@ -1761,6 +1885,7 @@ def main():
             sys.exit(f'gen {args.case}: the model frames fail {len(problems)} checks')
     if 'discarded' in case:
         discard_symbol(args.case, case, result, index_of, first_scenario)
+    step_reads(args.case, case, scenario, result, events, slot_ps, first_scenario)
 
     # Write the lane words of each side, zeros outside the scenario
     for side, name in enumerate('lr'):
@@ -1782,7 +1907,7 @@ def main():
                 fields = parse_payload(frame_bytes[14:-4])
                 k = index_of[(fields['frame'], fields['slot'])]
                 i = k - first_scenario
-                if i in absent_slots:
+                if i in absent_slots or fields['sym'] in case.get('unsent', {}).get(i, ()):
                     continue
                 mark = ' optional' if i in optional_slots else ''
                 mark = f' {outcome}' if outcome else mark

@@ -124,12 +124,13 @@ below count from the first slot of the scenario.
 | Case | Check |
 |---|---|
 | `reset_datapath_during_copy` | The four fragments of each copy of the message for slot 4 are spaced 30 µs apart, so that control completes the message 5 µs into slot 3, and a message must be accepted within 2 µs of that time. The datapath reset must come during the table copy, which the harness sees as table writes while the datapath is in reset. The timer is stopped when the copy ends, so control writes no tags and slot 4 must send nothing (Specification, Per-slot tables). COUNTER[16] must read 1 at the end, slots 5 and 6 must be bit exact, and the second copy of the message must count as a duplicate. Slot 1 has other allocations and weights than slot 4 and uses the bank that slot 4's message is written into, so a slot run with entries of both messages differs from the model. |
-| `slot_sync_step` | From the edge 200 µs into slot 1 every edge comes 300 µs early, and both transceivers skip the rest of slot 1 and go on with slot 2. Slot 1 and the restarted slot 2, whose message went into other banks, must send nothing. 100 µs into slot 2, TIMER_STATUS must name slot 2, TIMER_LOAD slot 3 and the realignment counter 1. Slot 3 must be bit exact. After the datapath reset in slot 4, slot 5 must send nothing, TIMER_STATUS must name slot 6 and TIMER_LOAD slot 7 100 µs into slot 6, and slot 6 must be bit exact. |
+| `slot_sync_step` | From the edge 200 µs into slot 1 every edge comes 300 µs early, and both transceivers skip the rest of slot 1 and go on with slot 2. Slot 1, whose done event has not come by the edge, and the restarted slot 2, whose message went into other banks, must send nothing. 100 µs into slot 2, TIMER_STATUS must name slot 2, TIMER_LOAD slot 3 and the realignment counter 1, and 100 µs into slot 3 COUNTER[16] must read 3, the two timer slots ahead of the scenario and slot 2. Slot 3 must be bit exact. After the datapath reset in slot 4, slot 5 must send nothing, TIMER_STATUS must name slot 6 and TIMER_LOAD slot 7 100 µs into slot 6, and slot 6 must be bit exact. |
 | `slot_sync_glitch` | The glitch restarts slot 1 as slot 2, and the board's next edge restarts it again as slot 3, so the timer and control run one slot ahead of the board (Interface, Counters). 100 µs into the board's slot 3, TIMER_STATUS must name slot 4, TIMER_LOAD slot 5 and the realignment counter 2. The messages for slots 3, 4 and 5 must be counted late, and no frame may leave from slot 1 to slot 5. TIMER_LOAD is then written with slot 5 and the datapath reset, after which TIMER_STATUS must name slot 6 and TIMER_LOAD slot 7, and slots 6 and 7 must be bit exact. |
 
 The transceivers are assumed to follow a step of the board's time base, so
-their slot markers stay on the board's edges. After the step in
-`slot_sync_step` both sides stay joined. A glitch moves no transceiver.
+their slot markers stay on the board's edges. Every step is a whole number
+of 24 samples (0.78125 µs), so both sides stay joined after it. A glitch
+moves no transceiver.
 
 Each case was seen to fail with a copy of the RTL in `RTL_OVERRIDE`:
 
@@ -614,24 +615,19 @@ top cp_change_to_ext_a: extended CP worst latency per symbol in us: 0:346.34 1:3
 | `cp_change_to_ext_b` | `full_frame_b`, 6 slots | normal to extended | none, 100 RBs in every slot | 152 | |
 | `cp_change_to_normal_b` | `full_frame_b_ext`, 6 slots | extended to normal | none, 100 RBs in every slot | 160 | |
 | `cp_change_sync_step` | `slot_sync_step`, 8 slots | normal to extended | CP_MODE written 100 µs into slot 1, half way to the step, so the slot that the step restarts takes the new mode | 84 | |
-| `cp_change_sync_step_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 147.7 µs into slot 1, in the middle of symbol 2's cyclic prefix at the reader | 152, of which 28 of slot 1 and 24 of slot 4 optional | |
-| `cp_change_sync_step_split_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 200 µs into slot 1, inside symbol 2 | 152, of which 28 of slot 1 and 24 of slot 4 optional | |
+| `cp_change_sync_step_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 147.7 µs into slot 1, in the middle of symbol 2's cyclic prefix at the reader | 132, of which 24 of slot 4 optional | |
+| `cp_change_sync_step_split_b` | `slot_sync_step` on `top_recovery_b`, 8 slots | normal to extended | as `cp_change_sync_step`, with the step 200 µs into slot 1, inside symbol 2 | 132, of which 24 of slot 4 optional | |
 | `cp_change_link_rejoin` | `link_short_loss`, 6 slots | normal to extended | link R lost in slot 1, rejoining at the marker of slot 2 | 128 | |
 | `cp_change_link_rejoin_b` | `link_clock_loss_b_ext`, 6 slots | extended to normal | link L lost in slot 1, rejoining at the marker of slot 2 | 160 | |
 | `cp_change_late_weights` | `late_weights`, 6 slots | normal to extended | done event held until 409.5 µs into every normal slot and 420.5 µs into every extended one | 128 | |
 | `cp_change_late_weights_to_normal` | `late_weights_ext`, 6 slots | extended to normal | as `cp_change_late_weights` | 136 | |
 
-Variant B sends each symbol of the slot that a step cuts as soon as its FFT
-ends, so the frames of slot 1 are optional in the B cases. In
-`cp_change_sync_step_b` symbols 0 and 1 of slot 1 leave and match the model,
-and symbol 2 has not started when the step comes. In
-`cp_change_sync_step_split_b` the step comes inside symbol 2, whose input
-the front end completes with samples of the restarted slot. Variant B then
-sends that symbol as symbol 2 of slot 1 with a status byte of 0, the model
-does not predict its values, and the case fails on those four frames per
-port and on every frame after them, which the harness then compares one
-frame out of step (191 checks fail). Neither the Specification nor the model
-says what the DU should receive for such a symbol.
+In both B cases symbols 0 and 1 of slot 1 must leave and match the model,
+and no later symbol of slot 1 may leave (Interface, Counters). In `cp_change_sync_step_b` symbol 2 has not started when the
+step comes. In `cp_change_sync_step_split_b` the step comes inside symbol
+2, which the front end marks with bank3 3. The frames of slot 4 stay
+optional, because variant B sends a symbol as soon as its FFT ends, so
+frames of the slot that the datapath reset cuts may leave before it.
 
 In the two late-weights cases the weights of slot 1, the last slot before
 the change, come at its deadline, as in every other slot. Symbol 0 must have
@@ -647,6 +643,8 @@ built simulator:
 | `cp_change_to_ext_a` | `ext_slots` naming no slot of the run | no extended CP symbol timed |
 | `cp_change_late_weights` | the symbol 0 limit of the first extended slot lowered to 470 µs | symbol 0 of timer slot 4 left 476.84 µs into its slot |
 | `cp_change_to_normal_b` | `predicted_load_percent` set to 66.2 | predicted load 66.2 % |
+| `cp_change_sync_step_b` | the model's four frames of slot 1 symbol 2 added to each port's expected frames | the frames of slot 3 arrive where slot 1 symbol 2 is expected, and every later frame is compared one symbol out of step (70 checks fail) |
+| `cp_change_sync_step_split_b` | as for `cp_change_sync_step_b`, symbol 2 being the split symbol | as for `cp_change_sync_step_b` (70 checks fail) |
 
 These cases have the following weaknesses.
 
