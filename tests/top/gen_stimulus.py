@@ -324,6 +324,25 @@ CASES_MODE = {
 CASES.update(CASES_MODE)
 
 
+def split_step(sample, **changes):
+    # Copy slot_sync_step with its step at a sample of slot 1 at the reader
+    case = copy.deepcopy(CASES['slot_sync_step'])
+    case['sync_step'] = {'slot': 1, 'us': reader_step_us(sample)}
+    case.update(changes)
+    return case
+
+
+# Steps inside a symbol: 450 us into a variant A slot at the reader, after its
+# done event, inside symbol 0 of a variant B slot, and inside symbol 3 of an
+# extended CP slot of variant B, in its second half
+CASES_REALIGN = {
+    'sync_step_split_a': split_step(13824),
+    'sync_step_split_sym0_b': split_step(1200, scenario='top_recovery_b', silent_slots=(2, 5)),
+    'sync_step_split_b_ext': split_step(9500, scenario='top_recovery_b', silent_slots=(5,),
+                                        overrides=dict(CASES['slot_sync_step']['overrides'], ext_cp=True)),
+}
+CASES.update(CASES_REALIGN)
+
 # SOFT_RESET bits
 DOMAIN_BITS = {'link_l': 0, 'link_r': 1, 'datapath': 2, 'solver': 3, 'tx': 4, 'rx0': 5, 'rx1': 6}
 

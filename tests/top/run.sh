@@ -38,6 +38,10 @@ main() {
         cp_change_link_rejoin_b cp_change_late_weights cp_change_late_weights_to_normal)
     full_cases+=("${mode_cases[@]}")
 
+    # Steps of slot_sync inside a symbol
+    realign_cases=(sync_step_split_a sync_step_split_sym0_b sync_step_split_b_ext)
+    full_cases+=("${realign_cases[@]}")
+
     # Malformed DU messages, receive faults, and failover back and from power-on
     fault_cases=(message_faults rx_errors failover_back failover_power_on failover_power_on_no_rxc
         message_faults_b rx_errors_b failover_back_b port0_down_power_on_b)

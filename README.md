@@ -115,15 +115,21 @@ come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
 
 ## Known issues
 
-- `cp_change_sync_step_split_b` fails (101 checks passed, 191 failed). A
-  slot_sync step lands inside symbol 2 of the slot that it cuts. The front
-  end completes that symbol with samples of the restarted slot, and variant
-  B sends it as slot 1 symbol 2 with status 0, four frames per port that
-  the model does not predict, after which every frame comparison is one
-  frame out of step. Neither the specification nor the model says what the
-  DU receives for a symbol that a realignment splits, so the case stays in
-  as a miss until that rule is written. The same change with the step in
-  symbol 2's cyclic prefix (`cp_change_sync_step_b`) passes.
+- `cp_change_sync_step_split_b` failed in the release 1.1 run (101 checks
+  passed, 191 failed), because variant B sent the symbol that a slot_sync
+  step splits with samples of both slots. The Specification (Radio timer)
+  and Interface (Counters) now say that such a symbol is sent by neither
+  variant, the front end marks it with bank3 3, and the harness expects
+  exactly the symbols of the cut slot whose input ended before the edge.
+  The case and the realignment cases pass with that expectation, but no
+  release run has included them yet.
+- A `slot_sync` edge off the sample grid of the slot before it restarts the
+  link readers' path count in the middle of a sample. In a trial step
+  452.2 µs into a slot, the symbol then leaving the FFT, whose input was
+  complete, was corrupted, the combiner's polarization check fired and both
+  sides were lost. Interface does not say whether such an edge is legal, so
+  every step case steps by whole samples (`tests/top/README.md`,
+  Realignment cases).
 - RGMII receive has no timing margin shown. RXC reaches the IDDRX1F cells
   through a global clock whose insertion delay neither nextpnr nor the
   Trellis database gives, and the data sheet's setup and hold for this

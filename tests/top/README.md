@@ -623,7 +623,8 @@ top cp_change_to_ext_a: extended CP worst latency per symbol in us: 0:346.34 1:3
 | `cp_change_late_weights_to_normal` | `late_weights_ext`, 6 slots | extended to normal | as `cp_change_late_weights` | 136 | |
 
 In both B cases symbols 0 and 1 of slot 1 must leave and match the model,
-and no later symbol of slot 1 may leave (Interface, Counters). In `cp_change_sync_step_b` symbol 2 has not started when the
+and no later symbol of slot 1 may leave, as Realignment cases below
+describes. In `cp_change_sync_step_b` symbol 2 has not started when the
 step comes. In `cp_change_sync_step_split_b` the step comes inside symbol
 2, which the front end marks with bank3 3. The frames of slot 4 stay
 optional, because variant B sends a symbol as soon as its FFT ends, so
@@ -660,12 +661,80 @@ These cases have the following weaknesses.
   needs late weights in the last slot before the change alone, with timely
   weights after it, is not singled out.
 
+## Realignment cases
+
+These cases step `slot_sync` inside a symbol, so that the realignment splits
+the symbol entering the front ends (Specification, Radio timer). They are
+copies of `slot_sync_step` with another step and are kept in their own list
+(`realign_cases` in `run.sh`), appended to the full set after the CP mode
+change cases.
+
+| Case | Copy of | Event | Frames per port | CI |
+|---|---|---|---|---|
+| `sync_step_split_a` | `slot_sync_step` | step 452.3 µs into slot 1, inside symbol 6 at the reader, after the slot's done event and in the second half of the slot | 112 | |
+| `sync_step_split_sym0_b` | `slot_sync_step` on `top_recovery_b` | step 41.4 µs into slot 1, inside symbol 0 | 112, of which 28 of slot 4 optional | |
+| `sync_step_split_b_ext` | `slot_sync_step` on `top_recovery_b` in extended CP | step 311.7 µs into slot 1, inside symbol 3, in the second half of the slot | 128, of which 24 of slot 4 optional | |
+
+The generator derives the expected frames of every case with a step, these
+three and the step cases above, from the rule of Interface (Counters). The
+realign pulse reaches the front ends 4 datapath cycles after the edge, one
+cycle before the slot start from which the read origin of 265 cycles is
+counted. A symbol of the cut slot is expected if the reader has passed its
+last sample before that pulse, and the symbol then entering and every later
+one are not. The restarted slot loses each symbol whose start comes while
+the split symbol still enters. Variant A sends the symbols of the cut slot
+only if its done event came before the edge. The generator takes that as
+true for a step after the deadline (410 µs, 421 µs in extended CP) and as
+false for one before the FFT output of the DMRS symbol is complete (364.7
+µs, 352.7 µs). It stops on a step between the two, and on one within 8
+cycles of a symbol's last sample or of a start of the restarted slot,
+where the synchronizer's phase decides. A copy of the restarted slot's
+message that control completes after the edge counts as late. In the first
+half of a slot the restarted slot keeps the banks of the cut slot and is
+missing, and in the second half it runs with its own tables.
+
+| Case | Check |
+|---|---|
+| `sync_step_split_a` | Symbols 0, 1, 2, 4 and 5 of slot 1 must leave and symbol 6 must not. The timer steps its banks, so the restarted slot 2 runs with its tables, and it must send symbols 1, 2, 4, 5 and 6, because the front end drops its symbol 0. 100 µs into slot 3, COUNTER[16] must read 2, the two timer slots ahead of the scenario. The rest is checked as in `slot_sync_step`. |
+| `sync_step_split_sym0_b` | Slot 1 must send nothing. The split symbol 0 is the first symbol of slot 1 to reach the combiners, so slot 1 counts as missing. IRQ_STATUS bit 7 is cleared 20 µs before the edge and must then read 0. 114.4 µs after the edge, after the split symbol's tag check and before that of the restarted slot, which comes when its second symbol enters the FFT, bit 7 must read 1 and COUNTER[16] and COUNTER[18] must read 3. 100 µs into slot 3 they must read 4, with the restarted slot. Both copies of the message for slot 2 complete after the edge and must count as late. |
+| `sync_step_split_b_ext` | Symbols 0 to 2 of slot 1 must leave and symbols 3 to 5 must not. The restarted slot 2 runs with its tables and must send symbols 1 to 5, because the front end drops its symbol 0. COUNTER[16] and COUNTER[18] must read 2 100 µs into slot 3. |
+
+Each case was seen to fail with a copy of the RTL in `RTL_OVERRIDE`, a
+`frontend` that ignores `realign`:
+
+| Case | Failure |
+|---|---|
+| `sync_step_split_a` | symbol 6 of slot 1 sent where slot 2 symbol 1 is expected (89 checks fail) |
+| `sync_step_split_sym0_b` | symbol 0 of slot 1 sent, IRQ_STATUS bit 7 reads 0 and COUNTER[16] and COUNTER[18] read 2 and 3 in place of 3 and 4 (161 checks fail) |
+| `sync_step_split_b_ext` | symbol 3 of slot 1 sent where slot 2 symbol 1 is expected (180 checks fail) |
+| `cp_change_sync_step_split_b` | symbol 2 of slot 1 sent where slot 3 symbol 0 is expected (191 checks fail) |
+
+These cases have the following weaknesses.
+
+- Every step is a whole number of samples. With a step of 452.2 µs, 0.4
+  samples off that grid, the link readers' path count restarted in the
+  middle of a sample, the combiner's check that its two polarizations are
+  in step fired on symbol 5 of slot 1, whose input was complete, its frames
+  differed from the model, and both sides were lost and rejoined. Interface
+  does not say whether a `slot_sync` edge may fall off the sample grid of
+  the slot before it.
+- The symbol before a split one waits in the FFT for the next symbol that
+  enters, so it leaves later than the Specification's latency budget. In
+  `sync_step_split_sym0_b` symbol 6 of slot 0 left 176.99 µs after its last
+  sample, and in `sync_step_split_b_ext` symbol 2 of slot 1 220.74 µs after
+  it, both under 400 µs. The generator's own latency figure does not
+  include this wait.
+- The IRQ_STATUS read of `sync_step_split_sym0_b` relies on the FFT's
+  output order. A combiner that checked the tag at the start of a symbol's
+  input would still pass, since the restarted slot's first check comes
+  71.4 µs after the split symbol's.
+
 ## Message, receive and port 0 fault cases
 
 These cases check the outcomes of Interface (Message acceptance, Failover
 and Counters) for faulty DU traffic and for a port 0 that is lost and comes
 back or never comes up. They are kept in their own list (`fault_cases` in
-`run.sh`), appended to the full set after the CP mode change cases. Every
+`run.sh`), appended to the full set after the realignment cases. Every
 frame is compared with the model as in every other case.
 
 | Case | Scenario | Event | Frames |
