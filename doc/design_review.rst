@@ -806,3 +806,30 @@ function under ``tests/model``.
        ``runs/release_1.1.md`` gives the re-placement on the release 1.1
        netlists and the lock rewrite, whose diff names only the four
        released units.
+   * - 58
+     - A ``slot_sync`` step lands inside symbol 2 of a variant B slot. The
+       front end completes that symbol with samples of the restarted slot,
+       and variant B sends it as symbol 2 of the cut slot with status 0, so
+       the DU takes samples of two slots for one symbol. Variant A does the
+       same for a step inside symbol 6 after the slot's done event.
+     - medium
+     - The front end sets ``bank3`` to 3 on a symbol that a realignment
+       splits. No table bank has that number, so every combiner treats the
+       symbol as unallocated and no frame is sent for it (Specification,
+       Radio timer; Interface, Counters).
+     - Front end unit test (realign while a symbol enters, with planted
+       faults) and top-level tests ``cp_change_sync_step_split_b``,
+       ``sync_step_split_a``, ``sync_step_split_sym0_b`` and
+       ``sync_step_split_b_ext``.
+   * - 59
+     - A ``slot_sync`` step that is not a whole number of samples, 452.2 µs
+       into a slot. The realignment restarts the link readers' path count in
+       the middle of a sample, the symbol then leaving the FFT is corrupted
+       although its input was complete, the combiner's polarization check
+       fires and both sides are lost.
+     - medium
+     - None in this release. The board must step ``slot_sync`` by whole
+       samples at a fixed phase to the 30.72 MHz reference (Hand-off, Assumed
+       figures). Listed in the known issues.
+     - Seen in a trial run of the top-level testbench only. Every step case
+       steps by whole samples, and no case covers an edge off that grid.

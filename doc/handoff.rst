@@ -354,6 +354,12 @@ Each must be confirmed for the board before it is qualified.
      - TIMER_LOAD stepping and the radio timer's alignment
      - Interface, Slot sync and board reset
    * - Board
+     - A step of the time base moves ``slot_sync`` by a whole number of
+       samples, at a fixed phase to the 30.72 MHz reference.
+     - The symbol leaving the FFT at a realignment, and both sides staying
+       joined (Known issues)
+     - Specification, Radio timer
+   * - Board
      - Pull-downs on ``trx_l_rst_n``, ``trx_r_rst_n``, ``phy0_rst_n`` and
        ``phy1_rst_n``, and a pull-up on ``irq_n``.
      - Transceivers and PHYs held in reset before configuration, and the

@@ -135,6 +135,12 @@ unallocated and no frame is sent for it. When it is the first symbol of its
 slot to reach the combiner, its slot fails the tag check and is counted as a
 slot with missing tables.
 
+The link readers restart their path count at the slot start that the edge
+makes. An edge that is not a whole number of samples from the slot boundary
+restarts it in the middle of a sample, which corrupts the symbol then leaving
+the FFT and loses both sides. The board therefore steps ``slot_sync`` by whole
+samples at a fixed phase to the reference.
+
 Link receiver
 -------------
 
