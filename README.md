@@ -127,9 +127,12 @@ come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
   link readers' path count in the middle of a sample. In a trial step
   452.2 µs into a slot, the symbol then leaving the FFT, whose input was
   complete, was corrupted, the combiner's polarization check fired and both
-  sides were lost. Interface does not say whether such an edge is legal, so
-  every step case steps by whole samples (`tests/top/README.md`,
-  Realignment cases).
+  sides were lost. The Specification (Radio timer) and the Hand-off's
+  assumed figures now ask the board to step `slot_sync` by whole samples at
+  a fixed phase to the reference, and every step case does so. The link
+  readers were not changed, and no case covers an edge one datapath cycle
+  off that grid, which an edge sampled at the other side of a clock edge
+  could give.
 - RGMII receive has no timing margin shown. RXC reaches the IDDRX1F cells
   through a global clock whose insertion delay neither nextpnr nor the
   Trellis database gives, and the data sheet's setup and hold for this

@@ -715,9 +715,9 @@ These cases have the following weaknesses.
   samples off that grid, the link readers' path count restarted in the
   middle of a sample, the combiner's check that its two polarizations are
   in step fired on symbol 5 of slot 1, whose input was complete, its frames
-  differed from the model, and both sides were lost and rejoined. Interface
-  does not say whether a `slot_sync` edge may fall off the sample grid of
-  the slot before it.
+  differed from the model, and both sides were lost and rejoined. The
+  Specification (Radio timer) now asks the board to step `slot_sync` by
+  whole samples, and no case steps off that grid.
 - The symbol before a split one waits in the FFT for the next symbol that
   enters, so it leaves later than the Specification's latency budget. In
   `sync_step_split_sym0_b` symbol 6 of slot 0 left 176.99 µs after its last
