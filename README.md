@@ -129,10 +129,11 @@ come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
   complete, was corrupted, the combiner's polarization check fired and both
   sides were lost. The Specification (Radio timer) and the Hand-off's
   assumed figures now ask the board to step `slot_sync` by whole samples at
-  a fixed phase to the reference, and every step case does so. The link
-  readers were not changed, and no case covers an edge one datapath cycle
-  off that grid, which an edge sampled at the other side of a clock edge
-  could give.
+  a fixed phase to the reference, and every step case does so. No case
+  covers an edge one datapath cycle off that grid, which an edge sampled at
+  the other side of a clock edge could give. Restarting the slot at the
+  first sample boundary after the edge would remove the fault; that change
+  to the radio timer was not made.
 - RGMII receive has no timing margin shown. RXC reaches the IDDRX1F cells
   through a global clock whose insertion delay neither nextpnr nor the
   Trellis database gives, and the data sheet's setup and hold for this
