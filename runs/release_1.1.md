@@ -6,6 +6,13 @@ as its USERCODE, and gates the estimator's reference table reads. It was
 closed on the release 1.0 shell with only the front end, control, the radio
 timer and the clock and reset unit placed again.
 
+The first release run, on commit 835f87f, passed every stage but one case,
+`cp_change_sync_step_split_b`, in which variant B sent a symbol that a
+realignment had split between two slots. The front end now marks such a
+symbol so that no frame is sent for it. The front end alone was placed again,
+its lock was written again, and the release run was repeated in a new clean
+clone. The bitstreams of that second run ship.
+
 ## Changed units
 
 Control is the only shell unit whose netlist changed (the VERSION constant).
@@ -25,7 +32,7 @@ compared by SHA-256: only control differs. Variant A changes afterwards
 (the estimator's reference reads, commit cc3e92d), which the lock does not
 hold.
 
-## Re-placement
+## Re-placement of the four units
 
 The released units were placed again on the netlists of commit 1ddbb80,
 with the scripts of commit f94dcc0, which leaves a released unit's old sites
@@ -75,7 +82,7 @@ Spare sites of the released rectangles, used of free sites on variant A seed
 | timer | 194/2640 | 123/2640 | 0/330 | 0/7 | none |
 | control | 5355/9152 | 4554/9152 | 72/1144 | 6/22 | none |
 
-## Lock
+## Lock of the four units
 
 Seed 3 closed in both images, so the released units were written again from
 variant A seed 3:
@@ -94,7 +101,7 @@ The diff of `syn/lock/` in commit 0c534dc names only `clocks.sites`,
 12,701 out, one control cell fewer). The packed lock check of both images
 passes on the new lock with no unit released.
 
-## Release run
+## First release run
 
 `make release RELEASE_JOBS=12` ran in a clean clone of the repository on
 this machine (15 cores, 48 GiB), beside other work at first. Each later
@@ -117,7 +124,7 @@ unchanged at 835f87f, and the variant B netlist simulator build of pass 3,
 which `tests/top/run.sh` keys by the content of the netlist and the
 harness. The shipped bitstreams are those of pass 4 and carry its commit.
 
-## Stage times
+### Stage times of the first run
 
 The minutes of each stage in pass 4, as the summary of pass 6 gives them
 (the four-state runs are those of pass 2):
@@ -135,7 +142,7 @@ The minutes of each stage in pass 4, as the summary of pass 6 gives them
 | Netlist smoke test, variant A and B | 66.0 (simulator build 3,485 s) and 10.3 (build reused) |
 | Four-state runs, variant A and B | 4.0 and 3.8 |
 
-## Figures
+### Figures of the first run
 
 Every seed of both images met every clock with no hold violation, passed
 the routed crossing check and matched the lock, and the lock check compared
@@ -199,7 +206,7 @@ The worst latency and load are the largest that the cases printed
 `runs/release_1.1_a.png` and `runs/release_1.1_b.png` are the placements
 of seed 1 of each image on the rectangles.
 
-## What failed or was not run
+### What failed or was not run in the first run
 
 - `cp_change_sync_step_split_b` fails: a slot_sync step inside symbol 2
   makes variant B send a split symbol that the model does not predict
@@ -210,3 +217,61 @@ of seed 1 of each image on the rectangles.
   run's figures. The release 1.1 run wrote its own (`build/release/io_timing_V.json`),
   which were not compared with the document.
 - Nothing was run on a board.
+
+## Front end placed again for the split symbol
+
+A realignment that comes while a symbol enters the front end leaves that
+symbol with samples of both slots. The front end now takes the timer's
+`realign` strobe and sets the symbol's `bank3` to 3, which names no table
+bank, so no combiner sends a frame for it (Specification, Radio timer). The
+front end netlist (commit a102982) keeps its release 1.1 counts: 642 LUTs,
+1,814 flip-flops, 8 EBR and 12 multipliers per side. No other unit netlist
+changed.
+
+The old front end lock no longer fits the new netlist. The packed check with
+no unit released failed on it:
+
+```
+check_lock: FAIL 42 carry links of a/pack do not run to the next carry site: u_frontend_l.round_im_TRELLIS_FF_Q_DI_CCU2C_S1$CCU2_COMB1 on X5/Y29/SLICED.K1 ...
+check_lock: FAIL, 4 kinds of difference between a/pack and the lock
+```
+
+The front end was placed again inside its two rectangles with every other
+shell cell on its lock site, on commit a102982:
+
+```
+python3 syn/image.py pack --variant {a,b} --release frontend
+python3 syn/image.py pnr --variant {a,b} --seed {1..4} --release frontend
+python3 syn/check_lock.py routed build/syn/a/seedN --other build/syn/b/seedN
+```
+
+The eight runs ran side by side, beside top-level simulations, at a load
+average of 3 to 23. Every clock met with no hold violation on all eight, and
+the crossing check and the lock check passed on every seed.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| datapath | 122.88 | 146.09 | 149.81 | 153.35 | 159.03 | 158.08 | 164.47 | 154.32 | 151.91 |
+| solver | 92.16 | 135.32 | 140.90 | 136.13 | 152.30 | 859.85 | 859.85 | 859.85 | 859.85 |
+| control | 61.44 | 106.93 | 106.75 | 106.93 | 106.27 | 106.00 | 106.44 | 103.34 | 107.07 |
+| tx | 125.00 | 140.75 | 136.39 | 137.99 | 138.85 | 138.77 | 136.76 | 138.77 | 137.55 |
+| link L | 122.88 | 158.76 | 157.73 | 158.05 | 158.48 | 159.85 | 159.85 | 159.13 | 158.68 |
+| link R | 122.88 | 146.63 | 143.51 | 150.13 | 146.61 | 150.06 | 146.41 | 146.63 | 145.37 |
+| rx0 | 125.00 | 163.21 | 158.68 | 158.98 | 162.07 | 163.21 | 162.15 | 161.94 | 161.94 |
+| rx1 | 125.00 | 172.71 | 172.50 | 172.71 | 168.66 | 173.55 | 169.35 | 173.55 | 173.55 |
+| nextpnr (s) | | 1,707 | 2,925 | 3,870 | 2,590 | 1,489 | 1,335 | 1,651 | 1,112 |
+| router1 (s) | | 716 | 1,971 | 2,871 | 1,658 | 740 | 578 | 935 | 393 |
+
+The fill of the front end rectangles is unchanged (349 LUTs, 907
+flip-flops, 4 EBR and 6 multipliers per side). Seed 1 closed in both images
+first, so the front end lock was written again from variant A seed 1:
+
+```
+python3 syn/lock_write.py build/syn/a/seed1 --units frontend
+lock_write: frontend       2532 cells written again
+lock_write: 1 units written to /work/main/syn/lock, every other unit and the pin settings unchanged
+```
+
+The diff of `syn/lock/` in commit 86538ec names only `frontend.sites`
+(2,464 lines in, 2,464 out). The packed check of both images passes on the
+new lock with no unit released.
