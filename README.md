@@ -69,23 +69,29 @@ the stages whose inputs changed since they passed.
 
 ## Releases
 
-Release 1.1 is commit 835f87f, and its bitstreams carry USERCODE
-0x835f87f2. It adds extended CP and changes of CP mode in mid-traffic in
-both images, reads VERSION 0x00000101, gates the estimator's reference
-table reads, and packs the commit into each bitstream. Its shell is that of
-release 1.0 with the front end, control, the radio timer and the clock and
-reset unit placed again. `make release` in a clean clone gave every figure
-below (`runs/release_1.1.md`). Its last full pass ran on 835f87f and took
-70 minutes on this 15-core, 48 GiB machine with a job limit of 13, and two
-later passes changed only the release script's rules for a case's figures.
-Later commits change records and documents only.
+Release 1.1 is commit 896f34a. It adds extended CP and changes of CP mode
+in mid-traffic in both images, reads VERSION 0x00000101, gates the
+estimator's reference table reads, sends no frame for a symbol that a
+realignment splits, and packs the commit into each bitstream. Its shell is
+that of release 1.0 with the front end, control, the radio timer and the
+clock and reset unit placed again. `make release` in a clean clone gave
+every figure below (`runs/release_1.1.md`). Its first pass built both
+images on commit 86538ec, and the second pass, on 896f34a, whose RTL,
+constraints and flow are those of 86538ec, reused them and ran every other
+stage again. The bitstreams therefore carry USERCODE 0x86538ec4. The two
+passes took 76 and NETLIST_PASS2_MIN minutes on this 15-core, 48 GiB machine. Later
+commits change records and documents only.
+
+An earlier release 1.1 run on commit 835f87f failed one case,
+`cp_change_sync_step_split_b`, and its bitstreams are not released.
 
 Release 1.0 is commit a18c72c (`runs/release_1.0.md`), normal CP only.
 
 ## Status
 
 Each figure names its run. The release figures come from `make release` in
-a clean clone on commit 835f87f (`runs/release_1.1.md`). The model figures
+a clean clone, whose passes ran on commits 86538ec and 896f34a
+(`runs/release_1.1.md`). The model figures
 come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
 `runs/model_targets.md`). `.ci/run` passed in a clean clone of commit
 6aff6c5.
@@ -96,18 +102,18 @@ come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
 | SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB in normal CP (commit f2314cb) and 0.044 dB in extended CP (commit 5dee5a0, `runs/model_targets.md`) |
 | Compression EVM under 1 % | met, at most 0.347 % in both CP modes (`runs/model_targets.md`) |
 | Unit testbenches against the model | every case of the ten units passes (release run) |
-| Both variants at the pins, bit exact against the model | 106 of 107 top-level cases pass in the release run: 49 in normal CP as in release 1.0, 34 in extended CP, 10 of 11 changes of CP mode, 9 DU message, receive and port 0 fault cases and 4 MDIO and SPI cases; `cp_change_sync_step_split_b` fails (Known issues) |
-| Symbol latency under 400 µs | met. Variant A at most 369.77 µs in normal CP and 346.34 µs in extended CP, and 393.96 µs and 393.50 µs with the done event held to just before each deadline (`late_weights`, `late_weights_ext`, and the same across a mode change in `cp_change_late_weights`); variant B at most 135.58 µs in normal CP, 159.02 µs in extended CP, 159.04 µs across a mode change and 222.88 µs with a framer stalled into a reorder overrun (release run) |
+| Both variants at the pins, bit exact against the model | met: all 110 top-level cases pass in the release run: 49 in normal CP as in release 1.0, 34 in extended CP, 11 changes of CP mode, 3 steps of `slot_sync` that split a symbol, 9 DU message, receive and port 0 fault cases and 4 MDIO and SPI cases |
+| Symbol latency under 400 µs | met. Variant A at most 369.77 µs in normal CP and 346.34 µs in extended CP, and 393.96 µs and 393.50 µs with the done event held to just before each deadline (`late_weights`, `late_weights_ext`, and the same across a mode change in `cp_change_late_weights`); variant B at most 135.58 µs in normal CP, 159.02 µs in extended CP and across a mode change, 163.45 µs across a mode change at a `slot_sync` step, 220.74 µs for the symbol before one that a step splits (`sync_step_split_b_ext`) and 222.88 µs with a framer stalled into a reorder overrun (release run) |
 | Port load under 65 % in every 1 ms | met. Variant A at most 54.72 % in normal CP, 45.60 % in extended CP and 55.92 % across a change to extended CP (`cp_change_to_ext_a`); variant B 63.84 % of each port in normal CP and across mode changes, 54.72 % in extended CP (release run) |
 | Failover within one subframe | met: 787.77 µs (normal CP) and 775.79 µs (extended CP) with port 0 silent, 257.12 µs and 245.13 µs with its link down (`failover_silent`, `failover_link_down` and their extended-CP cases); a move back to port 0 by software and a port 0 lost from power-on pass bit exact (release run) |
-| Every clock met, hold too, on the committed seed and one other | met on all four seeds of both images on the release 1.1 lock: variant A datapath 153.30, 157.26, 156.49 and 152.37 MHz, variant B 159.03, 151.63, 150.94 and 150.33 MHz, no hold violation (release run, `runs/release_1.1.md`) |
+| Every clock met, hold too, on the committed seed and one other | met on all four seeds of both images on the release 1.1 lock: variant A datapath 156.76, 154.46, 152.91 and 157.58 MHz, variant B 157.53, 143.53, 159.69 and 155.42 MHz, no hold violation (release run, `runs/release_1.1.md`) |
 | Routed clock crossings within their bounds | met on every routed seed of both images (`syn/check_crossings.py`, release run) |
-| One shell placement for both images | met: every routed seed of both images matches `syn/lock/` and the other image (release run). The re-placement wrote only the four released units' lock files again (`runs/release_1.1.md`) |
-| Released units inside their rectangles, every other shell cell on its release 1.0 site | met: seeds 1 to 4 of both images with the four units released met every clock with hold and passed the crossing and lock checks (`runs/release_1.1.md`, netlists of commit 1ddbb80) |
+| One shell placement for both images | met: every routed seed of both images matches `syn/lock/` and the other image (release run). The re-placements wrote only the released units' lock files again, the four units' first and the front end's after the split-symbol change (`runs/release_1.1.md`) |
+| Released units inside their rectangles, every other shell cell on its release 1.0 site | met: seeds 1 to 4 of both images with the four units released met every clock with hold and passed the crossing and lock checks (netlists of commit 1ddbb80), and so did seeds 1 to 4 with the front end released again (netlists of commit a102982, `runs/release_1.1.md`) |
 | Both images with one shell netlist, no cell outside the shell units and the variant | met, `syn/check_shell.py a b` and the packed-netlist lock check in CI |
 | Units timed alone a third above their clocks | met for every unit (`runs/ooc_units.md`) |
 | Every external interface with a timing budget | written in Interface timing; RGMII receive open (Known issues) |
-| Line coverage of the RTL by the top-level testbench, 90 % | met: 97.7 % (4,181 of 4,280 lines) over the 107 cases, no unit under 94 % (release run) |
+| Line coverage of the RTL by the top-level testbench, 90 % | met: 97.7 % (4,183 of 4,282 lines) over the 110 cases, no unit under 94 % (release run) |
 | Netlist smoke test | met: the joined netlist of each image in the top-level harness, every frame bit exact with the model in `short_a`, `short_a_ext`, `short_b` and `short_b_ext`, the checks that need probes reported as not run (release run) |
 | Four-state run after each reset (Icarus) | met for both images: no X or Z on an output pin and no unknown valid, enable or state register in 19 windows, 8 of them in extended CP (release run) |
 | Block RAM reads that meet a write | every collided cell listed with the reason its data are unused and the check that shows it; the estimator's reference reads are gated so that none collides (`tests/netlist/README.md`) |
@@ -115,14 +121,6 @@ come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
 
 ## Known issues
 
-- `cp_change_sync_step_split_b` failed in the release 1.1 run (101 checks
-  passed, 191 failed), because variant B sent the symbol that a slot_sync
-  step splits with samples of both slots. The Specification (Radio timer)
-  and Interface (Counters) now say that such a symbol is sent by neither
-  variant, the front end marks it with bank3 3, and the harness expects
-  exactly the symbols of the cut slot whose input ended before the edge.
-  The case and the realignment cases pass with that expectation, but no
-  release run has included them yet.
 - A `slot_sync` edge off the sample grid of the slot before it restarts the
   link readers' path count in the middle of a sample. In a trial step
   452.2 µs into a slot, the symbol then leaving the FFT, whose input was
@@ -157,9 +155,10 @@ come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
   on seed 3 but stopped variant B seed 1, the committed seed, in the static
   placer's block RAM legalisation (33.3 % overlap for 2,600 iterations), so
   it was withdrawn. The re-placement of the released units showed the tail
-  on variant A seed 4 (router1 7,082 s on a loaded machine), and the
+  on variant A seed 4 (router1 7,082 s on a loaded machine), the first
   release 1.1 run on variant B seed 2 (910 s of its 1,592 s of router1 on
-  the last 308 arcs, `runs/release_1.1.md`).
+  the last 308 arcs), and the second on variant B seed 4 (2,310 s of its
+  2,883 s of router1 on the last 231 arcs, `runs/release_1.1.md`).
 - Interface gives no time for the move back to port 0 after a failover;
   for about 36 µs both ports send, and port 0's first frames can reach the
   DU before port 1's last ones (`failover_back`). Interface does not say
@@ -211,8 +210,8 @@ come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
   window of two control cycles; the solver and datapath reset cases take
   their first-cycle timing from measured RTL latencies; the mode-change
   cases change mode once, at scenario slot 2, never inside the 2 µs window
-  where either mode may apply, and the restarted slot of a sync step has no
-  tables; the equalizer-and-framer latency budget is met with 3 cycles to
+  where either mode may apply, and the restarted slot of a sync step in the
+  first half of a slot has no tables; the equalizer-and-framer latency budget is met with 3 cycles to
   spare (1,337 of 1,340).
 - In the variant B unit bench the beam disagreement is forced by the bench
   rather than raised by a tag write racing the check, and the read-out times

@@ -137,8 +137,8 @@ Both runs below were made on commit b408ae3 with the harness lines that
 write the data and the coverage option of the unit testbenches added. Every
 case and every unit testbench passed in both.
 
-In the release 1.1 run (`runs/release_1.1.md`, commit 835f87f) the 107
-cases of the full list covered 97.7 % of the lines, 4,181 of 4,280, and no
+In the release 1.1 run (`runs/release_1.1.md`, commit 896f34a) the 110
+cases of the full list covered 97.7 % of the lines, 4,183 of 4,282, and no
 unit is under 94 %. The MDIO, transceiver SPI, failover-back, malformed
 message and register lines of the table below are now covered by the cases
 that were added for them. The 99 lines still uncovered are in
