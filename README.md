@@ -69,18 +69,18 @@ the stages whose inputs changed since they passed.
 
 ## Releases
 
-Release 1.1 is commit 896f34a. It adds extended CP and changes of CP mode
-in mid-traffic in both images, reads VERSION 0x00000101, gates the
-estimator's reference table reads, sends no frame for a symbol that a
-realignment splits, and packs the commit into each bitstream. Its shell is
-that of release 1.0 with the front end, control, the radio timer and the
-clock and reset unit placed again. `make release` in a clean clone gave
-every figure below (`runs/release_1.1.md`). Its first pass built both
-images on commit 86538ec, and the second pass, on 896f34a, whose RTL,
-constraints and flow are those of 86538ec, reused them and ran every other
-stage again. The bitstreams therefore carry USERCODE 0x86538ec4. The two
-passes took 76 and NETLIST_PASS2_MIN minutes on this 15-core, 48 GiB machine. Later
-commits change records and documents only.
+Release 1.1 is commit 896f34a. It adds extended CP and changes of CP mode in
+mid-traffic in both images, reads VERSION 0x00000101, gates the estimator's
+reference table reads, sends no frame for a symbol that a realignment
+splits, and packs the commit into each bitstream. Its shell is that of
+release 1.0 with the front end, control, the radio timer and the clock and
+reset unit placed again. `make release` in a clean clone gave every figure
+below (`runs/release_1.1.md`). Its first pass built both images on commit
+86538ec, and the second pass, on 896f34a, whose RTL, constraints and flow
+are those of 86538ec, reused them and ran every other stage again. The
+bitstreams therefore carry USERCODE 0x86538ec4. The first pass was stopped
+after 76 minutes, and the second took 69 minutes on this 15-core, 48 GiB
+machine. Later commits change records and documents only.
 
 An earlier release 1.1 run on commit 835f87f failed one case,
 `cp_change_sync_step_split_b`, and its bitstreams are not released.

@@ -203,8 +203,8 @@ check_lock: PASS, the shell of a/seed4 and b/seed4 matches the lock
 The worst latency and load are the largest that the cases printed
 (`worst latency`, `worst load` lines of each case log).
 
-`runs/release_1.1_a.png` and `runs/release_1.1_b.png` are the placements
-of seed 1 of each image on the rectangles.
+The placement pictures of this run were replaced by those of the second
+run.
 
 ### What failed or was not run in the first run
 
@@ -275,3 +275,99 @@ lock_write: 1 units written to /work/main/syn/lock, every other unit and the pin
 The diff of `syn/lock/` in commit 86538ec names only `frontend.sites`
 (2,464 lines in, 2,464 out). The packed check of both images passes on the
 new lock with no unit released.
+
+## Second release run
+
+`make release RELEASE_JOBS=10` ran in a new clean clone of the repository,
+and the second pass was `git pull` and `make release RELEASE_JOBS=12` in the
+same clone.
+
+| Pass | Commit | Wall time | Result |
+|---|---|---|---|
+| 1 | 86538ec | stopped after 76.3 min | both images, seeds 1 to 4 of each, their checks and every case passed (the cases with the earlier harness, in which the cut slot's frames were optional); stopped with the netlist smoke test of variant A and the planted faults still running, to take in the exact expectation for a cut slot and the three realignment cases |
+| 2 | 896f34a | 68.6 min | 150 of 150 stages passed |
+
+Pass 2 reused the synthesis, packing, place and route, timing, I/O timing,
+USERCODE, lock check, shell check and four-state stages of pass 1, whose
+inputs are unchanged at 896f34a, and ran every other stage again. The
+shipped bitstreams are those of pass 1 and carry its commit.
+
+### Stage times of the second run
+
+| Stage | Minutes |
+|---|---|
+| Synthesis, packing with the packed lock check (pass 1) | 1.4 to 2.3, 1.1 |
+| Place and route, variant A seeds 1 to 4 (pass 1) | 33.5, 36.5, 44.0, 41.0 |
+| Place and route, variant B seeds 1 to 4 (pass 1) | 22.1, 21.4, 20.7, 63.9 |
+| Timing summary, I/O timing, USERCODE read-back, lock check (pass 1) | 0.1, 1.3 to 1.4, 0.2 to 0.3, 1.3 |
+| Pins, lint, model tests, unit tests | 0.1, 0.3, 1.8, 5.2 |
+| Planted faults, CI subset | 7.7 |
+| 110 top-level cases with coverage | 0.6 to 7.3 each |
+| Unit testbenches with coverage, coverage report | 0.0 to 1.3 each, 0.0 |
+| Netlist smoke test, variant A and B | 68.6 (simulator build 3,074 s) and 31.2 (simulator build 1,528 s) |
+| Four-state runs, variant A and B (pass 1) | 5.3 and 4.6 |
+
+### Figures of the second run
+
+Every seed of both images met every clock with no hold violation, passed
+the routed crossing check and matched the lock, and the lock check compared
+both images with the lock and with each other on all four seeds.
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 1 | B 2 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| datapath | 122.88 | 156.76 | 154.46 | 152.91 | 157.58 | 157.53 | 143.53 | 159.69 | 155.42 |
+| solver | 92.16 | 141.40 | 135.65 | 137.84 | 142.07 | 859.85 | 859.85 | 859.85 | 859.85 |
+| control | 61.44 | 103.41 | 104.61 | 107.19 | 103.26 | 106.66 | 106.95 | 105.64 | 106.86 |
+| tx | 125.00 | 138.43 | 139.88 | 138.68 | 138.66 | 141.74 | 136.31 | 141.40 | 136.43 |
+| link L | 122.88 | 158.78 | 156.42 | 158.48 | 159.49 | 158.70 | 158.53 | 158.48 | 158.48 |
+| link R | 122.88 | 146.18 | 144.93 | 143.14 | 141.66 | 145.90 | 146.03 | 146.61 | 146.63 |
+| rx0 | 125.00 | 164.58 | 158.48 | 161.86 | 158.68 | 161.50 | 161.79 | 163.21 | 163.00 |
+| rx1 | 125.00 | 172.71 | 165.45 | 165.54 | 161.08 | 173.55 | 173.55 | 173.55 | 173.55 |
+| hold violations | | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| nextpnr (s) | | 1,991 | 2,167 | 2,617 | 2,443 | 1,305 | 1,260 | 1,226 | 3,815 |
+| router1 (s) | | 812 | 1,052 | 1,730 | 1,473 | 481 | 494 | 534 | 2,883 |
+
+Variant B seed 4 spent 2,310 s of its 2,883 s of router1 on its last 231
+arcs, the tail that `runs/seed3_routing.md` traces to the move of the shell
+after placement.
+
+```
+Info:     184000 |    28195     150881 |  152   730 |       231|      92.06     573.10|
+Info:     185000 |    28692     151359 |  497   478 |        14|    1677.67    2250.76|
+Info:     185154 |    28790     151415 |   98    56 |         0|     632.33    2883.10|
+```
+
+```
+release: 150 of 150 stages passed and 0 seeds beside the committed one did not close, in 68.6 min
+```
+
+| Bitstream | USERCODE | SHA-256 |
+|---|---|---|
+| variant A, seed 1 | 0x86538ec4 | d700eafe887406f70e4662fd05e6fa96b19aac4cfd744723f62086f7aee9bd1c |
+| variant B, seed 1 | 0x86538ec4 | d8b206cc52b076d2e19aa66b9304a98f1345c468219eb8bf9ba97d7ecd643480 |
+
+| Check | Result |
+|---|---|
+| Top-level cases | 110 of 110 passed (68 of variant A, 42 of variant B) |
+| Worst latency, variant A | 369.77 µs in normal CP, 346.34 µs in extended CP, 393.96 µs and 393.50 µs with the done event held to just before each deadline, 393.96 µs across a mode change |
+| Worst latency, variant B | 135.58 µs in normal CP, 159.02 µs in extended CP and across a mode change, 163.45 µs across a mode change at a step (`cp_change_sync_step_b`), 220.74 µs and 176.99 µs for the symbol before a split one (`sync_step_split_b_ext`, `sync_step_split_sym0_b`), 222.88 µs in `b_reorder_overrun` |
+| Busiest 1 ms of a port | A 54.72 % (normal), 45.60 % (extended), 55.92 % (`cp_change_to_ext_a`); B 63.84 % (normal and across changes), 54.72 % (extended) |
+| Failover | 787.77 µs and 775.79 µs with port 0 silent, 257.12 µs and 245.13 µs with its link down (normal and extended CP) |
+| Line coverage | 97.7 %, 4,183 of 4,282 lines over 110 cases; fronthaul lowest at 94.6 % |
+| Netlist smoke test | both passed, every frame bit exact: `short_a` 32 checks passed and 5 not run, `short_a_ext` 27 and 5, `short_b` 74 and 4, `short_b_ext` 64 and 4; 170 and 162 collided block RAM reads in A (39 and 31 cells), 54 and 54 in B (22 cells) |
+| Four-state runs | both passed: 19 windows (8 in extended CP), 207 and 195 registers checked, no unknown pin |
+| Planted faults, CI subset | 5 caught, 0 missed |
+| Unit tests, model tests (167), lint, pins, shell check, I/O timing | passed |
+
+`runs/release_1.1_a.png` and `runs/release_1.1_b.png` are the placements
+of seed 1 of each image on the rectangles in this run.
+
+## What failed or was not run
+
+- Pass 1 of the second run was stopped before its netlist smoke test of
+  variant A and its planted faults ended; pass 2 ran both.
+- The place and route times of every run were taken on a shared machine and
+  are not comparable with the release 1.0 record.
+- No case steps `slot_sync` off the sample grid or one datapath cycle off
+  it, which corrupts a symbol in a trial run (README, Known issues).
+- Nothing was run on a board.
