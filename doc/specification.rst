@@ -1010,7 +1010,13 @@ In variant B a symbol has left both ports about 135.6 µs after its last
 sample in normal CP (2.34 µs to the FFT, 76.5 µs of FFT, about 0.6 µs
 through the combiners, the reorder buffer and the framer's input, 10.6 µs to
 assemble the first two frames and 45.6 µs on the wire) and about 159.5 µs in
-extended CP, against the limit of 400 µs.
+extended CP, against the limit of 400 µs. The FFT moves only on valid input
+beats and puts out a beat 8,243 beats after it, so the last 51 beats of a
+symbol wait for the first beats of the symbol after the next. At a
+realignment the front end drops the restarted slot's symbols that overlap the
+split one, so the symbol before the split one waits for the first symbol that
+it accepts. The latest seen in the top-level tests left 220.74 µs after its
+last sample, in extended CP (``sync_step_split_b_ext``, release 1.1 run).
 
 Buffer depths
 ~~~~~~~~~~~~~

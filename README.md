@@ -201,18 +201,22 @@ come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
   protects only units with fewer than seven blocks of a kind.
 - Top-level weaknesses, each described in `tests/top/README.md`: the loss
   cases depend on the cycle at which the monitor declares a loss, and the
-  two losses inside a DMRS symbol (`link_clock_loss`,
-  `link_clock_loss_ext`) stop the clock about 2 ns before the link edge
-  that would write one more word; `reset_tx_ext` must start its reset in a
-  window of about 20 µs in which a beat waits for the framer;
-  `link_clock_wander` moves the fill by one word only; the `taken` outcome
-  of `reset_datapath` has never been seen; `b_beam_disagree` must hit a
-  window of two control cycles; the solver and datapath reset cases take
-  their first-cycle timing from measured RTL latencies; the mode-change
-  cases change mode once, at scenario slot 2, never inside the 2 µs window
-  where either mode may apply, and the restarted slot of a sync step in the
-  first half of a slot has no tables; the equalizer-and-framer latency budget is met with 3 cycles to
-  spare (1,337 of 1,340).
+  two losses inside a DMRS symbol (`link_clock_loss`, `link_clock_loss_ext`)
+  stop the clock about 2 ns before the link edge that would write one more
+  word; `reset_tx_ext` must start its reset in a window of about 20 µs in
+  which a beat waits for the framer; `link_clock_wander` moves the fill by
+  one word only; the `taken` outcome of `reset_datapath` has never been
+  seen; `b_beam_disagree` must hit a window of two control cycles; the
+  solver and datapath reset cases take their first-cycle timing from
+  measured RTL latencies; the mode-change cases change mode once, at
+  scenario slot 2, never inside the 2 µs window where either mode may apply,
+  and the restarted slot of a sync step in the first half of a slot has no
+  tables; the equalizer-and-framer latency budget is met with 3 cycles to
+  spare (1,337 of 1,340); the symbol before one that a step splits waits
+  in the FFT for the first symbol accepted after the split one and leaves
+  up to 220.74 µs after its last sample, later than the Specification's variant B estimate though
+  under 400 µs; the IRQ_STATUS read of `sync_step_split_sym0_b` relies on the FFT's
+  output order.
 - In the variant B unit bench the beam disagreement is forced by the bench
   rather than raised by a tag write racing the check, and the read-out times
   of the reorder are not checked. `syn/fmax.py` judges every clock of a unit

@@ -718,8 +718,9 @@ These cases have the following weaknesses.
   differed from the model, and both sides were lost and rejoined. The
   Specification (Radio timer) now asks the board to step `slot_sync` by
   whole samples, and no case steps off that grid.
-- The symbol before a split one waits in the FFT for the next symbol that
-  enters, so it leaves later than the Specification's latency budget. In
+- The symbol before a split one waits in the FFT for the first symbol that
+  the front end accepts after the split one (Specification, Latency), so it
+  leaves later than the Specification's estimate for variant B. In
   `sync_step_split_sym0_b` symbol 6 of slot 0 left 176.99 µs after its last
   sample, and in `sync_step_split_b_ext` symbol 2 of slot 1 220.74 µs after
   it, both under 400 µs. The generator's own latency figure does not
