@@ -89,12 +89,11 @@ Release 1.0 is commit a18c72c (`runs/release_1.0.md`), normal CP only.
 
 ## Status
 
-Each figure names its run. The release figures come from `make release` in
-a clean clone, whose passes ran on commits 86538ec and 896f34a
-(`runs/release_1.1.md`). The model figures
-come from commit f2314cb (normal CP) and 5dee5a0 (extended CP,
-`runs/model_targets.md`). `.ci/run` passed in a clean clone of commit
-6aff6c5.
+Each figure names its run. The release figures come from `make release` in a
+clean clone, whose passes ran on commits 86538ec and 896f34a
+(`runs/release_1.1.md`). The model figures come from commit f2314cb (normal
+CP) and 5dee5a0 (extended CP, `runs/model_targets.md`). `.ci/run` passed in
+a clean clone of commit 1adbcd0, and later commits change documents only.
 
 | Target | State |
 |---|---|
