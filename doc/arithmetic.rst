@@ -118,6 +118,42 @@ Tables generated from the formula above are committed as hexadecimal files
 together with their generator, and both the model and the RTL read them, so
 rounding of the floating-point functions cannot differ between the two.
 
+Power meter
+-----------
+
+Each front end measures its four paths on the same useful samples x[n],
+before the rotation and the path gain. For each symbol and path, the meter
+forms the exact sum::
+
+    E = sum over n = 0 ... 2047 of (re(x[n])**2 + im(x[n])**2)
+
+E is at most 2\ :sup:`42` (every part −32,768), so it needs 43 bits. E is the
+symbol's mean power m = E / 2048 with 11 fraction bits, so the mean's
+integer part is E >> 11, and the mean of a full-scale symbol is 2\ :sup:`31`.
+
+The filter state S of a path is an unsigned 50-bit value with 18 fraction
+bits, the mean's 11 and 7 more. With k the filter shift (0 to 7), a measured
+symbol updates it::
+
+    M = E << 7
+    S = M                              (first measured symbol after a reset or a clear)
+    S = S + floor((M - S) / 2**k)      (every later measured symbol)
+
+The division is an arithmetic right shift of the 51-bit signed difference,
+so it rounds toward minus infinity. With k = 0 the state takes each symbol's
+mean, and S never exceeds 2\ :sup:`49`. The 7 extra fraction bits keep a small
+step visible at k = 7, because (M − S) >> k then still moves S by
+(M − S)/128 of an LSB of the mean. A state at the mean's integer step would
+not follow a 2 dB rise at −70 dBFS at k = 7, since (340 − 214) >> 7 is 0.
+
+The reading of a path is the state's integer part, S >> 18, a 32-bit
+unsigned value at most 2\ :sup:`31`.
+
+A sample overloads when ``|re(x[n])| >= T`` or ``|im(x[n])| >= T``, where T is
+the 16-bit unsigned threshold and the magnitude of −32,768 is 32,768. Each
+path counts the overloaded samples of its measured symbols into a 32-bit
+count that stops at 2\ :sup:`32` − 1.
+
 FFT
 ---
 

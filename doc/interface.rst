@@ -764,7 +764,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      -
      - 7:0
      - minor
-     - 3
+     - 4
      - RO
      - Minor version.
    * - 0x008
@@ -1213,6 +1213,76 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - 0
      - RO
      - Event counters, see Counters.
+   * - 0x280
+     - METER_CTRL
+     - 0
+     - snapshot
+     - 0
+     - W
+     - Write 1 to request a snapshot of the path power readings and overload counts, see Path power and overload.
+   * -
+     -
+     - 1
+     - clear
+     - 0
+     - W
+     - Write 1 to set every path's filter to 0 at the same symbol end, so that the next measured symbol loads it.
+   * - 0x284
+     - METER_STATUS
+     - 31
+     - pending
+     - 0
+     - RO
+     - 1 from a write of METER_CTRL until the snapshot that answers it is complete on both sides.
+   * -
+     -
+     - 15:0
+     - number
+     - 0
+     - RO
+     - Raised by one, modulo 65,536, when both sides have carried out a request.
+   * - 0x288
+     - METER_FILTER
+     - 2:0
+     - shift
+     - 4
+     - RW
+     - Filter shift k, 0 to 7. The filter takes 2\ :sup:`−k` of each measured symbol's change, and 0 takes every symbol as it is.
+   * - 0x28C
+     - METER_THRESHOLD
+     - 15:0
+     - level
+     - 0x7FFF
+     - RW
+     - A sample overloads when the magnitude of its I or Q reaches this value, so −32,768 and ±32,767 count at reset. 0 counts every sample.
+   * - 0x290
+     - METER_SYMBOLS_L
+     - 31:0
+     - count
+     - 0
+     - RO
+     - Symbols that side L measured between the last two snapshots, stopping at 2\ :sup:`32` − 1.
+   * - 0x294
+     - METER_SYMBOLS_R
+     - 31:0
+     - count
+     - 0
+     - RO
+     - The same for side R.
+   * - 0x2A0 + 4·g
+     - PATH_POWER[g]
+     - 31:0
+     - power
+     - 0
+     - RO
+     - Filtered mean I² + Q² of global path g = 0 … 7 at the last snapshot, in code², 2\ :sup:`31` at full scale.
+   * - 0x2C0 + 4·g
+     - PATH_OVERLOAD[g]
+     - 31:0
+     - count
+     - 0
+     - RO
+     - Overloaded samples of path g between the last two snapshots, stopping at 2\ :sup:`32` − 1.
 
 A setting that another clock domain uses takes effect at a boundary of that
 domain's work, never part way through it. The boundary is the first one that
@@ -1239,6 +1309,10 @@ still uses the old value. Between the two, either value can apply.
    * - TIMER_LOAD
      - immediately; it is taken by the timer at its first ``slot_sync`` edge
        after a datapath reset and at every realignment
+   * - METER_FILTER
+     - the end of a symbol, before its filter update
+   * - METER_THRESHOLD
+     - the start of a symbol
 
 Link states
 ~~~~~~~~~~~
@@ -1609,6 +1683,72 @@ sets an IRQ_STATUS bit, and neither does COUNTER[28].
 COUNTER[17], COUNTER[18] and COUNTER[28] are held in the variant and are
 read through its status read-back (Internal streams and the variant
 boundary, Variant boundary).
+
+Path power and overload
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each front end measures the power and the overload of its four paths on
+every symbol that its side receives whole (Specification, Path power and
+overload). You read them as one set:
+
+1. Write METER_CTRL with snapshot 1.
+2. Read METER_STATUS until pending is 0. The number is then one or more
+   above the value before your write.
+3. Read PATH_POWER[0] to [7], PATH_OVERLOAD[0] to [7], METER_SYMBOLS_L and
+   METER_SYMBOLS_R, in any order and with any number of transfers.
+
+A snapshot is taken only on a request, so the eighteen words stay as they
+are from the rise of the number until your next request, and every word of
+one snapshot comes from the end of the same symbol. PATH_POWER[g] is the
+path's filtered mean I² + Q² at that symbol end, and you convert it to dBFS
+as 10·log10(PATH_POWER[g] / 2\ :sup:`31`). PATH_OVERLOAD[g] and the two
+symbol counts cover the measured symbols since the snapshot before, so a
+side that was lost throughout reads a symbol count of 0 and keeps its
+readings. The counts do not wrap, and you must take a snapshot at least
+every 149 s if a path can overload on every sample. A write of METER_CTRL
+with clear 1 restarts every filter at that symbol end, after the copy, so
+the next measured symbol's mean is its first reading. Use it after you
+change a path's hardware, to avoid waiting 2\ :sup:`k` symbols for the old
+level to decay.
+
+A request, snapshot or clear, reaches the front ends through a handshake
+crossing. It is carried out at the first symbol end that comes at least 2 µs
+after the write, and a symbol end less than 2 µs after the write can take it
+or leave it to the next symbol. Requests combine as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request meets
+     - Outcome
+   * - a symbol end
+     - carried out at that symbol end or the next one, whole, on both sides
+       at the same symbol
+   * - a request that control has not yet sent
+     - the two become one request with the bits of both, and the number
+       rises once
+   * - a request that is on its way to the front ends or being carried out
+     - carried out after it, at a later symbol end, and the number rises
+       for each
+   * - a datapath reset
+     - control sends the request again once the datapath has left reset, so
+       it is carried out at the first symbol end after the reset, with every
+       reading and count starting from 0
+   * - the datapath timer stopped
+     - held until the timer runs and a symbol ends, with pending 1
+
+While the datapath is in reset, pending stays 1 for a request and the
+number keeps its value. A reset of control clears both. A datapath reset
+clears every filter, count and snapshot register, so a snapshot taken
+before any measured symbol reads 0 in every word.
+
+Reads of the eighteen words go through a bank crossing in the datapath
+domain and follow the rule of the counters (Counters, Domain resets). A read
+while the datapath is in reset returns 0 at once. A read that finds the
+snapshot registers being copied returns the word from before or after the
+copy, never a mix, so a set read before the number rises can mix words of
+two snapshots. METER_CTRL, METER_STATUS, METER_FILTER and METER_THRESHOLD
+are held in control and are read like any other register.
 
 Interrupts
 ~~~~~~~~~~

@@ -506,6 +506,69 @@ as the combined port stream. The combiner checks the tag of its allocation
 map and weights when the first beat of symbol 0 of the slot arrives, as
 described next, and keeps the result for the whole slot.
 
+Path power and overload
+-----------------------
+
+Each front end measures the received power and the overload of its four
+paths, so that the board controller can see a failed LNA, a broken feeder or
+a saturating blocker on one path, which the DU cannot see in the combined
+ports. The meter takes the useful samples that the front end receives,
+before the rotation and the path gain, so a change of PATH_GAIN never
+changes a reading. Its arithmetic is given in Datapath arithmetic (Power
+meter). The meter is the same in both variants and both CP modes, because
+every symbol has 2,048 useful samples.
+
+A symbol is measured when its side was joined for every one of its samples
+and no realignment cut it short, which are the symbols whose tag holds
+neither the lost bit of the side nor ``bank3`` 3 at its last sample
+(Realignment, Link monitor). A measured symbol updates the filter and the
+overload count of each of its four paths and adds one to the side's symbol
+count. Any other symbol changes none of them. Note that a symbol of a side
+that joins in mid-slot is measured from its first whole symbol on.
+
+The reading is the filter state's integer part in units of one code
+squared, so full scale (a mean I² + Q² of 2\ :sup:`31`) reads 2,147,483,648
+and a path at −70 dBFS reads about 214. The truncation moves a reading at
+−70 dBFS by at most one part in 214, which is 0.02 dB, and the reading never
+overflows. With filter shift k, the reading follows a step of the input with
+the time constant of 2\ :sup:`k` symbols (9.1 ms at k = 7 in normal CP), and
+after 8·2\ :sup:`k` symbols it is within 0.1 dB of the double-precision
+filter at every level from full scale down to −70 dBFS. The model checks
+both bars (Model SINR and compression EVM, the power meter bars).
+
+The overload count of a path runs from one snapshot to the next and stops at
+2\ :sup:`32` − 1. A path that overloads on every sample counts 2,048
+samples per symbol, 28,672,000 a second in normal CP and 24,576,000 a second
+in extended CP, so it saturates after 149.8 s. You must take a snapshot at
+least every 149 s for the counts to be exact. The symbol counts saturate
+after more than three days.
+
+Snapshots
+~~~~~~~~~
+
+The eighteen words of both sides are read as one set, taken at one symbol
+boundary. A write of METER_CTRL requests a snapshot, a clear, or both
+(Interface, Registers). Control sends the request to both front ends through
+a handshake crossing, and each front end carries it out at the end of the
+next symbol that it receives, whether that symbol is measured or not. It
+first updates the filters and counts with that symbol, then copies its four
+readings, its four overload counts and its symbol count into the snapshot
+registers, then starts the overload counts and the symbol count again from 0,
+and last, for a clear, sets its four filter states to 0, so that the next
+measured symbol loads them. Both front ends receive the request in the same
+cycle and take their symbol starts from the timer, so both sides copy at the
+same symbol. When both have copied, control raises the snapshot number.
+
+Control reads the snapshot registers through a bank crossing of its own,
+like the counter banks (Interface, Counters). The index crosses to the
+datapath domain and is registered before it leaves control's rectangle and
+again in each front end, which registers the selected word, and control
+registers it again before the reply crossing, because the wires run from
+the outer strips to the bottom band. The bank follows the owed-copy rule of
+every bank, so a read while the datapath is in reset or without its clock
+returns 0. A datapath reset clears the filters, the counts and the snapshot
+registers.
+
 Per-slot tables
 ---------------
 

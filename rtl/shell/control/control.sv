@@ -114,6 +114,15 @@ module control
   output logic [4:0]        timer_load_slot,
   output logic              active_port,
   output logic              settings_up,
+  output logic [2:0]        meter_shift,
+  output logic [15:0]       meter_threshold,
+
+  // Power meter requests and snapshot words of both front ends, index 0 is side L
+  output logic              meter_snapshot,
+  output logic              meter_clear,
+  output logic [3:0]        meter_select,
+  input  logic [1:0]        meter_copied,
+  input  logic [1:0][31:0]  meter_word,
 
   // Transmit domain
   input  logic              tx_clk,
@@ -148,6 +157,8 @@ module control
   logic [4:0]        load_slot;
   logic              cp_extended;
   logic [2:0]        smoothing;
+  logic [2:0]        filter_shift;
+  logic [15:0]       overload_level;
   logic [7:0][15:0]  gain;
   logic [1:0][9:0]   offset;
   logic [1:0]        trx_reset;
@@ -358,11 +369,11 @@ module control
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0]  rx_frame_event, rx_error_event;
-  logic [6:0]  bank_request;
+  logic [7:0]  bank_request;
   logic [4:0]  bank_index;
-  logic [6:0]  bank_done;
-  logic [6:0][31:0] bank_value;
-  logic [6:0]  bank_up;
+  logic [7:0]  bank_done;
+  logic [7:0][31:0] bank_value;
+  logic [7:0]  bank_up;
 
   assign dp_events = {side_frame_error, frame_fifo_drop, tables_missing, realignment,
                       side_joined[1], side_lost[1], side_joined[0], side_lost[0]};
@@ -410,6 +421,19 @@ module control
     assign bank_value[5 + s] = {eye_value[s][15], 7'd0, eye_value[s][14:7], 9'd0, eye_value[s][6:0]};
     assign bank_up[5 + s]    = eye_up[s];
   end
+
+  // Read the power meter's snapshot words as bank 7, index {side, word}
+  logic        meter_pending;
+  logic [15:0] meter_number;
+
+  control_meter_bank meter_bank (
+    .ctl_clk(clk), .ctl_rst(rst),
+    .command_write(write_request && write_addr == 14'h0A0), .command(write_data[1:0]),
+    .pending(meter_pending), .number(meter_number),
+    .copy_request(bank_request[7]), .copy_index(bank_index), .copy_done(bank_done[7]),
+    .copy_value(bank_value[7]), .up(bank_up[7]),
+    .clk(dp_clk), .rst(dp_rst), .meter_snapshot, .meter_clear, .meter_select, .meter_copied,
+    .meter_word);
 
   // Carry each port's in-band status, which reads 0 while its domain is in reset
   logic [1:0][3:0] rx_status;
@@ -522,6 +546,8 @@ module control
       load_slot       <= '0;
       cp_extended     <= 1'b0;
       smoothing       <= 3'd3;
+      filter_shift    <= 3'd4;
+      overload_level  <= 16'h7FFF;
       config_write    <= 1'b0;
       mdio_command    <= '0;
       irq_enable      <= '0;
@@ -554,6 +580,8 @@ module control
             end
           14'h054: if (!mdio_busy) mdio_command <= write_data;
           14'h059: irq_enable <= write_data[15:0];
+          14'h0A2: filter_shift   <= write_data[2:0];
+          14'h0A3: overload_level <= write_data[15:0];
           default: ;
         endcase
       end
@@ -725,7 +753,10 @@ module control
   logic [2:0]  waiting_bank;
   logic [5:0]  waiting_time;
   logic [3:0]  owed;
+  logic        meter_owed;
   logic        read_owed;
+  logic        meter_read;
+  logic [4:0]  meter_slot;
   logic        build_read;
   logic [31:0] build_word;
 
@@ -740,13 +771,22 @@ module control
   // Find LINK_L_EYE at 0x180 and LINK_R_EYE at 0x1C0, nine lanes each
   assign eye_read = read_addr[13:5] == 9'h003 && read_addr[3:0] <= 4'd8;
 
+  // Find METER_SYMBOLS_x at 0x290, PATH_POWER at 0x2A0 and PATH_OVERLOAD at
+  // 0x2C0, each as {side, word} of the front ends' snapshot
+  assign meter_read = read_addr == 14'h0A4 || read_addr == 14'h0A5
+                      || read_addr >= 14'h0A8 && read_addr <= 14'h0B7;
+
+  always_comb
+    if (read_addr[13:3] == 11'h014) meter_slot = {read_addr[0], 4'd8};
+    else                            meter_slot = {read_addr[2], 1'b0, read_addr[4], read_addr[1:0]};
+
   // Pick the bank and place of a read that waits for another domain
-  assign bank_read = counter_read && !counter_variant || eye_read;
-  assign read_bank = eye_read ? 3'd5 + {2'd0, read_addr[4]} : counter_bank;
-  assign read_slot = eye_read ? {1'b0, read_addr[3:0]} : counter_slot;
+  assign bank_read = counter_read && !counter_variant || eye_read || meter_read;
+  assign read_bank = meter_read ? 3'd7 : eye_read ? 3'd5 + {2'd0, read_addr[4]} : counter_bank;
+  assign read_slot = meter_read ? meter_slot : eye_read ? {1'b0, read_addr[3:0]} : counter_slot;
 
   // Answer a bank that still owes a late copy with 0, and send it nothing
-  assign read_owed = !read_bank[2] && owed[read_bank[1:0]];
+  assign read_owed = !read_bank[2] && owed[read_bank[1:0]] || read_bank == 3'd7 && meter_owed;
 
   // Map a counter number to its domain and place there
   always_comb begin
@@ -797,7 +837,7 @@ module control
     register_value = '0;
     case (read_addr)
       14'h000: register_value = {16'h554C, 8'd0, variant_b ? 8'h0B : 8'h0A};
-      14'h001: register_value = 32'h00000103;
+      14'h001: register_value = 32'h00000104;
       14'h002: register_value = scratch;
       14'h004: register_value = {25'd0, soft_reset_bits};
       14'h005: register_value = {22'd0, lock_sync[1][1], lock_sync[1][0], 1'b0, in_reset_sync[1]};
@@ -805,6 +845,9 @@ module control
       14'h009: register_value = {now_running, 5'd0, now_frame, 11'd0, now_slot};
       14'h00A: register_value = {31'd0, cp_extended};
       14'h00C: register_value = {29'd0, smoothing};
+      14'h0A1: register_value = {meter_pending, 15'd0, meter_number};
+      14'h0A2: register_value = {29'd0, filter_shift};
+      14'h0A3: register_value = {16'd0, overload_level};
       14'h050: register_value = {25'd0, failover_cause, 3'd0, active};
       14'h054: register_value = mdio_command;
       14'h055: register_value = {mdio_busy, 15'd0, mdio_read_data};
@@ -833,6 +876,7 @@ module control
       waiting_bank    <= '0;
       waiting_time    <= '0;
       owed            <= '0;
+      meter_owed      <= 1'b0;
       build_read      <= 1'b0;
       variant_waiting <= 1'b0;
       polling         <= 1'b0;
@@ -853,6 +897,7 @@ module control
       // either side of its crossing drops the request, so it clears the mark.
       for (int b = 0; b < 4; b++)
         if (bank_done[b] || !bank_up[b]) owed[b] <= 1'b0;
+      if (bank_done[7] || !bank_up[7]) meter_owed <= 1'b0;
 
       if (build_read) begin
         read_done <= 1'b1;
@@ -881,6 +926,8 @@ module control
           read_data <= bank_done[waiting_bank] ? bank_value[waiting_bank] : 32'd0;
           if (!bank_done[waiting_bank] && bank_up[waiting_bank] && !waiting_bank[2])
             owed[waiting_bank[1:0]] <= 1'b1;
+          if (!bank_done[waiting_bank] && bank_up[waiting_bank] && waiting_bank == 3'd7)
+            meter_owed <= 1'b1;
         end
       end else if (read_request) begin
         if (read_addr == 14'h003) begin
@@ -922,14 +969,15 @@ module control
 
   assign datapath_changed = write_request || slot_edge || failover_event;
 
-  control_setting_sync #(.WIDTH(165), .RESET({{8{16'h4000}}, {2{10'd64}}, 1'b0, 10'd0, 5'd0, 1'b0}))
+  control_setting_sync #(.WIDTH(184),
+                         .RESET({3'd4, 16'h7FFF, {8{16'h4000}}, {2{10'd64}}, 1'b0, 10'd0, 5'd0, 1'b0}))
     datapath_settings (
       .src_clk(clk), .src_rst(rst),
-      .src_data({gain, offset, cp_extended, load_frame, load_slot, active}),
+      .src_data({filter_shift, overload_level, gain, offset, cp_extended, load_frame, load_slot, active}),
       .src_changed(datapath_changed),
       .dst_clk(dp_clk), .dst_rst(dp_rst),
-      .dst_data({path_gain, link_offset, ext_cp_mode, timer_load_frame, timer_load_slot,
-                 active_port}),
+      .dst_data({meter_shift, meter_threshold, path_gain, link_offset, ext_cp_mode, timer_load_frame,
+                 timer_load_slot, active_port}),
       .dst_update(setting_update[0]), .dst_up(setting_up[0]));
 
   assign settings_up = setting_up[0];

@@ -26,7 +26,17 @@ module frontend
   // Per-path gain, 16384 is unity
   input  logic [3:0][15:0]        gain,
 
-  output path_stream_t            out
+  output path_stream_t            out,
+
+  // Power meter, with side selecting the lost bit of the tag (0 for L)
+  input  logic                    side,
+  input  logic [2:0]              meter_shift,
+  input  logic [15:0]             meter_threshold,
+  input  logic                    meter_snapshot,
+  input  logic                    meter_clear,
+  output logic                    meter_copied,
+  input  logic [3:0]              meter_select,
+  output logic [31:0]             meter_word
 );
 
   localparam int BEATS = 4 * NFFT;
@@ -302,5 +312,33 @@ module frontend
   end
 
   assign out = {out_valid, out_path, out_index, out_data, out_tag};
+
+  // Register the meter's settings and requests at this end of their long
+  // wires from control
+  logic [2:0]  shift_q;
+  logic [15:0] threshold_q;
+  logic        snapshot_q, clear_q;
+  logic [3:0]  select_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      shift_q     <= 3'd4;
+      threshold_q <= 16'h7FFF;
+      snapshot_q  <= 1'b0;
+      clear_q     <= 1'b0;
+      select_q    <= '0;
+    end else begin
+      shift_q     <= meter_shift;
+      threshold_q <= meter_threshold;
+      snapshot_q  <= meter_snapshot;
+      clear_q     <= meter_clear;
+      select_q    <= meter_select;
+    end
+
+  frontend_meter meter (
+    .clk, .rst, .valid(in_valid), .beat, .path(in_path_q), .sample_i(in_i_q), .sample_q(in_q_q),
+    .lost(side ? in_tag.lost_r : in_tag.lost_l), .bank3(in_tag.bank3),
+    .shift(shift_q), .threshold(threshold_q), .snapshot(snapshot_q), .clear(clear_q),
+    .copied(meter_copied), .select(select_q), .word(meter_word));
 
 endmodule
