@@ -485,7 +485,8 @@ must add a row or a path here for every new crossing.
      - ``*.tag_crossing``
    * - control
      - datapath
-     - path gains, link offsets, CP mode, timer load values, failover port
+     - path gains, link offsets, CP mode, timer load values, failover port,
+       meter filter shift and overload threshold
      - handshake, quasi-static word
      - previous value kept by control, sent again after the reset
      - 8.14 ns
@@ -532,6 +533,34 @@ must add a row or a path here for every new crossing.
      - read returns 0
      - 16.28 ns
      - ``*_counters.reply_crossing``, ``*.status.reply_crossing``
+   * - control
+     - datapath
+     - power meter snapshot and clear requests
+     - handshake, quasi-static word
+     - request kept by control, sent again after the reset
+     - 8.14 ns
+     - ``*.meter_bank.command_crossing``
+   * - datapath
+     - control
+     - power meter request carried out by both front ends
+     - handshake, quasi-static word
+     - answer dropped, the request sent again
+     - 16.28 ns
+     - ``*.meter_bank.done_crossing``
+   * - control
+     - datapath
+     - power meter snapshot word read requests
+     - handshake per read, quasi-static address
+     - read returns 0
+     - 8.14 ns
+     - ``*.meter_bank.request_crossing``
+   * - datapath
+     - control
+     - power meter snapshot words
+     - handshake per read, quasi-static copy
+     - read returns 0
+     - 16.28 ns
+     - ``*.meter_bank.reply_crossing``
    * - datapath, tx, rx0, rx1
      - control
      - interrupt events and good-frame events
