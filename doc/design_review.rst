@@ -12,8 +12,9 @@ Rows 34 to 46 are contradictions and gaps in the documents, and rows 47 and
 a review of the plan for locking the shell and for the release, and row 54
 was found by the first placement of the final shell. Rows 60 to 63 come from
 a review of the plan for realignment at any phase, link health and placement
-against the locked shell, and rows 64 to 68 from a review of the plan for a
-golden image in the flash and for image identity. A test marked as planned does not exist yet
+against the locked shell, rows 64 to 68 from a review of the plan for a
+golden image in the flash and for image identity, and rows 69 to 71 from a
+review of the plan for the per-path power meter. A test marked as planned does not exist yet
 and is listed under the name it will have. Top-level tests run with
 ``tests/top/run.sh``, unit tests with ``tests/unit/<unit>/run.sh``. Model tests are named by file and
 function under ``tests/model``.
@@ -988,3 +989,44 @@ function under ``tests/model``.
        patch and a wrong golden bit (``tests/flash/run.py``). Top-level
        tests ``short_a`` and ``short_b`` read BUILD. The Hand-off's
        cut-short write step judges the boot by BUILD.
+   * - 69
+     - A path at −70 dBFS (symbol mean 214.7) rises by 2 dB to 340 with
+       k = 7 and the filter state at the mean's integer step. (340 − 214) >> 7
+       is 0, so the reading never moves, and with noise it is still 1.5 dB
+       low after 10,000 symbols. The only accuracy bar was at k = 0, where a
+       bit-exact model cannot fail.
+     - medium
+     - The filter state keeps the mean's 11 fraction bits and 7 more, 18 in
+       all, which covers k more for every k (Datapath arithmetic, Power
+       meter). The model has a bar at k = 7 for a steady input at −70 dBFS
+       and for a 2 dB step from it, within 0.1 dB of the double-precision
+       filter after 8·2\ :sup:`k` symbols.
+     - The power bars of ``python3 -m ulc.report`` and their model test,
+       seen to fail on a state with no extra fraction bits
+       (``runs/model_targets.md``). The meter's unit test, with a planted
+       fault that drops the extra bits.
+   * - 70
+     - A path that reaches the overload threshold on every sample counts
+       28.7 million samples a second, so a 32-bit count that wraps does so
+       in about 150 s, and a controller that reads every 15 minutes cannot
+       tell no wrap from six.
+     - low
+     - The overload count runs from one snapshot to the next and saturates
+       at 2\ :sup:`32` − 1. Interface (Path power and overload) gives the
+       longest interval between snapshots without saturation, 149 s.
+     - Top-level test ``meter_clipping_a``, with every count checked against
+       the model. The meter's unit test, with a saturating count and a
+       planted fault that lets it wrap.
+   * - 71
+     - The right front end's rectangle holds 6 EBR, 4 of them for the
+       rotation table, and its 15 % spare leaves one more. Square tables
+       need at least two dual-port EBR per side, or about 56 for a direct
+       table, and both front ends share one netlist, so the floorplan script
+       would stop the run.
+     - low
+     - The squares are pipelined LUT squarers, with no block RAM and no
+       multiplier. The meter's state, counts and snapshot words are held in
+       distributed RAM.
+     - The front end's fill table in the release record, within the
+       floorplan script's spare. The squarer checked against every
+       magnitude from 0 to 32,768.

@@ -22,6 +22,8 @@ TIMER_LOAD, TIMER_STATUS, CP_MODE, SMOOTHING, PATH_GAIN = 0x020, 0x024, 0x028, 0
 LINK_L, LINK_R, PORT0, PORT1 = 0x080, 0x0A0, 0x100, 0x120
 FAILOVER_STATUS, FAILOVER_CTRL, MDIO_CMD, MDIO_STATUS = 0x140, 0x144, 0x150, 0x154
 IRQ_STATUS, IRQ_ENABLE, LINK_EYE, COUNTER = 0x160, 0x164, 0x180, 0x200
+METER_CTRL, METER_STATUS, METER_FILTER, METER_THRESHOLD = 0x280, 0x284, 0x288, 0x28C
+METER_SYMBOLS, PATH_POWER, PATH_OVERLOAD = 0x290, 0x2A0, 0x2C0
 
 # Counter numbers of the control domain, as the model names them
 CONTROL_COUNTERS = ['accepted', 'early', 'late', 'duplicate', 'malformed', 'dropped_fragments',
@@ -53,7 +55,7 @@ def log(message):
 
 
 def reset_values():
-    values = {ID: 0x554C000A, VERSION: 0x103, BUILD: BUILD_WORD, SOFT_RESET: 0x4, SMOOTHING: 3}
+    values = {ID: 0x554C000A, VERSION: 0x104, BUILD: BUILD_WORD, SOFT_RESET: 0x4, SMOOTHING: 3}
     for g in range(8):
         values[PATH_GAIN + 4 * g] = 0x4000
     for base in (LINK_L, LINK_R):
@@ -387,7 +389,7 @@ def build(seed):
 
     # Read-only, unused and ignored
     plan.write(field_rules, ID, 0xFFFF_FFFF, 0xFFFF_FFFF)
-    plan.read(field_rules, ID, [0x554C000A, 0x103])
+    plan.read(field_rules, ID, [0x554C000A, 0x104])
     plan.write(field_rules, SMOOTHING, 0)
     plan.read(field_rules, SMOOTHING, [5])
     plan.cmd('config', field_rules, 5)
@@ -929,6 +931,7 @@ def build(seed):
     plan.cmd('close', poll_irq)
     late_copies(b)
     closing_reads(b)
+    meter_reads(b)
     plan.lines.append('end')
     return plan
 
@@ -987,6 +990,63 @@ def late_copies(b):
         counter(owed_reset, n)
     plan.cmd('variant', owed_reset, 0)
     plan.cmd('close', owed_reset)
+
+
+def meter_word(side, select):
+    # The testbench's front end stand-ins answer a select with {0x5A0, side, select}
+    return 0x5A00_0000 | (side << 16) | select
+
+
+def meter_reads(b):
+    plan = b.plan
+    meter = plan.case('power meter settings, requests and snapshot words of both sides')
+    log('power meter case')
+
+    # Settings and their unused bits
+    plan.write(meter, SOFT_RESET, 0)
+    plan.cmd('wait', meter, 15000)
+    plan.read(meter, METER_CTRL, [0, 0, 4, 0x7FFF])
+    plan.write(meter, METER_FILTER, 0xFFFF_FFFF, 0xFFFF_0012)
+    plan.read(meter, METER_FILTER, [7, 0x0012])
+    plan.write(meter, METER_FILTER, 4, 0x7FFF)
+
+    # A snapshot raises the number once both sides have copied
+    plan.write(meter, METER_CTRL, 1)
+    plan.cmd('wait', meter, 15000)
+    plan.read(meter, METER_STATUS, [1])
+
+    # Every word goes to its side and place
+    plan.read(meter, METER_SYMBOLS, [meter_word(0, 8), meter_word(1, 8), 0, 0])
+    plan.read(meter, PATH_POWER, [meter_word(g >> 2, g & 3) for g in range(8)]
+              + [meter_word(g >> 2, 4 + (g & 3)) for g in range(8)] + [0])
+
+    # A clear alone is a request too
+    plan.write(meter, METER_CTRL, 2)
+    plan.cmd('wait', meter, 15000)
+    plan.read(meter, METER_STATUS, [2])
+
+    # In a datapath reset the words read 0 at once and a request waits
+    plan.write(meter, SOFT_RESET, 1 << 2)
+    plan.cmd('wait', meter, 2000)
+    plan.read(meter, PATH_POWER + 4, [0])
+    plan.cmd('answer', meter, PATH_POWER + 4, *AT_ONCE, 0)
+    plan.write(meter, METER_CTRL, 1)
+    plan.cmd('wait', meter, 15000)
+    plan.read(meter, METER_STATUS, [(1 << 31) | 2])
+    plan.write(meter, SOFT_RESET, 0)
+    plan.cmd('wait', meter, 15000)
+    plan.read(meter, METER_STATUS, [3])
+    plan.read(meter, PATH_OVERLOAD + 28, [meter_word(1, 7)])
+
+    # A datapath reset that meets a request on its way makes control send it again
+    plan.write(meter, METER_CTRL, 1)
+    plan.write(meter, SOFT_RESET, 1 << 2)
+    plan.cmd('wait', meter, 15000)
+    plan.read(meter, METER_STATUS, [(1 << 31) | 3])
+    plan.write(meter, SOFT_RESET, 0)
+    plan.cmd('wait', meter, 15000)
+    plan.read(meter, METER_STATUS, [4])
+    plan.cmd('close', meter)
 
 
 # Testbench clocks and the SCK edge that fetches a read's word, in ns from CS_N falling

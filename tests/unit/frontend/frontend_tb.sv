@@ -58,11 +58,15 @@ module frontend_tb;
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) dut_l (
     .clk, .rst, .in_i(in_i[0]), .in_q(in_q[0]), .in_path, .symbol_start(start_in), .realign, .tag(tag_in),
-    .gain(gain[0]), .out(out_l));
+    .gain(gain[0]), .out(out_l), .side(1'b0), .meter_shift(3'd4),
+    .meter_threshold(16'h7FFF), .meter_snapshot(1'b0), .meter_clear(1'b0), .meter_copied(),
+    .meter_select(4'd0), .meter_word());
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) dut_r (
     .clk, .rst, .in_i(in_i[1]), .in_q(in_q[1]), .in_path, .symbol_start(start_in), .realign, .tag(tag_in),
-    .gain(gain[1]), .out(out_r));
+    .gain(gain[1]), .out(out_r), .side(1'b1), .meter_shift(3'd4),
+    .meter_threshold(16'h7FFF), .meter_snapshot(1'b0), .meter_clear(1'b0), .meter_copied(),
+    .meter_select(4'd0), .meter_word());
 
   // Vectors
   string dir;

@@ -28,6 +28,8 @@ sources=(
   "$rtl/common/ulc_pkg.sv"
   "$rtl/sim/ecp5_mult.sv"
   "$rtl/common/registered_multiplier.sv"
+  "$rtl/shell/frontend/frontend_square.sv"
+  "$rtl/shell/frontend/frontend_meter.sv"
   "$rtl/shell/frontend/frontend.sv"
   "$rtl/shell/timer/radio_timer.sv"
   "$root/tests/unit/frontend/frontend_tb.sv"
