@@ -33,6 +33,14 @@ DEFAULTS = {
     'unit_mac': '02:00:00:00:00:10',
     'ethertype': ETHERTYPE,
     'settle_slots': 0,
+
+    # Power in dB added to each path, and each path's I and Q clipped to [-clip - 1, clip]
+    'path_offset_db': [0.0] * 8,
+    'path_clip': [32767] * 8,
+
+    # Meter settings of the chain's record
+    'meter_threshold': 0x7FFF,
+    'meter_shift': 4,
 }
 
 UE_DEFAULTS = {
@@ -235,6 +243,28 @@ def check_scenario(raw):
         check_keys('link_loss', event, LINK_LOSS_KEYS)
     for change in raw.get('cp_changes', []):
         check_keys('cp_changes', change, CP_CHANGE_KEYS)
+    check_path_settings(raw)
+
+
+def check_path_settings(raw):
+    # Refuse path and meter settings the front end could not hold
+    def is_int(value):
+        return isinstance(value, int) and not isinstance(value, bool)
+
+    offsets = raw.get('path_offset_db', DEFAULTS['path_offset_db'])
+    if (not isinstance(offsets, (list, tuple)) or len(offsets) != 8
+            or not all((is_int(v) or isinstance(v, float)) and np.isfinite(v) for v in offsets)):
+        raise ValueError('path_offset_db: give 8 finite dB values')
+    clips = raw.get('path_clip', DEFAULTS['path_clip'])
+    if (not isinstance(clips, (list, tuple)) or len(clips) != 8
+            or not all(is_int(v) and 0 <= v <= 32767 for v in clips)):
+        raise ValueError('path_clip: give 8 integers from 0 to 32767')
+    threshold = raw.get('meter_threshold', DEFAULTS['meter_threshold'])
+    if not is_int(threshold) or not 0 <= threshold <= 0xFFFF:
+        raise ValueError('meter_threshold: give an integer from 0 to 65535')
+    shift = raw.get('meter_shift', DEFAULTS['meter_shift'])
+    if not is_int(shift) or not 0 <= shift <= 7:
+        raise ValueError('meter_shift: give an integer from 0 to 7')
 
 
 def slot_modes(config, changes):
@@ -344,7 +374,12 @@ def generate(raw, name='scenario'):
         noise = np.sqrt(noise_power / 2) * (noise_rng.standard_normal(signal.shape)
                                             + 1j * noise_rng.standard_normal(signal.shape))
         signal = (signal + noise) * scale
+
+        # Offset and clip each path, then saturate to 16 bits
+        signal *= 10 ** (np.asarray(config['path_offset_db'], dtype=float) / 20)[:, None]
         samples = np.stack([signal.real, signal.imag], axis=-1)
+        clip = np.asarray(config['path_clip'], dtype=float)[:, None, None]
+        samples = np.clip(samples, -clip - 1, clip)
         samples = np.clip(np.round(samples), -32768, 32767).astype(np.int64)
 
         scenario.samples.append(samples)
