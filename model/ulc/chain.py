@@ -15,6 +15,7 @@ from .framing import compress_stream, symbol_frames
 from .frontend import remove_cp, shift_gain
 from .link import side_paths
 from .message import empty_tables
+from .meter import SideMeter, symbol_totals
 from .solver import CovarianceState, solve
 from .timer import SLOT_SAMPLES, SlotTime, SymbolTag, dmrs_symbol, symbol_count
 
@@ -26,6 +27,7 @@ class ChainResult:
     slots: list = field(default_factory=list)
     counters: dict = field(default_factory=dict)
     control: Control = None
+    meters: list = None
 
 
 def run_variant_a(scenario, keep=True, warmup=0):
@@ -60,6 +62,7 @@ def run(scenario, variant, keep=True, warmup=0):
     control = Control(previous_slot(scenario.start))
     covariance = CovarianceState(config['smoothing_shift'])
     sequence = [0, 0]
+    meters = [SideMeter(), SideMeter()]
 
     for step in range(config['slots'] + 1):
         if step > 0:
@@ -103,6 +106,7 @@ def run(scenario, variant, keep=True, warmup=0):
         z = shift_gain(symbols, config['gains'])
         record = dict(index=index, time=time, ext_cp=ext_cp, tags=tags, alloc_map=alloc_map.copy(),
                       tables=tables, refs=refs, skip_cov=skip, samples=samples)
+        measure_slot(record, symbols, meters, config)
 
         # Only the DMRS symbol of a warm-up slot is processed, to settle the smoothing quickly
         if index < warmup:
@@ -139,7 +143,28 @@ def run(scenario, variant, keep=True, warmup=0):
 
     result.counters = dict(control.counters)
     result.control = control
+    result.meters = meters
     return result
+
+
+def measure_slot(record, symbols, meters, config):
+    # Meter the useful samples before rotation and gain
+    energy, overloads = symbol_totals(symbols, config['meter_threshold'])
+    record['meter'] = []
+    record['meter_readings'] = []
+    for j, tag in enumerate(record['tags']):
+        totals = {}
+        for side in range(2):
+            paths = side_paths(side)
+            # The chain never realigns, so no symbol is cut and the lost bit decides
+            measured = not (tag.lost_l, tag.lost_r)[side]
+            totals[side] = dict(energy=[int(e) for e in energy[j, paths]],
+                                overloads=[int(o) for o in overloads[j, paths]],
+                                measured=measured)
+            meters[side].symbol_end(totals[side]['energy'], totals[side]['overloads'],
+                                    measured, config['meter_shift'])
+        record['meter'].append(totals)
+        record['meter_readings'].append({side: meters[side].readings() for side in range(2)})
 
 
 def run_warmup(record, natural, tables, refs, covariance):
