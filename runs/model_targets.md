@@ -105,3 +105,59 @@ slot. Both receivers carry exactly the same smoothing, so this affects the
 absolute SINR and not the gap. The link-loss and message-fault scenarios,
 variant A's failover and a change of CP mode in mid-traffic are not part of
 these figures.
+
+## Path power
+
+The power meter's two bars (Specification, Path power and overload) were run
+on synthetic symbols of four paths fed straight to the bit-exact meter, from
+commit bef3d35, with this command:
+
+```
+PYTHONPATH=model python3 -m ulc.report --power
+```
+
+The k = 0 bar takes one symbol per level on one meter, from full scale down
+to −70 dBFS in 5 dB steps. The full-scale symbol holds QPSK corners at the
+rails (−32,768 and 32,767), and every lower level a constant envelope of
+random phase. Each reading is compared with the double-precision mean
+I² + Q² of the same samples. The k = 7 bar holds Gaussian symbols, new at
+every symbol, at −70 dBFS for 8·2⁷ = 1,024 symbols, then at −68 dBFS for
+1,024 more, and compares each reading with the same recursion run in double
+precision on the exact symbol means. The table gives the worst of the four
+paths.
+
+| k | Input | Symbols | Double-precision mean (dBFS) | Worst error (dB) |
+|---|---|---|---|---|
+| 0 | rails | 1 | −0.00 | −0.0000 |
+| 0 | tone −10 dBFS | 1 | −10.00 | −0.0000 |
+| 0 | tone −30 dBFS | 1 | −30.00 | −0.0000 |
+| 0 | tone −50 dBFS | 1 | −50.00 | −0.0002 |
+| 0 | tone −60 dBFS | 1 | −60.00 | −0.0016 |
+| 0 | tone −65 dBFS | 1 | −65.00 | −0.0059 |
+| 0 | tone −70 dBFS | 1 | −70.00 | −0.0169 |
+| 7 | noise −70 dBFS, steady | 1,024 | −70.01 | −0.0149 |
+| 7 | noise −68 dBFS, after the step | 1,024 | −68.01 | −0.0096 |
+
+Both bars are met: the worst error is 0.0169 dB at k = 0 and 0.0149 dB at
+k = 7, against 0.1 dB. Every error is the truncation of the reading to its
+integer part, which at −70 dBFS (a mean of about 214) is below one part in
+214. The other levels of the report's table lie between the rows shown.
+The default run of the report prints the same table after the SINR table,
+whose normal CP figures were unchanged, and took 19.4 s.
+
+`tests/model/test_targets.py` runs both bars in CI. Its test of planted
+faults runs each bar on a broken meter and requires it to miss. The same
+faults, patched into the report by a script that was not committed, made
+`python3 -m ulc.report --power` exit with 1.
+
+| Planted fault | k = 0 worst (dB) | k = 7 worst (dB) | Bar missed |
+|---|---|---|---|
+| Squares of the top 12 bits of each part only | +0.962 (−65 dBFS) | 0.015 | k = 0 |
+| Filter state at the mean's integer step, (m − S) >> 7 | 0.017 | −0.293 steady, −1.654 after the step | k = 7 |
+
+The bars run on synthetic symbols, not on the traffic of the chain, and the
+k = 7 bar runs at −70 dBFS only. Levels between −70 dBFS and full scale at
+k = 7, steps down and shifts 1 to 6 are not run, and the meter's integer
+arithmetic is checked by `tests/model/test_meter.py` instead.
+`tests/model/plant_meter_faults.py` plants twelve faults in the meter and
+the chain's record one at a time, and the meter tests failed on each.
