@@ -6,7 +6,7 @@ import pytest
 from ulc import chain, traffic
 from ulc.frontend import remove_cp
 from ulc.link import side_paths
-from ulc.meter import COUNT_MAX, STATE_FRACTION, SideMeter, symbol_totals
+from ulc.meter import COUNT_MAX, SideMeter, symbol_totals
 
 QUIET = [0] * 4
 
