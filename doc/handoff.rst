@@ -422,14 +422,31 @@ DMRS references of symbol 2, and it receives five data symbols per slot in
 variant A and six symbols in variant B, each frame with bit 2 of header
 byte 0 set.
 
+Path power and overload alarms
+------------------------------
+
+The front ends measure every path's received power and overload (Interface,
+Path power and overload), so the site controller can raise the usual branch
+alarms without the DU. Take a snapshot at a fixed interval of at most 149 s,
+for example every 60 s, and compare each PATH_POWER[g] in dBFS,
+10·log10(PATH_POWER[g] / 2\ :sup:`31`), with the mean of the other paths of
+its polarization. A path well below the others points to a failed LNA or
+feeder, and a PATH_OVERLOAD[g] count above zero to a blocker or to a path
+gain ahead of the FPGA that is too high. A side whose METER_SYMBOLS_x reads 0
+was lost for the whole interval, and its readings are those of the last
+symbol that it measured. The thresholds and the alarm levels are the site
+controller's own. After you change the hardware of a path, write METER_CTRL
+with clear 1 so that the filters start again from the next measured symbol.
+
 Telling the images apart
 ------------------------
 
 The host reads ID and VERSION. ID bits 7:0 read 0x0A in variant A and 0x0B
-in variant B, and bits 31:16 read 0x554C in both. VERSION reads 0x00000103
-in both images, which is release 1.3 (major 1 in bits 15:8, minor 3 in bits
-7:0) of the register map and formats. Release 1.2 images read 0x00000102 and
-have no BUILD register. Release 1.1 images read 0x00000101 and
+in variant B, and bits 31:16 read 0x554C in both. VERSION reads 0x00000104
+in both images, which is release 1.4 (major 1 in bits 15:8, minor 4 in bits
+7:0) of the register map and formats. Release 1.3 images read 0x00000103 and
+have no power meter registers (0x280 to 0x2DC read 0). Release 1.2 images
+read 0x00000102 and have no BUILD register. Release 1.1 images read 0x00000101 and
 have no LINK_x_EYE registers and no COUNTER[29] and COUNTER[30]. Release 1.0
 images read 0x00000100 and are qualified in normal CP only. The DU can also tell the variant from bit 3
 of byte 0 of every output frame header, which is 1 in variant B.
