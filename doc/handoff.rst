@@ -429,8 +429,8 @@ The front ends measure every path's received power and overload (Interface,
 Path power and overload), so the site controller can raise the usual branch
 alarms without the DU. Take a snapshot at a fixed interval of at most 149 s,
 for example every 60 s, and compare each PATH_POWER[g] in dBFS,
-10·log10(PATH_POWER[g] / 2\ :sup:`31`), with the mean of the other paths of
-its polarization. A path well below the others points to a failed LNA or
+10·log10(PATH_POWER[g] / 2\ :sup:`31`), with the mean of the other paths.
+A path well below the others points to a failed LNA or
 feeder, and a PATH_OVERLOAD[g] count above zero to a blocker or to a path
 gain ahead of the FPGA that is too high. A side whose METER_SYMBOLS_x reads 0
 was lost for the whole interval, and its readings are those of the last
