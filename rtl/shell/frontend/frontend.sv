@@ -6,7 +6,7 @@ module frontend
 )
 // Path 0 of useful sample 0 must be on in_i, in_q and in_path in the cycle in
 // which symbol_start is asserted, and the other 8,191 words of the symbol must
-// follow on consecutive cycles. Sample n of path p leaves 11 cycles after it
+// follow on consecutive cycles. Sample n of path p leaves 12 cycles after it
 // arrives. A symbol_start while a symbol is still entering is ignored. A
 // realign before the last word of a symbol has entered sets its bank3 to 3.
 (
@@ -134,35 +134,59 @@ module frontend
   logic signed [21:0]      round_re, round_im;
   sym_tag_t                round_tag;
 
+  // Register the timer's signals and the samples at this end of their wires.
+  // The timer sits in the bottom band, and the right front end's beat count
+  // missed its cycle by the wire alone.
+  logic                    start_q, realign_q;
+  sym_tag_t                tag_q;
+  logic signed [15:0]      arrive_i, arrive_q;
+  logic [1:0]              arrive_path;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      start_q   <= 1'b0;
+      realign_q <= 1'b0;
+    end else begin
+      start_q   <= symbol_start;
+      realign_q <= realign;
+    end
+
+  always_ff @(posedge clk) begin
+    tag_q       <= tag;
+    arrive_i    <= in_i;
+    arrive_q    <= in_q;
+    arrive_path <= in_path;
+  end
+
   // Count the useful beats of a symbol, so the FFT only ever gets whole ones
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_valid   <= 1'b0;
       beat       <= '0;
       symbol_tag <= '0;
-    end else if (symbol_start && (!in_valid || beat == 13'(BEATS - 1))) begin
+    end else if (start_q && (!in_valid || beat == 13'(BEATS - 1))) begin
       in_valid   <= 1'b1;
       beat       <= '0;
-      symbol_tag <= tag;
+      symbol_tag <= tag_q;
     end else if (in_valid) begin
       in_valid   <= beat != 13'(BEATS - 1);
       beat       <= beat + 13'd1;
 
       // Mark a symbol that a realignment splits with bank3 3, which no table
       // bank holds, so that the combiners send nothing for it
-      if (realign && beat != 13'(BEATS - 1))
+      if (realign_q && beat != 13'(BEATS - 1))
         symbol_tag.bank3 <= 2'd3;
     end
   end
 
   // Register the sample and settings
   always_ff @(posedge clk) begin
-    in_i_q      <= in_i;
-    in_q_q      <= in_q;
-    in_path_q   <= in_path;
-    link_skip   <= tag.skip_cov;
-    link_lost_l <= tag.lost_l;
-    link_lost_r <= tag.lost_r;
+    in_i_q      <= arrive_i;
+    in_q_q      <= arrive_q;
+    in_path_q   <= arrive_path;
+    link_skip   <= tag_q.skip_cov;
+    link_lost_l <= tag_q.lost_l;
+    link_lost_r <= tag_q.lost_r;
     gain_q      <= gain;
   end
 
