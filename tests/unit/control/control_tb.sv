@@ -909,6 +909,11 @@ module control_tb;
           for (int i = 0; i < n; i++) write_words[i] = next_number();
           qspi_transfer(c, 8'h02, 16'(a), n, 0, value);
         end
+        "qrcut": begin
+          a = next_number();
+          value = next_number();
+          qspi_transfer(c, 8'h0B, 16'(a), 1, 1, value);
+        end
         "qcmd": begin
           value = next_number();
           a = next_number();

@@ -929,6 +929,7 @@ def build(seed):
     plan.cmd('close', poll_irq)
     late_copies(b)
     closing_reads(b)
+    unclocked_reads(b)
     plan.lines.append('end')
     return plan
 
@@ -1096,6 +1097,66 @@ def closing_reads(b):
     counter(index, 12)
     plan.cmd('variant', index, 0)
     plan.cmd('close', index)
+
+
+# SCK cycles of a read that raises CS_N after the fetch edge of its word,
+# cycle 5, and before the FPGA drives its first nibble
+FETCH_ONLY_CYCLES = 6
+
+# Control cycles from a timed-out request to its late copy, which RXC's
+# return decides, at most about 40 us here
+LATE_COPY_LIMIT = 3000
+
+
+def unclocked_reads(b):
+    plan = b.plan
+    fetched = plan.case('a counter word fetched and never clocked out leaves its bank owing a copy')
+
+    def counter(case, n, value=None, answer=ANSWERED, requests=1):
+        address = COUNTER + 4 * n
+        plan.read(case, address, [b.counts[n] if value is None else value])
+        plan.cmd('answer', case, address, *answer, requests)
+
+    # Run as variant B, which never fails over, since RXC stops for longer than 8 us
+    log('unclocked read case')
+    plan.cmd('variant', fetched, 1)
+    for source, count in ((8, 4), (10, 3), (14, 2), (9, 5)):
+        b.events(fetched, source, count, 5)
+    plan.cmd('quiet', fetched)
+    plan.cmd('wait', fetched, 2000)
+    counter(fetched, 12)
+
+    # Fetch COUNTER[12] with RXC stopped and raise CS_N before its first
+    # nibble. The fetch times out after the transfer has ended and leaves rx0
+    # owing the copy, so rx0 reads return 0 at once and rx1 is not touched.
+    plan.cmd('rxc_stop', fetched, 0)
+    plan.cmd('qrcut', fetched, COUNTER + 4 * 12, FETCH_ONLY_CYCLES)
+    plan.cmd('wait', fetched, 1000)
+    plan.cmd('answer', fetched, COUNTER + 4 * 12, *TIMED_OUT, 1)
+    counter(fetched, 14, 0, AT_ONCE, 0)
+    counter(fetched, 24, 0, AT_ONCE, 0)
+    counter(fetched, 13)
+
+    # The late copy clears the mark, and every rx0 read returns its counter
+    plan.cmd('rxc_start', fetched, 0)
+    plan.cmd('wait', fetched, 1000)
+    plan.cmd('late_copy', fetched, COUNTER + 4 * 12, 2, LATE_COPY_LIMIT)
+    for n in (14, 12, 24):
+        counter(fetched, n)
+
+    # Read COUNTER[11] alone. Its first nibble fetches COUNTER[12], which is
+    # never clocked out and leaves the same mark.
+    plan.cmd('rxc_stop', fetched, 0)
+    plan.read(fetched, COUNTER + 4 * 11, [b.judge.counter(CONTROL_COUNTERS[11 - 5])])
+    plan.cmd('answer', fetched, COUNTER + 4 * 12, *TIMED_OUT, 1)
+    counter(fetched, 24, 0, AT_ONCE, 0)
+    plan.cmd('rxc_start', fetched, 0)
+    plan.cmd('wait', fetched, 1000)
+    plan.cmd('late_copy', fetched, COUNTER + 4 * 12, 2, LATE_COPY_LIMIT)
+    for n in (24, 12, 14):
+        counter(fetched, n)
+    plan.cmd('variant', fetched, 0)
+    plan.cmd('close', fetched)
 
 
 def main():

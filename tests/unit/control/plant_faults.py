@@ -97,6 +97,11 @@ RTL_FAULTS = [
     ('a copy request held while RXC is stopped keeps its index across a read of another bank',
      'shell/control/control_counter_bank.sv',
      ".src_data(request_index),", ".src_data(copy_index),"),
+    # A timeout marks its bank only while the transfer runs, so a fetched
+    # word whose CS_N rose first leaves no mark and the next read waits again
+    ('a counter word fetched and never clocked out', 'shell/control/control.sv',
+     "if (!bank_done[waiting_bank] && bank_up[waiting_bank] && !waiting_bank[2])",
+     "if (!bank_done[waiting_bank] && bank_up[waiting_bank] && !waiting_bank[2] && transfer_active)"),
 ]
 
 
