@@ -22,9 +22,10 @@ JUMP_ADDRESS = FLASH_SIZE - PAGE
 
 HANDOFF = os.path.join(ROOT, "doc", "handoff.rst")
 
-# The jump command follows the dual-boot file of the vendor tool as the
-# TinyFPGA Bootloader project decoded it, which the Hand-off marks as assumed.
-# Its opcode is 0x7E, not the 0xFE of the technical note.
+# The jump command follows the TinyFPGA Bootloader's ECP5 jump command
+# generator, whose description states that it was corrected from a dual-boot
+# file of the vendor tool. Its opcode is 0x7E, not the 0xFE of the technical
+# note, and the Hand-off marks it as assumed.
 JUMP_HEAD = b"\xff" * 18 + b"\xbd\xb3" + b"\xff" * 4 + b"\x7e\x00\x00\x00" + b"\x03"
 JUMP_TAIL = b"\xff" * 18
 
