@@ -248,7 +248,8 @@ of Interface (Registers), and ``x`` stands for L or R of a link, or 0 or 1
 of a port. The top-level testbench reads ID, makes the writes of steps 2,
 3 and 5 to 9 and checks the timer and the join of steps 9 and 10, against
 simulated transceivers and PHYs. It runs no transceiver setup and no
-FAILOVER_CTRL write, and the sequence has not been run on a board. The PHY
+FAILOVER_CTRL write and no join margin check, and the sequence has not
+been run on a board. The PHY
 setup of step 4 and SPI transactions of your own run only in mid-traffic, in
 the top-level cases ``mdio_phy_setup`` and ``trx_spi_access``. The PHY models
 there hold the registers of PHY setup below, with the assumed vendor
@@ -307,17 +308,36 @@ registers.
        side joins at the first or second slot marker after its clock
        returns.
    * - 11
+     - Check the join margin of both sides. No register shows a side's FIFO
+       fill, so write LINK_L_OFFSET and LINK_R_OFFSET 2 below the values of
+       step 6, write 0x3 and then 0 to SOFT_RESET, and read LINK_L_STATUS
+       and LINK_R_STATUS 1 ms later. Repeat with both offsets 2 above those
+       values. Then write the values of step 6 back and reset both links
+       once more in the same way.
+     - State 4 on both sides in both trials and after the last reset. A
+       side that does not join in the lower trial is too close to the lower
+       limit of the join margin (Specification, Link FIFO and reader), so
+       raise both offsets by one and check again. Lower them for a side that
+       does not join in the upper trial.
+   * - 12
      - Read PORT0_STATUS and PORT1_STATUS. In variant A read
        FAILOVER_STATUS, and if active reads 1, write 1 to FAILOVER_CTRL.
      - Both ports reading 0x1D (link, 1000 Mb/s, full duplex, RXC), and
        FAILOVER_STATUS reading active 0.
-   * - 12
+   * - 13
      - Write 0xFFFF to IRQ_STATUS, then set IRQ_ENABLE.
      -
 
 The settings of step 5 and the training words of step 6 may be written in
 any order before step 9. Control sends every setting again when the
 datapath leaves reset, so nothing is lost by writing them early.
+
+Each trial of step 11 counts a loss and a join of both sides in COUNTER[0]
+to COUNTER[3], and while a side runs at another offset its samples are out
+of step with the other side's, so run the check before the unit carries
+traffic. A side that passes both trials keeps joining by itself after its
+marker moves by one sample. When no offset passes on both sides, the marked
+samples of the two transceivers arrive too far apart for one offset.
 
 The DU must send its messages on both ports from step 9 on. The silence
 count of variant A starts with the timer, so a port 0 that carries no good
@@ -391,7 +411,7 @@ MDIO_CMD while busy reads 1 is ignored. The two PHYs share MDC and MDIO, so
 they must have different PHY addresses.
 
 Note that resetting a PHY, powering it down or restarting its negotiation
-after step 11 makes it report link down, which in variant A moves the output
+after step 12 makes it report link down, which in variant A moves the output
 to port 1 until you write FAILOVER_CTRL again.
 
 Transceiver setup
@@ -404,7 +424,8 @@ receives LINK_x_TRAIN_ON. After step 9 each side runs its own sequence
 through states 1 to 4 of Interface (Link states), sending LINK_x_TRAIN_ON
 and LINK_x_TRAIN_OFF itself, and you write nothing more. A side that stays
 in state 3 with marker_late set receives its marked sample too late for its
-read time, and you raise its LINK_x_OFFSET.
+read time, or so early that the FIFO overflowed before it, and you move its
+LINK_x_OFFSET until it joins and passes step 11.
 
 The board's time base may step ``slot_sync`` by any amount and at any phase
 to the reference. The timer moves its slots to the sample grid cycle nearest

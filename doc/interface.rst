@@ -923,7 +923,9 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - Read time of the marked sample after the timer's slot start, in
        samples. The marked sample must reach the link FIFO at least 4 and at
        most 124 samples before its read time, so that the FIFO holds 16 to
-       496 words at the join (Specification, Link FIFO and reader).
+       496 words at the join. A side that must join again by itself after
+       its marker moves by one sample needs the narrower range of
+       Specification (Link FIFO and reader).
    * - 0x084
      - LINK_L_STATUS
      - 2:0
@@ -944,7 +946,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - marker_late
      - 0
      - RO
-     - At the last join attempt the marked sample had not reached the FIFO at least 4 samples before its read time.
+     - At the last join attempt the marked sample had not reached the FIFO at least 4 samples before its read time, or it had come so early that the FIFO passed 496 words and was flushed before the read time.
    * -
      -
      - 15:8

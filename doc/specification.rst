@@ -275,8 +275,32 @@ the marker has not arrived or fewer than 16 words are held, the side sets
 ``marker_late`` and waits for the next marker. If the FIFO would hold more
 than 496 words, the writer drops the words of that slot and the side waits
 for the next marker, so you must lower the offset. The reader stores the
-fill at the moment of the join, which is the join level used by the link
-monitor. The 16-word minimum is derived under Short clock loss.
+fill 6 cycles after the join as the join level used by the link monitor.
+Because its reads start at the join while the measured fill lags them by 3
+cycles, that level lies 2 words above the fill that the join tested. The
+16-word minimum is derived under Short clock loss.
+
+The join fill must also leave room for a marked sample that moves by one
+sample, as when the transceivers round a step of ``slot_sync`` the other way
+from the timer (Realignment). The side is then lost at the marker and tries
+to join again at the next one, where the fill has moved by 4 words. The
+measured fill jitters by one word (Link monitor), so a join that read the
+upper value of the jitter can read one word lower against the same marker
+next time, and the other way round. The next join therefore sees the fill
+within 5 words of the last one. A side whose join fill lay between 21 and
+491 words (16 + 5 and 496 − 5), which is 23 to 493 words of join level,
+joins again at the next marker by itself. Outside that range it can stay
+lost until you move LINK_x_OFFSET. Its attempts set ``marker_late`` below
+the range. Above it they set ``marker_late`` only once the FIFO has been
+flushed before the read time, so the bit alone does not tell you which way
+to move the offset.
+
+Choose LINK_x_OFFSET so that every side's join fill lies within 21 to 491
+words. Each sample of offset moves the fill by 4 words, so a side that still
+joins at the offset 2 samples below and at the offset 2 samples above the
+chosen one has a join fill within 16 + 8 − 1 = 23 and 496 − 8 + 1 = 489
+words, inside the range. No register shows the fill, so the Hand-off's
+bring-up checks the range this way.
 
 Link monitor
 ~~~~~~~~~~~~
