@@ -48,7 +48,7 @@ def link_events_for(scenario, index):
         if event['drop_slot'] == index:
             events.append((event['side'], False, event.get('drop_sample', 0)))
         if event['rejoin_slot'] == index:
-            events.append((event['side'], True, 0))
+            events.append((event['side'], True, event.get('rejoin_sample', 0)))
     return events
 
 

@@ -69,7 +69,7 @@ SLOT_RULE_KEYS = {'slot', 'omit', 'target_offset', 'delivery_offset', 'malformed
                   'arrival_us', 'ports', 'fragment_bytes', 'truncate_bytes', 'length_short',
                   'trailing_bytes', 'message_type', 'other_type_after', 'first_rb', 'repeat',
                   'truncate_fragment', 'body_byte', 'header_byte'}
-LINK_LOSS_KEYS = {'side', 'drop_slot', 'drop_sample', 'rejoin_slot'}
+LINK_LOSS_KEYS = {'side', 'drop_slot', 'drop_sample', 'rejoin_slot', 'rejoin_sample'}
 CP_CHANGE_KEYS = {'slot', 'ext_cp'}
 
 

@@ -14,7 +14,7 @@ from ulc import chain, reference, traffic
 from ulc.crc import crc32
 from ulc.ethernet import ethernet_frame, mac_bytes, receive_frame, wire_time_bytes
 from ulc.framing import parse_payload
-from ulc.link import slot_words
+from ulc.link import FRAME_WORD, MARKER_WORD, slot_words
 from ulc.timer import SLOT_SAMPLES, SlotTime, dmrs_symbol, next_slot, symbol_count, symbol_end_sample
 
 import sync_grid
@@ -490,6 +490,78 @@ LINKS = [
 ]
 TRAIN_ON = 0x000A01
 TRAIN_OFF = 0x000A00
+
+
+# Both transceivers mark another sample than the first of each slot and send
+# it where the other cases send sample 0. Both offsets move by as many
+# samples, so the data keep their place at the data origin and the join fill
+# moves by 4 words a sample. A side's lead_words sends it that many words
+# earlier still.
+def limit_case(step, rounding, marked, lead_words):
+    case = grid_case('top_recovery_a', 5, step, link_rounding=rounding)
+    case['marked_sample'] = marked
+    case['lead_words'] = lead_words
+    case['links'] = {side: {'delay_ps': link['delay_ps'] - marked * SAMPLE_PS - words * CYCLE_PS}
+                     for side, (link, words) in enumerate(zip(LINKS, lead_words))}
+    return case
+
+
+# Markers one sample off with a side's join fill at a limit of the rule that
+# keeps it joinable (Specification, Link FIFO and reader): link R at 21 words
+# with a late marker, link L at 491 words with an early one. The limit cases
+# reach it with LINK_x_OFFSET at 8 and 125, which puts each join off the
+# first sample of its slot, and the latency cases with the offsets at 64 and
+# the transceivers' marked samples 1.8 us later or 2.0 us earlier.
+CASES_MARKER_LIMIT = {
+    'sync_marker_limit_late_a': limit_case(MARKER_LATE_STEP, 'down', -56, (0, 1)),
+    'sync_marker_limit_early_a': limit_case(MARKER_EARLY_STEP, 'up', 61, (0, 0)),
+    'sync_marker_latency_late_a': limit_case(MARKER_LATE_STEP, 'down', 0, (-224, -223)),
+    'sync_marker_latency_early_a': limit_case(MARKER_EARLY_STEP, 'up', 0, (244, 244)),
+}
+CASES.update(CASES_MARKER_LIMIT)
+
+
+def limit_offset(case):
+    # LINK_x_OFFSET that puts the marked sample at its place
+    return 64 + case.get('marked_sample', 0)
+
+
+def join_fills(case):
+    # Fill of each side's link FIFO at its first join
+    lead = case.get('lead_words', (0, 0))
+    return [JOIN_LEVEL_WORDS[side] + 4 * (limit_offset(case) - 64) + lead[side] for side in range(2)]
+
+
+def offset_writes(name, case):
+    # Write and read back both offsets before the links are released
+    if 'marked_sample' not in case:
+        return []
+    offset = limit_offset(case)
+    print(f'gen {name}: both transceivers mark sample {case["marked_sample"]} of each slot, LINK_x_OFFSET '
+          f'{offset}, join fills of {" and ".join(str(fill) for fill in join_fills(case))} words', flush=True)
+    return [line for base in (0x080, 0x0A0)
+            for line in (f'write 0x{base:03X} 0x{offset:08X}', f'read 0x{base:03X} 0x{offset:08X} 0x000003FF')]
+
+
+def rejoin_place(case, slot):
+    # Scenario slot and sample of a join at the marker of a slot
+    marked = case.get('marked_sample', 0)
+    if marked < 0:
+        return {'rejoin_slot': slot - 1, 'rejoin_sample': SLOT_SAMPLES + marked}
+    return {'rejoin_slot': slot, 'rejoin_sample': marked}
+
+
+def marked_words(case, words):
+    # Move the marker of every slot to the marked sample
+    marked = case.get('marked_sample', 0)
+    if not marked:
+        return words
+    frame = words.reshape(-1, words.shape[-1])[:, -1]
+    frame[frame == MARKER_WORD] = FRAME_WORD
+    places = np.arange(len(words) + 1) * SLOT_SAMPLES + marked
+    frame[places[(places >= 0) & (places < len(frame))]] = MARKER_WORD
+    return words
+
 
 # DELAYF eye windows. The default window has no good tap, so a lane whose
 # instance path does not match never aligns and the run fails.
@@ -1552,13 +1624,13 @@ def grid_schedule(name, case, scenario, deliveries, settings, events, adjust, sl
             if len(plan.steps) > 1:
                 sys.exit(f'gen {name}: step {number} moves the markers in a case with more than one step, '
                          'which is not modelled')
-            levels = [JOIN_LEVEL_WORDS[side] + 4 * step.marker_early for side in range(2)]
+            levels = [fill + 4 * step.marker_early for fill in join_fills(case)]
             rejoins = all(JOIN_FILL_WORDS[0] <= level <= JOIN_FILL_WORDS[1] for level in levels)
             if not rejoins and any(level > 0 for level in levels):
                 sys.exit(f'gen {name}: step {number} leaves join levels of {levels} words, which is not modelled')
+            rejoin = rejoin_place(case, cut + 2) if rejoins else {'rejoin_slot': 1 << 30}
             for side in range(2):
-                scenario.link_events.append({'side': side, 'drop_slot': cut + 1, 'drop_sample': 0,
-                                             'rejoin_slot': cut + 2 if rejoins else 1 << 30})
+                scenario.link_events.append(dict({'side': side, 'drop_slot': cut + 1, 'drop_sample': 0}, **rejoin))
             if rejoins:
                 case['rejoined_at'] = cut + 2
                 print(f'gen {name}: step {number}: both sides rejoin at slot {cut + 2} with join levels of '
@@ -2302,6 +2374,7 @@ def main():
             i = k - first_scenario
             samples = scenario.samples[i] if 0 <= i < slots else zeros
             words[k] = slot_words(samples, side).T
+        marked_words(case, words)
         words.tofile(out / f'lanes_{name}.bin')
     print(f'gen {args.case}: lane words for {timer_slots} slots per side', flush=True)
 
@@ -2399,6 +2472,7 @@ def main():
         reset_value |= NO_CLOCK_RESET_STATUS
     if case.get('build_read'):
         early.append(f'read 0x00C 0x{BUILD_SIMULATED:08X} 0xFFFFFFFF')
+    early += offset_writes(args.case, case)
     program = register_program(scenario, timer_start, check_ps, joined, early=early, reset_value=reset_value) + events
     program += counter_program(counters, count_ps, link_counts, extra_reads, spread)
     if refused:

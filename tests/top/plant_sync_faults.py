@@ -40,6 +40,11 @@ FAULTS = [
         (READER, '(empty || marker_wrong || path_wrong)', '(empty || path_wrong)')]),
     ('reader keeps a side whose marker is out of place', 'sync_marker_late_a', 'caught', [
         (READER, '(empty || marker_wrong || path_wrong)', '(empty || path_wrong)')]),
+    ('join window from 18 words', 'sync_marker_latency_late_a', 'caught', [
+        (READER, "assign fill_low = fill[9:4] == 6'd0;", "assign fill_low = fill < 10'd18;")]),
+    ('join window up to 495 words', 'sync_marker_latency_early_a', 'caught', [
+        (READER, "assign fill_high = fill[9] || fill[8:4] == 5'h1F && fill[3:0] != 4'd0;",
+         "assign fill_high = fill > 10'd495;")]),
 ]
 
 SUMMARY = re.compile(r'^top \S+: (\d+) passed, (\d+) failed$', re.MULTILINE)

@@ -72,6 +72,12 @@ main() {
     marker_cases=(sync_marker_early_a sync_marker_late_a sync_marker_early_b sync_marker_late_b
         sync_wobble_minus_one_a sync_wobble_minus_one_b_ext sync_wobble_zero_a_ext sync_wobble_zero_b)
     full_cases+=("${marker_cases[@]}")
+
+    # Markers one sample off with a side's join fill at a limit of the join margin
+    marker_limit_cases=(sync_marker_limit_late_a sync_marker_limit_early_a sync_marker_latency_late_a
+        sync_marker_latency_early_a)
+    full_cases+=("${marker_limit_cases[@]}")
+
     ci_b_cases=(short_b rx0_clock_stop_reads_b)
 
     # Print a named set, one case per line, for the release run and the coverage report

@@ -743,8 +743,8 @@ timer) in both variants and both CP modes, and compare every frame with the
 model. The timer must restart each cut slot on the grid cycle nearest its
 edge, keep the edge's phase and realign no more until the next step. They
 are kept in their own list (`grid_cases` in `run.sh`), appended to the full
-set after the fault cases, and the marker and wide wobble cases follow in
-`marker_cases`. Every message arrives 10 µs into the slot before its own, so
+set after the fault cases, the marker and wide wobble cases follow in
+`marker_cases`, and the join margin cases in `marker_limit_cases`. Every message arrives 10 µs into the slot before its own, so
 each is complete before a step cuts that slot.
 
 | Case | Scenario | Edges | Frames per port | CI |
@@ -773,6 +773,10 @@ each is complete before a step cuts that slot.
 | `sync_wobble_minus_one_b_ext` | `top_recovery_b`, 8 slots, extended CP | as `sync_wobble_minus_one_a` | 176 | |
 | `sync_wobble_zero_a_ext` | `top_recovery_a`, 8 slots, extended CP | as `sync_wobble_minus_one_a`, with the step to phase 0 | 136 | |
 | `sync_wobble_zero_b` | `top_recovery_b`, 8 slots | as `sync_wobble_zero_a_ext` | 208 | |
+| `sync_marker_limit_late_a` | `top_recovery_a`, 5 slots | as `sync_marker_late_a`, with both transceivers marking sample 15,304 of the slot before and both offsets at 8, link R at the lower limit of the join margin | 112 | |
+| `sync_marker_limit_early_a` | `top_recovery_a`, 5 slots | as `sync_marker_early_a`, with both transceivers marking sample 61 and both offsets at 125, link L at the upper limit of the join margin | 112 | |
+| `sync_marker_latency_late_a` | `top_recovery_a`, 5 slots | as `sync_marker_late_a`, with the marked samples 1.82 µs (link L) and 1.81 µs (link R) later at the pins, link R at the lower limit | 112 | |
+| `sync_marker_latency_early_a` | `top_recovery_a`, 5 slots | as `sync_marker_early_a`, with the marked samples 1.99 µs earlier at the pins, link L at the upper limit | 112 | |
 
 The four steps of a phase case cut the slot inside symbol 2 in the first
 half, inside symbol 4 (symbol 3 in extended CP) in the second half, in the
@@ -893,6 +897,65 @@ A side would stay lost only with a late marker whose join level lies within
 `link_join_margin`, whose marked word comes 12 to 14 words ahead of its
 read time, is such a side, but no case steps `slot_sync` with it.
 
+### Join margin
+
+A side whose join fill lies between 21 and 491 words must rejoin by itself
+after its marker moves by one sample (Specification, Link FIFO and reader).
+The join margin cases put one side exactly at a limit of that range and
+then run the step of `sync_marker_late_a` or `sync_marker_early_a`. They are
+checked as the marker cases, with COUNTER[0] to COUNTER[4], LINK_L_STATUS
+and LINK_R_STATUS exactly and every frame against the model.
+
+The limit cases reach the limit with LINK_x_OFFSET. Both transceivers mark
+another sample than the first of each slot (`marked_sample` in
+`gen_stimulus.py`) and send it where the other cases send sample 0, and
+both offsets move by as many samples, so the data keep their place at the
+data origin and the fill moves by 4 words a sample. The bring-up writes the
+offsets and reads them back. The latency cases keep the offsets at 64 and
+move the transceivers' marked samples against `slot_sync` instead, by whole
+words (`lead_words`). In both late cases link R's marked sample comes one
+word earlier than the offsets alone would give, so that it joins at 21
+words.
+
+| Case | Fill at the first join, L and R | Fill at the rejoin | Checks |
+|---|---|---|---|
+| `sync_marker_limit_late_a` | 23 and 21 words | 20 and 17 words | 148 passed, 5 failed |
+| `sync_marker_limit_early_a` | 491 and 488 words | 496 and 492 words | 93 passed, 61 failed |
+| `sync_marker_latency_late_a` | 23 and 21 words | 20 and 17 words | 153 passed |
+| `sync_marker_latency_early_a` | 491 and 488 words | 496 and 492 words | 153 passed |
+
+In all four cases both sides are lost at the restarted slot's read time and
+rejoin at the next marker with no register write. COUNTER[0] to COUNTER[4]
+read 1, 2, 1, 2 and 1 and both LINK_x_STATUS read 0x0001FF14 at the end. The
+fill of link L moved by 5 words in the early cases and by 3 in the late
+ones, which is the one-word jitter that the range allows for. In the early
+cases link L joined again at exactly 496 words, the largest fill that the
+join takes:
+
+```
+link reader TOP.tb_top.dut.u_link.side[0].link.core.reader.reader_probe: join at 2604.329 us, fill 496 words
+link reader TOP.tb_top.dut.u_link.side[0].link.core.reader.reader_probe: join level 498 words
+```
+
+The two limit cases fail and are listed in `tests/known_misses.toml`. With
+an offset other than 64 a side joins off the first sample of its slot, and
+the timer and front end take each symbol's lost bits, and the DMRS symbol's
+covariance skip, from the link state at the symbol's last sample, where the
+model marks every symbol with any sample of a side that was not joined. In
+`sync_marker_limit_late_a` the sides join 56 samples before slot 3, so the
+four frames of slot 2 symbol 6 leave with status 0x04 against 0x07 although
+most of that symbol's samples were zeros. Their data match the model, which
+joins the sides at sample 15,304 of slot 2. In `sync_marker_limit_early_a`
+the sides join at sample 61 of slot 3, in the cyclic prefix of symbol 0, so
+that symbol leaves without lost bits, slot 3 updates its covariance where
+the model skips it (COUNTER[18] reads 1 against 2), and every frame from
+slot 3 symbol 1 on differs. A fix lies in the timer or the front end, whose
+placement is locked in this release.
+
+`plant_sync_faults.py` runs a reader whose join window starts at 18 words
+on `sync_marker_latency_late_a` and one whose window ends at 495 words on
+`sync_marker_latency_early_a`; see Seen to fail below.
+
 ### Wide wobble
 
 After a step to phase −1 or 0, the wide wobble cases move each edge from
@@ -968,6 +1031,8 @@ marked equivalent passes them all.
 | edges judged against the boundary alone | `sync_wobble_zero_b` | equivalent, 531 checks pass |
 | the reader keeps a joined side whose marker is out of place | `sync_marker_early_b` | caught, 204 checks fail: both sides stay joined, so COUNTER[0] to COUNTER[3] read 0, 1, 0 and 1, and the restarted slot's frames lack the lost bits |
 | the same | `sync_marker_late_a` | caught, 90 checks fail, as above, and the samples of slot 3, one sample off, change its frames too |
+| join window from 18 words | `sync_marker_latency_late_a` | caught, 61 checks fail: link R misses the join at slot 3 with 17 words and `marker_late` set, joins one slot later, and COUNTER[18] reads 2 against 1 |
+| join window up to 495 words | `sync_marker_latency_early_a` | caught, 64 checks fail: link L misses every join from slot 3 on with 496 words, COUNTER[1] reads 1 against 2, COUNTER[18] 3 against 1 and LINK_L_STATUS 0x0001FF13, state 3 without `marker_late` |
 
 Two edited copies of the folder of a marker case were also run on its
 built simulator. With LINK_L_STATUS expected as 0x0001FF34 and COUNTER[3]
@@ -985,15 +1050,20 @@ joined.
   takes it. The synchronizer's choice of cycle for an edge close to a clock
   edge is not modelled, and a change of the PLL model's 1 fs lag moves the
   board's own edges onto the clock edge.
-- The marker cases make both transceivers round alike, with the
-  transceiver delays of every case, so their join levels lie about 60
-  samples from either limit. Sides that round differently, a marker more
-  than one sample off, and a join level within 4 words of 16 or 496 are not
-  run, and the generator stops on a step that would leave a join level it
-  does not model.
-- The generator takes the join levels of 247 and 244 words from the RTL's
-  own reader probe. The cases would still pass with any level between 20
-  and 492 words, so they do not check the level itself.
+- The marker cases make both transceivers round alike. Sides that round
+  differently and a marker more than one sample off are not run, and the
+  generator stops on a step that would leave a join level it does not
+  model. The join margin cases put a side at each limit of the join margin
+  but none outside it, so no case shows a side that stays lost after a
+  one-sample step.
+- The generator takes the fills of 247 and 244 words from the RTL's own
+  reader probe and moves them by the offsets and `lead_words`. The marker
+  cases at the default delays would still pass with any fill between 20 and
+  492 words, so only the join margin cases check the fill near a limit.
+- Link L's fill of 247 words lies on a step of its synchronizer, so it reads
+  one word more or less after a step of the markers. A change of the link
+  clock's phase or wander can therefore move the join margin cases' fills
+  by a word, which the generator does not see.
 - In the fixed trial cases the sides stay lost to the end of the run, so
   neither the rejoin attempts nor software's recovery from them is checked.
 - The wobble cases move the edges around phases +2, −1 and 0. Edges around
