@@ -113,8 +113,8 @@ c3b604d with an empty HOME, and later commits change documents only.
 | Bit-exact model of both variants | met, with a per-slot CP mode |
 | SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB in normal CP (commit f2314cb) and 0.044 dB in extended CP (commit 5dee5a0, `runs/model_targets.md`) |
 | Compression EVM under 1 % | met, at most 0.347 % in both CP modes (`runs/model_targets.md`) |
-| Unit testbenches against the model | every case of the ten units passes, no listed miss (release run) |
-| Both variants at the pins, bit exact against the model | met: all 142 top-level cases pass in the release run, 86 of variant A and 56 of variant B. Beside release 1.2's 132 they hold counter reads across a stop of RXC (`rx0_clock_stop_reads`, `rx0_clock_stop_reads_b`), `slot_sync` steps that put the transceivers' markers one sample off (`sync_marker_*`) and edges that wobble around phases −1 and 0 |
+| Unit testbenches against the model | every case of the ten units passes, no listed miss (release run). The control case of a counter word fetched and never clocked out, added since, passes too |
+| Both variants at the pins, bit exact against the model | met: all 142 top-level cases pass in the release run, 86 of variant A and 56 of variant B. Beside release 1.2's 132 they hold counter reads across a stop of RXC (`rx0_clock_stop_reads`, `rx0_clock_stop_reads_b`), `slot_sync` steps that put the transceivers' markers one sample off (`sync_marker_*`) and edges that wobble around phases −1 and 0. Four join margin cases added since put a side at a limit of the join margin: `sync_marker_latency_late_a` and `sync_marker_latency_early_a` pass, and `sync_marker_limit_late_a` and `sync_marker_limit_early_a` fail on the lost bits of a join off the first sample of a slot and are listed misses (Known issues) |
 | Symbol latency under 400 µs | met. Variant A at most 369.78 µs in normal CP and 346.34 µs in extended CP, and 393.96 µs and 393.50 µs with the done event held to just before each deadline (`late_weights`, `late_weights_ext`, `cp_change_late_weights`); variant B at most 193.09 µs in normal CP (`sync_phase_b`), 220.75 µs in extended CP (`sync_step_split_b_ext`) and 222.89 µs with a framer stalled into a reorder overrun (`b_reorder_overrun`, release run) |
 | Port load under 65 % in every 1 ms | met. Variant A at most 54.94 % in normal CP (`sync_phase_a`), 45.60 % in extended CP and 55.92 % across a change to extended CP (`cp_change_to_ext_a`); variant B 63.84 % of each port in normal CP and 54.72 % in extended CP (release run) |
 | Failover within one subframe | met: 787.78 µs (normal CP) and 775.80 µs (extended CP) with port 0 silent, 257.12 µs and 245.14 µs with its link down. The move back to port 0 switches 1.99 µs (4.41 µs in extended CP) after the write against Interface's 34.2 µs (`failover_back`, `failover_back_ext`, release run) |
@@ -142,9 +142,12 @@ c3b604d with an empty HOME, and later commits change documents only.
   at the restarted slot's read time, so that slot carries zeros with both
   lost bits set, and they rejoin by themselves at the next slot's marker
   with the join level moved by 4 words (`sync_marker_*`, in both variants
-  with the default LINK_x_OFFSET). A side whose join level lies within 4 words of
-  the join rule's limits would stay lost until you move LINK_x_OFFSET,
-  which no case runs. The edge's position against the clock edge that
+  with the default LINK_x_OFFSET). A side rejoins by itself only while its
+  join fill lies within 21 to 491 words (Specification, Link FIFO and
+  reader). No register shows the fill, so the Hand-off's bring-up checks it
+  by joining at the offsets 2 below and 2 above, which the testbench does
+  not run. Cases with a side exactly at either limit rejoin by themselves,
+  and no case puts a side outside the range. The edge's position against the clock edge that
   takes it relies on the PLL model starting its clock 1 fs after each
   reference edge, with no metastability modelled. Both transceivers always
   round the same way in the cases, and the marker is never more than one
@@ -162,9 +165,28 @@ c3b604d with an empty HOME, and later commits change documents only.
   stays 0 in them. The control unit test sweeps a read across the late
   copy's arrival, where the request crossing was always ready again within
   two control cycles, and holds a request across a stop of RXC inside a
-  closing handshake. No case runs a counter word that is fetched and not
-  clocked out, which leaves the mark as a read does (Interface, Register
-  access).
+  closing handshake. A counter word that is fetched and never clocked out,
+  whether CS_N rises after its fetch edge or a read of COUNTER[11] ends
+  after prefetching COUNTER[12], leaves the mark as a read does, which only
+  the control unit test runs.
+- A side that joins off the first sample of its slot, as it does with
+  LINK_x_OFFSET other than 64 when the transceivers mark another sample,
+  carries wrong lost bits. The timer and front end take each symbol's lost
+  bits and the DMRS symbol's covariance skip from the link state at the
+  symbol's last sample, where Interface (Link states) and the model mark
+  every symbol with any sample missed. A join 56 samples before the slot
+  sends the last symbol of the slot before without lost bits although most
+  of its samples are zeros, and a join in the cyclic prefix of symbol 0
+  lets that slot update its covariance. `sync_marker_limit_late_a` and
+  `sync_marker_limit_early_a` fail on it and are listed misses
+  (`tests/known_misses.toml`). The fix lies in the timer or the front end,
+  whose placement is locked in this release. An offset moved in step 11 of
+  the Hand-off's bring-up puts the joins off the first sample as well.
+- LINK_x_STATUS `marker_late` is also set after a marker that came so early
+  that the FIFO was flushed before its read time, and stays 0 when the fill
+  passed 496 words only at the read time itself (read from the RTL and seen
+  with a planted reader, `tests/top/README.md`). The bit therefore does not
+  tell which way to move LINK_x_OFFSET.
 - RGMII receive has no timing margin shown. RXC reaches the IDDRX1F cells
   through a global clock whose insertion delay neither nextpnr nor the
   Trellis database gives, and the data sheet's setup and hold for a centred
