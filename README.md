@@ -233,7 +233,13 @@ c3b604d with an empty HOME, and later commits change documents only.
 - Router1 still has a tail on some seeds. In the release 1.3 run, variant A
   seed 1 spent 37.2 % of its 504 s of router1 after its last 1 % of arcs,
   and variant B seed 1 of the re-placement 40.8 % of 324 s
-  (`runs/release_1.3.md`). Neither was traced. In the release 1.2 run
+  (`runs/release_1.3.md`). A `--debug-router` run that reproduced variant
+  A seed 1 exactly traced its tail to the same ground arcs, from a driver
+  in the middle of the variant rectangle to the reset, clock and clock
+  enable inputs of the left front end's multipliers, which mostly rip up
+  the wires of other ground arcs on the same DSP block (Router1 tail of
+  release 1.3, variant A seed 1). Variant B seed 1 was not traced. In the
+  release 1.2 run
   variant A seed 3 spent 75.3 %, which a `--debug-router` run traced to
   ground arcs from a central driver to the left front end's and FFT's
   multipliers (`runs/release_1.2.md`). One ground driver per group of

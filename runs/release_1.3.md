@@ -152,7 +152,9 @@ passed the crossing check, and the lock check of both images passed.
 | last 1 % of arcs | | 37.2 % | 1.4 % | 3.0 % | 2.1 % | 1.4 % | 4.2 % | 5.9 % | 2.4 % |
 
 Variant A seed 1 spent 37.2 % of router1 on its last 1 % of arcs, the
-largest share of this run. Its tail was not traced.
+largest share of this run. Its tail was traced afterwards to ground arcs
+to the left front end's multipliers (Router1 tail of release 1.3, variant
+A seed 1).
 
 ### Stage times
 
