@@ -105,7 +105,7 @@ module frontend_meter
 
   // Add the parts
   logic        power_valid;
-  logic [12:0] power_beat;
+  logic        power_start, power_first, power_final;
   logic [1:0]  power_path;
   logic [31:0] power;
   logic        power_over, power_lost, power_cut;
@@ -116,7 +116,9 @@ module frontend_meter
 
   always_ff @(posedge clk) begin
     power      <= 32'(square_i) + 32'(square_q);
-    power_beat <= stage_beat[SQUARE_STAGES-1];
+    power_start <= stage_beat[SQUARE_STAGES-1] == 13'd0;
+    power_first <= stage_beat[SQUARE_STAGES-1][12:2] == 11'd0;
+    power_final <= stage_beat[SQUARE_STAGES-1][12:2] == 11'(NFFT - 1);
     power_path <= stage_path[SQUARE_STAGES-1];
     power_over <= stage_over[SQUARE_STAGES-1];
     power_lost <= stage_lost[SQUARE_STAGES-1];
@@ -133,12 +135,12 @@ module frontend_meter
   logic             symbol_lost, symbol_cut;
 
   always_ff @(posedge clk) begin
-    energy_loop[0]   <= (power_beat < 13'd4 ? 43'd0 : energy_loop[3]) + 43'(power);
+    energy_loop[0]   <= (power_first ? 43'd0 : energy_loop[3]) + 43'(power);
     energy_loop[3:1] <= energy_loop[2:0];
-    overload_loop[0]   <= (power_beat < 13'd4 ? 12'd0 : overload_loop[3]) + 12'(power_over);
+    overload_loop[0]   <= (power_first ? 12'd0 : overload_loop[3]) + 12'(power_over);
     overload_loop[3:1] <= overload_loop[2:0];
     sum_path <= power_path;
-    sum_last <= power_beat[12:2] == 11'(NFFT - 1);
+    sum_last <= power_final;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -149,7 +151,7 @@ module frontend_meter
     end else begin
       sum_valid <= power_valid;
       if (power_valid) begin
-        symbol_lost <= (power_beat != 13'd0 && symbol_lost) || power_lost;
+        symbol_lost <= (!power_start && symbol_lost) || power_lost;
         symbol_cut  <= power_cut;
       end
     end
