@@ -249,3 +249,27 @@ its index until the crossing takes it. The second is the release RTL.
 
 The seventh block RAM is the build word ROM, which the register read path
 reads one cycle before it answers.
+
+## Release 1.4 front end and control
+
+Both front ends and control carry the path power meter in release 1.4. They
+were timed alone with `python3 syn/ooc_all.py --units frontend,control
+--jobs 4` and again for the front end with `--units frontend --jobs 2`.
+
+| Unit top | Seed | Target (MHz) | Slowest clock (MHz) | Result | LUTs | FFs | EBR | Multipliers |
+|---|---|---|---|---|---|---|---|---|
+| frontend, commit a03a46d (meter in distributed RAM) | 1 | 164 | 171.5 | met | 2215 | 2150 | 4 | 6 |
+| frontend, commit a03a46d | 2 | 164 | 177.8 | met | 2215 | 2150 | 4 | 6 |
+| frontend, commit 1534da2 (meter in flip-flops) | 1 | 164 | 158.3 | missed | 2257 | 2596 | 4 | 6 |
+| frontend, commit 1534da2 | 2 | 164 | 162.9 | missed | 2257 | 2596 | 4 | 6 |
+| frontend, commit 74718b6 | 1 | 164 | 169.9 | met | 2242 | 2597 | 4 | 6 |
+| frontend, commit 74718b6 | 2 | 164 | 176.7 | met | 2242 | 2597 | 4 | 6 |
+| control, commit a03a46d | 1 | 82 | 107.4 | met | 5668 | 4784 | 7 | 0 |
+| control, commit a03a46d | 2 | 82 | 108.6 | met | 5668 | 4784 | 7 | 0 |
+
+The meter left distributed RAM because the static placer did not finish two
+seeds of the first trial placement with it (`runs/release_1.4.md`). With the
+meter in flip-flops, the symbol loop's adders took their start from a beat
+comparison on a carry chain (158.3 MHz on seed 1). The comparisons are now
+registered one stage earlier. Control's meter bank has not changed since
+commit a03a46d, and its dp_clk paths reach 192.9 and 183.8 MHz.
