@@ -709,7 +709,7 @@ def register_program(scenario, timer_start, check_ps, joined=(True, True), ext_c
                      reset_value=0x300):
     config = scenario.config
     ext_cp = config['ext_cp'] if ext_cp is None else ext_cp
-    lines = [f'read 0x000 0x554C000{scenario.variant} 0xFFFF00FF', 'read 0x004 0x00000103 0xFFFFFFFF']
+    lines = [f'read 0x000 0x554C000{scenario.variant} 0xFFFF00FF', 'read 0x004 0x00000104 0xFFFFFFFF']
     lines += list(early)
 
     # Set the MAC addresses and EtherType of both ports

@@ -65,7 +65,7 @@ The last line of every run has the form `top <case>: N passed, N failed`.
 
 ## Register identity
 
-Every case reads ID and VERSION (0x00000103) at the start of its bring-up.
+Every case reads ID and VERSION (0x00000104) at the start of its bring-up.
 `short_a` and `short_b` then read BUILD at 0x00C, which must hold the ROM's
 placeholder 0x00000000, because only the flow writes the build word, into
 the routed bitstream. An address without a register reads 0 as well, so the
