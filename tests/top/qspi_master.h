@@ -12,6 +12,10 @@ class QspiMaster : public Driver {
 public:
     using ReadDone = std::function<void(uint32_t address, uint32_t value, Tick now)>;
 
+    // Called at the end of every transfer with the write's last rising SCK
+    // edge, or the read's fetch edge
+    using TransferDone = std::function<void(bool read, uint32_t address, uint32_t value, Tick edge)>;
+
     QspiMaster(uint8_t& sck, uint8_t& cs_n, uint8_t& io, const uint8_t& io_out, const uint8_t& io_enable,
                const Timebase& time)
         : sck_(sck), cs_n_(cs_n), io_(io), io_out_(io_out), io_enable_(io_enable), time_(time) {
@@ -50,6 +54,8 @@ public:
         program_.back().hold = release;
         program_.back().hold_cycle = FETCH_CYCLE;
     }
+
+    void on_transfer(TransferDone done) { transfer_done_ = std::move(done); }
 
     bool idle() const { return program_.empty() && steps_.empty() && held_.empty(); }
     int transfers() const { return transfers_; }
@@ -177,6 +183,7 @@ private:
                 uint8_t seen = resolve();
                 value_ = (value_ << 4) | seen;
             }
+            if (current_.kind == WRITE || step.nibble == FETCH_CYCLE) edge_ = now;
             sck_ = 1;
             break;
         case SCK_LOW:
@@ -188,6 +195,9 @@ private:
             io_ = 0xF;
             break;
         case FINISH:
+            if (transfer_done_)
+                transfer_done_(current_.kind == READ, current_.address, current_.kind == READ ? value_ : current_.value,
+                               edge_);
             if (current_.kind == READ && current_.done) current_.done(current_.address, value_, now);
             break;
         }
@@ -213,4 +223,6 @@ private:
     std::deque<Step> held_;
     const Tick* hold_ = nullptr;
     Tick held_edge_ = NEVER;
+    Tick edge_ = NEVER;
+    TransferDone transfer_done_;
 };

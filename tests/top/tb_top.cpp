@@ -872,6 +872,20 @@ int main(int argc, char** argv) {
     qspi->start_at(time.ps(number("qspi_start_ps")));
     int register_checks = 0;
 
+    // Log every transfer and datapath reset for the meter check, which
+    // replays the model against the times at which they happened
+    std::ofstream meter_log;
+    if (settings.count("meter_plan")) {
+        meter_log.open(directory + "/meter_log.txt");
+        if (!meter_log) results.error("cannot write meter_log.txt");
+        qspi->on_transfer([&](bool read, uint32_t address, uint32_t value, Tick edge) {
+            meter_log << (read ? "read" : "write") << format(" 0x%03X 0x%08X %.3f\n", address, value, time.to_ps(edge));
+        });
+        drivers.emplace_back(new ResetWatch(top->probe_rst_datapath, [&](Tick now, bool rising) {
+            meter_log << format("datapath_reset %d %.3f\n", rising ? 1 : 0, time.to_ps(now));
+        }));
+    }
+
     // Read a register again until it shows a value, within a time limit
     struct Poll {
         uint32_t address, want, mask;
@@ -961,6 +975,15 @@ int main(int argc, char** argv) {
                 };
                 if (held >= 0) qspi->read_held(std::stoul(address, nullptr, 16), done, &link_watch.release[held]);
                 else qspi->read(std::stoul(address, nullptr, 16), done);
+            } else if (kind == "read_meter") {
+                // Read for the meter check alone, which takes the value from the log
+                std::string address;
+                if (!(fields >> address) || !settings.count("meter_plan")) {
+                    results.error("registers.txt: meter read without a meter plan: " + line);
+                    continue;
+                }
+                register_checks++;
+                qspi->read(std::stoul(address, nullptr, 16), [&](uint32_t, uint32_t, Tick) { register_checks--; });
             } else if (kind == "poll") {
                 std::string address, value, mask;
                 double limit_us = 0.0;
