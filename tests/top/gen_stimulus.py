@@ -10,6 +10,7 @@ from pathlib import Path
 import numpy as np
 
 import link_health
+import meter_plan
 from ulc import chain, reference, traffic
 from ulc.crc import crc32
 from ulc.ethernet import ethernet_frame, mac_bytes, receive_frame, wire_time_bytes
@@ -217,6 +218,9 @@ CASES.update(CASES_LATE_COPY)
 
 # Lane eyes and frame-lane errors
 CASES.update(link_health.CASES)
+
+# Path power and overload
+CASES.update(meter_plan.CASES)
 
 
 def cp_middle(symbol, ext_cp):
@@ -2390,6 +2394,9 @@ def main():
     link_health.plan(args.case, case, scenario, settings, events, extra_reads, slot_ps, first_scenario, count_ps,
                      insert_events, reader_time)
 
+    meter_plan.plan(args.case, case, scenario, result, settings, events, slot_ps, first_scenario, timer_slots, out,
+                    insert_events, reader_time, slot_mode, WRITE_PS)
+
     # Write the register program
     joined = tuple(case.get('never_joins') != side for side in range(2))
     early, reset_value = [], 0x300
@@ -2404,6 +2411,7 @@ def main():
     if refused:
         program = per_outcome(program, refused_program(refused, adjust, frames, keepalive, count_ps, extra_reads,
                                                        counter_program, link_counts), len(program))
+    meter_plan.check_program(args.case, case, program, TIMING['qspi_start_ps'])
     with open(out / 'registers.txt', 'w') as handle:
         handle.write('\n'.join(program) + '\n')
 

@@ -72,6 +72,11 @@ main() {
     marker_cases=(sync_marker_early_a sync_marker_late_a sync_marker_early_b sync_marker_late_b
         sync_wobble_minus_one_a sync_wobble_minus_one_b_ext sync_wobble_zero_a_ext sync_wobble_zero_b)
     full_cases+=("${marker_cases[@]}")
+
+    # Path power and overload against the model
+    meter_cases=(meter_path_down_a meter_clipping_a meter_side_lost_a meter_reset_a meter_boundary_a
+        meter_filter_change_a meter_ext_a meter_path_down_b meter_ext_b)
+    full_cases+=("${meter_cases[@]}")
     ci_b_cases=(short_b rx0_clock_stop_reads_b)
 
     # Print a named set, one case per line, for the release run and the coverage report
@@ -209,6 +214,12 @@ main() {
     if [ "$status" -ne 124 ] && [ -f "$case_dir/sinr_reference.npz" ]; then
         echo "run: measuring the SINR of $case_name"
         PYTHONPATH=$root/model python3 "$here/check_sinr.py" "$case_dir" || status=1
+    fi
+
+    # Replay the meter model against the reads where the case has a meter plan
+    if [ "$status" -ne 124 ] && [ -f "$case_dir/meter_plan.json" ]; then
+        echo "run: checking the meter reads of $case_name"
+        PYTHONPATH=$root/model python3 "$here/check_meter.py" "$case_dir" || status=1
     fi
     exit "$status"
 }
