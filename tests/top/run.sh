@@ -11,7 +11,8 @@ main() {
 
     # Named sets run one case after another and fail if any case fails
     ci_cases=(short_a link_short_loss reset_solver message_bad_fcs failover_link_down link_clock_wander
-        link_eyes sync_trial_452_a rx0_clock_stop_reads sync_marker_late_a sync_wobble_minus_one_a)
+        link_eyes sync_trial_452_a rx0_clock_stop_reads sync_marker_late_a sync_wobble_minus_one_a
+        meter_path_down_a)
     full_cases=(short_a three_slots_a frame_wrap_a link_clock_loss link_short_loss reset_link_l reset_datapath
         reset_solver reset_tx reset_rx0 reset_rx0_mid_frame solver_reset_mid_slot reset_link_r reset_rx1
         reset_board reset_board_mid_transfer reset_ref_lock failover_silent failover_link_down
@@ -77,7 +78,7 @@ main() {
     meter_cases=(meter_path_down_a meter_clipping_a meter_side_lost_a meter_reset_a meter_boundary_a
         meter_filter_change_a meter_ext_a meter_path_down_b meter_ext_b)
     full_cases+=("${meter_cases[@]}")
-    ci_b_cases=(short_b rx0_clock_stop_reads_b)
+    ci_b_cases=(short_b rx0_clock_stop_reads_b meter_path_down_b)
 
     # Print a named set, one case per line, for the release run and the coverage report
     if [ "$case_name" = --list ]; then

@@ -1448,3 +1448,147 @@ These cases have the following weaknesses.
   100 samples of a loss, so the free outcomes there are not exercised.
 - The cases read LINK_R_EYE at 0x1C0, where Interface (Registers) places
   it.
+
+## Power meter cases
+
+These cases request snapshots, clears, filter shifts and thresholds of the
+power meter in mid-traffic (Interface, Path power and overload) and check
+every snapshot word and every METER_STATUS read against the model's meter.
+They are kept in their own list (`meter_cases` in `run.sh`), appended to the
+full set. Every frame is compared with the model as in every other case.
+
+| Case | Scenario | Event | Reads checked | CI |
+|---|---|---|---|---|
+| `meter_path_down_a` | `top_meter_path_down_a` | path 6 20 dB down, a snapshot at k = 0, METER_FILTER set to 4, three snapshots at k = 4 | 158 | yes |
+| `meter_clipping_a` | `top_meter_clipping_a` | path 0 15 dB up into the rails, path 5 12 dB up and clipped at 20,000, METER_THRESHOLD set to 20,000, 0 and 0x8000 between four snapshots | 158 | |
+| `meter_side_lost_a` | `top_meter_path_down_a` | link R clock stopped for 0.5 µs in the cyclic prefix of symbol 3 of slot 1, rejoin at slot 2, k = 2, six snapshots and a clear | 225 | |
+| `meter_reset_a` | `top_meter_path_down_a`, 5 slots, messages at 10 µs | SOFT_RESET datapath from 160 to 180 µs into slot 1, a snapshot written back to back after the write that clears it, k = 3 | 276 | |
+| `meter_boundary_a` | `top_meter_path_down_a` | snapshot writes whose last SCK edge is 1.6 µs and 0.4 µs before a symbol end, k = 1 | 127 | |
+| `meter_filter_change_a` | `top_meter_path_down_a` | METER_FILTER set to 7, 1, 3 and 0 between five snapshots, a clear before the k = 3 write | 207 | |
+| `meter_ext_a` | `top_meter_path_down_a` in extended CP | k = 5, then 0 and 6, METER_THRESHOLD 0x4000, a snapshot with a clear | 209 | |
+| `meter_path_down_b` | `top_meter_path_down_b` | as `meter_path_down_a` | 158 | `ci_b` |
+| `meter_ext_b` | `top_meter_path_down_b` in extended CP | as `meter_ext_a` | 209 | |
+
+### Schedule
+
+`meter_plan.py` holds the cases. Each step is a write placed a given time
+after the end of a symbol of a scenario slot. A symbol ends when its last
+useful sample enters the front end, which the generator takes as the link
+read time of its slot plus the symbol's last sample plus one
+(Specification, Sample grid and Link FIFO and reader). A threshold takes
+effect at a symbol start, 2,048 samples earlier. A snapshot or clear write is
+followed by a poll of METER_STATUS until pending is 0, a read of METER_STATUS
+and, for a snapshot, reads of the 18 words (`read_meter` lines, which the
+harness reads without checking). A filter or threshold write is read back
+like any register.
+
+Every case first writes its filter shift and a snapshot with a clear 436.7
+and 454.7 µs into the slot before the first scenario slot, so that the
+clear is carried out at the end of that slot's last symbol. The symbols
+before it carry zeros and are measured from whenever the sides joined,
+which the model does not know, so that snapshot's words are not read.
+
+The generator refuses a write that has a symbol boundary within 0.5 µs of
+its 2 µs window, except in a boundary case, where one boundary must lie at
+least 0.25 µs inside the window. It then walks the QSPI program at its own
+pace (3.1 µs per write, 3.9 µs per read, polls ending 1 µs after the
+expected symbol end) and stops unless every meter write starts exactly at
+its planned time with the program idle for 5 µs before it.
+
+In `meter_reset_a` the sides are taken to rejoin at the read time of the
+slot that the timer restarts. The rejoin steps 1 to 7 take at most 125.1 µs
+(Specification, Rejoin sequence), and the generator stops unless the
+datapath leaves reset at least that long before that read time. The reader
+probe shows both sides joining there (2152.148 µs, 2.148 µs after the edge).
+
+### Check
+
+In a case with a meter plan the harness writes `meter_log.txt`, with the
+last rising SCK edge of every write, the fetch edge of every read with its
+value, and every change of the datapath reset. `check_meter.py` then replays
+one `SideMeter` per side of the model over every symbol from the warm-up
+clear on, with each symbol's energy and overload counts at every threshold
+that the case uses, taken from the scenario's samples and checked against
+the chain's `record['meter']`, and the chain's measured flags. The replay
+uses the times of the run, not of the plan:
+
+- a write is carried out at the first symbol end at least 2 µs after its
+  last SCK edge, or at a symbol end inside those 2 µs, and a threshold at a
+  symbol start in the same way;
+- the check fails if a boundary lies within 0.25 µs of either end of a
+  write's window, if a write that is not a boundary case has a boundary
+  inside its window, or if a boundary write has other than one;
+- each boundary write is replayed with both candidates, every combination
+  of them is run, and the case passes only if one combination matches every
+  read and each boundary write's two candidates give different reads;
+- a datapath reset from the log resets both meters, and no symbol may end
+  within 0.25 µs of it;
+- METER_STATUS must show pending from the write until the request's symbol
+  end and the number raised once per request, and either value is taken
+  within 0.2 µs after the write and 1 µs after the symbol end;
+- a word read within 1 µs after a copy may return the word from before it,
+  and a word that depends on a symbol of unknown measurement fails.
+
+The closing line adds the meter reads to the harness's own counts. It also
+fails if the log is missing, if the writes differ from the plan in address,
+value or number, or if fewer word or status reads were made than planned.
+
+### Results
+
+All nine cases pass, each simulating 2.9 ms (3.9 ms for `meter_reset_a`)
+in 33 to 51 s after a build of about 33 s, with three cases running at once.
+`meter_path_down_a` and `meter_path_down_b` took 69 s and about 70 s from
+the generator to the closing line, so they run in CI.
+
+Both boundary writes of `meter_boundary_a` were carried out at the symbol
+end inside their window, 1.6 µs and 0.4 µs after the write, and the check
+tells the two candidates apart by the symbol counts:
+
+```
+meter meter_boundary_a: snapshot written 1.600 us before the end of timer slot 2 symbol 4, carried out at that symbol end
+meter meter_boundary_a: snapshot written 0.400 us before the end of timer slot 3 symbol 1, carried out at that symbol end
+```
+
+In `meter_side_lost_a` METER_SYMBOLS_R reads 0 and PATH_POWER[4] to [7]
+keep their values in the snapshot taken while side R is lost, and after the
+rejoin side R counts 3 symbols. In `meter_clipping_a` PATH_OVERLOAD[0] reads
+2,045 at the default threshold (the samples at ±32,767 and −32,768 of 3
+symbols), and with the threshold at 0 every path counts 2,048 samples per
+symbol.
+
+### Seen to fail
+
+Each check was seen to fail with a copy of `frontend_meter` in
+`RTL_OVERRIDE`, a copy of `check_meter.py`, or an edited `meter_plan.json`
+run against the log of a passing run:
+
+| Case | Bad input | Failure |
+|---|---|---|
+| `meter_clipping_a` | `frontend_meter` comparing the magnitude with `>` instead of `>=` | PATH_OVERLOAD[0] reads 0x3DD for 0x7FD, and 5 overload reads fail |
+| `meter_side_lost_a` | `frontend_meter` that measures symbols of a lost side | METER_SYMBOLS_R reads 3 for 0 during the loss, 14 reads fail |
+| `meter_filter_change_a` | `frontend_meter` that never loads the state on the first symbol after a clear | 32 reads fail, PATH_POWER[0] reading 0x650885 for 0x241F426 |
+| `meter_reset_a` | `frontend_meter` whose restart after a reset leaves the snapshot words | the words read after the reset keep the last snapshot, METER_SYMBOLS_L reads 3 for 0 (10 reads fail) |
+| `meter_path_down_a` | `check_meter.py` that carries every write out one symbol end late | 56 reads fail, 46 of them words |
+| `meter_boundary_a` | the same | 54 reads fail |
+| `meter_path_down_a` | the energy of path 6 in the symbol of the k = 0 snapshot raised by 2,048 in `meter_plan.json` | PATH_POWER[6] reads 0x59A9C for 0x59A9D (1 read fails) |
+
+Every frame matched the model in the four RTL runs.
+
+### Weaknesses
+
+- Neither boundary write was carried out at the next symbol end, so that
+  branch of the replay has matched no run. The request reaches the front
+  ends within 0.4 µs of the write, and a write closer to the symbol end than
+  0.25 µs is refused because the symbol end is derived, not measured.
+- Requests never meet one another, a datapath reset, or a stopped timer
+  before they are carried out, because each request is polled to its end
+  before the next write. Those rows of Interface are not run.
+- Only the request written after the datapath reset meets the restart rule,
+  and the snapshot taken before any measured symbol after a reset, which
+  must read 0 in every word, is not run. The zeroed words are read while
+  that request is pending instead.
+- The snapshot words of the warm-up snapshot, and reads made while a copy
+  is in progress, are not checked.
+- The overload counts and symbol counts never come near saturation, which
+  the meter's unit test covers.
+- A realignment that cuts a symbol (bank3 3) is not run with the meter.
