@@ -1552,7 +1552,7 @@ meter meter_boundary_a: snapshot written 0.400 us before the end of timer slot 3
 In `meter_side_lost_a` METER_SYMBOLS_R reads 0 and PATH_POWER[4] to [7]
 keep their values in the snapshot taken while side R is lost, and after the
 rejoin side R counts 3 symbols. In `meter_clipping_a` PATH_OVERLOAD[0] reads
-2,045 at the default threshold (the samples at ±32,767 and −32,768 of 3
+2,045 at the default threshold (the samples at 32,767 and −32,768 of 3
 symbols), and with the threshold at 0 every path counts 2,048 samples per
 symbol.
 
@@ -1578,8 +1578,9 @@ Every frame matched the model in the four RTL runs.
 
 - Neither boundary write was carried out at the next symbol end, so that
   branch of the replay has matched no run. The request reaches the front
-  ends within 0.4 µs of the write, and a write closer to the symbol end than
-  0.25 µs is refused because the symbol end is derived, not measured.
+  ends less than about 0.5 µs after the write, and a write closer to the
+  symbol end than 0.25 µs is refused because the symbol end is derived, not
+  measured.
 - Requests never meet one another, a datapath reset, or a stopped timer
   before they are carried out, because each request is polled to its end
   before the next write. Those rows of Interface are not run.
