@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Power meter unit test
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/test_meter}/meter
+rtl=${RTL:-$root/rtl}
+mkdir -p "$build"
+
+# Instrument for line coverage when UNIT_COVERAGE names a folder
+coverage=()
+if [ -n "${UNIT_COVERAGE:-}" ]; then
+  mkdir -p "$UNIT_COVERAGE"
+  coverage=(--coverage-line)
+fi
+
+# Keep vectors that a planted-fault run has edited
+if [ "${KEEP_VECTORS:-0}" = 1 ] && [ -d "$build/vectors" ]; then
+  echo "meter: keeping the vectors in $build/vectors"
+else
+  echo "meter: generating vectors"
+  python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors"
+fi
+
+# Check the sources
+sources=(
+  "$rtl/common/ulc_pkg.sv"
+  "$rtl/shell/frontend/frontend_square.sv"
+  "$rtl/shell/frontend/frontend_meter.sv"
+  "$root/tests/unit/meter/meter_tb.sv"
+)
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || { echo "meter: missing $file"; exit 1; }
+done
+
+echo "meter: compiling with Verilator"
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-lint -Wno-style --top-module meter_tb "${coverage[@]}" \
+  -Mdir "$build/obj" -o meter_tb "${sources[@]}" > "$build/compile.log" 2>&1 || {
+  tail -30 "$build/compile.log"; echo "meter: compile failed"; exit 1; }
+
+echo "meter: running"
+"$build/obj/meter_tb" +vectors="$build/vectors" ${UNIT_COVERAGE:+"+verilator+coverage+file+$UNIT_COVERAGE/meter.dat"} 2>&1 | tee "$build/run.log"
+
+# Count simulator errors and warnings, such as a short vector file, as failures too
+if grep -q -E '%(Error|Warning)' "$build/run.log"; then
+  echo "meter: the simulator reported errors or warnings"
+  exit 1
+fi
+
+# Pass only on a clean summary line
+summary=$(grep -E '^unit meter: [0-9]+ passed, [0-9]+ failed$' "$build/run.log" || true)
+if [ -z "$summary" ]; then
+  echo "meter: no summary line"
+  exit 1
+fi
+failed=$(echo "$summary" | sed -E 's/.* ([0-9]+) failed/\1/')
+[ "$failed" -eq 0 ]
