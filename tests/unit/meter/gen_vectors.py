@@ -304,12 +304,12 @@ class Builder:
         else:
             self.meter.symbols = value
 
-    def watch(self):
+    def watch(self, hold=1, offset=0):
         # The new words go in beside the old ones once they are known
         assert not self.open
         self.emit('O', *self.meter.words)
         self.watched = len(self.lines)
-        self.emit('A')
+        self.emit('A', hold, offset)
 
     def unwatch(self):
         self.close()
@@ -770,6 +770,16 @@ def case_copy_read(b):
     b.unwatch()
     b.copied()
     b.read_all()
+
+    # Hold each select for two cycles, as long as the copy of one word, at
+    # every offset, so that one copy meets each word in the cycles it is written
+    for offset in range(9):
+        b.watch(hold=2, offset=offset)
+        b.event(3000, REQUEST, SNAPSHOT)
+        b.symbol(noise_block(f'copy held {offset}', [-3 - 4 * offset, -5 - 3 * offset, -7 - 2 * offset, -9 - offset]))
+        b.idle(100)
+        b.unwatch()
+        b.copied()
 
 
 def case_random(b):

@@ -103,6 +103,7 @@ module meter_tb;
   int watch_queue [$];
   bit seen_new [WORDS];
   int watch_reads, watch_old, watch_new;
+  int watch_hold = 1, watch_offset = 0;
   longint changed_at [WORDS];
   longint earliest, latest;
 
@@ -125,7 +126,7 @@ module meter_tb;
                              seen_new[index] ? " after the new word" : ""));
       end
     end
-    select = 4'((select + 1) % WORDS);
+    select = 4'((cycle / watch_hold + watch_offset) % WORDS);
     watch_queue.push_back(int'(select));
   endtask
 
@@ -332,6 +333,10 @@ module meter_tb;
         "O": for (int w = 0; w < WORDS; w++) old_words[w] = 32'(arg[w]);
         "N": for (int w = 0; w < WORDS; w++) new_words[w] = 32'(arg[w]);
         "A": begin
+          // Hold each select for a number of cycles, from an offset
+          watch_hold = int'(arg[0]);
+          watch_offset = int'(arg[1]);
+          if (watch_hold < 1) fail_setup($sformatf("script line %0d: watch hold 0", lines));
           watch_queue = {};
           watch_reads = 0;
           watch_old = 0;
