@@ -1,6 +1,11 @@
 // Power meter unit testbench
 `timescale 1ns / 1ps
 
+// Pass the table path as a define, since Icarus cannot bind a parameter override here
+`ifndef ROTATION_FILE
+`define ROTATION_FILE "rtl/rom/rot.hex"
+`endif
+
 module meter_tb;
   import ulc_pkg::*;
 
@@ -11,9 +16,19 @@ module meter_tb;
   localparam int WORDS = 9;
 
   // Edges from a select to its word, as the read latency case measures them.
-  // Control's meter bank takes the word two edges after the select.
+  // Control's meter bank takes the front end's word three edges after its
+  // own select register, which leaves the meter two.
+`ifdef FRONTEND
+  localparam int READ_LATENCY = 3;
+  localparam int READ_BUDGET = 3;
+  localparam string RUN = "meter_frontend";
+  localparam string PREFIX = "front end, ";
+`else
   localparam int READ_LATENCY = 2;
   localparam int READ_BUDGET = 2;
+  localparam string RUN = "meter";
+  localparam string PREFIX = "";
+`endif
 
   // Unit under test
   logic clk = 0;
@@ -33,9 +48,41 @@ module meter_tb;
 
   always #4.069 clk = ~clk;
 
+`ifdef FRONTEND
+  // Both front ends, each with its own side's lost bit and noise on the other
+  logic symbol_start = 0, realign = 0;
+  logic noise_l = 0, noise_r = 0;
+  sym_tag_t tag_l, tag_r;
+  logic copied_r;
+  logic [31:0] word_r;
+  path_stream_t out_l, out_r;
+
+  always_comb begin
+    tag_l = '0;
+    tag_l.bank3 = bank3;
+    tag_l.lost_l = lost;
+    tag_l.lost_r = noise_l;
+    tag_r = tag_l;
+    tag_r.lost_l = noise_r;
+    tag_r.lost_r = lost;
+  end
+
+  frontend #(.ROT_FILE(`ROTATION_FILE)) side_l (
+    .clk, .rst, .in_i(sample_i), .in_q(sample_q), .in_path(path), .symbol_start, .realign,
+    .tag(tag_l), .gain('0), .out(out_l), .side(1'b0), .meter_shift(shift),
+    .meter_threshold(threshold), .meter_snapshot(snapshot), .meter_clear(clear),
+    .meter_copied(copied), .meter_select(select), .meter_word(word));
+
+  frontend #(.ROT_FILE(`ROTATION_FILE)) side_r (
+    .clk, .rst, .in_i(sample_i), .in_q(sample_q), .in_path(path), .symbol_start, .realign,
+    .tag(tag_r), .gain('0), .out(out_r), .side(1'b1), .meter_shift(shift),
+    .meter_threshold(threshold), .meter_snapshot(snapshot), .meter_clear(clear),
+    .meter_copied(copied_r), .meter_select(select), .meter_word(word_r));
+`else
   frontend_meter dut (
     .clk, .rst, .valid, .beat, .path, .sample_i, .sample_q, .lost, .bank3, .shift, .threshold,
     .snapshot, .clear, .copied, .select, .word);
+`endif
 
   // Vectors
   string dir;
@@ -45,7 +92,7 @@ module meter_tb;
 
   task automatic fail_setup(string message);
     $display("meter_tb: %s", message);
-    $display("unit meter: 0 passed, 1 failed");
+    $display("unit %s: 0 passed, 1 failed", RUN);
     $fatal(1);
   endtask
 
@@ -97,6 +144,14 @@ module meter_tb;
     end
   end
 
+`ifdef FRONTEND
+  // Side R must follow side L cycle by cycle
+  always @(negedge clk)
+    if (current_case >= 0 && (copied_r !== copied || word_r !== word))
+      case_error($sformatf("sides differ: copied %b %b, word %h %h", copied, copied_r, word,
+                           word_r));
+`endif
+
   // Reads of every word while a copy runs, the select moving on each cycle
   logic watching = 0;
   logic [31:0] old_words [WORDS], new_words [WORDS];
@@ -120,10 +175,12 @@ module meter_tb;
         watch_new++;
       end else if (word === old_words[index] && !seen_new[index]) begin
         watch_old++;
+      end else if (seen_new[index]) begin
+        case_error($sformatf("watch: word %0d reads %h after the new word, old %h, new %h",
+                             index, word, old_words[index], new_words[index]));
       end else begin
-        case_error($sformatf("watch: word %0d reads %h, old %h, new %h%s", index, word,
-                             old_words[index], new_words[index],
-                             seen_new[index] ? " after the new word" : ""));
+        case_error($sformatf("watch: word %0d reads %h, old %h, new %h", index, word,
+                             old_words[index], new_words[index]));
       end
     end
     select = 4'((cycle / watch_hold + watch_offset) % WORDS);
@@ -144,6 +201,11 @@ module meter_tb;
     sample_q = 16'($urandom);
     beat = 13'($urandom);
     path = 2'($urandom);
+`ifdef FRONTEND
+    symbol_start = 1'b0;
+    realign = 1'b0;
+    {noise_l, noise_r} = 2'($urandom);
+`endif
     if (watching) watch_check();
   endtask
 
@@ -191,6 +253,12 @@ module meter_tb;
       {sample_i, sample_q} = blocks[block * BEATS + b];
       lost = b >= lost_first && b <= lost_last;
       bank3 = b >= cut_first ? 2'd3 : 2'(symbol_bank3);
+`ifdef FRONTEND
+      // Start with the symbol's tag and cut it with a realign, which the
+      // front end's input stage marks from the next beat on
+      symbol_start = b == 0;
+      realign = b > 0 && b == cut_first;
+`endif
     end
     last_beat_cycle = cycle;
     if (event_beat.size() != 0) fail_setup("event beyond the last beat");
@@ -250,8 +318,18 @@ module meter_tb;
 
   task automatic deposit(int index, longint value);
     next_cycle();
+`ifdef FRONTEND
+    if (index < 4) begin
+      side_l.meter.overload[index] = 32'(value);
+      side_r.meter.overload[index] = 32'(value);
+    end else begin
+      side_l.meter.symbols = 32'(value);
+      side_r.meter.symbols = 32'(value);
+    end
+`else
     if (index < 4) dut.overload[index] = 32'(value);
     else dut.symbols = 32'(value);
+`endif
     $display("[%0t ns] %s preloaded with %h", $time / 1000,
              index < 4 ? $sformatf("overload count of path %0d", index) : "symbol count",
              32'(value));
@@ -261,10 +339,10 @@ module meter_tb;
     if (current_case < 0) return;
     if (case_errors[current_case] == 0) begin
       passed++;
-      $display("case %s: passed", case_names[current_case]);
+      $display("case %s%s: passed", PREFIX, case_names[current_case]);
     end else begin
       failed++;
-      $display("case %s: FAILED, %0d errors", case_names[current_case],
+      $display("case %s%s: FAILED, %0d errors", PREFIX, case_names[current_case],
                case_errors[current_case]);
     end
   endtask
@@ -369,7 +447,7 @@ module meter_tb;
       failed += case_count - passed - failed;
     end
     $display("meter_tb: %0d script lines, %0d symbols", lines, symbols);
-    $display("unit meter: %0d passed, %0d failed", passed, failed);
+    $display("unit %s: %0d passed, %0d failed", RUN, passed, failed);
     $finish;
   end
 
@@ -377,7 +455,7 @@ module meter_tb;
   initial begin
     #100ms;
     $display("meter_tb: time-out");
-    $display("unit meter: 0 passed, 1 failed");
+    $display("unit %s: 0 passed, 1 failed", RUN);
     $fatal(1);
   end
 

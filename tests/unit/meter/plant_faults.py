@@ -10,8 +10,10 @@ ROOT = Path(__file__).resolve().parents[3]
 UNIT = 'meter'
 BUILD = ROOT / 'build' / 'test_meter' / 'planted'
 METER = 'shell/frontend/frontend_meter.sv'
+FRONTEND = 'shell/frontend/frontend.sv'
 
-# Name, case that must fail (empty for any), and the replacements in the meter
+# Name, case that must fail (empty for any), and the replacements, in the
+# meter unless a file under rtl/ is named
 RTL_FAULTS = [
     # The state holds the mean's 11 fraction bits only
     ('no extra fraction bits', 'settling next to an integer reading', [
@@ -74,6 +76,21 @@ RTL_FAULTS = [
         ("word <= ready && read_select <= 4'd8 ? snapshot_word[read_select] : '0;",
          "word <= !(ready && read_select <= 4'd8) ? '0 : phase == COPY && read_select == item\n"
          "              ? {copy_value[31:16], snapshot_word[read_select][15:0]} : snapshot_word[read_select];")]),
+    # The front ends judge each side by the other side's lost bit
+    ('front end takes the lost bit of the other side', 'front end, lost symbols', [
+        (".lost(side ? in_tag.lost_r : in_tag.lost_l)", ".lost(side ? in_tag.lost_l : in_tag.lost_r)")],
+     FRONTEND),
+    # Side R takes side L's lost bit, which only the comparison of the sides sees
+    ('side R takes the lost bit of side L', 'front end, lost symbols', [
+        (".lost(side ? in_tag.lost_r : in_tag.lost_l)", ".lost(in_tag.lost_l)")],
+     FRONTEND),
+    # A request passes the front end one cycle later than the samples
+    ('front end delays the requests by a cycle', 'front end, request, shift and threshold at the edges', [
+        ("      snapshot_q  <= meter_snapshot;\n", "      snapshot_q  <= snapshot_early;\n"),
+        ("  logic        snapshot_q, clear_q;\n",
+         "  logic        snapshot_q, clear_q;\n  logic        snapshot_early;\n\n"
+         "  always_ff @(posedge clk) snapshot_early <= meter_snapshot;\n")],
+     FRONTEND),
 ]
 
 
@@ -129,7 +146,8 @@ def main():
     log(f'{len(baseline)} cases fail on the unchanged RTL')
 
     # Edit a copy of the RTL for each fault, with the clean run's vectors
-    for number, (name, case, edits) in enumerate(RTL_FAULTS):
+    for number, (name, case, edits, *where) in enumerate(RTL_FAULTS):
+        path = where[0] if where else METER
         if chosen and str(number) not in chosen:
             continue
         tried += 1
@@ -138,14 +156,14 @@ def main():
         rtl = work / 'rtl'
         shutil.copytree(ROOT / 'rtl', rtl)
         shutil.copytree(clean / 'vectors', work / UNIT / 'vectors')
-        text = (rtl / METER).read_text()
+        text = (rtl / path).read_text()
         for old, new in edits:
             if text.count(old) != 1:
-                log(f'fault {number}: text not found once in {METER}: {old!r}')
+                log(f'fault {number}: text not found once in {path}: {old!r}')
                 break
             text = text.replace(old, new)
         else:
-            (rtl / METER).write_text(text)
+            (rtl / path).write_text(text)
             log(f'fault {number}: {name}, {len(edits)} edits, running')
             code, output = run(work, rtl)
             missed += not judge(f'fault {number} ({name})', case, code, output, baseline)

@@ -22,24 +22,38 @@ else
   python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors"
 fi
 
-# Check the sources
+# Check the sources, the meter alone and inside both front ends
 sources=(
   "$rtl/common/ulc_pkg.sv"
   "$rtl/shell/frontend/frontend_square.sv"
   "$rtl/shell/frontend/frontend_meter.sv"
   "$root/tests/unit/meter/meter_tb.sv"
 )
-for file in "${sources[@]}"; do
+frontend=(
+  "$rtl/sim/ecp5_mult.sv"
+  "$rtl/common/registered_multiplier.sv"
+  "$rtl/shell/frontend/frontend.sv"
+)
+for file in "${sources[@]}" "${frontend[@]}" "$rtl/rom/rot.hex"; do
   [ -f "$file" ] || { echo "meter: missing $file"; exit 1; }
 done
 
-echo "meter: compiling with Verilator"
+echo "meter: compiling the meter alone with Verilator"
 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-lint -Wno-style --top-module meter_tb "${coverage[@]}" \
   -Mdir "$build/obj" -o meter_tb "${sources[@]}" > "$build/compile.log" 2>&1 || {
   tail -30 "$build/compile.log"; echo "meter: compile failed"; exit 1; }
 
-echo "meter: running"
+echo "meter: compiling both front ends with Verilator"
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-lint -Wno-style --top-module meter_tb "${coverage[@]}" \
+  +define+FRONTEND +define+ROTATION_FILE="\"$rtl/rom/rot.hex\"" \
+  -Mdir "$build/obj_frontend" -o meter_tb "${sources[@]}" "${frontend[@]}" > "$build/compile_frontend.log" 2>&1 || {
+  tail -30 "$build/compile_frontend.log"; echo "meter: front end compile failed"; exit 1; }
+
+echo "meter: running the meter alone"
 "$build/obj/meter_tb" +vectors="$build/vectors" ${UNIT_COVERAGE:+"+verilator+coverage+file+$UNIT_COVERAGE/meter.dat"} 2>&1 | tee "$build/run.log"
+
+echo "meter: running both front ends"
+"$build/obj_frontend/meter_tb" +vectors="$build/vectors" ${UNIT_COVERAGE:+"+verilator+coverage+file+$UNIT_COVERAGE/meter_frontend.dat"} 2>&1 | tee -a "$build/run.log"
 
 # Count simulator errors and warnings, such as a short vector file, as failures too
 if grep -q -E '%(Error|Warning)' "$build/run.log"; then
@@ -47,11 +61,14 @@ if grep -q -E '%(Error|Warning)' "$build/run.log"; then
   exit 1
 fi
 
-# Pass only on a clean summary line
-summary=$(grep -E '^unit meter: [0-9]+ passed, [0-9]+ failed$' "$build/run.log" || true)
-if [ -z "$summary" ]; then
-  echo "meter: no summary line"
-  exit 1
-fi
-failed=$(echo "$summary" | sed -E 's/.* ([0-9]+) failed/\1/')
+# Pass only on a clean summary line from each run
+failed=0
+for run in meter meter_frontend; do
+  summary=$(grep -E "^unit $run: [0-9]+ passed, [0-9]+ failed\$" "$build/run.log" || true)
+  if [ -z "$summary" ]; then
+    echo "meter: no summary line from $run"
+    exit 1
+  fi
+  failed=$((failed + $(echo "$summary" | sed -E 's/.* ([0-9]+) failed/\1/')))
+done
 [ "$failed" -eq 0 ]
