@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Power meter unit vectors
 import argparse
+import os
 import math
 from pathlib import Path
 
@@ -16,14 +17,16 @@ SNAPSHOT, CLEAR = 1, 2
 REQUEST, SHIFT, THRESHOLD, RESET = 1, 2, 3, 4
 COPY_WAIT = 1024
 
-# A request or a shift presented up to END_DELAY cycles after a symbol's last
-# beat still reaches that symbol's end, and the threshold presented in the
-# cycle after beat 0 is the symbol's own. Both were measured on the RTL, since
-# the documents give no cycle. Interface lets a symbol end take or leave a
-# request written less than 2 us (245 cycles) before it.
-END_DELAY = 9
-THRESHOLD_BEAT = 1
-assert END_DELAY < 245
+# A shift presented up to SHIFT_DELAY cycles and a request up to END_DELAY
+# cycles after a symbol's last beat still reach that symbol's end, and the
+# threshold presented in the cycle after beat 0 is the symbol's own. They were
+# measured on the RTL, since the documents give no cycle. Interface lets a
+# symbol end take or leave a request written less than 2 us (245 cycles)
+# before it.
+SHIFT_DELAY = int(os.environ.get('METER_SHIFT_DELAY', 6))
+END_DELAY = int(os.environ.get('METER_END_DELAY', 13))
+THRESHOLD_BEAT = int(os.environ.get('METER_THRESHOLD_BEAT', 1))
+assert SHIFT_DELAY <= END_DELAY < 245
 
 
 def log(message):
@@ -174,20 +177,29 @@ class Builder:
 
         # The end of the last symbol while it can still take a request or a shift
         self.open = None
+        self.end_shift = None
         self.since = END_DELAY + 1
 
     def emit(self, *fields):
         self.lines.append(' '.join(f'{f:x}' if isinstance(f, int) else f for f in fields))
 
+    def freeze(self):
+        # The end takes its shift before its requests
+        if self.open and self.end_shift is None:
+            self.end_shift = self.shift
+
     def close(self):
         # Update, copy and clear with the shift and requests that the end took
         if self.open:
+            self.freeze()
             energy, over, measured, bits = self.open
-            self.meter.symbol_end(energy, over, measured, self.shift, bits)
+            self.meter.symbol_end(energy, over, measured, self.end_shift, bits)
             self.copies += bits != 0
             self.open = None
 
     def tick(self, cycles):
+        if self.since + cycles > SHIFT_DELAY and self.since <= SHIFT_DELAY:
+            self.freeze()
         self.since += cycles
         if self.since > END_DELAY:
             self.close()
@@ -251,6 +263,8 @@ class Builder:
         threshold = None
         for beat, kind, value in events:
             assert 0 <= beat <= LAST
+            if before + beat + 1 > SHIFT_DELAY and self.since <= SHIFT_DELAY:
+                self.freeze()
             self.since = before + beat + 1
             if self.since > END_DELAY:
                 self.close()
@@ -274,6 +288,7 @@ class Builder:
         energy, over = totals(BLOCKS.data[block], threshold)
         measured = first > last and cut > LAST
         self.open = (energy, over, measured, self.pending)
+        self.end_shift = None
         self.pending = 0
         self.since = 0
 
@@ -621,12 +636,12 @@ def case_symbol_end(b):
         b.read_all()
         b.snapshot_symbol(noise_block(f'end run after {late}', [-30, -30, -30, -30]))
 
-    # A shift change, which the end takes in the same window
-    for late in (END_DELAY, END_DELAY + 1):
+    # A shift change, which the end takes in a shorter window
+    for late in (SHIFT_DELAY, SHIFT_DELAY + 1):
         b.event(1000, REQUEST, SNAPSHOT)
         b.symbol(noise_block(f'end shift {late}', [-3, -13, -23, -33]))
         b.idle(late - 1)
-        b.set_shift(7 if late == END_DELAY else 0)
+        b.set_shift(7 if late == SHIFT_DELAY else 0)
         b.copied()
         b.read_all()
         b.snapshot_symbol(noise_block(f'end shift next {late}', [-63, -53, -43, -33]))

@@ -17,18 +17,15 @@ FRONTEND = 'shell/frontend/frontend.sv'
 RTL_FAULTS = [
     # The state holds the mean's 11 fraction bits only
     ('no extra fraction bits', 'settling next to an integer reading', [
-        ("difference <= 51'({update_energy, 7'd0}) - 51'(update_state);",
-         "difference <= 51'(update_energy) - 51'(update_state);"),
-        ("next_state <= empty ? {update_energy, 7'd0} : update_state + change;",
-         "next_state <= empty ? 50'(update_energy) : update_state + change;"),
-        ("copy_value <= state_read[49:18];", "copy_value <= state_read[42:11];")]),
+        ("difference      <= 51'({read_energy, 7'd0}) - (empty ? 51'd0 : 51'(read_state));",
+         "difference      <= 51'(read_energy) - (empty ? 51'd0 : 51'(read_state));")]),
     ('logical instead of arithmetic shift', 'filter at k = 1 to 7', [
-        ("change <= 50'($signed(difference) >>> symbol_shift);",
-         "change <= 50'(difference >> symbol_shift);")]),
+        ("change      <= 50'($signed(difference) >>> (empty ? 3'd0 : symbol_shift));",
+         "change      <= 50'(difference >> (empty ? 3'd0 : symbol_shift));")]),
     ('overload count wraps', 'overload and symbol counts saturate', [
-        ("next_count <= count_sum[32] ? '1 : count_sum[31:0];", "next_count <= count_sum[31:0];")]),
+        ("next_count  <= count_sum[32] ? '1 : count_sum[31:0];", "next_count  <= count_sum[31:0];")]),
     ('symbol count wraps', 'overload and symbol counts saturate', [
-        ("symbols <= symbols == '1 ? symbols : symbols + 32'd1;", "symbols <= symbols + 32'd1;")]),
+        ("if (change_path == 2'd3 && symbols != '1)", "if (change_path == 2'd3)")]),
     ('threshold compare > instead of >=', 'overload at threshold 0x7FFF', [
         ("magnitude_i >= level || magnitude_q >= level", "magnitude_i > level || magnitude_q > level")]),
     ('magnitude of -32768 taken as 32767', 'threshold changed between symbols', [
@@ -38,45 +35,35 @@ RTL_FAULTS = [
         ("else if (!magnitude_valid || magnitude_beat == 13'(BEATS - 1))    level <= threshold;",
          "else                                                             level <= threshold;")]),
     ('lost judged at the last beat only', 'lost symbols change nothing', [
-        ("symbol_lost <= (power_beat != 13'd0 && symbol_lost) || power_lost;",
+        ("symbol_lost <= (!power_start && symbol_lost) || power_lost;",
          "symbol_lost <= power_lost;")]),
     ('cut ignored', 'cut symbols change nothing', [
         ("symbol_cut  <= power_cut;", "symbol_cut  <= 1'b0;")]),
+    # The clear empties the filters before the copy takes them
     ('clear before copy', 'snapshot order', [
-        ("if (take_snapshot)   phase <= COPY;\n            else if (take_clear) phase <= CLEAR;",
-         "if (take_clear)         phase <= CLEAR;\n            else if (take_snapshot) phase <= COPY;"),
-        ("if (take_clear) phase <= CLEAR;\n            else            phase <= IDLE;\n"
-         "            copied  <= !take_clear;",
-         "phase   <= IDLE;\n            copied  <= 1'b1;"),
-        ("            phase  <= IDLE;\n            copied <= 1'b1;",
-         "            phase  <= take_snapshot ? COPY : IDLE;\n            copied <= !take_snapshot;")]),
+        ("        snapshot_power    <= readings;\n", "        snapshot_power    <= take_clear ? '0 : readings;\n")]),
     ('counts not restarted by a snapshot', 'snapshot order', [
-        ("overload_write = substep == 3'd1 && item >= 4'd4 && item <= 4'd7;", "overload_write = 1'b0;"),
-        ("            symbols <= '0;\n", "")]),
+        ("        overload         <= '0;\n        symbols          <= '0;\n", "")]),
     ('symbol count not restarted by a snapshot', 'symbol count', [
-        ("            symbols <= '0;\n", "")]),
+        ("        symbols          <= '0;\n", "")]),
     ('reset does not zero the snapshot words', 'reset in mid-symbol', [
-        ("        snapshot_write = 1'b1;\n", "        snapshot_write = 1'b0;\n")]),
+        ("      snapshot_power    <= '0;\n      snapshot_overload <= '0;\n      snapshot_symbols  <= '0;\n", "")]),
     ('clear leaves the filter loaded', 'first measured symbol loads the filter', [
-        ("            empty  <= 1'b1;\n", "")]),
+        ("        state <= '0;\n        empty <= 1'b1;\n", "        state <= '0;\n")]),
     ('clear alone gives no copied pulse', 'clear alone', [
-        ("            phase  <= IDLE;\n            copied <= 1'b1;",
-         "            phase  <= IDLE;\n            copied <= take_snapshot;")]),
+        ("      copied        <= take_snapshot || take_clear;", "      copied        <= take_snapshot;")]),
     ('request at the symbol end left to the next', 'request, shift and threshold at the edges', [
-        ("take_snapshot <= want_snapshot || snapshot;", "take_snapshot <= want_snapshot;")]),
+        ("assign take_snapshot = symbol_end && (want_snapshot || snapshot);",
+         "assign take_snapshot = symbol_end && want_snapshot;")]),
     # The state at the mean's integer step, which a small step at k = 7 never moves
     ('state at the integer step of the mean', '2 dB step at -70 dBFS', [
-        ("difference <= 51'({update_energy, 7'd0}) - 51'(update_state);",
-         "difference <= 51'(update_energy >> 11) - 51'(update_state);"),
-        ("next_state <= empty ? {update_energy, 7'd0} : update_state + change;",
-         "next_state <= empty ? 50'(update_energy >> 11) : update_state + change;"),
-        ("copy_value <= state_read[49:18];", "copy_value <= state_read[31:0];")]),
-    # A read of the word being copied takes its upper half from the new value
+        ("difference      <= 51'({read_energy, 7'd0}) - (empty ? 51'd0 : 51'(read_state));",
+         "difference      <= 51'({read_energy >> 11, 18'd0}) - (empty ? 51'd0 : 51'(read_state));")]),
     ('read during a copy mixes two words', 'read during a copy', [
-        ("word <= ready && read_select <= 4'd8 ? snapshot_word[read_select] : '0;",
-         "word <= !(ready && read_select <= 4'd8) ? '0 : phase == COPY && read_select == item\n"
-         "              ? {copy_value[31:16], snapshot_word[read_select][15:0]} : snapshot_word[read_select];")]),
-    # The front ends judge each side by the other side's lost bit
+        ("        4'd4, 4'd5, 4'd6, 4'd7: word <= snapshot_overload[read_select[1:0]];",
+         "        4'd4, 4'd5, 4'd6, 4'd7: word <= take_snapshot ? {overload[read_select[1:0]][31:16], "
+         "snapshot_overload[read_select[1:0]][15:0]} : snapshot_overload[read_select[1:0]];")]),
+    # The front end passes the other side's lost bit
     ('front end takes the lost bit of the other side', 'front end, lost symbols', [
         (".lost(side ? in_tag.lost_r : in_tag.lost_l)", ".lost(side ? in_tag.lost_l : in_tag.lost_r)")],
      FRONTEND),
@@ -139,7 +126,7 @@ def main():
 
     # Cases that fail on the unchanged RTL, read from the last clean run
     clean = ROOT / 'build' / 'test_meter' / UNIT
-    if not (clean / 'run.log').exists() or not (clean / 'vectors').is_dir():
+    if not (clean / 'run.log').exists() or not (clean / 'vectors').is_dir() or not (clean / 'vectors_frontend').is_dir():
         log(f'no clean run in {clean}, run run.sh first')
         return 1
     baseline = failures((clean / 'run.log').read_text())
@@ -156,6 +143,7 @@ def main():
         rtl = work / 'rtl'
         shutil.copytree(ROOT / 'rtl', rtl)
         shutil.copytree(clean / 'vectors', work / UNIT / 'vectors')
+        shutil.copytree(clean / 'vectors_frontend', work / UNIT / 'vectors_frontend')
         text = (rtl / path).read_text()
         for old, new in edits:
             if text.count(old) != 1:

@@ -20,6 +20,11 @@ if [ "${KEEP_VECTORS:-0}" = 1 ] && [ -d "$build/vectors" ]; then
 else
   echo "meter: generating vectors"
   python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors"
+
+  # The front end registers the samples once more than the requests and the
+  # shift and the threshold, so its windows are one cycle later
+  echo "meter: generating vectors for the front end"
+  METER_SHIFT_DELAY=7 METER_END_DELAY=14 METER_THRESHOLD_BEAT=2 python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors_frontend"
 fi
 
 # Check the sources, the meter alone and inside both front ends
@@ -53,7 +58,7 @@ echo "meter: running the meter alone"
 "$build/obj/meter_tb" +vectors="$build/vectors" ${UNIT_COVERAGE:+"+verilator+coverage+file+$UNIT_COVERAGE/meter.dat"} 2>&1 | tee "$build/run.log"
 
 echo "meter: running both front ends"
-"$build/obj_frontend/meter_tb" +vectors="$build/vectors" ${UNIT_COVERAGE:+"+verilator+coverage+file+$UNIT_COVERAGE/meter_frontend.dat"} 2>&1 | tee -a "$build/run.log"
+"$build/obj_frontend/meter_tb" +vectors="$build/vectors_frontend" ${UNIT_COVERAGE:+"+verilator+coverage+file+$UNIT_COVERAGE/meter_frontend.dat"} 2>&1 | tee -a "$build/run.log"
 
 # Count simulator errors and warnings, such as a short vector file, as failures too
 if grep -q -E '%(Error|Warning)' "$build/run.log"; then
