@@ -31,9 +31,9 @@ module frontend_meter
 
   localparam int BEATS = 4 * NFFT;
 
-  // Register the inputs
+  // Register the inputs, with the beat as the flags that the meter needs
   logic               in_valid;
-  logic [12:0]        in_beat;
+  logic               in_start, in_first, in_final, in_end;
   logic [1:0]         in_path;
   logic signed [15:0] in_i, in_q;
   logic               in_lost, in_cut;
@@ -43,17 +43,20 @@ module frontend_meter
     else     in_valid <= valid;
 
   always_ff @(posedge clk) begin
-    in_beat <= beat;
-    in_path <= path;
-    in_i    <= sample_i;
-    in_q    <= sample_q;
-    in_lost <= lost;
-    in_cut  <= bank3 == 2'd3;
+    in_start <= beat == 13'd0;
+    in_first <= beat[12:2] == 11'd0;
+    in_final <= beat[12:2] == 11'(NFFT - 1);
+    in_end   <= beat == 13'(BEATS - 1);
+    in_path  <= path;
+    in_i     <= sample_i;
+    in_q     <= sample_q;
+    in_lost  <= lost;
+    in_cut   <= bank3 == 2'd3;
   end
 
   // Form the magnitudes
   logic        magnitude_valid;
-  logic [12:0] magnitude_beat;
+  logic        magnitude_start, magnitude_first, magnitude_final;
   logic [1:0]  magnitude_path;
   logic [15:0] magnitude_i, magnitude_q;
   logic        magnitude_lost, magnitude_cut;
@@ -64,18 +67,22 @@ module frontend_meter
 
   // Take the threshold between symbols
   logic [15:0] level;
+  logic        magnitude_end;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                                                          level <= 16'h7FFF;
-    else if (!magnitude_valid || magnitude_beat == 13'(BEATS - 1))    level <= threshold;
+    if (rst)                                  level <= 16'h7FFF;
+    else if (!magnitude_valid || magnitude_end) level <= threshold;
 
   always_ff @(posedge clk) begin
-    magnitude_beat <= in_beat;
-    magnitude_path <= in_path;
-    magnitude_i    <= in_i[15] ? 16'(-32'(in_i)) : 16'(in_i);
-    magnitude_q    <= in_q[15] ? 16'(-32'(in_q)) : 16'(in_q);
-    magnitude_lost <= in_lost;
-    magnitude_cut  <= in_cut;
+    magnitude_start <= in_start;
+    magnitude_first <= in_first;
+    magnitude_final <= in_final;
+    magnitude_end   <= in_end;
+    magnitude_path  <= in_path;
+    magnitude_i     <= in_i[15] ? 16'(-32'(in_i)) : 16'(in_i);
+    magnitude_q     <= in_q[15] ? 16'(-32'(in_q)) : 16'(in_q);
+    magnitude_lost  <= in_lost;
+    magnitude_cut   <= in_cut;
   end
 
   // Square both parts in two stages, and carry the sample's flags beside them
@@ -86,21 +93,23 @@ module frontend_meter
   frontend_square square_of_i (.clk, .magnitude(magnitude_i), .square(square_i));
   frontend_square square_of_q (.clk, .magnitude(magnitude_q), .square(square_q));
 
-  logic [SQUARE_STAGES-1:0]       stage_valid;
-  logic [SQUARE_STAGES-1:0][12:0] stage_beat;
-  logic [SQUARE_STAGES-1:0][1:0]  stage_path;
-  logic [SQUARE_STAGES-1:0]       stage_over, stage_lost, stage_cut;
+  logic [SQUARE_STAGES-1:0]      stage_valid;
+  logic [SQUARE_STAGES-1:0]      stage_start, stage_first, stage_final;
+  logic [SQUARE_STAGES-1:0][1:0] stage_path;
+  logic [SQUARE_STAGES-1:0]      stage_over, stage_lost, stage_cut;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_valid <= '0;
     else     stage_valid <= {stage_valid[SQUARE_STAGES-2:0], magnitude_valid};
 
   always_ff @(posedge clk) begin
-    stage_beat <= {stage_beat[SQUARE_STAGES-2:0], magnitude_beat};
-    stage_path <= {stage_path[SQUARE_STAGES-2:0], magnitude_path};
-    stage_over <= {stage_over[SQUARE_STAGES-2:0], magnitude_i >= level || magnitude_q >= level};
-    stage_lost <= {stage_lost[SQUARE_STAGES-2:0], magnitude_lost};
-    stage_cut  <= {stage_cut[SQUARE_STAGES-2:0], magnitude_cut};
+    stage_start <= {stage_start[SQUARE_STAGES-2:0], magnitude_start};
+    stage_first <= {stage_first[SQUARE_STAGES-2:0], magnitude_first};
+    stage_final <= {stage_final[SQUARE_STAGES-2:0], magnitude_final};
+    stage_path  <= {stage_path[SQUARE_STAGES-2:0], magnitude_path};
+    stage_over  <= {stage_over[SQUARE_STAGES-2:0], magnitude_i >= level || magnitude_q >= level};
+    stage_lost  <= {stage_lost[SQUARE_STAGES-2:0], magnitude_lost};
+    stage_cut   <= {stage_cut[SQUARE_STAGES-2:0], magnitude_cut};
   end
 
   // Add the parts
@@ -115,14 +124,14 @@ module frontend_meter
     else     power_valid <= stage_valid[SQUARE_STAGES-1];
 
   always_ff @(posedge clk) begin
-    power      <= 32'(square_i) + 32'(square_q);
-    power_start <= stage_beat[SQUARE_STAGES-1] == 13'd0;
-    power_first <= stage_beat[SQUARE_STAGES-1][12:2] == 11'd0;
-    power_final <= stage_beat[SQUARE_STAGES-1][12:2] == 11'(NFFT - 1);
-    power_path <= stage_path[SQUARE_STAGES-1];
-    power_over <= stage_over[SQUARE_STAGES-1];
-    power_lost <= stage_lost[SQUARE_STAGES-1];
-    power_cut  <= stage_cut[SQUARE_STAGES-1];
+    power       <= 32'(square_i) + 32'(square_q);
+    power_start <= stage_start[SQUARE_STAGES-1];
+    power_first <= stage_first[SQUARE_STAGES-1];
+    power_final <= stage_final[SQUARE_STAGES-1];
+    power_path  <= stage_path[SQUARE_STAGES-1];
+    power_over  <= stage_over[SQUARE_STAGES-1];
+    power_lost  <= stage_lost[SQUARE_STAGES-1];
+    power_cut   <= stage_cut[SQUARE_STAGES-1];
   end
 
   // Sum each path's symbol in a loop of four registers, which the four
@@ -135,8 +144,8 @@ module frontend_meter
   logic             symbol_lost, symbol_cut;
 
   always_ff @(posedge clk) begin
-    energy_loop[0]   <= (power_first ? 43'd0 : energy_loop[3]) + 43'(power);
-    energy_loop[3:1] <= energy_loop[2:0];
+    energy_loop[0]     <= (power_first ? 43'd0 : energy_loop[3]) + 43'(power);
+    energy_loop[3:1]   <= energy_loop[2:0];
     overload_loop[0]   <= (power_first ? 12'd0 : overload_loop[3]) + 12'(power_over);
     overload_loop[3:1] <= overload_loop[2:0];
     sum_path <= power_path;
@@ -159,15 +168,20 @@ module frontend_meter
   // Take each path's totals as they leave the loop in the four cycles from
   // the symbol's last beat on, path 0 first. The loop turns every cycle, so
   // they leave in that order whether the next symbol follows at once or not.
+  // Each path's state and count are fetched the cycle before.
+  logic       fetch_first;
   logic       last_beat;
   logic       taking;
   logic [1:0] take_path;
-  logic [1:0] path_now;
+  logic [1:0] fetch_path;
   logic       measured;
+  logic       measured_now;
   logic [2:0] symbol_shift;
 
-  assign last_beat = sum_valid && sum_last && sum_path == 2'd3;
-  assign path_now  = last_beat ? 2'd0 : take_path;
+  assign fetch_first  = power_valid && power_final && power_path == 2'd3;
+  assign last_beat    = sum_valid && sum_last && sum_path == 2'd3;
+  assign fetch_path   = fetch_first ? 2'd0 : last_beat ? 2'd1 : take_path + 2'd1;
+  assign measured_now = last_beat ? !symbol_lost && !symbol_cut : measured;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -178,7 +192,7 @@ module frontend_meter
     end else if (last_beat) begin
       taking       <= 1'b1;
       take_path    <= 2'd1;
-      measured     <= !symbol_lost && !symbol_cut;
+      measured     <= measured_now;
       symbol_shift <= shift;
     end else if (taking) begin
       taking    <= take_path != 2'd3;
@@ -191,50 +205,38 @@ module frontend_meter
   logic [31:0]      symbols;
   logic             empty;
 
-  // Read the path's state and count beside its totals
-  logic        read_valid;
-  logic [1:0]  read_path;
-  logic [42:0] read_energy;
-  logic [11:0] read_overload;
-  logic [49:0] read_state;
-  logic [31:0] read_count;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) read_valid <= 1'b0;
-    else     read_valid <= last_beat || taking;
+  logic [49:0] fetched_state;
+  logic [31:0] fetched_count;
+  logic [1:0]  write_path;
 
   always_ff @(posedge clk) begin
-    read_path     <= path_now;
-    read_energy   <= energy_loop[3];
-    read_overload <= overload_loop[3];
-    read_state    <= state[path_now];
-    read_count    <= overload[path_now];
+    fetched_state <= state[fetch_path];
+    fetched_count <= overload[fetch_path];
   end
 
-  // Form the difference, which an empty filter takes whole
+  assign write_path = last_beat ? 2'd0 : take_path;
+
+  // Form the difference, which an empty filter takes whole, and add the count
   logic        difference_valid;
   logic [1:0]  difference_path;
   logic [50:0] difference;
-  logic [49:0] difference_base;
   logic [32:0] count_sum;
+
+  assign count_sum = 33'(fetched_count) + 33'(overload_loop[3]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) difference_valid <= 1'b0;
-    else     difference_valid <= read_valid;
+    else     difference_valid <= last_beat || taking;
 
   always_ff @(posedge clk) begin
-    difference_path <= read_path;
-    difference      <= 51'({read_energy, 7'd0}) - (empty ? 51'd0 : 51'(read_state));
-    difference_base <= empty ? 50'd0 : read_state;
-    count_sum       <= 33'(read_count) + 33'(read_overload);
+    difference_path <= write_path;
+    difference      <= 51'({energy_loop[3], 7'd0}) - (empty ? 51'd0 : 51'(fetched_state));
   end
 
-  // Shift the difference and saturate the count
+  // Shift the difference
   logic        change_valid;
   logic [1:0]  change_path;
   logic [49:0] change;
-  logic [49:0] change_base;
-  logic [31:0] next_count;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) change_valid <= 1'b0;
@@ -243,14 +245,13 @@ module frontend_meter
   always_ff @(posedge clk) begin
     change_path <= difference_path;
     change      <= 50'($signed(difference) >>> (empty ? 3'd0 : symbol_shift));
-    change_base <= difference_base;
-    next_count  <= count_sum[32] ? '1 : count_sum[31:0];
   end
 
-  // Write the path back, then at the symbol end copy, restart the counts and clear
-  logic        symbol_end;
-  logic        want_snapshot, want_clear;
-  logic        take_snapshot, take_clear;
+  // Write the counts as the totals leave, the states two cycles later, and at
+  // the symbol end copy, restart the counts and clear
+  logic             symbol_end;
+  logic             want_snapshot, want_clear;
+  logic             take_snapshot, take_clear;
   logic [3:0][31:0] snapshot_power;
   logic [3:0][31:0] snapshot_overload;
   logic [31:0]      snapshot_symbols;
@@ -284,21 +285,24 @@ module frontend_meter
       want_clear    <= !symbol_end && (want_clear || clear);
       copied        <= take_snapshot || take_clear;
 
-      if (change_valid && measured) begin
-        state[change_path]    <= change_base + change;
-        overload[change_path] <= next_count;
-        if (change_path == 2'd3 && symbols != '1)
-          symbols <= symbols + 32'd1;
-      end
+      if ((last_beat || taking) && measured_now)
+        overload[write_path] <= count_sum[32] ? '1 : count_sum[31:0];
+
+      for (int p = 0; p < 4; p++)
+        if (change_valid && measured && change_path == 2'(p))
+          state[p] <= (empty ? 50'd0 : state[p]) + change;
+
+      if (change_valid && measured && change_path == 2'd3 && symbols != '1)
+        symbols <= symbols + 32'd1;
 
       if (symbol_end && measured) empty <= 1'b0;
 
       if (take_snapshot) begin
         snapshot_power    <= readings;
         snapshot_overload <= overload;
-        snapshot_symbols <= symbols;
-        overload         <= '0;
-        symbols          <= '0;
+        snapshot_symbols  <= symbols;
+        overload          <= '0;
+        symbols           <= '0;
       end
 
       if (take_clear) begin

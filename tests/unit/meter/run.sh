@@ -24,7 +24,7 @@ else
   # The front end registers the samples once more than the requests and the
   # shift and the threshold, so its windows are one cycle later
   echo "meter: generating vectors for the front end"
-  METER_SHIFT_DELAY=7 METER_END_DELAY=14 METER_THRESHOLD_BEAT=2 python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors_frontend"
+  METER_SHIFT_DELAY=7 METER_END_DELAY=13 METER_THRESHOLD_BEAT=2 python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors_frontend"
 fi
 
 # Check the sources, the meter alone and inside both front ends
