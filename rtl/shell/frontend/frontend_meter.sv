@@ -15,18 +15,16 @@ module frontend_meter
   input  logic               lost,
   input  logic [1:0]         bank3,
 
-  // Settings, the shift taken at each symbol end and the threshold at each symbol start
-  input  logic [2:0]         shift,
+  // Overload threshold, taken at each symbol start
   input  logic [15:0]        threshold,
 
-  // Requests, carried out at the next symbol end
-  input  logic               snapshot,
-  input  logic               clear,
-  output logic               copied,
-
-  // Snapshot words: power of paths 0 to 3, overload of paths 0 to 3, symbol count
-  input  logic [3:0]         select,
-  output logic [31:0]        word
+  // Each path's totals after the symbol's last beat, paths 0 to 3 on
+  // consecutive cycles, every output a register
+  output logic               total_valid,
+  output logic [1:0]         total_path,
+  output logic [42:0]        total_energy,
+  output logic [11:0]        total_overload,
+  output logic               total_measured
 );
 
   localparam int BEATS = 4 * NFFT;
@@ -165,167 +163,41 @@ module frontend_meter
       end
     end
 
-  // Take each path's totals as they leave the loop in the four cycles from
+  // Send each path's totals as they leave the loop in the four cycles from
   // the symbol's last beat on, path 0 first. The loop turns every cycle, so
   // they leave in that order whether the next symbol follows at once or not.
-  // Each path's state and count are fetched the cycle before.
-  logic       fetch_first;
   logic       last_beat;
   logic       taking;
   logic [1:0] take_path;
-  logic [1:0] fetch_path;
   logic       measured;
   logic       measured_now;
-  logic [2:0] symbol_shift;
 
-  assign fetch_first  = power_valid && power_final && power_path == 2'd3;
   assign last_beat    = sum_valid && sum_last && sum_path == 2'd3;
-  assign fetch_path   = fetch_first ? 2'd0 : last_beat ? 2'd1 : take_path + 2'd1;
   assign measured_now = last_beat ? !symbol_lost && !symbol_cut : measured;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      taking       <= 1'b0;
-      take_path    <= '0;
-      measured     <= 1'b0;
-      symbol_shift <= '0;
+      taking    <= 1'b0;
+      take_path <= '0;
+      measured  <= 1'b0;
     end else if (last_beat) begin
-      taking       <= 1'b1;
-      take_path    <= 2'd1;
-      measured     <= measured_now;
-      symbol_shift <= shift;
+      taking    <= 1'b1;
+      take_path <= 2'd1;
+      measured  <= measured_now;
     end else if (taking) begin
       taking    <= take_path != 2'd3;
       take_path <= take_path + 2'd1;
     end
 
-  // Filter state and overload count of each path, and the side's symbol count
-  logic [3:0][49:0] state;
-  logic [3:0][31:0] overload;
-  logic [31:0]      symbols;
-  logic             empty;
-
-  logic [49:0] fetched_state;
-  logic [31:0] fetched_count;
-  logic [1:0]  write_path;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) total_valid <= 1'b0;
+    else     total_valid <= last_beat || taking;
 
   always_ff @(posedge clk) begin
-    fetched_state <= state[fetch_path];
-    fetched_count <= overload[fetch_path];
+    total_path     <= last_beat ? 2'd0 : take_path;
+    total_energy   <= energy_loop[3];
+    total_overload <= overload_loop[3];
+    total_measured <= measured_now;
   end
-
-  assign write_path = last_beat ? 2'd0 : take_path;
-
-  // Form the difference, which an empty filter takes whole, and add the count
-  logic        difference_valid;
-  logic [1:0]  difference_path;
-  logic [50:0] difference;
-  logic [32:0] count_sum;
-
-  assign count_sum = 33'(fetched_count) + 33'(overload_loop[3]);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) difference_valid <= 1'b0;
-    else     difference_valid <= last_beat || taking;
-
-  always_ff @(posedge clk) begin
-    difference_path <= write_path;
-    difference      <= 51'({energy_loop[3], 7'd0}) - (empty ? 51'd0 : 51'(fetched_state));
-  end
-
-  // Shift the difference
-  logic        change_valid;
-  logic [1:0]  change_path;
-  logic [49:0] change;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) change_valid <= 1'b0;
-    else     change_valid <= difference_valid;
-
-  always_ff @(posedge clk) begin
-    change_path <= difference_path;
-    change      <= 50'($signed(difference) >>> (empty ? 3'd0 : symbol_shift));
-  end
-
-  // Write the counts as the totals leave, the states two cycles later, and at
-  // the symbol end copy, restart the counts and clear
-  logic             symbol_end;
-  logic             want_snapshot, want_clear;
-  logic             take_snapshot, take_clear;
-  logic [3:0][31:0] snapshot_power;
-  logic [3:0][31:0] snapshot_overload;
-  logic [31:0]      snapshot_symbols;
-
-  // Each reading is its state's integer part
-  logic [3:0][31:0] readings;
-
-  for (genvar p = 0; p < 4; p++) begin : reading
-    assign readings[p] = state[p][49:18];
-  end
-
-  assign take_snapshot = symbol_end && (want_snapshot || snapshot);
-  assign take_clear    = symbol_end && (want_clear || clear);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      state             <= '0;
-      overload          <= '0;
-      symbols           <= '0;
-      empty             <= 1'b1;
-      symbol_end        <= 1'b0;
-      want_snapshot     <= 1'b0;
-      want_clear        <= 1'b0;
-      copied            <= 1'b0;
-      snapshot_power    <= '0;
-      snapshot_overload <= '0;
-      snapshot_symbols  <= '0;
-    end else begin
-      symbol_end    <= change_valid && change_path == 2'd3;
-      want_snapshot <= !symbol_end && (want_snapshot || snapshot);
-      want_clear    <= !symbol_end && (want_clear || clear);
-      copied        <= take_snapshot || take_clear;
-
-      if ((last_beat || taking) && measured_now)
-        overload[write_path] <= count_sum[32] ? '1 : count_sum[31:0];
-
-      for (int p = 0; p < 4; p++)
-        if (change_valid && measured && change_path == 2'(p))
-          state[p] <= (empty ? 50'd0 : state[p]) + change;
-
-      if (change_valid && measured && change_path == 2'd3 && symbols != '1)
-        symbols <= symbols + 32'd1;
-
-      if (symbol_end && measured) empty <= 1'b0;
-
-      if (take_snapshot) begin
-        snapshot_power    <= readings;
-        snapshot_overload <= overload;
-        snapshot_symbols  <= symbols;
-        overload          <= '0;
-        symbols           <= '0;
-      end
-
-      if (take_clear) begin
-        state <= '0;
-        empty <= 1'b1;
-      end
-    end
-
-  // Read a snapshot word
-  logic [3:0] read_select;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      read_select <= '0;
-      word        <= '0;
-    end else begin
-      read_select <= select;
-      case (read_select)
-        4'd0, 4'd1, 4'd2, 4'd3: word <= snapshot_power[read_select[1:0]];
-        4'd4, 4'd5, 4'd6, 4'd7: word <= snapshot_overload[read_select[1:0]];
-        4'd8:                   word <= snapshot_symbols;
-        default:                word <= '0;
-      endcase
-    end
 
 endmodule

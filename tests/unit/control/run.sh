@@ -36,6 +36,7 @@ sources=(
   "$rtl/shell/control/control_counter_bank.sv"
   "$rtl/shell/control/control_mdio.sv"
   "$rtl/shell/control/control_build.sv"
+  "$rtl/shell/control/control_meter_side.sv"
   "$rtl/shell/control/control_meter_bank.sv"
   "$rtl/shell/control/control.sv"
   "$root/tests/unit/control/control_tb.sv"
