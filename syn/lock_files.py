@@ -28,6 +28,15 @@ FEED = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB([01])$")
 SITE = re.compile(r"^X(\d+)/Y(\d+)/(\S+)$")
 SAFE_VALUE = re.compile(r"^[\w.+\-:/\[\]]+$")
 
+# Ground and supply drivers that syn/ground.py gives each group of shell
+# multipliers, and the multiplier inputs that nextpnr ties to a constant net
+# by routing rather than by a setting of the tile
+GROUND_DRIVERS = ("$ULC_GND$", "$ULC_VCC$")
+GROUND_RECTANGLES = "ulc_ground_rectangles"
+GROUND_BLOCK = "ulc_ground_block"
+DSP_ROUTED_PORTS = ("CLK", "CE", "RST", "SIGNED", "SOURCE", "SRO", "SRI", "RO", "MA", "MB", "CFB", "CIN", "OP")
+DSP_SITE = re.compile(r"^X(\d+)/Y(\d+)/(MULT18|ALU54)_(\d)$")
+
 
 def released_units(text=None):
     text = os.environ.get("ULC_RELEASE", "") if text is None else text
@@ -41,10 +50,10 @@ def released_units(text=None):
 
 # Unit of a cell key: a shell unit, pins, the variant, or None for a stray cell
 def unit_of(key, cell_type):
-    # nextpnr's constant drivers are placed freely in each image, as the
-    # variant is, so that no locked shell site lies inside the variant
-    # rectangle
-    if key.startswith("$PACKER_"):
+    # nextpnr's constant drivers and the ground drivers of the multipliers
+    # are placed in each image, as the variant is, so that no locked shell
+    # site lies inside the variant rectangle and no lock entry names them
+    if key.startswith("$PACKER_") or key.startswith(GROUND_DRIVERS):
         return VARIANT
     if "$tr_io" in key or key.startswith("$gbuf$") or cell_type == "TRELLIS_IO":
         return PINS
@@ -307,3 +316,16 @@ def run_released(run):
         raise SystemExit(f"lock: no {path}, so the units released in this run are unknown")
     with open(path) as handle:
         return released_units(handle.read().strip())
+
+
+# DSP block of a multiplier site as (x, y) of its first tile. The two slices
+# of a block share its four clock, enable and reset lines.
+def dsp_block(site):
+    found = DSP_SITE.match(site)
+    if not found:
+        return None
+    return int(found.group(1)) - int(found.group(4)), int(found.group(2))
+
+
+def routed_dsp_port(port):
+    return port.startswith(DSP_ROUTED_PORTS)
