@@ -90,13 +90,28 @@ def neighbour_region(cell, allowed=None):
     return None
 
 
+# Ground drivers of the shell's multipliers, from syn/ground.py
+GROUND_DRIVERS = ("$ULC_GND$", "$ULC_VCC$")
+
 assignment = {}
 types = {}
 outside = []
+grounds = {}
 for cell_name, cell in ctx.cells:
     # Leave nextpnr's constant drivers free, since the packer pairs them with
     # flip-flops of every region
     if cell.type not in FABRIC or cell_name in ("$PACKER_GND", "$PACKER_VCC"):
+        continue
+
+    # Keep a ground driver in the rectangle of its multipliers. One whose DSP
+    # block spans two rectangles is bound beside the block by the lock placement.
+    if cell_name.startswith(GROUND_DRIVERS):
+        value = cell.attrs["ulc_ground_rectangles"] if "ulc_ground_rectangles" in cell.attrs else None
+        names = (value.as_string() if hasattr(value, "as_string") else str(value or "")).split(",")
+        if not all(name in REGIONS for name in names):
+            raise RuntimeError(f"floorplan: ground driver {cell_name} names no rectangle of this floorplan: {value}")
+        if len(names) == 1:
+            grounds[cell_name] = names[0]
         continue
     region = region_of(cell_name)
 
@@ -154,6 +169,10 @@ demand = {name: Counter() for name in REGIONS}
 for cell_name, region in assignment.items():
     demand[region][KINDS[types[cell_name]]] += 1
     ctx.constrainCellToRegion(cell_name, region)
+for cell_name, region in sorted(grounds.items()):
+    ctx.constrainCellToRegion(cell_name, region)
+if grounds:
+    print(f"floorplan: {len(grounds)} ground drivers kept in the rectangles of their multipliers")
 
 short = []
 for name in REGIONS:

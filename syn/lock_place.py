@@ -3,8 +3,9 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from lock_files import (FABRIC, LOCK_FOLDER, VARIANT, cell_keys, floorplan_regions,  # noqa: E402
-                        read_assignment, read_lock, region_of, released_regions, released_units, unit_of)
+from lock_files import (FABRIC, GROUND_BLOCK, GROUND_DRIVERS, GROUND_RECTANGLES, LOCK_FOLDER, VARIANT,  # noqa: E402
+                        cell_keys, floorplan_regions, read_assignment, read_lock, region_of, released_regions,
+                        released_units, unit_of)
 
 folder = os.environ.get("ULC_LOCK", LOCK_FOLDER)
 released = released_units()
@@ -199,6 +200,64 @@ if stage == "pre-place":
 
     if errors:
         stop()
+
+    # Bind the ground and supply drivers of each locked DSP block on one
+    # slice beside the block. The slice must hold no lock site, so that no
+    # locked cell ever shares it and the move before routing never evicts them.
+    drivers = {}
+    for name in names:
+        if name.startswith(GROUND_DRIVERS):
+            drivers.setdefault(name[len(GROUND_DRIVERS[0]):], []).append(name)
+    locked_sites = {site for _, site in locked.values()}
+    slices = {}
+    for site, site_type in site_types.items():
+        if site_type in FABRIC and "/SLICE" in site:
+            slices.setdefault(site.rsplit(".", 1)[0], []).append(site)
+    free_slices = [(ctx.getBelLocation(slice_name + ".K0"), slice_name) for slice_name, sites in slices.items()
+                   if not any(site in locked_sites for site in sites)]
+    bound_drivers = []
+    for group, members in sorted(drivers.items()):
+        first = ctx.cells[members[0]]
+        if attribute(first, GROUND_BLOCK) is None:
+            continue
+        sinks = []
+        for member in members:
+            for port_name, port in ctx.cells[member].ports:
+                net = port.net
+                if net is None or net.driver.cell is None or str(net.driver.cell.name) != member:
+                    continue
+                for user in net.users:
+                    sinks.append(user.cell)
+        unplaced = [str(sink.name) for sink in sinks if sink.bel is None]
+        if unplaced or not sinks:
+            errors.append(f"ground drivers of block {group} serve multipliers without a locked site, "
+                          f"first {sorted(unplaced)[:3]}")
+            continue
+        locations = [ctx.getBelLocation(sink.bel) for sink in sinks]
+        x_centre = sum(loc.x for loc in locations) / len(locations)
+        y_centre = sum(loc.y for loc in locations) / len(locations)
+        boxes = [regions[region][1] for region in (attribute(first, GROUND_RECTANGLES) or "").split(",")
+                 if region in regions]
+        choices = sorted((abs(loc.x - x_centre) + abs(loc.y - y_centre), slice_name)
+                         for loc, slice_name in free_slices if any(inside_box(box, loc) for box in boxes))
+        for distance, slice_name in choices:
+            sites = [f"{slice_name}.K{index}" for index in range(len(members))]
+            if not all(ctx.checkBelAvail(site) for site in sites):
+                continue
+            for site, member in zip(sites, sorted(members)):
+                ctx.bindBel(site, ctx.cells[member], STRENGTH_LOCKED)
+            if all(ctx.isBelLocationValid(site, False) for site in sites):
+                bound_drivers.append(f"{group} on {slice_name} ({distance:.1f} tiles)")
+                break
+            for site in sites:
+                ctx.unbindBel(site)
+        else:
+            errors.append(f"ground drivers of block {group} find no free slice in "
+                          f"{attribute(first, GROUND_RECTANGLES)}")
+    if errors:
+        stop()
+    if bound_drivers:
+        print(f"lock: ground drivers bound beside their DSP blocks: {', '.join(bound_drivers)}")
 
     # Bind every other locked cell as well, so that the variant is placed
     # against the shell it is routed with (ULC_LOCK_BIND=blocks leaves them
