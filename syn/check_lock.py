@@ -8,9 +8,10 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from lock_files import (FABRIC, KINDS, LOCK_FOLDER, VARIANT, device_sites,  # noqa: E402
-                        floorplan_regions, inside, io_settings, json_keys, json_top, lock_exists, read_assignment,
-                        read_lock, region_of, released_units, run_released, site_location, unit_of)
+from lock_files import (FABRIC, GROUND_BLOCK, GROUND_DRIVERS, GROUND_RECTANGLES, KINDS, LOCK_FOLDER,  # noqa: E402
+                        VARIANT, device_sites, dsp_block, floorplan_regions, inside, io_settings, json_keys,
+                        json_top, lock_exists, read_assignment, read_lock, region_of, released_units,
+                        routed_dsp_port, run_released, site_location, unit_of)
 
 SHOWN = 5
 RAM_PART = re.compile(r"^(.*)\$(DPRAM_COMB[0-3]|RAMW_BLOCK[01]|RAMW_SLICE)$")
@@ -190,12 +191,111 @@ def check_rectangles(report, image, regions):
             continue
         x, y, _ = site_location(site)
         unit = image.units[key]
-        if unit == VARIANT and not key.startswith("$PACKER_") and not inside(box, x, y):
+        free = key.startswith("$PACKER_") or key.startswith(GROUND_DRIVERS)
+        if unit == VARIANT and not free and not inside(box, x, y):
             variant_outside.append(f"{key} on {site}")
-        elif unit not in (None, VARIANT) and not key.startswith("$PACKER_") and inside(box, x, y):
+        elif unit not in (None, VARIANT) and not free and inside(box, x, y):
             shell_inside.append(f"{key} ({unit}) on {site}")
     report.fail(f"shell fabric cells of {image.label} lie inside the variant rectangle", shell_inside)
     report.fail(f"variant cells of {image.label} lie outside the variant rectangle", variant_outside)
+
+
+def level(value):
+    text = str(value).strip()
+    return int(text, 2) if text and set(text) <= {"0", "1"} else int(text, 0)
+
+
+# Every routed constant input of a shell multiplier comes from the ground or
+# supply driver of its group, and each driver serves its group alone
+def check_ground(report, image, mode, locked, regions, routed):
+    drivers = sorted(key for key in image.by_key if key.startswith(GROUND_DRIVERS))
+    if mode == "groups" and not drivers:
+        report.fail(f"{image.label} was built with ULC_GROUND=groups and holds no ground driver")
+        return
+    if mode == "off" and drivers:
+        report.fail(f"{image.label} was built without ULC_GROUND and holds ground drivers", drivers)
+        return
+    if not drivers:
+        return
+
+    def output_bit(cell):
+        bits = cell["connections"].get("F") or []
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    packer = {output_bit(image.cells[name]) for name in ("$PACKER_GND", "$PACKER_VCC") if name in image.cells}
+    packer.discard(None)
+    driven, wrong = {}, []
+    for key in drivers:
+        cell = image.cells[image.by_key[key]]
+        bit = output_bit(cell)
+        wanted = 0 if key.startswith(GROUND_DRIVERS[0]) else 0xFFFF
+        try:
+            value = level(cell["parameters"].get("INITVAL", ""))
+        except ValueError:
+            value = None
+        inputs = [port for port in "ABCD" if any(isinstance(item, int) for item in cell["connections"].get(port, []))]
+        names = cell.get("attributes", {}).get(GROUND_RECTANGLES, "").split(",")
+        if cell["type"] != "TRELLIS_COMB" or bit is None:
+            wrong.append(f"{key} is a {cell['type']} with no output")
+        elif value != wanted:
+            wrong.append(f"{key} has INITVAL {cell['parameters'].get('INITVAL')!r}, not 0x{wanted:04X}")
+        elif inputs:
+            wrong.append(f"{key} has inputs {', '.join(inputs)} connected")
+        elif not all(name in regions for name in names):
+            wrong.append(f"{key} names no rectangle of the floorplan ({','.join(names)})")
+        else:
+            driven[bit] = key
+
+    # every sink of a driver is a routed input of a multiplier of its group
+    served = collections.Counter()
+    strays, outside_group, on_packer = [], [], []
+    for key, name in image.by_key.items():
+        cell = image.cells[name]
+        multiplier = cell["type"] in ("MULT18X18D", "ALU54B") and image.units[key] not in (None, VARIANT)
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                continue
+            for bit in bits:
+                if multiplier and bit in packer and routed_dsp_port(port):
+                    on_packer.append(f"{key}.{port}")
+                if bit not in driven:
+                    continue
+                driver = driven[bit]
+                served[driver] += 1
+                if not multiplier or not routed_dsp_port(port):
+                    strays.append(f"{key}.{port} ({cell['type']}) on {driver}")
+                    continue
+                group = driver[len(GROUND_DRIVERS[0]):]
+                block = image.cells[image.by_key[driver]].get("attributes", {}).get(GROUND_BLOCK)
+                site = image.sites.get(key) or (locked[key][1] if key in locked else None)
+                if block:
+                    where = dsp_block(site) if site else None
+                    if where is None or f"X{where[0]}/Y{where[1]}" != block:
+                        outside_group.append(f"{key}.{port} on {site} from {driver} of block {block}")
+                elif key.split(".")[0] != group:
+                    outside_group.append(f"{key}.{port} from {driver} of {group}")
+    wrong += [f"{key} drives nothing" for key in drivers if key in driven.values() and not served[key]]
+    report.fail(f"ground drivers of {image.label} are not constant drivers of a group", wrong)
+    report.fail(f"ground driver outputs of {image.label} reach other cells than multiplier inputs", strays)
+    report.fail(f"multiplier inputs of {image.label} take the ground of another group", outside_group)
+    report.fail(f"multiplier inputs of {image.label} stay on nextpnr's constant nets", on_packer)
+
+    # beside its multipliers, on no locked site
+    if routed:
+        taken = {site for _, site in locked.values()}
+        astray = []
+        for key in drivers:
+            site = image.sites.get(key, "")
+            names = image.cells[image.by_key[key]].get("attributes", {}).get(GROUND_RECTANGLES, "").split(",")
+            place = site_location(site)
+            if site in taken:
+                astray.append(f"{key} on locked site {site}")
+            elif place is None or not any(inside(regions[name][1], place[0], place[1])
+                                          for name in names if name in regions):
+                astray.append(f"{key} on {site or 'no site'}, outside {','.join(names)}")
+        report.fail(f"ground drivers of {image.label} lie off their rectangles", astray)
+    print(f"check_lock: {len(drivers)} ground drivers of {image.label} serve {sum(served.values())} multiplier "
+          f"inputs", flush=True)
 
 
 def print_fill(image, regions, device):
@@ -265,6 +365,8 @@ def main():
     parser.add_argument("--other", help="routed run folder of the other image")
     parser.add_argument("--lock", default=LOCK_FOLDER)
     parser.add_argument("--floorplan", default="syn/floorplan.py")
+    parser.add_argument("--ground", choices=["auto", "off", "groups"], default="auto",
+                        help="ULC_GROUND of the build; auto judges the ground drivers that the netlist holds")
     args = parser.parse_args()
 
     report = Report()
@@ -297,6 +399,7 @@ def main():
             fixed = [key for key in shell if key in image.sites and key in sites]
             compare_sites(report, image, sites, "the lock", fixed)
             compare_settings(report, image.settings, image.label, locked_settings, "the lock")
+            check_ground(report, image, args.ground, kept, regions, routed=False)
             print(f"check_lock: {len(shell)} shell cells, {len(fixed)} of them on fixed sites, "
                   f"and {len(image.settings)} pins of {image.label} compared", flush=True)
             labels.append(image.label)
@@ -326,6 +429,8 @@ def main():
                 released_report(report, image, locked, released, regions,
                                 read_assignment(os.path.join(run, "regions.txt")))
             check_rectangles(report, image, regions)
+            check_ground(report, image, args.ground, {key: entry for key, entry in locked.items()
+                                                      if entry[0] not in released}, regions, routed=True)
             print(f"check_lock: {len(shell)} shell cells and {len(image.settings)} pins of {image.label} "
                   f"compared with the lock", flush=True)
         if len(images) == 2:
