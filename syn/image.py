@@ -16,6 +16,8 @@ sys.path.insert(0, os.path.join(ROOT, "syn"))
 from units import COMMON, UNITS, IMAGES  # noqa: E402
 from check_identity import (BUILD_ADDRESS, GOLDEN, UNCOMMITTED, build_word, checkout_commit,  # noqa: E402
                             judge, read_fill, read_image)
+from ground import split as split_ground  # noqa: E402
+from lock_files import released_units  # noqa: E402
 
 
 def run(command, log):
@@ -181,6 +183,13 @@ def bind_mode():
     return mode
 
 
+def ground_mode():
+    mode = os.environ.get("ULC_GROUND", "off") or "off"
+    if mode not in ("off", "groups"):
+        sys.exit(f"image: ULC_GROUND is {mode}, not off or groups")
+    return mode
+
+
 def variant_blocks(placed_json, output):
     with open(placed_json) as handle:
         netlist = json.load(handle)
@@ -199,8 +208,16 @@ def variant_blocks(placed_json, output):
 
 def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.py", label="", router="router1"):
     image_json = os.path.join(outdir, "image.json")
-    run_dir = os.path.join(outdir, "pack" if pack_only else f"seed{seed}{label}")
+    run_dir = os.path.join(outdir, f"pack{label}" if pack_only else f"seed{seed}{label}")
     os.makedirs(run_dir, exist_ok=True)
+    lock_folder = os.environ.get("ULC_LOCK", os.path.join(ROOT, "syn", "lock"))
+
+    # give each group of shell multipliers its own ground and supply drivers
+    ground = ground_mode()
+    if ground == "groups":
+        plan = os.path.join(ROOT, floorplan or "syn/floorplan.py")
+        image_json = split_ground(image_json, os.path.join(run_dir, "image_groups.json"), lock_folder,
+                                  released_units(), plan)
 
     # fail on a constraint that names nothing, which nextpnr would only warn about
     run([sys.executable, "syn/check_constraints.py", image_json, "--lpf", "constraints/ulc.lpf"],
@@ -223,7 +240,6 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
             command += ["--pre-place", floorplan]
 
     # place the shell from the lock once there is one
-    lock_folder = os.environ.get("ULC_LOCK", os.path.join(ROOT, "syn", "lock"))
     locked = os.path.isdir(lock_folder) and any(name.endswith(".sites") for name in os.listdir(lock_folder))
     if locked and not pack_only:
         os.environ["ULC_FLOORPLAN"] = floorplan or "syn/floorplan.py"
@@ -274,7 +290,7 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
     if locked and pack_only:
         lock_log = os.path.join(run_dir, "lock.log")
         run([sys.executable, "syn/check_lock.py", "packed", os.path.join(run_dir, "packed.json"),
-             "--lock", lock_folder], lock_log)
+             "--lock", lock_folder, "--ground", ground], lock_log)
         with open(lock_log) as handle:
             print(f"image: {handle.read().splitlines()[-1]}")
     if not pack_only:
@@ -291,7 +307,7 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
         if locked:
             lock_log = os.path.join(run_dir, "lock.log")
             run([sys.executable, "syn/check_lock.py", "routed", run_dir, "--lock", lock_folder,
-                 "--floorplan", floorplan or "syn/floorplan.py"], lock_log)
+                 "--floorplan", floorplan or "syn/floorplan.py", "--ground", ground], lock_log)
             with open(lock_log) as handle:
                 print(f"image: {handle.read().splitlines()[-1]}")
     return run_dir
@@ -383,7 +399,7 @@ def main():
         synth_image(args.variant, outdir)
     elif args.stage == "pack":
         synth_image(args.variant, outdir)
-        place_and_route(args.variant, outdir, args.seed, pack_only=True)
+        place_and_route(args.variant, outdir, args.seed, pack_only=True, label=args.label)
     else:
         floorplan = None if args.floorplan == "none" else args.floorplan
         place_and_route(args.variant, outdir, args.seed, pack_only=False,
