@@ -6,7 +6,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from lock_files import (GROUND_BLOCK, GROUND_DRIVERS, GROUND_RECTANGLES, LOCK_FOLDER, VARIANT,  # noqa: E402
+from lock_files import (GROUND_BLOCK, GROUND_DRIVERS, GROUND_RECTANGLES, LOCK_FOLDER,  # noqa: E402
                         dsp_block, floorplan_regions, json_top, lock_exists, read_lock, region_of,
                         released_units, routed_dsp_port, unit_of)
 
@@ -14,38 +14,52 @@ DSP_TYPES = ("MULT18X18D", "ALU54B")
 LEVELS = {"0": ("$ULC_GND$", "0" * 16), "1": ("$ULC_VCC$", "1" * 16)}
 
 
-# A locked multiplier belongs to the group of its DSP block, a released one
-# to the group of its unit instance, since its block is known only once placed
-def group_of(name, locked, released):
-    unit = unit_of(name, "MULT18X18D")
-    entry = locked.get(name)
-    if unit not in released and entry is not None:
-        block = dsp_block(entry[1])
-        if block is None:
-            sys.exit(f"ground: {name} is locked to {entry[1]}, which is no multiplier site")
-        return f"X{block[0]}_Y{block[1]}", block
-    return name.split(".")[0], None
+# A multiplier whose site is known before placement belongs to the group of
+# its DSP block, and any other to the group of its unit instance
+def group_of(name, site):
+    if site is None:
+        return name.split(".")[0], None
+    block = dsp_block(site)
+    if block is None:
+        sys.exit(f"ground: {name} is given {site}, which is no multiplier site")
+    return f"X{block[0]}_Y{block[1]}", block
 
 
-def split(source, output, lock_folder, released, floorplan="syn/floorplan.py"):
+def known_sites(lock_folder, released, placed):
+    sites = {}
+    if lock_folder and lock_exists(lock_folder):
+        for name, (unit, site) in read_lock(lock_folder)[0].items():
+            if unit not in released:
+                sites[name] = site
+    if placed:
+        with open(placed) as handle:
+            for line in handle:
+                name, site = line.split()
+                sites[name] = site
+    return sites
+
+
+def split(source, output, lock_folder, released, floorplan="syn/floorplan.py", placed=None):
     print(f"ground: reading {source}", flush=True)
     with open(source) as handle:
         netlist = json.load(handle)
     top = json_top(netlist)
     cells = top["cells"]
     regions = floorplan_regions(floorplan)
-    locked = read_lock(lock_folder)[0] if lock_folder and lock_exists(lock_folder) else {}
+    sites = known_sites(lock_folder, released, placed)
     taken = [name for name in cells if name.startswith(GROUND_DRIVERS)]
     if taken:
         sys.exit(f"ground: {source} already holds ground drivers, first {sorted(taken)[:3]}")
 
-    # group the shell's multipliers
+    # group the multipliers
     groups = {}
     for name in sorted(cells):
         cell = cells[name]
-        if cell["type"] not in DSP_TYPES or unit_of(name, cell["type"]) in (None, VARIANT):
+        if cell["type"] not in DSP_TYPES:
             continue
-        group, block = group_of(name, locked, released)
+        if unit_of(name, cell["type"]) is None:
+            sys.exit(f"ground: {name} belongs to no unit")
+        group, block = group_of(name, sites.get(name))
         region = region_of(name, regions)
         if region is None:
             sys.exit(f"ground: {name} lies in no rectangle of {floorplan}")
@@ -85,7 +99,7 @@ def split(source, output, lock_folder, released, floorplan="syn/floorplan.py"):
                                                "Z": "output"}}
             top["netnames"][f"{name}_NET"] = {"hide_name": 0, "bits": [bit], "attributes": {}}
 
-    # no routed input of a shell multiplier keeps a constant
+    # no routed input of a multiplier keeps a constant
     left = [f"{name}.{port}" for entry in groups.values() for name in entry["members"]
             for port, bits in cells[name]["connections"].items()
             if cells[name]["port_directions"].get(port) == "input" and routed_dsp_port(port)
@@ -98,10 +112,10 @@ def split(source, output, lock_folder, released, floorplan="syn/floorplan.py"):
     drivers = sum(len(entry["pins"]) for entry in groups.values())
     pins = sum(sum(entry["pins"].values()) for entry in groups.values())
     members = sum(len(entry["members"]) for entry in groups.values())
-    print(f"ground: {drivers} drivers in {len(groups)} groups take {pins} inputs of {members} shell multipliers "
+    print(f"ground: {drivers} drivers in {len(groups)} groups take {pins} inputs of {members} multipliers "
           f"off nextpnr's constant nets", flush=True)
     for group, entry in sorted(groups.items()):
-        where = "DSP block" if entry["block"] is not None else "released unit"
+        where = "DSP block" if entry["block"] is not None else "instance"
         print(f"ground:   {where} {group:14s} {len(entry['members'])} multipliers in "
               f"{', '.join(sorted(entry['regions']))}, {entry['pins'].get('0', 0)} inputs to ground and "
               f"{entry['pins'].get('1', 0)} to supply")
@@ -109,13 +123,14 @@ def split(source, output, lock_folder, released, floorplan="syn/floorplan.py"):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="give each group of shell multipliers its own constant drivers")
+    parser = argparse.ArgumentParser(description="give each group of multipliers its own constant drivers")
     parser.add_argument("netlist", help="joined image netlist")
     parser.add_argument("output")
     parser.add_argument("--lock", default=os.environ.get("ULC_LOCK", LOCK_FOLDER))
     parser.add_argument("--floorplan", default="syn/floorplan.py")
+    parser.add_argument("--placed", help="file of multiplier names and sites placed before this run")
     args = parser.parse_args()
-    split(args.netlist, args.output, args.lock, released_units(), args.floorplan)
+    split(args.netlist, args.output, args.lock, released_units(), args.floorplan, args.placed)
 
 
 if __name__ == "__main__":

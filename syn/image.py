@@ -282,6 +282,13 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
         print(f"image: first placement in {first_seconds:.0f} s gave the sites of {blocks} variant block RAMs "
               f"and multipliers")
 
+        # group the variant's multipliers by the DSP blocks that they are bound to
+        if ground == "groups":
+            placed = split_ground(os.path.join(outdir, "image.json"), os.path.join(run_dir, "image_placed.json"),
+                                  lock_folder, released_units(), plan, os.path.join(run_dir, "variant_blocks.txt"))
+            command[command.index(image_json)] = placed
+            image_json = placed
+
     # Report both placements together as nextpnr's time
     seconds = run(command, os.path.join(run_dir, "console.log")) + first_seconds
     print(f"image: nextpnr finished in {seconds:.0f} s")

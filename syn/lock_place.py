@@ -201,7 +201,27 @@ if stage == "pre-place":
     if errors:
         stop()
 
-    # Bind the ground and supply drivers of each locked DSP block on one
+    # Bind the variant's blocks where a placement with the shell free put
+    # them, before the ground drivers that serve them
+    if bind_shell:
+        variant_sites = os.environ.get("ULC_VARIANT_BLOCKS")
+        if not variant_sites:
+            errors.append("ULC_LOCK_BIND=shell needs the variant's block sites in ULC_VARIANT_BLOCKS")
+            stop()
+        with open(variant_sites) as handle:
+            for line in handle:
+                name, site = line.split()
+                if name not in ctx.cells or ctx.cells[name].type not in BLOCKS:
+                    errors.append(f"variant block {name} of {variant_sites} is no block of this netlist")
+                elif not ctx.checkBelAvail(site):
+                    errors.append(f"variant block {name} is given {site}, already taken")
+                else:
+                    ctx.bindBel(site, ctx.cells[name], STRENGTH_LOCKED)
+                    blocks += 1
+        if errors:
+            stop()
+
+    # Bind the ground and supply drivers of each placed DSP block on one
     # slice beside the block. The slice must hold no lock site, so that no
     # locked cell ever shares it and the move before routing never evicts them.
     drivers = {}
@@ -230,8 +250,8 @@ if stage == "pre-place":
                     sinks.append(user.cell)
         unplaced = [str(sink.name) for sink in sinks if sink.bel is None]
         if unplaced or not sinks:
-            errors.append(f"ground drivers of block {group} serve multipliers without a locked site, "
-                          f"first {sorted(unplaced)[:3]}")
+            errors.append(f"ground drivers of block {group} serve multipliers without a site before "
+                          f"placement, first {sorted(unplaced)[:3]}")
             continue
         locations = [ctx.getBelLocation(sink.bel) for sink in sinks]
         x_centre = sum(loc.x for loc in locations) / len(locations)
@@ -267,24 +287,6 @@ if stage == "pre-place":
     # driver) is left to the placer and moved before routing.
     bound, left = 0, 0
     if bind_shell:
-        # bind the variant's blocks where a placement with the shell free put them
-        variant_sites = os.environ.get("ULC_VARIANT_BLOCKS")
-        if not variant_sites:
-            errors.append("ULC_LOCK_BIND=shell needs the variant's block sites in ULC_VARIANT_BLOCKS")
-            stop()
-        with open(variant_sites) as handle:
-            for line in handle:
-                name, site = line.split()
-                if name not in ctx.cells or ctx.cells[name].type not in BLOCKS:
-                    errors.append(f"variant block {name} of {variant_sites} is no block of this netlist")
-                elif not ctx.checkBelAvail(site):
-                    errors.append(f"variant block {name} is given {site}, already taken")
-                else:
-                    ctx.bindBel(site, ctx.cells[name], STRENGTH_LOCKED)
-                    blocks += 1
-        if errors:
-            stop()
-
         group = {name: name for name in names}
 
         def root(name):
