@@ -205,8 +205,8 @@ def level(value):
     return int(text, 2) if text and set(text) <= {"0", "1"} else int(text, 0)
 
 
-# Every routed constant input of a shell multiplier comes from the ground or
-# supply driver of its group, and each driver serves its group alone
+# Every routed constant input of a multiplier comes from the ground or supply
+# driver of its group, and each driver serves its group alone
 def check_ground(report, image, mode, locked, regions, routed):
     drivers = sorted(key for key in image.by_key if key.startswith(GROUND_DRIVERS))
     if mode == "groups" and not drivers:
@@ -233,7 +233,8 @@ def check_ground(report, image, mode, locked, regions, routed):
             value = level(cell["parameters"].get("INITVAL", ""))
         except ValueError:
             value = None
-        inputs = [port for port in "ABCD" if any(isinstance(item, int) for item in cell["connections"].get(port, []))]
+        inputs = [port for port in "ABCD"
+                  if any(isinstance(item, int) for item in cell["connections"].get(port, []))]
         names = cell.get("attributes", {}).get(GROUND_RECTANGLES, "").split(",")
         if cell["type"] != "TRELLIS_COMB" or bit is None:
             wrong.append(f"{key} is a {cell['type']} with no output")
@@ -246,35 +247,55 @@ def check_ground(report, image, mode, locked, regions, routed):
         else:
             driven[bit] = key
 
-    # every sink of a driver is a routed input of a multiplier of its group
+    # Every sink of a driver is a routed input of a multiplier of its group.
+    # Once placed, nextpnr shares the constant nets of a DSP block among its
+    # multipliers, so a pin may take the driver of another group in its block.
+    multipliers = {key: name for key, name in image.by_key.items()
+                   if image.cells[name]["type"] in ("MULT18X18D", "ALU54B") and image.units[key] is not None}
+    block_of = {}
+    for key in multipliers:
+        site = image.sites.get(key) or (locked[key][1] if key in locked else None)
+        block_of[key] = dsp_block(site) if site else None
+    instances_in_block = collections.defaultdict(set)
+    for key, block in block_of.items():
+        instances_in_block[block].add(key.split(".")[0])
     served = collections.Counter()
+    homes = collections.defaultdict(set)
     strays, outside_group, on_packer = [], [], []
     for key, name in image.by_key.items():
         cell = image.cells[name]
-        multiplier = cell["type"] in ("MULT18X18D", "ALU54B") and image.units[key] not in (None, VARIANT)
         for port, bits in cell["connections"].items():
             if cell.get("port_directions", {}).get(port) == "output":
                 continue
             for bit in bits:
-                if multiplier and bit in packer and routed_dsp_port(port):
+                if key in multipliers and bit in packer and routed_dsp_port(port):
                     on_packer.append(f"{key}.{port}")
                 if bit not in driven:
                     continue
                 driver = driven[bit]
                 served[driver] += 1
-                if not multiplier or not routed_dsp_port(port):
+                if key not in multipliers or not routed_dsp_port(port):
                     strays.append(f"{key}.{port} ({cell['type']}) on {driver}")
                     continue
                 group = driver[len(GROUND_DRIVERS[0]):]
                 block = image.cells[image.by_key[driver]].get("attributes", {}).get(GROUND_BLOCK)
-                site = image.sites.get(key) or (locked[key][1] if key in locked else None)
+                where = block_of[key]
                 if block:
-                    where = dsp_block(site) if site else None
                     if where is None or f"X{where[0]}/Y{where[1]}" != block:
-                        outside_group.append(f"{key}.{port} on {site} from {driver} of block {block}")
-                elif key.split(".")[0] != group:
+                        outside_group.append(f"{key}.{port} in block {where} from {driver} of block {block}")
+                    else:
+                        homes[driver].add(region_of(key, regions))
+                elif key.split(".")[0] == group:
+                    homes[driver].add(region_of(key, regions))
+                elif not routed or where is None or group not in instances_in_block[where]:
                     outside_group.append(f"{key}.{port} from {driver} of {group}")
     wrong += [f"{key} drives nothing" for key in drivers if key in driven.values() and not served[key]]
+    named = {key: set(image.cells[image.by_key[key]]["attributes"][GROUND_RECTANGLES].split(","))
+             for key in driven.values()}
+    for key in driven.values():
+        if served[key] and (named[key] != homes[key] if not routed else not named[key] & homes[key]):
+            wrong.append(f"{key} names {','.join(sorted(named[key]))}, its multipliers lie in "
+                         f"{','.join(sorted(str(home) for home in homes[key]))}")
     report.fail(f"ground drivers of {image.label} are not constant drivers of a group", wrong)
     report.fail(f"ground driver outputs of {image.label} reach other cells than multiplier inputs", strays)
     report.fail(f"multiplier inputs of {image.label} take the ground of another group", outside_group)
@@ -286,13 +307,12 @@ def check_ground(report, image, mode, locked, regions, routed):
         astray = []
         for key in drivers:
             site = image.sites.get(key, "")
-            names = image.cells[image.by_key[key]].get("attributes", {}).get(GROUND_RECTANGLES, "").split(",")
+            names = sorted(home for home in named.get(key, set()) & homes[key] if home in regions)
             place = site_location(site)
             if site in taken:
                 astray.append(f"{key} on locked site {site}")
-            elif place is None or not any(inside(regions[name][1], place[0], place[1])
-                                          for name in names if name in regions):
-                astray.append(f"{key} on {site or 'no site'}, outside {','.join(names)}")
+            elif place is None or not any(inside(regions[name][1], place[0], place[1]) for name in names):
+                astray.append(f"{key} on {site or 'no site'}, outside {','.join(names) or 'every rectangle'}")
         report.fail(f"ground drivers of {image.label} lie off their rectangles", astray)
     print(f"check_lock: {len(drivers)} ground drivers of {image.label} serve {sum(served.values())} multiplier "
           f"inputs", flush=True)
