@@ -217,6 +217,29 @@ A released unit whose fabric cells have no rectangle stops the run. Once the
 image closes, write the lock again from that run and place the other image
 from it, so both images keep one shell placement.
 
+Ground drivers
+~~~~~~~~~~~~~~
+
+nextpnr ties every constant input to one ground and one supply cell
+(``$PACKER_GND``, ``$PACKER_VCC``). A multiplier's clock, enable, reset,
+sign and source inputs take their constant by routing, so that one cell has
+arcs to every DSP block of the die. With ``ULC_GROUND=groups``,
+``syn/ground.py`` gives each DSP block that holds locked shell multipliers
+its own drivers in a copy of the image netlist in the run folder: a LUT with
+INIT 0x0000 and, where an input is tied high, one with INIT 0xFFFF
+(``$ULC_GND$X13_Y58``, ``$ULC_VCC$X13_Y58``). The group is the block because
+its two slices share four clock, enable and reset lines, so a block never
+carries two ground nets. Before placement, ``syn/lock_place.py`` binds both
+drivers on the nearest slice of the block's rectangle that holds no lock
+site. The multipliers of a released unit are grouped by instance, because
+their block is known only once they are placed, and their drivers are kept
+in the unit's rectangle. The variant's multipliers keep nextpnr's drivers.
+The drivers have no lock entry. Both lock checks fail on a driver that is
+not a constant LUT or serves another group or another kind of input, and on
+a shell multiplier input left on nextpnr's constant nets. The routed check
+also fails on a driver outside its multipliers' rectangle or on a lock site.
+``tests/ground/run.py`` plants these faults and expects each to fail.
+
 .. list-table:: Environment variables
    :header-rows: 1
 
@@ -226,6 +249,9 @@ from it, so both images keep one shell placement.
      - Lock folder to use instead of ``syn/lock``
    * - ``ULC_RELEASE``
      - Comma-separated shell units whose cells are placed again
+   * - ``ULC_GROUND=groups``
+     - Gives each DSP block of the shell its own ground and supply drivers.
+       The default, ``off``, leaves every constant to nextpnr's two drivers.
    * - ``ULC_LOCK_STRAYS=free``
      - Places cells that lie in no unit freely, and has the lock check
        report them without failing. It is meant for trial locks taken before
@@ -249,14 +275,14 @@ Checks
        suit its cell, flip-flops of one slice with different clock, set/reset
        or enable, a carry link that does not run to the next carry site, a
        distributed RAM out of its slice layout, a fixed-site cell off its
-       locked site, and any changed I/O setting
+       locked site, any changed I/O setting, and a faulty ground driver
    * - ``routed``
      - ``syn/image.py pnr`` after the crossing check, and ``make lock-check``
        on both images seed by seed
      - A moved, missing, extra or unlocked shell cell, a changed I/O setting,
        a difference between the two images' shells when ``--other`` is
-       given, a shell fabric cell inside the variant rectangle and a variant
-       cell outside it
+       given, a shell fabric cell inside the variant rectangle, a variant
+       cell outside it, and a faulty or misplaced ground driver
 
 The rectangle rule covers fabric cells only. I/O cells, I/O logic, PLLs,
 edge clocks and global buffers have fixed sites and are exempt. The routed
