@@ -10,7 +10,8 @@ TOP        = ulc_top
 CELLS      = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: test checks lint model-test unit-test top-test top-test-b faults netlist-models roms-check pins \
-	synth-a synth-b pack-a pack-b shell-check lock-check pnr-a pnr-b flash flash-check full release clean
+	synth-a synth-b pack-a pack-b shell-check ground-check lock-check pnr-a pnr-b flash flash-check full \
+	release clean
 
 # the CI set, with independent stages side by side
 JOBS ?= 6
@@ -18,7 +19,8 @@ test:
 	$(MAKE) -j$(JOBS) --output-sync=target checks
 	@echo "make test: all stages passed"
 
-checks: pins lint model-test unit-test top-test top-test-b faults shell-check netlist-models flash-check
+checks: pins lint model-test unit-test top-test top-test-b faults shell-check ground-check netlist-models \
+	flash-check
 
 # lint every RTL file with all three front ends, once per variant
 lint:
@@ -79,6 +81,11 @@ pack-a pack-b: pack-%:
 shell-check: pack-a pack-b
 	$(PYTHON) syn/check_shell.py a b
 	$(PYTHON) syn/check_lock.py packed $(BUILD)/syn/a/pack/packed.json $(BUILD)/syn/b/pack/packed.json
+
+# the ground drivers of ULC_GROUND=groups on packed variant A, with planted
+# faults that the lock checks and the floorplan must catch
+ground-check: pack-a
+	$(PYTHON) tests/ground/run.py
 
 # compare the routed shells of both images with the lock and with each other, seed by seed
 # A seed beyond the first that did not route is named and left out, since the

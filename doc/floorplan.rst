@@ -224,21 +224,24 @@ nextpnr ties every constant input to one ground and one supply cell
 (``$PACKER_GND``, ``$PACKER_VCC``). A multiplier's clock, enable, reset,
 sign and source inputs take their constant by routing, so that one cell has
 arcs to every DSP block of the die. With ``ULC_GROUND=groups``,
-``syn/ground.py`` gives each DSP block that holds locked shell multipliers
-its own drivers in a copy of the image netlist in the run folder: a LUT with
-INIT 0x0000 and, where an input is tied high, one with INIT 0xFFFF
-(``$ULC_GND$X13_Y58``, ``$ULC_VCC$X13_Y58``). The group is the block because
-its two slices share four clock, enable and reset lines, so a block never
-carries two ground nets. Before placement, ``syn/lock_place.py`` binds both
-drivers on the nearest slice of the block's rectangle that holds no lock
-site. The multipliers of a released unit are grouped by instance, because
-their block is known only once they are placed, and their drivers are kept
-in the unit's rectangle. The variant's multipliers keep nextpnr's drivers.
-The drivers have no lock entry. Both lock checks fail on a driver that is
-not a constant LUT or serves another group or another kind of input, and on
-a shell multiplier input left on nextpnr's constant nets. The routed check
-also fails on a driver outside its multipliers' rectangle or on a lock site.
-``tests/ground/run.py`` plants these faults and expects each to fail.
+``syn/ground.py`` gives each DSP block its own drivers in a copy of the
+image netlist in the run folder: a LUT with INIT 0x0000 and, where an input
+is tied high, one with INIT 0xFFFF (``$ULC_GND$X13_Y58``,
+``$ULC_VCC$X13_Y58``). The group is the block because its two slices share
+four clock, enable and reset lines, and once placement ends nextpnr puts
+every constant net of a block's multipliers on those lines. A multiplier
+whose block is not known before placement is grouped by its instance
+instead, and its drivers are kept in the instance's rectangle. These are the
+multipliers of a released unit and, in the first placement, those of the
+variant. The second placement groups the variant's multipliers by the
+blocks that the first gave them. Before placement, ``syn/lock_place.py``
+binds both drivers of a block on the nearest slice of the block's
+rectangles that holds no lock site. The drivers have no lock entry. Both
+lock checks fail on a driver that is not a constant LUT or serves another
+group or another kind of input, and on a multiplier input left on
+nextpnr's constant nets. The routed check also fails on a driver outside
+its multipliers' rectangles or on a lock site. ``tests/ground/run.py``
+plants these faults and expects each to fail.
 
 .. list-table:: Environment variables
    :header-rows: 1
@@ -250,7 +253,7 @@ also fails on a driver outside its multipliers' rectangle or on a lock site.
    * - ``ULC_RELEASE``
      - Comma-separated shell units whose cells are placed again
    * - ``ULC_GROUND=groups``
-     - Gives each DSP block of the shell its own ground and supply drivers.
+     - Gives each DSP block its own ground and supply drivers.
        The default, ``off``, leaves every constant to nextpnr's two drivers.
    * - ``ULC_LOCK_STRAYS=free``
      - Places cells that lie in no unit freely, and has the lock check

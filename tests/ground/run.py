@@ -129,7 +129,7 @@ def routed_faults(run, failures):
     if code != 0:
         failures.append(f"routed lock check of {run} failed before any fault: {found[:1]}")
     lock_site = next(site for _, site in sorted(locked.values()) if site.endswith(".K0") and "/Y80/" in site)
-    for label, site, expected in (("routed_outside", "X60/Y80/SLICEA.K0", "lie off their rectangles"),
+    for label, site, expected in (("routed_outside", "X60/Y40/SLICEA.K0", "lie off their rectangles"),
                                   ("routed_on_lock", lock_site, "lie off their rectangles")):
         copy = BUILD / "a" / label
         copy.mkdir(parents=True, exist_ok=True)
