@@ -217,6 +217,32 @@ A released unit whose fabric cells have no rectangle stops the run. Once the
 image closes, write the lock again from that run and place the other image
 from it, so both images keep one shell placement.
 
+Ground drivers
+~~~~~~~~~~~~~~
+
+nextpnr ties every constant input to one ground and one supply cell
+(``$PACKER_GND``, ``$PACKER_VCC``). A multiplier's clock, enable, reset,
+sign and source inputs take their constant by routing, so that one cell has
+arcs to every DSP block of the die. With ``ULC_GROUND=groups``,
+``syn/ground.py`` gives each DSP block its own drivers in a copy of the
+image netlist in the run folder: a LUT with INIT 0x0000 and, where an input
+is tied high, one with INIT 0xFFFF (``$ULC_GND$X13_Y58``,
+``$ULC_VCC$X13_Y58``). The group is the block because its two slices share
+four clock, enable and reset lines, and once placement ends nextpnr puts
+every constant net of a block's multipliers on those lines. A multiplier
+whose block is not known before placement is grouped by its instance
+instead, and its drivers are kept in the instance's rectangle. These are the
+multipliers of a released unit and, in the first placement, those of the
+variant. The second placement groups the variant's multipliers by the
+blocks that the first gave them. Before placement, ``syn/lock_place.py``
+binds both drivers of a block on the nearest slice of the block's
+rectangles that holds no lock site. The drivers have no lock entry. Both
+lock checks fail on a driver that is not a constant LUT or serves another
+group or another kind of input, and on a multiplier input left on
+nextpnr's constant nets. The routed check also fails on a driver outside
+its multipliers' rectangles or on a lock site. ``tests/ground/run.py``
+plants these faults and expects each to fail.
+
 .. list-table:: Environment variables
    :header-rows: 1
 
@@ -226,6 +252,9 @@ from it, so both images keep one shell placement.
      - Lock folder to use instead of ``syn/lock``
    * - ``ULC_RELEASE``
      - Comma-separated shell units whose cells are placed again
+   * - ``ULC_GROUND=groups``
+     - Gives each DSP block its own ground and supply drivers.
+       The default, ``off``, leaves every constant to nextpnr's two drivers.
    * - ``ULC_LOCK_STRAYS=free``
      - Places cells that lie in no unit freely, and has the lock check
        report them without failing. It is meant for trial locks taken before
@@ -249,14 +278,14 @@ Checks
        suit its cell, flip-flops of one slice with different clock, set/reset
        or enable, a carry link that does not run to the next carry site, a
        distributed RAM out of its slice layout, a fixed-site cell off its
-       locked site, and any changed I/O setting
+       locked site, any changed I/O setting, and a faulty ground driver
    * - ``routed``
      - ``syn/image.py pnr`` after the crossing check, and ``make lock-check``
        on both images seed by seed
      - A moved, missing, extra or unlocked shell cell, a changed I/O setting,
        a difference between the two images' shells when ``--other`` is
-       given, a shell fabric cell inside the variant rectangle and a variant
-       cell outside it
+       given, a shell fabric cell inside the variant rectangle, a variant
+       cell outside it, and a faulty or misplaced ground driver
 
 The rectangle rule covers fabric cells only. I/O cells, I/O logic, PLLs,
 edge clocks and global buffers have fixed sites and are exempt. The routed
