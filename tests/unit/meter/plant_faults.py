@@ -11,29 +11,31 @@ UNIT = 'meter'
 BUILD = ROOT / 'build' / 'test_meter' / 'planted'
 METER = 'shell/frontend/frontend_meter.sv'
 FRONTEND = 'shell/frontend/frontend.sv'
+SIDE = 'shell/control/control_meter_side.sv'
 
 # Name, case that must fail (empty for any), and the replacements, in the
-# meter unless a file under rtl/ is named
+# front end's meter unless a file under rtl/ is named
 RTL_FAULTS = [
     # The state holds the mean's 11 fraction bits only
     ('no extra fraction bits', 'settling next to an integer reading', [
-        ("difference      <= 51'({read_energy, 7'd0}) - (empty ? 51'd0 : 51'(read_state));",
-         "difference      <= 51'(read_energy) - (empty ? 51'd0 : 51'(read_state));")]),
+        ("difference          <= 51'({fetch_energy, 7'd0}) - (empty ? 51'd0 : 51'(fetch_state));",
+         "difference          <= 51'(fetch_energy) - (empty ? 51'd0 : 51'(fetch_state));")], SIDE),
     ('logical instead of arithmetic shift', 'filter at k = 1 to 7', [
-        ("change      <= 50'($signed(difference) >>> (empty ? 3'd0 : symbol_shift));",
-         "change      <= 50'(difference >> (empty ? 3'd0 : symbol_shift));")]),
+        ("change          <= 50'($signed(difference) >>> (empty ? 3'd0 : symbol_shift));",
+         "change          <= 50'(difference >> (empty ? 3'd0 : symbol_shift));")], SIDE),
     ('overload count wraps', 'overload and symbol counts saturate', [
-        ("next_count  <= count_sum[32] ? '1 : count_sum[31:0];", "next_count  <= count_sum[31:0];")]),
+        ("overload[fetch_path] <= count_sum[32] ? '1 : count_sum[31:0];",
+         "overload[fetch_path] <= count_sum[31:0];")], SIDE),
     ('symbol count wraps', 'overload and symbol counts saturate', [
-        ("if (change_path == 2'd3 && symbols != '1)", "if (change_path == 2'd3)")]),
+        ("if (change_path == 2'd3 && symbols != '1)", "if (change_path == 2'd3)")], SIDE),
     ('threshold compare > instead of >=', 'overload at threshold 0x7FFF', [
         ("magnitude_i >= level || magnitude_q >= level", "magnitude_i > level || magnitude_q > level")]),
     ('magnitude of -32768 taken as 32767', 'threshold changed between symbols', [
-        ("magnitude_i    <= in_i[15] ? 16'(-32'(in_i)) : 16'(in_i);",
-         "magnitude_i    <= in_i == -16'sd32768 ? 16'd32767 : in_i[15] ? 16'(-32'(in_i)) : 16'(in_i);")]),
+        ("magnitude_i     <= in_i[15] ? 16'(-32'(in_i)) : 16'(in_i);",
+         "magnitude_i     <= in_i == -16'sd32768 ? 16'd32767 : in_i[15] ? 16'(-32'(in_i)) : 16'(in_i);")]),
     ('threshold followed in mid-symbol', 'threshold changed between symbols and in mid-symbol', [
-        ("else if (!magnitude_valid || magnitude_beat == 13'(BEATS - 1))    level <= threshold;",
-         "else                                                             level <= threshold;")]),
+        ("else if (!magnitude_valid || magnitude_end) level <= threshold;",
+         "else                                        level <= threshold;")]),
     ('lost judged at the last beat only', 'lost symbols change nothing', [
         ("symbol_lost <= (!power_start && symbol_lost) || power_lost;",
          "symbol_lost <= power_lost;")]),
@@ -41,28 +43,32 @@ RTL_FAULTS = [
         ("symbol_cut  <= power_cut;", "symbol_cut  <= 1'b0;")]),
     # The clear empties the filters before the copy takes them
     ('clear before copy', 'snapshot order', [
-        ("        snapshot_power    <= readings;\n", "        snapshot_power    <= take_clear ? '0 : readings;\n")]),
+        ("        snapshot_power    <= readings;\n", "        snapshot_power    <= take_clear ? '0 : readings;\n")],
+     SIDE),
     ('counts not restarted by a snapshot', 'snapshot order', [
-        ("        overload         <= '0;\n        symbols          <= '0;\n", "")]),
+        ("        overload          <= '0;\n        symbols           <= '0;\n", "")], SIDE),
     ('symbol count not restarted by a snapshot', 'symbol count', [
-        ("        symbols          <= '0;\n", "")]),
+        ("        symbols           <= '0;\n", "")], SIDE),
     ('reset does not zero the snapshot words', 'reset in mid-symbol', [
-        ("      snapshot_power    <= '0;\n      snapshot_overload <= '0;\n      snapshot_symbols  <= '0;\n", "")]),
+        ("      snapshot_power    <= '0;\n      snapshot_overload <= '0;\n      snapshot_symbols  <= '0;\n", "")],
+     SIDE),
     ('clear leaves the filter loaded', 'first measured symbol loads the filter', [
-        ("        state <= '0;\n        empty <= 1'b1;\n", "        state <= '0;\n")]),
+        ("        state <= '0;\n        empty <= 1'b1;\n", "        state <= '0;\n")], SIDE),
     ('clear alone gives no copied pulse', 'clear alone', [
-        ("      copied        <= take_snapshot || take_clear;", "      copied        <= take_snapshot;")]),
+        ("      copied          <= take_snapshot || take_clear;", "      copied          <= take_snapshot;")], SIDE),
     ('request at the symbol end left to the next', 'request, shift and threshold at the edges', [
         ("assign take_snapshot = symbol_end && (want_snapshot || snapshot);",
-         "assign take_snapshot = symbol_end && want_snapshot;")]),
+         "assign take_snapshot = symbol_end && want_snapshot;")], SIDE),
     # The state at the mean's integer step, which a small step at k = 7 never moves
     ('state at the integer step of the mean', '2 dB step at -70 dBFS', [
-        ("difference      <= 51'({read_energy, 7'd0}) - (empty ? 51'd0 : 51'(read_state));",
-         "difference      <= 51'({read_energy >> 11, 18'd0}) - (empty ? 51'd0 : 51'(read_state));")]),
+        ("difference          <= 51'({fetch_energy, 7'd0}) - (empty ? 51'd0 : 51'(fetch_state));",
+         "difference          <= 51'({fetch_energy >> 11, 18'd0}) - (empty ? 51'd0 : 51'(fetch_state));")],
+     SIDE),
+    # A power word read in the cycle of a copy takes its upper half from the new reading
     ('read during a copy mixes two words', 'read during a copy', [
-        ("        4'd4, 4'd5, 4'd6, 4'd7: word <= snapshot_overload[read_select[1:0]];",
-         "        4'd4, 4'd5, 4'd6, 4'd7: word <= take_snapshot ? {overload[read_select[1:0]][31:16], "
-         "snapshot_overload[read_select[1:0]][15:0]} : snapshot_overload[read_select[1:0]];")]),
+        ("        4'd0, 4'd1, 4'd2, 4'd3: word <= snapshot_power[read_select[1:0]];",
+         "        4'd0, 4'd1, 4'd2, 4'd3: word <= take_snapshot ? {readings[read_select[1:0]][31:16], "
+         "snapshot_power[read_select[1:0]][15:0]} : snapshot_power[read_select[1:0]];")], SIDE),
     # The front end passes the other side's lost bit
     ('front end takes the lost bit of the other side', 'front end, lost symbols', [
         (".lost(side ? in_tag.lost_r : in_tag.lost_l)", ".lost(side ? in_tag.lost_l : in_tag.lost_r)")],
@@ -71,12 +77,12 @@ RTL_FAULTS = [
     ('side R takes the lost bit of side L', 'front end, lost symbols', [
         (".lost(side ? in_tag.lost_r : in_tag.lost_l)", ".lost(in_tag.lost_l)")],
      FRONTEND),
-    # A request passes the front end one cycle later than the samples
-    ('front end delays the requests by a cycle', 'front end, request, shift and threshold at the edges', [
-        ("      snapshot_q  <= meter_snapshot;\n", "      snapshot_q  <= snapshot_early;\n"),
-        ("  logic        snapshot_q, clear_q;\n",
-         "  logic        snapshot_q, clear_q;\n  logic        snapshot_early;\n\n"
-         "  always_ff @(posedge clk) snapshot_early <= meter_snapshot;\n")],
+    # The threshold passes the front end one cycle later than it should
+    ('front end delays the threshold by a cycle', 'front end, request, shift and threshold at the edges', [
+        ("    else     threshold_q <= meter_threshold;\n", "    else     threshold_q <= threshold_early;\n"),
+        ("  logic [15:0] threshold_q;\n",
+         "  logic [15:0] threshold_q;\n  logic [15:0] threshold_early;\n\n"
+         "  always_ff @(posedge clk) threshold_early <= meter_threshold;\n")],
      FRONTEND),
 ]
 
