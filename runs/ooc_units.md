@@ -264,12 +264,22 @@ were timed alone with `python3 syn/ooc_all.py --units frontend,control
 | frontend, commit 1534da2 | 2 | 164 | 162.9 | missed | 2257 | 2596 | 4 | 6 |
 | frontend, commit 74718b6 | 1 | 164 | 169.9 | met | 2242 | 2597 | 4 | 6 |
 | frontend, commit 74718b6 | 2 | 164 | 176.7 | met | 2242 | 2597 | 4 | 6 |
+| frontend, commit e0a4bf8 (pipelined update, per-path adders) | 1 | 164 | 167.0 | met | 2747 | 2375 | 4 | 6 |
+| frontend, commit e0a4bf8 | 2 | 164 | 172.0 | met | 2747 | 2375 | 4 | 6 |
+| frontend, commit 0a1aba3 (squarers and symbol loop only) | 1 | 164 | 197.1 | met | 1228 | 1544 | 4 | 6 |
+| frontend, commit 0a1aba3 | 2 | 164 | 194.7 | met | 1228 | 1544 | 4 | 6 |
 | control, commit a03a46d | 1 | 82 | 107.4 | met | 5668 | 4784 | 7 | 0 |
 | control, commit a03a46d | 2 | 82 | 108.6 | met | 5668 | 4784 | 7 | 0 |
+| control, commit 0a1aba3 (with both sides' filters) | 1 | 82 | 110.2 | met | 7649 | 6984 | 7 | 0 |
+| control, commit 0a1aba3 | 2 | 82 | 106.9 | met | 7649 | 6984 | 7 | 0 |
 
 The meter left distributed RAM because the static placer did not finish two
 seeds of the first trial placement with it (`runs/release_1.4.md`). With the
 meter in flip-flops, the symbol loop's adders took their start from a beat
-comparison on a carry chain (158.3 MHz on seed 1). The comparisons are now
-registered one stage earlier. Control's meter bank has not changed since
-commit a03a46d, and its dp_clk paths reach 192.9 and 183.8 MHz.
+comparison on a carry chain (158.3 MHz on seed 1), so the comparisons are
+registered one stage earlier. That version failed legalisation in the
+full images, and the next put the left front end's LUTs at the 85 % limit,
+so the filters and snapshots moved to control (commit 0a1aba3). The front
+end then reaches 197.1 and 194.7 MHz. Control's slowest clock is its own
+at 110.2 and 106.9 MHz, and its datapath clock, which now runs both filters,
+reaches 193.8 and 191.9 MHz.
