@@ -10,7 +10,7 @@ module control_meter_side (
   input  logic [11:0] total_overload,
   input  logic        total_measured,
 
-  // Filter shift, taken with path 0's totals
+  // Filter shift, taken at each symbol end
   input  logic [2:0]  shift,
 
   // Requests, carried out at the next symbol end
@@ -41,157 +41,236 @@ module control_meter_side (
     in_measured <= total_measured;
   end
 
-  // Filter state and overload count of each path, and the side's symbol count
-  logic [3:0][49:0] state;
-  logic [3:0][31:0] overload;
-  logic [31:0]      symbols;
-  logic             empty;
-  logic [2:0]       symbol_shift;
+  // Keep each path's symbol totals for the update after the symbol's end
+  logic [54:0] totals [4];
+  logic        symbol_end;
+  logic        end_measured;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)                            symbol_shift <= '0;
-    else if (in_valid && in_path == '0) symbol_shift <= shift;
-
-  // Fetch the path's state and count
-  logic        fetch_valid;
-  logic [1:0]  fetch_path;
-  logic [42:0] fetch_energy;
-  logic [11:0] fetch_overload;
-  logic        fetch_measured;
-  logic [49:0] fetch_state;
-  logic [31:0] fetch_count;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) fetch_valid <= 1'b0;
-    else     fetch_valid <= in_valid;
-
-  always_ff @(posedge clk) begin
-    fetch_path     <= in_path;
-    fetch_energy   <= in_energy;
-    fetch_overload <= in_overload;
-    fetch_measured <= in_measured;
-    fetch_state    <= state[in_path];
-    fetch_count    <= overload[in_path];
-  end
-
-  // Form the difference, which an empty filter takes whole
-  logic        difference_valid;
-  logic [1:0]  difference_path;
-  logic        difference_measured;
-  logic [50:0] difference;
-  logic [49:0] difference_base;
-  logic [32:0] count_sum;
-
-  assign count_sum = 33'(fetch_count) + 33'(fetch_overload);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) difference_valid <= 1'b0;
-    else     difference_valid <= fetch_valid;
-
-  always_ff @(posedge clk) begin
-    difference_path     <= fetch_path;
-    difference_measured <= fetch_measured;
-    difference          <= 51'({fetch_energy, 7'd0}) - (empty ? 51'd0 : 51'(fetch_state));
-    difference_base     <= empty ? 50'd0 : fetch_state;
-  end
-
-  // Shift the difference
-  logic        change_valid;
-  logic [1:0]  change_path;
-  logic        change_measured;
-  logic [49:0] change;
-  logic [49:0] change_base;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) change_valid <= 1'b0;
-    else     change_valid <= difference_valid;
-
-  always_ff @(posedge clk) begin
-    change_path     <= difference_path;
-    change_measured <= difference_measured;
-    change          <= 50'($signed(difference) >>> (empty ? 3'd0 : symbol_shift));
-    change_base     <= difference_base;
-  end
-
-  // Write each path back, then at the symbol end copy, restart the counts and clear
-  logic             symbol_end;
-  logic             symbol_measured;
-  logic             want_snapshot, want_clear;
-  logic             take_snapshot, take_clear;
-  logic [3:0][31:0] readings;
-  logic [3:0][31:0] snapshot_power;
-  logic [3:0][31:0] snapshot_overload;
-  logic [31:0]      snapshot_symbols;
-
-  // Each reading is its state's integer part
-  for (genvar p = 0; p < 4; p++) begin : reading
-    assign readings[p] = state[p][49:18];
-  end
-
-  assign take_snapshot = symbol_end && (want_snapshot || snapshot);
-  assign take_clear    = symbol_end && (want_clear || clear);
+  always_ff @(posedge clk)
+    if (in_valid) totals[in_path] <= {in_overload, in_energy};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state             <= '0;
-      overload          <= '0;
-      symbols           <= '0;
-      empty             <= 1'b1;
-      symbol_end        <= 1'b0;
-      symbol_measured   <= 1'b0;
-      want_snapshot     <= 1'b0;
-      want_clear        <= 1'b0;
-      copied            <= 1'b0;
-      snapshot_power    <= '0;
-      snapshot_overload <= '0;
-      snapshot_symbols  <= '0;
+      symbol_end   <= 1'b0;
+      end_measured <= 1'b0;
     end else begin
-      symbol_end      <= change_valid && change_path == 2'd3;
-      symbol_measured <= change_measured;
-      want_snapshot   <= !symbol_end && (want_snapshot || snapshot);
-      want_clear      <= !symbol_end && (want_clear || clear);
-      copied          <= take_snapshot || take_clear;
-
-      if (fetch_valid && fetch_measured)
-        overload[fetch_path] <= count_sum[32] ? '1 : count_sum[31:0];
-
-      if (change_valid && change_measured) begin
-        state[change_path] <= change_base + change;
-        if (change_path == 2'd3 && symbols != '1)
-          symbols <= symbols + 32'd1;
-      end
-
-      if (symbol_end && symbol_measured) empty <= 1'b0;
-
-      if (take_snapshot) begin
-        snapshot_power    <= readings;
-        snapshot_overload <= overload;
-        snapshot_symbols  <= symbols;
-        overload          <= '0;
-        symbols           <= '0;
-      end
-
-      if (take_clear) begin
-        state <= '0;
-        empty <= 1'b1;
-      end
+      symbol_end   <= in_valid && in_path == 2'd3;
+      end_measured <= in_measured;
     end
 
-  // Read a snapshot word
-  logic [3:0] read_select;
+  // Sequence the work of a symbol end. The update takes five steps per
+  // path, the copy two per word and the clear one per path. After a reset
+  // the restart also zeroes the overload counts and the snapshot words,
+  // which are held in distributed RAM without a reset.
+  typedef enum logic [2:0] {IDLE, UPDATE, COPY, CLEAR, RESTART} phase_t;
+
+  phase_t      phase;
+  logic [3:0]  item;
+  logic [2:0]  substep;
+  logic        measured;
+  logic        take_snapshot, take_clear;
+  logic        want_snapshot, want_clear;
+  logic        empty;
+  logic [2:0]  symbol_shift;
+  logic [31:0] symbols;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      read_select <= '0;
-      word        <= '0;
+      want_snapshot <= 1'b0;
+      want_clear    <= 1'b0;
+    end else if (symbol_end && phase == IDLE) begin
+      want_snapshot <= 1'b0;
+      want_clear    <= 1'b0;
     end else begin
-      read_select <= select;
-      case (read_select)
-        4'd0, 4'd1, 4'd2, 4'd3: word <= snapshot_power[read_select[1:0]];
-        4'd4, 4'd5, 4'd6, 4'd7: word <= snapshot_overload[read_select[1:0]];
-        4'd8:                   word <= snapshot_symbols;
-        default:                word <= '0;
+      want_snapshot <= want_snapshot || snapshot;
+      want_clear    <= want_clear || clear;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase         <= RESTART;
+      item          <= '0;
+      substep       <= '0;
+      measured      <= 1'b0;
+      take_snapshot <= 1'b0;
+      take_clear    <= 1'b0;
+      empty         <= 1'b1;
+      symbol_shift  <= '0;
+      symbols       <= '0;
+      copied        <= 1'b0;
+    end else begin
+      copied <= 1'b0;
+      case (phase)
+        IDLE:
+          if (symbol_end) begin
+            measured      <= end_measured;
+            take_snapshot <= want_snapshot || snapshot;
+            take_clear    <= want_clear || clear;
+            symbol_shift  <= shift;
+            item          <= '0;
+            substep       <= '0;
+            phase         <= UPDATE;
+          end
+        UPDATE:
+          if (!measured || item == 4'd3 && substep == 3'd4) begin
+            if (measured) begin
+              empty   <= 1'b0;
+              symbols <= symbols == '1 ? symbols : symbols + 32'd1;
+            end
+            item    <= '0;
+            substep <= '0;
+            if (take_snapshot)   phase <= COPY;
+            else if (take_clear) phase <= CLEAR;
+            else                 phase <= IDLE;
+          end else if (substep == 3'd4) begin
+            item    <= item + 4'd1;
+            substep <= '0;
+          end else begin
+            substep <= substep + 3'd1;
+          end
+        COPY:
+          if (item == 4'd8 && substep == 3'd1) begin
+            symbols <= '0;
+            item    <= '0;
+            substep <= '0;
+            if (take_clear) phase <= CLEAR;
+            else            phase <= IDLE;
+            copied  <= !take_clear;
+          end else if (substep == 3'd1) begin
+            item    <= item + 4'd1;
+            substep <= '0;
+          end else begin
+            substep <= substep + 3'd1;
+          end
+        CLEAR:
+          if (item == 4'd3) begin
+            empty  <= 1'b1;
+            item   <= '0;
+            phase  <= IDLE;
+            copied <= 1'b1;
+          end else begin
+            item <= item + 4'd1;
+          end
+        RESTART:
+          if (item == 4'd8) begin
+            item  <= '0;
+            phase <= IDLE;
+          end else begin
+            item <= item + 4'd1;
+          end
+        default: phase <= IDLE;
       endcase
+    end
+
+  // State, overload count and snapshot words, each with one read and one write port
+  logic [49:0] state [4];
+  logic [31:0] overload [4];
+  logic [31:0] snapshot_word [9];
+
+  logic [1:0]  read_path;
+  logic [49:0] state_read;
+  logic [31:0] overload_read;
+
+  assign read_path     = item[1:0];
+  assign state_read    = state[read_path];
+  assign overload_read = overload[read_path];
+
+  // Update path p in its substeps 0 to 4
+  logic [42:0] update_energy;
+  logic [11:0] update_overload;
+  logic [49:0] update_state;
+  logic [31:0] update_count;
+  logic [50:0] difference;
+  logic [32:0] count_sum;
+  logic [49:0] change;
+  logic [49:0] next_state;
+  logic [31:0] next_count;
+
+  always_ff @(posedge clk)
+    if (phase == UPDATE)
+      case (substep)
+        3'd0: begin
+          update_energy   <= totals[read_path][42:0];
+          update_overload <= totals[read_path][54:43];
+          update_state    <= state_read;
+          update_count    <= overload_read;
+        end
+        3'd1: begin
+          difference <= 51'({update_energy, 7'd0}) - 51'(update_state);
+          count_sum  <= 33'(update_count) + 33'(update_overload);
+        end
+        3'd2: change <= 50'($signed(difference) >>> symbol_shift);
+        3'd3: begin
+          next_state <= empty ? {update_energy, 7'd0} : update_state + change;
+          next_count <= count_sum[32] ? '1 : count_sum[31:0];
+        end
+        default: ;
+      endcase
+
+  // Copy word w in its substeps 0 and 1
+  logic [31:0] copy_value;
+
+  always_ff @(posedge clk)
+    if (phase == COPY && substep == 3'd0)
+      case (item)
+        4'd0, 4'd1, 4'd2, 4'd3: copy_value <= state_read[49:18];
+        4'd4, 4'd5, 4'd6, 4'd7: copy_value <= overload_read;
+        default:                copy_value <= symbols;
+      endcase
+
+  // Write the RAMs
+  logic        state_write, overload_write, snapshot_write;
+  logic [49:0] state_data;
+  logic [31:0] overload_data, snapshot_data;
+
+  always_comb begin
+    state_write    = 1'b0;
+    state_data     = '0;
+    overload_write = 1'b0;
+    overload_data  = '0;
+    snapshot_write = 1'b0;
+    snapshot_data  = '0;
+    case (phase)
+      UPDATE: begin
+        state_write    = measured && substep == 3'd4;
+        state_data     = next_state;
+        overload_write = measured && substep == 3'd4;
+        overload_data  = next_count;
+      end
+      COPY: begin
+        snapshot_write = substep == 3'd1;
+        snapshot_data  = copy_value;
+        overload_write = substep == 3'd1 && item >= 4'd4 && item <= 4'd7;
+      end
+      CLEAR: state_write = 1'b1;
+      RESTART: begin
+        state_write    = item <= 4'd3;
+        overload_write = item <= 4'd3;
+        snapshot_write = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_write)    state[read_path]    <= state_data;
+    if (overload_write) overload[read_path] <= overload_data;
+    if (snapshot_write) snapshot_word[item] <= snapshot_data;
+  end
+
+  // Read a snapshot word, 0 until the words are zeroed after a reset
+  logic [3:0] read_select;
+  logic       ready;
+
+  always_ff @(posedge clk) read_select <= select;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ready <= 1'b0;
+      word  <= '0;
+    end else begin
+      if (phase != RESTART) ready <= 1'b1;
+      word <= ready && read_select <= 4'd8 ? snapshot_word[read_select] : '0;
     end
 
 endmodule

@@ -23,8 +23,8 @@ COPY_WAIT = 1024
 # measured on the RTL, since the documents give no cycle. Interface lets a
 # symbol end take or leave a request written less than 2 us (245 cycles)
 # before it.
-SHIFT_DELAY = int(os.environ.get('METER_SHIFT_DELAY', 8))
-END_DELAY = int(os.environ.get('METER_END_DELAY', 15))
+SHIFT_DELAY = int(os.environ.get('METER_SHIFT_DELAY', 12))
+END_DELAY = int(os.environ.get('METER_END_DELAY', 12))
 THRESHOLD_BEAT = int(os.environ.get('METER_THRESHOLD_BEAT', 1))
 assert SHIFT_DELAY <= END_DELAY < 245
 

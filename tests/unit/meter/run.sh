@@ -25,7 +25,7 @@ else
   # threshold once, while the shift and the requests go to control's filter
   # directly, so its windows are later
   echo "meter: generating vectors for the front end"
-  METER_SHIFT_DELAY=10 METER_END_DELAY=17 METER_THRESHOLD_BEAT=2 python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors_frontend"
+  METER_SHIFT_DELAY=14 METER_END_DELAY=14 METER_THRESHOLD_BEAT=2 python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors_frontend"
 fi
 
 # Check the sources, the meter alone and inside both front ends
