@@ -16,18 +16,21 @@ SIDE = 'shell/control/control_meter_side.sv'
 # Name, case that must fail (empty for any), and the replacements, in the
 # front end's meter unless a file under rtl/ is named
 RTL_FAULTS = [
+
     # The state holds the mean's 11 fraction bits only
     ('no extra fraction bits', 'settling next to an integer reading', [
-        ("difference          <= 51'({fetch_energy, 7'd0}) - (empty ? 51'd0 : 51'(fetch_state));",
-         "difference          <= 51'(fetch_energy) - (empty ? 51'd0 : 51'(fetch_state));")], SIDE),
+        ("difference <= 51'({update_energy, 7'd0}) - 51'(update_state);",
+         "difference <= 51'(update_energy) - 51'(update_state);"),
+        ("next_state <= empty ? {update_energy, 7'd0} : update_state + change;",
+         "next_state <= empty ? 50'(update_energy) : update_state + change;"),
+        ("copy_value <= state_read[49:18];", "copy_value <= state_read[42:11];")], SIDE),
     ('logical instead of arithmetic shift', 'filter at k = 1 to 7', [
-        ("change          <= 50'($signed(difference) >>> (empty ? 3'd0 : symbol_shift));",
-         "change          <= 50'(difference >> (empty ? 3'd0 : symbol_shift));")], SIDE),
+        ("change <= 50'($signed(difference) >>> symbol_shift);",
+         "change <= 50'(difference >> symbol_shift);")], SIDE),
     ('overload count wraps', 'overload and symbol counts saturate', [
-        ("overload[fetch_path] <= count_sum[32] ? '1 : count_sum[31:0];",
-         "overload[fetch_path] <= count_sum[31:0];")], SIDE),
+        ("next_count <= count_sum[32] ? '1 : count_sum[31:0];", "next_count <= count_sum[31:0];")], SIDE),
     ('symbol count wraps', 'overload and symbol counts saturate', [
-        ("if (change_path == 2'd3 && symbols != '1)", "if (change_path == 2'd3)")], SIDE),
+        ("symbols <= symbols == '1 ? symbols : symbols + 32'd1;", "symbols <= symbols + 32'd1;")], SIDE),
     ('threshold compare > instead of >=', 'overload at threshold 0x7FFF', [
         ("magnitude_i >= level || magnitude_q >= level", "magnitude_i > level || magnitude_q > level")]),
     ('magnitude of -32768 taken as 32767', 'threshold changed between symbols', [
@@ -41,34 +44,40 @@ RTL_FAULTS = [
          "symbol_lost <= power_lost;")]),
     ('cut ignored', 'cut symbols change nothing', [
         ("symbol_cut  <= power_cut;", "symbol_cut  <= 1'b0;")]),
-    # The clear empties the filters before the copy takes them
     ('clear before copy', 'snapshot order', [
-        ("        snapshot_power    <= readings;\n", "        snapshot_power    <= take_clear ? '0 : readings;\n")],
-     SIDE),
+        ("if (take_snapshot)   phase <= COPY;\n            else if (take_clear) phase <= CLEAR;",
+         "if (take_clear)         phase <= CLEAR;\n            else if (take_snapshot) phase <= COPY;"),
+        ("if (take_clear) phase <= CLEAR;\n            else            phase <= IDLE;\n"
+         "            copied  <= !take_clear;",
+         "phase   <= IDLE;\n            copied  <= 1'b1;"),
+        ("            phase  <= IDLE;\n            copied <= 1'b1;",
+         "            phase  <= take_snapshot ? COPY : IDLE;\n            copied <= !take_snapshot;")], SIDE),
     ('counts not restarted by a snapshot', 'snapshot order', [
-        ("        overload          <= '0;\n        symbols           <= '0;\n", "")], SIDE),
+        ("overload_write = substep == 3'd1 && item >= 4'd4 && item <= 4'd7;", "overload_write = 1'b0;"),
+        ("            symbols <= '0;\n", "")], SIDE),
     ('symbol count not restarted by a snapshot', 'symbol count', [
-        ("        symbols           <= '0;\n", "")], SIDE),
+        ("            symbols <= '0;\n", "")], SIDE),
     ('reset does not zero the snapshot words', 'reset in mid-symbol', [
-        ("      snapshot_power    <= '0;\n      snapshot_overload <= '0;\n      snapshot_symbols  <= '0;\n", "")],
-     SIDE),
+        ("        snapshot_write = 1'b1;\n", "        snapshot_write = 1'b0;\n")], SIDE),
     ('clear leaves the filter loaded', 'first measured symbol loads the filter', [
-        ("        state <= '0;\n        empty <= 1'b1;\n", "        state <= '0;\n")], SIDE),
+        ("            empty  <= 1'b1;\n", "")], SIDE),
     ('clear alone gives no copied pulse', 'clear alone', [
-        ("      copied          <= take_snapshot || take_clear;", "      copied          <= take_snapshot;")], SIDE),
+        ("            phase  <= IDLE;\n            copied <= 1'b1;",
+         "            phase  <= IDLE;\n            copied <= take_snapshot;")], SIDE),
     ('request at the symbol end left to the next', 'request, shift and threshold at the edges', [
-        ("assign take_snapshot = symbol_end && (want_snapshot || snapshot);",
-         "assign take_snapshot = symbol_end && want_snapshot;")], SIDE),
+        ("take_snapshot <= want_snapshot || snapshot;", "take_snapshot <= want_snapshot;")], SIDE),
     # The state at the mean's integer step, which a small step at k = 7 never moves
     ('state at the integer step of the mean', '2 dB step at -70 dBFS', [
-        ("difference          <= 51'({fetch_energy, 7'd0}) - (empty ? 51'd0 : 51'(fetch_state));",
-         "difference          <= 51'({fetch_energy >> 11, 18'd0}) - (empty ? 51'd0 : 51'(fetch_state));")],
-     SIDE),
-    # A power word read in the cycle of a copy takes its upper half from the new reading
+        ("difference <= 51'({update_energy, 7'd0}) - 51'(update_state);",
+         "difference <= 51'(update_energy >> 11) - 51'(update_state);"),
+        ("next_state <= empty ? {update_energy, 7'd0} : update_state + change;",
+         "next_state <= empty ? 50'(update_energy >> 11) : update_state + change;"),
+        ("copy_value <= state_read[49:18];", "copy_value <= state_read[31:0];")], SIDE),
+    # A read of the word being copied takes its upper half from the new value
     ('read during a copy mixes two words', 'read during a copy', [
-        ("        4'd0, 4'd1, 4'd2, 4'd3: word <= snapshot_power[read_select[1:0]];",
-         "        4'd0, 4'd1, 4'd2, 4'd3: word <= take_snapshot ? {readings[read_select[1:0]][31:16], "
-         "snapshot_power[read_select[1:0]][15:0]} : snapshot_power[read_select[1:0]];")], SIDE),
+        ("word <= ready && read_select <= 4'd8 ? snapshot_word[read_select] : '0;",
+         "word <= !(ready && read_select <= 4'd8) ? '0 : phase == COPY && read_select == item\n"
+         "              ? {copy_value[31:16], snapshot_word[read_select][15:0]} : snapshot_word[read_select];")], SIDE),
     # The front end passes the other side's lost bit
     ('front end takes the lost bit of the other side', 'front end, lost symbols', [
         (".lost(side ? in_tag.lost_r : in_tag.lost_l)", ".lost(side ? in_tag.lost_l : in_tag.lost_r)")],
