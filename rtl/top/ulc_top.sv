@@ -139,26 +139,27 @@ module ulc_top
   logic [7:0][15:0] path_gain;
   path_stream_t frontend_l_out, frontend_r_out, fft_l_out, fft_r_out;
   path_stream_t boundary_fft_l, boundary_fft_r;
+  logic [2:0]       meter_shift;
   logic [15:0]      meter_threshold;
-  logic [1:0]       total_valid, total_measured;
-  logic [1:0][1:0]  total_path;
-  logic [1:0][42:0] total_energy;
-  logic [1:0][11:0] total_overload;
+  logic             meter_snapshot, meter_clear;
+  logic [3:0]       meter_select;
+  logic [1:0]       meter_copied;
+  logic [1:0][31:0] meter_word;
 
   frontend u_frontend_l (
     .clk(clk_datapath), .rst(rst_datapath),
     .in_i(link_i[0]), .in_q(link_q[0]), .in_path(link_path[0]),
     .symbol_start, .realign(timer_realign), .tag(symbol_tag), .gain(path_gain[3:0]), .out(frontend_l_out),
-    .side(1'b0), .meter_threshold, .total_valid(total_valid[0]), .total_path(total_path[0]),
-    .total_energy(total_energy[0]), .total_overload(total_overload[0]), .total_measured(total_measured[0])
+    .side(1'b0), .meter_shift, .meter_threshold, .meter_snapshot, .meter_clear,
+    .meter_copied(meter_copied[0]), .meter_select, .meter_word(meter_word[0])
   );
 
   frontend u_frontend_r (
     .clk(clk_datapath), .rst(rst_datapath),
     .in_i(link_i[1]), .in_q(link_q[1]), .in_path(link_path[1]),
     .symbol_start, .realign(timer_realign), .tag(symbol_tag), .gain(path_gain[7:4]), .out(frontend_r_out),
-    .side(1'b1), .meter_threshold, .total_valid(total_valid[1]), .total_path(total_path[1]),
-    .total_energy(total_energy[1]), .total_overload(total_overload[1]), .total_measured(total_measured[1])
+    .side(1'b1), .meter_shift, .meter_threshold, .meter_snapshot, .meter_clear,
+    .meter_copied(meter_copied[1]), .meter_select, .meter_word(meter_word[1])
   );
 
   fft2048 u_fft_l (
@@ -301,7 +302,7 @@ module ulc_top
     .realignment(timer_realign), .tables_missing, .frame_fifo_drop(frame_dropped),
     .side_frame_error(link_frame_error),
     .path_gain, .link_offset, .ext_cp_mode, .timer_load_frame, .timer_load_slot, .active_port, .settings_up,
-    .meter_threshold, .total_valid, .total_path, .total_energy, .total_overload, .total_measured,
+    .meter_shift, .meter_threshold, .meter_snapshot, .meter_clear, .meter_select, .meter_copied, .meter_word,
     .tx_clk(clk_tx), .tx_rst(rst_tx), .frame_sent, .frame_aborted, .tx_own_mac, .tx_du_mac, .tx_ethertype,
     .rx_clk, .rx_rst, .rx_frame_bad, .rx_frame_wrong_type, .rx_frame_seen, .rx_frame_overflow, .rx_link_up,
     .rx_link_speed, .rx_link_full_duplex, .rx_ethertype

@@ -114,14 +114,15 @@ module control
   output logic [4:0]        timer_load_slot,
   output logic              active_port,
   output logic              settings_up,
+  output logic [2:0]        meter_shift,
   output logic [15:0]       meter_threshold,
 
-  // Each path's symbol totals from both front ends, index 0 is side L
-  input  logic [1:0]        total_valid,
-  input  logic [1:0][1:0]   total_path,
-  input  logic [1:0][42:0]  total_energy,
-  input  logic [1:0][11:0]  total_overload,
-  input  logic [1:0]        total_measured,
+  // Power meter requests and snapshot words of both front ends, index 0 is side L
+  output logic              meter_snapshot,
+  output logic              meter_clear,
+  output logic [3:0]        meter_select,
+  input  logic [1:0]        meter_copied,
+  input  logic [1:0][31:0]  meter_word,
 
   // Transmit domain
   input  logic              tx_clk,
@@ -422,7 +423,6 @@ module control
   end
 
   // Read the power meter's snapshot words as bank 7, index {side, word}
-  logic [2:0]  meter_shift;
   logic        meter_pending;
   logic [15:0] meter_number;
 
@@ -432,8 +432,8 @@ module control
     .pending(meter_pending), .number(meter_number),
     .copy_request(bank_request[7]), .copy_index(bank_index), .copy_done(bank_done[7]),
     .copy_value(bank_value[7]), .up(bank_up[7]),
-    .clk(dp_clk), .rst(dp_rst), .shift(meter_shift), .total_valid, .total_path, .total_energy,
-    .total_overload, .total_measured);
+    .clk(dp_clk), .rst(dp_rst), .meter_snapshot, .meter_clear, .meter_select, .meter_copied,
+    .meter_word);
 
   // Carry each port's in-band status, which reads 0 while its domain is in reset
   logic [1:0][3:0] rx_status;

@@ -88,14 +88,15 @@ module control_block
   output logic [4:0]        timer_load_slot,
   output logic              active_port,
   output logic              settings_up,
+  output logic [2:0]        meter_shift,
   output logic [15:0]       meter_threshold,
 
-  // Each path's symbol totals from both front ends, index 0 is side L
-  input  logic [1:0]        total_valid,
-  input  logic [1:0][1:0]   total_path,
-  input  logic [1:0][42:0]  total_energy,
-  input  logic [1:0][11:0]  total_overload,
-  input  logic [1:0]        total_measured,
+  // Power meter of both front ends, index 0 is side L
+  output logic              meter_snapshot,
+  output logic              meter_clear,
+  output logic [3:0]        meter_select,
+  input  logic [1:0]        meter_copied,
+  input  logic [1:0][31:0]  meter_word,
 
   // Transmit side of the fronthaul ports
   input  logic              tx_clk,
@@ -197,7 +198,7 @@ module control_block
     .realignment(held_realign), .tables_missing(held_tables_missing),
     .frame_fifo_drop(held_frame_dropped), .side_frame_error(held_frame_error),
     .path_gain, .link_offset, .ext_cp_mode, .timer_load_frame, .timer_load_slot, .active_port, .settings_up,
-    .meter_threshold, .total_valid, .total_path, .total_energy, .total_overload, .total_measured,
+    .meter_shift, .meter_threshold, .meter_snapshot, .meter_clear, .meter_select, .meter_copied, .meter_word,
     .tx_clk, .tx_rst, .frame_sent, .frame_aborted, .tx_own_mac, .tx_du_mac, .tx_ethertype,
     .rx_clk, .rx_rst, .rx_frame_bad, .rx_frame_wrong_type, .rx_frame_seen, .rx_frame_overflow, .rx_link_up,
     .rx_link_speed, .rx_link_full_duplex, .rx_ethertype

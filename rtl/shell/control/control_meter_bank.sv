@@ -13,16 +13,15 @@ module control_meter_bank (
   output logic [31:0]      copy_value,
   output logic             up,
 
-  // Datapath side, with each path's symbol totals from both front ends,
-  // index 0 is side L
+  // Datapath side, index 0 is side L. Every output is a register, and every
+  // input is registered here, because the front ends sit in the outer strips.
   input  logic             clk,
   input  logic             rst,
-  input  logic [2:0]       shift,
-  input  logic [1:0]       total_valid,
-  input  logic [1:0][1:0]  total_path,
-  input  logic [1:0][42:0] total_energy,
-  input  logic [1:0][11:0] total_overload,
-  input  logic [1:0]       total_measured
+  output logic             meter_snapshot,
+  output logic             meter_clear,
+  output logic [3:0]       meter_select,
+  input  logic [1:0]       meter_copied,
+  input  logic [1:0][31:0] meter_word
 );
 
   // Hold written requests until the crossing takes them, and send them again
@@ -74,21 +73,7 @@ module control_meter_bank (
     .dst_clk(clk), .dst_rst(rst), .dst_valid(command_valid), .dst_data(command_word),
     .dst_up(command_received_up));
 
-  // Filter and snapshot of each side
-  logic             meter_snapshot, meter_clear;
-  logic [3:0]       meter_select;
-  logic [1:0]       meter_copied;
-  logic [1:0][31:0] meter_word;
-
-  for (genvar side = 0; side < 2; side++) begin : side_meter
-    control_meter_side meter (
-      .clk, .rst, .total_valid(total_valid[side]), .total_path(total_path[side]),
-      .total_energy(total_energy[side]), .total_overload(total_overload[side]),
-      .total_measured(total_measured[side]), .shift, .snapshot(meter_snapshot), .clear(meter_clear),
-      .copied(meter_copied[side]), .select(meter_select), .word(meter_word[side]));
-  end
-
-  // Pass each request to both sides, and answer once both have copied
+  // Pass each request to both front ends, and answer once both have copied
   logic [1:0] copied_in;
   logic [1:0] copied_seen;
   logic       done_send, done_ready;
@@ -155,9 +140,8 @@ module control_meter_bank (
     .src_ready(request_ready), .src_up(request_up), .src_held(request_held),
     .dst_clk(clk), .dst_rst(rst), .dst_valid(index_valid), .dst_data(index), .dst_up(index_up));
 
-  // Select the word of both sides and take it five cycles later, after this
-  // select register, the side's select and word registers and the word
-  // register here
+  // Select the word in both front ends and take it five cycles later: one
+  // register here, the select and word registers there, and one here again
   logic [1:0][31:0] word_in;
   logic [4:0]       fetch;
   logic             fetch_side;

@@ -28,15 +28,15 @@ module frontend
 
   output path_stream_t            out,
 
-  // Power meter, with side selecting the lost bit of the tag (0 for L), and
-  // each path's symbol totals for control's filter
+  // Power meter, with side selecting the lost bit of the tag (0 for L)
   input  logic                    side,
+  input  logic [2:0]              meter_shift,
   input  logic [15:0]             meter_threshold,
-  output logic                    total_valid,
-  output logic [1:0]              total_path,
-  output logic [42:0]             total_energy,
-  output logic [11:0]             total_overload,
-  output logic                    total_measured
+  input  logic                    meter_snapshot,
+  input  logic                    meter_clear,
+  output logic                    meter_copied,
+  input  logic [3:0]              meter_select,
+  output logic [31:0]             meter_word
 );
 
   localparam int BEATS = 4 * NFFT;
@@ -337,16 +337,41 @@ module frontend
 
   assign out = {out_valid, out_path, out_index, out_data, out_tag};
 
-  // Register the threshold at this end of its wire from control
+  // Register the meter's settings and requests at this end of their long
+  // wires from control
+  logic [2:0]  shift_q;
   logic [15:0] threshold_q;
+  logic        snapshot_q, clear_q;
+  logic [3:0]  select_q;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) threshold_q <= 16'h7FFF;
-    else     threshold_q <= meter_threshold;
+    if (rst) begin
+      shift_q     <= 3'd4;
+      threshold_q <= 16'h7FFF;
+      snapshot_q  <= 1'b0;
+      clear_q     <= 1'b0;
+      select_q    <= '0;
+    end else begin
+      shift_q     <= meter_shift;
+      threshold_q <= meter_threshold;
+      snapshot_q  <= meter_snapshot;
+      clear_q     <= meter_clear;
+      select_q    <= meter_select;
+    end
+
+  logic        total_valid, total_measured;
+  logic [1:0]  total_path;
+  logic [42:0] total_energy;
+  logic [11:0] total_overload;
 
   frontend_meter meter (
     .clk, .rst, .valid(in_valid), .beat, .path(in_path_q), .sample_i(in_i_q), .sample_q(in_q_q),
     .lost(side ? in_tag.lost_r : in_tag.lost_l), .bank3(in_tag.bank3), .threshold(threshold_q),
     .total_valid, .total_path, .total_energy, .total_overload, .total_measured);
+
+  frontend_filter filter (
+    .clk, .rst, .total_valid, .total_path, .total_energy, .total_overload, .total_measured,
+    .shift(shift_q), .snapshot(snapshot_q), .clear(clear_q), .copied(meter_copied),
+    .select(select_q), .word(meter_word));
 
 endmodule

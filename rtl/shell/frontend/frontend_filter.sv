@@ -1,5 +1,5 @@
-// Path power filter and snapshot of one side
-module control_meter_side (
+// Path power filter and snapshot
+module frontend_filter (
   input  logic        clk,
   input  logic        rst,
 
