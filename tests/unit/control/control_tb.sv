@@ -108,33 +108,28 @@ module control_tb;
   // Variant A unless a case selects B
   logic variant_b = 0;
 
-  // Front end stand-ins for the power meter: every 1,024 cycles each side
-  // sends the totals of a measured symbol, path p of side s with energy
-  // (4s + p + 1) << 20 and no overload
-  logic [1:0]       total_valid, total_measured;
-  logic [1:0][1:0]  total_path;
-  logic [1:0][42:0] total_energy;
-  logic [1:0][11:0] total_overload;
-  logic [9:0]       symbol_cycle;
+  // Front end stand-ins for the power meter: each side carries a request out
+  // 1,024 cycles after it arrives, as a symbol end would, so a datapath reset
+  // can meet it on its way, and answers a word select with {side, select}
+  logic             meter_snapshot, meter_clear;
+  logic [3:0]       meter_select;
+  logic [1:0]       meter_copied;
+  logic [1:0][31:0] meter_word;
+  logic [10:0]      meter_delay;
+  logic [3:0]       meter_select_q;
 
   always_ff @(posedge dp_clk or posedge dp_rst)
-    if (dp_rst) symbol_cycle <= '0;
-    else        symbol_cycle <= symbol_cycle + 10'd1;
+    if (dp_rst)                              meter_delay <= '0;
+    else if (meter_snapshot || meter_clear)  meter_delay <= 11'd1;
+    else if (meter_delay != '0)              meter_delay <= meter_delay + 11'd1;
 
-  for (genvar s = 0; s < 2; s++) begin : stand_in
-    always_ff @(posedge dp_clk or posedge dp_rst)
-      if (dp_rst) begin
-        total_valid[s] <= 1'b0;
-        total_path[s]  <= '0;
-      end else begin
-        total_valid[s] <= symbol_cycle >= 10'd1000 && symbol_cycle < 10'd1004;
-        total_path[s]  <= 2'(symbol_cycle);
-      end
-
-    assign total_energy[s]   = 43'(4 * s + total_path[s] + 1) << 20;
-    assign total_overload[s] = '0;
-    assign total_measured[s] = 1'b1;
+  always_ff @(posedge dp_clk) begin
+    meter_select_q <= meter_select;
+    meter_word[0]  <= {16'h5A00, 12'd0, meter_select_q};
+    meter_word[1]  <= {16'h5A01, 12'd0, meter_select_q};
   end
+
+  assign meter_copied = {2{meter_delay == 11'd1024}};
 
   control dut (
     .clk, .rst, .variant_b,
@@ -151,7 +146,8 @@ module control_tb;
     .side_lost, .side_joined, .realignment, .tables_missing, .frame_fifo_drop, .side_frame_error,
     .eye_request, .eye_lane, .eye_done, .eye_value, .eye_up,
     .path_gain, .link_offset, .ext_cp_mode, .timer_load_frame, .timer_load_slot, .active_port,
-    .meter_threshold(), .total_valid, .total_path, .total_energy, .total_overload, .total_measured,
+    .meter_shift(), .meter_threshold(), .meter_snapshot, .meter_clear, .meter_select, .meter_copied,
+    .meter_word,
     .tx_clk, .tx_rst, .frame_sent, .frame_aborted, .tx_own_mac, .tx_du_mac, .tx_ethertype,
     .rx_clk, .rx_rst, .rx_frame_bad, .rx_frame_wrong_type, .rx_frame_seen, .rx_frame_overflow,
     .rx_link_up,

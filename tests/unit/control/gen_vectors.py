@@ -993,10 +993,9 @@ def late_copies(b):
     plan.cmd('close', owed_reset)
 
 
-def meter_power(path):
-    # The testbench's front end stand-ins send (path + 1) << 20 every symbol, so
-    # the filter reads (path + 1) << 9 from the first measured symbol on
-    return (path + 1) << 9
+def meter_word(side, select):
+    # The testbench's front end stand-ins answer a select with {0x5A0, side, select}
+    return 0x5A00_0000 | (side << 16) | select
 
 
 def meter_reads(b):
@@ -1017,11 +1016,10 @@ def meter_reads(b):
     plan.cmd('wait', meter, 15000)
     plan.read(meter, METER_STATUS, [1])
 
-    # Every word goes to its side and place. The symbol counts depend on where
-    # the write falls between the stand-ins' symbols, so only their top bits
-    # are checked.
-    plan.read(meter, METER_SYMBOLS, [0, 0, 0, 0], [0xFFFF_F000, 0xFFFF_F000, 0xFFFF_FFFF, 0xFFFF_FFFF])
-    plan.read(meter, PATH_POWER, [meter_power(g) for g in range(8)] + [0] * 9)
+    # Every word goes to its side and place
+    plan.read(meter, METER_SYMBOLS, [meter_word(0, 8), meter_word(1, 8), 0, 0])
+    plan.read(meter, PATH_POWER, [meter_word(g >> 2, g & 3) for g in range(8)]
+              + [meter_word(g >> 2, 4 + (g & 3)) for g in range(8)] + [0])
 
     # A clear alone is a request too
     plan.write(meter, METER_CTRL, 2)
@@ -1039,7 +1037,7 @@ def meter_reads(b):
     plan.write(meter, SOFT_RESET, 0)
     plan.cmd('wait', meter, 15000)
     plan.read(meter, METER_STATUS, [3])
-    plan.read(meter, PATH_POWER + 28, [meter_power(7)])
+    plan.read(meter, PATH_OVERLOAD + 28, [meter_word(1, 7)])
 
     # A datapath reset that meets a request on its way makes control send it again
     plan.write(meter, METER_CTRL, 1)

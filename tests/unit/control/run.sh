@@ -36,7 +36,6 @@ sources=(
   "$rtl/shell/control/control_counter_bank.sv"
   "$rtl/shell/control/control_mdio.sv"
   "$rtl/shell/control/control_build.sv"
-  "$rtl/shell/control/control_meter_side.sv"
   "$rtl/shell/control/control_meter_bank.sv"
   "$rtl/shell/control/control.sv"
   "$root/tests/unit/control/control_tb.sv"

@@ -30,6 +30,7 @@ sources=(
   "$rtl/common/registered_multiplier.sv"
   "$rtl/shell/frontend/frontend_square.sv"
   "$rtl/shell/frontend/frontend_meter.sv"
+  "$rtl/shell/frontend/frontend_filter.sv"
   "$rtl/shell/frontend/frontend.sv"
   "$rtl/shell/timer/radio_timer.sv"
   "$root/tests/unit/frontend/frontend_tb.sv"

@@ -16,11 +16,11 @@ module meter_tb;
   localparam int WORDS = 9;
 
   // Edges from a select to its word, as the read latency case measures them.
-  // Control's meter bank takes a side's word two edges after its own select
-  // register.
+  // Control's meter bank takes the front end's word three edges after its
+  // own select register, which leaves the meter two.
 `ifdef FRONTEND
-  localparam int READ_LATENCY = 2;
-  localparam int READ_BUDGET = 2;
+  localparam int READ_LATENCY = 3;
+  localparam int READ_BUDGET = 3;
   localparam string RUN = "meter_frontend";
   localparam string PREFIX = "front end, ";
 `else
@@ -67,36 +67,19 @@ module meter_tb;
     tag_r.lost_r = lost;
   end
 
-  logic [1:0]       total_valid, total_measured;
-  logic [1:0][1:0]  total_path;
-  logic [1:0][42:0] total_energy;
-  logic [1:0][11:0] total_overload;
-
   frontend #(.ROT_FILE(`ROTATION_FILE)) side_l (
     .clk, .rst, .in_i(sample_i), .in_q(sample_q), .in_path(path), .symbol_start, .realign,
-    .tag(tag_l), .gain('0), .out(out_l), .side(1'b0), .meter_threshold(threshold),
-    .total_valid(total_valid[0]), .total_path(total_path[0]), .total_energy(total_energy[0]),
-    .total_overload(total_overload[0]), .total_measured(total_measured[0]));
+    .tag(tag_l), .gain('0), .out(out_l), .side(1'b0), .meter_shift(shift),
+    .meter_threshold(threshold), .meter_snapshot(snapshot), .meter_clear(clear),
+    .meter_copied(copied), .meter_select(select), .meter_word(word));
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) side_r (
     .clk, .rst, .in_i(sample_i), .in_q(sample_q), .in_path(path), .symbol_start, .realign,
-    .tag(tag_r), .gain('0), .out(out_r), .side(1'b1), .meter_threshold(threshold),
-    .total_valid(total_valid[1]), .total_path(total_path[1]), .total_energy(total_energy[1]),
-    .total_overload(total_overload[1]), .total_measured(total_measured[1]));
-
-  // Control's filter of each side, as its meter bank wires it
-  control_meter_side filter_l (
-    .clk, .rst, .total_valid(total_valid[0]), .total_path(total_path[0]),
-    .total_energy(total_energy[0]), .total_overload(total_overload[0]),
-    .total_measured(total_measured[0]), .shift, .snapshot, .clear, .copied, .select, .word);
-
-  control_meter_side filter_r (
-    .clk, .rst, .total_valid(total_valid[1]), .total_path(total_path[1]),
-    .total_energy(total_energy[1]), .total_overload(total_overload[1]),
-    .total_measured(total_measured[1]), .shift, .snapshot, .clear, .copied(copied_r), .select,
-    .word(word_r));
+    .tag(tag_r), .gain('0), .out(out_r), .side(1'b1), .meter_shift(shift),
+    .meter_threshold(threshold), .meter_snapshot(snapshot), .meter_clear(clear),
+    .meter_copied(copied_r), .meter_select(select), .meter_word(word_r));
 `else
-  // The front end's meter and control's filter of one side, wired directly
+  // The front end's meter and its filter, wired directly
   logic        total_valid, total_measured;
   logic [1:0]  total_path;
   logic [42:0] total_energy;
@@ -106,7 +89,7 @@ module meter_tb;
     .clk, .rst, .valid, .beat, .path, .sample_i, .sample_q, .lost, .bank3, .threshold,
     .total_valid, .total_path, .total_energy, .total_overload, .total_measured);
 
-  control_meter_side filter (
+  frontend_filter filter (
     .clk, .rst, .total_valid, .total_path, .total_energy, .total_overload, .total_measured, .shift,
     .snapshot, .clear, .copied, .select, .word);
 `endif
@@ -347,11 +330,11 @@ module meter_tb;
     next_cycle();
 `ifdef FRONTEND
     if (index < 4) begin
-      filter_l.overload[index] = 32'(value);
-      filter_r.overload[index] = 32'(value);
+      side_l.filter.overload[index] = 32'(value);
+      side_r.filter.overload[index] = 32'(value);
     end else begin
-      filter_l.symbols = 32'(value);
-      filter_r.symbols = 32'(value);
+      side_l.filter.symbols = 32'(value);
+      side_r.filter.symbols = 32'(value);
     end
 `else
     if (index < 4) filter.overload[index] = 32'(value);

@@ -11,7 +11,7 @@ UNIT = 'meter'
 BUILD = ROOT / 'build' / 'test_meter' / 'planted'
 METER = 'shell/frontend/frontend_meter.sv'
 FRONTEND = 'shell/frontend/frontend.sv'
-SIDE = 'shell/control/control_meter_side.sv'
+SIDE = 'shell/frontend/frontend_filter.sv'
 
 # Name, case that must fail (empty for any), and the replacements, in the
 # front end's meter unless a file under rtl/ is named
@@ -86,12 +86,12 @@ RTL_FAULTS = [
     ('side R takes the lost bit of side L', 'front end, lost symbols', [
         (".lost(side ? in_tag.lost_r : in_tag.lost_l)", ".lost(in_tag.lost_l)")],
      FRONTEND),
-    # The threshold passes the front end one cycle later than it should
-    ('front end delays the threshold by a cycle', 'front end, request, shift and threshold at the edges', [
-        ("    else     threshold_q <= meter_threshold;\n", "    else     threshold_q <= threshold_early;\n"),
-        ("  logic [15:0] threshold_q;\n",
-         "  logic [15:0] threshold_q;\n  logic [15:0] threshold_early;\n\n"
-         "  always_ff @(posedge clk) threshold_early <= meter_threshold;\n")],
+    # A request passes the front end one cycle later than the samples
+    ('front end delays the requests by a cycle', 'front end, request, shift and threshold at the edges', [
+        ("      snapshot_q  <= meter_snapshot;\n", "      snapshot_q  <= snapshot_early;\n"),
+        ("  logic        snapshot_q, clear_q;\n",
+         "  logic        snapshot_q, clear_q;\n  logic        snapshot_early;\n\n"
+         "  always_ff @(posedge clk) snapshot_early <= meter_snapshot;\n")],
      FRONTEND),
 ]
 

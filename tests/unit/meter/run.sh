@@ -22,10 +22,10 @@ else
   python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors"
 
   # The front end registers the samples twice before its meter, and the
-  # threshold once, while the shift and the requests go to control's filter
-  # directly, so its windows are later
+  # shift, the requests and the threshold once, so its windows are one cycle
+  # later
   echo "meter: generating vectors for the front end"
-  METER_SHIFT_DELAY=14 METER_END_DELAY=14 METER_THRESHOLD_BEAT=2 python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors_frontend"
+  METER_SHIFT_DELAY=13 METER_END_DELAY=13 METER_THRESHOLD_BEAT=2 python3 "$root/tests/unit/meter/gen_vectors.py" "$build/vectors_frontend"
 fi
 
 # Check the sources, the meter alone and inside both front ends
@@ -33,7 +33,7 @@ sources=(
   "$rtl/common/ulc_pkg.sv"
   "$rtl/shell/frontend/frontend_square.sv"
   "$rtl/shell/frontend/frontend_meter.sv"
-  "$rtl/shell/control/control_meter_side.sv"
+  "$rtl/shell/frontend/frontend_filter.sv"
   "$root/tests/unit/meter/meter_tb.sv"
 )
 frontend=(
