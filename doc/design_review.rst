@@ -1025,9 +1025,8 @@ function under ``tests/model``.
        would stop the run.
      - low
      - The squares are pipelined LUT squarers, with no block RAM and no
-       multiplier. The filters, counts and snapshot words of both sides are
-       held in control's datapath domain, which each front end feeds with
-       its paths' symbol totals, so the front ends stay within their spare.
+       multiplier. The filter states, counts and snapshot words are held in
+       distributed RAM in each front end.
      - The front end's fill table in the release record, within the
        floorplan script's spare. The squarer checked against every
        magnitude from 0 to 32,768.

@@ -1713,7 +1713,7 @@ the next measured symbol's mean is its first reading. Use it after you
 change a path's hardware, to avoid waiting 2\ :sup:`k` symbols for the old
 level to decay.
 
-A request, snapshot or clear, reaches the datapath domain through a handshake
+A request, snapshot or clear, reaches the front ends through a handshake
 crossing. It is carried out at the first symbol end that comes at least 2 µs
 after the write, and a symbol end less than 2 µs after the write can take it
 or leave it to the next symbol. Requests combine as follows.
@@ -1729,7 +1729,7 @@ or leave it to the next symbol. Requests combine as follows.
    * - a request that control has not yet sent
      - the two become one request with the bits of both, and the number
        rises once
-   * - a request that is on its way to the datapath domain or being carried out
+   * - a request that is on its way to the front ends or being carried out
      - carried out after it, at a later symbol end, and the number rises
        for each
    * - a datapath reset

@@ -571,32 +571,31 @@ Snapshots
 ~~~~~~~~~
 
 The eighteen words of both sides are read as one set, taken at one symbol
-boundary. Each front end squares and sums its samples, and after a symbol's
-last sample it sends each path's energy, overload count and measured flag
-to control, one path per cycle, on wires that are registered in the front
-end and again in control, because they run from the outer strips to the
-bottom band. The filters, the overload counts, the symbol counts and the
-snapshot registers of both sides are held in control's datapath domain,
-where the rectangle has room for them. Each front end's rectangle keeps its
-15 % spare of every site kind this way (Resources).
+boundary. Each front end squares and sums its samples, and after a
+symbol's last sample it updates the filters and counts of its four paths
+in distributed RAM, one path at a time.
 
 A write of METER_CTRL requests a snapshot, a clear, or both (Interface,
-Registers). The request crosses to the datapath domain through a handshake
-crossing, and each side carries it out at the end of the next symbol whose
-totals arrive, whether that symbol is measured or not. It first updates the
-filters and counts with that symbol, then copies its four readings, its
-four overload counts and its symbol count into the snapshot registers, then
-starts the overload counts and the symbol count again from 0, and last, for
-a clear, sets its four filter states to 0, so that the next measured symbol
-loads them. Both front ends take their symbol starts from the timer, so
-both sides' totals arrive in the same cycles and both sides copy at the
+Registers). Control sends the request to both front ends through
+a handshake crossing, and each front end carries it out at the end of the
+next symbol that it receives, whether that symbol is measured or not. It
+first updates the filters and counts with that symbol, then copies its four
+readings, its four overload counts and its symbol count into the snapshot
+registers, then starts the overload counts and the symbol count again from 0,
+and last, for a clear, sets its four filter states to 0, so that the next
+measured symbol loads them. Both front ends receive the request in the same
+cycle and take their symbol starts from the timer, so both sides copy at the
 same symbol. When both have copied, control raises the snapshot number.
 
 Control reads the snapshot registers through a bank crossing of its own,
-like the counter banks (Interface, Counters). The bank follows the
-owed-copy rule of every bank, so a read while the datapath is in reset or
-without its clock returns 0. A datapath reset clears the filters, the
-counts and the snapshot registers.
+like the counter banks (Interface, Counters). The index crosses to the
+datapath domain and is registered before it leaves control's rectangle and
+again in each front end, which registers the selected word, and control
+registers it again before the reply crossing, because the wires run from
+the outer strips to the bottom band. The bank follows the owed-copy rule of
+every bank, so a read while the datapath is in reset or without its clock
+returns 0. A datapath reset clears the filters, the counts and the snapshot
+registers.
 
 Per-slot tables
 ---------------
