@@ -272,6 +272,8 @@ were timed alone with `python3 syn/ooc_all.py --units frontend,control
 | control, commit a03a46d | 2 | 82 | 108.6 | met | 5668 | 4784 | 7 | 0 |
 | control, commit 0a1aba3 (with both sides' filters) | 1 | 82 | 110.2 | met | 7649 | 6984 | 7 | 0 |
 | control, commit 0a1aba3 | 2 | 82 | 106.9 | met | 7649 | 6984 | 7 | 0 |
+| frontend, commit 27b7e35 (squarers, loop and filter in distributed RAM) | 1 | 164 | 196.2 | met | 2180 | 2090 | 4 | 6 |
+| frontend, commit 27b7e35 | 2 | 164 | 192.7 | met | 2180 | 2090 | 4 | 6 |
 
 The meter left distributed RAM because the static placer did not finish two
 seeds of the first trial placement with it (`runs/release_1.4.md`). With the
@@ -281,5 +283,9 @@ registered one stage earlier. That version failed legalisation in the
 full images, and the next put the left front end's LUTs at the 85 % limit,
 so the filters and snapshots moved to control (commit 0a1aba3). The front
 end then reaches 197.1 and 194.7 MHz. Control's slowest clock is its own
-at 110.2 and 106.9 MHz, and its datapath clock, which now runs both filters,
-reaches 193.8 and 191.9 MHz.
+at 110.2 and 106.9 MHz, and its datapath clock, which then ran both filters,
+reaches 193.8 and 191.9 MHz. Control's rectangle was then too full for the
+static placer's legaliser, so each side's filter went back to its front end
+in distributed RAM (commit 27b7e35), which is the release RTL. Its front end
+reaches 196.2 and 192.7 MHz, and its control is that of commit a03a46d,
+107.4 and 108.6 MHz.
