@@ -223,7 +223,8 @@ Ground drivers
 nextpnr ties every constant input to one ground and one supply cell
 (``$PACKER_GND``, ``$PACKER_VCC``). A multiplier's clock, enable, reset,
 sign and source inputs take their constant by routing, so that one cell has
-arcs to every DSP block of the die. With ``ULC_GROUND=groups``,
+arcs to every DSP block of the die, and router1 spent the tails of several
+earlier release runs on those ground arcs. By default (``ULC_GROUND=groups``),
 ``syn/ground.py`` gives each DSP block its own drivers in a copy of the
 image netlist in the run folder: a LUT with INIT 0x0000 and, where an input
 is tied high, one with INIT 0xFFFF (``$ULC_GND$X13_Y58``,
@@ -252,9 +253,10 @@ plants these faults and expects each to fail.
      - Lock folder to use instead of ``syn/lock``
    * - ``ULC_RELEASE``
      - Comma-separated shell units whose cells are placed again
-   * - ``ULC_GROUND=groups``
-     - Gives each DSP block its own ground and supply drivers.
-       The default, ``off``, leaves every constant to nextpnr's two drivers.
+   * - ``ULC_GROUND``
+     - ``groups``, the default, gives each DSP block its own ground and
+       supply drivers. ``off`` leaves every constant to nextpnr's two
+       drivers.
    * - ``ULC_LOCK_STRAYS=free``
      - Places cells that lie in no unit freely, and has the lock check
        report them without failing. It is meant for trial locks taken before

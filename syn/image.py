@@ -184,7 +184,7 @@ def bind_mode():
 
 
 def ground_mode():
-    mode = os.environ.get("ULC_GROUND", "off") or "off"
+    mode = os.environ.get("ULC_GROUND", "groups") or "groups"
     if mode not in ("off", "groups"):
         sys.exit(f"image: ULC_GROUND is {mode}, not off or groups")
     return mode
