@@ -10,6 +10,11 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 NAME = re.compile(r"valid|enable|(^|_)en($|_)|state", re.I)
 ASYNC = {"$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre"}
+
+# Registers whose name matches but which hold data: the power meter's filter
+# operands carry a path's filter state through its update and are loaded
+# before each use, so they are unknown until the first symbol end
+DATA = re.compile(r"\.filter\.(update|next)_state$")
 SYNC = {"$sdff", "$sdffe", "$sdffce"}
 
 
@@ -54,7 +59,7 @@ def main():
             if not names:
                 continue
             name = max(names, key=lambda name: (name.count("."), name))
-            if NAME.search(name.split(".")[-1]):
+            if NAME.search(name.split(".")[-1]) and not DATA.search(name):
                 registers.setdefault(name, set()).add(reset)
 
     # Memories cannot be checked as a vector

@@ -179,8 +179,12 @@ c3b604d with an empty HOME, and later commits change documents only.
   of its samples are zeros, and a join in the cyclic prefix of symbol 0
   lets that slot update its covariance. `sync_marker_limit_late_a` and
   `sync_marker_limit_early_a` fail on it and are listed misses
-  (`tests/known_misses.toml`). The fix lies in the timer or the front end,
-  whose placement is locked in this release. An offset moved in step 11 of
+  (`tests/known_misses.toml`). The front end was placed again in release
+  1.4, but the covariance skip needs the slot's first sample, which only
+  the timer sees, and the timer stays locked, so the fix is left to a
+  release that places the timer again. The power meter judges a symbol by
+  its own useful samples, so it agrees with the model wherever the side
+  joins in the cyclic prefix of symbol 0, as it does at the default offset. An offset moved in step 11 of
   the Hand-off's bring-up puts the joins off the first sample as well.
 - LINK_x_STATUS `marker_late` is also set after a marker that came so early
   that the FIFO was flushed before its read time, and stays 0 when the fill
@@ -247,33 +251,40 @@ c3b604d with an empty HOME, and later commits change documents only.
 - The tx clock's worst paths are the quasi-static MAC address settings,
   which cross from control at the bottom to the tx MACs at the top (about
   7.1 ns of 8.0 ns); a register stage at the fronthaul would remove them.
-- Control's region holds 5,485 LUTs of shell logic against the requirements'
+- Control's region holds 5,708 LUTs of shell logic against the requirements'
   3,500 for unit 9, and the link receivers 2,957 against 1,400, which is
-  function (`runs/unit_use.md`, `runs/release_1.3.md`). The variant
+  function (`runs/unit_use.md`, `runs/release_1.4.md`). The variant
   rectangle holds 58 multipliers, 1.29 times variant A's 45, just short of
   the architecture's 1.3 margin.
-- Router1 still has a tail on some seeds. In the release 1.3 run, variant A
-  seed 1 spent 37.2 % of its 504 s of router1 after its last 1 % of arcs,
-  and variant B seed 1 of the re-placement 40.8 % of 324 s
-  (`runs/release_1.3.md`). A `--debug-router` run that reproduced variant
-  A seed 1 exactly traced its tail to the same ground arcs, from a driver
-  in the middle of the variant rectangle to the reset, clock and clock
-  enable inputs of the left front end's multipliers, which mostly rip up
-  the wires of other ground arcs on the same DSP block (Router1 tail of
-  release 1.3, variant A seed 1). Variant B seed 1 was not traced. In the
-  release 1.2 run
-  variant A seed 3 spent 75.3 %, which a `--debug-router` run traced to
-  ground arcs from a central driver to the left front end's and FFT's
-  multipliers (`runs/release_1.2.md`). The shell moved after placement and
-  the ground driver in the die's corner, the other two causes found, are
-  fixed (`runs/placement_flow.md`). A ground and supply driver per DSP
-  block (`ULC_GROUND=groups`, Floorplan, Ground drivers) brought variant A
-  seed 1 from 37.2 % to 1.0 %, and with the front ends, control and the
-  clock and reset unit released from 16.1 % to 1.4 %. Seeds 2 to 4 stayed
-  under 1.5 % (`runs/ground_drivers.md`). Variant B was not placed with
-  them, and the switch stays off until the flow of the next release is
-  chosen.
-- Control is released in release 1.3 with the radio timer locked. The
+- Router1's tails came from nextpnr's single ground driver, whose arcs to
+  the reset, clock and clock enable inputs of the multipliers rip up each
+  other's wires on a shared DSP block (Router1 tail of release 1.3, variant
+  A seed 1). Every image now gives each DSP block its own ground and supply
+  drivers. In the re-placement of release 1.4 this cut router1's largest
+  share on the last 1 % of arcs from 11.2 % to 3.3 % and its longest time
+  from 889 s to 605 s over the same eight seeds (`runs/release_1.4.md`).
+  The drivers of a block that holds both a released and a locked
+  multiplier form two ground nets, whose routing cost was not measured.
+- The static placer's legaliser stops or stalls when a rectangle is nearly
+  full. The meter was placed five times before every seed of both images
+  placed: with the front end at 80 % of its flip-flops strict legalisation
+  failed on three seeds, and with both sides' filters in control at 83 % of
+  its LUTs every seed stayed in it for over half an hour. The release keeps
+  each side's filter in its front end, at 67.2 % of the left rectangle's
+  LUTs (`runs/release_1.4.md`). A front end or control that grows by more
+  than a few hundred LUTs may need its rectangle widened.
+- Weak points of the meter's tests: at the top level every request is
+  polled to completion before the next, so no request meets another
+  request, a datapath reset or a stopped timer there, which only the unit
+  tests run. No top-level case reads a snapshot with no measured symbol
+  after a reset, counts near saturation or a symbol that a realignment
+  cut. The top-level checker derives symbol ends from the scenario and
+  keeps every write at least 0.25 µs from one, and it assumes METER_STATUS
+  catches up within 1 µs of a symbol end, which Interface does not state.
+  The unit test checks the cycles after a symbol's last beat that still
+  take a request or a shift, as measured on the RTL (12 on the meter alone,
+  13 through the front end), which no document gives.
+- Control is released in releases 1.3 and 1.4 with the radio timer locked. The
   timer's settings flip-flop sits in control's rectangle and is packed with
   the control LUT that drives it, so the placement script binds that LUT
   on its lock site beside the flip-flop, and one control LUT therefore

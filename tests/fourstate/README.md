@@ -84,7 +84,10 @@ then and is never X.
 `registers.py` elaborates the image with Yosys (`read_slang`, `proc`,
 `flatten`, `opt_dff`) from the same files that Icarus compiles, and keeps
 every flip-flop whose name matches `valid`, `enable`, `en` as a whole word
-between underscores, or `state`. A bit that several wires carry (a port and
+between underscores, or `state`, except the power meter's filter operands
+(`*.filter.update_state` and `*.filter.next_state`), which carry a path's
+filter state as data and are loaded before each use, so they stay unknown
+until the first symbol end. A bit that several wires carry (a port and
 the net it drives) is named by the deepest of them. The script writes
 `fourstate_registers.svh` into the build folder at every run, with a watch
 per register and the sweep task, and `registers.txt` with the count, the
