@@ -43,7 +43,8 @@ echo "combiner tables: compiling with Verilator"
 sources=(
     "$rtl/common/ulc_pkg.sv" "$rtl/shell/fft/fft_pkg.sv" "$rtl/common/handshake_sync.sv"
     "$rtl/common/registered_multiplier.sv" rtl/sim/ecp5_mult.sv
-    "$rtl/shell/timer/radio_timer.sv" "$rtl/shell/frontend/frontend.sv"
+    "$rtl/shell/timer/radio_timer.sv" "$rtl/shell/frontend/frontend_square.sv"
+    "$rtl/shell/frontend/frontend_meter.sv" "$rtl/shell/frontend/frontend_filter.sv" "$rtl/shell/frontend/frontend.sv"
     "$rtl/shell/fft/fft_block_ram.sv" "$rtl/shell/fft/fft_delay.sv" "$rtl/shell/fft/fft_butterfly.sv"
     "$rtl/shell/fft/fft_multiplier.sv" "$rtl/shell/fft/fft_twiddle.sv" "$rtl/shell/fft/fft_twiddle_fixed.sv"
     "$rtl/shell/fft/fft_stage.sv" "$rtl/shell/fft/fft2048.sv"

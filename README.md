@@ -61,7 +61,7 @@ database, Verilator, Icarus Verilog and Python 3 with NumPy and pytest.
 | `make flash` | The flash file of each variant, a working and a golden image with the jump command, from its seed 1 run, read back and checked (Hand-off, Flash layout) |
 | `make release` | Every release result from a clean checkout: both images, seeds 1 to 4 of each on the locked shell with their checks, both flash files with their checks, the build word read back from every bitstream, CI's checks, every top-level case instrumented for line coverage, the coverage report, the netlist smoke tests and the four-state runs, with a summary in `build/release/summary.md` (`release/README.md`) |
 | `make full` | `make test`, both place and route runs, the lock check of both and every top-level case |
-| `python3 -m ulc.report` | Per-layer SINR against the double-precision receiver, and compression EVM, in normal CP unless `--cp extended` or `--cp both` is given |
+| `python3 -m ulc.report` | Per-layer SINR against the double-precision receiver, compression EVM and the two path power bars, in normal CP unless `--cp extended` or `--cp both` is given; `--power` runs the power bars alone |
 
 `build/` holds every product. Make it a link to a folder outside the checkout
 if you want results to survive a new checkout; each synthesis stage is redone
