@@ -70,6 +70,17 @@ the stages whose inputs changed since they passed.
 
 ## Releases
 
+Release 1.4 is commit 856c117, and is incomplete. It measures each path's
+received power and overload in its front end and lets the board controller
+read them over QSPI as one snapshot (Interface, Path power and overload),
+gives each DSP block its own ground and supply drivers, and reads VERSION
+0x00000104. Its shell is that of release 1.3 with both front ends, control
+and the clock and reset unit placed again. `make release` in a clean clone
+passed 189 of 198 stages in 39.9 minutes, but variant B seeds 1 and 2
+stalled in their first placement, so variant B has no release bitstream or
+flash file and the lock check did not run (`runs/release_1.4.md`). Variant
+A's images carry BUILD 0x856C1170 and 0x856C1171.
+
 Release 1.3 is commit 5a89375. It writes a build word into every routed
 image, which you read as BUILD (0x00C) and which the USERCODE repeats, packs
 a working and a golden bitstream of each image with boot address 0, and
@@ -102,11 +113,11 @@ normal CP only.
 ## Status
 
 Each figure names its run. The release figures come from `make release` in a
-clean clone of commit 5a89375 (`runs/release_1.3.md`). Figures of cases
-that release 1.3 did not change are the same as in release 1.2's run. The
+clean clone of commit 856c117 (`runs/release_1.4.md`), which did not place
+variant B seeds 1 and 2. Figures of cases that release 1.4 did not run
+again are those of earlier release runs. The
 model figures come from commit f2314cb (normal CP) and 5dee5a0 (extended
-CP, `runs/model_targets.md`). `.ci/run` passed in a clean clone of commit
-c3b604d with an empty HOME, and later commits change documents only.
+CP, `runs/model_targets.md`). CI_LINE
 
 | Target | State |
 |---|---|
@@ -114,27 +125,38 @@ c3b604d with an empty HOME, and later commits change documents only.
 | SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB in normal CP (commit f2314cb) and 0.044 dB in extended CP (commit 5dee5a0, `runs/model_targets.md`) |
 | Compression EVM under 1 % | met, at most 0.347 % in both CP modes (`runs/model_targets.md`) |
 | Unit testbenches against the model | every case of the ten units passes, no listed miss (release run). The control case of a counter word fetched and never clocked out, added since, passes too |
-| Both variants at the pins, bit exact against the model | met: all 142 top-level cases pass in the release run, 86 of variant A and 56 of variant B. Beside release 1.2's 132 they hold counter reads across a stop of RXC (`rx0_clock_stop_reads`, `rx0_clock_stop_reads_b`), `slot_sync` steps that put the transceivers' markers one sample off (`sync_marker_*`) and edges that wobble around phases −1 and 0. Four join margin cases added since put a side at a limit of the join margin: `sync_marker_latency_late_a` and `sync_marker_latency_early_a` pass, and `sync_marker_limit_late_a` and `sync_marker_limit_early_a` fail on the lost bits of a join off the first sample of a slot and are listed misses (Known issues) |
+| Both variants at the pins, bit exact against the model | met but for two listed misses: 153 of 155 top-level cases pass in the release 1.4 run, 95 of 97 of variant A and 58 of 58 of variant B, including the nine power meter cases and four join margin cases; `sync_marker_limit_late_a` and `sync_marker_limit_early_a` fail on the lost bits of a join off the first sample of a slot and are listed misses (Known issues) |
 | Symbol latency under 400 µs | met. Variant A at most 369.78 µs in normal CP and 346.34 µs in extended CP, and 393.96 µs and 393.50 µs with the done event held to just before each deadline (`late_weights`, `late_weights_ext`, `cp_change_late_weights`); variant B at most 193.09 µs in normal CP (`sync_phase_b`), 220.75 µs in extended CP (`sync_step_split_b_ext`) and 222.89 µs with a framer stalled into a reorder overrun (`b_reorder_overrun`, release run) |
 | Port load under 65 % in every 1 ms | met. Variant A at most 54.94 % in normal CP (`sync_phase_a`), 45.60 % in extended CP and 55.92 % across a change to extended CP (`cp_change_to_ext_a`); variant B 63.84 % of each port in normal CP and 54.72 % in extended CP (release run) |
-| Failover within one subframe | met: 787.78 µs (normal CP) and 775.80 µs (extended CP) with port 0 silent, 257.12 µs and 245.14 µs with its link down. The move back to port 0 switches 1.99 µs (4.41 µs in extended CP) after the write against Interface's 34.2 µs (`failover_back`, `failover_back_ext`, release run) |
-| Every clock met, hold too, on the committed seed and one other | met on all four seeds of both images: variant A datapath 141.08, 149.16, 153.19 and 150.92 MHz, variant B 145.24, 154.99, 152.25 and 151.33 MHz, no hold violation (release run) |
-| Routed clock crossings within their bounds | met on every routed seed of both images (`syn/check_crossings.py`, release run) |
-| One shell placement for both images | met: every routed seed of both images matches `syn/lock/` and the other image (release run). The lock of control and the clock and reset unit was written again from variant A seed 1 of their re-placement, and against release 1.2 the diff of `constraints/` and `syn/lock/` names only those two units (`runs/release_1.3.md`) |
-| Released units inside their rectangles, every other shell cell on its release 1.2 site | met: seeds 1 to 4 of both images with control and the clock and reset unit released met every clock with hold and passed the crossing and lock checks (netlists of commit 924a0d4, `runs/release_1.3.md`) |
-| Router1 time per seed | reported: 180 to 504 s, 1.4 to 37.2 % of it on the last 1 % of arcs, the most on variant A seed 1 (release run); no bar is set |
+| Failover within one subframe | met: 787.79 µs in the release 1.4 run (787.78 µs in release 1.3) (normal CP) and 775.80 µs (extended CP) with port 0 silent, 257.12 µs and 245.14 µs with its link down. The move back to port 0 switches 1.99 µs (4.41 µs in extended CP) after the write against Interface's 34.2 µs (`failover_back`, `failover_back_ext`, release run) |
+| Every clock met, hold too, on the committed seed and one other | variant A met on all four seeds (datapath 148.10, 131.04, 143.70 and 152.42 MHz), variant B on seeds 3 and 4 (153.94 and 157.13 MHz), no hold violation (release run). Variant B seeds 1 and 2 did not place in the release run (open); in the re-placement with the same RTL all four seeds of both images met (`runs/release_1.4.md`) |
+| Routed clock crossings within their bounds | met on every routed seed (release run), the meter's four crossings included |
+| One shell placement for both images | met on the routed seeds: each matches `syn/lock/`, and seeds 3 and 4 match across images; the release's lock check, which needs seed 1 of both, failed because variant B seed 1 did not place. The lock of the front ends, control and the clock and reset unit was written from variant A seed 1 of the re-placement, and against release 1.3 the diff names only those units (`runs/release_1.4.md`) |
+| Released units inside their rectangles, every other shell cell on its release 1.3 site | met: seeds 1 to 4 of both images with both front ends, control and the clock and reset unit released met every clock with hold and passed the crossing and lock checks, with and without the drivers per DSP block (`runs/release_1.4.md`) |
+| Router1 time per seed | reported: 194 to 546 s, at most 1.4 % on the last 1 % of arcs (release run); in the re-placement the drivers per DSP block cut the largest share from 11.2 % to 3.3 % |
 | Both images with one shell netlist, no cell outside the shell units and the variant | met, `syn/check_shell.py a b` and the packed-netlist lock check in CI |
-| Units timed alone a third above their clocks | met for every unit but one seed of the link core, which reaches 159.6 MHz against 164 MHz on its link clock in a path that neither release 1.2 nor 1.3 changed (`runs/ooc_units.md`); control of release 1.3 reaches 115.5 and 109.5 MHz against 82 MHz |
+| Units timed alone a third above their clocks | met for every unit but one seed of the link core (159.6 MHz against 164 MHz, unchanged since release 1.2); the release front end reaches 196.2 and 192.7 MHz against 164 MHz and control 107.4 and 108.6 MHz against 82 MHz (`runs/ooc_units.md`) |
 | Every external interface with a timing budget | written in Interface timing; RGMII receive open (Known issues) |
-| Line coverage of the RTL by the top-level testbench, 90 % | met: 97.7 % (4,247 of 4,349 lines) over the 142 cases, no unit under 94 % (release run) |
+| Line coverage of the RTL by the top-level testbench, 90 % | met: 97.7 % (4,590 of 4,697 lines) over the release run's cases |
 | Netlist smoke test | met: the joined netlist of each image in the top-level harness, every frame bit exact with the model in `short_a`, `short_a_ext`, `short_b` and `short_b_ext`, the checks that need probes reported as not run (release run) |
-| Four-state run after each reset (Icarus) | met for both images: no X or Z on an output pin and no unknown valid, enable or state register in 19 windows (release run) |
+| Four-state run after each reset (Icarus) | met for both images: 231 and 219 registers, no X or Z on an output pin and no unknown valid, enable or state register in 19 windows (release run); the meter's filter operands are data and left out, with the reason (`tests/fourstate/README.md`) |
 | Block RAM reads that meet a write | every collided cell listed with the reason its data are unused and the check that shows it, the combiner's table RAMs included; the estimator's reference reads are gated so that none collides (`tests/netlist/README.md`) |
-| Build identity | met: BUILD and the USERCODE of both bitstreams of every seed, and of both images in each flash file, carry the release commit and the golden bit, which the release run reads back, with every SHA-256 in its summary. A skipped patch and a wrong golden bit fail the read-back on a full image (`runs/release_1.3.md`) |
-| Flash file with a golden image | built and checked for both variants in the release run: working image at 0, golden image at 0x1E0000, jump command at 0x3FFF00, boot address 0, variant A filling 65.3 % of its slot (`runs/release_1.3.md`). The check runs in CI on the project's small image, with a skipped patch, a wrong golden bit, a boot address, an oversized image, a golden image off its boundary and a missing or wrong jump each caught (`tests/flash/run.py`). No board has loaded either file |
+| Build identity | met for variant A in the release 1.4 run (BUILD 0x856C1170 and 0x856C1171 read back from all eight bitstreams and the flash file); variant B not made. In release 1.3: BUILD and the USERCODE of both bitstreams of every seed, and of both images in each flash file, carry the release commit and the golden bit, which the release run reads back, with every SHA-256 in its summary. A skipped patch and a wrong golden bit fail the read-back on a full image (`runs/release_1.3.md`) |
+| Flash file with a golden image | variant A built and checked in the release 1.4 run (SHA-256 in `runs/release_1.4.md`), variant B not made because its seed 1 did not place; release 1.3 built and checked both variants: working image at 0, golden image at 0x1E0000, jump command at 0x3FFF00, boot address 0, variant A filling 65.3 % of its slot (`runs/release_1.3.md`). The check runs in CI on the project's small image, with a skipped patch, a wrong golden bit, a boot address, an oversized image, a golden image off its boundary and a missing or wrong jump each caught (`tests/flash/run.py`). No board has loaded either file |
+| Path power and overload meter | built in both images: the model's power bars are within 0.0169 dB at k = 0 and 0.0149 dB at k = 7 against the 0.1 dB targets (commit bef3d35, `runs/model_targets.md`); the meter's unit test passes 26 of 26 alone and through both front ends with 21 planted faults caught; nine top-level cases check every word against the model and pass (release run); the front ends keep their 15 % spare of every site kind (fill table in `runs/release_1.4.md`) |
 
 ## Known issues
 
+- Release 1.4 is not complete. In its release run variant B seeds 1 and 2
+  stayed in strict legalisation of their first placement for 38 minutes
+  and were stopped, so variant B has no release bitstream, flash file or
+  identity check, and the lock check, which needs seed 1 of both images,
+  failed. Variant B seeds 3 and 4 and all four seeds of variant A met every
+  clock with hold and matched the lock. In the re-placement, the same RTL
+  and flow placed all four seeds of variant B against the release 1.3 lock
+  with the released units free. The stall was not traced; the first
+  placement starts from the ground drivers' sites, which the new lock
+  moved (`runs/release_1.4.md`).
 - The board's `slot_sync` edge may now come at any phase, and the timer
   restarts the slot on the nearest sample grid cycle. A transceiver that
   rounds a step close to half a sample the other way from the timer puts

@@ -108,4 +108,72 @@ Against release 1.3 (commit 5a89375), the diff of `constraints/` and
 
 ## Release run
 
-The release run of this record is made from a clean clone of the release commit.
+`make release RELEASE_JOBS=14` ran once in a clean clone of commit 856c117,
+the release commit, for 39.9 min. 189 of its 198 stages passed. Variant B
+seeds 1 and 2 did not place: both stayed in strict legalisation of their
+first placement for 38 minutes, with the same message as the stalls of the
+trials, and were stopped.
+
+```
+Info: Strict legalising 39733 cells...
+release: pnr-b-seed1 failed in 38.5 min, exit status 1, router1 not started
+release: 189 of 198 stages passed and 0 seeds beside the committed one did not close, in 39.9 min
+```
+
+So variant B's committed seed, its flash file, its identity check, its
+interface timing and the lock check (which needs seed 1 of both images)
+were not made in this run. The same seeds placed in t5 with the same RTL,
+the same flow and the drivers per DSP block, but against the lock of
+release 1.3 for the other units and with the released units free. The
+first placement is the step that stalls, and it starts from the ground
+drivers' sites, which the new lock moves. The cause was not traced further.
+Every other stage passed:
+
+| Clock | Target (MHz) | A 1 | A 2 | A 3 | A 4 | B 3 | B 4 |
+|---|---|---|---|---|---|---|---|
+| datapath | 122.88 | 148.10 | 131.04 | 143.70 | 152.42 | 153.94 | 157.13 |
+| control | 61.44 | 98.92 | 102.02 | 102.20 | 101.67 | 103.54 | 102.70 |
+| solver | 92.16 | 138.83 | 148.17 | 143.45 | 152.16 | - | - |
+| tx | 125.00 | 139.35 | 141.90 | 139.47 | 142.05 | 138.83 | 143.10 |
+| rx0 | 125.00 | 155.40 | 155.01 | 157.63 | 155.01 | 154.13 | 155.01 |
+| rx1 | 125.00 | 162.81 | 159.62 | 162.81 | 164.07 | 162.81 | 159.44 |
+| link L | 122.88 | 166.00 | 160.88 | 168.27 | 163.11 | 160.95 | 158.48 |
+| link R | 122.88 | 148.04 | 142.94 | 144.43 | 140.65 | 142.17 | 141.76 |
+| nextpnr (s) | | 1,323 | 1,174 | 1,184 | 1,372 | 829 | 783 |
+| router1 (s) | | 504.3 | 362.4 | 417.6 | 546.2 | 194.2 | 207.8 |
+| last 1 % of arcs | | 1.0 % | 1.0 % | 1.4 % | 0.5 % | 0.9 % | 1.1 % |
+
+No seed had a hold violation, and every routed seed passed the crossing
+check and matched the lock; seeds 3 and 4 of both images also matched each
+other. Variant A passes 95 of 97 top-level cases and variant B 58 of 58.
+The two misses are the listed `sync_marker_limit_late_a` and
+`sync_marker_limit_early_a`. The nine meter cases pass. Worst latency is
+393.96 µs (A, `late_weights`) and 222.89 µs (B, `b_reorder_overrun`),
+worst load 55.92 % (A) and 63.84 % (B), failover 787.79 µs, and line
+coverage 97.7 % (4,590 of 4,697 lines). The netlist smoke tests, the
+four-state runs (231 and 219 registers), the model tests, every unit
+testbench and the CI subset of planted faults passed.
+
+## Shipped files
+
+| File | BUILD and USERCODE | SHA-256 |
+|---|---|---|
+| variant A working bitstream (seed 1) | 0x856C1170 | 336f0edbe8f425556922eff1490b5663134bd127091ac1e90624168964fb41a8 |
+| variant A golden bitstream (seed 1) | 0x856C1171 | 7c74e2476a9900160f9723dff92a7fad19399c7e7543f2609c89f56863894420 |
+| variant A flash file | 0x856C1170 at 0, 0x856C1171 at 0x1E0000 | 983432c114523930872d5f268b38d6de73ce1d4661a06bd616810be89a71d9fe |
+| variant B working bitstream | not made | |
+| variant B golden bitstream | not made | |
+| variant B flash file | not made | |
+
+Variant A's compressed image takes 1,340,259 bytes of its 1,966,080-byte
+slot.
+
+## Placement
+
+`runs/release_1.4_a.png` shows variant A seed 1 of the release run with the
+floorplan rectangles, drawn by `syn/placement_picture.py`.
+
+## Not checked
+
+No image was loaded on a board. Variant B has no release image of its
+committed seed.
