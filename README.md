@@ -117,7 +117,8 @@ clean clone of commit 856c117 (`runs/release_1.4.md`), which did not place
 variant B seeds 1 and 2. Figures of cases that release 1.4 did not run
 again are those of earlier release runs. The
 model figures come from commit f2314cb (normal CP) and 5dee5a0 (extended
-CP, `runs/model_targets.md`). CI_LINE
+CP, `runs/model_targets.md`). `.ci/run` passed in a clean clone of commit
+a4870af with an empty HOME, and later commits change documents only.
 
 | Target | State |
 |---|---|
