@@ -149,7 +149,7 @@ module ulc_top
   frontend u_frontend_l (
     .clk(clk_datapath), .rst(rst_datapath),
     .in_i(link_i[0]), .in_q(link_q[0]), .in_path(link_path[0]),
-    .symbol_start, .realign(timer_realign), .tag(symbol_tag), .gain(path_gain[3:0]), .out(frontend_l_out),
+    .slot_start(timer_slot_start), .symbol_start, .realign(timer_realign), .tag(symbol_tag), .gain(path_gain[3:0]), .out(frontend_l_out),
     .side(1'b0), .meter_shift, .meter_threshold, .meter_snapshot, .meter_clear,
     .meter_copied(meter_copied[0]), .meter_select, .meter_word(meter_word[0])
   );
@@ -157,7 +157,7 @@ module ulc_top
   frontend u_frontend_r (
     .clk(clk_datapath), .rst(rst_datapath),
     .in_i(link_i[1]), .in_q(link_q[1]), .in_path(link_path[1]),
-    .symbol_start, .realign(timer_realign), .tag(symbol_tag), .gain(path_gain[7:4]), .out(frontend_r_out),
+    .slot_start(timer_slot_start), .symbol_start, .realign(timer_realign), .tag(symbol_tag), .gain(path_gain[7:4]), .out(frontend_r_out),
     .side(1'b1), .meter_shift, .meter_threshold, .meter_snapshot, .meter_clear,
     .meter_copied(meter_copied[1]), .meter_select, .meter_word(meter_word[1])
   );

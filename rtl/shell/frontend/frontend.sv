@@ -9,6 +9,8 @@ module frontend
 // follow on consecutive cycles. Sample n of path p leaves 12 cycles after it
 // arrives. A symbol_start while a symbol is still entering is ignored. A
 // realign before the last word of a symbol has entered sets its bank3 to 3.
+// The gains that slot_start finds apply to every symbol that starts after
+// it.
 (
   input  logic                    clk,
   input  logic                    rst,
@@ -19,6 +21,7 @@ module frontend
   input  logic [1:0]              in_path,
 
   // Timer, with path 0 of useful sample 0 on the in_* ports
+  input  logic                    slot_start,
   input  logic                    symbol_start,
   input  logic                    realign,
   input  sym_tag_t                tag,
@@ -53,7 +56,8 @@ module frontend
   sym_tag_t                in_tag;
   sym_tag_t                symbol_tag;
   logic                    link_skip, link_lost_l, link_lost_r;
-  logic [3:0][15:0]        gain_q;
+  logic                    symbol_taken, symbol_done;
+  logic [3:0][15:0]        gain_next, gain_q;
 
   // Table read stage
   logic                    read_valid;
@@ -137,16 +141,18 @@ module frontend
   // Register the timer's signals and the samples at this end of their wires.
   // The timer sits in the bottom band, and the right front end's beat count
   // missed its cycle by the wire alone.
-  logic                    start_q, realign_q;
+  logic                    slot_q, start_q, realign_q;
   sym_tag_t                tag_q;
   logic signed [15:0]      arrive_i, arrive_q;
   logic [1:0]              arrive_path;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      slot_q    <= 1'b0;
       start_q   <= 1'b0;
       realign_q <= 1'b0;
     end else begin
+      slot_q    <= slot_start;
       start_q   <= symbol_start;
       realign_q <= realign;
     end
@@ -159,12 +165,15 @@ module frontend
   end
 
   // Count the useful beats of a symbol, so the FFT only ever gets whole ones
+  assign symbol_taken = start_q && (!in_valid || beat == 13'(BEATS - 1));
+  assign symbol_done  = in_valid && beat == 13'(BEATS - 1);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_valid   <= 1'b0;
       beat       <= '0;
       symbol_tag <= '0;
-    end else if (start_q && (!in_valid || beat == 13'(BEATS - 1))) begin
+    end else if (symbol_taken) begin
       in_valid   <= 1'b1;
       beat       <= '0;
       symbol_tag <= tag_q;
@@ -179,7 +188,7 @@ module frontend
     end
   end
 
-  // Register the sample and settings
+  // Register the sample and the link flags
   always_ff @(posedge clk) begin
     in_i_q      <= arrive_i;
     in_q_q      <= arrive_q;
@@ -187,15 +196,48 @@ module frontend
     link_skip   <= tag_q.skip_cov;
     link_lost_l <= tag_q.lost_l;
     link_lost_r <= tag_q.lost_r;
-    gain_q      <= gain;
   end
 
-  // Keep the symbol's own fields and follow the link flags to its last sample
+  // Take the gains at the timer's slot start and hand them to the symbols
+  // that start after it. The last symbol of the slot before is still
+  // entering at that slot start.
+  always_ff @(posedge clk) begin
+    if (slot_q)       gain_next <= gain;
+    if (symbol_taken) gain_q    <= gain_next;
+  end
+
+  // Gather the link flags over every sample since the last symbol ended, the
+  // cyclic prefix included, and skip_cov over the slot's symbols so far. The
+  // flags trail the samples by one cycle at a join and two at a drop, so each
+  // sample is judged by the flag in the cycle of its path 3.
+  logic window_l, window_r, window_skip, slot_skip;
+  logic sample_end;
+  logic lost_l_now, lost_r_now, skip_now;
+
+  assign sample_end = in_path_q == 2'd3;
+  assign lost_l_now = window_l || sample_end && link_lost_l;
+  assign lost_r_now = window_r || sample_end && link_lost_r;
+  assign skip_now   = symbol_tag.sym != 3'd0 && slot_skip || window_skip || sample_end && link_skip;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      window_l    <= 1'b0;
+      window_r    <= 1'b0;
+      window_skip <= 1'b0;
+      slot_skip   <= 1'b0;
+    end else begin
+      window_l    <= lost_l_now && !symbol_done;
+      window_r    <= lost_r_now && !symbol_done;
+      window_skip <= (window_skip || sample_end && link_skip) && !symbol_done;
+      if (symbol_done) slot_skip <= skip_now;
+    end
+
+  // Keep the symbol's own fields with the flags gathered so far
   always_comb begin
     in_tag          = symbol_tag;
-    in_tag.skip_cov = link_skip;
-    in_tag.lost_l   = link_lost_l;
-    in_tag.lost_r   = link_lost_r;
+    in_tag.skip_cov = skip_now;
+    in_tag.lost_l   = lost_l_now;
+    in_tag.lost_r   = lost_r_now;
   end
 
   // Read the rotation table

@@ -54,7 +54,7 @@ module fronthaul_rx_mac (
   logic [10:0] byte_count;
   logic [31:0] crc;
   logic        frame_error, has_room;
-  logic [15:0] frame_type;
+  logic [15:0] frame_type, frame_ethertype;
   logic [POINTER_BITS-1:0] frame_base, write_ptr, commit_ptr, read_ptr;
   logic [1:0]  commit_step;
   logic [10:0] commit_length;
@@ -84,7 +84,7 @@ module fronthaul_rx_mac (
     end_error     <= frame_error;
     end_length_ok <= long_enough && !too_long;
     end_crc_ok    <= crc == CRC_RESIDUE;
-    end_type_ok   <= frame_type == ethertype;
+    end_type_ok   <= frame_type == frame_ethertype;
     end_room      <= has_room;
   end
 
@@ -160,6 +160,10 @@ module fronthaul_rx_mac (
         if (byte_count == 11'(MAX_FRAME)) too_long <= 1'b1;
       end
     end
+
+  // Judge a frame by the EtherType set when it started
+  always_ff @(posedge clk)
+    if (state != RX_FRAME) frame_ethertype <= ethertype;
 
   always_ff @(posedge clk) begin
     if (state != RX_FRAME) crc <= '1;

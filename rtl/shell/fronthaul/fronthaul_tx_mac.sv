@@ -43,6 +43,8 @@ module fronthaul_tx_mac (
   logic [4:0]  pair;
   logic [63:0] header;
   logic [15:0] sequence_number, frame_sequence;
+  logic [47:0] frame_du_mac, frame_own_mac;
+  logic [15:0] frame_ethertype;
   logic        frame_active;
 
   assign frame_active = state != TX_IDLE && state != TX_GAP && state != TX_ABORT;
@@ -131,11 +133,11 @@ module fronthaul_tx_mac (
       TX_ADDRESS: begin
         next_kind = KIND_DATA;
         if (count < 6'd6)
-          next_byte = du_mac[8 * (5 - count) +: 8];
+          next_byte = frame_du_mac[8 * (5 - count) +: 8];
         else if (count < 6'd12)
-          next_byte = own_mac[8 * (11 - count) +: 8];
+          next_byte = frame_own_mac[8 * (11 - count) +: 8];
         else
-          next_byte = ethertype[8 * (13 - count) +: 8];
+          next_byte = frame_ethertype[8 * (13 - count) +: 8];
       end
       TX_HEADER: begin
         next_kind = KIND_DATA;
@@ -248,10 +250,15 @@ module fronthaul_tx_mac (
         endcase
     end
 
+  // Take the addresses and EtherType with the header, so that a setting
+  // that changes while a frame is on the wire waits for the next frame
   always_ff @(posedge clk)
     if (state == TX_IDLE) begin
-      header         <= token_data[63:0];
-      frame_sequence <= sequence_number;
+      header          <= token_data[63:0];
+      frame_sequence  <= sequence_number;
+      frame_du_mac    <= du_mac;
+      frame_own_mac   <= own_mac;
+      frame_ethertype <= ethertype;
     end
 
   // Fold each byte into the FCS a cycle later

@@ -40,12 +40,13 @@ module link_reader
   logic [1:0]  phase;
   logic [11:0] elapsed;
   logic [11:0] target;
-  logic        read_due;
+  logic        read_due, due_next;
   logic [1:0]  marker_left;
   logic        marker_due;
   logic        live;
 
   assign marker_due = read_due || marker_left != 2'd0;
+  assign due_next   = slot_start ? target == 12'd0 : elapsed == target;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -58,8 +59,10 @@ module link_reader
       phase <= slot_start ? 2'd1 : phase + 2'd1;
       if (slot_start) elapsed <= 12'd1;
       else if (elapsed != '1) elapsed <= elapsed + 12'd1;
-      if (!live) target <= {offset, 2'b00};
-      read_due <= slot_start ? target == 12'd0 : elapsed == target;
+      read_due <= due_next;
+
+      // Keep the read time that a join is judged on until live freezes it
+      if (!live && !due_next && !read_due) target <= {offset, 2'b00};
       marker_left <= read_due ? 2'd3 : marker_left - 2'(marker_left != 2'd0);
     end
   end

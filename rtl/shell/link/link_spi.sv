@@ -73,8 +73,9 @@ module link_spi (
   assign miso_selected = miso && !cs_n;
 
   // Count bits and half periods
-  logic [5:0]  bits;
+  logic [5:0]  bits, bits_held;
   logic [5:0]  bit_count;
+  logic [3:0]  divider_held;
   logic [3:0]  half;
   logic        last_half;
   logic [31:0] shift;
@@ -83,7 +84,7 @@ module link_spi (
   logic        gap;
 
   assign bits = length >= 6'd8 && length <= 6'd32 ? length : 6'd32;
-  assign last_half = half == divider;
+  assign last_half = half == divider_held;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -95,6 +96,8 @@ module link_spi (
       done             <= 1'b0;
       received         <= '0;
       bit_count        <= '0;
+      bits_held        <= 6'd32;
+      divider_held     <= '0;
       half             <= '0;
       shift            <= '0;
       shifting         <= 1'b0;
@@ -118,6 +121,11 @@ module link_spi (
           shift     <= !hardware_waiting ? data : train ? train_on : train_off;
           bit_count <= 6'd32 - bits;
           half      <= '0;
+
+          // Hold the length and divider for the whole transaction
+          bits_held    <= bits;
+          divider_held <= divider;
+
           shifting  <= 1'b1;
           closing   <= 1'b0;
           gap       <= 1'b0;
@@ -127,7 +135,7 @@ module link_spi (
         // barrel shifter, then lower CS_N with the MSB on MOSI
         if (bit_count == 6'd0) begin
           shifting  <= 1'b0;
-          bit_count <= bits;
+          bit_count <= bits_held;
           mosi      <= shift[31];
           cs_n      <= 1'b0;
         end else begin

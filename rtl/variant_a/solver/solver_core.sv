@@ -125,9 +125,14 @@ module solver_core #(
     if (write_enable) covariance[write_address] <= write_data;
   end
 
+  // Take the smoothing shift with a slot's first record only, so that every
+  // RB of a slot smooths with one shift
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                          shift <= 3'd3;
+    else if (step[0] && record_first) shift <= smoothing_shift;
+
   // Read the signature, then the four words
   always_ff @(posedge clk) begin
-    shift <= smoothing_shift;
     stored <= read_data;
 
     if (step[0]) read_address <= 9'd400 + 9'(record_rb);
