@@ -416,10 +416,9 @@ taps, or that finds no bit position in step 6, sends the side back to step
 Step 8 is at most one slot (500 µs) plus the read time of 2.1 µs. The worst
 total from the return of the clock to the join is therefore 627 µs, so a
 side always rejoins at the first or second slot marker after its clock
-returns. A side joins at a slot marker, so it is joined from the first
-sample of that slot and the slot keeps its covariance update. The slot in
-which a side drops, and every slot during which it stays lost, have
-``skip_cov`` set.
+returns. With both offsets at 64, a side is joined from the first sample of
+that slot, which keeps its covariance update. A slot in which a side misses
+a sample up to the end of its DMRS symbol has ``skip_cov`` set.
 
 Short clock loss
 ~~~~~~~~~~~~~~~~
