@@ -1235,7 +1235,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - pending
      - 0
      - RO
-     - 1 from a write of METER_CTRL until the snapshot that answers it is complete on both sides.
+     - 1 from a write of METER_CTRL until both sides have carried out the request.
    * -
      -
      - 15:0
@@ -1708,10 +1708,11 @@ symbol counts cover the measured symbols since the snapshot before, so a
 side that was lost throughout reads a symbol count of 0 and keeps its
 readings. The counts do not wrap, and you must take a snapshot at least
 every 149 s if a path can overload on every sample. A write of METER_CTRL
-with clear 1 restarts every filter at that symbol end, after the copy, so
-the next measured symbol's mean is its first reading. Use it after you
-change a path's hardware, to avoid waiting 2\ :sup:`k` symbols for the old
-level to decay.
+with clear 1 restarts every filter at that symbol end, after the copy of a
+snapshot written with it, so the next measured symbol's mean is its first
+reading. A clear alone copies nothing and leaves the counts running. Use a
+clear after you change a path's hardware, to avoid waiting 2\ :sup:`k`
+symbols for the old level to decay.
 
 A request, snapshot or clear, reaches the front ends through a handshake
 crossing. It is carried out at the first symbol end that comes at least 2 µs

@@ -578,13 +578,14 @@ A write of METER_CTRL requests a snapshot, a clear, or both (Interface,
 Registers). Control sends the request to both front ends through
 a handshake crossing, and each front end carries it out at the end of the
 next symbol that it receives, whether that symbol is measured or not. It
-first updates the filters and counts with that symbol, then copies its four
-readings, its four overload counts and its symbol count into the snapshot
-registers, then starts the overload counts and the symbol count again from 0,
-and last, for a clear, sets its four filter states to 0, so that the next
-measured symbol loads them. Both front ends receive the request in the same
-cycle and take their symbol starts from the timer, so both sides copy at the
-same symbol. When both have copied, control raises the snapshot number.
+first updates the filters and counts with that symbol, then, for a snapshot,
+copies its four readings, its four overload counts and its symbol count into
+the snapshot registers and starts the overload counts and the symbol count
+again from 0, and last, for a clear, sets its four filter states to 0, so
+that the next measured symbol loads them. Both front ends receive the request
+in the same cycle and take their symbol starts from the timer, so both sides
+carry it out at the same symbol. When both have done so, control raises the
+snapshot number.
 
 Control reads the snapshot registers through a bank crossing of its own,
 like the counter banks (Interface, Counters). The index crosses to the
