@@ -686,8 +686,8 @@ Each must be confirmed for the board before it is qualified.
      - Rejoin within 627 µs, at the first or second slot marker
      - Specification, Rejoin sequence
    * - Transceiver, board
-     - MISO clock-to-output plus the board's round trip stays below half an
-       SCLK period (65 ns at the reset divider).
+     - MISO clock-to-output plus the board's round trip stays below 49.6 ns
+       at the reset divider (Interface, Transceiver SPI and MDIO).
      - Transceiver SPI reads
      - Interface, Transceiver SPI and MDIO
    * - Board

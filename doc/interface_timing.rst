@@ -402,8 +402,8 @@ output buffer, MISO's input buffer and routing to its LUT), without the LUT
 and the last net, which the script does not yet follow. At the reset
 divider of 3 the half period is 65.1 ns, which leaves at most 49.6 ns for the
 transceiver's clock-to-output delay and the board's round trip.
-Interface (Transceiver SPI and MDIO) gives that limit as a whole half period
-(65 ns), which is 15.5 ns too generous for link L. With divider 1 only about
+Interface (Transceiver SPI and MDIO) gives the same 49.6 ns limit, so the
+budget is met at the reset divider. With divider 1 only about
 17 ns remain, and divider 0 does not work. Link R's loop is about 7.1 ns.
 
 MDIO
@@ -472,7 +472,7 @@ Summary
      - met, output slew not confirmed
    * - Transceiver SPI
      - 49.6 ns for the transceiver and board at the reset divider
-     - met at the reset divider, Interface's 65 ns figure too generous
+     - met at the reset divider, Interface gives the same limit
    * - MDIO
      - 205.9 ns less the board
      - met
