@@ -587,9 +587,10 @@ every outcome except acceptance drops the frame, fragment or message.
      - accepted messages
 
 Slots are counted modulo 20,480 (1,024 frames of 20 slots), and the current
-slot is the one that the radio timer is in when the last fragment arrives.
-While the timer is not running, no slot is current and every complete message
-is counted as early. The DU sends each message on both ports, so the second
+slot is the one that the radio timer is in when control has taken the last
+fragment from the port's receive ring, up to 100 µs after that frame's end
+at the pins. While the timer is not running, no slot is current and every
+complete message is counted as early. The DU sends each message on both ports, so the second
 copy is normally counted as a duplicate once per slot.
 
 When a slot starts, the tags of the banks that the next slot will use are
@@ -1585,8 +1586,9 @@ nibble sent. A read of a counter whose domain is in reset returns 0.
      - datapath
    * - 18
      - 0x248
-     - slots with the covariance update skipped (variant A), slots whose
-       beam 1 tag check failed, including slots without a message (variant B)
+     - slots with at least one allocated RB whose covariance update was
+       skipped (variant A), slots whose beam 1 tag check failed, including
+       slots without a message (variant B)
      - datapath
    * - 19
      - 0x24C
@@ -1780,8 +1782,8 @@ between two reads set it once.
    * - 5
      - failover
    * - 6
-     - a message dropped for any reason of Message acceptance, which
-       includes the second copy of every slot
+     - a fragment or message dropped at the Fragment or Message stage of
+       Message acceptance, which includes the second copy of every slot
    * - 7
      - a slot with missing tables
    * - 8
