@@ -663,8 +663,9 @@ Each must be confirmed for the board before it is qualified.
      - Lane deskew and word alignment
      - Interface, Transceiver links
    * - Transceiver
-     - Slot markers start from ``slot_sync``, and follow a step of the
-       board's time base.
+     - Slot markers start from ``slot_sync``, keep their sample grid while
+       the edges stay within 16 ns (2 datapath cycles) of it, and follow a
+       larger step to the sample nearest the new edge.
      - Join at the slot marker with LINK_x_OFFSET 64, alignment of the two
        sides, and both sides staying joined across a realignment
      - Interface, Transceiver links; Specification, Radio timer

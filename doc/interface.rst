@@ -330,7 +330,9 @@ Both PHYs run in RGMII-ID mode and add the clock delay in both directions.
 The FPGA sends TXC edge aligned with TXD and TX_CTL, and it expects RXC to
 arrive centered in the RXD and RX_CTL data eye. While RX_CTL is low between
 frames, the FPGA reads the PHY's in-band status (link, speed and duplex) from
-RXD. The destination address of a received frame is not checked.
+RXD. The destination address of a received frame is not checked. A received
+frame is taken from its start delimiter, whatever the length of the preamble
+before it.
 
 The FPGA runs both directions at 1000 Mb/s full duplex only. It always
 drives TXC at 125 MHz with a byte per cycle and takes RXD on both edges of
@@ -427,7 +429,8 @@ most significant first and are sampled on the rising edge of SCK.
      - controller in a write, FPGA in a read
 
 Address bits 1:0 are ignored. A transfer may carry any number of words, and
-each word goes to the address 4 above the one before. A word is written at
+each word goes to the address 4 above the one before, and the address after
+0xFFFC is 0x0000. A word is written at
 the rising edge of SCK that samples its last nibble. If CS_N rises before
 that edge, the word is dropped and the words before it stay written. In a
 read, the controller must stop driving IO after cycle 5, and the FPGA drives
@@ -924,9 +927,14 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - Read time of the marked sample after the timer's slot start, in
        samples. The marked sample must reach the link FIFO at least 4 and at
        most 124 samples before its read time, so that the FIFO holds 16 to
-       496 words at the join. A side that must join again by itself after
-       its marker moves by one sample needs the narrower range of
-       Specification (Link FIFO and reader).
+       496 words at the join. The marked sample is written into the FIFO
+       5.375 to 6.125 link clock cycles (43.7 to 49.8 ns) after the last bit
+       of its frame-lane word reaches the balls, depending on the word
+       alignment. That figure holds for I/O cells without delay, and the
+       device adds the delay of the lane's input path and delay line (up to
+       3.2 ns) and of the link clock tree. A side that must join again by
+       itself after its marker moves by one sample needs the narrower range
+       of Specification (Link FIFO and reader).
    * - 0x084
      - LINK_L_STATUS
      - 2:0
