@@ -330,7 +330,9 @@ Both PHYs run in RGMII-ID mode and add the clock delay in both directions.
 The FPGA sends TXC edge aligned with TXD and TX_CTL, and it expects RXC to
 arrive centered in the RXD and RX_CTL data eye. While RX_CTL is low between
 frames, the FPGA reads the PHY's in-band status (link, speed and duplex) from
-RXD. The destination address of a received frame is not checked.
+RXD. The destination address of a received frame is not checked. A received
+frame is taken from its start delimiter, whatever the length of the preamble
+before it.
 
 The FPGA runs both directions at 1000 Mb/s full duplex only. It always
 drives TXC at 125 MHz with a byte per cycle and takes RXD on both edges of
@@ -427,7 +429,8 @@ most significant first and are sampled on the rising edge of SCK.
      - controller in a write, FPGA in a read
 
 Address bits 1:0 are ignored. A transfer may carry any number of words, and
-each word goes to the address 4 above the one before. A word is written at
+each word goes to the address 4 above the one before, and the address after
+0xFFFC is 0x0000. A word is written at
 the rising edge of SCK that samples its last nibble. If CS_N rises before
 that edge, the word is dropped and the words before it stay written. In a
 read, the controller must stop driving IO after cycle 5, and the FPGA drives
@@ -587,9 +590,10 @@ every outcome except acceptance drops the frame, fragment or message.
      - accepted messages
 
 Slots are counted modulo 20,480 (1,024 frames of 20 slots), and the current
-slot is the one that the radio timer is in when the last fragment arrives.
-While the timer is not running, no slot is current and every complete message
-is counted as early. The DU sends each message on both ports, so the second
+slot is the one that the radio timer is in when control has taken the last
+fragment from the port's receive ring, up to 100 µs after that frame's end
+at the pins. While the timer is not running, no slot is current and every
+complete message is counted as early. The DU sends each message on both ports, so the second
 copy is normally counted as a duplicate once per slot.
 
 When a slot starts, the tags of the banks that the next slot will use are
@@ -923,9 +927,14 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - Read time of the marked sample after the timer's slot start, in
        samples. The marked sample must reach the link FIFO at least 4 and at
        most 124 samples before its read time, so that the FIFO holds 16 to
-       496 words at the join. A side that must join again by itself after
-       its marker moves by one sample needs the narrower range of
-       Specification (Link FIFO and reader).
+       496 words at the join. The marked sample is written into the FIFO
+       5.375 to 6.125 link clock cycles (43.7 to 49.8 ns) after the last bit
+       of its frame-lane word reaches the balls, depending on the word
+       alignment. That figure holds for I/O cells without delay, and the
+       device adds the delay of the lane's input path and delay line (up to
+       3.2 ns) and of the link clock tree. A side that must join again by
+       itself after its marker moves by one sample needs the narrower range
+       of Specification (Link FIFO and reader).
    * - 0x084
      - LINK_L_STATUS
      - 2:0
@@ -1235,7 +1244,7 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
      - pending
      - 0
      - RO
-     - 1 from a write of METER_CTRL until the snapshot that answers it is complete on both sides.
+     - 1 from a write of METER_CTRL until both sides have carried out the request.
    * -
      -
      - 15:0
@@ -1585,8 +1594,9 @@ nibble sent. A read of a counter whose domain is in reset returns 0.
      - datapath
    * - 18
      - 0x248
-     - slots with the covariance update skipped (variant A), slots whose
-       beam 1 tag check failed, including slots without a message (variant B)
+     - slots with at least one allocated RB whose covariance update was
+       skipped (variant A), slots whose beam 1 tag check failed, including
+       slots without a message (variant B)
      - datapath
    * - 19
      - 0x24C
@@ -1708,10 +1718,11 @@ symbol counts cover the measured symbols since the snapshot before, so a
 side that was lost throughout reads a symbol count of 0 and keeps its
 readings. The counts do not wrap, and you must take a snapshot at least
 every 149 s if a path can overload on every sample. A write of METER_CTRL
-with clear 1 restarts every filter at that symbol end, after the copy, so
-the next measured symbol's mean is its first reading. Use it after you
-change a path's hardware, to avoid waiting 2\ :sup:`k` symbols for the old
-level to decay.
+with clear 1 restarts every filter at that symbol end, after the copy of a
+snapshot written with it, so the next measured symbol's mean is its first
+reading. A clear alone copies nothing and leaves the counts running. Use a
+clear after you change a path's hardware, to avoid waiting 2\ :sup:`k`
+symbols for the old level to decay.
 
 A request, snapshot or clear, reaches the front ends through a handshake
 crossing. It is carried out at the first symbol end that comes at least 2 µs
@@ -1779,8 +1790,8 @@ between two reads set it once.
    * - 5
      - failover
    * - 6
-     - a message dropped for any reason of Message acceptance, which
-       includes the second copy of every slot
+     - a fragment or message dropped at the Fragment or Message stage of
+       Message acceptance, which includes the second copy of every slot
    * - 7
      - a slot with missing tables
    * - 8

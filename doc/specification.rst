@@ -416,10 +416,9 @@ taps, or that finds no bit position in step 6, sends the side back to step
 Step 8 is at most one slot (500 µs) plus the read time of 2.1 µs. The worst
 total from the return of the clock to the join is therefore 627 µs, so a
 side always rejoins at the first or second slot marker after its clock
-returns. A side joins at a slot marker, so it is joined from the first
-sample of that slot and the slot keeps its covariance update. The slot in
-which a side drops, and every slot during which it stays lost, have
-``skip_cov`` set.
+returns. With both offsets at 64, a side is joined from the first sample of
+that slot, which keeps its covariance update. A slot in which a side misses
+a sample up to the end of its DMRS symbol has ``skip_cov`` set.
 
 Short clock loss
 ~~~~~~~~~~~~~~~~
@@ -579,13 +578,14 @@ A write of METER_CTRL requests a snapshot, a clear, or both (Interface,
 Registers). Control sends the request to both front ends through
 a handshake crossing, and each front end carries it out at the end of the
 next symbol that it receives, whether that symbol is measured or not. It
-first updates the filters and counts with that symbol, then copies its four
-readings, its four overload counts and its symbol count into the snapshot
-registers, then starts the overload counts and the symbol count again from 0,
-and last, for a clear, sets its four filter states to 0, so that the next
-measured symbol loads them. Both front ends receive the request in the same
-cycle and take their symbol starts from the timer, so both sides copy at the
-same symbol. When both have copied, control raises the snapshot number.
+first updates the filters and counts with that symbol, then, for a snapshot,
+copies its four readings, its four overload counts and its symbol count into
+the snapshot registers and starts the overload counts and the symbol count
+again from 0, and last, for a clear, sets its four filter states to 0, so
+that the next measured symbol loads them. Both front ends receive the request
+in the same cycle and take their symbol starts from the timer, so both sides
+carry it out at the same symbol. When both have done so, control raises the
+snapshot number.
 
 Control reads the snapshot registers through a bank crossing of its own,
 like the counter banks (Interface, Counters). The index crosses to the
