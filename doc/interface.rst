@@ -591,8 +591,9 @@ every outcome except acceptance drops the frame, fragment or message.
 
 Slots are counted modulo 20,480 (1,024 frames of 20 slots), and the current
 slot is the one that the radio timer is in when control has taken the last
-fragment from the port's receive ring, up to 100 µs after that frame's end
-at the pins. While the timer is not running, no slot is current and every
+fragment from the port's receive ring. For the largest message alone in the
+ring that is up to 100 µs after the last frame's end at the pins, and later
+when other frames of the port's EtherType wait in the ring before it. While the timer is not running, no slot is current and every
 complete message is counted as early. The DU sends each message on both ports, so the second
 copy is normally counted as a duplicate once per slot.
 
@@ -928,11 +929,9 @@ lock of the PLL on ``ref_clk``, both of which reset the control domain.
        samples. The marked sample must reach the link FIFO at least 4 and at
        most 124 samples before its read time, so that the FIFO holds 16 to
        496 words at the join. The marked sample is written into the FIFO
-       5.375 to 6.125 link clock cycles (43.7 to 49.8 ns) after the last bit
-       of its frame-lane word reaches the balls, depending on the word
-       alignment. That figure holds for I/O cells without delay, and the
-       device adds the delay of the lane's input path and delay line (up to
-       3.2 ns) and of the link clock tree. A side that must join again by
+       5.375 to 6.125 link clock cycles after the last bit of its frame-lane
+       word reaches the balls, by the word alignment, plus the delays of the
+       lane's input path, its delay line and the link clock tree. A side that must join again by
        itself after its marker moves by one sample needs the narrower range
        of Specification (Link FIFO and reader).
    * - 0x084
