@@ -159,16 +159,16 @@ if stage == "pre-place":
                           f"carry chain or RAM, which the placer does not keep")
         elif data_driver is not None and str(data_driver.name) not in shell:
             # Keep a released LUT packed with the locked flip-flop it drives on
-            # the LUT site of the same slice half, where the lock had it, since
-            # the placer cannot move one without the other
+            # the LUT site of the same slice half, since the placer cannot move
+            # one without the other. The site must hold no other locked cell.
             driver = str(data_driver.name)
-            entry = locked.get(keys.get(driver)) if driver in keys else None
+            driver_unit = unit_of(keys[driver], types[driver]) if driver in keys else None
             pair_site = site.replace(".FF", ".K")
-            if entry is not None and entry[0] in released and entry[1] == pair_site \
+            if driver_unit in released and pair_site not in taken \
                     and ctx.checkBelAvail(pair_site) and ctx.checkBelAvail(site):
                 ctx.bindBel(pair_site, ctx.cells[driver], STRENGTH_LOCKED)
                 ctx.bindBel(site, ctx.cells[name], STRENGTH_LOCKED)
-                print(f"lock: {keys[driver]} of released unit {entry[0]} bound on {pair_site} with the locked "
+                print(f"lock: {keys[driver]} of released unit {driver_unit} bound on {pair_site} with the locked "
                       f"{keys[name]} that it drives")
                 early += 2
             else:
