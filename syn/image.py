@@ -13,7 +13,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "syn"))
-from units import COMMON, UNITS, IMAGES  # noqa: E402
+from units import COMMON, UNITS, IMAGES, synth_command  # noqa: E402
 from check_identity import (BUILD_ADDRESS, GOLDEN, UNCOMMITTED, build_word, checkout_commit,  # noqa: E402
                             judge, read_fill, read_image)
 from ground import split as split_ground  # noqa: E402
@@ -68,7 +68,7 @@ def synth_unit(name, outdir, versions):
     key_path = json_path + ".key"
     script = (f"read_slang -D SYNTHESIS {cell_library()} {' '.join(files)} --top {unit['top']}; "
               f"hierarchy -top {unit['top']}; "
-              f"synth_ecp5 -nowidelut -top {unit['top']}; "
+              f"{synth_command(name, unit['top'])}; "
               f"tee -o {outdir}/{name}.stat stat; "
               f"write_json {json_path}")
     key = content_hash(files + roms, versions + script)

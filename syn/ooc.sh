@@ -9,7 +9,8 @@ export TMPDIR=/tmp
 # synthesize with hierarchy kept
 echo "ooc: synthesizing $top"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
-yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $cells $* --top $top; hierarchy -top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
+synth=${ULC_SYNTH:-synth_ecp5 -nowidelut -top $top}
+yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $cells $* --top $top; hierarchy -top $top; $synth; write_json $out/$top.json; tee -o $out/utilization.txt stat"
 
 # place and route without I/O, with the blocks of a small unit fixed
 echo "ooc: placing and routing $top at $freq MHz, seed $seed"

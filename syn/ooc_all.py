@@ -8,7 +8,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from units import COMMON, ROOT, UNITS  # noqa: E402
+from units import COMMON, ROOT, UNITS, synth_command  # noqa: E402
 
 # Unit, top module, target in MHz: about a third above the unit's clock
 TARGETS = [
@@ -37,9 +37,10 @@ def run(job):
     out = os.path.join(build, f"{top}_s{seed}")
     # Stop a run whose placer does not converge, with its own process group only,
     # and count it as a miss
+    environment = dict(os.environ, ULC_SYNTH=synth_command(unit, top))
     process = subprocess.Popen(["bash", "syn/ooc.sh", out, top, str(target), str(seed)] + files_of(unit),
                                cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                               start_new_session=True)
+                               start_new_session=True, env=environment)
     try:
         output, _ = process.communicate(timeout=time_limit)
     except subprocess.TimeoutExpired:

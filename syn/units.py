@@ -23,7 +23,8 @@ UNITS = {
     "clocks":    {"top": "clock_reset", "files": sources("rtl/shell/clocks")},
     "link":      {"top": "link_receiver", "files": sources("rtl/shell/link")},
     "timer":     {"top": "timer_block", "files": sources("rtl/shell/timer")},
-    "frontend":  {"top": "frontend", "files": sources("rtl/shell/frontend"), "roms": ROMS[:1]},
+    "frontend":  {"top": "frontend", "files": sources("rtl/shell/frontend"), "roms": ROMS[:1],
+                  "flops": "plain"},
     "fft":       {"top": "fft2048", "files": sources("rtl/shell/fft"), "roms": ROMS[1:2]},
     "combiner":  {"top": "combiner", "files": sources("rtl/shell/combiner")},
     "port_select": {"top": "port_select", "files": sources("rtl/shell/port_select")},
@@ -35,6 +36,26 @@ UNITS = {
                   "roms": ROMS[2:3]},
     "variant_b": {"top": "variant_b", "files": sources("rtl/shell/combiner", "rtl/variant_b")},
 }
+
+# Flip-flop mapping of synth_ecp5 without its synchronous set and reset
+# cells, which leaves each such flop's reset in a LUT. Every flip-flop of a
+# PLC tile shares one set/reset signal, so a rectangle at two thirds of its
+# flip-flops with a few flops of their own reset signal can leave one with
+# no tile to go to, and the static placer's legaliser then searches without
+# end (runs/placement_flow.md).
+PLAIN_FLOPS = ("opt_clean; "
+               "dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r; "
+               "opt_merge; techmap -D NO_LUT -map +/lattice/cells_map_trellis.v; opt_expr -undriven -mux_undef; "
+               "simplemap; lattice_gsr; attrmvcp -copy -attr syn_useioff; opt_clean")
+
+
+def synth_command(name, top):
+    """synth_ecp5 for a unit, with the unit's own flip-flop mapping"""
+    if UNITS.get(name, {}).get("flops") == "plain":
+        return (f"synth_ecp5 -nowidelut -top {top} -run :map_ffs; {PLAIN_FLOPS}; "
+                f"synth_ecp5 -nowidelut -top {top} -run map_luts:")
+    return f"synth_ecp5 -nowidelut -top {top}"
+
 
 SHELL = ["clocks", "link", "timer", "frontend", "fft", "combiner", "port_select", "fronthaul", "control"]
 
