@@ -54,6 +54,34 @@ def link_events_for(scenario, index):
     return events
 
 
+# LINK_x_OFFSET that puts each side's marked sample at the data origin
+DATA_ORIGIN_OFFSET = 64
+
+
+def read_shifts(scenario, index, side, carried):
+    # Samples by which the side's data lag the data origin, per sample of the
+    # slot. A side whose LINK_x_OFFSET is 64 + k delivers its samples k
+    # samples late from the join that takes the offset on.
+    shifts = np.full(SLOT_SAMPLES, carried, dtype=np.int64)
+    joins = [event for event in scenario.link_events
+             if event['side'] == side and event['rejoin_slot'] == index and 'offset' in event]
+    for event in sorted(joins, key=lambda event: event.get('rejoin_sample', 0)):
+        shifts[event.get('rejoin_sample', 0):] = event['offset'] - DATA_ORIGIN_OFFSET
+    return shifts
+
+
+def side_samples(scenario, index, side, shifts):
+    # Take each sample of one side from the transceiver's run of slots, zeros outside the scenario
+    positions = index * SLOT_SAMPLES + np.arange(SLOT_SAMPLES) - shifts
+    slots, places = np.divmod(positions, SLOT_SAMPLES)
+    out = np.zeros((4, SLOT_SAMPLES, 2), dtype=np.int64)
+    for k in np.unique(slots):
+        if 0 <= k < len(scenario.samples):
+            taken = slots == k
+            out[:, taken] = np.asarray(scenario.samples[k], dtype=np.int64)[side_paths(side)][:, places[taken]]
+    return out
+
+
 def run(scenario, variant, keep=True, warmup=0):
     config = scenario.config
     result = ChainResult(variant)
@@ -63,6 +91,7 @@ def run(scenario, variant, keep=True, warmup=0):
     covariance = CovarianceState(config['smoothing_shift'])
     sequence = [0, 0]
     meters = [SideMeter(), SideMeter()]
+    shifts = [0, 0]
 
     for step in range(config['slots'] + 1):
         if step > 0:
@@ -85,9 +114,13 @@ def run(scenario, variant, keep=True, warmup=0):
         nsym = symbol_count(ext_cp)
         dmrs = dmrs_symbol(ext_cp)
 
-        # Feed zeros for a side that is not joined
+        # Feed each side from its own read offset, and zeros while it is not joined
         samples = np.array(scenario.samples[index], dtype=np.int64)
         for side in range(2):
+            slot_shifts = read_shifts(scenario, index, side, shifts[side])
+            if slot_shifts.any():
+                samples[side_paths(side)] = side_samples(scenario, index, side, slot_shifts)
+            shifts[side] = int(slot_shifts[-1])
             mask = control.joined_mask(side, SLOT_SAMPLES)
             samples[side_paths(side)] *= mask[None, :, None]
 
@@ -101,12 +134,15 @@ def run(scenario, variant, keep=True, warmup=0):
                           j == dmrs, skip, control.lost(0, j, ext_cp), control.lost(1, j, ext_cp))
                 for j in range(nsym)]
 
-        # Front end and FFT
+        # Front end and FFT, with the slot's own gains
         symbols = remove_cp(samples, ext_cp)
-        z = shift_gain(symbols, config['gains'])
+        z = shift_gain(symbols, scenario.gains[index])
         record = dict(index=index, time=time, ext_cp=ext_cp, tags=tags, alloc_map=alloc_map.copy(),
                       tables=tables, refs=refs, skip_cov=skip, samples=samples)
         measure_slot(record, symbols, meters, config)
+
+        # Take the slot's smoothing shift from its first covariance record
+        covariance.set_shift(scenario.smoothing[index])
 
         # Only the DMRS symbol of a warm-up slot is processed, to settle the smoothing quickly
         if index < warmup:

@@ -149,8 +149,10 @@ def run_reference(scenario, chain_result):
     covariance = FloatCovariance(config['smoothing_shift'])
     slots = []
     for record in chain_result.slots:
+        index = record['index']
+        covariance.alpha = 2.0 ** -scenario.smoothing[index]
         slots.append(receive_slot(record['samples'], record['tables'], record['refs'],
-                                  covariance, config['gains'], record['ext_cp'],
+                                  covariance, scenario.gains[index], record['ext_cp'],
                                   record['skip_cov'], chain_result.variant,
                                   record.get('warmup', False)))
     return slots

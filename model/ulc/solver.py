@@ -9,10 +9,13 @@ NRB = 100
 
 class CovarianceState:
     def __init__(self, alpha_shift=3):
+        self.set_shift(alpha_shift)
+        self.reset()
+
+    def set_shift(self, alpha_shift):
         if not 1 <= alpha_shift <= 7:
             raise ValueError("smoothing shift must be 1 to 7")
         self.alpha_shift = alpha_shift
-        self.reset()
 
     def reset(self):
         self.r = np.zeros((NRB, 4), dtype=np.int64)

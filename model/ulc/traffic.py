@@ -77,8 +77,10 @@ SLOT_RULE_KEYS = {'slot', 'omit', 'target_offset', 'delivery_offset', 'malformed
                   'arrival_us', 'ports', 'fragment_bytes', 'truncate_bytes', 'length_short',
                   'trailing_bytes', 'message_type', 'other_type_after', 'first_rb', 'repeat',
                   'truncate_fragment', 'body_byte', 'header_byte'}
-LINK_LOSS_KEYS = {'side', 'drop_slot', 'drop_sample', 'rejoin_slot', 'rejoin_sample'}
+LINK_LOSS_KEYS = {'side', 'drop_slot', 'drop_sample', 'rejoin_slot', 'rejoin_sample', 'offset'}
 CP_CHANGE_KEYS = {'slot', 'ext_cp'}
+GAIN_CHANGE_KEYS = {'slot', 'gains'}
+SMOOTHING_CHANGE_KEYS = {'slot', 'smoothing_shift'}
 
 
 @dataclass
@@ -97,6 +99,8 @@ class Scenario:
     channels: list = field(default_factory=list)
     link_events: list = field(default_factory=list)
     modes: list = field(default_factory=list)
+    gains: list = field(default_factory=list)
+    smoothing: list = field(default_factory=list)
 
 
 def load(path_or_name, **overrides):
@@ -231,7 +235,8 @@ def check_keys(where, given, allowed):
 def check_scenario(raw):
     # Refuse any key the generator would not read
     check_keys('scenario', raw, set(DEFAULTS) | {'variant', 'ue', 'interferer', 'messages',
-                                                 'link_loss', 'cp_changes'})
+                                                 'link_loss', 'cp_changes', 'gain_changes',
+                                                 'smoothing_changes'})
     for ue in raw.get('ue', []):
         check_keys('ue', ue, set(UE_DEFAULTS) | {'first_rb', 'rb_count'})
     check_keys('interferer', raw.get('interferer', {}), INTERFERER_DEFAULTS)
@@ -241,8 +246,14 @@ def check_scenario(raw):
         check_keys('messages.slot', rule, SLOT_RULE_KEYS)
     for event in raw.get('link_loss', []):
         check_keys('link_loss', event, LINK_LOSS_KEYS)
+        if not 0 <= event.get('offset', 64) <= 1023:
+            raise ValueError('link_loss: offset must be 0 to 1023')
     for change in raw.get('cp_changes', []):
         check_keys('cp_changes', change, CP_CHANGE_KEYS)
+    for change in raw.get('gain_changes', []):
+        check_keys('gain_changes', change, GAIN_CHANGE_KEYS)
+    for change in raw.get('smoothing_changes', []):
+        check_keys('smoothing_changes', change, SMOOTHING_CHANGE_KEYS)
     check_path_settings(raw)
 
 
@@ -284,11 +295,44 @@ def slot_modes(config, changes):
     return modes
 
 
+def slot_settings(config, changes, key, where):
+    # Value of a setting in every slot, the first from the config and later ones from the changes
+    by_slot = {}
+    for change in changes:
+        slot = change['slot']
+        if not 1 <= slot < config['slots'] or slot in by_slot:
+            raise ValueError(f'{where}: slot {slot} is not a later slot of the scenario, or is given twice')
+        by_slot[slot] = change[key]
+    values = [config[key]]
+    for index in range(1, config['slots']):
+        values.append(by_slot.get(index, values[-1]))
+    return values
+
+
+def slot_gains(config, changes):
+    # PATH_GAIN of every slot, 8 unsigned 16-bit gains each
+    gains = slot_settings(config, changes, 'gains', 'gain_changes')
+    for values in gains:
+        if (len(values) != 8 or not all(isinstance(g, (int, np.integer)) and not isinstance(g, bool)
+                                        and 0 <= g <= 0xFFFF for g in values)):
+            raise ValueError('gain_changes: give 8 integers from 0 to 65535')
+    return [list(values) for values in gains]
+
+
+def slot_smoothing(config, changes):
+    # SMOOTHING shift of every slot, 1 to 7
+    shifts = slot_settings(config, changes, 'smoothing_shift', 'smoothing_changes')
+    if not all(isinstance(a, (int, np.integer)) and not isinstance(a, bool) and 1 <= a <= 7 for a in shifts):
+        raise ValueError('smoothing_changes: give a shift from 1 to 7')
+    return shifts
+
+
 def generate(raw, name='scenario'):
     check_scenario(raw)
     config = dict(DEFAULTS)
     config.update({key: value for key, value in raw.items()
-                   if key not in ('ue', 'interferer', 'messages', 'link_loss', 'cp_changes')})
+                   if key not in ('ue', 'interferer', 'messages', 'link_loss', 'cp_changes', 'gain_changes',
+                                  'smoothing_changes')})
     variant = config.get('variant', 'A')
     ues = [dict(UE_DEFAULTS, **ue) for ue in raw.get('ue', [])]
     interferer = raw.get('interferer')
@@ -301,7 +345,9 @@ def generate(raw, name='scenario'):
     start = SlotTime(config['start_frame'], config['start_slot'], 0, 0)
     scenario = Scenario(name=name, variant=variant, config=config, ues=ues,
                         interferer=interferer, start=start,
-                        modes=slot_modes(config, raw.get('cp_changes', [])))
+                        modes=slot_modes(config, raw.get('cp_changes', [])),
+                        gains=slot_gains(config, raw.get('gain_changes', [])),
+                        smoothing=slot_smoothing(config, raw.get('smoothing_changes', [])))
     seeds = np.random.SeedSequence(config['seed']).spawn(3)
     channel_rng = np.random.default_rng(seeds[0])
     data_rng = np.random.default_rng(seeds[1])

@@ -4,8 +4,10 @@ import numpy as np
 import pytest
 
 from ulc import chain, reference, traffic
+from ulc.arith import rshift
 from ulc.ethernet import check_frame
 from ulc.framing import decompress, parse_payload
+from ulc.frontend import remove_cp, shift_gain
 
 VALUE_LIMIT = 0.01
 
@@ -295,3 +297,115 @@ def test_cp_change_refused(note):
     empty = traffic.load('short_two_layer', cp_changes=[])
     assert plain.modes == empty.modes == [False] * 3
     assert all(np.array_equal(a, b) for a, b in zip(plain.samples, empty.samples))
+
+
+GAINS_AFTER = [0x1000, 0x1800, 0x2000, 0x2800, 0x3000, 0x3800, 0x4000, 0x4800]
+
+
+@pytest.mark.parametrize('variant', ('A', 'B'))
+def test_gain_change(variant, note):
+    # New path gains from scenario slot 1 of 3
+    change = [{'slot': 1, 'gains': GAINS_AFTER}]
+    scenario = traffic.load('short_two_layer', variant=variant, gain_changes=change)
+    steady = traffic.load('short_two_layer', variant=variant)
+    assert scenario.gains == [[16384] * 8, GAINS_AFTER, GAINS_AFTER]
+    run = chain.run_variant_a if variant == 'A' else chain.run_variant_b
+    result = run(scenario)
+    constant = run(steady)
+
+    # Slot 0 is exactly that of the constant run, and every slot's front end uses its own gains
+    count = sum(1 for frame in frames(constant, 0) if frame['slot'] == 0)
+    assert count > 0 and result.ports[0][:count] == constant.ports[0][:count]
+    for record, gains in zip(result.slots, scenario.gains):
+        z = shift_gain(remove_cp(record['samples'], record['ext_cp']), gains)
+        assert np.array_equal(record['frontend'], z)
+    changed = sum(1 for a, b in zip(result.ports[0][count:], constant.ports[0][count:]) if a != b)
+    note(f'variant {variant}: {count} frames of slot 0 as before, {changed} later frames changed')
+    assert changed == len(result.ports[0]) - count
+
+
+def test_smoothing_change(note):
+    # Shift 3 in slots 0 and 1 and shift 1 from slot 2, same allocations in every slot
+    scenario = traffic.load('short_two_layer', slots=4, smoothing_changes=[{'slot': 2, 'smoothing_shift': 1}])
+    steady = traffic.load('short_two_layer', slots=4)
+    assert scenario.smoothing == [3, 3, 1, 1]
+    result = chain.run_variant_a(scenario)
+    constant = chain.run_variant_a(steady)
+    for index in range(2):
+        assert all(np.array_equal(result.slots[index]['covariance'][rb], constant.slots[index]['covariance'][rb])
+                   for rb in constant.slots[index]['covariance'])
+
+    # Every RB of slot 2 smooths its slot 1 state with the new shift
+    before = result.slots[1]['covariance']
+    smoothed = 0
+    for rb, _, r_new in result.slots[2]['records']:
+        want = before[rb] + rshift(np.asarray(r_new, dtype=np.int64) - before[rb], 1)
+        assert np.array_equal(result.slots[2]['covariance'][rb], want)
+        smoothed += 1
+    note(f'{smoothed} RBs of slot 2 smoothed with shift 1')
+    assert smoothed == 65
+
+
+def test_setting_changes_refused(note):
+    note('gains, shifts and offsets that the registers cannot hold are refused')
+    with pytest.raises(ValueError, match='gain_changes'):
+        traffic.load('short_two_layer', gain_changes=[{'slot': 1, 'gains': [0x10000] * 8}])
+    with pytest.raises(ValueError, match='gain_changes'):
+        traffic.load('short_two_layer', gain_changes=[{'slot': 0, 'gains': [0x1000] * 8}])
+    with pytest.raises(ValueError, match='smoothing_changes'):
+        traffic.load('short_two_layer', smoothing_changes=[{'slot': 1, 'smoothing_shift': 0}])
+    with pytest.raises(ValueError, match='link_loss'):
+        traffic.load('short_two_layer', link_loss=[{'side': 0, 'drop_slot': 1, 'rejoin_slot': 2, 'offset': 1024}])
+
+
+def stream(scenario, side):
+    # One side's transceiver samples over the whole scenario
+    return np.concatenate([samples[4 * side:4 * side + 4] for samples in scenario.samples], axis=1)
+
+
+def test_join_offset_below_origin(note):
+    # Side L lost in slot 0 and joined at LINK_L_OFFSET 31, 33 samples before slot 1
+    loss = [{'side': 0, 'drop_slot': 0, 'drop_sample': 2280, 'rejoin_slot': 0, 'rejoin_sample': 15327,
+             'offset': 31}]
+    scenario = traffic.load('short_two_layer', link_loss=loss)
+    result = chain.run_variant_a(scenario)
+    sent = stream(scenario, 0)
+
+    # From the join on, front end sample n takes transceiver sample n + 33
+    first = result.slots[0]['samples'][:4]
+    assert np.array_equal(first[:, 15327:], sent[:, 15360:15393])
+    assert not first[:, 2280:15327].any()
+    for index in (1, 2):
+        samples = result.slots[index]['samples']
+        start = index * 15360 + 33
+        assert np.array_equal(samples[:4, :sent.shape[1] - start], sent[:, start:start + 15360])
+        assert np.array_equal(samples[4:], scenario.samples[index][4:])
+    assert not result.slots[2]['samples'][:4, 15327:].any()
+
+    # The last symbol of slot 0 is lost, slot 1 is clean
+    status = {(f['slot'], f['sym']): f['status'] for f in frames(result, 0)}
+    note('status of slots 0 and 1: ' + ' '.join(f'{s}:' + ''.join(str(status[(s, j)]) for j in (0, 1, 2, 4, 5, 6))
+                                                for s in range(2)))
+    assert [status[(0, j)] for j in (0, 1, 2, 4, 5, 6)] == [4, 5, 5, 5, 5, 5]
+    assert [status[(1, j)] for j in (0, 1, 2, 4, 5, 6)] == [0] * 6
+    assert result.counters['cov_skipped'] == 1
+
+
+def test_join_offset_above_origin(note):
+    # Side L lost in slot 0 and joined at LINK_L_OFFSET 90, 26 samples into slot 1
+    loss = [{'side': 0, 'drop_slot': 0, 'drop_sample': 2280, 'rejoin_slot': 1, 'rejoin_sample': 26, 'offset': 90}]
+    scenario = traffic.load('short_two_layer', link_loss=loss)
+    result = chain.run_variant_a(scenario)
+    sent = stream(scenario, 0)
+    joined = result.slots[1]['samples'][:4]
+    assert not joined[:, :26].any()
+    assert np.array_equal(joined[:, 26:], sent[:, 15360:2 * 15360 - 26])
+    assert np.array_equal(result.slots[2]['samples'][:4], sent[:, 2 * 15360 - 26:3 * 15360 - 26])
+
+    # Symbol 0 of slot 1 is lost, and slot 1 skips its update
+    status = {(f['slot'], f['sym']): f['status'] for f in frames(result, 0)}
+    note('status of slots 1 and 2: ' + ' '.join(f'{s}:' + ''.join(str(status[(s, j)]) for j in (0, 1, 2, 4, 5, 6))
+                                                for s in (1, 2)))
+    assert [status[(1, j)] for j in (0, 1, 2, 4, 5, 6)] == [5, 4, 4, 4, 4, 4]
+    assert [status[(2, j)] for j in (0, 1, 2, 4, 5, 6)] == [0] * 6
+    assert result.counters['cov_skipped'] == 2
