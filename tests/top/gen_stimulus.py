@@ -567,6 +567,115 @@ def marked_words(case, words):
     return words
 
 
+# Settings written in mid-slot and joins off a slot's first sample. The join
+# cases write LINK_L_OFFSET and then reset link L in the cyclic prefix of
+# symbol 1 of slot 1, so that the side rejoins at the next marker off the
+# first sample of its slot. The gain and smoothing cases write the setting
+# part way through the slot before the one that must take it.
+GAINS_FIRST = [0x1000 + 0xC00 * g for g in range(8)]
+GAINS_SECOND = [0x7000 - 0x900 * g for g in range(8)]
+
+
+def join_offset_case(scenario, offset):
+    return {'scenario': scenario, 'reset': {'domain': 'link_l', 'slot': 1, 'sample': 2280},
+            'join_offset': {'side': 0, 'offset': offset}}
+
+
+def gain_case(scenario):
+    changes = [{'slot': 2, 'gains': GAINS_FIRST}, {'slot': 4, 'gains': GAINS_SECOND}]
+    return {'scenario': scenario, 'overrides': {'slots': 6, 'gain_changes': changes},
+            'setting_writes': {2: 20.0, 4: 200.0}}
+
+
+CASES_MID_SLOT = {
+    'join_in_last_symbol_a': join_offset_case('top_recovery_a', 31),
+    'join_in_last_symbol_b': join_offset_case('top_recovery_b', 31),
+    'join_in_first_cp_a': join_offset_case('top_recovery_a', 90),
+    'join_in_first_cp_b': join_offset_case('top_recovery_b', 90),
+    'path_gain_change_a': gain_case('top_recovery_a'),
+    'path_gain_change_b': gain_case('top_recovery_b'),
+    'smoothing_change_a': {'scenario': 'top_recovery_a',
+                           'overrides': {'slots': 5, 'smoothing_changes': [{'slot': 3, 'smoothing_shift': 1}]},
+                           'setting_writes': {3: 370.0}},
+}
+CASES.update(CASES_MID_SLOT)
+
+
+def join_offset(name, case, scenario, events, extra_reads, settings):
+    # Write the side's offset before its soft reset, so that it rejoins at the
+    # next marker with that offset (Interface, Registers). A side whose offset
+    # is 64 + k delivers its samples k samples after the data origin
+    # (Specification, Link FIFO and reader), so it joins k samples off the
+    # first sample of the slot, in the slot before for a negative k.
+    join = case.get('join_offset')
+    if not join:
+        return
+    side, offset = join['side'], join['offset']
+    k = offset - 64
+    event = next(event for event in reversed(scenario.link_events) if event['side'] == side)
+    index = event['drop_slot']
+    if k < 0:
+        event.update(rejoin_slot=index, rejoin_sample=SLOT_SAMPLES + k, offset=offset)
+    else:
+        event.update(rejoin_slot=index + 1, rejoin_sample=k, offset=offset)
+    base = 0x080 + 0x20 * side
+    insert_events(events, settings['reset_ps'] - 20 * PS_PER_US,
+                  [f'write 0x{base:03X} 0x{offset:08X}', f'read 0x{base:03X} 0x{offset:08X} 0x000003FF'])
+    extra_reads += [(base, offset, 0x3FF), (base + 4, JOINED_STATUS, 0xFFFFFFFF)]
+
+    # Name the symbols whose frames must carry the lost bit for the join alone
+    ext_cp = slot_mode(scenario, event['rejoin_slot'])
+    sample = event['rejoin_sample']
+    symbol = next(j for j in range(symbol_count(ext_cp)) if symbol_end_sample(j, ext_cp) > sample)
+    skip = sample < symbol_end_sample(dmrs_symbol(ext_cp), ext_cp) and scenario.variant == 'A'
+    fill = JOIN_LEVEL_WORDS[side] + 4 * k
+    print(f'gen {name}: LINK_{"LR"[side]}_OFFSET {offset}, link {"LR"[side]} rejoins at sample {sample} of slot '
+          f'{event["rejoin_slot"]}, in symbol {symbol}, with a join fill of about {fill} words, lost bit on symbol '
+          f'{symbol}{", covariance skipped in that slot" if skip else ""}', flush=True)
+
+
+# The eight gain writes take 24.8 us and must all end within this time of
+# their start. The SMOOTHING write must end while the solver takes the
+# slot's covariance records, about 365 to 385 us into the slot.
+GAIN_WRITES_US = 50.0
+SMOOTHING_WINDOW_US = (368.0, 378.0)
+
+
+def setting_writes(name, case, scenario, events, slot_ps, first_scenario, settings):
+    # Write PATH_GAIN or SMOOTHING part way through the slot before each
+    # change and read it back. The slot of the write keeps the old value,
+    # because the setting takes effect at the first boundary of its domain at
+    # least 2 us after the write (Interface, Registers).
+    windows = []
+    for index, us in sorted(case.get('setting_writes', {}).items()):
+        start = slot_ps[first_scenario + index - 1]
+        at = start + us * PS_PER_US
+        lines, reads = [], []
+        if scenario.gains[index] != scenario.gains[index - 1]:
+            for g, gain in enumerate(scenario.gains[index]):
+                lines.append(f'write 0x{0x40 + 4 * g:03X} 0x{gain:08X}')
+                reads.append(f'read 0x{0x40 + 4 * g:03X} 0x{gain:08X} 0x0000FFFF')
+                windows.append((0x40 + 4 * g, at, at + GAIN_WRITES_US * PS_PER_US))
+        if scenario.smoothing[index] != scenario.smoothing[index - 1]:
+            shift = scenario.smoothing[index]
+            lines.append(f'write 0x030 0x{shift:08X}')
+            reads.append(f'read 0x030 0x{shift:08X} 0x00000007')
+            first, last = (start + edge * PS_PER_US for edge in SMOOTHING_WINDOW_US)
+            if not first <= at + WRITE_PS <= last:
+                sys.exit(f'gen {name}: the SMOOTHING write at {us} us ends outside {SMOOTHING_WINDOW_US} us')
+            windows.append((0x030, first, last))
+        if not lines:
+            sys.exit(f'gen {name}: no setting changes at scenario slot {index}')
+        if max(to for _, _, to in windows) > slot_ps[first_scenario + index] - 3 * PS_PER_US:
+            sys.exit(f'gen {name}: the writes for slot {index} may end within 3 us of its start')
+        insert_events(events, at, lines + reads)
+        print(f'gen {name}: {len(lines)} setting writes from {us} us into scenario slot {index - 1}, '
+              f'taken from slot {index}', flush=True)
+    if windows:
+        settings['timed_writes'] = ','.join(f'0x{address:03X}:{int(first)}:{int(last)}'
+                                            for address, first, last in windows)
+
+
 # DELAYF eye windows. The default window has no good tap, so a lane whose
 # instance path does not match never aligns and the run fails.
 EYE_DEFAULT = '200:200'
@@ -2138,6 +2247,8 @@ def main():
                 fragments[3][1] = reset['us'] + 50.0
                 settings[f'release_frame_{domain}'] = fragments[2][3].hex()
 
+    join_offset(args.case, case, scenario, events, extra_reads, settings)
+
     # Run the case's MDIO or transceiver SPI program in mid-traffic
     mdio_expected = []
     spi_expected = ([], [])
@@ -2294,6 +2405,7 @@ def main():
         settings['longest_silence_us'] = 500.0 - 3.0 + 199.0
 
     cp_mode_writes(args.case, scenario, events, slot_ps, first_scenario)
+    setting_writes(args.case, case, scenario, events, slot_ps, first_scenario, settings)
 
     # Schedule the DU frames, serialized per port. The DU sends nothing on
     # port 0 while it is lost.

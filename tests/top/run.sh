@@ -83,6 +83,11 @@ main() {
     meter_cases=(meter_path_down_a meter_clipping_a meter_side_lost_a meter_reset_a meter_boundary_a
         meter_filter_change_a meter_ext_a meter_path_down_b meter_ext_b)
     full_cases+=("${meter_cases[@]}")
+
+    # Settings written in mid-slot and joins off a slot's first sample
+    mid_slot_cases=(join_in_last_symbol_a join_in_last_symbol_b join_in_first_cp_a join_in_first_cp_b
+        path_gain_change_a path_gain_change_b smoothing_change_a)
+    full_cases+=("${mid_slot_cases[@]}")
     ci_b_cases=(short_b rx0_clock_stop_reads_b meter_path_down_b)
 
     # Print a named set, one case per line, for the release run and the coverage report

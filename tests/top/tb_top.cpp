@@ -878,13 +878,33 @@ int main(int argc, char** argv) {
     if (settings.count("meter_plan")) {
         meter_log.open(directory + "/meter_log.txt");
         if (!meter_log) results.error("cannot write meter_log.txt");
-        qspi->on_transfer([&](bool read, uint32_t address, uint32_t value, Tick edge) {
-            meter_log << (read ? "read" : "write") << format(" 0x%03X 0x%08X %.3f\n", address, value, time.to_ps(edge));
-        });
         drivers.emplace_back(new ResetWatch(top->probe_rst_datapath, [&](Tick now, bool rising) {
             meter_log << format("datapath_reset %d %.3f\n", rising ? 1 : 0, time.to_ps(now));
         }));
     }
+
+    // Setting writes that must land inside a window of the slot, given as
+    // address:from:to in picoseconds, and the last SCK edge of every write
+    struct TimedWrite {
+        uint32_t address, value;
+        double from, to;
+    };
+    std::vector<TimedWrite> timed_writes;
+    std::vector<TimedWrite> writes_seen;
+    if (settings.count("timed_writes")) {
+        std::stringstream list(settings["timed_writes"]);
+        std::string item;
+        while (std::getline(list, item, ',')) {
+            auto colon = item.find(':');
+            auto [from, to] = window(item.substr(colon + 1));
+            timed_writes.push_back({static_cast<uint32_t>(std::stoul(item.substr(0, colon), nullptr, 16)), 0, from, to});
+        }
+    }
+    qspi->on_transfer([&](bool read, uint32_t address, uint32_t value, Tick edge) {
+        if (meter_log.is_open())
+            meter_log << (read ? "read" : "write") << format(" 0x%03X 0x%08X %.3f\n", address, value, time.to_ps(edge));
+        if (!read && !timed_writes.empty()) writes_seen.push_back({address, value, time.to_ps(edge), 0.0});
+    });
 
     // Read a register again until it shows a value, within a time limit
     struct Poll {
@@ -1774,6 +1794,19 @@ int main(int argc, char** argv) {
 
     // Check the delay line taps against the eyes of the case
     for (auto& problem : link_watch.check(settings)) results.check(false, problem);
+
+    // Each timed setting write must have its last SCK edge inside its window
+    for (auto& timed : timed_writes) {
+        int inside = 0;
+        for (auto& write : writes_seen) {
+            if (write.address != timed.address || write.from < timed.from || write.from > timed.to) continue;
+            std::printf("top %s: write of 0x%08X to 0x%03X at %.3f us, inside %.3f to %.3f us\n", name.c_str(),
+                        write.value, write.address, write.from / 1e6, timed.from / 1e6, timed.to / 1e6);
+            inside++;
+        }
+        results.check(inside == 1, format("%d writes to 0x%03X between %.3f and %.3f us, expected 1", inside,
+                                          timed.address, timed.from / 1e6, timed.to / 1e6));
+    }
 
     if (spi_cut >= 0)
         results.check(spi_cut_running == 1, format("link %c's SPI transaction was not running when its link domain "

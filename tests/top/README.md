@@ -1663,3 +1663,125 @@ Every frame matched the model in the four RTL runs.
 - The overload counts and symbol counts never come near saturation, which
   the meter's unit test covers.
 - A realignment that cuts a symbol (bank3 3) is not run with the meter.
+
+## Mid-slot setting and join cases
+
+These cases write a setting part way through a slot, or join a side off the
+first sample of its slot, and expect the slot boundaries that Interface
+(Registers, Link states) gives. They are kept in their own list
+(`mid_slot_cases` in `run.sh`), appended to the full set, and every frame
+is compared with the model as in every other case.
+
+| Case | Scenario | Event | Frames per port | CI |
+|---|---|---|---|---|
+| `join_in_last_symbol_a` | `top_recovery_a` | LINK_L_OFFSET set to 31, then SOFT_RESET link_l in the cyclic prefix of symbol 1 of slot 1, rejoin 33 samples before slot 2 | 96 | |
+| `join_in_last_symbol_b` | `top_recovery_b` | as `join_in_last_symbol_a` | 112 | |
+| `join_in_first_cp_a` | `top_recovery_a` | LINK_L_OFFSET set to 90, then SOFT_RESET link_l as above, rejoin at sample 26 of slot 2, in the cyclic prefix of symbol 0 | 96 | |
+| `join_in_first_cp_b` | `top_recovery_b` | as `join_in_first_cp_a` | 112 | |
+| `path_gain_change_a` | `top_recovery_a`, 6 slots | PATH_GAIN[0] to [7] written 20 µs into slot 1 and 200 µs into slot 3, new gains from slots 2 and 4 | 144 | |
+| `path_gain_change_b` | `top_recovery_b`, 6 slots | as `path_gain_change_a` | 168 | |
+| `smoothing_change_a` | `top_recovery_a`, 5 slots | SMOOTHING set from 3 to 1 by a write that ends 372.7 µs into slot 2, while the solver takes that slot's records | 120 | |
+
+### Joins off the first sample
+
+LINK_x_OFFSET takes effect at the side's next join, so the join cases write
+LINK_L_OFFSET and read it back 20 µs before the soft reset of link L, which
+is placed as in `reset_link_l`. The side trains again and joins at the
+marker of the next slot. A side whose offset is 64 + k delivers its samples
+k samples after the data origin (Specification, Link FIFO and reader), so
+with the transceivers still marking sample 0 of each slot the side joins k
+samples off the slot's first sample, and from then on every sample of the
+side reaches the front end k samples late. The generator gives the model's
+rejoin event that sample and the offset (`offset` of a `link_loss` event).
+The model then takes the side's samples from the transceiver's run of slots
+k samples back, and marks the lost bit and the covariance skip of every
+sample that the side missed (Interface, Link states).
+
+| Case | Offset | Join | Join fill | Expected at the join |
+|---|---|---|---|---|
+| `join_in_last_symbol_a`, `_b` | 31 | sample 15,327 of slot 1, 33 samples before slot 2 | 115 words | lost bit of side L on every frame of slot 1 symbol 6 |
+| `join_in_first_cp_a`, `_b` | 90 | sample 26 of slot 2 | 351 words | lost bit on every frame of slot 2 symbol 0, and in variant A the covariance bit on every frame of slot 2, whose update is skipped |
+
+The cases read COUNTER[0] to COUNTER[3] (1, 2, 1 and 2 in every case),
+COUNTER[18] in variant A (1, and 2 in `join_in_first_cp_a`), LINK_L_OFFSET
+and LINK_L_STATUS, which must read exactly 0x0001FF14, at the end. The reader
+probe shows the fills that the offsets give, 132 words below and 104 words
+above the 247 words of offset 64:
+
+```
+link reader TOP.tb_top.dut.u_link.side[0].link.core.reader.reader_probe: join at 2151.074 us, fill 115 words
+link reader TOP.tb_top.dut.u_link.side[0].link.core.reader.reader_probe: join at 2152.995 us, fill 351 words
+```
+
+### Settings written in mid-slot
+
+PATH_GAIN takes effect at the start of a slot and SMOOTHING at the first
+covariance record of a slot that the solver takes, each at the first such
+boundary at least 2 µs after the write (Interface, Registers). The scenario
+lists each change as `gain_changes` or `smoothing_changes`, and the model
+applies each slot's own gains at its front end and its own shift from its
+first record. The generator writes the new values part way through the slot
+before the one that takes them and reads them back. The gain cases write
+0x1000 to 0x6400 (0x1000 + 0xC00·g) and then 0x7000 to 0x3100
+(0x7000 − 0x900·g), so that every path changes to a value of its own. The
+smoothing case changes the shift in slot 3, after two slots that smoothed
+every allocated RB with the shift of 3, since the same allocations and
+weights come in every slot.
+
+The harness checks the time of each of these writes. The generator lists
+them in `timed_writes` of the timeline, and the last SCK edge of exactly one
+write to each address must fall inside its window: 50 µs from the start of
+the eight gain writes, and 368 to 378 µs into the slot for SMOOTHING. In
+the runs below the gain writes ended 22.7 to 44.4 µs and 202.7 to 224.4 µs
+into their slots, and the SMOOTHING write 372.7 µs into slot 2.
+
+### Results on the RTL of commit 1bde060
+
+Every case fails there, as it must until the RTL follows the rules above.
+Each run took 98 to 119 s from the generator to the closing line, with up
+to four cases at once and a build of 37 to 43 s in the first run of each
+variant, and 42 to 75 s of that was simulation.
+
+| Case | Checks | Failure |
+|---|---|---|
+| `join_in_last_symbol_a` | 132 passed, 5 failed | the four frames of slot 1 symbol 6 leave with status 0x04 against 0x05, and their symbol's latency check fails with them. Every other byte of every frame matches. |
+| `join_in_last_symbol_b` | 285 passed, 10 failed | the four frames of slot 1 symbol 6 on each port leave with status 0x00 against 0x01 |
+| `join_in_first_cp_a` | 77 passed, 61 failed | slot 2 leaves with status 0x00 against 0x05 on symbol 0 and 0x04 on the others, its frames carry the weights of an updated covariance, every frame of slot 3 differs, and COUNTER[18] reads 1 against 2 |
+| `join_in_first_cp_b` | 285 passed, 10 failed | the four frames of slot 2 symbol 0 on each port leave with status 0x00 against 0x01 |
+| `path_gain_change_a` | 59 passed, 150 failed | every frame from slot 1 on differs, in 1,265 to 1,286 of the 1,387 payload bytes in symbol 0 of slot 1 |
+| `path_gain_change_b` | 327 passed, 120 failed | every frame of slot 1 and of slot 3 from symbol 2 on differs, on both ports, and every other frame matches |
+| `smoothing_change_a` | 74 passed, 90 failed | every frame from slot 2 on differs. In every frame of slot 2, RBs 2 to 38 match and most RBs from 39 on differ. |
+
+In variant A a slot whose DMRS symbol is taken with other gains or
+smoothing changes its covariance, so every later slot differs as well. In
+variant B the failing symbols are exactly those that entered the front end
+after each gain write, which places the RTL's change inside the slot of the
+write.
+
+The frames of the join and smoothing cases on this RTL were also compared
+with a model made to follow the faulty behaviour. With each symbol's lost
+bits and the covariance skip taken from the link state at the symbol's last
+sample, the four join cases pass every check (137, 295, 137 and 295 checks)
+on the built simulator, their folders generated again with that model. With
+the new shift applied from the record of RB 39 of slot 2, every frame of
+`smoothing_change_a` matches the RTL, and the case passes its 164 checks on
+the built simulator. With the change at RB 38 or RB 40 instead, 36 frames
+differ. No such model was made for the gain change, whose switch sample on
+each path is not known.
+
+### Weaknesses
+
+- In the join cases the side is lost by its soft reset in the slot before
+  the join, so `join_in_last_symbol_a` and `_b` would also pass on an RTL
+  that keeps a side's lost bit from a loss to the end of the slot, whatever
+  the join does.
+- Only link L joins off the first sample, once per case, and link R stays
+  at offset 64. Offsets that put the join in another symbol, and a join in
+  extended CP, are not run.
+- The soft reset is placed in a cyclic prefix, where the sample at which the
+  side is dropped does not change any frame, rather than 20 µs into the
+  slot, where the model would need that sample exactly.
+- No write comes within 2 µs of the boundary that must take it, so the
+  window in which either value may apply is not run. The SMOOTHING write
+  lands once, between the records of RBs 38 and 39 in this RTL, and a write
+  just before a slot's first record is not run.
