@@ -1758,16 +1758,22 @@ variant B the failing symbols are exactly those that entered the front end
 after each gain write, which places the RTL's change inside the slot of the
 write.
 
-The frames of the join and smoothing cases on this RTL were also compared
-with a model made to follow the faulty behaviour. With each symbol's lost
-bits and the covariance skip taken from the link state at the symbol's last
-sample, the four join cases pass every check (137, 295, 137 and 295 checks)
-on the built simulator, their folders generated again with that model. With
-the new shift applied from the record of RB 39 of slot 2, every frame of
+The frames of every case on this RTL were also compared with a model made to
+follow the faulty behaviour. With each symbol's lost bits and the covariance
+skip taken from the link state at the symbol's last sample, the four join
+cases pass every check (137, 295, 137 and 295 checks) on the built
+simulator, their folders generated again with that model. With the new shift
+applied from the record of RB 39 of slot 2, every frame of
 `smoothing_change_a` matches the RTL, and the case passes its 164 checks on
 the built simulator. With the change at RB 38 or RB 40 instead, 36 frames
-differ. No such model was made for the gain change, whose switch sample on
-each path is not known.
+differ. For the gain cases the model took each path's new gain from the
+first sample whose beat of that path passes the link reader at least 52 ns
+after the write's last SCK edge, and path 7's first write one sample
+earlier, since it arrives within 3 ns of a sample boundary. Every frame of
+both cases then matches the RTL, and they pass their 209 and 447 checks on
+the built simulator. The switch samples were found by trying delays in steps
+of 4 ns and, for the paths of port 1, moves of one sample, so the fit shows
+only that the RTL takes each gain at a sample inside the slot of the write.
 
 ### Weaknesses
 
