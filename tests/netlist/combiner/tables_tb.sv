@@ -157,7 +157,7 @@ module tables_tb;
   path_stream_t frontend_out, fft_out, fft_boundary, fft_right;
 
   frontend front (
-    .clk, .rst, .in_i(link_i), .in_q(link_q), .in_path(link_path), .symbol_start, .realign,
+    .clk, .rst, .in_i(link_i), .in_q(link_q), .in_path(link_path), .slot_start, .symbol_start, .realign,
     .tag(timer_tag), .gain({4{16'd16384}}), .out(frontend_out));
 
   fft2048 fft (.clk, .rst, .in_stream(frontend_out), .out_stream(fft_out), .boundary_stream(fft_boundary));

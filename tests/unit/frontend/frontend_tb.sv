@@ -10,11 +10,12 @@ module frontend_tb;
   import ulc_pkg::*;
 
   localparam int BEATS = 4 * NFFT;
-  localparam int MAX_SEGMENTS = 12;
-  localparam int MAX_CASES = 12;
-  localparam int MAX_EVENTS = 64;
-  localparam int MAX_SYMBOLS = 48;
-  localparam int MAX_CYCLES = 524288;
+  localparam int MAX_SEGMENTS = 16;
+  localparam int MAX_CASES = 16;
+  localparam int MAX_EVENTS = 128;
+  localparam int MAX_SYMBOLS = 96;
+  localparam int MAX_CYCLES = 1048576;
+  localparam int MAX_GAIN_SETS = 24;
   localparam int DATA_ORIGIN = 260;
   localparam int PULSE_CYCLES = 8;
   localparam int PAUSE = 40;
@@ -22,7 +23,7 @@ module frontend_tb;
 
   // The reader takes 4 of the 32 cycles from read time to FFT input
   localparam int LATENCY_LIMIT = 28;
-  localparam int START = 0, RESET = 1, FLAGS = 2, REALIGN = 3;
+  localparam int START = 0, RESET = 1, FLAGS = 2, REALIGN = 3, GAIN = 4, SLOT = 5;
 
   // Clock and units under test, one per side
   logic clk = 0;
@@ -30,6 +31,7 @@ module frontend_tb;
   logic signed [15:0] in_i [2], in_q [2];
   logic [1:0] in_path;
   logic symbol_start;
+  logic slot_start;
   logic realign;
   sym_tag_t tag;
   logic [3:0][15:0] gain [2];
@@ -40,30 +42,33 @@ module frontend_tb;
   // Radio timer, which gives the symbol starts and tags of some segments
   logic timer_rst = 1, use_timer = 0;
   logic slot_sync = 0, ext_cp_mode = 0;
+  logic timer_skip_cov = 0, timer_lost_l = 0, timer_lost_r = 0;
   logic [9:0] start_frame = '0;
   logic [4:0] start_slot = '0;
   logic timer_slot_start, timer_symbol_start;
   sym_tag_t timer_tag;
-  logic start_in;
+  logic start_in, slot_in;
   sym_tag_t tag_in;
 
   radio_timer timer (
     .clk, .rst(timer_rst), .slot_sync, .ext_cp_mode, .start_frame, .start_slot,
-    .skip_cov(1'b0), .lost_l(1'b0), .lost_r(1'b0), .running(), .slot_start(timer_slot_start),
+    .skip_cov(timer_skip_cov), .lost_l(timer_lost_l), .lost_r(timer_lost_r), .running(),
+    .slot_start(timer_slot_start),
     .slot_last(), .realign(), .slot_frame(), .slot_number(), .slot_bank3(), .slot_bank2(),
     .slot_ext_cp(), .symbol_start(timer_symbol_start), .tag(timer_tag));
 
   assign start_in = use_timer ? timer_symbol_start : symbol_start;
+  assign slot_in  = use_timer ? timer_slot_start : slot_start;
   assign tag_in   = use_timer ? timer_tag : tag;
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) dut_l (
-    .clk, .rst, .in_i(in_i[0]), .in_q(in_q[0]), .in_path, .symbol_start(start_in), .realign, .tag(tag_in),
+    .clk, .rst, .in_i(in_i[0]), .in_q(in_q[0]), .in_path, .slot_start(slot_in), .symbol_start(start_in), .realign, .tag(tag_in),
     .gain(gain[0]), .out(out_l), .side(1'b0), .meter_shift(3'd4),
     .meter_threshold(16'h7FFF), .meter_snapshot(1'b0), .meter_clear(1'b0), .meter_copied(),
     .meter_select(4'd0), .meter_word());
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) dut_r (
-    .clk, .rst, .in_i(in_i[1]), .in_q(in_q[1]), .in_path, .symbol_start(start_in), .realign, .tag(tag_in),
+    .clk, .rst, .in_i(in_i[1]), .in_q(in_q[1]), .in_path, .slot_start(slot_in), .symbol_start(start_in), .realign, .tag(tag_in),
     .gain(gain[1]), .out(out_r), .side(1'b1), .meter_shift(3'd4),
     .meter_threshold(16'h7FFF), .meter_snapshot(1'b0), .meter_clear(1'b0), .meter_copied(),
     .meter_select(4'd0), .meter_word());
@@ -71,13 +76,13 @@ module frontend_tb;
   // Vectors
   string dir;
   logic [92:0] segments [MAX_SEGMENTS];
-  logic [47:0] events [MAX_EVENTS];
-  logic [15:0] gains [MAX_SEGMENTS * 8];
+  logic [48:0] events [MAX_EVENTS];
+  logic [15:0] gains [MAX_GAIN_SETS * 8];
   logic [20:0] meta [MAX_SYMBOLS];
   logic [31:0] samples_l [MAX_CYCLES], samples_r [MAX_CYCLES];
   logic [63:0] expected_l [MAX_SYMBOLS * BEATS], expected_r [MAX_SYMBOLS * BEATS];
   string case_names [MAX_CASES];
-  int segment_count, case_count, event_count, symbol_count, cycle_count;
+  int segment_count, case_count, event_count, symbol_count, cycle_count, gain_set_count;
 
   function automatic bit segment_timed(int g);  return segments[g][92]; endfunction
   function automatic bit segment_ext_cp(int g); return segments[g][91]; endfunction
@@ -90,8 +95,8 @@ module frontend_tb;
   function automatic int first_symbol(int g);   return int'(segments[g][23:8]); endfunction
   function automatic int symbols_of(int g);     return int'(segments[g][7:0]); endfunction
 
-  function automatic int event_cycle(int e); return int'(events[e][47:28]); endfunction
-  function automatic int event_kind(int e);  return int'(events[e][27:26]); endfunction
+  function automatic int event_cycle(int e); return int'(events[e][48:29]); endfunction
+  function automatic int event_kind(int e);  return int'(events[e][28:26]); endfunction
 
   task automatic fail_setup(string message);
     $display("frontend_tb: %s", message);
@@ -105,12 +110,13 @@ module frontend_tb;
     if (!$value$plusargs("vectors=%s", dir)) fail_setup("no +vectors= directory");
     fd = $fopen({dir, "/count.txt"}, "r");
     if (fd == 0) fail_setup({"missing ", dir, "/count.txt"});
-    code = $fscanf(fd, "%d %d %d %d %d", segment_count, case_count, event_count, symbol_count,
-                   cycle_count);
+    code = $fscanf(fd, "%d %d %d %d %d %d", segment_count, case_count, event_count, symbol_count,
+                   cycle_count, gain_set_count);
     $fclose(fd);
-    if (code != 5 || segment_count > MAX_SEGMENTS || case_count > MAX_CASES
-        || event_count > MAX_EVENTS || symbol_count > MAX_SYMBOLS || cycle_count > MAX_CYCLES)
-      fail_setup("count.txt is not five numbers in range");
+    if (code != 6 || segment_count > MAX_SEGMENTS || case_count > MAX_CASES
+        || event_count > MAX_EVENTS || symbol_count > MAX_SYMBOLS || cycle_count > MAX_CYCLES
+        || gain_set_count < segment_count || gain_set_count > MAX_GAIN_SETS)
+      fail_setup("count.txt is not six numbers in range");
 
     fd = $fopen({dir, "/cases.txt"}, "r");
     if (fd == 0) fail_setup({"missing ", dir, "/cases.txt"});
@@ -127,17 +133,17 @@ module frontend_tb;
     segments[segment_count - 1] = 'x;
     events[event_count - 1] = 'x;
     meta[symbol_count - 1] = 'x;
-    gains[segment_count * 8 - 1] = 'x;
+    gains[gain_set_count * 8 - 1] = 'x;
     $readmemh({dir, "/segments.hex"}, segments, 0, segment_count - 1);
     $readmemh({dir, "/events.hex"}, events, 0, event_count - 1);
-    $readmemh({dir, "/gains.hex"}, gains, 0, segment_count * 8 - 1);
+    $readmemh({dir, "/gains.hex"}, gains, 0, gain_set_count * 8 - 1);
     $readmemh({dir, "/meta.hex"}, meta, 0, symbol_count - 1);
     $readmemh({dir, "/samples_l.hex"}, samples_l, 0, cycle_count - 1);
     $readmemh({dir, "/samples_r.hex"}, samples_r, 0, cycle_count - 1);
     $readmemh({dir, "/expected_l.hex"}, expected_l, 0, symbol_count * BEATS - 1);
     $readmemh({dir, "/expected_r.hex"}, expected_r, 0, symbol_count * BEATS - 1);
     if ((^segments[segment_count - 1]) === 1'bx || (^events[event_count - 1]) === 1'bx
-        || (^meta[symbol_count - 1]) === 1'bx || (^gains[segment_count * 8 - 1]) === 1'bx
+        || (^meta[symbol_count - 1]) === 1'bx || (^gains[gain_set_count * 8 - 1]) === 1'bx
         || (^samples_l[cycle_count - 1]) === 1'bx || (^samples_r[cycle_count - 1]) === 1'bx
         || (^expected_l[symbol_count * BEATS - 1]) === 1'bx
         || (^expected_r[symbol_count * BEATS - 1]) === 1'bx)
@@ -185,8 +191,11 @@ module frontend_tb;
           position = seen[side][s];
           want = side == 0 ? expected_l[s * BEATS + position] : expected_r[s * BEATS + position];
           if (position == 0 && side == 0) first_out[s] = cycle - segment_origin;
+          // Hold the last beat to the symbol's flags and the earlier ones under them
           if (beat.path != 2'(position % 4) || beat.index != 11'(position / 4)
-              || beat.data != want[35:0] || beat.tag != want[61:36]) begin
+              || beat.data != want[35:0] || beat.tag[25:3] != want[61:39]
+              || (position == BEATS - 1 ? beat.tag[2:0] != want[38:36]
+                                        : (beat.tag[2:0] & ~want[38:36]) != 3'b000)) begin
             errors[side][s]++;
             if (errors[side][s] <= SHOWN_ERRORS)
               $display("  side %0d symbol %0d beat %0d: path %0d index %0d (%0d, %0d) tag %h, expected path %0d index %0d (%0d, %0d) tag %h",
@@ -208,6 +217,7 @@ module frontend_tb;
     @(posedge clk);
     #0.1;
     symbol_start = 1'b0;
+    slot_start = 1'b0;
     realign = 1'b0;
   endtask
 
@@ -296,12 +306,26 @@ module frontend_tb;
             $display("[%0t ns] reset for %0d cycles", $time / 1000, reset_left);
           end
           REALIGN: realign = 1'b1;
-          default: {tag.skip_cov, tag.lost_l, tag.lost_r} = events[e][2:0];
+          GAIN: begin
+            for (int side = 0; side < 2; side++)
+              for (int p = 0; p < 4; p++) gain[side][p] = gains[8 * int'(events[e][25:0]) + 4 * side + p];
+            $display("[%0t ns] gains changed at cycle %0d", $time / 1000, c);
+          end
+          SLOT: slot_start = 1'b1;
+          default: begin
+            // The timer's tag takes its link flags one cycle later
+            if (use_timer) {timer_skip_cov, timer_lost_l, timer_lost_r} = events[e][2:0];
+            else {tag.skip_cov, tag.lost_l, tag.lost_r} = events[e][2:0];
+          end
         endcase
         e++;
       end
     end
     offset += segment_cycles(g);
+
+    // Clear the link flags, since every sample up to the next symbol counts
+    {tag.skip_cov, tag.lost_l, tag.lost_r} = 3'b000;
+    {timer_skip_cov, timer_lost_l, timer_lost_r} = 3'b000;
     pause(PAUSE);
     timer_rst = 1'b1;
     use_timer = 1'b0;
@@ -317,6 +341,7 @@ module frontend_tb;
     $display("frontend_tb: %0d segments, %0d expected symbols from %s", segment_count, symbol_count, dir);
     tag = '0;
     symbol_start = 1'b0;
+    slot_start = 1'b0;
     realign = 1'b0;
     gain[0] = '0;
     gain[1] = '0;

@@ -10,14 +10,19 @@ from ulc.frontend import NFFT, SLOT_SAMPLES, remove_cp, shift_gain, symbol_layou
 from ulc.timer import SymbolTag
 
 BEATS = 4 * NFFT
-START, RESET, FLAGS, REALIGN = range(4)
+START, RESET, FLAGS, REALIGN, GAIN, SLOT = range(6)
 RESET_CYCLES = 19
+
+# The radio timer's slot start comes DATA_ORIGIN cycles before the slot's
+# first sample, and its tag takes the link flags one cycle late
+DATA_ORIGIN = 260
+SLOT_CYCLES = 4 * SLOT_SAMPLES
 
 CASES = [
     'normal CP slot with 160-sample CP on symbol 0, a different gain on every path',
     'extended CP slot with 512-sample CPs, new gains at the slot start',
     'full-scale samples with saturating, zero and unity gains',
-    'lost bits and skip_cov follow every beat of a symbol',
+    'lost bits and skip_cov of a symbol gather every sample since the last symbol ended',
     'reset in mid-symbol, then a symbol start in the first cycle after reset',
     'symbol start during a symbol is dropped and the symbol stays whole',
     'normal CP slot cut at the symbol starts of the radio timer',
@@ -25,6 +30,9 @@ CASES = [
     'realign early, in the middle and one word before the end gives bank3 3 to the rest of the symbol',
     'realign with the last word or between symbols leaves bank3 alone',
     'symbol after a split symbol carries its own bank3',
+    'joins and drops off symbol boundaries mark every symbol with a lost sample, cyclic prefix included',
+    'join in the cyclic prefix of symbol 0 marks symbol 0 and skips the covariance of the whole slot',
+    'gains written part way through a slot wait for the next slot start',
     'first beat of every symbol at most 28 cycles after its symbol start',
 ]
 
@@ -74,6 +82,7 @@ class Segment:
         self.ext_cp = ext_cp
         self.timer_start = timer_start
         self.events = []
+        self.gain_sets = []
 
     def start(self, sample, tag):
         self.events.append((4 * sample, START, tag))
@@ -84,6 +93,19 @@ class Segment:
     def flags(self, cycle, skip_cov, lost_l, lost_r):
         self.events.append((cycle, FLAGS, (skip_cov, lost_l, lost_r)))
 
+    def link(self, cycle, lost_l, lost_r):
+        # Set the tag's flags from this cycle on, through the timer in a
+        # timed segment, with skip_cov as the timer block forms it
+        if self.timer_start is not None:
+            cycle -= 1
+        self.flags(cycle, lost_l or lost_r, lost_l, lost_r)
+
+    def gain(self, cycle, gains):
+        self.events.append((cycle, GAIN, np.asarray(gains, dtype=np.int64)))
+
+    def slot_start(self, cycle):
+        self.events.append((cycle, SLOT, None))
+
     def realign(self, sample, beat):
         # Pulse realign while the input stage holds this beat of the symbol
         # that starts at sample, one cycle after the beat was on the input
@@ -92,24 +114,40 @@ class Segment:
 
 def expected_symbols(segment):
     # Follow the front end as the specification describes it, one cycle at a time
-    events = sorted(segment.events, key=lambda event: event[0])
+    timed = segment.timer_start is not None
+    events = sorted(((cycle + (timed and kind == FLAGS), kind, value)
+                     for cycle, kind, value in segment.events), key=lambda event: event[0])
     cycles = 4 * segment.samples.shape[1]
     flags = (False, False, False)
+    gains = segment.gains
+    taken = segment.gains
     symbol = None
     symbols = []
     reset_until = -1
     pointer = 0
+
+    # Flags gathered since the last symbol ended, and skip_cov since symbol 0
+    gathered = [False, False, False]
+    slot_skip = False
     for cycle in range(cycles):
+        if timed and cycle % SLOT_CYCLES == SLOT_CYCLES - DATA_ORIGIN:
+            taken = gains
         while pointer < len(events) and events[pointer][0] == cycle:
             _, kind, value = events[pointer]
             pointer += 1
             if kind == RESET:
                 if symbol:
                     symbol['cut'] = True
+                    symbol['flags'] = tuple(gathered)
                 symbol = None
+                gathered = [False, False, False]
                 reset_until = cycle + RESET_CYCLES
             elif kind == FLAGS:
                 flags = value
+            elif kind == GAIN:
+                gains = value
+            elif kind == SLOT:
+                taken = gains
             elif kind == REALIGN:
                 # Mark the beats after the one in the input stage, up to the
                 # last, since the earlier ones have already left
@@ -117,20 +155,37 @@ def expected_symbols(segment):
                     raise ValueError('realign in the cycle of a symbol start')
                 if symbol and len(symbol['tags']) < BEATS:
                     symbol['tag'] = replace(symbol['tag'], bank3=3)
-            elif cycle < reset_until:
-                raise ValueError('symbol start inside a reset')
-            elif symbol is None:
-                symbol = dict(start=cycle, tag=value, cut=False, tags=[])
-                symbols.append(symbol)
-                flags = (value.skip_cov, value.lost_l, value.lost_r)
+            else:
+                # The testbench drives the whole tag, flags included, where
+                # the timer does not
+                if not timed:
+                    flags = (value.skip_cov, value.lost_l, value.lost_r)
+                if cycle < reset_until:
+                    raise ValueError('symbol start inside a reset')
+                if symbol is None:
+                    symbol = dict(start=cycle, tag=value, cut=False, tags=[], gains=taken)
+                    symbols.append(symbol)
+
+        # Judge each sample by the flags beside its path-3 word
+        if cycle % 4 == 3 and cycle >= reset_until:
+            gathered = [old or new for old, new in zip(gathered, flags)]
         if symbol:
-            skip_cov, lost_l, lost_r = flags
-            symbol['tags'].append(replace(symbol['tag'], skip_cov=skip_cov, lost_l=lost_l,
-                                          lost_r=lost_r))
+            symbol['tags'].append(symbol['tag'])
             if len(symbol['tags']) == BEATS:
+                skip_cov, lost_l, lost_r = gathered
+                slot_skip = skip_cov if symbol['tag'].sym == 0 else slot_skip or skip_cov
+                symbol['flags'] = (slot_skip, lost_l, lost_r)
+                gathered = [False, False, False]
                 symbol = None
     if symbol:
         raise ValueError('segment ends inside a symbol')
+
+    # Give every beat the symbol's final flags, which the testbench holds the
+    # last beat to and the others under
+    for symbol in symbols:
+        skip_cov, lost_l, lost_r = symbol['flags']
+        symbol['tags'] = [replace(tag, skip_cov=skip_cov, lost_l=lost_l, lost_r=lost_r)
+                          for tag in symbol['tags']]
 
     # Apply the model to the samples of every symbol
     for symbol in symbols:
@@ -138,7 +193,7 @@ def expected_symbols(segment):
         window = segment.samples[:, first:first + NFFT]
         if window.shape[1] < NFFT:
             window = np.pad(window, ((0, 0), (0, NFFT - window.shape[1]), (0, 0)))
-        symbol['data'] = shift_gain(window, segment.gains)
+        symbol['data'] = shift_gain(window, symbol['gains'])
     return symbols
 
 
@@ -235,7 +290,55 @@ def build_segments(rng):
         following.realign(first, 2000)
         following.start(first + 2192, symbol_tag(519, slot + 1, 0, False))
     segments.append(following)
+
+    # Joins and drops on both sides of symbol boundaries over two timed
+    # slots. A join clears the flag one cycle after the sample's path-0 word,
+    # as the link reader's flags follow its samples.
+    edges = timed_segment(rng, 11, 100, 5, 2 * SLOT_SAMPLES)
+    for sample, path, lost_l, lost_r in (
+            (0, 1, True, False),
+            (2250, 1, False, False),
+            (10973, 2, False, True),
+            (13168, 0, True, True),
+            (13200, 1, True, False),
+            (SLOT_SAMPLES, 1, False, False),
+            (SLOT_SAMPLES + 6591, 3, False, True),
+            (SLOT_SAMPLES + 6592, 1, False, False),
+            (SLOT_SAMPLES + 11040, 0, True, False)):
+        edges.link(4 * sample + path, lost_l, lost_r)
+    segments.append(edges)
+
+    # Side R joins at sample 61, in the cyclic prefix of symbol 0
+    early = timed_segment(rng, 12, 101, 19, SLOT_SAMPLES)
+    early.link(1, False, True)
+    early.link(4 * 61 + 1, False, False)
+    segments.append(early)
+
+    # Gains written in the useful part of symbol 2 and the cyclic prefix of
+    # symbol 4 reach the next slot only
+    written = timed_segment(rng, 13, 102, 19, SLOT_SAMPLES + 160 + 2192 + 2048)
+    written.gain(4 * 5000 + 2, distinct_gains(rng))
+    written.gain(4 * 8850 + 1, distinct_gains(rng))
+    segments.append(written)
+
+    # Pulse slot_start in the other segments before their first symbol
+    for segment in segments:
+        if segment.timer_start is None:
+            segment.slot_start(0)
     return segments
+
+
+def timed_segment(rng, case, frame, slot, samples):
+    # Symbols of the timer's slots, whose banks start at 0 and step every slot
+    segment = Segment(case, random_samples(rng, samples), distinct_gains(rng), False, (frame, slot))
+    for number in range(-(-samples // SLOT_SAMPLES)):
+        frame_now, slot_now = (frame + (slot + number) // 20) % 1024, (slot + number) % 20
+        for sym, sample in enumerate(useful_starts(False)):
+            first = number * SLOT_SAMPLES + sample
+            if first + NFFT <= samples:
+                segment.start(first, SymbolTag(frame_now, slot_now, sym, number % 3, number % 2,
+                                               False, sym == 3))
+    return segment
 
 
 def main():
@@ -257,7 +360,7 @@ def main():
             raise SystemExit('gen frontend: symbol windows differ from ulc.frontend.remove_cp')
     log('symbol windows of both CP modes agree with ulc.frontend.remove_cp')
 
-    segment_words, event_words, gain_words = [], [], []
+    segment_words, event_words, gain_words, extra_gains = [], [], [], []
     samples = {0: [], 1: []}
     expected = {0: [], 1: []}
     meta_words = []
@@ -280,11 +383,14 @@ def main():
                 expected_after += 1
             elif kind == RESET:
                 arg = pack([(expected_after, 16), (RESET_CYCLES, 10)])
-            elif kind == REALIGN:
+            elif kind == GAIN:
+                arg = len(segments) + len(extra_gains) // 8
+                extra_gains += [int(g) for g in value]
+            elif kind in (REALIGN, SLOT):
                 arg = 0
             else:
                 arg = pack([(flag, 1) for flag in value])
-            event_words.append(pack([(cycle, 20), (kind, 2), (arg, 26)]))
+            event_words.append(pack([(cycle, 20), (kind, 3), (arg, 26)]))
 
         for symbol in symbols:
             meta_words.append(pack([(symbol['cut'], 1), (symbol['start'], 20)]))
@@ -312,7 +418,8 @@ def main():
         (args.out / name).write_text(''.join(f'{v:0{digits}x}\n' for v in values))
 
     write('segments.hex', segment_words, 24)
-    write('events.hex', event_words, 12)
+    gain_words += extra_gains
+    write('events.hex', event_words, 13)
     write('gains.hex', gain_words, 4)
     write('meta.hex', meta_words, 6)
     write('samples_l.hex', samples[0], 8)
@@ -321,7 +428,8 @@ def main():
     write('expected_r.hex', expected[1], 16)
     (args.out / 'cases.txt').write_text(''.join(f'{name}\n' for name in CASES))
     (args.out / 'count.txt').write_text(
-        f'{len(segments)} {len(CASES)} {len(event_words)} {len(meta_words)} {len(samples[0])}\n')
+        f'{len(segments)} {len(CASES)} {len(event_words)} {len(meta_words)} {len(samples[0])} '
+        f'{len(gain_words) // 8}\n')
     log(f'wrote {len(meta_words)} expected symbols to {args.out}')
 
 

@@ -68,13 +68,13 @@ module meter_tb;
   end
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) side_l (
-    .clk, .rst, .in_i(sample_i), .in_q(sample_q), .in_path(path), .symbol_start, .realign,
+    .clk, .rst, .in_i(sample_i), .in_q(sample_q), .in_path(path), .slot_start(1'b0), .symbol_start, .realign,
     .tag(tag_l), .gain('0), .out(out_l), .side(1'b0), .meter_shift(shift),
     .meter_threshold(threshold), .meter_snapshot(snapshot), .meter_clear(clear),
     .meter_copied(copied), .meter_select(select), .meter_word(word));
 
   frontend #(.ROT_FILE(`ROTATION_FILE)) side_r (
-    .clk, .rst, .in_i(sample_i), .in_q(sample_q), .in_path(path), .symbol_start, .realign,
+    .clk, .rst, .in_i(sample_i), .in_q(sample_q), .in_path(path), .slot_start(1'b0), .symbol_start, .realign,
     .tag(tag_r), .gain('0), .out(out_r), .side(1'b1), .meter_shift(shift),
     .meter_threshold(threshold), .meter_snapshot(snapshot), .meter_clear(clear),
     .meter_copied(copied_r), .meter_select(select), .meter_word(word_r));
@@ -262,6 +262,11 @@ module meter_tb;
       path = 2'(b % 4);
       {sample_i, sample_q} = blocks[block * BEATS + b];
       lost = b >= lost_first && b <= lost_last;
+`ifdef FRONTEND
+      // Hold the link flag for whole samples, since the front end judges
+      // each sample by the flag beside its path-3 word
+      lost = b / 4 >= lost_first / 4 && b / 4 <= lost_last / 4;
+`endif
       bank3 = b >= cut_first ? 2'd3 : 2'(symbol_bank3);
 `ifdef FRONTEND
       // Start with the symbol's tag and cut it with a realign, which the
