@@ -60,6 +60,7 @@ class Plan:
         self.commands = []
         self.expect = []
         self.state = CovarianceState(3)
+        self.written_shift = 3
         self.serial = 0
         self.case_taken = 0
         self.slot_open = None
@@ -76,13 +77,15 @@ class Plan:
         self.commands.append('end_case')
 
     def shift(self, value):
-        self.state.alpha_shift = value
+        # The solver takes the shift with a slot's first record
+        self.written_shift = value
         self.commands.append(f'shift {value}')
 
     def reset(self, which):
         self.commands.append(f'reset {which}')
         if which in ('solver', 'both'):
             self.state.reset()
+            self.state.alpha_shift = 3
         self.slot_clean = False
 
     def wait_taken(self, count):
@@ -105,6 +108,8 @@ class Plan:
         entry = [0] * EXPECT_WORDS
         if send_words == 10:
             self.case_taken += 1
+            if record.first:
+                self.state.alpha_shift = self.written_shift
             used = self.state.select(record.rb, record.r_new, record.signature, record.skip)
             entry = self.expected(record, used)
             if record.first:
@@ -472,6 +477,51 @@ def case_hazard(plan, rng):
     log('case hazard_back_to_back: RB 5 twice, 16 solver cycles apart')
 
 
+def case_smoothing_change(plan, rng):
+    plan.case('smoothing_change_in_slot')
+    rbs = range(20)
+    plan.shift(2)
+    pool = smoothing_records(rng, rbs)
+    plan.slot(40, 0, [Record(0, 0, rb, *pool[rb], 0x5A0A0000) for rb in rbs])
+
+    # Write a new shift once the slot's fifth record has been taken
+    pool = smoothing_records(rng, rbs)
+    records = [Record(40, 1, rb, *pool[rb], 0x5A0A0000, first=rb == 0, last=rb == 19) for rb in rbs]
+    for record in records[:5]:
+        plan.record(record, gap=2)
+    plan.wait_taken(plan.case_taken)
+    plan.shift(6)
+    for record in records[5:]:
+        plan.record(record, gap=2)
+    plan.slot_end()
+
+    # The next slot takes it with its first record
+    plan.wait_cycles(400)
+    pool = smoothing_records(rng, rbs)
+    plan.slot(40, 2, [Record(0, 0, rb, *pool[rb], 0x5A0A0000) for rb in rbs])
+    plan.end_case()
+    log('case smoothing_change_in_slot: shift 2 to 6 after 5 of 20 records of slot 1')
+
+
+def case_smoothing_after_reset(plan, rng):
+    # Records without a first flag after a solver reset smooth with shift 3
+    plan.case('smoothing_after_reset')
+    rbs = range(4)
+    plan.shift(5)
+    for _ in range(2):
+        pool = smoothing_records(rng, rbs)
+        for rb in rbs:
+            plan.record(Record(41, 0, rb, *pool[rb], 0x5A0B0000), gap=2)
+        plan.wait_idle()
+        plan.wait_cycles(200)
+
+    # A slot's first record takes the written shift
+    pool = smoothing_records(rng, rbs)
+    plan.slot(41, 1, [Record(0, 0, rb, *pool[rb], 0x5A0B0000) for rb in rbs])
+    plan.end_case()
+    log('case smoothing_after_reset: shift 5 written, two rounds without a first record, then a slot')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('folder', type=Path)
@@ -487,6 +537,8 @@ def main():
     case_rb_spacing(plan, rng)
     case_done(plan, rng)
     case_hazard(plan, rng)
+    case_smoothing_change(plan, rng)
+    case_smoothing_after_reset(plan, rng)
     plan.write(args.folder)
     log(f'wrote {len(plan.commands)} commands and {plan.serial} records to {args.folder}')
 
