@@ -21,10 +21,10 @@ RTL_FAULTS = [
     ('full-scale samples', 'shell/frontend/frontend.sv',
      "out_data.re <= sat18(48'(round_re));", "out_data.re <= 18'(round_re);"),
     ('lost bits and skip_cov', 'shell/frontend/frontend.sv',
-     "in_tag.lost_l   = link_lost_l;", "in_tag.lost_l   = symbol_tag.lost_l;"),
+     "in_tag.lost_l   = lost_l_now;", "in_tag.lost_l   = symbol_tag.lost_l;"),
     ('symbol start during a symbol', 'shell/frontend/frontend.sv',
-     "end else if (symbol_start && (!in_valid || beat == 13'(BEATS - 1))) begin",
-     "end else if (symbol_start) begin"),
+     "assign symbol_taken = start_q && (!in_valid || beat == 13'(BEATS - 1));",
+     "assign symbol_taken = start_q;"),
     ('first beat of every symbol', 'shell/frontend/frontend.sv',
      "  assign out = {out_valid, out_path, out_index, out_data, out_tag};",
      "  path_stream_t late [18];\n\n"
@@ -51,7 +51,17 @@ RTL_FAULTS = [
      "    gain_factor <= {1'b0, gain_q[sum_path]};",
      "    gain_factor <= sum_tag.bank3 == 2'd3 ? 17'd0 : {1'b0, gain_q[sum_path]};"),
     ('symbol after a split symbol', 'shell/frontend/frontend.sv',
-     "      symbol_tag <= tag;", "      symbol_tag <= tag;\n      if (symbol_tag.bank3 == 2'd3) symbol_tag.bank3 <= 2'd3;"),
+     "      symbol_tag <= tag_q;", "      symbol_tag <= tag_q;\n      if (symbol_tag.bank3 == 2'd3) symbol_tag.bank3 <= 2'd3;"),
+    ('joins and drops off symbol boundaries', 'shell/frontend/frontend.sv',
+     "assign lost_r_now = window_r || sample_end && link_lost_r;",
+     "assign lost_r_now = sample_end && link_lost_r;"),
+    ('joins and drops off symbol boundaries', 'shell/frontend/frontend.sv',
+     "assign sample_end = in_path_q == 2'd3;", "assign sample_end = 1'b1;"),
+    ('join in the cyclic prefix of symbol 0', 'shell/frontend/frontend.sv',
+     "symbol_tag.sym != 3'd0 && slot_skip || window_skip || sample_end && link_skip;",
+     "symbol_tag.sym != 3'd0 && slot_skip || sample_end && link_skip;"),
+    ('gains written part way through a slot', 'shell/frontend/frontend.sv',
+     "if (slot_q)       gain_next <= gain;", "gain_next <= gain;"),
 ]
 
 
