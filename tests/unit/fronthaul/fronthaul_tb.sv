@@ -12,6 +12,10 @@ module fronthaul_tb;
   localparam int RX_GOOD = 0, RX_FCS = 1, RX_TYPE = 2, RX_CUT = 3, RX_LOST = 4;
   localparam logic [47:0] DU_MAC = 48'h0211_2233_4455;
   localparam logic [47:0] OWN_MAC = 48'h02AA_BBCC_DDEE;
+  localparam logic [15:0] ETHERTYPE = 16'h88B5;
+  localparam logic [47:0] NEW_DU_MAC = 48'h0266_7788_99AA;
+  localparam logic [47:0] NEW_OWN_MAC = 48'h02DD_EEFF_0011;
+  localparam logic [15:0] NEW_ETHERTYPE = 16'h88B6;
 
   // Clocks
   logic clk = 0, tx_clk = 0, rx_clk = 0, ctl_clk = 0;
@@ -38,10 +42,12 @@ module fronthaul_tb;
   logic        message_valid, message_first, message_last, message_ready = 0;
   logic [7:0]  message_byte;
   logic [10:0] message_length;
+  logic [47:0] du_mac = DU_MAC, own_mac = OWN_MAC;
+  logic [15:0] tx_type = ETHERTYPE, rx_type = ETHERTYPE;
 
   fronthaul dut (
     .clk, .rst, .variant_b, .in_beat(framer_beat), .in_ready, .tx_frame_dropped,
-    .du_mac(DU_MAC), .own_mac(OWN_MAC), .ethertype(16'h88B5), .rx_ethertype(16'h88B5),
+    .du_mac, .own_mac, .ethertype(tx_type), .rx_ethertype(rx_type),
     .tx_clk, .tx_rst, .tx_frame_sent, .tx_frame_aborted, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rx_clk, .rx_rst, .rgmii_rxd, .rgmii_rx_ctl, .rx_link_up, .rx_link_speed,
     .rx_link_full_duplex, .rx_frame_seen, .rx_frame_bad, .rx_frame_wrong_type, .rx_frame_overflow,
@@ -416,6 +422,30 @@ module fronthaul_tb;
     end
     close_case("datapath reset: frame cut with TX_ER, first band after dropped, traffic resumes", errors);
     close_case("in_ready low while the datapath is in reset", ready_in_reset);
+
+    // Addresses and EtherType written in the destination address of a frame
+    $display("[%0t ns] tx: MAC addresses and EtherType written in mid-header", $time / 1000);
+    tx_errors = 0;
+    fork
+      send_band(18, 0);
+      begin
+        wait_bytes_on_wire(10);
+        du_mac = NEW_DU_MAC;
+        own_mac = NEW_OWN_MAC;
+        tx_type = NEW_ETHERTYPE;
+        $display("[%0t ns] tx: new addresses and EtherType at byte %0d of frame %0d", $time / 1000,
+                 captured_length, expected_index);
+        if (captured_length > 12) begin
+          $display("  tx: the write came after the destination address");
+          tx_errors++;
+        end
+      end
+    join
+    wait_frames(28);
+    du_mac = DU_MAC;
+    own_mac = OWN_MAC;
+    tx_type = ETHERTYPE;
+    close_case("addresses and EtherType written in a frame's header apply from the next frame", tx_errors);
   endtask
 
   // Receive side
@@ -435,10 +465,12 @@ module fronthaul_tb;
     repeat (bytes) rx_byte({status_nibble, status_nibble}, 0, 0);
   endtask
 
-  task automatic rx_frame(int index, int reset_at = -1, int release_at = -1);
+  task automatic rx_frame(int index, int reset_at = -1, int release_at = -1, int type_at = -1,
+                         logic [15:0] new_type = ETHERTYPE);
     int start = rx_index[index][31:12];
     int length = rx_index[index][11:0];
     for (int i = 0; i < length; i++) begin
+      if (i == type_at) rx_type = new_type;
       if (i == reset_at) begin
         @(posedge rx_clk);
         #0.1 rx_rst = 1;
@@ -686,11 +718,32 @@ module fronthaul_tb;
     rx_idle(40);
     wait_delivered(good_before(19));
     check_rx_counts("receive reset inside a frame", 1, 0, 0, errors);
+    if (payload_pointer != good_before(19)) begin
+      $display("  rx: %0d payloads delivered, expected %0d", payload_pointer, good_before(19));
+      errors++;
+    end
+    close_case("rx reset set and released inside a frame, no error counted", errors);
+
+    // Receive EtherType written in the payload, which the frame start has
+    // long passed, away and back
+    $display("[%0t ns] rx: EtherType written inside a frame", $time / 1000);
+    mark_rx();
+    rx_idle(12);
+    rx_frame(19, -1, -1, 100, NEW_ETHERTYPE);
+    rx_idle(12);
+    rx_frame(20);
+    rx_idle(12);
+    rx_frame(21, -1, -1, 100, ETHERTYPE);
+    rx_idle(12);
+    rx_frame(22);
+    rx_idle(40);
+    wait_delivered(good_before(23));
+    check_rx_counts("EtherType written", 3, 0, 1, errors);
     if (payload_pointer != payload_count) begin
       $display("  rx: %0d payloads delivered, expected %0d", payload_pointer, payload_count);
       errors++;
     end
-    close_case("rx reset set and released inside a frame, no error counted", errors);
+    close_case("rx EtherType written inside a frame judges that frame by the type set at its start", errors);
   endtask
 
   // Variant register, skid buffer and framer, joined as in the image top

@@ -15,6 +15,11 @@ from ulc.timer import SymbolTag
 DU_MAC = 0x0211_2233_4455
 OWN_MAC = 0x02AA_BBCC_DDEE
 ETHERTYPE = 0x88B5
+
+# Settings that the testbench writes part way through a frame
+NEW_DU_MAC = 0x0266_7788_99AA
+NEW_OWN_MAC = 0x02DD_EEFF_0011
+NEW_ETHERTYPE = 0x88B6
 WIRE_FRAME_BYTES = 8 + 14 + 1387 + 4
 
 # Receive outcomes, as the testbench codes them
@@ -51,7 +56,7 @@ class Plan:
         self.cut = []
 
     def band(self, variant, tag, streams, half, last_band, sequence=None, cut_first=False,
-             sent=True):
+             sent=True, headers=None):
         # Beats of one half band, stream 0 then stream 1 within every RB
         for rb in range(50 * half, 50 * half + 50):
             for stream in range(2):
@@ -72,7 +77,8 @@ class Plan:
             exponents, mantissas = compressed[stream]
             payload = frame_payload(variant, stream, half, tag, (sequence + stream) & 0xFFFF,
                                     exponents, mantissas, everything)
-            frame = wire_bytes(ethernet_frame(DU_MAC, OWN_MAC, ETHERTYPE, payload))
+            du_mac, own_mac, ethertype = headers[stream] if headers else (DU_MAC, OWN_MAC, ETHERTYPE)
+            frame = wire_bytes(ethernet_frame(du_mac, own_mac, ethertype, payload))
             assert len(frame) == WIRE_FRAME_BYTES
             self.frames.append(frame)
             self.cut.append(int(cut_first))
@@ -168,8 +174,15 @@ def build_transmit(rng):
     tag = SymbolTag(frame=302, slot=10, sym=2)
     plan.band('A', tag, streams, 0, False, 3)
 
+    # Addresses and EtherType written during the first frame's header take
+    # effect at the second frame
+    tag = SymbolTag(frame=304, slot=12, sym=0)
+    streams = [random_stream(rng, 16, np.ones(100, bool)) for _ in range(2)]
+    plan.band('A', tag, streams, 0, False, 5,
+              headers=[(DU_MAC, OWN_MAC, ETHERTYPE), (NEW_DU_MAC, NEW_OWN_MAC, NEW_ETHERTYPE)])
+
     # Six half bands at full rate through a skid buffer
-    sequence = 5
+    sequence = 7
     for index in range(6):
         tag = SymbolTag(frame=303, slot=11, sym=index // 2, bank3=index % 3, lost_r=bool(index % 2))
         streams = [random_stream(rng, 18, np.ones(100, bool)) for _ in range(2)]
@@ -205,6 +218,13 @@ def receive_cases(rng):
     cases.append(('after control reset', frame_of(400)))
     cases.append(('rx reset inside', frame_of(700)))
     cases.append(('after rx reset inside', frame_of(300)))
+
+    # The receive EtherType changes in the payload of the first and
+    # third frame, each of which is judged by the type set when it started
+    cases.append(('type written inside', frame_of(600)))
+    cases.append(('after type written', frame_of(200), NEW_ETHERTYPE))
+    cases.append(('new type, old written inside', frame_of(300, NEW_ETHERTYPE), NEW_ETHERTYPE))
+    cases.append(('after old type written', frame_of(100)))
     return cases
 
 
@@ -232,8 +252,8 @@ def main():
 
     # Receive frames and their outcomes under the model
     wire, index, outcome, payloads = [], [], [], []
-    for name, frame in receive_cases(rng):
-        payload, reason = receive_frame(frame, ETHERTYPE)
+    for name, frame, *judged in receive_cases(rng):
+        payload, reason = receive_frame(frame, judged[0] if judged else ETHERTYPE)
         if reason == 'fcs':
             code = RX_FCS
         elif reason == 'ethertype':
