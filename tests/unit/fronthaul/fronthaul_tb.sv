@@ -896,6 +896,10 @@ module fronthaul_tb;
       receive_cases();
     join
 
+    // Let a frame still on the wire end, so that an extra last frame is judged
+    repeat (1600) @(posedge tx_clk);
+    while (in_frame) @(posedge tx_clk);
+
     // Whole-run checks
     if (expected_index != frame_count)
       $display("  tx: %0d of %0d expected frames seen", expected_index, frame_count);

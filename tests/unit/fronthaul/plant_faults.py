@@ -55,6 +55,10 @@ RTL_FAULTS = [
      "        RX_RESYNC:\n          if (!in_dv) state <= RX_IDLE;", "        RX_RESYNC:\n          state <= RX_IDLE;"),
     ('ready round trip through the skid buffer', 'common/skid_buffer.sv',
      "        spare_valid <= 1'b1;", "        spare_valid <= 1'b0;"),
+    ("addresses and EtherType written in a frame's header", TX_MAC,
+     "next_byte = frame_du_mac[8 * (5 - count) +: 8];", "next_byte = du_mac[8 * (5 - count) +: 8];"),
+    ('rx EtherType written inside a frame', RX_MAC,
+     "if (state != RX_FRAME) frame_ethertype <= ethertype;", "frame_ethertype <= ethertype;"),
 ]
 
 
@@ -111,7 +115,7 @@ def main():
     if chosen and 'vector' not in chosen:
         log(f'{tried - missed} of {tried} faults caught')
         return 1 if missed else 0
-    for name, case in (('payload', 'rx reset set and released inside a frame'), ('frames', 'every expected frame seen')):
+    for name, case in (('payload', 'rx EtherType written inside a frame'), ('frames', 'every expected frame seen')):
         work = BUILD / f'vector_{name}'
         shutil.rmtree(work, ignore_errors=True)
         vectors = work / UNIT / 'vectors'
