@@ -36,7 +36,8 @@ module link_tb;
                  DATAPATH_RESET = 9, SPI_WORDS = 10, NARROW_EYE = 11, LATE_MARKER = 12,
                  JOIN_EDGE = 13, OFFSET_HIGH = 14, EYE_READ = 15, FRAME_CHECK = 16,
                  BAD_RUNS = 17, ROTATED_ALONE = 18, SHIFT_1 = 19, SHIFT_5 = 20, SHIFT_8 = 21,
-                 SHIFT_BACK = 22, SHIFT_DATA = 23, CASES = 24;
+                 SHIFT_BACK = 22, SHIFT_DATA = 23, SPI_CONFIG = 24, OFFSET_NEAR_READ = 25,
+                 CASES = 26;
 
   string case_name [CASES];
   int    errors [CASES];
@@ -70,6 +71,8 @@ module link_tb;
     case_name[SHIFT_8]        = "word boundary of side L shifted by 8 bits, side lost by its fill and rejoined, side R undisturbed";
     case_name[SHIFT_BACK]     = "word boundary of side R shifted back by 3 bits, side lost by its fill and rejoined, side L undisturbed";
     case_name[SHIFT_DATA]     = "no sample with a shifted word boundary is passed or counted as data of a joined side";
+    case_name[SPI_CONFIG]     = "SPI length and divider written during a transaction keep its 24 bits and SCLK rate, the next one takes them";
+    case_name[OFFSET_NEAR_READ] = "offset written 1 before and 1 and 2 cycles after a rejoin's read time, side R joins on one offset and stays joined";
   end
 
   function automatic void fail(int id, string text);
@@ -308,21 +311,39 @@ module link_tb;
   logic [23:0] spi_word [2][$];
   bit         abort_allowed [2] = '{0, 0};
   longint     user_words [2][$];
+  longint     spi_fastest [2][$];
+  longint     spi_slowest [2][$];
+  int         short_length [2] = '{0, 0};
+  logic [15:0] short_word [2];
 
   for (genvar s = 0; s < 2; s++) begin : slave
     initial begin
       int          count;
       logic [23:0] word;
       logic [23:0] reply;
+      longint      last_rise;
+      longint      period;
+      longint      fastest;
+      longint      slowest;
       forever begin
         @(negedge trx_cs_n[s]);
         count = 0;
         word = '0;
         reply = '0;
+        fastest = -1;
+        slowest = -1;
         trx_miso[s] = 1'b0;
         while (trx_cs_n[s] === 1'b0) begin
           @(posedge trx_sclk[s] or posedge trx_cs_n[s]);
           if (trx_cs_n[s] !== 1'b0) break;
+
+          // Time the SCLK periods of the transaction
+          if (count > 0) begin
+            period = longint'($time) - last_rise;
+            if (fastest < 0 || period < fastest) fastest = period;
+            if (period > slowest) slowest = period;
+          end
+          last_rise = longint'($time);
           word = {word[22:0], trx_mosi[s]};
           count++;
           if (count == 16) reply = {16'h0, word[15] ? chip_number[s] : 8'h00};
@@ -335,6 +356,8 @@ module link_tb;
         spi_time[s].push_back($time);
         spi_bits[s].push_back(count);
         spi_word[s].push_back(word);
+        spi_fastest[s].push_back(fastest);
+        spi_slowest[s].push_back(slowest);
         note($sformatf("transceiver %s: SPI %0d bits, word %06h", s ? "R" : "L", count, word));
         word_check(s, count, word);
       end
@@ -346,6 +369,11 @@ module link_tb;
     longint effective;
     longint m;
     bit     expected;
+    if (count != 24 && count == short_length[s]) begin
+      check(SPI_CONFIG, word[15:0] == short_word[s],
+            $sformatf("side %0d: %0d-bit word %04h, expected %04h", s, count, word[15:0], short_word[s]));
+      return;
+    end
     if (count != 24) begin
       check(abort_allowed[s] ? CONTROL_RESET : SPI_WORDS, abort_allowed[s],
             $sformatf("side %0d: transaction of %0d bits", s, count));
@@ -380,6 +408,7 @@ module link_tb;
   longint lost_cycle [2] = '{-1, -1};
   longint join_cycle [2] = '{-1, -1};
   int     join_offset [2];
+  int     offset_before [2] = '{-1, -1};
   bit     join_first_ok [2];
   longint join_first_cycle [2] = '{-1, -1};
   int     max_state [2] = '{0, 0};
@@ -447,14 +476,20 @@ module link_tb;
         join_count[s]++;
         join_cycle[s] = cycle;
         join_offset[s] = int'(offset[s]);
-        read_time = last_slot_start + 4 * longint'(offset[s]);
+
+        // Take the offset written just before the join if the side joined on it
+        if (offset_before[s] >= 0 && cycle >= last_slot_start + 4 * longint'(offset_before[s])
+            && cycle < last_slot_start + 4 * longint'(offset_before[s]) + 4)
+          join_offset[s] = offset_before[s];
+        offset_before[s] = -1;
+        read_time = last_slot_start + 4 * longint'(join_offset[s]);
         live[s] = 1;
         live_from[s] = read_time + 4;
-        origin[s] = START_CYCLE + 4 * longint'(offset[s]) + 4;
+        origin[s] = START_CYCLE + 4 * longint'(join_offset[s]) + 4;
         join_first_cycle[s] = live_from[s];
         data_case[s] = -1;
         note($sformatf("side %s joined, %0d cycles after the slot start, offset %0d",
-                       s ? "R" : "L", cycle - last_slot_start, offset[s]));
+                       s ? "R" : "L", cycle - last_slot_start, join_offset[s]));
         check(active, last_slot_start >= 0 && cycle >= read_time && cycle < live_from[s],
               $sformatf("side %0d: join strobe at cycle %0d, read time %0d", s, cycle, read_time));
       end
@@ -829,6 +864,7 @@ module link_tb;
           $sformatf("bad frame words counted %0d, %0d", frame_error_count[0], frame_error_count[1]));
     check(FRAME_CHECK, lost_count[0] + lost_count[1] == earlier && state[0] == 3'd4 && state[1] == 3'd4,
           "a side was lost after its bad frame word");
+    spi_config_change();
 
     // Write a new offset for side L while it is joined
     wait_cycle(at(2, 100.0));
@@ -902,6 +938,111 @@ module link_tb;
     wait_cycle(at(8, 40.0));
   endtask
 
+  // Check the bits and SCLK periods of one transaction, 8·(divider + 1) control cycles each
+  function automatic void check_transaction(int s, int index, int bits, int divider);
+    longint period;
+    period = 2 * half_period_time(4 * (divider + 1));
+    check(SPI_CONFIG, spi_count(s) > index && spi_bits[s][index] == bits,
+          $sformatf("side %0d transaction %0d: %0d bits, expected %0d", s, index,
+                    spi_count(s) > index ? spi_bits[s][index] : -1, bits));
+    if (spi_count(s) > index)
+      check(SPI_CONFIG, spi_fastest[s][index] >= period - 100 && spi_slowest[s][index] <= period + 100,
+            $sformatf("side %0d transaction %0d: SCLK periods %0d to %0d ps, expected %0d", s, index,
+                      spi_fastest[s][index], spi_slowest[s][index], period));
+  endfunction
+
+  // Write a new SPI length and divider 3 control cycles into a 24-bit
+  // transaction at 7.68 MHz, before CS_N falls, and 1 us into another. Each
+  // later transaction starts over 2 us after the last write, which leaves it
+  // one value only.
+  task automatic spi_config_change();
+    int earlier;
+    begin_case(SPI_CONFIG);
+    earlier = spi_count(0);
+    for (int k = 0; k < 2; k++) begin
+      spi_send(0, TRX_READ, 1);
+      if (k == 0) control_cycles(3);
+      else #1_000_000;
+      spi_length[0] = 6'd16;
+      spi_divider[0] = 4'd1;
+      note($sformatf("side L SPI length 16 and divider 1 written %0s", k == 0 ? "before CS_N falls" : "in mid-transaction"));
+      spi_finish(SPI_CONFIG, 0, 10, 32'h3C);
+      control_cycles(8);
+      check_transaction(0, earlier + k, 24, 3);
+      if (k == 0) begin
+        spi_length[0] = 6'd24;
+        spi_divider[0] = 4'd3;
+      end
+      #2_500_000;
+    end
+
+    // The next transaction has 16 bits at 15.36 MHz
+    short_length[0] = 16;
+    short_word[0] = 16'h1234;
+    spi_send(0, 32'h1234, 0);
+    spi_finish(SPI_CONFIG, 0, 10, 32'h0);
+    control_cycles(8);
+    check_transaction(0, earlier + 2, 16, 1);
+    short_length[0] = 0;
+
+    // Restore the reset values between transactions
+    spi_length[0] = 6'd24;
+    spi_divider[0] = 4'd3;
+    #2_500_000;
+    spi_send(0, TRX_READ, 1);
+    spi_finish(SPI_CONFIG, 0, 10, 32'h3C);
+    control_cycles(8);
+    check_transaction(0, earlier + 3, 24, 3);
+    check(SPI_CONFIG, spi_count(0) == earlier + 4,
+          $sformatf("side L: %0d transactions, expected 4", spi_count(0) - earlier));
+  endtask
+
+  // Soft reset side R and write a new offset a few cycles from the read time
+  // at which it rejoins. The side must join once, on the old or the new
+  // offset, this slot or the next, and then stay joined over two markers.
+  task automatic offset_near_read(int after, int value);
+    int     slot;
+    int     join_slot;
+    longint read_time;
+    clear_events();
+    control_cycles(1);
+    soft_rst[1] = 1;
+    control_cycles(20);
+    soft_rst[1] = 0;
+
+    // Find the slot whose marker the waiting side will join on
+    slot = int'((cycle - START_CYCLE) / SLOT_CYCLES) + 1;
+    wait_cycle(at(slot, 0));
+    while (state[1] != 3'd3 && slot < 20) begin
+      slot++;
+      wait_cycle(at(slot, 0));
+    end
+    read_time = at(slot, 0) + 4 * longint'(offset[1]);
+    wait_cycle(read_time + after);
+    offset_before[1] = int'(offset[1]);
+    offset[1] = 10'(value);
+    note($sformatf("side R offset %0d written %0d cycles after the read time of offset %0d in slot %0d",
+                   value, after, offset_before[1], slot));
+
+    // Allow the join to move to the next slot when the new read time has passed
+    wait_cycle(at(slot + 1, 20.0));
+    join_slot = slot;
+    if (join_count[1] == 0) begin
+      wait_cycle(at(slot + 2, 20.0));
+      join_slot = slot + 1;
+    end
+    check(OFFSET_NEAR_READ, join_count[1] == 1 && join_cycle[1] >= at(join_slot, 0)
+                            && join_cycle[1] < at(join_slot + 1, 0),
+          $sformatf("side R: %0d joins, last at cycle %0d, expected one in slot %0d or %0d",
+                    join_count[1], join_cycle[1], slot, slot + 1));
+    wait_cycle(at(join_slot + 2, 20.0));
+    check(OFFSET_NEAR_READ, lost_count[1] == 1 && lost_cycle[1] < at(slot, 0) && state[1] == 3'd4,
+          $sformatf("side R: %0d losses, last at cycle %0d, state %0d after the join in slot %0d",
+                    lost_count[1], lost_cycle[1], state[1], join_slot));
+    note($sformatf("side R joined in slot %0d at offset %0d", join_slot,
+                   join_offset[1]));
+  endtask
+
   // Narrow eye run
   task automatic narrow_run();
     int  train_words;
@@ -957,6 +1098,12 @@ module link_tb;
     check(NARROW_EYE, eye_last[0][3] - eye_first[0][3] + 1 == 15,
           $sformatf("lane 3 eye is %0d taps wide", eye_last[0][3] - eye_first[0][3] + 1));
     note($sformatf("side L trained %0d times, lanes seen %p", train_words, aligned_seen[0]));
+
+    // Offsets written next to side R's read time
+    begin_case(OFFSET_NEAR_READ);
+    offset_near_read(1, 76);
+    offset_near_read(2, 70);
+    offset_near_read(-1, 74);
   endtask
 
   // Frame word rotated left by 1 to 15 bits
@@ -1124,8 +1271,8 @@ module link_tb;
 
   // Stop a scenario that hangs, and count it as a failure of the case in hand
   initial begin
-    #6_000_000_000;
-    fail(active, "scenario still running at 6 ms");
+    #10_000_000_000;
+    fail(active, "scenario still running at 10 ms");
     report();
   end
 

@@ -25,7 +25,8 @@ RTL_FAULTS = [
         (DESKEW, "best_end[8] <= ~best_end[0] + best[0][7:1];",
          "best_end[8] <= ~best_end[0] + {1'b0, best[0][7:2]};")]),
     ('per-side offset', [
-        (READER, "if (!live) target <= {offset, 2'b00};", "if (!live) target <= 12'd256;")]),
+        (READER, "if (!live && !due_next && !read_due) target <= {offset, 2'b00};",
+         "if (!live && !due_next && !read_due) target <= 12'd256;")]),
     ('side L clock stopped for 0.5 us', [
         (READER, "drift <= level_wait == 4'd0 && live", "drift <= 1'b0 && level_wait == 4'd0 && live")]),
     ('side L clock stopped for 0.5 us', [
@@ -79,6 +80,13 @@ RTL_FAULTS = [
          "else if (frame_wrong && wrong) writing <= 1'b0;")]),
     ('a rotated frame word alone', [
         (DESKEW, "else if (frame_shifted && shifted) writing <= 1'b0;", "else if (frame_shifted) writing <= 1'b0;")]),
+    ('offset written 1 before and 1 and 2 cycles after', [
+        (READER, "if (!live && !due_next && !read_due) target <= {offset, 2'b00};",
+         "if (!live) target <= {offset, 2'b00};")]),
+    ('SPI length and divider written during a transaction', [
+        (SPI, "bit_count <= bits_held;", "bit_count <= bits;")]),
+    ('SPI length and divider written during a transaction', [
+        (SPI, "assign last_half = half == divider_held;", "assign last_half = half == divider;")]),
 ]
 
 # Faults that cannot change behaviour, with the argument. Each is run as
