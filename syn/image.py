@@ -20,7 +20,7 @@ from ground import split as split_ground  # noqa: E402
 from lock_files import released_units  # noqa: E402
 
 
-def run(command, log):
+def run(command, log, limit=None):
     print(f"image: {' '.join(command)[:160]}", flush=True)
     full_log = log
     if command[0] == "yosys":
@@ -28,8 +28,11 @@ def run(command, log):
         log = log + ".console"
     started = time.time()
     with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
-                                env={**os.environ, "TMPDIR": "/tmp"})
+        try:
+            result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                    env={**os.environ, "TMPDIR": "/tmp"}, timeout=limit)
+        except subprocess.TimeoutExpired:
+            return None
     if result.returncode != 0:
         with open(full_log) as handle:
             lines = handle.readlines()
@@ -274,13 +277,34 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
         del first_command[where:where + 2]
         first_command += ["--no-route", "--log", os.path.join(first, "nextpnr.log"),
                           "--write", os.path.join(first, "placed.json")]
+        # The legaliser searches without end for a cluster that finds no tile
+        # whose flip-flops share its clock and set/reset signal. This
+        # placement only gives the variant's block sites, so one that stays
+        # in the legaliser is stopped and run again with another seed.
         os.environ["ULC_LOCK_BIND"] = "blocks"
-        first_seconds = run(first_command, os.path.join(first, "console.log"))
+        limit = float(os.environ.get("ULC_FIRST_LIMIT", "1500"))
+        for first_seed in (seed, seed + 100, seed + 200):
+            first_command[first_command.index("--seed") + 1] = str(first_seed)
+            started = time.time()
+            seconds = run(first_command, os.path.join(first, "console.log"), limit)
+            first_seconds += time.time() - started
+            if seconds is not None:
+                break
+            with open(os.path.join(first, "nextpnr.log")) as handle:
+                last = handle.read().splitlines()[-1:]
+            if not last or "Strict legalising" not in last[0]:
+                sys.exit(f"image: first placement with seed {first_seed} passed {limit:.0f} s outside the "
+                         f"legaliser, see {first}/nextpnr.log")
+            shutil.copy(os.path.join(first, "nextpnr.log"), os.path.join(first, f"nextpnr_seed{first_seed}.log"))
+            print(f"image: first placement with seed {first_seed} stayed in strict legalisation for "
+                  f"{limit:.0f} s and was stopped")
+        else:
+            sys.exit(f"image: the first placement stayed in strict legalisation with three seeds")
         os.environ["ULC_LOCK_BIND"] = "shell"
         blocks = variant_blocks(os.path.join(first, "placed.json"), os.path.join(run_dir, "variant_blocks.txt"))
         os.environ["ULC_VARIANT_BLOCKS"] = os.path.join(run_dir, "variant_blocks.txt")
-        print(f"image: first placement in {first_seconds:.0f} s gave the sites of {blocks} variant block RAMs "
-              f"and multipliers")
+        print(f"image: first placement with seed {first_seed} in {first_seconds:.0f} s gave the sites of "
+              f"{blocks} variant block RAMs and multipliers")
 
         # group the variant's multipliers by the DSP blocks that they are bound to
         if ground == "groups":
