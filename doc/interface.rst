@@ -1311,7 +1311,9 @@ still uses the old value. Between the two, either value can apply.
    * - SMOOTHING
      - the first covariance record of a slot that the solver takes
    * - MAC addresses and EtherType, transmit
-     - the start of a frame on the wire
+     - the start of a frame on the wire. Each register write takes effect on
+       its own, so a frame that starts between the writes of an address's
+       two halves carries one old and one new half.
    * - EtherType, receive
      - the start of a received frame
    * - LINK_x_TRAIN_ON, LINK_x_TRAIN_OFF, LINK_x_SPI_CONFIG

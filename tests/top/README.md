@@ -919,8 +919,8 @@ words.
 
 | Case | Fill at the first join, L and R | Fill at the rejoin | Checks |
 |---|---|---|---|
-| `sync_marker_limit_late_a` | 23 and 21 words | 20 and 17 words | 148 passed, 5 failed |
-| `sync_marker_limit_early_a` | 491 and 488 words | 496 and 492 words | 93 passed, 61 failed |
+| `sync_marker_limit_late_a` | 23 and 21 words | 20 and 17 words | 153 passed |
+| `sync_marker_limit_early_a` | 491 and 488 words | 496 and 492 words | 153 passed |
 | `sync_marker_latency_late_a` | 23 and 21 words | 20 and 17 words | 153 passed |
 | `sync_marker_latency_early_a` | 491 and 488 words | 496 and 492 words | 153 passed |
 
@@ -937,20 +937,13 @@ link reader TOP.tb_top.dut.u_link.side[0].link.core.reader.reader_probe: join at
 link reader TOP.tb_top.dut.u_link.side[0].link.core.reader.reader_probe: join level 498 words
 ```
 
-The two limit cases fail and are listed in `tests/known_misses.toml`. With
-an offset other than 64 a side joins off the first sample of its slot, and
-the timer and front end take each symbol's lost bits, and the DMRS symbol's
-covariance skip, from the link state at the symbol's last sample, where the
-model marks every symbol with any sample of a side that was not joined. In
-`sync_marker_limit_late_a` the sides join 56 samples before slot 3, so the
-four frames of slot 2 symbol 6 leave with status 0x04 against 0x07 although
-most of that symbol's samples were zeros. Their data match the model, which
-joins the sides at sample 15,304 of slot 2. In `sync_marker_limit_early_a`
-the sides join at sample 61 of slot 3, in the cyclic prefix of symbol 0, so
-that symbol leaves without lost bits, slot 3 updates its covariance where
-the model skips it (COUNTER[18] reads 1 against 2), and every frame from
-slot 3 symbol 1 on differs. A fix lies in the timer or the front end, whose
-placement is locked in this release.
+With an offset other than 64 a side joins off the first sample of its
+slot. In `sync_marker_limit_late_a` the sides join 56 samples before slot
+3, so the four frames of slot 2 symbol 6 carry both lost bits. In
+`sync_marker_limit_early_a` they join at sample 61 of slot 3, in the cyclic
+prefix of symbol 0, so that symbol carries both lost bits and slot 3 skips
+its covariance update (COUNTER[18] reads 2). The checks above are those of
+commit 14080ce.
 
 `plant_sync_faults.py` runs a reader whose join window starts at 18 words
 on `sync_marker_latency_late_a` and one whose window ends at 495 words on
