@@ -513,9 +513,12 @@ The front end of each side removes the CP at the symbol positions of the
 timer and applies the half-subcarrier rotation and the path gain of Datapath
 arithmetic (Front end). The path changes every cycle, so each side forms a
 complex rotation and a real-by-complex gain every cycle with six
-multipliers. The front end attaches the symbol tag to each beat and keeps
-the lost bits and ``skip_cov`` of the symbol up to date until its last
-sample.
+multipliers. The front end attaches the symbol tag to each beat. It gathers
+each side's lost bit over every sample since the symbol before ended, the
+cyclic prefix included, and ``skip_cov`` over every sample of the slot so
+far, so both are final at the symbol's last sample. It takes PATH_GAIN at
+the timer's slot start and applies it from the first symbol that starts
+after it.
 
 Both FFTs are started by the timer on the same cycle, so the two sides'
 output streams are cycle aligned. Each FFT emits the tag of the last input
@@ -541,8 +544,8 @@ changes a reading. Its arithmetic is given in Datapath arithmetic (Power
 meter). The meter is the same in both variants and both CP modes, because
 every symbol has 2,048 useful samples.
 
-A symbol is measured when its side was joined for every one of its samples
-and no realignment cut it short, which are the symbols whose tag holds
+A symbol is measured when its side was joined for every one of its samples,
+the cyclic prefix included, and no realignment cut it short, which are the symbols whose tag holds
 neither the lost bit of the side nor ``bank3`` 3 at its last sample
 (Realignment, Link monitor). A measured symbol updates the filter and the
 overload count of each of its four paths and adds one to the side's symbol

@@ -60,7 +60,8 @@ Symbol tag
        first sample and the last sample of its DMRS symbol
    * - lost_l, lost_r
      - 1 each
-     - The side was not joined for at least one sample of this symbol
+     - The side was not joined for at least one sample of this symbol, the
+       cyclic prefix included
 
 Path streams
 ------------
