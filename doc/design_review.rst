@@ -13,8 +13,10 @@ a review of the plan for locking the shell and for the release, and row 54
 was found by the first placement of the final shell. Rows 60 to 63 come from
 a review of the plan for realignment at any phase, link health and placement
 against the locked shell, rows 64 to 68 from a review of the plan for a
-golden image in the flash and for image identity, and rows 69 to 71 from a
-review of the plan for the per-path power meter. A test marked as planned does not exist yet
+golden image in the flash and for image identity, rows 69 to 71 from a
+review of the plan for the per-path power meter, and rows 72 to 78 from
+runs of release 1.4 at its pins and a reading of where each setting of
+Interface (Registers) is taken. A test marked as planned does not exist yet
 and is listed under the name it will have. Top-level tests run with
 ``tests/top/run.sh``, unit tests with ``tests/unit/<unit>/run.sh``. Model tests are named by file and
 function under ``tests/model``.
@@ -1030,3 +1032,65 @@ function under ``tests/model``.
      - The front end's fill table in the release record, within the
        floorplan script's spare. The squarer checked against every
        magnitude from 0 to 32,768.
+   * - 72
+     - With LINK_L_OFFSET 31, link L rejoins 33 samples before the end of a
+       slot's last symbol, and that symbol's frames leave without lost bit
+       L although all but 33 of its samples are zeros. With offset 90 the
+       join falls in the cyclic prefix of symbol 0, whose frames leave
+       without it, and variant A updates that slot's covariance. The lost
+       bits and ``skip_cov`` were taken from the link state at a symbol's
+       last sample.
+     - high
+     - The front end gathers each side's flag over every sample since the
+       symbol before ended, the cyclic prefix included, and ``skip_cov`` over
+       the slot from its first sample.
+     - Top-level tests ``join_in_last_symbol_a``, ``_b``,
+       ``join_in_first_cp_a``, ``_b``, ``sync_marker_limit_late_a`` and
+       ``sync_marker_limit_early_a``. The front end's unit test, with planted
+       faults.
+   * - 73
+     - PATH_GAIN written 20 µs into a slot changes the gains of the symbol in
+       progress. In variant A every data symbol of that slot then differs
+       from the model, because its weights come from the DMRS symbol.
+     - medium
+     - The front end takes the gains at the timer's slot start and applies
+       them from the next symbol that starts.
+     - Top-level tests ``path_gain_change_a`` and ``_b``. The front end's unit
+       test.
+   * - 74
+     - SMOOTHING written while the solver takes a slot's records smooths the
+       RBs before the write with one shift and those after with the other.
+     - medium
+     - The solver takes the shift with a slot's first record only.
+     - Top-level test ``smoothing_change_a``. The solver's unit test.
+   * - 75
+     - A LINK_x_OFFSET that reaches the reader one cycle after a read time
+       lets the side join at the old read time and check its markers
+       against the new one, so it is lost at the next slot.
+     - medium
+     - The reader keeps the read time that a join is judged on until the
+       join freezes it.
+     - The link unit test, with writes 1 cycle before and 1 and 2 cycles
+       after a read time.
+   * - 76
+     - LINK_x_SPI_CONFIG written during a transaction changes its bit count
+       or its SCLK rate part way through, and the transceiver latches
+       another command.
+     - medium
+     - The SPI master holds the length and the divider for the whole
+       transaction.
+     - The link unit test, with writes before CS_N falls and 1 µs into a
+       transaction.
+   * - 77
+     - A MAC address or EtherType written while a frame's header is on the
+       wire mixes old and new bytes, and the FCS covers the mixed header.
+     - medium
+     - The transmit MAC takes the addresses and the EtherType with the
+       frame's header.
+     - The fronthaul unit test.
+   * - 78
+     - A receive EtherType written during a received frame judges that frame
+       by the new value, so a frame of the old type is dropped.
+     - low
+     - The receive MAC judges a frame by the EtherType set when it started.
+     - The fronthaul unit test.
