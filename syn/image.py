@@ -13,7 +13,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "syn"))
-from units import COMMON, UNITS, IMAGES, synth_command  # noqa: E402
+from units import COMMON, SHELL_INSTANCES, UNITS, IMAGES, synth_command  # noqa: E402
 from check_identity import (BUILD_ADDRESS, GOLDEN, UNCOMMITTED, build_word, checkout_commit,  # noqa: E402
                             judge, read_fill, read_image)
 from ground import split as split_ground  # noqa: E402
@@ -197,9 +197,11 @@ def variant_blocks(placed_json, output):
     with open(placed_json) as handle:
         netlist = json.load(handle)
     top = next(module for module in netlist["modules"].values() if module["attributes"].get("top"))
+    prefixes = ("u_variant.",) + tuple(prefix for unit in sorted(released_units())
+                                       for prefix in SHELL_INSTANCES[unit])
     sites = []
     for name, cell in top["cells"].items():
-        if name.startswith("u_variant.") and cell["type"] in ("DP16KD", "MULT18X18D", "ALU54B"):
+        if name.startswith(prefixes) and cell["type"] in ("DP16KD", "MULT18X18D", "ALU54B"):
             site = cell["attributes"].get("NEXTPNR_BEL")
             if not site:
                 sys.exit(f"image: {name} has no site in {placed_json}")
@@ -259,10 +261,11 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
     elif not locked:
         print(f"image: no shell lock in {lock_folder}, the shell is placed freely and not checked against one")
 
-    # Place the variant's block RAMs and multipliers first with the shell free
-    # in its rectangles, then bind them with the whole shell. The static placer
-    # cannot part two blocks with the same nets once they share a density bin,
-    # and with the shell bound it left pairs of them stacked for good.
+    # Place the variant's block RAMs and multipliers, and those of released
+    # units, first with the shell free in its rectangles, then bind them with
+    # the whole shell. The static placer cannot part two blocks with the same
+    # nets once they share a density bin, and with the shell bound it left
+    # pairs of them stacked for good.
     first_seconds = 0.0
     if locked and not pack_only and bind_mode() == "shell":
         first = os.path.join(run_dir, "blocks")
@@ -304,7 +307,7 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
         blocks = variant_blocks(os.path.join(first, "placed.json"), os.path.join(run_dir, "variant_blocks.txt"))
         os.environ["ULC_VARIANT_BLOCKS"] = os.path.join(run_dir, "variant_blocks.txt")
         print(f"image: first placement with seed {first_seed} in {first_seconds:.0f} s gave the sites of "
-              f"{blocks} variant block RAMs and multipliers")
+              f"{blocks} block RAMs and multipliers of the variant and the released units")
 
         # group the variant's multipliers by the DSP blocks that they are bound to
         if ground == "groups":
