@@ -190,3 +190,57 @@ well, so a single central driver does not remove it on every seed
   out. The density dump names no cells.
 - The median of the sinks is a simple choice of site. No other site was
   tried.
+
+## Legaliser stall in a full rectangle
+
+In the release 1.4 run, variant B seeds 1 and 2 stayed in strict
+legalisation of their first placement for 38 minutes (`runs/release_1.4.md`).
+On the release 1.4 netlists (commit 1bde060) both seeds stalled again at the
+same step, and again with `ULC_GROUND=off`, so the ground drivers per DSP
+block do not cause it:
+
+```
+Info: overlap: COMB=9.7%, FF=9.5%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 39731 cells...
+```
+
+Both runs were stopped after 14 minutes in that step. nextpnr's ECP5
+placement check lets every flip-flop of a PLC tile share one clock and one
+set/reset signal, and each slice one clock enable. The static placer's
+strict legaliser places clusters, such as a LUT with the flip-flop it
+feeds, largest first and rips up no cell of another cluster, and its search
+for a cluster's site has no limit. A pair whose flip-flop belongs to a rare
+set/reset class therefore finds no tile once every tile of its rectangle
+holds a flip-flop of another class, and the search never ends. The
+packed release 1.4 netlist of variant B shows such classes in the denser
+rectangles:
+
+| Rectangle | Flip-flops | Sites | Classes of clock and set/reset | Smallest classes |
+|---|---|---|---|---|
+| frontend_l, release 1.4 | 2,090 | 3,240 | 9 | 32, 18, 18, 7, 2, 1, 1 (synchronous resets) |
+| frontend_l, synthesized without synchronous resets | 2,110 | 3,240 | 2 | 143 (`rst_datapath`) |
+| link_l | 1,704 | 2,880 | 24 | eight of 1 or 2 (asynchronous clears of crossings) |
+| control | 4,912 | 9,152 | 30 | fourteen of 1 to 5 |
+
+The counts come from `syn/flop_classes.py` on the netlist that
+`nextpnr-ecp5 --pack-only --write` gives and a run's `regions.txt`; the
+second row uses the front end's own rows of the new netlist. No cluster of
+the netlist spans two rectangles, and its longest carry
+chains fit every rectangle. Which cluster the legaliser searched for was
+not read out, because nextpnr is stripped and logs nothing in that loop.
+
+Three changes followed, each tried in a re-placement with the front ends,
+the link receivers, the fronthaul and the port select released:
+
+| Run | Change | Outcome |
+|---|---|---|
+| u (release 1.4 netlists, B seeds 1 and 2) | shell logic kept in the union of the shell rectangles in the first placement | block RAM overlap held at 16.7 % for 9,900 iterations, the stall of releases 1.0 and 1.1; stopped and dropped |
+| t2 | front end synthesized without synchronous set and reset flip-flops | A seeds 1 to 4 and B seeds 1, 3 and 4 passed the first placement in 551 to 739 s; B seed 2 stayed in strict legalisation for over 11 minutes |
+| t2 | second placement | the released units' block RAMs, left to the density model, held the RAM overlap at 15.4 % on six seeds, just above the 15 % at which the placer legalises blocks; stopped |
+
+The flow now keeps the front end's flip-flops in two classes, runs a first
+placement that stays in strict legalisation for `ULC_FIRST_LIMIT` seconds
+(1,500 by default) again with the seed plus 100 and then plus 200, and
+binds the blocks of released units from the first placement with the
+variant's. The seed of the second placement, which places and routes the
+image, never changes.
