@@ -289,3 +289,33 @@ static placer's legaliser, so each side's filter went back to its front end
 in distributed RAM (commit 27b7e35), which is the release RTL. Its front end
 reaches 196.2 and 192.7 MHz, and its control is that of commit a03a46d,
 107.4 and 108.6 MHz.
+
+## Units changed for release 1.5
+
+Release 1.5 changes the front end, the link receiver, the fronthaul MACs and
+variant A's solver, and synthesizes the front end without synchronous set
+and reset flip-flops (`runs/placement_flow.md`, Legaliser stall in a full
+rectangle). `python3 syn/ooc_all.py --units
+frontend,link_core,fronthaul_tx_mac,fronthaul_rx_mac,solver --jobs 4` at
+commit 6695816, on the machine shared with eight place and route runs:
+
+| Unit top | Seed | Target (MHz) | Slowest clock (MHz) | Result | LUTs | FFs | EBR | Multipliers |
+|---|---|---|---|---|---|---|---|---|
+| link_core | 1 | 164 | 182.6 | met | 1268 | 1583 | 1 | 0 |
+| link_core | 2 | 164 | 163.6 | missed | 1268 | 1583 | 1 | 0 |
+| frontend | 1 | 164 | 183.0 | met | 2270 | 2159 | 4 | 6 |
+| frontend | 2 | 164 | 169.4 | met | 2270 | 2159 | 4 | 6 |
+| fronthaul_tx_mac | 1 | 167 | 195.8 | met | 603 | 331 | 0 | 0 |
+| fronthaul_tx_mac | 2 | 167 | 191.0 | met | 603 | 331 | 0 | 0 |
+| fronthaul_rx_mac | 1 | 167 | 202.1 | met | 517 | 221 | 4 | 0 |
+| fronthaul_rx_mac | 2 | 167 | 200.3 | met | 517 | 221 | 4 | 0 |
+| solver | 1 | 123 | 150.1 | met | 4135 | 4597 | 6 | 12 |
+| solver | 2 | 123 | 161.7 | met | 4135 | 4597 | 6 | 12 |
+
+The link core misses on seed 2 by 0.4 MHz, where it met before, and meets
+on seed 1 at 182.6 MHz, where it missed at 159.6 MHz. Its slowest path on
+seed 2 runs from the monitor's SPI handshake through the reader's
+`join_now` into the monitor's state enable, six LUTs and 6.11 ns, which the
+reader's held read time does not touch. The front end lost about 14 and
+23 MHz to the synchronous resets that now sit in LUTs, and keeps 3 % above
+its goal on seed 2.
