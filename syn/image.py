@@ -17,7 +17,7 @@ from units import COMMON, SHELL_INSTANCES, UNITS, IMAGES, synth_command  # noqa:
 from check_identity import (BUILD_ADDRESS, GOLDEN, UNCOMMITTED, build_word, checkout_commit,  # noqa: E402
                             judge, read_fill, read_image)
 from ground import split as split_ground  # noqa: E402
-from lock_files import released_units  # noqa: E402
+from lock_files import FABRIC, json_keys, json_top, released_units, unit_of  # noqa: E402
 
 
 def run(command, log, limit=None):
@@ -211,6 +211,23 @@ def variant_blocks(placed_json, output):
     return len(sites)
 
 
+def released_sites(placed_json, output):
+    with open(placed_json) as handle:
+        cells = json_top(json.load(handle))["cells"]
+    keys = json_keys(cells)
+    released = released_units()
+    lines = []
+    for name, cell in cells.items():
+        if cell["type"] in FABRIC and unit_of(keys[name], cell["type"]) in released:
+            site = cell["attributes"].get("NEXTPNR_BEL")
+            if not site:
+                sys.exit(f"image: {name} has no site in {placed_json}")
+            lines.append(f"{keys[name]} {site}\n")
+    with open(output, "w") as handle:
+        handle.writelines(sorted(lines))
+    return len(lines)
+
+
 def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.py", label="", router="router1"):
     image_json = os.path.join(outdir, "image.json")
     run_dir = os.path.join(outdir, f"pack{label}" if pack_only else f"seed{seed}{label}")
@@ -306,6 +323,14 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
         os.environ["ULC_LOCK_BIND"] = "shell"
         blocks = variant_blocks(os.path.join(first, "placed.json"), os.path.join(run_dir, "variant_blocks.txt"))
         os.environ["ULC_VARIANT_BLOCKS"] = os.path.join(run_dir, "variant_blocks.txt")
+
+        # Keep the released units' logic where the first placement legalised it.
+        # Legalised again against the bound shell, a LUT and flip-flop pair of
+        # a rare clock and set/reset class stalled four of eight seeds.
+        if released_units():
+            count = released_sites(os.path.join(first, "placed.json"), os.path.join(run_dir, "released_sites.txt"))
+            os.environ["ULC_RELEASED_SITES"] = os.path.join(run_dir, "released_sites.txt")
+            print(f"image: first placement gave the sites of {count} cells of the released units")
         print(f"image: first placement with seed {first_seed} in {first_seconds:.0f} s gave the sites of "
               f"{blocks} block RAMs and multipliers of the variant and the released units")
 
