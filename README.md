@@ -148,16 +148,6 @@ a4870af with an empty HOME, and later commits change documents only.
 
 ## Known issues
 
-- Release 1.4 is not complete. In its release run variant B seeds 1 and 2
-  stayed in strict legalisation of their first placement for 38 minutes
-  and were stopped, so variant B has no release bitstream, flash file or
-  identity check, and the lock check, which needs seed 1 of both images,
-  failed. Variant B seeds 3 and 4 and all four seeds of variant A met every
-  clock with hold and matched the lock. In the re-placement, the same RTL
-  and flow placed all four seeds of variant B against the release 1.3 lock
-  with the released units free. The stall was not traced; the first
-  placement starts from the ground drivers' sites, which the new lock
-  moved (`runs/release_1.4.md`).
 - The board's `slot_sync` edge may now come at any phase, and the timer
   restarts the slot on the nearest sample grid cycle. A transceiver that
   rounds a step close to half a sample the other way from the timer puts
@@ -192,23 +182,6 @@ a4870af with an empty HOME, and later commits change documents only.
   whether CS_N rises after its fetch edge or a read of COUNTER[11] ends
   after prefetching COUNTER[12], leaves the mark as a read does, which only
   the control unit test runs.
-- A side that joins off the first sample of its slot, as it does with
-  LINK_x_OFFSET other than 64 when the transceivers mark another sample,
-  carries wrong lost bits. The timer and front end take each symbol's lost
-  bits and the DMRS symbol's covariance skip from the link state at the
-  symbol's last sample, where Interface (Link states) and the model mark
-  every symbol with any sample missed. A join 56 samples before the slot
-  sends the last symbol of the slot before without lost bits although most
-  of its samples are zeros, and a join in the cyclic prefix of symbol 0
-  lets that slot update its covariance. `sync_marker_limit_late_a` and
-  `sync_marker_limit_early_a` fail on it and are listed misses
-  (`tests/known_misses.toml`). The front end was placed again in release
-  1.4, but the covariance skip needs the slot's first sample, which only
-  the timer sees, and the timer stays locked, so the fix is left to a
-  release that places the timer again. The power meter judges a symbol by
-  its own useful samples, so it agrees with the model wherever the side
-  joins in the cyclic prefix of symbol 0, as it does at the default offset. An offset moved in step 11 of
-  the Hand-off's bring-up puts the joins off the first sample as well.
 - LINK_x_STATUS `marker_late` is also set after a marker that came so early
   that the FIFO was flushed before its read time, and stays 0 when the fill
   passed 496 words only at the read time itself (read from the RTL and seen
@@ -288,14 +261,23 @@ a4870af with an empty HOME, and later commits change documents only.
   from 889 s to 605 s over the same eight seeds (`runs/release_1.4.md`).
   The drivers of a block that holds both a released and a locked
   multiplier form two ground nets, whose routing cost was not measured.
-- The static placer's legaliser stops or stalls when a rectangle is nearly
-  full. The meter was placed five times before every seed of both images
-  placed: with the front end at 80 % of its flip-flops strict legalisation
-  failed on three seeds, and with both sides' filters in control at 83 % of
-  its LUTs every seed stayed in it for over half an hour. The release keeps
-  each side's filter in its front end, at 67.2 % of the left rectangle's
-  LUTs (`runs/release_1.4.md`). A front end or control that grows by more
-  than a few hundred LUTs may need its rectangle widened.
+- A LINK_x_OFFSET write that reaches the reader in the cycle before a
+  read time can make a waiting side skip that read time and join at the
+  next slot's marker with the new offset, one slot later than the
+  Specification's first or second marker after the clock returns (link
+  unit test). The 2 µs rule of Interface (Registers) allows either value
+  there.
+- Weak points of the tests of joins off a slot's first sample and of
+  settings written in mid-slot: in `join_in_last_symbol_a` and `_b` link L
+  is already lost earlier in the slot by its soft reset, so an RTL that kept
+  the lost bit from a loss to the slot's end would pass them. Only link L
+  joins off the first sample, once per case, never in extended CP. No
+  PATH_GAIN or SMOOTHING write lands within 2 µs of the boundary that must
+  take it, and the SMOOTHING write lands at one point only. The front end's
+  unit test checks the lost bits exactly on a symbol's last beat and bounds
+  the earlier beats only by it, its solver case after a reset uses records
+  without a first flag, which traffic does not send, and no meter case
+  loses a sample of the cyclic prefix alone.
 - Weak points of the meter's tests: at the top level every request is
   polled to completion before the next, so no request meets another
   request, a datapath reset or a stopped timer there, which only the unit
@@ -307,14 +289,29 @@ a4870af with an empty HOME, and later commits change documents only.
   The unit test checks the cycles after a symbol's last beat that still
   take a request or a shift, as measured on the RTL (12 on the meter alone,
   13 through the front end), which no document gives.
+- The static placer's legaliser searches without end for a LUT and
+  flip-flop pair that finds no tile whose flip-flops share its clock and
+  set/reset signal, which happens in rectangles at about two thirds of
+  their flip-flops with a few flops of their own reset signal. The front end
+  is therefore synthesized without synchronous set and reset flip-flops. A
+  first placement that stays in strict legalisation for 1,500 s is run again
+  with the seed plus 100, then plus 200, and a re-placement keeps the
+  released units' logic on its first-placement sites. Each link receiver
+  keeps eight classes of one or two flip-flops and control fourteen of one
+  to five, and which pair stalled each run was not read out
+  (`runs/placement_flow.md`).
+  A front end or control that grows by more than a few hundred LUTs may
+  need its rectangle widened.
 - Control is released in releases 1.3 and 1.4 with the radio timer locked. The
   timer's settings flip-flop sits in control's rectangle and is packed with
   the control LUT that drives it, so the placement script binds that LUT
   on its lock site beside the flip-flop, and one control LUT therefore
   keeps its release 1.2 site (`runs/release_1.3.md`).
-- Timed alone, the link core reaches 159.6 MHz on seed 1 against the
-  164 MHz goal, in the lanes' bit-slip compare, which releases 1.2 and 1.3
-  did not change; seed 2 and the full images meet (`runs/ooc_units.md`).
+- Timed alone, the link core reaches 163.6 MHz on seed 2 against the
+  164 MHz goal, in the monitor's path from its SPI handshake through the
+  reader's join decision to its state enable, and 182.6 MHz on seed 1
+  (commit 6695816). Before release 1.5 seed 1 missed at 159.6 MHz and
+  seed 2 met. The full images meet (`runs/ooc_units.md`).
 - Each seed is placed twice, about six to nine minutes more than one
   placement, because the static placer leaves pairs of the variant's block
   RAMs stacked against a bound shell (`runs/placement_flow.md`). Which
