@@ -211,6 +211,40 @@ def variant_blocks(placed_json, output):
     return len(sites)
 
 
+GAVE_UP = "Unable to find legal placement"
+LEGALISING = "Info: Strict legalising"
+
+
+def first_placement(command, console, log, limit, stall):
+    """Run a placement and stop it once its log has ended on the strict
+    legaliser for stall seconds, or after limit seconds in all. Returns the
+    seconds taken, or None for a placement stopped or given up there."""
+    print(f"image: {' '.join(command)[:160]}", flush=True)
+    started = time.time()
+    with open(console, "w") as handle:
+        process = subprocess.Popen(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                   env={**os.environ, "TMPDIR": "/tmp"})
+        last, since = None, time.time()
+        while process.poll() is None:
+            time.sleep(10)
+            lines = open(log).read().splitlines() if os.path.exists(log) else []
+            if lines and lines[-1] != last:
+                last, since = lines[-1], time.time()
+            stalled = last is not None and last.startswith(LEGALISING) and time.time() - since > stall
+            if stalled or time.time() - started > limit:
+                process.kill()
+                process.wait()
+                if not stalled:
+                    sys.exit(f"image: first placement passed {limit:.0f} s outside the legaliser, see {log}")
+                return None
+    if process.returncode != 0:
+        if any(GAVE_UP in line for line in open(console)):
+            return None
+        sys.stdout.write("".join(open(console).readlines()[-10:]))
+        sys.exit(f"image: failed after {time.time() - started:.0f} s, see {console}")
+    return time.time() - started
+
+
 def released_sites(placed_json, output):
     with open(placed_json) as handle:
         cells = json_top(json.load(handle))["cells"]
@@ -298,28 +332,26 @@ def place_and_route(variant, outdir, seed, pack_only, floorplan="syn/floorplan.p
         first_command += ["--no-route", "--log", os.path.join(first, "nextpnr.log"),
                           "--write", os.path.join(first, "placed.json")]
         # The legaliser searches without end for a cluster that finds no tile
-        # whose flip-flops share its clock and set/reset signal. This
-        # placement only gives the variant's block sites, so one that stays
-        # in the legaliser is stopped and run again with another seed.
+        # whose flip-flops share its clock and set/reset signal, or gives up
+        # on single cells. This placement only gives the block sites, so one
+        # that stays in the legaliser for ULC_LEGALISE_LIMIT seconds or gives
+        # up there is run again with another seed.
         os.environ["ULC_LOCK_BIND"] = "blocks"
-        limit = float(os.environ.get("ULC_FIRST_LIMIT", "1500"))
-        for first_seed in (seed, seed + 100, seed + 200):
+        limit = float(os.environ.get("ULC_FIRST_LIMIT", "3600"))
+        stall = float(os.environ.get("ULC_LEGALISE_LIMIT", "600"))
+        for first_seed in [seed + 100 * attempt for attempt in range(5)]:
             first_command[first_command.index("--seed") + 1] = str(first_seed)
             started = time.time()
-            seconds = run(first_command, os.path.join(first, "console.log"), limit)
+            seconds = first_placement(first_command, os.path.join(first, "console.log"),
+                                      os.path.join(first, "nextpnr.log"), limit, stall)
             first_seconds += time.time() - started
             if seconds is not None:
                 break
-            with open(os.path.join(first, "nextpnr.log")) as handle:
-                last = handle.read().splitlines()[-1:]
-            if not last or "Strict legalising" not in last[0]:
-                sys.exit(f"image: first placement with seed {first_seed} passed {limit:.0f} s outside the "
-                         f"legaliser, see {first}/nextpnr.log")
             shutil.copy(os.path.join(first, "nextpnr.log"), os.path.join(first, f"nextpnr_seed{first_seed}.log"))
-            print(f"image: first placement with seed {first_seed} stayed in strict legalisation for "
-                  f"{limit:.0f} s and was stopped")
+            print(f"image: first placement with seed {first_seed} stopped in strict legalisation after "
+                  f"{time.time() - started:.0f} s")
         else:
-            sys.exit(f"image: the first placement stayed in strict legalisation with three seeds")
+            sys.exit("image: the first placement stopped in strict legalisation with five seeds")
         os.environ["ULC_LOCK_BIND"] = "shell"
         blocks = variant_blocks(os.path.join(first, "placed.json"), os.path.join(run_dir, "variant_blocks.txt"))
         os.environ["ULC_VARIANT_BLOCKS"] = os.path.join(run_dir, "variant_blocks.txt")
