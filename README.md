@@ -294,9 +294,10 @@ a4870af with an empty HOME, and later commits change documents only.
   set/reset signal, which happens in rectangles at about two thirds of
   their flip-flops with a few flops of their own reset signal. The front end
   is therefore synthesized without synchronous set and reset flip-flops. A
-  first placement that stays in strict legalisation for 1,500 s is run again
-  with the seed plus 100, then plus 200, and a re-placement keeps the
-  released units' logic on its first-placement sites. Each link receiver
+  first placement that rests on strict legalisation for 600 s, or gives up
+  there, is run again with the seed plus 100, up to five seeds, and a
+  re-placement keeps the released units' logic on its first-placement
+  sites. Each link receiver
   keeps eight classes of one or two flip-flops and control fourteen of one
   to five, and which pair stalled each run was not read out
   (`runs/placement_flow.md`).

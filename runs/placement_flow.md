@@ -238,9 +238,31 @@ the link receivers, the fronthaul and the port select released:
 | t2 | front end synthesized without synchronous set and reset flip-flops | A seeds 1 to 4 and B seeds 1, 3 and 4 passed the first placement in 551 to 739 s; B seed 2 stayed in strict legalisation for over 11 minutes |
 | t2 | second placement | the released units' block RAMs, left to the density model, held the RAM overlap at 15.4 % on six seeds, just above the 15 % at which the placer legalises blocks; stopped |
 
-The flow now keeps the front end's flip-flops in two classes, runs a first
-placement that stays in strict legalisation for `ULC_FIRST_LIMIT` seconds
-(1,500 by default) again with the seed plus 100 and then plus 200, and
-binds the blocks of released units from the first placement with the
-variant's. The seed of the second placement, which places and routes the
-image, never changes.
+| t3 | second placement with the released units' blocks bound from the first placement | A seeds 1 and 4 and B seed 3 routed; A seeds 2 and 3 and B seeds 1 and 4 stayed in the second placement's strict legalisation for over ten minutes, where their first placements had legalised the same rectangles; stopped |
+| t3, again | the released units' logic bound on its first-placement sites as well | A seeds 2 and 3 and B seeds 1 and 4 placed again, 22,460 of 22,470 released cells bound and 10 left to the placer beside ground drivers |
+
+In the release run of commit e9fef58, with the new lock and no unit
+released, the first placement gave up in the legaliser on variant B seeds 1
+and 4 after 1,412 s and stayed there on variant A seed 4 until the 1,500 s
+limit:
+
+```
+Info: Strict legalising 40168 cells...
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+image: failed after 1412 s
+```
+
+That run was stopped. nextpnr's HeAP placer, which takes control sets into
+account, was started on the same three first placements and found a legal
+placement at each of its first iterations, but at 25 to 130 s an iteration
+on the loaded machine it was stopped after about eight minutes and not
+followed further.
+
+The flow now keeps the front end's flip-flops in two classes and binds the
+blocks of released units from the first placement with the variant's. A
+first placement whose log has ended on the strict legaliser for
+`ULC_LEGALISE_LIMIT` seconds (600 by default), or that gives up there, is
+run again with the seed plus 100, up to five seeds, and one that passes
+`ULC_FIRST_LIMIT` seconds (3,600) anywhere else fails. A re-placement keeps
+the released units' logic on the sites of its first placement. The seed of
+the second placement, which places and routes the image, never changes.
