@@ -221,6 +221,27 @@ if stage == "pre-place":
         if errors:
             stop()
 
+    # Bind the released units' logic where the first placement put it, before
+    # the ground drivers, since a cluster left with one free cell crashes
+    # the placer's refinement
+    released_sites = os.environ.get("ULC_RELEASED_SITES")
+    if bind_shell and released_sites:
+        with open(released_sites) as handle:
+            given = dict(line.split() for line in handle if line.strip())
+        kept, moved = 0, []
+        for unit, members in placed_again.items():
+            for name, key in members:
+                site = given.get(key)
+                if site is None or types[name] not in FABRIC or types[name] in BLOCKS:
+                    continue
+                if ctx.checkBelAvail(site):
+                    ctx.bindBel(site, ctx.cells[name], STRENGTH_LOCKED)
+                    kept += 1
+                else:
+                    moved.append(key)
+        print(f"lock: {kept} cells of the released units bound on their sites of the first placement, "
+              f"{len(moved)} left to the placer{', first ' + ', '.join(sorted(moved)[:3]) if moved else ''}")
+
     # Bind the ground and supply drivers of each placed DSP block on one
     # slice beside the block. The slice must hold no lock site, so that no
     # locked cell ever shares it and the move before routing never evicts them.
@@ -278,26 +299,6 @@ if stage == "pre-place":
         stop()
     if bound_drivers:
         print(f"lock: ground drivers bound beside their DSP blocks: {', '.join(bound_drivers)}")
-
-    # Bind the released units' logic where the first placement put it, unless
-    # a ground driver took the site since
-    released_sites = os.environ.get("ULC_RELEASED_SITES")
-    if bind_shell and released_sites:
-        with open(released_sites) as handle:
-            given = dict(line.split() for line in handle if line.strip())
-        kept, moved = 0, []
-        for unit, members in placed_again.items():
-            for name, key in members:
-                site = given.get(key)
-                if site is None or types[name] not in FABRIC or types[name] in BLOCKS:
-                    continue
-                if ctx.checkBelAvail(site):
-                    ctx.bindBel(site, ctx.cells[name], STRENGTH_LOCKED)
-                    kept += 1
-                else:
-                    moved.append(key)
-        print(f"lock: {kept} cells of the released units bound on their sites of the first placement, "
-              f"{len(moved)} left to the placer{', first ' + ', '.join(sorted(moved)[:3]) if moved else ''}")
 
     # Bind every other locked cell as well, so that the variant is placed
     # against the shell it is routed with (ULC_LOCK_BIND=blocks leaves them
