@@ -232,7 +232,8 @@ if stage == "pre-place":
         for unit, members in placed_again.items():
             for name, key in members:
                 site = given.get(key)
-                if site is None or types[name] not in FABRIC or types[name] in BLOCKS:
+                if site is None or types[name] not in FABRIC or types[name] in BLOCKS \
+                        or ctx.cells[name].bel is not None:
                     continue
                 if ctx.checkBelAvail(site):
                     ctx.bindBel(site, ctx.cells[name], STRENGTH_LOCKED)
