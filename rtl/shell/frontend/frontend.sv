@@ -2,7 +2,8 @@
 module frontend
   import ulc_pkg::*;
 #(
-  parameter string ROT_FILE = "rtl/rom/rot.hex"
+  parameter string ROT_FILE = "rtl/rom/rot.hex",
+  parameter int    DATA_ORIGIN = 260
 )
 // Path 0 of useful sample 0 must be on in_i, in_q and in_path in the cycle in
 // which symbol_start is asserted, and the other 8,191 words of the symbol must
@@ -206,13 +207,28 @@ module frontend
     if (symbol_taken) gain_q    <= gain_next;
   end
 
-  // Gather the link flags over every sample since the last symbol ended, the
-  // cyclic prefix included, and skip_cov over the slot's symbols so far. The
-  // flags trail the samples by one cycle at a join and two at a drop, so each
-  // sample is judged by the flag in the cycle of its path 3.
+  // Mark the cycle in which the last sample of the slot before is here, the
+  // radio timer's DATA_ORIGIN cycles after its slot start. After a reset or
+  // a realignment no symbol of the slot before has ended there.
+  logic [9:0] slot_wait;
+  logic       slot_end;
+
+  assign slot_end = slot_wait == 10'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                    slot_wait <= '0;
+    else if (slot_q)            slot_wait <= 10'(DATA_ORIGIN);
+    else if (slot_wait != '0)   slot_wait <= slot_wait - 10'd1;
+
+  // Gather the link flags over every sample since the last symbol or slot
+  // ended, the cyclic prefix included, and skip_cov over the slot's symbols
+  // so far. The flags trail the samples by one cycle at a join and two at a
+  // drop, so each sample is judged by the flag in the cycle of its path 3.
   logic window_l, window_r, window_skip, slot_skip;
-  logic sample_end;
+  logic sample_end, window_end;
   logic lost_l_now, lost_r_now, skip_now;
+
+  assign window_end = symbol_done || slot_end;
 
   assign sample_end = in_path_q == 2'd3;
   assign lost_l_now = window_l || sample_end && link_lost_l;
@@ -226,9 +242,9 @@ module frontend
       window_skip <= 1'b0;
       slot_skip   <= 1'b0;
     end else begin
-      window_l    <= lost_l_now && !symbol_done;
-      window_r    <= lost_r_now && !symbol_done;
-      window_skip <= (window_skip || sample_end && link_skip) && !symbol_done;
+      window_l    <= lost_l_now && !window_end;
+      window_r    <= lost_r_now && !window_end;
+      window_skip <= (window_skip || sample_end && link_skip) && !window_end;
       if (symbol_done) slot_skip <= skip_now;
     end
 
