@@ -319,3 +319,8 @@ seed 2 runs from the monitor's SPI handshake through the reader's
 reader's held read time does not touch. The front end lost about 14 and
 23 MHz to the synchronous resets that now sit in LUTs, and keeps 3 % above
 its goal on seed 2.
+
+The front end was changed once more for release 1.5, to start each symbol
+0's lost window at its slot's first sample (commit b702b49). Timed alone
+again with `--units frontend`, it reaches 191.5 MHz on seed 1 and 190.4 MHz
+on seed 2 against 164 MHz, which are the release figures.
