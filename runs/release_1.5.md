@@ -64,7 +64,7 @@ t4 figures:
 | router1 (s) | | 829.5 | 576.7 | 406.5 | 423.6 | 219.9 | 340.4 |
 
 In t3 the four routed seeds reached datapath 145.75 (A 1), 148.04 (A 4),
-154.27 (B 1) and 153.05 MHz (B 3), with the link, rx and tx clocks at 144.9
+154.27 (B 1) and 153.05 MHz (B 3), with the link, rx and tx clocks at 144.8
 MHz or more.
 
 ## Lock
