@@ -70,16 +70,22 @@ the stages whose inputs changed since they passed.
 
 ## Releases
 
-Release 1.4 is commit 856c117, and is incomplete. It measures each path's
-received power and overload in its front end and lets the board controller
-read them over QSPI as one snapshot (Interface, Path power and overload),
-gives each DSP block its own ground and supply drivers, and reads VERSION
-0x00000104. Its shell is that of release 1.3 with both front ends, control
-and the clock and reset unit placed again. `make release` in a clean clone
-passed 189 of 198 stages in 39.9 minutes, but variant B seeds 1 and 2
-stalled in their first placement, so variant B has no release bitstream or
-flash file and the lock check did not run (`runs/release_1.4.md`). Variant
-A's images carry BUILD 0x856C1170 and 0x856C1171.
+Release 1.5 is commit 1e9c681. Each symbol's lost bits cover all of its
+samples, the cyclic prefix included, and the covariance skip covers a slot
+from its first sample, so a join off a slot's first sample is marked.
+PATH_GAIN takes effect at a slot start, SMOOTHING with a slot's first
+covariance record, LINK_x_OFFSET at a join it does not split, the SPI
+settings at a transaction start, and the MAC addresses and EtherTypes at a
+frame start (Interface, Registers). VERSION stays 0x00000104. Its shell is
+that of release 1.4 with the front ends, the link receivers, the fronthaul
+and the port select placed again. `make release` in a clean clone passed
+all 205 stages in one pass of 52.8 minutes (`runs/release_1.5.md`), so the
+working images carry BUILD 0x1E9C6810 and the golden images 0x1E9C6811.
+Later commits change records and documents only.
+
+Release 1.4 is commit 856c117 and is incomplete: variant B seeds 1 and 2
+stalled in their first placement in its release run (`runs/release_1.4.md`).
+It added the path power and overload meter and read VERSION 0x00000104.
 
 Release 1.3 is commit 5a89375. It writes a build word into every routed
 image, which you read as BUILD (0x00C) and which the USERCODE repeats, packs
@@ -113,38 +119,38 @@ normal CP only.
 ## Status
 
 Each figure names its run. The release figures come from `make release` in a
-clean clone of commit 856c117 (`runs/release_1.4.md`), which did not place
-variant B seeds 1 and 2. Figures of cases that release 1.4 did not run
-again are those of earlier release runs. The
+clean clone of commit 1e9c681 (`runs/release_1.5.md`). Figures of cases
+that release 1.5 did not run again are those of earlier release runs. The
 model figures come from commit f2314cb (normal CP) and 5dee5a0 (extended
 CP, `runs/model_targets.md`). `.ci/run` passed in a clean clone of commit
-a4870af with an empty HOME, and later commits change documents only.
+1e9c681 with an empty HOME, and later commits change records and documents
+only.
 
 | Target | State |
 |---|---|
 | Bit-exact model of both variants | met, with a per-slot CP mode |
 | SINR within 0.5 dB of double precision, 0 to 25 dB | met, largest gap 0.019 dB in normal CP (commit f2314cb) and 0.044 dB in extended CP (commit 5dee5a0, `runs/model_targets.md`) |
 | Compression EVM under 1 % | met, at most 0.347 % in both CP modes (`runs/model_targets.md`) |
-| Unit testbenches against the model | every case of the ten units passes, no listed miss (release run). The control case of a counter word fetched and never clocked out, added since, passes too |
-| Both variants at the pins, bit exact against the model | met but for two listed misses: 153 of 155 top-level cases pass in the release 1.4 run, 95 of 97 of variant A and 58 of 58 of variant B, including the nine power meter cases and four join margin cases; `sync_marker_limit_late_a` and `sync_marker_limit_early_a` fail on the lost bits of a join off the first sample of a slot and are listed misses (Known issues) |
+| Unit testbenches against the model | every case of the eleven unit testbenches passes, no listed miss (release run), with cases for the gathered lost bits, the gains taken at a slot start, the smoothing shift, the held offset and SPI settings and the MAC's held addresses and EtherTypes |
+| Both variants at the pins, bit exact against the model | met: 162 of 162 top-level cases pass in the release run, 101 of variant A and 61 of variant B, including the nine power meter cases, four join margin cases, four joins off a slot's first sample and three settings written in mid-slot; no listed miss |
 | Symbol latency under 400 µs | met. Variant A at most 369.78 µs in normal CP and 346.34 µs in extended CP, and 393.96 µs and 393.50 µs with the done event held to just before each deadline (`late_weights`, `late_weights_ext`, `cp_change_late_weights`); variant B at most 193.09 µs in normal CP (`sync_phase_b`), 220.75 µs in extended CP (`sync_step_split_b_ext`) and 222.89 µs with a framer stalled into a reorder overrun (`b_reorder_overrun`, release run) |
 | Port load under 65 % in every 1 ms | met. Variant A at most 54.94 % in normal CP (`sync_phase_a`), 45.60 % in extended CP and 55.92 % across a change to extended CP (`cp_change_to_ext_a`); variant B 63.84 % of each port in normal CP and 54.72 % in extended CP (release run) |
-| Failover within one subframe | met: 787.79 µs in the release 1.4 run (787.78 µs in release 1.3) (normal CP) and 775.80 µs (extended CP) with port 0 silent, 257.12 µs and 245.14 µs with its link down. The move back to port 0 switches 1.99 µs (4.41 µs in extended CP) after the write against Interface's 34.2 µs (`failover_back`, `failover_back_ext`, release run) |
-| Every clock met, hold too, on the committed seed and one other | variant A met on all four seeds (datapath 148.10, 131.04, 143.70 and 152.42 MHz), variant B on seeds 3 and 4 (153.94 and 157.13 MHz), no hold violation (release run). Variant B seeds 1 and 2 did not place in the release run (open); in the re-placement with the same RTL all four seeds of both images met (`runs/release_1.4.md`) |
+| Failover within one subframe | met: 787.79 µs in the release run (normal CP) and 775.80 µs (extended CP) with port 0 silent, 257.12 µs and 245.14 µs with its link down. The move back to port 0 switches 1.99 µs (4.41 µs in extended CP) after the write against Interface's 34.2 µs (`failover_back`, `failover_back_ext`, release run) |
+| Every clock met, hold too, on the committed seed and one other | met on all four seeds of both images: datapath 139.35, 142.49, 151.95 and 149.34 MHz (A) and 155.30, 160.00, 157.85 and 154.87 MHz (B), no hold violation (release run) |
 | Routed clock crossings within their bounds | met on every routed seed (release run), the meter's four crossings included |
-| One shell placement for both images | met on the routed seeds: each matches `syn/lock/`, and seeds 3 and 4 match across images; the release's lock check, which needs seed 1 of both, failed because variant B seed 1 did not place. The lock of the front ends, control and the clock and reset unit was written from variant A seed 1 of the re-placement, and against release 1.3 the diff names only those units (`runs/release_1.4.md`) |
-| Released units inside their rectangles, every other shell cell on its release 1.3 site | met: seeds 1 to 4 of both images with both front ends, control and the clock and reset unit released met every clock with hold and passed the crossing and lock checks, with and without the drivers per DSP block (`runs/release_1.4.md`) |
-| Router1 time per seed | reported: 194 to 546 s, at most 1.4 % on the last 1 % of arcs (release run); in the re-placement the drivers per DSP block cut the largest share from 11.2 % to 3.3 % |
+| One shell placement for both images | met: every seed matches `syn/lock/` and the release's lock check passed. The lock of the front ends, link receivers, fronthaul and port select was written from variant A seed 1 of the re-placements, and against release 1.4 the diff names only those units (`runs/release_1.5.md`) |
+| Released units inside their rectangles, every other shell cell on its release 1.4 site | met on seven of eight seeds: with the front ends released after their last fix, variant A seeds 1 to 4 and variant B seeds 1, 3 and 4 met every clock with hold and passed the crossing and lock checks; variant B seed 2 did not place with five first-placement seeds (open, `runs/release_1.5.md`) |
+| Router1 time per seed | reported: 270 to 828 s, at most 1.1 % on the last 1 % of arcs (release run) |
 | Both images with one shell netlist, no cell outside the shell units and the variant | met, `syn/check_shell.py a b` and the packed-netlist lock check in CI |
-| Units timed alone a third above their clocks | met for every unit but one seed of the link core (159.6 MHz against 164 MHz, unchanged since release 1.2); the release front end reaches 196.2 and 192.7 MHz against 164 MHz and control 107.4 and 108.6 MHz against 82 MHz (`runs/ooc_units.md`) |
+| Units timed alone a third above their clocks | met for every unit but one seed of the link core (163.6 MHz on seed 2 against 164 MHz); the release front end reaches 191.5 and 190.4 MHz against 164 MHz, the transmit MAC 195.8 and 191.0 MHz and the receive MAC 202.1 and 200.3 MHz against 167 MHz (`runs/ooc_units.md`) |
 | Every external interface with a timing budget | written in Interface timing; RGMII receive open (Known issues) |
-| Line coverage of the RTL by the top-level testbench, 90 % | met: 97.7 % (4,590 of 4,697 lines) over the release run's cases |
+| Line coverage of the RTL by the top-level testbench, 90 % | met: 97.8 % (4,622 of 4,727 lines) over the release run's cases |
 | Netlist smoke test | met: the joined netlist of each image in the top-level harness, every frame bit exact with the model in `short_a`, `short_a_ext`, `short_b` and `short_b_ext`, the checks that need probes reported as not run (release run) |
 | Four-state run after each reset (Icarus) | met for both images: 231 and 219 registers, no X or Z on an output pin and no unknown valid, enable or state register in 19 windows (release run); the meter's filter operands are data and left out, with the reason (`tests/fourstate/README.md`) |
 | Block RAM reads that meet a write | every collided cell listed with the reason its data are unused and the check that shows it, the combiner's table RAMs included; the estimator's reference reads are gated so that none collides (`tests/netlist/README.md`) |
-| Build identity | met for variant A in the release 1.4 run (BUILD 0x856C1170 and 0x856C1171 read back from all eight bitstreams and the flash file); variant B not made. In release 1.3: BUILD and the USERCODE of both bitstreams of every seed, and of both images in each flash file, carry the release commit and the golden bit, which the release run reads back, with every SHA-256 in its summary. A skipped patch and a wrong golden bit fail the read-back on a full image (`runs/release_1.3.md`) |
-| Flash file with a golden image | variant A built and checked in the release 1.4 run (SHA-256 in `runs/release_1.4.md`), variant B not made because its seed 1 did not place; release 1.3 built and checked both variants: working image at 0, golden image at 0x1E0000, jump command at 0x3FFF00, boot address 0, variant A filling 65.3 % of its slot (`runs/release_1.3.md`). The check runs in CI on the project's small image, with a skipped patch, a wrong golden bit, a boot address, an oversized image, a golden image off its boundary and a missing or wrong jump each caught (`tests/flash/run.py`). No board has loaded either file |
-| Path power and overload meter | built in both images: the model's power bars are within 0.0169 dB at k = 0 and 0.0149 dB at k = 7 against the 0.1 dB targets (commit bef3d35, `runs/model_targets.md`); the meter's unit test passes 26 of 26 alone and through both front ends with 21 planted faults caught; nine top-level cases check every word against the model and pass (release run); the front ends keep their 15 % spare of every site kind (fill table in `runs/release_1.4.md`) |
+| Build identity | met: BUILD and the USERCODE of both bitstreams of every seed, and of both images in each flash file, carry the release commit and the golden bit (0x1E9C6810 and 0x1E9C6811), read back in the release run with every SHA-256 in `runs/release_1.5.md`. A skipped patch and a wrong golden bit fail the read-back on a full image (`runs/release_1.3.md`) |
+| Flash file with a golden image | met: both variants built and checked in the release run, working image at 0, golden image at 0x1E0000, jump command at 0x3FFF00, boot address 0, variant A filling 68.4 % of its slot (SHA-256 in `runs/release_1.5.md`). The check runs in CI on the project's small image, with a skipped patch, a wrong golden bit, a boot address, an oversized image, a golden image off its boundary and a missing or wrong jump each caught (`tests/flash/run.py`). No board has loaded either file |
+| Path power and overload meter | built in both images: the model's power bars are within 0.0169 dB at k = 0 and 0.0149 dB at k = 7 against the 0.1 dB targets (commit bef3d35, `runs/model_targets.md`); the meter's unit test passes 26 of 26 alone and through both front ends with 21 planted faults caught; nine top-level cases check every word against the model and pass (release run); the front ends keep their 15 % spare of every site kind (fill table in `runs/release_1.5.md`) |
 
 ## Known issues
 
@@ -289,6 +295,11 @@ a4870af with an empty HOME, and later commits change documents only.
   The unit test checks the cycles after a symbol's last beat that still
   take a request or a shift, as measured on the RTL (12 on the meter alone,
   13 through the front end), which no document gives.
+- In the re-placement of release 1.5 with the front ends released,
+  variant B seed 2 did not place: its first placement rested on the
+  legaliser with all five seeds (2 to 402), so the re-placement closed
+  seven of its eight seeds. The same seed placed at once in the release
+  run with the whole shell locked (`runs/release_1.5.md`).
 - The static placer's legaliser searches without end for a LUT and
   flip-flop pair that finds no tile whose flip-flops share its clock and
   set/reset signal, which happens in rectangles at about two thirds of

@@ -156,6 +156,4 @@ floorplan rectangles, drawn by `syn/placement_picture.py`.
 ## Not checked
 
 No image was loaded on a board. Variant B seed 2 of the re-placement did
-not place. Later commits change only records, documents and the path of
-the lock placement that binds released units' logic, which a release with
-no unit released does not take.
+not place. Later commits change records and documents only.
