@@ -466,8 +466,10 @@ Telling the images apart
 
 The host reads ID and VERSION. ID bits 7:0 read 0x0A in variant A and 0x0B
 in variant B, and bits 31:16 read 0x554C in both. VERSION reads 0x00000104
-in both images, which is release 1.4 (major 1 in bits 15:8, minor 4 in bits
-7:0) of the register map and formats. Release 1.3 images read 0x00000103 and
+in both images, which is version 1.4 (major 1 in bits 15:8, minor 4 in bits
+7:0) of the register map and formats. Release 1.5 keeps that map and those
+formats, so its images read 0x00000104 too and BUILD tells them from
+release 1.4 images. Release 1.3 images read 0x00000103 and
 have no power meter registers (0x280 to 0x2DC read 0). Release 1.2 images
 read 0x00000102 and have no BUILD register. Release 1.1 images read 0x00000101 and
 have no LINK_x_EYE registers and no COUNTER[29] and COUNTER[30]. Release 1.0

@@ -254,8 +254,8 @@ only.
   which cross from control at the bottom to the tx MACs at the top (about
   7.1 ns of 8.0 ns); a register stage at the fronthaul would remove them.
 - Control's region holds 5,708 LUTs of shell logic against the requirements'
-  3,500 for unit 9, and the link receivers 2,957 against 1,400, which is
-  function (`runs/unit_use.md`, `runs/release_1.4.md`). The variant
+  3,500 for unit 9, and the link receivers 2,980 against 1,400, which is
+  function (`runs/unit_use.md`, `runs/release_1.5.md`). The variant
   rectangle holds 58 multipliers, 1.29 times variant A's 45, just short of
   the architecture's 1.3 margin.
 - Router1's tails came from nextpnr's single ground driver, whose arcs to
