@@ -943,7 +943,7 @@ slot. In `sync_marker_limit_late_a` the sides join 56 samples before slot
 `sync_marker_limit_early_a` they join at sample 61 of slot 3, in the cyclic
 prefix of symbol 0, so that symbol carries both lost bits and slot 3 skips
 its covariance update (COUNTER[18] reads 2). The checks above are those of
-commit 14080ce.
+the release run of commit 1e9c681.
 
 `plant_sync_faults.py` runs a reader whose join window starts at 18 words
 on `sync_marker_latency_late_a` and one whose window ends at 495 words on
